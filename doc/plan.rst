@@ -1,0 +1,429 @@
+Lodos-TU specification
+======================
+
+Lodos-TU updates the taps of a 6x6 MIMO equalizer by the delayed LMS rule.
+The equalizer sends snapshots of its input samples and output errors on the
+west link. For each snapshot the block correlates the errors with the samples,
+scales the sum by the step size, adds it to every tap of the 36 filters, and
+sends the new taps to the equalizer's FIR on the east link. The block runs at
+1.0 GHz in ASAP7. It has two levels, the top ``lodos_tu`` and four copies of
+the hardened slice ``lodos_slice`` (``u_slice0`` to ``u_slice3``, north to
+south). Each slice owns 16 of the 64 taps of every filter.
+
+This document fixes the behaviour at the pins bit by bit and cycle by cycle.
+The Python model in ``model/`` follows it, and the testbench checks the RTL
+against it. Port tables and the outcome of every conflict are in the
+interface notes (*Lodos-TU interface*).
+
+Names and parameters
+--------------------
+
+===================  ======================================================
+Item                 Value
+===================  ======================================================
+``LANES`` (L)        4 correlation lanes a gradient; 3 to 5 are legal
+Sample beats         63 + L a snapshot (67), indexed b = 0 to 62 + L
+Error beats          L a snapshot (4), indexed k = 0 to L - 1
+Filters              36, filter (o, i) maps input mode i to output mode o
+Taps a filter        64, tap j = 0 to 63, 16 a slice
+Update cycles        96 a slot, c = 0 to 95
+Clock                ``clk``, 1.0 GHz in mode ``func``, 100 MHz in ``shift``
+Reset                ``rst_n``, active low, synchronous
+===================  ======================================================
+
+``LANES`` is a parameter of the package ``lodos_pkg``. It changes the
+multipliers, adder trees, window, error bank and snapshot length, and no
+port, memory, latency or the 96-cycle update.
+
+West link
+---------
+
+The west link carries one 128-bit beat a cycle with a valid/ready handshake.
+A beat is accepted at a rising edge of ``clk`` when ``w_valid`` and
+``w_ready`` are both high in the cycle that the edge ends. Bits 127 to 124
+give the beat kind.
+
+====  ==============  ======================================================
+Code  Kind            Contents
+====  ==============  ======================================================
+1     sample          six input modes, 6-bit I and Q each
+2     error           six output modes, 8-bit I and Q each
+3     packet          one configuration packet
+0,    unknown         treated as a packet and answered with status 1
+4-15
+====  ==============  ======================================================
+
+Sample beat
+  Mode m (0 to 5) holds bits 12m+11 to 12m. I is bits 12m+5 to 12m and Q is
+  bits 12m+11 to 12m+6, both two's complement. Bits 123 to 72 are ignored.
+
+Error beat
+  Mode o (0 to 5) holds bits 16o+15 to 16o. I is bits 16o+7 to 16o and Q is
+  bits 16o+15 to 16o+8, both two's complement. Bits 123 to 96 are ignored.
+
+Packet
+  Bits 123 to 120 hold the type, bits 119 to 112 the tag, and bits 111 to 0
+  the payload. Payload bits that a type does not use are ignored.
+
+====  ===========  =========================================  ==============
+Type  Name         Payload                                    Default
+====  ===========  =========================================  ==============
+1     step         bits 3-0: step shift K, 0 to 15            K = 8
+2     freeze       bits 35-0: bit 6o+i freezes filter (o, i)  none frozen
+3     tap preset   bits 53-48: tap P; bits 47-24: Q value;    P = 32,
+                   bits 23-0: I value, two's complement       I = 2^22, Q = 0
+4     leakage      bits 4-0: 0 is off, 10 to 17 give S        off
+                   (final revision only)
+====  ===========  =========================================  ==============
+
+The base revision answers type 4 with status 1 (unknown) and keeps no
+leakage setting. In the final revision a leakage payload other than 0 or 10
+to 17 is answered with status 2 and changes nothing. Every other type is
+answered with status 1 and changes nothing. A step, freeze or leakage packet
+replaces the setting. A tap preset packet owes one preset slot with its own
+P and values.
+
+Snapshots and framing
+---------------------
+
+A snapshot is 63 + L sample beats followed by L error beats. Sample beat b
+carries x[i][b] for every input mode i, and error beat k carries the errors
+of every output mode. Packets may stand between any two beats of a snapshot
+and do not affect its framing. The framing reads only sample and error
+beats, in the order they are accepted.
+
+The framing keeps a count of sample beats (``nsamp``), a count of error beats
+(``nerr``) and a discard flag. After reset both counts are 0 and the flag is
+clear.
+
+===========================  ==========  =================================
+State                        Beat        Outcome
+===========================  ==========  =================================
+collecting, nerr = 0,        sample      stored as beat nsamp, nsamp + 1
+nsamp < 63 + L
+collecting, nerr = 0,        sample      order error, discard
+nsamp = 63 + L
+collecting, nerr > 0         sample      order error; this beat starts the
+                                         next snapshot as its beat 0
+collecting,                  error       order error, discard
+nsamp < 63 + L
+collecting,                  error       stored as error beat nerr,
+nsamp = 63 + L                           nerr + 1; the L-th completes the
+                                         snapshot, and both counts clear
+discard, the last snapshot   sample      the flag clears; this beat starts
+beat was an error beat                   the next snapshot as its beat 0
+discard, otherwise           any         dropped
+===========================  ==========  =================================
+
+An order error drops the snapshot in progress and owes exactly one response
+with status 3. The beat that completes a snapshot is its *last beat*. A
+snapshot whose beats are cut off by a reset is dropped without a response.
+After a reset the next sample beat starts a snapshot, so the rest of a
+snapshot that a reset cut through draws one order error.
+
+Arithmetic
+----------
+
+Errors are quantized to 5 bits as q = sat5((e + 4) >>> 3), with ``>>>`` an
+arithmetic shift and sat5 saturating to -16 to 15. This applies to I and Q
+separately.
+
+For a snapshot, every tap w[o][i][j] with filter (o, i) not frozen becomes
+
+.. code-block:: text
+
+   G  = sum over k < L of q[o][k] * conj(x[i][63 - j + k])
+   GI = sum of (qI * xI + qQ * xQ)
+   GQ = sum of (qQ * xI - qI * xQ)
+   D  = (G << 8) >>> K           for I and Q separately
+   w' = sat24(w + D)             base revision
+   w' = sat24(w + D - (w >>> S)) final revision with leakage on
+
+Taps are 24-bit two's complement I and Q, and sat24 saturates to -2^23 to
+2^23 - 1. GI and GQ fit 14 bits for L up to 5, and D fits 22 bits. A frozen
+filter keeps w' = w. The right shifts round toward minus infinity.
+
+A tap preset sets every tap to zero, except tap P of the six filters (o, o),
+which it sets to the preset's I and Q values. It writes frozen filters too.
+
+Every written tap is sent rounded to 8 bits as t = sat8((w' + 2^15) >>> 16),
+for I and Q separately, with sat8 saturating to -128 to 127.
+
+Update order
+------------
+
+A slot is an update slot (one snapshot) or a preset slot. Each slot writes
+every tap once, in 96 update cycles. In update cycle c, slice s writes tap
+j = 16s + 15 - (c div 6) of input mode i = c mod 6 in all six output modes.
+So the east link carries 24 taps a cycle: six output modes of four slices.
+Slice s needs sample beats 48 - 16s + (c div 6) to 47 - 16s + (c div 6) + L
+of mode i, and its window slides by one beat every six cycles.
+
+East link
+---------
+
+The east link carries 394 bits a cycle and has no ready. Every output is zero
+in a cycle in which ``e_valid`` is low.
+
+================  ====  ==================================================
+Port              Bits  Contents
+================  ====  ==================================================
+``e_valid``       1     a write or a response is present
+``e_kind``        2     1 tap update, 2 tap preset, 3 response
+``e_index``       7     update cycle c, 0 to 95; 0 for a response
+``e_data``        384   taps or a response
+================  ====  ==================================================
+
+For a write, slice s holds ``e_data`` bits 96s+95 to 96s, and output mode o
+within it holds 16 bits at 16o, with the 8-bit I in the low byte and the 8-bit
+Q in the high byte. A frozen filter's writes still go out, with its unchanged
+taps.
+
+For a response, ``e_data`` bits 7 to 0 hold the tag, bits 11 to 8 the packet
+type, bits 15 to 12 the status and bits 19 to 16 the beat kind. An order
+error's response has tag, type and kind 0. All other bits are zero.
+
+======  ================================================================
+Status  Meaning
+======  ================================================================
+0       applied
+1       unknown beat kind or packet type, nothing changed
+2       value out of range, nothing changed
+3       snapshot order error, the snapshot was dropped
+======  ================================================================
+
+Timing at the pins
+------------------
+
+All times are rising edges of ``clk``. An event *at edge n* is decided in
+the cycle that edge n starts and takes effect in registers at edge n + 1.
+
+Slot start and latency
+  An update slot starts at the edge that accepts its last beat. Write c of a
+  slot that starts at edge T is sampled on the east link at edge T + 11 + c.
+  So the latency from the last beat to the first write is 11 cycles, always,
+  and the 96 writes follow on consecutive cycles.
+
+Responses
+  A response issued at edge R is sampled on the east link at edge R + 11.
+  A response is owed at every edge from the one that accepts its beat to the
+  one that issues it, both included.
+
+Sequencer
+  The sequencer issues one thing at a time. It is free again 96 edges after
+  it starts a slot, and 1 edge after it issues a response. At each edge at
+  which it is free and the top is out of reset, it takes the first of these
+  that applies.
+
+  1. The preset slot of the preset packet whose response it issued at the
+     previous edge.
+  2. The default preset slot that follows every reset.
+  3. The oldest owed response whose beat was accepted at an earlier edge.
+  4. The update slot of the snapshot whose last beat is accepted at this
+     edge.
+
+Acceptance
+  ``w_ready`` is high in the cycle after edge n if and only if all of these
+  hold.
+
+  * The top is out of reset, that is n is at least j + 3 for the last reset.
+  * Fewer than four responses are owed at edge n.
+  * If the framing after edge n holds 63 + L sample beats and L - 1 error
+    beats, so that the next snapshot beat would be a last beat, then no
+    response is owed at edge n, and the sequencer is free at edge n + 1
+    with no preset slot (item 1 or 2) due there.
+
+  So a last beat is accepted only where its slot can start at once, and
+  every packet accepted before a last beat has been answered before that
+  slot starts. Other beats are accepted at the full rate while responses are
+  few. A beat accepted at edge n counts as owing its response at edge n, so
+  a packet accepted at edge n keeps the last beat out at edge n + 1.
+
+Settings
+  A packet accepted at edge A changes the settings from edge A + 1. Each slot
+  takes the step, freeze mask and leakage shift in force at the edge at which
+  it starts and keeps them to its end. So a packet applies to every snapshot
+  whose last beat is accepted after the packet, and to none before.
+
+Throughput
+  With back-to-back snapshots and no packets, a last beat is accepted every
+  96 cycles. The 67 + L beats of the next snapshot need fewer than 96 cycles,
+  so the rate is one snapshot every 96 cycles.
+
+Reset
+-----
+
+``rst_n`` is sampled at every rising edge. Let k be the first edge at which it
+is low and j the first edge after k at which it is high again (j is k + 1 for
+a one-cycle reset). The top registers ``rst_n`` twice near the north edge and
+holds its internal reset for one more cycle, and each slice registers the
+top's reset once more.
+
+=============================================  ===========================
+Effect                                         Edges
+=============================================  ===========================
+``w_ready`` low                                from k + 2 to j + 2
+``e_valid`` low                                from k + 2 until the first
+                                               preset write
+top registers cleared                          k + 2 to j + 2
+slice registers cleared                        k + 3 to j + 3
+default preset slot starts                     j + 2
+its first write sampled on the east link       j + 13
+first beat that can be accepted                j + 4
+=============================================  ===========================
+
+Beats accepted at edges k + 1 and k + 2 are discarded. Reset returns every
+setting to its default, ends the slot in flight, drops the responses still
+owed and the snapshot in progress, and frees both banks. A preset slot with
+the default values follows every reset, so the taps are always defined.
+Writes sampled on the east link at edges up to k + 2 are those of the slot
+that the reset ends, and none of that slot follows.
+
+Clocks and test
+---------------
+
+There is one clock, ``clk``, with no asynchronous clock and no crossing. Mode
+``func`` runs it at 1.0 GHz with ``scan_en`` low. Mode ``shift`` runs it at
+100 MHz with ``scan_en`` high. Scan is full mux-D scan with 20 chains, four
+in each slice and four in the top. The flow swaps flops for scan flops after
+the floorplan and stitches chains by location after the first global
+placement. Each top chain starts and ends on a register next to the north
+edge. ASAP7's scan flop has only an inverted output, so a chain may invert
+its data, and the shift test allows for it.
+
+Clock gates with a test enable on ``scan_en`` stop the datapath between
+slots, and gate the error bank, the sample window and the settings. A stage's
+clock runs while it holds or receives a valid slot cycle, so a slot drains
+fully and the outputs return to zero. Every clock gate's enable is forced on
+by its level's registered reset, so the synchronous reset reaches every
+register.
+
+Memories
+--------
+
+The block uses 28 ``fakeregfile_128x64`` two-port memories (8.36 um by
+33.6 um, pins on the west edge on M4) behind the wrapper ``sram_2p_128x64``.
+
+================  =====  =================================================
+Memory            Count  Organisation
+================  =====  =================================================
+snapshot buffer   4      two banks of two; one memory holds modes 0 to 2 and
+                         the other modes 3 to 5 of one sample beat a row
+                         (36 bits), row b for beat b
+tap memory        6 a    one an output mode; address 16i + (j mod 16); I in
+                  slice  bits 23 to 0, Q in bits 47 to 24
+================  =====  =================================================
+
+Snapshots fill the banks in turn. The bank of the slot in progress gives the
+window beats, 15 a slice, while the other bank takes the next snapshot and
+gives the L beats of each slice's first window (its preload). A row is read
+only in a cycle after it was written. The memory's Liberty is typical only,
+so its paths carry a 10% derate, and timing that rests on it is an estimate.
+
+Pipeline and latency
+--------------------
+
+=====  ========================================================  =====
+Stage  Register                                                  Level
+=====  ========================================================  =====
+1      west input register                                       top
+2      quantizer register, error broadcast, slot controls        top
+3      error bank and slot start in the slice                    slice
+4      complex products                                          slice
+5      adder trees, tap read address                             slice
+6      step shift, tap read data                                 slice
+7      leakage term (final revision), taps carried (base)        slice
+8      tap sum, saturation, write data                           slice
+9      slice output register, taps rounded to 8 bits             slice
+10     east capture register                                     top
+11     east output register                                      top
+=====  ========================================================  =====
+
+Stage n of write 0 is loaded at edge T + n - 1, so the east output register
+drives write c from edge T + 10 + c and the FIR samples it at T + 11 + c.
+Of the 13-cycle bound, 2 cycles stay in reserve. The base revision keeps
+stage 7, so the leakage term changes no latency. A tap is read at stage 5
+and written at stage 8, and no tap is touched twice in a slot, so the
+read-modify-write needs no bypass. Consecutive slots read a tap 96 cycles
+after the earlier slot wrote it.
+
+Floorplan
+---------
+
+The die is a 1 : 1.6 rectangle with its long edges west and east. The first
+estimate is 170 um by 272 um (46,240 um2). A slice is 130 um wide and 62 um
+tall. Its cells are about 3,200 um2 at 53% utilization, where utilization is
+the standard-cell area, taps included, over the core less the memories and
+their halos. Its six memories take 1,685 um2.
+
+The four slices are stacked north to south with channels of at most 12 um.
+The top's west strip (about 24 um) holds the four snapshot memories in one
+column, one bank north of mid-height and one south, pins facing east, the
+west-link registers along the west edge, and the quantizer, decoder,
+streamer and sequencer between the memories and the slices. The east strip
+(about 8 um) holds the east capture and output registers. Rows in the strips
+and channels are short, so the top places its own well taps.
+
+In a slice, samples and errors enter on the west edge and taps leave on the
+east edge. The six tap memories stand in three back-to-back pairs, flush
+with the south edge, each with its pins facing its own tap update logic. The
+error bank, window and correlators lie west of and above the memories, and
+the output register along the east edge.
+
+The clock enters at the west edge at mid-height, between ``u_slice1`` and
+``u_slice2``. The top's tree balances its registers, its four memories and the
+four slice clock pins, using the insertion delay of the slice's timing view.
+Registers on port paths lie within 30 ps of the mean arrival.
+
+Power
+-----
+
+======  ==============================================================
+Level   Grid
+======  ==============================================================
+slice   M1 and M2 rails, M5 and M6 straps, pins on M6; M5 straps cross
+        each memory's M4 supply pins
+top     M1 and M2 rails and M5 and M6 straps in the strips and channels,
+        with M5 crossing each snapshot memory's M4 supply pins; M7 straps
+        onto the slices' M6 pins; M8 and M9 mesh
+======  ==============================================================
+
+Slice signals use M1 to M6 and top signals M1 to M7. M8 and M9 carry power
+only. The top is fed where the chip's bumps land, on a 50 um pitch for each
+rail, and the feed points are on each M9 strap under each bump pad. The 3%
+static IR drop is shared as 0.6% in the slice and 2.4% in the top, because
+the drops add and the top carries the whole die's current. Each memory counts
+at least 2 mW at 1.0 GHz.
+
+Budgets
+-------
+
+=================  =========================================================
+Budget             Figure
+=================  =========================================================
+latency            11 cycles, at most 13
+throughput         one snapshot every 96 cycles
+slice crossings    register to register; 400 ps in the slice, 600 ps in
+                   the top
+cells              about 26,000 a slice and 13,000 in the top, 117,000 in
+                   all, with 28 memories, in the final revision
+SLVT               at most 35% of the cells, at each level and in all
+utilization        53% in the final revision's slices at first placement
+IR drop            0.6% in the slice, 2.4% in the top
+=================  =========================================================
+
+Port budgets count from the mean clock arrival. West inputs and ``w_ready``
+have 400 ps, east outputs 450 ps, and the north pins 500 ps. Inputs are
+driven by ``BUFx4_ASAP7_75t_L``. Outputs see 4 fF on the west and north edges
+and 6 fF on the east edge. A slice input is registered next to its pin and a
+slice output comes straight from a register, so a crossing gives 600 ps to
+the top's wire and logic and 400 ps to the slice.
+
+Revisions
+---------
+
+The base revision is built and signed off first. The final revision adds
+tap leakage as the ECO ``leak``, an RTL patch in ``eco/leak/`` that make
+applies to a copy. It is implemented again on the base's outline, pins,
+macro places and power grid. The slice's input ``ctl_leak`` exists in the
+base, where the top ties it to off.
