@@ -1,0 +1,46 @@
+# Tool command lines
+
+# Threads for every tool run
+THREADS := 4
+
+# Synthesis
+SYNTH := gatesyn
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_CMD = $(SYNTH) $(SYNTH_SCRIPT)
+
+# Reference netlist for the equivalence check
+SYNTH_REF = $(SYNTH) ref --threads $(THREADS)
+
+# Placement and routing
+PNR := laypnr -threads $(THREADS) -no_splash -exit
+
+# Simulation
+SIM := poppy sim
+
+# Equivalence check
+EQUIV := eqcheck
+EQUIV_WALL_S := 900
+
+# Equivalence job for a netlist with stitched scan
+# $(1) reference, $(2) netlist, $(3) top, $(4) stages folder, $(5) report
+define equiv_job
+input_paths:
+  - ['$(1)', '$(1).boxes']
+  - ['$(2)', '$(1).boxes']
+verilog_design1_top: '$(3)'
+verilog_design2_top: '$(3)'
+liberty_files: [$(subst $(space),$(comma) ,$(strip $(EQUIV_LIBS)))]
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: ['clk']
+constants: {scan_en: 0}
+hints: ['$(4)']
+threads: $(THREADS)
+budget_wall_s: $(EQUIV_WALL_S)
+report_json: '$(5)'
+endef
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
