@@ -1,0 +1,33 @@
+{
+  "top": "lodos_tu",
+  "files": [
+    "rtl/lodos_pkg.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sram_2p_128x64.sv",
+    "rtl/slice_error_bank.sv",
+    "rtl/slice_window.sv",
+    "rtl/lodos_slice.sv",
+    "rtl/lodos_tu.sv"
+  ],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "lodos_tu_tb",
+    "files": ["tb/lodos_tu_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/lodos_model.py",
+  "macros": ["fakeregfile_128x64", "lodos_slice"],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/lodos_tu.tcl",
+    "sdc": ["constraints/lodos_tu_func.sdc"]
+  },
+  "goal": {"figure": "setup_slack_ns", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
