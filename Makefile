@@ -1,0 +1,157 @@
+# Lodos-TU build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+.PHONY: all ci synth-slice synth-top equiv-slice early-slice early-top function-slice function-top \
+        checks-slice checks-fail floorplan-check signoff signoff-slice signoff-top model FORCE
+
+all: synth-slice synth-top
+
+include tools/tools.mk
+
+export FLOW_HOME ?= /opt/orfs/flow
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+export THREADS
+
+BUILD := build
+SLICE_DIR := $(BUILD)/slice
+TOP_DIR := $(BUILD)/top
+
+# Read a list from a design description
+json_list = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))[sys.argv[2]]))' $(1) $(2))
+
+SLICE_RTL := $(call json_list,designs/lodos_slice.json,files)
+TOP_RTL := $(call json_list,design.json,files)
+
+SLICE_SDC := constraints/lodos_slice_func.sdc
+SLICE_SDC_FILES := $(wildcard constraints/lodos_slice_*.sdc)
+TOP_SDC := constraints/lodos_tu_func.sdc
+TOP_SDC_FILES := $(wildcard constraints/lodos_tu_*.sdc)
+
+# Rewrite a hash file only when the content of its inputs changes
+# A stage depends on the hash file, so it runs again on changed content and never on a new date alone.
+define hashed
+$(1): FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; echo "inputs changed: $$@"; fi
+endef
+
+# Slice synthesis
+SLICE_NETLIST := $(SLICE_DIR)/synth/lodos_slice.v
+$(eval $(call hashed,$(SLICE_DIR)/synth.sha,$(SLICE_RTL) $(SLICE_SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk))
+
+$(SLICE_NETLIST): $(SLICE_DIR)/synth.sha
+	@echo "synthesis: lodos_slice"
+	@rm -rf $(@D) && mkdir -p $(@D)
+	$(SYNTH_CMD) top=lodos_slice out=$(@D) sdc=$(SLICE_SDC) threads=$(THREADS) "files=$(SLICE_RTL)" \
+	  > $(SLICE_DIR)/synth.log 2>&1 || { tail -30 $(SLICE_DIR)/synth.log; exit 1; }
+	@grep -h -E "^(cells|registers|area|worst slack)" $(@D)/results.txt
+	@cat $(@D)/flavours.txt
+
+synth-slice: $(SLICE_NETLIST)
+
+# Top synthesis, with the slice as a hardened block
+TOP_NETLIST := $(TOP_DIR)/synth/lodos_tu.v
+$(eval $(call hashed,$(TOP_DIR)/synth.sha,$(TOP_RTL) $(TOP_SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk))
+
+$(TOP_NETLIST): $(TOP_DIR)/synth.sha
+	@echo "synthesis: lodos_tu"
+	@rm -rf $(@D) && mkdir -p $(@D)
+	$(SYNTH_CMD) top=lodos_tu out=$(@D) sdc=$(TOP_SDC) threads=$(THREADS) blackbox=lodos_slice "files=$(TOP_RTL)" \
+	  > $(TOP_DIR)/synth.log 2>&1 || { tail -30 $(TOP_DIR)/synth.log; exit 1; }
+	@grep -h -E "^(cells|registers|area|worst slack)" $(@D)/results.txt
+	@cat $(@D)/flavours.txt
+
+synth-top: $(TOP_NETLIST)
+
+# Layout stages
+# flow/layout.mk reads SLICE_NETLIST, SLICE_SDC, TOP_NETLIST, TOP_SDC and the function hashed, builds under
+# $(SLICE_DIR)/layout and $(TOP_DIR)/layout, and names its placed results SLICE_PLACED_DEF and SLICE_PLACED_NETLIST.
+-include flow/layout.mk
+
+# Equivalence of the slice's placed netlist with its RTL
+# The checker refuses paths through symbolic links and inputs in its own folder, so it runs in the real folder with its inputs one level down.
+SLICE_EQUIV := $(SLICE_DIR)/equiv
+SLICE_PLACED_NETLIST ?= $(SLICE_DIR)/layout/placed.v
+EQUIV_LIBS = $(foreach vt,LVT RVT SLVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) \
+  $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+$(eval $(call hashed,$(SLICE_DIR)/equiv.sha,$(SLICE_RTL) $(SLICE_PLACED_NETLIST) tools/tools.mk tools/strip_ports.py))
+
+$(SLICE_EQUIV)/report.json: export EQUIV_JOB = $(call equiv_job,in/ref.v,in/net.v,lodos_slice,in/stages,report.json.new)
+$(SLICE_EQUIV)/report.json: $(SLICE_DIR)/equiv.sha
+	@echo "equivalence: lodos_slice placed netlist against its RTL"
+	@rm -rf $(@D) && mkdir -p $(@D)/in
+	$(SYNTH_REF) --top lodos_slice $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
+	  --findings $(@D)/in/ref.findings -o $(@D)/in/ref.v $(SLICE_RTL) > $(@D)/ref.log 2>&1 \
+	  || { tail -20 $(@D)/ref.log; exit 1; }
+	python3 tools/strip_ports.py --top lodos_slice --port scan_out $(SLICE_PLACED_NETLIST) $(@D)/in/net.v
+	cp -r $(SLICE_DIR)/synth/stages $(@D)/in/stages
+	printf '%s\n' "$$EQUIV_JOB" > $(@D)/job.yaml
+	cd $$(realpath $(@D)) && $(EQUIV) --config job.yaml > equiv.log 2>&1; status=$$?; \
+	  tail -5 equiv.log; if [ $$status -ne 0 ]; then echo "equivalence: exit $$status, not proved"; exit 1; fi
+	mv $(@D)/report.json.new $@
+
+equiv-slice: $(SLICE_EQUIV)/report.json
+
+# Early sign-off: constraints and taps before routing
+SLICE_PLACED_DEF ?= $(SLICE_DIR)/layout/placed.def
+
+early-slice: $(SLICE_PLACED_DEF)
+	signoff run signoff/lodos_slice.toml --early $(SLICE_PLACED_DEF) --out $(SLICE_DIR)/signoff_early
+
+early-top: $(TOP_NETLIST)
+	signoff run signoff/lodos_tu.toml --early $(TOP_NETLIST) --out $(TOP_DIR)/signoff_early
+
+# Function: lock, design and bench at each level
+function-slice:
+	signoff run signoff/lodos_slice.toml --only lock,design,bench --out $(SLICE_DIR)/signoff_function
+
+function-top:
+	signoff run signoff/lodos_tu.toml --only lock,design,bench --out $(TOP_DIR)/signoff_function
+
+# Placed slice: macros, supplies and cell legality
+checks-slice: $(SLICE_PLACED_DEF)
+	CHECK_DEF=$(SLICE_PLACED_DEF) $(PNR) tests/checks/check_placed.tcl
+
+# Show that the placement check fails on a damaged macro and a damaged supply
+checks-fail:
+	@for damage in macro supply; do \
+	  if CHECK_DAMAGE=$$damage CHECK_DEF=$(SLICE_PLACED_DEF) $(PNR) tests/checks/check_placed.tcl > /dev/null 2>&1; then \
+	    echo "checks-fail: a damaged $$damage passed"; exit 1; \
+	  else echo "checks-fail: a damaged $$damage failed, as it must"; fi; \
+	done
+
+floorplan-check: $(SLICE_PLACED_DEF)
+	python3 flow/check_floorplan.py lodos_slice
+
+# What CI runs, each step on its own so that one failure hides no other
+CI_STEPS := tools-check function-top function-slice synth-slice synth-top checks-slice equiv-slice \
+            early-slice early-top floorplan-check
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "ci: $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "ci: $$step FAILED"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Full sign-off of each level, slice first
+signoff: signoff-slice signoff-top
+
+signoff-slice:
+	signoff run signoff/lodos_slice.toml -j $(THREADS)
+
+signoff-top: signoff-slice
+	signoff run signoff/lodos_tu.toml -j $(THREADS)
+
+# Reference model checks
+model:
+	python3 model/check_model.py
+
+FORCE:
