@@ -41,6 +41,14 @@ budget_wall_s: $(EQUIV_WALL_S)
 report_json: '$(5)'
 endef
 
+# Stop at once on a tool that is missing
+.PHONY: tools-check
+tools-check:
+	@for tool in gatesyn laypnr poppy eqcheck; do \
+	  command -v $$tool >/dev/null || { echo "tools-check: $$tool is not installed"; exit 1; }; \
+	done
+	@echo "tools-check: all four tools found"
+
 empty :=
 space := $(empty) $(empty)
 comma := ,
