@@ -4,30 +4,75 @@
     "rtl/lodos_pkg.sv",
     "rtl/clock_gate.sv",
     "rtl/sram_2p_128x64.sv",
-    "rtl/slice_error_bank.sv",
+    "rtl/slice_saturating_add.sv",
+    "rtl/slice_round.sv",
+    "rtl/slice_control.sv",
     "rtl/slice_window.sv",
+    "rtl/slice_error_bank.sv",
+    "rtl/slice_correlator.sv",
+    "rtl/slice_tap_update.sv",
+    "rtl/slice_output.sv",
     "rtl/lodos_slice.sv",
+    "rtl/tu_reset.sv",
+    "rtl/tu_ingress.sv",
+    "rtl/tu_config.sv",
     "rtl/lodos_tu.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "lodos_tu_tb",
-    "files": ["tb/lodos_tu_tb.sv"],
+    "files": [
+      "tb/lodos_tu_ref_pkg.sv",
+      "tb/lodos_tu_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=packets",
+      "+test=preset_between",
+      "+test=packet_edges",
+      "+test=reset_idle",
+      "+test=reset_snapshot",
+      "+test=reset_update",
+      "+test=reset_preset",
+      "+test=malformed",
+      "+test=backpressure",
+      "+test=extremes"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/lodos_model.py",
-  "macros": ["fakeregfile_128x64", "lodos_slice"],
+  "macros": [
+    "fakeregfile_128x64",
+    "lodos_slice"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/lodos_tu.tcl",
-    "sdc": ["constraints/lodos_tu_func.sdc"]
+    "sdc": [
+      "constraints/lodos_tu_func.sdc"
+    ]
   },
-  "goal": {"figure": "setup_slack_ns", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "goal": {
+    "figure": "setup_slack_ns",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
