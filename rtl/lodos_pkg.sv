@@ -42,4 +42,14 @@ package lodos_pkg;
   localparam logic [23:0] DEFAULT_PRESET_I = 24'h400000;
   localparam logic [23:0] DEFAULT_PRESET_Q = 24'h000000;
 
+  // Slice datapath widths
+  localparam int SAMPLE_BITS = 6;
+  localparam int ERROR_BITS = 5;
+  localparam int GRADIENT_BITS = 14;
+  localparam int DELTA_BITS = 22;
+  localparam int TAP_BITS = 24;
+  localparam int ROUNDED_BITS = 8;
+  localparam int TAP_ADDRESS_BITS = 7;
+  localparam int CYCLE_BITS = 7;
+
 endpackage
