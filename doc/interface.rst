@@ -79,7 +79,8 @@ Port                 Dir    Bits   Edge    Contents
 ``ctl_step``         in     4      west    step shift K of the slot
 ``ctl_freeze``       in     36     west    freeze mask of the slot
 ``ctl_leak``         in     5      west    leakage shift S of the slot, 0 off
-``ctl_preset_tap``   in     6      west    preset tap P
+``ctl_preset_tap``   in     6      west    preset tap relative to the
+                                           slice's first tap, (P - 16s) mod 64
 ``ctl_preset_i``     in     24     west    preset I value
 ``ctl_preset_q``     in     24     west    preset Q value
 ``tap_valid``        out    1      east    a write is present
@@ -95,6 +96,12 @@ Slot
   The ``ctl_`` values sampled with ``ctl_start`` at edge U hold for the whole
   slot, even while the next slot enters the pipeline. For an update slot the
   error beat with ``err_lane`` = L - 1 is sampled at edge U too.
+
+Preset
+  A slice has no index of its own, so the top sends slice s the preset tap
+  as (P - 16s) mod 64. In update cycle c the slice writes the preset values
+  to output mode o = c mod 6 when the value it received equals
+  15 - (c div 6), and zero to every other tap.
 
 Errors
   Error beats 0 to L - 2 of a snapshot are sampled at edges before U. Each

@@ -21,9 +21,9 @@ Names and parameters
 ===================  ======================================================
 Item                 Value
 ===================  ======================================================
-``LANES`` (L)        4 correlation lanes a gradient; 3 to 5 are legal
-Sample beats         63 + L a snapshot (67), indexed b = 0 to 62 + L
-Error beats          L a snapshot (4), indexed k = 0 to L - 1
+``LANES`` (L)        5 correlation lanes a gradient; 3 to 5 are legal
+Sample beats         63 + L a snapshot (68), indexed b = 0 to 62 + L
+Error beats          L a snapshot (5), indexed k = 0 to L - 1
 Filters              36, filter (o, i) maps input mode i to output mode o
 Taps a filter        64, tap j = 0 to 63, 16 a slice
 Update cycles        96 a slot, c = 0 to 95

@@ -3,7 +3,7 @@
 package lodos_pkg;
 
   // Correlation lanes
-  localparam int LANES = 4;
+  localparam int LANES = 5;
 
   // Snapshot shape
   localparam int SAMPLE_BEATS = 63 + LANES;
