@@ -12,7 +12,7 @@ SYNTH_CMD = $(SYNTH) $(SYNTH_SCRIPT)
 SYNTH_REF = $(SYNTH) ref --threads $(THREADS)
 
 # Placement and routing
-PNR := laypnr -threads $(THREADS) -no_splash -exit
+PNR := laypnr -threads $(THREADS) -no_splash
 
 # Simulation
 SIM := poppy sim
