@@ -4,7 +4,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 .SUFFIXES:
-.PHONY: all ci synth-slice synth-top equiv-slice early-slice early-top function-slice function-top \
+.PHONY: all ci synth-slice synth-top place-slice equiv-slice early-slice early-top function-slice function-top \
         checks-slice checks-fail floorplan-check signoff signoff-slice signoff-top model FORCE
 
 all: synth-slice synth-top
@@ -16,8 +16,8 @@ export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 export THREADS
 
 BUILD := build
-SLICE_DIR := $(BUILD)/slice
-TOP_DIR := $(BUILD)/top
+SLICE_DIR := $(BUILD)/lodos_slice
+TOP_DIR := $(BUILD)/lodos_tu
 
 # Read a list from a design description
 json_list = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))[sys.argv[2]]))' $(1) $(2))
@@ -33,49 +33,74 @@ TOP_SDC_FILES := $(wildcard constraints/lodos_tu_*.sdc)
 # Rewrite a hash file only when the content of its inputs changes
 # A stage depends on the hash file, so it runs again on changed content and never on a new date alone.
 define hashed
-$(1): FORCE
+$(1): $(2) FORCE
 	@mkdir -p $$(@D)
 	@sha256sum $(2) > $$@.new
 	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; echo "inputs changed: $$@"; fi
 endef
 
+# Copy a result only when its content changed, so that later stages keep their dates
+define publish
+	@cmp -s $(1) $(2) || cp $(1) $(2)
+endef
+
 # Slice synthesis
-SLICE_NETLIST := $(SLICE_DIR)/synth/lodos_slice.v
+SLICE_NETLIST := $(SLICE_DIR)/synth.v
 $(eval $(call hashed,$(SLICE_DIR)/synth.sha,$(SLICE_RTL) $(SLICE_SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk))
 
-$(SLICE_NETLIST): $(SLICE_DIR)/synth.sha
+$(SLICE_DIR)/synth/lodos_slice.v: $(SLICE_DIR)/synth.sha
 	@echo "synthesis: lodos_slice"
 	@rm -rf $(@D) && mkdir -p $(@D)
 	$(SYNTH_CMD) top=lodos_slice out=$(@D) sdc=$(SLICE_SDC) threads=$(THREADS) "files=$(SLICE_RTL)" \
 	  > $(SLICE_DIR)/synth.log 2>&1 || { tail -30 $(SLICE_DIR)/synth.log; exit 1; }
 	@grep -h -E "^(cells|registers|area|worst slack)" $(@D)/results.txt
-	@cat $(@D)/flavours.txt
+	@grep -h slvt_share $(@D)/flavours.txt
+
+$(SLICE_NETLIST): $(SLICE_DIR)/synth/lodos_slice.v
+	$(call publish,$<,$@)
 
 synth-slice: $(SLICE_NETLIST)
 
 # Top synthesis, with the slice as a hardened block
-TOP_NETLIST := $(TOP_DIR)/synth/lodos_tu.v
+TOP_NETLIST := $(TOP_DIR)/synth.v
 $(eval $(call hashed,$(TOP_DIR)/synth.sha,$(TOP_RTL) $(TOP_SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk))
 
-$(TOP_NETLIST): $(TOP_DIR)/synth.sha
+$(TOP_DIR)/synth/lodos_tu.v: $(TOP_DIR)/synth.sha
 	@echo "synthesis: lodos_tu"
 	@rm -rf $(@D) && mkdir -p $(@D)
 	$(SYNTH_CMD) top=lodos_tu out=$(@D) sdc=$(TOP_SDC) threads=$(THREADS) blackbox=lodos_slice "files=$(TOP_RTL)" \
 	  > $(TOP_DIR)/synth.log 2>&1 || { tail -30 $(TOP_DIR)/synth.log; exit 1; }
 	@grep -h -E "^(cells|registers|area|worst slack)" $(@D)/results.txt
-	@cat $(@D)/flavours.txt
+	@grep -h slvt_share $(@D)/flavours.txt
+
+$(TOP_NETLIST): $(TOP_DIR)/synth/lodos_tu.v
+	$(call publish,$<,$@)
 
 synth-top: $(TOP_NETLIST)
 
-# Layout stages
-# flow/layout.mk reads SLICE_NETLIST, SLICE_SDC, TOP_NETLIST, TOP_SDC and the function hashed, builds under
-# $(SLICE_DIR)/layout and $(TOP_DIR)/layout, and names its placed results SLICE_PLACED_DEF and SLICE_PLACED_NETLIST.
+# Layout stages, from the floorplan to detailed placement
+LAYOUT_BUILD := $(BUILD)
+LAYOUT_THREADS := $(THREADS)
+NETLIST_lodos_slice := $(SLICE_NETLIST)
+NETLIST_lodos_tu := $(TOP_NETLIST)
+SDC_lodos_slice := $(SLICE_SDC)
+SDC_lodos_tu := $(TOP_SDC)
 -include flow/layout.mk
+
+SLICE_PLACED := $(SLICE_DIR)/9_detail_place.odb
+SLICE_PLACED_DEF := $(SLICE_DIR)/9_detail_place.def
+SLICE_PLACED_NETLIST := $(SLICE_DIR)/9_detail_place.v
+
+place-slice: $(SLICE_PLACED)
+
+# Write the placed netlist for the equivalence check
+$(SLICE_PLACED_NETLIST): $(SLICE_PLACED)
+	echo 'write_verilog $@' | $(PNR) -db $< -exit /dev/stdin > $(SLICE_DIR)/placed_netlist.log 2>&1 \
+	  || { tail -20 $(SLICE_DIR)/placed_netlist.log; exit 1; }
 
 # Equivalence of the slice's placed netlist with its RTL
 # The checker refuses paths through symbolic links and inputs in its own folder, so it runs in the real folder with its inputs one level down.
 SLICE_EQUIV := $(SLICE_DIR)/equiv
-SLICE_PLACED_NETLIST ?= $(SLICE_DIR)/layout/placed.v
 EQUIV_LIBS = $(foreach vt,LVT RVT SLVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) \
   $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 $(eval $(call hashed,$(SLICE_DIR)/equiv.sha,$(SLICE_RTL) $(SLICE_PLACED_NETLIST) tools/tools.mk tools/strip_ports.py))
@@ -91,15 +116,13 @@ $(SLICE_EQUIV)/report.json: $(SLICE_DIR)/equiv.sha
 	cp -r $(SLICE_DIR)/synth/stages $(@D)/in/stages
 	printf '%s\n' "$$EQUIV_JOB" > $(@D)/job.yaml
 	cd $$(realpath $(@D)) && $(EQUIV) --config job.yaml > equiv.log 2>&1; status=$$?; \
-	  tail -5 equiv.log; if [ $$status -ne 0 ]; then echo "equivalence: exit $$status, not proved"; exit 1; fi
+	  tail -3 equiv.log; if [ $$status -ne 0 ]; then echo "equivalence: exit $$status, not proved"; exit 1; fi
 	mv $(@D)/report.json.new $@
 
 equiv-slice: $(SLICE_EQUIV)/report.json
 
 # Early sign-off: constraints and taps before routing
-SLICE_PLACED_DEF ?= $(SLICE_DIR)/layout/placed.def
-
-early-slice: $(SLICE_PLACED_DEF)
+early-slice: $(SLICE_PLACED)
 	signoff run signoff/lodos_slice.toml --early $(SLICE_PLACED_DEF) --out $(SLICE_DIR)/signoff_early
 
 early-top: $(TOP_NETLIST)
@@ -113,23 +136,23 @@ function-top:
 	signoff run signoff/lodos_tu.toml --only lock,design,bench --out $(TOP_DIR)/signoff_function
 
 # Placed slice: macros, supplies and cell legality
-checks-slice: $(SLICE_PLACED_DEF)
-	CHECK_DEF=$(SLICE_PLACED_DEF) $(PNR) tests/checks/check_placed.tcl
+checks-slice: $(SLICE_PLACED)
+	CHECK_DEF=$(SLICE_PLACED_DEF) $(PNR) -exit tests/checks/check_placed.tcl
 
 # Show that the placement check fails on a damaged macro and a damaged supply
-checks-fail:
+checks-fail: $(SLICE_PLACED)
 	@for damage in macro supply; do \
-	  if CHECK_DAMAGE=$$damage CHECK_DEF=$(SLICE_PLACED_DEF) $(PNR) tests/checks/check_placed.tcl > /dev/null 2>&1; then \
+	  if CHECK_DAMAGE=$$damage CHECK_DEF=$(SLICE_PLACED_DEF) $(PNR) -exit tests/checks/check_placed.tcl > /dev/null 2>&1; then \
 	    echo "checks-fail: a damaged $$damage passed"; exit 1; \
 	  else echo "checks-fail: a damaged $$damage failed, as it must"; fi; \
 	done
 
-floorplan-check: $(SLICE_PLACED_DEF)
-	python3 flow/check_floorplan.py lodos_slice
+# Placed slice against the floorplan and scan targets
+floorplan-check: $(SLICE_DIR)/placed.check
 
 # What CI runs, each step on its own so that one failure hides no other
-CI_STEPS := tools-check function-top function-slice synth-slice synth-top checks-slice equiv-slice \
-            early-slice early-top floorplan-check
+CI_STEPS := tools-check function-top function-slice synth-slice synth-top place-slice checks-slice checks-fail \
+            equiv-slice early-slice early-top floorplan-check
 
 ci:
 	@passed=0; failed=0; \

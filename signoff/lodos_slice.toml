@@ -3,9 +3,9 @@ include = "signoff/lodos_slice.limits.toml"
 design = "designs/lodos_slice.json"
 
 [files]
-synth = "build/slice/synth/lodos_slice.v"
-def = "build/slice/layout/final.def"
-gds = "build/slice/layout/final.gds"
+synth = "build/lodos_slice/synth.v"
+def = "build/lodos_slice/final.def"
+gds = "build/lodos_slice/final.gds"
 
 [[macro]]
 name = "fakeregfile_128x64"

@@ -3,9 +3,9 @@ include = "signoff/lodos_tu.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/top/synth/lodos_tu.v"
-def = "build/top/layout/final.def"
-gds = "build/top/layout/final.gds"
+synth = "build/lodos_tu/synth.v"
+def = "build/lodos_tu/final.def"
+gds = "build/lodos_tu/final.gds"
 
 [[macro]]
 name = "fakeregfile_128x64"
@@ -13,9 +13,9 @@ model = ["views/fakeregfile_128x64.v"]
 
 [[macro]]
 name = "lodos_slice"
-lef = "build/slice/views/lodos_slice.lef"
-gds = "build/slice/views/lodos_slice.gds"
-lib = { slow = "build/slice/views/lodos_slice_slow.lib", typical = "build/slice/views/lodos_slice_typical.lib", fast = "build/slice/views/lodos_slice_fast.lib" }
+lef = "build/lodos_slice/lodos_slice.lef"
+gds = "build/lodos_slice/final.gds"
+lib = { slow = "build/lodos_slice/lodos_slice_slow.lib", typical = "build/lodos_slice/lodos_slice_typical.lib", fast = "build/lodos_slice/lodos_slice_fast.lib" }
 
 [[mode]]
 name = "func"
