@@ -59,7 +59,7 @@ module lodos_tu
   logic [3:0]              ctl_step;
   logic [35:0]             ctl_freeze;
   logic [4:0]              ctl_leak;
-  logic [5:0]              ctl_preset_tap;
+  logic [SLICES-1:0][5:0]  ctl_preset_tap;
   logic [23:0]             ctl_preset_i;
   logic [23:0]             ctl_preset_q;
   logic [SLICES-1:0]       tap_valid;
@@ -211,7 +211,7 @@ module lodos_tu
     .ctl_step(ctl_step),
     .ctl_freeze(ctl_freeze),
     .ctl_leak(ctl_leak),
-    .ctl_preset_tap(ctl_preset_tap),
+    .ctl_preset_tap(ctl_preset_tap[0]),
     .ctl_preset_i(ctl_preset_i),
     .ctl_preset_q(ctl_preset_q),
     .tap_valid(tap_valid[0]),
@@ -238,7 +238,7 @@ module lodos_tu
     .ctl_step(ctl_step),
     .ctl_freeze(ctl_freeze),
     .ctl_leak(ctl_leak),
-    .ctl_preset_tap(ctl_preset_tap),
+    .ctl_preset_tap(ctl_preset_tap[1]),
     .ctl_preset_i(ctl_preset_i),
     .ctl_preset_q(ctl_preset_q),
     .tap_valid(tap_valid[1]),
@@ -265,7 +265,7 @@ module lodos_tu
     .ctl_step(ctl_step),
     .ctl_freeze(ctl_freeze),
     .ctl_leak(ctl_leak),
-    .ctl_preset_tap(ctl_preset_tap),
+    .ctl_preset_tap(ctl_preset_tap[2]),
     .ctl_preset_i(ctl_preset_i),
     .ctl_preset_q(ctl_preset_q),
     .tap_valid(tap_valid[2]),
@@ -292,7 +292,7 @@ module lodos_tu
     .ctl_step(ctl_step),
     .ctl_freeze(ctl_freeze),
     .ctl_leak(ctl_leak),
-    .ctl_preset_tap(ctl_preset_tap),
+    .ctl_preset_tap(ctl_preset_tap[3]),
     .ctl_preset_i(ctl_preset_i),
     .ctl_preset_q(ctl_preset_q),
     .tap_valid(tap_valid[3]),

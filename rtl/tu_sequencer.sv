@@ -24,7 +24,7 @@ module tu_sequencer
   output logic [3:0]  ctl_step,
   output logic [35:0] ctl_freeze,
   output logic [4:0]  ctl_leak,
-  output logic [5:0]  ctl_preset_tap,
+  output logic [SLICES-1:0][5:0] ctl_preset_tap,
   output logic [23:0] ctl_preset_i,
   output logic [23:0] ctl_preset_q,
   output logic        response_valid,
@@ -111,13 +111,16 @@ module tu_sequencer
     .gated_clk(values_clk)
   );
 
+  // Send each slice the preset tap relative to its first tap, (P - 16s) mod 64
   always_ff @(posedge values_clk) begin
     if (!reset_n | take_default) begin
-      ctl_preset_tap <= DEFAULT_PRESET_TAP;
+      for (int slice = 0; slice < SLICES; slice++)
+        ctl_preset_tap[slice] <= DEFAULT_PRESET_TAP - 6'(16 * slice);
       ctl_preset_i <= DEFAULT_PRESET_I;
       ctl_preset_q <= DEFAULT_PRESET_Q;
     end else begin
-      ctl_preset_tap <= head_preset_tap;
+      for (int slice = 0; slice < SLICES; slice++)
+        ctl_preset_tap[slice] <= head_preset_tap - 6'(16 * slice);
       ctl_preset_i <= head_preset_i;
       ctl_preset_q <= head_preset_q;
     end
