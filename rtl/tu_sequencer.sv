@@ -50,7 +50,8 @@ module tu_sequencer
   logic [19:0]                delay_data [RESPONSE_STAGES];
 
   // Pick the first thing that applies
-  assign free = reset_n & (busy_count == 7'd0);
+  // Leave the reset out of the choice, since every register it feeds is cleared by it
+  assign free = busy_count == 7'd0;
   assign take_preset = free & preset_due;
   assign take_default = free & !preset_due & default_pending;
   assign take_response = free & !preset_due & !default_pending & (queue_count != 3'd0);
