@@ -1,0 +1,142 @@
+Lodos-TU design review
+======================
+
+The plan was reviewed before design work by reviewers who had taken no part
+in it and read only the requirements and the plan. A second review worked
+further cases through the plan. Each row gives the failing case, its
+severity, the fix now in the specification (*Lodos-TU specification*), and
+the test or run that covers it. Testbench runs are named by their plusargs.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A preset packet between back-to-back snapshots N and N + 1. The
+       admission rule let N + 1's last beat in 97 cycles after N's, into
+       the east cycles that the preset's 96 writes need.
+     - Serious
+     - A last beat is accepted only with no response owed and the
+       sequencer free. A preset's slot follows its response at once, so
+       the next last beat waits 96 more cycles.
+     - ``+test=preset_between``
+   * - DR-2
+     - A step packet, then ``rst_n`` held low with no traffic. No enable
+       opens the settings' clock gate, so the step survives reset, and
+       gated stages stay unknown at power-up.
+     - Serious
+     - Every clock gate's enable is forced on by its level's registered
+       reset.
+     - ``+test=reset_idle``; the four-state reset simulation
+   * - DR-3
+     - Lane count and the 53% start taken from the base leave the final
+       revision at about 126,000 cells and 57% in the frozen outline.
+     - Serious
+     - The first synthesis counts the final revision (the base times 1.08
+       until the leakage patch exists), and the lane count and outline are
+       set on it.
+     - The trial netlist record in ``runs/``
+   * - DR-4
+     - ``rst_n`` falls in mid-update. Through the registered reset,
+       ``e_valid`` stays high and ``w_ready`` accepts beats for two or
+       three cycles. Gating both with ``rst_n`` directly leaves about
+       20 ps.
+     - Serious
+     - The specification states the reset's effect in edges at the pins.
+       Beats accepted before ``w_ready`` falls are discarded.
+     - ``+test=reset_snapshot``, ``+test=reset_update``,
+       ``+test=reset_preset``
+   * - DR-5
+     - With the slot start taken at the slice, the rate fell to one
+       snapshot in 99 cycles, and a packet one cycle after a last beat
+       applied or not depending on the slice.
+     - Minor
+     - A slot starts at the edge that accepts its last beat, a packet
+       applies to every snapshot whose last beat is accepted after it, and
+       the settings travel with the slot.
+     - ``+test=packet_edges``; ``FIGURE snapshot_interval_cycles`` of
+       ``+test=workload``
+   * - DR-6
+     - A preload of L - 1 beats left the fourth beat of each slice's first
+       window about five cycles late under back-to-back snapshots.
+     - Minor
+     - Each slice preloads all L beats of its next first window from the
+       bank being filled.
+     - ``+test=workload``, every tap of every slot checked
+   * - DR-7
+     - A 155 um die with 135 um slices left 2.3 um for the top's strips.
+     - Serious
+     - A first estimate of 170 um by 272 um, a west strip of about 24 um
+       and an east strip of about 8 um, and taps placed by the project's
+       own script.
+     - The first floorplan and placement, with the floorplan check
+   * - DR-8
+     - One feed point a bump leaves about 3.1% drop at the top, over its
+       share.
+     - Serious
+     - A feed point on each M9 strap under each bump pad on a 50 um pitch,
+       and the 3% shared as 0.6% in the slice and 2.4% in the top.
+     - Sign-off's ir check at both levels in the first full pass
+   * - DR-9
+     - A top grid of M7 straps and an M8 and M9 mesh reaches neither the
+       top's rows nor its four memories.
+     - Serious
+     - M1 and M2 rails and M5 and M6 straps in the top's strips and
+       channels, with M5 crossing each memory's M4 supply pins.
+     - CI's unconnected-supply check, sign-off's grid and macros checks
+
+Clarifications of the first review, each now stated in the specification:
+a preset writes frozen filters too, a dropped snapshot draws exactly one
+response, responses wait in a queue of four and ``w_ready`` falls while it is
+full, reset drops the responses still owed, the streamer reads only rows
+written in an earlier cycle, a stage's clock runs while it holds or receives
+a valid slot cycle, each top chain starts and ends next to the north edge, and
+the slice's scan and clock ports are not registered at its pins.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R2-1
+     - After an idle period a preset packet is accepted at edge 1000 and
+       a last beat is offered at 1001. The old rule counted only slots, so
+       the beat was accepted and the preset had no room.
+     - Serious
+     - A beat accepted at edge n owes its response from edge n, and a last
+       beat needs no response owed, so the beat waits until the preset's
+       response is issued and its slot has run.
+     - ``+test=preset_between``
+   * - R2-2
+     - 67 sample beats and 3 error beats, then a correct snapshot. Whether
+       the correct snapshot's first beat starts it or is dropped was open.
+     - Serious
+     - After an order error, beats are dropped until a sample beat follows
+       an error beat, and that beat starts the next snapshot, even when it
+       exposed the error. A reset leaves the framing ready for a sample
+       beat.
+     - ``+test=malformed``, ``+test=reset_snapshot``
+   * - R2-3
+     - ``rst_n`` low at one edge in mid-update. The top leaves reset one
+       cycle before the slices, so the east capture register takes a last
+       valid tap after ``e_valid`` has fallen.
+     - Serious
+     - The top's internal reset is stretched by one cycle, so the east
+       capture register is still in reset at the edge that clears the
+       slice outputs.
+     - ``+test=reset_update`` with a one-cycle reset
