@@ -16,6 +16,11 @@
     "rtl/tu_reset.sv",
     "rtl/tu_ingress.sv",
     "rtl/tu_config.sv",
+    "rtl/tu_quantizer.sv",
+    "rtl/tu_snapshot_buffer.sv",
+    "rtl/tu_streamer.sv",
+    "rtl/tu_sequencer.sv",
+    "rtl/tu_east_merge.sv",
     "rtl/lodos_tu.sv"
   ],
   "inc": [],
