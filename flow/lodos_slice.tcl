@@ -1,0 +1,50 @@
+# Slice layout settings
+
+# Floorplan
+set site asap7sc7p5t
+set die_height 62.1
+set core_margin 1.08
+set target_utilization 0.53
+set final_growth 1.08
+set placement_growth 1.04
+
+# Memories
+set memory_master fakeregfile_128x64
+set memory_halo 1.08
+set memory_pin_halo 2.16
+
+# Pins and layers
+set signal_layers M2-M6
+set top_routing_layer M6
+set pin_layer M4
+
+# Power grid
+set grid_pin_layer M6
+set m5_strap_pitch 5.4
+set m6_strap_pitch 5.4
+set memory_strap_pitch 1.92
+
+# Taps
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Scan
+set scan_chains 4
+set scan_chain_order west_to_east
+set scan_port_first 0
+set scan_strip_width 10
+
+# Placement
+set north_registers {}
+set placement_density 0.62
+
+# Blocks read as abstracts
+set block_lefs {}
+set block_libs {}
+
+# Cells that repair must not add: thin drives, flops without a scan twin, clock gates
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* SDF* ICG*}
+
+# Targets held by check_floorplan.py
+set utilization_limits {0.45 0.58}
+set pin_sides {west clk rst_n scan_en scan_in smp_ err_ ctl_ east tap_ scan_out}

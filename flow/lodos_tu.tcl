@@ -1,0 +1,63 @@
+# Top layout settings
+
+# Floorplan
+set site asap7sc7p5t
+set core_margin 1.08
+set aspect_ratio 1.6
+set west_strip 24
+set east_strip 8
+set slice_count 4
+set max_channel 12
+set final_growth 1.08
+set placement_growth 1.04
+
+# Slices and snapshot memories
+set block_master lodos_slice
+set memory_master fakeregfile_128x64
+set memory_halo 1.08
+set memory_pin_halo 2.16
+set memory_x 6.0
+set memory_spacing 2.16
+set bank_gap 4.32
+
+# Pins and layers
+set signal_layers M2-M7
+set top_routing_layer M7
+set pin_layer M4
+set north_pin_layer M5
+set slice_chains 4
+
+# Power grid
+set grid_pin_layer M9
+set m5_strap_pitch 5.4
+set m6_strap_pitch 5.4
+set m7_strap_pitch 5.4
+set mesh_pitch 10.0
+set memory_strap_pitch 1.92
+
+# Taps
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Scan
+set scan_chains 4
+set scan_chain_order north_loop
+set scan_port_first 16
+set scan_strip_width 4
+
+# Placement
+set north_registers {u_reset.* u_east_merge.e_valid* u_east_merge.e_kind* u_east_merge.e_index*}
+set placement_density 0.5
+
+# Blocks read as abstracts
+set slice_dir [file join [file dirname $run_dir] lodos_slice]
+set block_lefs [list $slice_dir/lodos_slice.lef]
+set block_libs [list $slice_dir/lodos_slice_placed.lib]
+
+# Cells that repair must not add: thin drives, flops without a scan twin, clock gates
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* SDF* ICG*}
+
+# Targets held by check_floorplan.py
+set utilization_limits {0.05 0.70}
+set pin_sides {west clk w_ east e_ north rst_n scan_en scan_in scan_out}
+set scan_end_reach 20
