@@ -135,6 +135,7 @@ if {$scan_chain_order == "west_to_east"} {
 set strip [ord::microns_to_dbu $scan_strip_width]
 set chain_file [open $run_dir/scan_chains.txt w]
 puts $chain_file "# Scan chains in shift order, from the flop next to scan_in to the one that drives scan_out"
+puts $chain_file "# Each flop shifts in the inverse of its SI, so the data inverts once a flop"
 set scan_enable [$block findNet scan_en]
 
 for {set chain 0} {$chain < $scan_chains} {incr chain} {

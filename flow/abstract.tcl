@@ -6,5 +6,6 @@ set_wire_values
 estimate_parasitics -placement
 
 # The top reads the placed slice through these two views
-write_abstract_lef -bloat_occupied_layers $run_dir/lodos_slice.lef
-write_timing_model -library_name lodos_slice $run_dir/lodos_slice_placed.lib
+file mkdir $run_dir/abstract
+write_abstract_lef -bloat_occupied_layers $run_dir/abstract/lodos_slice.lef
+write_timing_model -library_name lodos_slice $run_dir/abstract/lodos_slice_placed.lib

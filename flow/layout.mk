@@ -106,8 +106,12 @@ $(eval $(call layout_level,lodos_slice))
 $(eval $(call layout_level,lodos_tu))
 
 # Abstract and timing view of the placed slice, for the top
+# A view is copied only when it changed, so that a slice run that leaves the views as they were does not rerun the top.
 $(SLICE_ABSTRACT) &: $(LAYOUT_BUILD)/lodos_slice/9_detail_place.odb flow/abstract.tcl flow/setup.tcl flow/lodos_slice.tcl
 	$(call layout_stage,lodos_slice,abstract)
+	@for view in $(SLICE_ABSTRACT); do \
+	  cmp -s $(LAYOUT_BUILD)/lodos_slice/abstract/$$(basename $$view) $$view || cp $(LAYOUT_BUILD)/lodos_slice/abstract/$$(basename $$view) $$view; \
+	done
 
 .PHONY: place
 place: place-lodos_slice place-lodos_tu
