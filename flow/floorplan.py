@@ -52,12 +52,17 @@ def slice_outline(settings, area, macro_size):
     tap_width = SITE_WIDTH
     rows = round(core_height / ROW_HEIGHT)
 
-    # Grow the core until the cells and their taps fill the target share.
-    core_width = 20.0
-    for _ in range(50):
+    # Grow the core until the cells and their taps fill the target share,
+    # unless the outline is frozen
+    frozen = settings.get("frozen_die_width")
+    core_width = float(frozen) - 2 * margin if frozen else 20.0
+    for _ in range(1 if frozen else 50):
         taps = rows * (core_width / float(settings["tap_distance"]) + 2 + 2 * pairs) * tap_width * ROW_HEIGHT
         free = (area + taps) / float(settings["target_utilization"])
-        core_width = snap_up((free + blocked) / core_height, 2 * SITE_WIDTH)
+        if not frozen:
+            core_width = snap_up((free + blocked) / core_height, 2 * SITE_WIDTH)
+    free = core_width * core_height - blocked
+    print("floorplan: %.1f%% expected at first placement" % (100 * (area + taps) / free))
     die_width = round(core_width + 2 * margin, 3)
     return {
         "die": [0.0, 0.0, die_width, die_height],

@@ -8,6 +8,9 @@ set target_utilization 0.53
 set final_growth 1.08
 set placement_growth 1.04
 
+# Set once the final revision's first placement fixes the outline
+set frozen_die_width {}
+
 # Memories
 set memory_master fakeregfile_128x64
 set memory_halo 1.08
