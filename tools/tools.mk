@@ -52,3 +52,6 @@ tools-check:
 empty :=
 space := $(empty) $(empty)
 comma := ,
+
+# Simulator command of the project's check scripts, which fill in {files} and {top}
+SIM_CHECK = $(SIM) -f {files} --top {top}
