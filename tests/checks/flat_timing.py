@@ -1,0 +1,209 @@
+#!/usr/bin/env python3
+"""Flat timing of the top with its slices"""
+
+import argparse
+import os
+import re
+import shlex
+import subprocess
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+ROOT = os.path.normpath(os.path.join(HERE, "..", ".."))
+LEVELS = ("lodos_tu", "lodos_slice")
+CORNERS = ("slow", "fast")
+SKEW_LIMIT_PS = 30.0
+
+# Late delays of the damaged slack check are this many times longer, so that setup fails
+DAMAGE_DERATE = 3.0
+
+
+def log(text):
+    print("flat_timing: " + text, flush=True)
+
+
+def stop(text):
+    log("FAIL " + text)
+    log("verdict FAIL")
+    sys.exit(1)
+
+
+def run(command, environment, log_path, timeout):
+    """Run the router's timer and return its lines"""
+    env = dict(os.environ)
+    env.update(environment)
+    try:
+        with open(log_path, "w") as handle:
+            result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, env=env, cwd=ROOT,
+                                    timeout=timeout)
+    except subprocess.TimeoutExpired:
+        stop("%s ran past %d s" % (os.path.basename(log_path), timeout))
+    with open(log_path) as handle:
+        lines = handle.read().splitlines()
+    if result.returncode != 0:
+        stop("%s exited %d:\n%s" % (os.path.basename(log_path), result.returncode, "\n".join(lines[-12:])))
+    return lines
+
+
+def parasitics(args, pnr, out, placed_only):
+    """Netlists and SPEF of both levels: extracted where each level has them, else estimated from placement"""
+    chosen = {}
+    for level in LEVELS:
+        final = os.path.join(args.signoff_dir, level, "layout", "final.v")
+        spefs = {corner: os.path.join(args.signoff_dir, level, "parasitics", corner + ".spef") for corner in CORNERS}
+        if not placed_only and os.path.isfile(final) and all(os.path.isfile(path) for path in spefs.values()):
+            chosen[level] = {"netlist": final, "spef": spefs, "source": "extracted"}
+            continue
+        database = os.path.join(args.build, level, "9_detail_place.odb")
+        if not os.path.isfile(database):
+            stop("%s has neither extracted parasitics under %s nor a placed database %s" %
+                 (level, args.signoff_dir, database))
+        prefix = os.path.join(out, level)
+        log("%s: no extracted parasitics, estimating them from %s" % (level, database))
+        run(pnr + [os.path.join(HERE, "estimate_spef.tcl")],
+            {"FLAT_DATABASE": database, "FLAT_OUT_PREFIX": prefix, "PLATFORM_DIR": args.platform},
+            prefix + "_estimate.log", args.timeout)
+        chosen[level] = {"netlist": prefix + ".v", "spef": {corner: "%s_%s.spef" % (prefix, corner) for corner in CORNERS},
+                         "source": "estimated"}
+    for level in LEVELS:
+        log("%s: %s parasitics, netlist %s" % (level, chosen[level]["source"], chosen[level]["netlist"]))
+    return chosen
+
+
+def constraints(args, mode, out):
+    sdc = os.path.join(ROOT, "constraints", "lodos_tu_%s.sdc" % mode)
+    if not os.path.isfile(sdc):
+        stop("no constraints %s" % sdc)
+    if not args.damage or args.check == "clocks":
+        return sdc
+    damaged = os.path.join(out, "damaged_%s.sdc" % mode)
+    with open(damaged, "w") as handle:
+        handle.write("source %s\nset_timing_derate -late -cell_delay %.1f\n" % (sdc, DAMAGE_DERATE))
+    log("damage: %s with every late cell delay times %.1f" % (os.path.basename(sdc), DAMAGE_DERATE))
+    return damaged
+
+
+def session(args, pnr, chosen, check, mode, corners, tree, out):
+    environment = {
+        "PLATFORM_DIR": args.platform,
+        "FLAT_MODE": mode,
+        "FLAT_CHECK": check,
+        "FLAT_CORNERS": " ".join(corners),
+        "FLAT_REPORTS": out,
+        "FLAT_SDC": constraints(args, mode, out),
+        "FLAT_CLOCK_TREE": "1" if tree else "0",
+        "FLAT_TOP_NETLIST": chosen["lodos_tu"]["netlist"],
+        "FLAT_SLICE_NETLIST": chosen["lodos_slice"]["netlist"],
+    }
+    for corner in CORNERS:
+        environment["FLAT_TOP_SPEF_" + corner] = chosen["lodos_tu"]["spef"][corner]
+        environment["FLAT_SLICE_SPEF_" + corner] = chosen["lodos_slice"]["spef"][corner]
+    log("%s, mode %s, corners %s" % (check, mode, " ".join(corners)))
+    name = "%s_%s_%s.log" % (check, mode, "_".join(corners))
+    return [line for line in run(pnr + [os.path.join(HERE, "flat_timing.tcl")], environment,
+                                 os.path.join(out, name), args.timeout) if line.startswith("flat: ")]
+
+
+def check_slack(args, pnr, chosen, tree, out):
+    failures = 0
+    results = 0
+    log("%-6s %-5s %-6s %10s %12s" % ("mode", "corner", "check", "worst ps", "total ps"))
+    for mode in args.modes:
+        for line in session(args, pnr, chosen, "slack", mode, CORNERS, tree, out):
+            match = re.fullmatch(r"flat: result (\S+) (\S+) (\S+) worst_ps (\S+) tns_ps (\S+)", line)
+            if not match:
+                continue
+            results += 1
+            worst = float(match.group(4))
+            total = float(match.group(5))
+            verdict = "ok  " if worst >= 0 else "FAIL"
+            failures += worst < 0
+            log("%-6s %-5s %-6s %10.1f %12.1f  %s" % (match.group(1), match.group(2), match.group(3), worst, total,
+                                                    verdict))
+    if results != 4 * len(args.modes):
+        stop("%d of %d results read" % (results, 4 * len(args.modes)))
+    log("paths in %s/<mode>_<corner>_<check>.rpt" % out)
+    return failures
+
+
+def check_clocks(args, pnr, chosen, tree, out):
+    if not tree:
+        stop("no clock tree in these netlists, so clock arrival can't be measured")
+    failures = 0
+    for mode in args.modes:
+        for corner in CORNERS:
+            registers = []
+            levels = {}
+            for line in session(args, pnr, chosen, "clocks", mode, [corner], tree, out):
+                fields = line.split()
+                if fields[1] == "port_register":
+                    registers.append((fields[5], fields[4], float(fields[6])))
+                elif fields[1] == "level_arrival":
+                    levels[fields[4]] = (int(fields[5]), float(fields[6]))
+            if "top" not in levels or len(levels) != 5 or not registers:
+                stop("mode %s, corner %s: no arrivals read" % (mode, corner))
+            count = sum(number for number, _ in levels.values())
+            mean = sum(number * time for number, time in levels.values()) / count
+            log("mode %s, corner %s: mean arrival %.1f ps over %d registers" % (mode, corner, mean, count))
+
+            # Port registers against the mean
+            worst = max(registers, key=lambda item: abs(item[2] - mean))
+            outside = [item for item in registers if abs(item[2] - mean) > SKEW_LIMIT_PS]
+            verdict = "FAIL" if outside else "ok  "
+            log("%s %d port registers, worst %s (%s) at %+.1f ps" %
+                (verdict, len(registers), worst[0], worst[1], worst[2] - mean))
+            for name, kind, time in sorted(outside, key=lambda item: -abs(item[2] - mean))[:10]:
+                log("     %s (%s) at %+.1f ps" % (name, kind, time - mean))
+            failures += bool(outside)
+
+            # Insertion delay of each slice against the top's own registers
+            top_mean = levels["top"][1]
+            for level in sorted(name for name in levels if name != "top"):
+                offset = levels[level][1] - top_mean
+                verdict = "FAIL" if abs(offset) > SKEW_LIMIT_PS else "ok  "
+                failures += abs(offset) > SKEW_LIMIT_PS
+                log("%s %s registers at %+.1f ps from the top's (%d registers)" %
+                    (verdict, level, offset, levels[level][0]))
+    return failures
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Time the top and its four slices flat.")
+    parser.add_argument("--check", choices=("slack", "clocks"), default="slack")
+    parser.add_argument("--pnr", required=True, help="command of the router's timer")
+    parser.add_argument("--platform", required=True, help="the kit's platform folder")
+    parser.add_argument("--build", default=os.path.join(ROOT, "build"), help="folder of each level's layout")
+    parser.add_argument("--signoff-dir", default=os.path.join(ROOT, "build", "signoff"),
+                        help="folder of the sign-off runs, whose final netlists and SPEF are used where present")
+    parser.add_argument("--modes", nargs="+", default=["func", "shift"])
+    parser.add_argument("--out", required=True, help="work folder")
+    parser.add_argument("--timeout", type=int, default=900)
+    parser.add_argument("--damage", action="store_true",
+                        help="slack: multiply every late cell delay; clocks: take the placed netlists as if a tree were built")
+    args = parser.parse_args()
+
+    out = os.path.abspath(args.out)
+    os.makedirs(out, exist_ok=True)
+    pnr = shlex.split(args.pnr) + ["-exit"]
+    # The damaged clock check propagates the clock through the placed netlists' unbuffered clock net
+    damage_clocks = args.damage and args.check == "clocks"
+    chosen = parasitics(args, pnr, out, damage_clocks)
+    tree = all(chosen[level]["source"] == "extracted" for level in LEVELS)
+    if damage_clocks:
+        log("damage: clocks propagated through the placed netlists, which have no tree")
+        tree = True
+    elif not tree:
+        log("note: placed netlists with estimated parasitics and ideal clocks, so these figures are estimates")
+
+    failures = check_slack(args, pnr, chosen, tree, out) if args.check == "slack" else \
+        check_clocks(args, pnr, chosen, tree, out)
+    if failures:
+        log("%d misses" % failures)
+        log("verdict FAIL")
+        return 1
+    log("verdict PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,123 @@
+# Flat timing of the top with its four slices
+
+set platform $::env(PLATFORM_DIR)
+set mode $::env(FLAT_MODE)
+set check $::env(FLAT_CHECK)
+set report_dir $::env(FLAT_REPORTS)
+set slices {u_slice0 u_slice1 u_slice2 u_slice3}
+set corners $::env(FLAT_CORNERS)
+puts "flat: $check in mode $mode at corners $corners"
+
+# Read technology, cells and the register file
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeregfile_128x64.lef
+
+# Read the libraries of both corners
+set corner_tags {slow SS fast FF}
+define_corners {*}$corners
+foreach corner $corners {
+  set tag [dict get $corner_tags $corner]
+  foreach vt {LVT RVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+      read_liberty -corner $corner [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_2*] 0]
+    }
+  }
+  read_liberty -corner $corner $platform/lib/NLDM/fakeregfile_128x64.lib
+}
+
+# Link the top with the slice's own netlist in place of its abstract
+read_verilog $::env(FLAT_SLICE_NETLIST)
+read_verilog $::env(FLAT_TOP_NETLIST)
+link_design -hier lodos_tu
+puts "flat: linked [llength [get_cells -hierarchical *]] instances"
+
+# Read the parasitics of each level, the slice's once for each instance
+proc read_parasitics {} {
+  global corners slices
+  foreach corner $corners {
+    read_spef -corner $corner $::env(FLAT_TOP_SPEF_$corner)
+    foreach slice $slices {
+      read_spef -corner $corner -path $slice $::env(FLAT_SLICE_SPEF_$corner)
+    }
+  }
+}
+read_parasitics
+
+# Read the mode's constraints, then the parasitics again for the loads that they set
+set ::clock_tree_built $::env(FLAT_CLOCK_TREE)
+read_sdc $::env(FLAT_SDC)
+read_parasitics
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# Setup and hold at each corner
+if {$check eq "slack"} {
+  foreach scene [sta::scenes] {
+    set corner [$scene name]
+    foreach side {max min} name {setup hold} {
+      set worst [expr {[sta::worst_slack_scene $scene $side] * 1e12}]
+      set total [expr {[sta::total_negative_slack_scene_cmd $scene $side] * 1e12}]
+      puts [format "flat: result %s %s %s worst_ps %.1f tns_ps %.1f" $mode $corner $name $worst $total]
+      report_checks -path_delay $side -scenes $corner -format end -group_path_count 20 \
+        > $report_dir/${mode}_${corner}_$name.rpt
+      report_checks -path_delay $side -scenes $corner -group_path_count 3 >> $report_dir/${mode}_${corner}_$name.rpt
+    }
+  }
+  exit 0
+}
+
+# Clock arrival at every register, midway between early and late
+# Memories and clock gates are no registers of the tree, so they are left out.
+set arrivals {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set master [get_property [$pin instance] ref_name]
+  if {[string match ICG* $master] || [string match fakeregfile* $master]} {
+    continue
+  }
+  set early [get_property $pin arrival_min_rise]
+  set late [get_property $pin arrival_max_rise]
+  dict set arrivals [get_property [$pin instance] full_name] [expr {($early + $late) / 2}]
+}
+
+# Registers on port paths, from the timer's paths to and from the ports
+set port_registers {}
+set inputs [get_ports {w_* rst_n scan_en scan_in*}]
+set outputs [get_ports {w_ready e_* scan_out*}]
+foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+                -unique_paths_to_endpoint] {
+  set name [get_property [[$path endpoint] instance] full_name]
+  if {[dict exists $arrivals $name]} {
+    dict set port_registers $name input
+  }
+}
+foreach path [find_timing_paths -to $outputs -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+                -unique_paths_to_endpoint] {
+  set name [get_property [[$path startpoint] instance] full_name]
+  if {[dict exists $arrivals $name]} {
+    dict set port_registers $name output
+  }
+}
+
+# Print each port register, and the mean arrival of each level
+dict for {name kind} $port_registers {
+  puts [format "flat: port_register %s %s %s %s %.2f" $mode $corners $kind $name [dict get $arrivals $name]]
+}
+foreach level [concat top $slices] {
+  set total 0.0
+  set count 0
+  dict for {name time} $arrivals {
+    set owner [expr {[regexp {^(u_slice\d)/} $name -> slice] ? $slice : "top"}]
+    if {$owner eq $level} {
+      set total [expr {$total + $time}]
+      incr count
+    }
+  }
+  if {$count} {
+    puts [format "flat: level_arrival %s %s %s %d %.2f" $mode $corners $level $count [expr {$total / $count}]]
+  }
+}
+exit 0
