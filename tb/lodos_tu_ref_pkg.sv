@@ -18,13 +18,13 @@ package lodos_tu_ref_pkg;
   localparam int TYPE_PRESET = 3;
   localparam int TYPE_LEAKAGE = 4;
 
-  localparam int EAST_UPDATE = 1;
-  localparam int EAST_PRESET = 2;
-  localparam int EAST_RESPONSE = 3;
+  localparam logic [1:0] EAST_UPDATE = 2'd1;
+  localparam logic [1:0] EAST_PRESET = 2'd2;
+  localparam logic [1:0] EAST_RESPONSE = 2'd3;
 
-  localparam int STATUS_APPLIED = 0;
-  localparam int STATUS_UNKNOWN = 1;
-  localparam int STATUS_ORDER = 3;
+  localparam logic [3:0] STATUS_APPLIED = 4'd0;
+  localparam logic [3:0] STATUS_UNKNOWN = 4'd1;
+  localparam logic [3:0] STATUS_ORDER = 4'd3;
 
   localparam int DEFAULT_STEP = 8;
   localparam int DEFAULT_PRESET_TAP = 32;
@@ -361,7 +361,7 @@ package lodos_tu_ref_pkg;
       r.tag = beat[119:112];
       r.status = STATUS_UNKNOWN;
       r.preset = 0;
-      if (r.kind == KIND_PACKET) begin
+      if (int'(r.kind) == KIND_PACKET) begin
         case (int'(r.packet_type))
           TYPE_STEP: begin
             r.status = STATUS_APPLIED;
@@ -474,7 +474,7 @@ package lodos_tu_ref_pkg;
       free_at = n + SLOT_CYCLES;
     endfunction
 
-    function void plan_writes(longint n, int kind);
+    function void plan_writes(longint n, logic [1:0] kind);
       east_t value;
       int i;
       int j;
@@ -483,7 +483,7 @@ package lodos_tu_ref_pkg;
       for (int c = 0; c < SLOT_CYCLES; c++) begin
         value = '0;
         value.valid = 1;
-        value.kind = 2'(kind);
+        value.kind = kind;
         value.index = 7'(c);
         i = c % 6;
         for (int s = 0; s < 4; s++) begin

@@ -141,7 +141,7 @@ module lodos_tu_tb;
     if (reset_rise >= 0 && n == reset_rise + 4 && ready_sampled !== 1'b1)
       fail("reset table: w_ready low at edge j + 4");
     if (reset_rise >= 0 && n == reset_rise + 13) begin
-      if (seen.valid !== 1'b1 || seen.kind !== 2'(EAST_PRESET) || seen.index !== 7'd0)
+      if (seen.valid !== 1'b1 || seen.kind !== EAST_PRESET || seen.index !== 7'd0)
         fail($sformatf("reset table: no first preset write at edge j + 13, seen %s", describe(seen)));
       $display("test %s: reset from edge %0d to %0d, w_ready and e_valid checked edge by edge", test_name, reset_fall, reset_rise);
       resets_checked++;
@@ -172,7 +172,7 @@ module lodos_tu_tb;
     check_reset_table(edge_number, rst_n === 1'b1, w_ready, seen);
 
     // measure latency from the pins
-    if (model.known && seen.valid === 1'b1 && seen.kind === 2'(EAST_UPDATE) && seen.index === 7'd0) begin
+    if (model.known && seen.valid === 1'b1 && seen.kind === EAST_UPDATE && seen.index === 7'd0) begin
       first_writes.push_back(edge_number);
       if (last_beats.size() == 0) begin
         fail("a first update write with no last beat before it");
@@ -385,7 +385,7 @@ module lodos_tu_tb;
   task automatic test_workload();
     int count;
     reset_block(4);
-    push(step_packet(1));
+    push(step_packet(0));
     for (int s = 0; s < 16; s++) push_snapshot();
     wait_quiet();
     progress("16 back-to-back snapshots");
