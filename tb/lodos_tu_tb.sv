@@ -83,6 +83,7 @@ module lodos_tu_tb;
   int           resets_checked = 0;
 
   logic [127:0] staged[$];
+  int           preset_slice = 0;
 
   // Report a fault, and stop once there are too many to read
   function automatic void fail(string message);
@@ -278,7 +279,8 @@ module lodos_tu_tb;
   task automatic reset_block(int low_cycles);
     reset_request = low_cycles;
     @(observed);
-    while (reset_left > 0 || !model.in_reset) @(observed);
+    while (reset_left > 0 || reset_request > 0) @(observed);
+    cycles(2);
     while (model.in_reset) @(observed);
   endtask
 
@@ -351,8 +353,10 @@ module lodos_tu_tb;
     return packet(TYPE_PRESET, payload);
   endfunction
 
+  // Move each preset's tap P to the next slice, so that every slice takes preset values
   function automatic logic [127:0] random_preset_packet();
-    return preset_packet(rng.below(64), rng.below(1 << 24) - (1 << 23), rng.below(1 << 24) - (1 << 23));
+    preset_slice = (preset_slice + 1) % 4;
+    return preset_packet(16 * preset_slice + rng.below(16), rng.below(1 << 24) - (1 << 23), rng.below(1 << 24) - (1 << 23));
   endfunction
 
   function automatic logic [127:0] random_packet();
@@ -530,6 +534,19 @@ module lodos_tu_tb;
     push_snapshot();
     wait_quiet();
     progress("defaults checked: step 8, nothing frozen, preset at tap 32");
+
+    // reset again in the cycles just after rst_n rises
+    for (int gap = 0; gap < 5; gap++) begin
+      reset_request = 2;
+      @(observed);
+      while (reset_left > 0) @(observed);
+      cycles(gap);
+      reset_block(1 + gap % 2);
+      push_snapshot();
+      wait_quiet();
+    end
+    progress("resets that follow one another");
+    if (model.order_errors != 0) fail("a snapshot after a reset was cut");
   endtask
 
   task automatic test_reset_snapshot();
@@ -686,6 +703,42 @@ module lodos_tu_tb;
     if (model.full_queue_edges == 0) fail("the response queue never filled");
   endtask
 
+  // Mix every kind of traffic, with resets at random places
+  task automatic test_random();
+    int choice;
+    reset_block(1 + rng.below(4));
+    while (edge_number < 4000) begin
+      gap_percent = rng.below(3) == 0 ? rng.below(40) : 0;
+      choice = rng.below(100);
+      if (choice < 55) begin
+        stage_snapshot();
+        repeat (rng.below(3)) staged.insert(rng.below(SNAPSHOT_BEATS), random_packet());
+        push_staged();
+      end else if (choice < 63) begin
+        repeat (rng.below(SNAPSHOT_BEATS + 2)) push(rng.below(4) == 0 ? error_beat() : sample_beat());
+      end else if (choice < 78) begin
+        repeat (1 + rng.below(6)) push(random_packet());
+      end else if (choice < 88) begin
+        push_idle(1 + rng.below(120));
+      end else if (choice < 94) begin
+        wait_sent();
+        cycles(rng.below(200));
+        reset_block(1 + rng.below(4));
+      end else begin
+        stage_snapshot();
+        foreach (staged[b]) push(staged[b], b == 40 ? 6 : 0);
+        marked.delete(6);
+        wait_mark(6);
+        reset_block(1 + rng.below(3));
+      end
+      wait_sent();
+    end
+    gap_percent = 0;
+    push_snapshot();
+    wait_quiet();
+    progress("random traffic");
+  endtask
+
   // Samples of one sign a mode and errors of one sign an output mode
   function automatic void push_extreme_snapshot(bit same_sign_q, bit flip);
     logic [71:0] samples;
@@ -785,6 +838,7 @@ module lodos_tu_tb;
       "malformed": test_malformed();
       "backpressure": test_backpressure();
       "extremes": test_extremes();
+      "random": test_random();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     cycles(20);
