@@ -24,6 +24,7 @@ package lodos_tu_ref_pkg;
 
   localparam logic [3:0] STATUS_APPLIED = 4'd0;
   localparam logic [3:0] STATUS_UNKNOWN = 4'd1;
+  localparam logic [3:0] STATUS_RANGE = 4'd2;
   localparam logic [3:0] STATUS_ORDER = 4'd3;
 
   localparam int DEFAULT_STEP = 8;
@@ -104,6 +105,9 @@ package lodos_tu_ref_pkg;
 
   class lodos_tu_ref;
 
+    // the final revision adds tap leakage
+    bit final_revision;
+
     // rst_n sampled at edges n to n - 3
     bit rst_seen[4];
     bit known;
@@ -113,6 +117,8 @@ package lodos_tu_ref_pkg;
     int         step;
     logic [35:0] freeze;
     int         pending_step;
+    int         leak;
+    int         pending_leak;
     bit         freeze_changed;
     logic [35:0] pending_freeze;
 
@@ -159,7 +165,8 @@ package lodos_tu_ref_pkg;
     int     discarded_beats;
     string  fault;
 
-    function new();
+    function new(bit with_leakage);
+      final_revision = with_leakage;
       foreach (rst_seen[d]) rst_seen[d] = 1;
       known = 0;
       in_reset = 0;
@@ -179,6 +186,8 @@ package lodos_tu_ref_pkg;
       step = DEFAULT_STEP;
       freeze = '0;
       pending_step = -1;
+      leak = 0;
+      pending_leak = -1;
       freeze_changed = 0;
       pending_freeze = '0;
       nsamp = 0;
@@ -256,8 +265,10 @@ package lodos_tu_ref_pkg;
 
       // packets change the settings from the next edge
       if (pending_step >= 0) step = pending_step;
+      if (pending_leak >= 0) leak = pending_leak;
       if (freeze_changed) freeze = pending_freeze;
       pending_step = -1;
+      pending_leak = -1;
       freeze_changed = 0;
 
       ready = predict_ready(n);
@@ -379,6 +390,16 @@ package lodos_tu_ref_pkg;
             r.preset_q = int'($signed(beat[47:24]));
             r.preset_i = int'($signed(beat[23:0]));
           end
+          TYPE_LEAKAGE: begin
+            if (!final_revision) begin
+              r.status = STATUS_UNKNOWN;
+            end else if (beat[4:0] == 0 || (beat[4:0] >= 10 && beat[4:0] <= 17)) begin
+              r.status = STATUS_APPLIED;
+              pending_leak = int'(beat[4:0]);
+            end else begin
+              r.status = STATUS_RANGE;
+            end
+          end
           default: r.status = STATUS_UNKNOWN;
         endcase
       end
@@ -462,6 +483,10 @@ package lodos_tu_ref_pkg;
         end
         sum_i = tap_i[o][i][j] + ((gradient_i <<< 8) >>> step);
         sum_q = tap_q[o][i][j] + ((gradient_q <<< 8) >>> step);
+        if (leak != 0) begin
+          sum_i -= tap_i[o][i][j] >>> leak;
+          sum_q -= tap_q[o][i][j] >>> leak;
+        end
         if (sum_i != sat24(sum_i)) saturations++;
         if (sum_q != sat24(sum_q)) saturations++;
         tap_i[o][i][j] = sat24(sum_i);

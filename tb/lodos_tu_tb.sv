@@ -124,7 +124,7 @@ module lodos_tu_tb;
   endfunction
 
   // Check the reset table from the raw pins
-  function automatic void check_reset_table(longint n, bit rst_sampled, bit ready_sampled, east_t seen);
+  function automatic void check_reset_table(longint n, bit rst_sampled, logic ready_sampled, east_t seen);
     if (!rst_sampled && rst_before) begin
       reset_fall = n;
       reset_rise = -1;
@@ -445,6 +445,24 @@ module lodos_tu_tb;
     push_snapshot();
     wait_quiet();
     progress("two presets in a row and packets inside a snapshot");
+
+    // leakage shifts, answered as unknown in the base revision
+    push(step_packet(2));
+    push(packet(TYPE_LEAKAGE, 112'd10));
+    push_snapshot();
+    push(packet(TYPE_LEAKAGE, 112'd17));
+    push_snapshot();
+    push(packet(TYPE_LEAKAGE, 112'd9));
+    push(packet(TYPE_LEAKAGE, 112'd18));
+    push(packet(TYPE_LEAKAGE, 112'd31 | (112'(rng.wide()) << 5)));
+    push_snapshot();
+    push(packet(TYPE_LEAKAGE, 112'd13));
+    push(freeze_packet(36'(rng.wide())));
+    push_snapshot();
+    push(packet(TYPE_LEAKAGE, 112'd0));
+    push_snapshot();
+    wait_quiet();
+    progress("leakage shifts in and out of range");
   endtask
 
   task automatic test_preset_between();
@@ -807,10 +825,11 @@ module lodos_tu_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     rng = new(longint'(seed));
-    model = new();
-    $display("test %s: seed %0d, clock period %0.3f ns, %0d lanes", test_name, seed, period_ns, LANES);
+    model = new($test$plusargs("final_revision"));
     reset_left = 4;
     @(posedge clk);
+    $display("test %s: seed %0d, clock period %0.3f ns, %0d lanes, %s revision", test_name, seed, period_ns, LANES,
+             model.final_revision ? "final" : "base");
     forever begin
       @(negedge clk);
       observe();
@@ -847,8 +866,8 @@ module lodos_tu_tb;
       if (latency_seen < 0) fail("no update write was seen");
       $display("FIGURE latency_cycles %0d", latency_seen);
     end
-    $display("test %s: %0d cycles, %0d beats accepted, %0d writes and %0d responses checked, %0d order errors, %0d faults",
-             test_name, cycles_checked, beats_accepted, writes_checked, responses_checked, model.order_errors, errors);
+    $display("test %s: %0d cycles, %0d beats accepted, %0d resets, %0d writes and %0d responses checked, %0d order errors, %0d faults",
+             test_name, cycles_checked, beats_accepted, resets_checked, writes_checked, responses_checked, model.order_errors, errors);
     if (errors == 0 && writes_checked > 0) begin
       $display("BENCH PASS");
     end else begin
