@@ -812,7 +812,30 @@ module lodos_tu_tb;
     push_extreme_snapshot(0, 0);
     wait_quiet();
     progress("presets at the ends of the range");
+
+    // Set the low 15 bits of each preset value just below or at the rounding point,
+    // then move every tap by exactly 1, so that each preset bit shows in the rounding
+    push(step_packet(8));
+    for (int s = 0; s < 8; s++) begin
+      push(preset_packet(16 * (s % 4) + rng.below(16),
+                         (rng.below(255) - 128) * 65536 + (s < 4 ? 32767 : 32768),
+                         (rng.below(255) - 128) * 65536 + (s < 4 ? 32767 : 32768)));
+      push_unit_snapshot(s < 4 ? 8'sd8 : -8'sd8);
+    end
+    wait_quiet();
+    progress("preset values bit by bit");
   endtask
+
+  // Every sample 1 + 0j and one error lane of e + ej, which moves every tap by the sign of e at step 8
+  function automatic void push_unit_snapshot(logic [7:0] error);
+    logic [71:0] samples;
+    logic [95:0] errors_of;
+    for (int m = 0; m < 6; m++) samples[12 * m +: 12] = 12'd1;
+    for (int o = 0; o < 6; o++) errors_of[16 * o +: 16] = {error, error};
+    repeat (SAMPLE_BEATS) push(sample_beat_of(samples));
+    push(error_beat_of(errors_of));
+    repeat (LANES - 1) push(error_beat_of('0));
+  endfunction
 
   // Clock
   initial begin
