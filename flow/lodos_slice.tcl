@@ -9,7 +9,7 @@ set final_growth 1.08
 set placement_growth 1.04
 
 # Set once the final revision's first placement fixes the outline
-set frozen_die_width {}
+set frozen_die_width 148.392
 
 # Memories
 set memory_master fakeregfile_128x64
