@@ -152,13 +152,11 @@ package lodos_tu_ref_pkg;
     bit     last_beat;
     bit     update_started;
     bit     preset_started;
-    longint slot_start;
     int     owed_at_edge;
 
     // counters
     int     update_slots;
     int     preset_slots;
-    int     responses;
     int     order_errors;
     int     saturations;
     int     full_queue_edges;
@@ -174,7 +172,6 @@ package lodos_tu_ref_pkg;
       fault = "";
       update_slots = 0;
       preset_slots = 0;
-      responses = 0;
       order_errors = 0;
       saturations = 0;
       full_queue_edges = 0;
@@ -200,7 +197,6 @@ package lodos_tu_ref_pkg;
       last_beat = 0;
       update_started = 0;
       preset_started = 0;
-      slot_start = -1;
       owed_at_edge = 0;
     endfunction
 
@@ -243,9 +239,11 @@ package lodos_tu_ref_pkg;
       update_started = 0;
       preset_started = 0;
 
+      // count the beats accepted at edges k + 1 and k + 2
+      if (accepted && (!rst_seen[1] || !rst_seen[2] || !rst_seen[3])) discarded_beats++;
+
       // top registers cleared from k + 2 to j + 2
       if (!rst_seen[2] || !rst_seen[3]) begin
-        if (accepted) discarded_beats++;
         known = 1;
         in_reset = 1;
         clear_state();
@@ -433,7 +431,6 @@ package lodos_tu_ref_pkg;
       value.data[15:12] = r.status;
       value.data[19:16] = r.kind;
       schedule(n + LATENCY, value);
-      responses++;
       free_at = n + 1;
       if (r.preset) begin
         preset_due = 1;
@@ -456,7 +453,6 @@ package lodos_tu_ref_pkg;
       plan_writes(n, EAST_PRESET);
       preset_slots++;
       preset_started = 1;
-      slot_start = n;
       free_at = n + SLOT_CYCLES;
     endfunction
 
@@ -495,7 +491,6 @@ package lodos_tu_ref_pkg;
       plan_writes(n, EAST_UPDATE);
       update_slots++;
       update_started = 1;
-      slot_start = n;
       free_at = n + SLOT_CYCLES;
     endfunction
 

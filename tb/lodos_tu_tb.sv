@@ -889,8 +889,9 @@ module lodos_tu_tb;
       if (latency_seen < 0) fail("no update write was seen");
       $display("FIGURE latency_cycles %0d", latency_seen);
     end
-    $display("test %s: %0d cycles, %0d beats accepted, %0d resets, %0d writes and %0d responses checked, %0d order errors, %0d faults",
-             test_name, cycles_checked, beats_accepted, resets_checked, writes_checked, responses_checked, model.order_errors, errors);
+    $display("test %s: %0d cycles, %0d beats accepted, %0d resets with %0d beats discarded, %0d writes and %0d responses checked, %0d order errors, %0d faults",
+             test_name, cycles_checked, beats_accepted, resets_checked, model.discarded_beats, writes_checked, responses_checked,
+             model.order_errors, errors);
     if (errors == 0 && writes_checked > 0) begin
       $display("BENCH PASS");
     end else begin
