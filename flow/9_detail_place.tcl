@@ -5,6 +5,9 @@ load_stage 8_scan_stitch
 set_wire_values
 set_dont_use $dont_use
 
+# Put a buffer on every port, so that no port meets logic directly
+buffer_ports -inputs -outputs
+
 # Buffer scan_en and the new chain nets, win back the setup time that the
 # chains' loads took, then legalize
 estimate_parasitics -placement

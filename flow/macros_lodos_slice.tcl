@@ -16,8 +16,16 @@ set gap [expr {($core_ux - $core_lx - 3 * $pair_width) / 4.0}]
 # Put the pins on M4 tracks, which lie on a 0.048 um pitch.
 set memory_y [snap $core_ly 0.048]
 
+# Put each pair on the site grid where an M5 track runs on the west memory's
+# pin edge. At other offsets the router drops vias onto a track just inside
+# the edge, next to the memory's own M4 supply rails, and leaves spacing
+# faults there.
+set pair_grid 0.432
+set pair_offset 0.108
+
 for {set pair 0} {$pair < 3} {incr pair} {
-  set pair_x [snap [expr {$core_lx + ($pair + 1) * $gap + $pair * $pair_width}] 0.054]
+  set pair_x [expr {$core_lx + ($pair + 1) * $gap + $pair * $pair_width}]
+  set pair_x [expr {[snap [expr {$pair_x - $pair_offset}] $pair_grid] + $pair_offset}]
   set west [lindex $memories [expr {2 * $pair}]]
   set east [lindex $memories [expr {2 * $pair + 1}]]
   place_macro -macro_name [$west getName] -location [list $pair_x $memory_y] -orientation R0 -exact
