@@ -1,11 +1,31 @@
 # Slice abstract and timing view
 
 source [file dirname [info script]]/setup.tcl
-load_stage 9_detail_place
-set_wire_values
-estimate_parasitics -placement
+set ::clock_tree_built 1
+read_db $run_dir/final.odb
 
-# The top reads the placed slice through these two views
-file mkdir $run_dir/abstract
-write_abstract_lef -bloat_occupied_layers $run_dir/abstract/lodos_slice.lef
-write_timing_model -library_name lodos_slice $run_dir/abstract/lodos_slice_placed.lib
+# Read the constraints without their driving cells. A view counts the clock
+# port's driver into every arc, which would make the top's hold look better
+# than it is.
+set view_dir $run_dir/abstract
+file mkdir $view_dir
+foreach sdc [glob [file dirname $::env(SDC)]/${level}_*.sdc] {
+  set source [open $sdc]
+  set copy [open $view_dir/[file tail $sdc] w]
+  foreach line [split [read $source] \n] {
+    if {![string match *set_driving_cell* $line]} {
+      puts $copy $line
+    }
+  }
+  close $source
+  close $copy
+}
+read_sdc $view_dir/[file tail $::env(SDC)]
+read_spef $run_dir/final.spef
+
+# One corner a session, so that each view has its own corner's delays
+set corner [lindex $corners 0]
+write_timing_model -library_name ${level}_$corner $view_dir/${level}_$corner.lib
+if {$corner == "slow"} {
+  write_abstract_lef -bloat_occupied_layers $view_dir/$level.lef
+}

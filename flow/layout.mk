@@ -2,6 +2,7 @@
 
 PYTHON ?= python3
 OPENROAD ?= openroad
+KLAYOUT ?= klayout
 LAYOUT_BUILD ?= build
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LAYOUT_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
@@ -9,7 +10,8 @@ LAYOUT_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
               $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
               $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 
-LAYOUT_THREADS ?= 4
+# Pin the thread count of every layout run, so that results do not follow the machine's load
+LAYOUT_THREADS := 8
 
 NETLIST_lodos_slice ?= $(LAYOUT_BUILD)/lodos_slice/synth.v
 NETLIST_lodos_tu ?= $(LAYOUT_BUILD)/lodos_tu/synth.v
@@ -22,7 +24,10 @@ SDC_FILES_lodos_tu ?= $(wildcard constraints/lodos_tu_*.sdc)
 FLOORPLAN_FLAGS = $(if $(FINAL_NETLIST),--final)
 
 SLICE_BUILD = $(LAYOUT_BUILD)/lodos_slice
-SLICE_VIEWS = $(SLICE_BUILD)/lodos_slice.lef $(SLICE_BUILD)/lodos_slice_placed.lib
+SLICE_LIBS = $(foreach corner,slow typical fast,$(SLICE_BUILD)/lodos_slice_$(corner).lib)
+SLICE_VIEWS = $(SLICE_BUILD)/lodos_slice.lef $(SLICE_LIBS)
+SLICE_GDS = $(SLICE_BUILD)/final.gds
+GDS_CELLS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 # Views of the hardened slice that the top reads: $(1) is the level
 block_views = $(if $(filter lodos_tu,$(1)),$(SLICE_VIEWS))
@@ -31,7 +36,9 @@ block_lef = $(if $(filter lodos_tu,$(1)),$(SLICE_BUILD)/lodos_slice.lef)
 # Run one stage: $(1) is the level, $(2) the stage
 define layout_stage
 	@echo "layout: $(1) $(2)"
-	@$($(1)_RUN) $(PNR) flow/$(2).tcl > $($(1)_DIR)/$(2).log 2>&1 || { tail -n 30 $($(1)_DIR)/$(2).log; exit 1; }
+	@start=$$(date +%s); \
+	$($(1)_RUN) $(PNR) flow/$(2).tcl > $($(1)_DIR)/$(2).log 2>&1 || { tail -n 30 $($(1)_DIR)/$(2).log; exit 1; }; \
+	echo "layout: $(1) $(2) took $$(( $$(date +%s) - start )) s"
 endef
 
 # Rule of one stage: $(1) is the level, $(2) the stage, $(3) its inputs besides the level's scripts
@@ -70,6 +77,25 @@ $(call stage_rule,$(1),6_scan_swap,$(LAYOUT_BUILD)/$(1)/5_taps.odb)
 $(call stage_rule,$(1),7_global_place,$(LAYOUT_BUILD)/$(1)/6_scan_swap.odb $(SDC_FILES_$(1)))
 $(call stage_rule,$(1),8_scan_stitch,$(LAYOUT_BUILD)/$(1)/7_global_place.odb)
 $(call stage_rule,$(1),9_detail_place,$(LAYOUT_BUILD)/$(1)/8_scan_stitch.odb $(SDC_FILES_$(1)))
+$(call stage_rule,$(1),10_cts,$(LAYOUT_BUILD)/$(1)/9_detail_place.odb $(SDC_FILES_$(1)))
+$(call stage_rule,$(1),11_global_route,$(LAYOUT_BUILD)/$(1)/10_cts.odb $(SDC_FILES_$(1)))
+$(call stage_rule,$(1),12_detail_route,$(LAYOUT_BUILD)/$(1)/11_global_route.odb $(SDC_FILES_$(1)))
+$(call stage_rule,$(1),13_fill,$(LAYOUT_BUILD)/$(1)/12_detail_route.odb)
+$(call stage_rule,$(1),final,$(LAYOUT_BUILD)/$(1)/13_fill.odb $(SDC_FILES_$(1)))
+
+$(LAYOUT_BUILD)/$(1)/final.def $(LAYOUT_BUILD)/$(1)/final.v $(LAYOUT_BUILD)/$(1)/final.spef: $(LAYOUT_BUILD)/$(1)/final.odb
+
+# Merge the cells' layout into the routed design
+$(call hashed,$(LAYOUT_BUILD)/$(1)/gds.sha,$(LAYOUT_BUILD)/$(1)/final.def flow/merge_gds.py $(call block_views,$(1)) \
+  $(if $(filter lodos_tu,$(1)),$(SLICE_GDS)))
+$(LAYOUT_BUILD)/$(1)/final.gds: $(LAYOUT_BUILD)/$(1)/gds.sha
+	@echo "layout: $(1) GDS"
+	$(KLAYOUT) -zz -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd design=$(LAYOUT_BUILD)/$(1)/final.def -rd top=$(1) \
+	  -rd "lefs=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(LAYOUT_LEFS) $(call block_lef,$(1))" \
+	  -rd "gds=$(GDS_CELLS)" -rd "blocks=$(if $(filter lodos_tu,$(1)),$(SLICE_GDS))" -rd empty=fakeregfile_128x64 \
+	  -rd out=$$(@D)/merging.gds -r flow/merge_gds.py > $(LAYOUT_BUILD)/$(1)/gds.log 2>&1 || { tail -n 20 $(LAYOUT_BUILD)/$(1)/gds.log; exit 1; }
+	@tail -n 3 $(LAYOUT_BUILD)/$(1)/gds.log
+	@mv $$(@D)/merging.gds $$@
 
 $(1)_CHECK = $(PYTHON) flow/check_floorplan.py --settings flow/$(1).tcl --limits signoff/$(1).limits.toml \
   --lef $(LAYOUT_LEFS) $(call block_lef,$(1))
@@ -95,29 +121,41 @@ floorplan-check-fail-$(1): $(LAYOUT_BUILD)/$(1)/placed.check
 	  fi; \
 	done
 
-# Picture of the placed level
+# Pictures of the placed and the routed level
 $(LAYOUT_BUILD)/$(1)/layout.png: $(LAYOUT_BUILD)/$(1)/9_detail_place.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(LAYOUT_BUILD)/$(1)/9_detail_place.def PICTURE=$$@ \
 	  PICTURE_WIDTH=600 BLOCK_LEFS="$(call block_lef,$(1))" \
 	  $(OPENROAD) -no_init -exit flow/picture.tcl > $(LAYOUT_BUILD)/$(1)/picture.log 2>&1
 
-.PHONY: place-$(1)
+$(LAYOUT_BUILD)/$(1)/routed.png: $(LAYOUT_BUILD)/$(1)/final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(LAYOUT_BUILD)/$(1)/final.def PICTURE=$$@ \
+	  PICTURE_WIDTH=600 BLOCK_LEFS="$(call block_lef,$(1))" \
+	  $(OPENROAD) -no_init -exit flow/picture.tcl > $(LAYOUT_BUILD)/$(1)/routed_picture.log 2>&1
+
+.PHONY: place-$(1) route-$(1) layout-$(1)
 place-$(1): $(LAYOUT_BUILD)/$(1)/placed.check $(LAYOUT_BUILD)/$(1)/layout.png
+route-$(1): $(LAYOUT_BUILD)/$(1)/11_global_route.odb
+layout-$(1): $(LAYOUT_BUILD)/$(1)/final.gds $(LAYOUT_BUILD)/$(1)/routed.png
 endef
 
 $(eval $(call layout_level,lodos_slice))
 $(eval $(call layout_level,lodos_tu))
 
-# Abstract and timing view of the placed slice, for the top
-# A view is copied only when it changed, so that a slice run that leaves the views as they were does not rerun the top.
-$(eval $(call hashed,$(SLICE_BUILD)/views.sha,$(SLICE_BUILD)/9_detail_place.odb flow/abstract.tcl flow/setup.tcl \
-  flow/lodos_slice.tcl))
+# Views of the routed slice for the top: its abstract and a timing view for each corner
+$(eval $(call hashed,$(SLICE_BUILD)/views.sha,$(SLICE_BUILD)/final.odb $(SLICE_BUILD)/final.spef flow/abstract.tcl \
+  flow/setup.tcl flow/lodos_slice.tcl $(SDC_FILES_lodos_slice)))
 
 $(SLICE_VIEWS) &: $(SLICE_BUILD)/views.sha
-	$(call layout_stage,lodos_slice,abstract)
-	@for view in $(SLICE_VIEWS); do \
-	  cmp -s $(SLICE_BUILD)/abstract/$$(basename $$view) $$view || cp $(SLICE_BUILD)/abstract/$$(basename $$view) $$view; \
+	@mkdir -p $(SLICE_BUILD)/abstract
+	@for corner in slow typical fast; do \
+	  echo "layout: lodos_slice view at the $$corner corner"; \
+	  $(lodos_slice_RUN) CORNERS=$$corner $(PNR) flow/abstract.tcl > $(SLICE_BUILD)/abstract/$$corner.log 2>&1 \
+	    || { tail -n 30 $(SLICE_BUILD)/abstract/$$corner.log; exit 1; }; \
 	done
+	@cp $(foreach view,$(SLICE_VIEWS),$(SLICE_BUILD)/abstract/$(notdir $(view))) $(SLICE_BUILD)/
 
-.PHONY: place
+.PHONY: place route layout slice-views
 place: place-lodos_slice place-lodos_tu
+route: route-lodos_slice route-lodos_tu
+layout: layout-lodos_slice layout-lodos_tu
+slice-views: $(SLICE_VIEWS) $(SLICE_GDS)

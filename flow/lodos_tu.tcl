@@ -49,10 +49,36 @@ set scan_strip_width 4
 set north_registers {u_reset.* u_east_merge.e_valid* u_east_merge.e_kind* u_east_merge.e_index*}
 set placement_density 0.5
 
+# Clock tree
+# Memory clock pins join the tree once it is built, each memory on a leaf
+# buffer of its own.
+set memory_clock_pins {rclk wclk}
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_max_skew 30
+
+# Timing repair, in ps
+set setup_margin 10
+set hold_margin 15
+
+# Routing
+# Share of each layer that global routing keeps back for detailed routing.
+# The upper layers keep less, since their few free tracks over the memories
+# overflowed at the stock share. Global routing also works on its overflow
+# longer than by default, which stopped with a few tracks over.
+set routing_adjustments {M2 0.15 M3 0.1 M4 0.15 M5 0.1 M6 0.1 M7 0.1}
+set congestion_iterations 150
+
+# Filler cells of each threshold voltage, since every row keeps its implant
+set filler_cells {}
+foreach vt {L R SL} {
+  lappend filler_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+
 # Blocks read as abstracts
 set slice_dir [file join [file dirname $run_dir] lodos_slice]
 set block_lefs [list $slice_dir/lodos_slice.lef]
-set block_libs [list $slice_dir/lodos_slice_placed.lib]
+set block_libs [list $slice_dir/lodos_slice_@CORNER@.lib]
 
 # Cells that repair must not add: thin drives, flops without a scan twin, clock gates
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* SDF* ICG*}

@@ -18,15 +18,36 @@ foreach lef $block_lefs {
   read_lef $lef
 }
 
-# Read the slow corner
-foreach vt {LVT RVT SLVT} {
-  foreach group {AO INVBUF OA SIMPLE SEQ} {
-    read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_2*] 0]
-  }
+# Read the libraries of each corner: SS for slow, TT for typical and FF for
+# fast. The register file has a typical view only, which every corner takes.
+if {[info exists ::env(CORNERS)]} {
+  set corners $::env(CORNERS)
+} elseif {![info exists corners]} {
+  set corners slow
 }
-read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
-foreach lib $block_libs {
-  read_liberty $lib
+set corner_tags {slow SS typical TT fast FF}
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
+foreach corner $corners {
+  set tag [dict get $corner_tags $corner]
+  set files {}
+  foreach vt {LVT RVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+      lappend files [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_2*] 0]
+    }
+  }
+  lappend files $platform/lib/NLDM/fakeregfile_128x64.lib
+  foreach lib $block_libs {
+    lappend files [string map [list @CORNER@ $corner] $lib]
+  }
+  foreach file $files {
+    if {[llength $corners] > 1} {
+      read_liberty -corner $corner $file
+    } else {
+      read_liberty $file
+    }
+  }
 }
 
 proc load_stage {stage} {
@@ -55,4 +76,49 @@ proc set_wire_values {} {
   # Clock wires are estimated on M5, where the tree runs.
   set_wire_rc -clock -layer M5
   set_routing_layers -signal $signal_layers -clock M4-[lindex [split $signal_layers -] 1]
+}
+
+proc set_routing_adjustments {} {
+  global routing_adjustments
+  foreach {layer adjustment} $routing_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
+
+proc cell_count {} {
+  set cells 0
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} {
+      continue
+    }
+    incr cells
+    set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  }
+  return [list $cells $area]
+}
+
+# Write the worst slack and total negative slack of each corner, and the cells
+proc report_stage {stage} {
+  global run_dir
+  set report [open $run_dir/$stage.rpt w]
+  foreach scene [sta::scenes] {
+    set corner [$scene name]
+    foreach check {setup hold} side {max min} {
+      set worst [expr {[sta::worst_slack_scene $scene $side] * 1e12}]
+      set total [expr {[sta::total_negative_slack_scene_cmd $scene $side] * 1e12}]
+      puts $report [format "%s_%s_worst_ps %.1f" $corner $check $worst]
+      puts $report [format "%s_%s_tns_ps %.1f" $corner $check $total]
+    }
+  }
+  lassign [cell_count] cells area
+  puts $report "cells $cells"
+  puts $report [format "cell_area_um2 %.1f" $area]
+  close $report
+  puts [exec cat $run_dir/$stage.rpt]
+  report_checks -path_delay max -group_path_count 5 -format end > $run_dir/${stage}_paths.rpt
+  report_checks -path_delay max >> $run_dir/${stage}_paths.rpt
+  report_checks -path_delay min -group_path_count 5 -format end >> $run_dir/${stage}_paths.rpt
+  report_checks -path_delay min >> $run_dir/${stage}_paths.rpt
 }

@@ -1,0 +1,23 @@
+# Global route
+
+set corners {slow fast}
+source [file dirname [info script]]/setup.tcl
+set ::clock_tree_built 1
+load_stage 10_cts
+set_wire_values
+set_dont_use $dont_use
+
+# Route, repair on the routes' parasitics, then route the repaired design
+set_routing_adjustments
+global_route -congestion_iterations $congestion_iterations -congestion_report_file $run_dir/11_congestion_first.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+global_route -congestion_iterations $congestion_iterations -congestion_report_file $run_dir/11_congestion.rpt -verbose
+
+save_stage 11_global_route
+
+estimate_parasitics -global_routing
+report_stage 11_global_route

@@ -1,0 +1,21 @@
+# Final views
+
+set corners {slow fast}
+source [file dirname [info script]]/setup.tcl
+set ::clock_tree_built 1
+load_stage 13_fill
+
+# Write the database, DEF and netlist before extraction, which drops the
+# router's patches
+write_db $run_dir/final.odb
+write_def $run_dir/final.def
+write_verilog $run_dir/final.v
+puts "wrote $run_dir/final.odb, .def and .v"
+
+# Extract the routed wires and time both corners on them
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $run_dir/final.spef
+foreach corner $corners {
+  read_spef -corner $corner $run_dir/final.spef
+}
+report_stage final
