@@ -129,11 +129,14 @@ early-top: $(TOP_NETLIST)
 	signoff run signoff/lodos_tu.toml --early $(TOP_NETLIST) --out $(TOP_DIR)/signoff_early
 
 # Function: lock, design and bench at each level
+# The bench passes, so mutants and coverage run with it
+FUNCTION_CHECKS := lock,design,bench,coverage,mutants
+
 function-slice:
-	signoff run signoff/lodos_slice.toml --only lock,design,bench --out $(SLICE_DIR)/signoff_function
+	signoff run signoff/lodos_slice.toml --only $(FUNCTION_CHECKS) --out $(SLICE_DIR)/signoff_function
 
 function-top:
-	signoff run signoff/lodos_tu.toml --only lock,design,bench --out $(TOP_DIR)/signoff_function
+	signoff run signoff/lodos_tu.toml --only $(FUNCTION_CHECKS) --out $(TOP_DIR)/signoff_function
 
 # Placed slice: macros, supplies and cell legality
 checks-slice: $(SLICE_PLACED)
@@ -152,7 +155,7 @@ floorplan-check: $(SLICE_DIR)/placed.check
 
 # What CI runs, each step on its own so that one failure hides no other
 CI_STEPS := tools-check function-top function-slice synth-slice synth-top place-slice checks-slice checks-fail \
-            equiv-slice early-slice early-top floorplan-check
+            equiv-slice early-slice early-top floorplan-check floorplan-check-fail-lodos_slice model
 
 ci:
 	@passed=0; failed=0; \
@@ -172,6 +175,9 @@ signoff-slice:
 
 signoff-top: signoff-slice
 	signoff run signoff/lodos_tu.toml -j $(THREADS)
+
+# Checks beyond the sign-off
+include tests/checks/checks.mk
 
 # Reference model checks
 model:

@@ -56,7 +56,8 @@
       "+test=reset_preset",
       "+test=malformed",
       "+test=backpressure",
-      "+test=extremes"
+      "+test=extremes",
+      "+test=random +seed=3"
     ]
   },
   "spec": "doc/plan.rst",

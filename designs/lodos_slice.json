@@ -55,7 +55,8 @@
       "+test=reset_preset",
       "+test=malformed",
       "+test=backpressure",
-      "+test=extremes"
+      "+test=extremes",
+      "+test=random +seed=3"
     ]
   },
   "spec": "doc/plan.rst",
