@@ -38,6 +38,9 @@ foreach inst [$block getInsts] {
   $scan_flop rename $inst_name
   incr swapped
 }
+# Join the new flops to the supplies
+global_connect
+
 puts "scan: $swapped flops swapped, $left left as they were"
 if {$left > 0} {
   error "scan: $left flops have no scan twin"
