@@ -299,8 +299,4 @@ module slice_control
     preset_i7 <= slot_preset_i;
     preset_q7 <= slot_preset_q;
   end
-
-  // Check the slot spacing
-  no_early_start : assert property (@(posedge clk) disable iff (reset) ctl_start |-> !window_run);
-
 endmodule

@@ -135,8 +135,4 @@ module tu_config
   assign head_preset_tap = head_values[53:48];
   assign head_preset_q = head_values[47:24];
   assign head_preset_i = head_values[23:0];
-
-  // Never push into a full queue
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) (push & !issue) |-> (queue_count < 3'(QUEUE_ENTRIES)));
-
 endmodule

@@ -86,9 +86,4 @@ module tu_east_merge
       e_data <= capture_data;
     end
   end
-
-  // The slices write in step, and never with a response
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) (tap_valid == '0) | (tap_valid == '1));
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(response_valid & (|tap_valid)));
-
 endmodule

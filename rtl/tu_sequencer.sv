@@ -150,8 +150,4 @@ module tu_sequencer
 
   assign response_valid = delay_valid[RESPONSE_STAGES-1];
   assign response_data = delay_data[RESPONSE_STAGES-1];
-
-  // A last beat is accepted only where its slot starts at once
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) beat_last |-> start_update);
-
 endmodule

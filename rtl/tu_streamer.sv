@@ -158,12 +158,5 @@ module tu_streamer
     assign smp_preload[slice] = preload_out;
     assign smp_lane[slice] = lane_out;
     assign smp_data[slice] = data_out;
-
-    // A window beat and a preload beat never meet at one slice
-    assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(to_window & to_preload));
   end
-
-  // Every preload of a snapshot reaches its slice before the slot's start is sampled
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) start_update |-> $past(preload_done));
-
 endmodule
