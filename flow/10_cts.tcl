@@ -26,9 +26,13 @@ puts "clock: [llength $held] memory clock pins held off the tree"
 
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
 
-# Give each memory a leaf buffer of its own, fed from the nearest net of the
-# ungated tree that feeds leaf buffers, so that the memories are clocked with
-# the registers around them
+# Give each memory a clock buffer of its own, fed from a point of the ungated
+# tree that the clock reaches a set lead ahead of the registers' mean, so
+# that after the buffer and its wire the memories are clocked with the
+# registers. The point is chosen for a short wire and a late arrival, with
+# each micron of wire weighed as a few picoseconds. A feed from the leaf
+# level alone ran up to 100 um to the memories and clocked them about 100 ps
+# late.
 proc clock_cell {inst} {
   return [regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]
 }
@@ -38,47 +42,71 @@ proc center {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Walk the ungated tree through buffers and inverters, and list each upright
-# net that drives a leaf buffer, with the places of its leaf buffers
-proc leaf_parents {root} {
-  set parents {}
+proc output_of {inst} {
+  return [lindex [lmap term [$inst getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0]
+}
+
+proc arrival {inst term} {
+  return [get_property [get_pins [$inst getName]/[[$term getMTerm] getName]] arrival_max]
+}
+
+# Walk the ungated tree through buffers and inverters, and list the places
+# where each upright net can be tapped, its driver and its buffer loads, each
+# with the clock's arrival there
+proc tap_points {root} {
+  set points {}
   set queue [list [list $root 0]]
   while {[llength $queue] > 0} {
     set queue [lassign $queue entry]
     lassign $entry net inverted
-    set leaf_buffers {}
+    set driver {}
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver [$pin getInst]
+      }
+    }
+    set places {}
     foreach pin [$net getITerms] {
       set inst [$pin getInst]
       if {![$pin isInputSignal] || ![clock_cell $inst]} {
         continue
       }
-      set flip [string match *INV* [[$inst getMaster] getName]]
-      set output [lindex [lmap term [$inst getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0]
-      set next [$output getNet]
-      if {$next == "NULL"} {
-        continue
-      }
-      lappend queue [list $next [expr {$inverted ^ $flip}]]
-      foreach load [$next getITerms] {
-        if {[$load isInputSignal] && [string match SDFH* [[[$load getInst] getMaster] getName]]} {
-          lappend leaf_buffers $inst
-          break
-        }
+      lappend places [list [center $inst] [arrival $inst $pin]]
+      set output [output_of $inst]
+      if {[$output getNet] != "NULL"} {
+        lappend queue [list [$output getNet] [expr {$inverted ^ [string match *INV* [[$inst getMaster] getName]]}]]
       }
     }
-    if {[llength $leaf_buffers] > 0 && !$inverted} {
-      lappend parents [list $net $leaf_buffers]
+    if {$driver == {} || $inverted} {
+      continue
+    }
+    lappend places [list [center $driver] [arrival $driver [output_of $driver]]]
+    foreach place $places {
+      lappend points [list $net {*}$place]
     }
   }
-  return $parents
+  return $points
 }
 
-set parents {}
-foreach root [lsort -unique [lmap entry $held {lindex $entry 1}]] {
-  lappend parents {*}[leaf_parents $root]
+estimate_parasitics -placement
+set register_times {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    lappend register_times [arrival $inst [$inst findITerm CLK]]
+  }
 }
-if {[llength $held] > 0 && [llength $parents] == 0} {
-  error "clock: no net of the ungated tree feeds a leaf buffer"
+set latest_feed [expr {[tcl::mathop::+ {*}$register_times] / [llength $register_times] - $memory_clock_lead}]
+
+set points {}
+foreach root [lsort -unique [lmap entry $held {lindex $entry 1}]] {
+  foreach point [tap_points $root] {
+    if {[lindex $point 2] <= $latest_feed} {
+      lappend points $point
+    }
+  }
+}
+if {[llength $held] > 0 && [llength $points] == 0} {
+  error "clock: no point of the ungated tree is early enough to feed the memories"
 }
 
 set memory_pins [dict create]
@@ -86,34 +114,35 @@ foreach entry $held {
   set pin [lindex $entry 0]
   dict lappend memory_pins [$pin getInst] $pin
 }
+set master [[ord::get_db] findMaster $memory_clock_buffer]
 set count 0
 dict for {memory pins} $memory_pins {
   set box [[lindex $pins 0] getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set best {}
-  foreach parent $parents {
-    foreach buffer [lindex $parent 1] {
-      lassign [center $buffer] buffer_x buffer_y
-      set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
-      if {$best == {} || $distance < [lindex $best 0]} {
-        set best [list $distance [lindex $parent 0] [$buffer getMaster]]
-      }
+  foreach point $points {
+    lassign $point feed place time
+    lassign $place feed_x feed_y
+    set distance [expr {abs($feed_x - $x) + abs($feed_y - $y)}]
+    set cost [expr {[ord::dbu_to_microns $distance] * $memory_feed_ps_per_um + $latest_feed - $time}]
+    if {$best == {} || $cost < [lindex $best 0]} {
+      set best [list $cost $distance $feed $time]
     }
   }
-  lassign $best distance parent master
+  lassign $best cost distance feed time
   set buffer [odb::dbInst_create $block $master clkbuf_memory_$count]
   set net [odb::dbNet_create $block clknet_memory_$count]
   $net setSigType CLOCK
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $parent
+  [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $net
   foreach pin $pins {
     $pin connect $net
   }
-  puts [format "clock: %s on clkbuf_memory_%d (%s), fed by %s %.1f um away" [$memory getName] $count \
-    [$master getName] [$parent getName] [ord::dbu_to_microns $distance]]
+  puts [format "clock: %s on clkbuf_memory_%d, fed by %s %.1f um away, %.0f ps before the registers' mean" \
+    [$memory getName] $count [$feed getName] [ord::dbu_to_microns $distance] [expr {$latest_feed + $memory_clock_lead - $time}]]
   incr count
 }
 global_connect
@@ -126,6 +155,7 @@ read_sdc $::env(SDC)
 estimate_parasitics -placement
 report_clock_latency > $run_dir/10_cts_latency.rpt
 report_clock_skew >> $run_dir/10_cts_latency.rpt
+repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -11,6 +11,7 @@ set_dont_use $dont_use
 set_routing_adjustments
 global_route -congestion_iterations $congestion_iterations -congestion_report_file $run_dir/11_congestion_first.rpt
 estimate_parasitics -global_routing
+repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

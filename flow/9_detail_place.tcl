@@ -5,8 +5,21 @@ load_stage 8_scan_stitch
 set_wire_values
 set_dont_use $dont_use
 
-# Put a buffer on every port, so that no port meets logic directly
+# Put a buffer on every port, so that no port meets logic directly. Keep
+# these buffers through the later repairs, which took one out.
 buffer_ports -inputs -outputs
+foreach port [[ord::get_db_block] getBTerms] {
+  set net [$port getNet]
+  if {$net == "NULL"} {
+    continue
+  }
+  foreach pin [$net getITerms] {
+    set inst [$pin getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+    }
+  }
+}
 
 # Buffer scan_en and the new chain nets, win back the setup time that the
 # chains' loads took, then legalize

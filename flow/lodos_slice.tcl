@@ -42,16 +42,22 @@ set north_registers {}
 set placement_density 0.62
 
 # Clock tree
-# Memory clock pins join the tree once it is built, each memory on a leaf
-# buffer of its own.
+# Memory clock pins join the tree once it is built, each memory on a buffer
+# of its own, fed where the clock runs this much ahead of the registers
 set memory_clock_pins {rclk wclk}
+set memory_clock_buffer BUFx4_ASAP7_75t_L
+set memory_clock_lead 100
+set memory_feed_ps_per_um 3.0
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_max_skew 30
 
-# Timing repair, in ps
+# Timing repair, in ps, and the share of each slew limit kept in hand, in
+# percent. The scan enable's long nets came out a few ps over their limit at
+# sign-off without it.
 set setup_margin 10
 set hold_margin 20
+set slew_margin 10
 
 # Routing
 # Share of each layer that global routing keeps back for detailed routing.
