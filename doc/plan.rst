@@ -350,11 +350,20 @@ after the earlier slot wrote it.
 Floorplan
 ---------
 
-The die is a 1 : 1.6 rectangle with its long edges west and east. The first
-estimate is 170 um by 272 um (46,240 um2). A slice is 130 um wide and 62 um
-tall. Its cells are about 3,200 um2 at 53% utilization, where utilization is
-the standard-cell area, taps included, over the core less the memories and
-their halos. Its six memories take 1,685 um2.
+The die is a 1 : 1.6 rectangle with its long edges west and east. The plan's
+first estimate was 170 um by 272 um, for slices of 130 um by 62 um. With five
+lanes the final revision's slice holds about 3,620 um2 of cells and taps
+after placement. Utilization is the standard-cell area, taps included, over
+the core less the memories and their halos, and 53% of that needs about
+6,880 um2. Keeping the plan's height of 62.1 um (230 rows) gives a slice of
+148.392 um by 62.1 um. The six memories take 1,685 um2 of it, and the base
+revision starts at 48.8%.
+
+The top's height is four slices, three channels of 8.5 um and the north and
+south margins, and its width is the slice, a west strip of about 24 um and an
+east strip of about 8 um. Stretched to 1 : 1.6 this gives a die of 180.468 um
+by 288.9 um (52,137 um2). Both revisions use this outline and the same pin
+file.
 
 The four slices are stacked north to south with channels of at most 12 um.
 The top's west strip (about 24 um) holds the four snapshot memories in one
