@@ -1,0 +1,71 @@
+# Final revision: tap leakage
+
+# The final revision's own build reads this file too, and must not patch again
+ifndef LEAK_REVISION
+
+LEAK_BUILD := $(BUILD)/leak
+LEAK_RTL_DIR := $(LEAK_BUILD)/rtl
+LEAK_SLICE_RTL := $(patsubst rtl/%,$(LEAK_RTL_DIR)/%,$(SLICE_RTL))
+LEAK_TOP_RTL := $(patsubst rtl/%,$(LEAK_RTL_DIR)/%,$(TOP_RTL))
+
+.PHONY: leak-rtl leak-synth leak-layout leak-frame leak-frame-damaged function-slice-leak function-top-leak \
+        signoff-slice-leak signoff-top-leak
+
+# Patch a copy of the RTL
+$(eval $(call hashed,$(LEAK_BUILD)/rtl.sha,$(wildcard rtl/*.sv) eco/leak/leak.patch eco/leak/apply.py))
+
+$(LEAK_BUILD)/rtl.done: $(LEAK_BUILD)/rtl.sha
+	python3 eco/leak/apply.py --out $(LEAK_RTL_DIR)
+	@touch $@
+
+$(sort $(LEAK_SLICE_RTL) $(LEAK_TOP_RTL)): $(LEAK_BUILD)/rtl.done ;
+
+leak-rtl: $(LEAK_BUILD)/rtl.done
+
+# Build the final revision by the base's own rules, with the patched copy as RTL
+# The slice outline is frozen in its settings and the pins follow from the ports,
+# so both revisions come out on the same frame. The top reads the leak slice's views.
+LEAK_MAKE = $(MAKE) --no-print-directory BUILD=$(LEAK_BUILD) LEAK_REVISION=1 FINAL_NETLIST=1 \
+  "SLICE_RTL=$(LEAK_SLICE_RTL)" "TOP_RTL=$(LEAK_TOP_RTL)"
+
+leak-synth: $(LEAK_BUILD)/rtl.done
+	$(LEAK_MAKE) synth-slice synth-top
+
+# Compare the final revision's frame with the base's
+LEAK_FRAME = python3 eco/leak/check_frame.py --base $(BUILD) --final $(LEAK_BUILD)
+FRAME_DEFS := $(foreach level,lodos_slice lodos_tu,$(BUILD)/$(level)/final.def)
+
+leak-layout: $(LEAK_BUILD)/rtl.done $(FRAME_DEFS)
+	$(LEAK_MAKE) layout slice-views
+	$(LEAK_FRAME)
+
+leak-frame: $(FRAME_DEFS)
+	$(LEAK_FRAME)
+
+# Show that the frame check fails on a moved pin, a changed layer, a grown outline and a moved macro
+leak-frame-damaged: $(FRAME_DEFS)
+	@mkdir -p $(LEAK_BUILD)
+	@for damage in pin layer outline macro; do \
+	  log=$(LEAK_BUILD)/frame_$$damage.log; \
+	  if $(LEAK_FRAME) --damage $$damage > $$log 2>&1; then \
+	    echo "leak-frame-damaged: a damaged $$damage passed"; exit 1; \
+	  fi; \
+	  grep -q DIFFER $$log || { tail -3 $$log; echo "leak-frame-damaged: the $$damage run failed without finding the damage"; exit 1; }; \
+	  grep -h -E "damage:|DIFFER" $$log; \
+	  echo "leak-frame-damaged: a damaged $$damage failed, as it must"; \
+	done
+
+# Function, frame and sign-off of the final revision
+function-slice-leak:
+	signoff run signoff/lodos_slice_leak.toml --only lock,design,bench,frozen --out $(LEAK_BUILD)/so_function_slice
+
+function-top-leak:
+	signoff run signoff/lodos_tu_leak.toml --only lock,design,bench,frozen --out $(LEAK_BUILD)/so_function_top
+
+signoff-slice-leak:
+	signoff run signoff/lodos_slice_leak.toml -j $(THREADS)
+
+signoff-top-leak: signoff-slice-leak
+	signoff run signoff/lodos_tu_leak.toml -j $(THREADS)
+
+endif
