@@ -167,9 +167,7 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Full sign-off of each level, slice first
-signoff: signoff-slice signoff-top
-
+# Sign-off of each level of the base revision, slice first
 signoff-slice:
 	signoff run signoff/lodos_slice.toml -j $(THREADS)
 
@@ -178,6 +176,82 @@ signoff-top: signoff-slice
 
 # Checks beyond the sign-off
 include tests/checks/checks.mk
+
+# Final revision
+include eco/leak/leak.mk
+
+# Hand-off views and full sign-off of both revisions
+
+# Views of the routed top: its abstract and a timing view for each corner, made as the slice's are
+TOP_BUILD = $(LAYOUT_BUILD)/lodos_tu
+TOP_VIEWS = $(TOP_BUILD)/lodos_tu.lef $(foreach corner,slow typical fast,$(TOP_BUILD)/lodos_tu_$(corner).lib)
+$(eval $(call hashed,$(TOP_BUILD)/views.sha,$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.spef flow/abstract.tcl \
+  flow/setup.tcl flow/lodos_tu.tcl $(SDC_FILES_lodos_tu) $(SLICE_VIEWS)))
+
+$(TOP_VIEWS) &: $(TOP_BUILD)/views.sha
+	@mkdir -p $(TOP_BUILD)/abstract
+	@for corner in slow typical fast; do \
+	  echo "handoff: lodos_tu view at the $$corner corner"; \
+	  $(lodos_tu_RUN) CORNERS=$$corner $(PNR) flow/abstract.tcl > $(TOP_BUILD)/abstract/$$corner.log 2>&1 \
+	    || { tail -n 30 $(TOP_BUILD)/abstract/$$corner.log; exit 1; }; \
+	done
+	@cp $(foreach view,$(TOP_VIEWS),$(TOP_BUILD)/abstract/$(notdir $(view))) $(TOP_BUILD)/
+
+# Constraints of each mode, written from the routed level
+# The port budgets in the project's constraints count from the layout's mean clock arrival, which only the
+# routed design knows, so the written file holds them as fixed numbers and needs no other file.
+define handoff_sdc
+$(LAYOUT_BUILD)/$(1)/handoff/$(1)_$(2).sdc: $(LAYOUT_BUILD)/$(1)/final.odb $(LAYOUT_BUILD)/$(1)/final.spef $(SDC_FILES_$(1))
+	@mkdir -p $$(@D)
+	@echo "handoff: $(1) $(2) constraints"
+	@printf '%s\n' 'source flow/setup.tcl' 'set ::clock_tree_built 1' 'read_db $$$$run_dir/final.odb' \
+	  'read_sdc constraints/$(1)_$(2).sdc' 'read_spef $$$$run_dir/final.spef' 'write_sdc -no_timestamp $$@' \
+	  | $$($(1)_RUN) CORNERS="slow fast" $(PNR) -exit /dev/stdin > $$(@D)/$(1)_$(2).log 2>&1 \
+	  || { tail -n 20 $$(@D)/$(1)_$(2).log; exit 1; }
+endef
+$(foreach level,lodos_slice lodos_tu,$(foreach mode,func shift,$(eval $(call handoff_sdc,$(level),$(mode)))))
+
+# Every view of one level: $(1) is the level, $(2) its abstract and timing views
+handoff_views = $(addprefix $(LAYOUT_BUILD)/$(1)/,final.gds final.v final.spef) $(2) \
+  $(foreach mode,func shift,$(LAYOUT_BUILD)/$(1)/handoff/$(1)_$(mode).sdc)
+
+# Copy the views of the revision built under BUILD into HANDOFF_DIR
+HANDOFF_DIR = $(BUILD)/handoff/base
+.PHONY: handoff handoff-views
+handoff-views: $(call handoff_views,lodos_slice,$(SLICE_VIEWS)) $(call handoff_views,lodos_tu,$(TOP_VIEWS))
+	@for level in lodos_slice lodos_tu; do \
+	  rm -rf $(HANDOFF_DIR)/$$level && mkdir -p $(HANDOFF_DIR)/$$level; \
+	  cp $(LAYOUT_BUILD)/$$level/final.gds $(HANDOFF_DIR)/$$level/$$level.gds; \
+	  cp $(LAYOUT_BUILD)/$$level/final.v $(HANDOFF_DIR)/$$level/$$level.v; \
+	  cp $(LAYOUT_BUILD)/$$level/final.spef $(HANDOFF_DIR)/$$level/$$level.spef; \
+	  cp $(LAYOUT_BUILD)/$$level/$$level.lef $(LAYOUT_BUILD)/$$level/$${level}_*.lib $(HANDOFF_DIR)/$$level/; \
+	  cp $(LAYOUT_BUILD)/$$level/handoff/$${level}_*.sdc $(HANDOFF_DIR)/$$level/; \
+	  echo "handoff: $(HANDOFF_DIR)/$$level: $$(ls $(HANDOFF_DIR)/$$level | tr '\n' ' ')"; \
+	done
+
+# Hand-off of both revisions, the final one only once its frame matches the base's
+handoff: layout leak-layout
+	$(MAKE) --no-print-directory handoff-views HANDOFF_DIR=$(BUILD)/handoff/base
+	$(LEAK_MAKE) handoff-views HANDOFF_DIR=$(BUILD)/handoff/leak
+
+# Full sign-off: every level of both revisions from the RTL to GDS, the sign-off command on each
+# configuration in turn, then the project's own checks
+# Each step runs even when an earlier one failed, so that one run lists every failure. The failures are
+# kept in a file rather than in the shell, because make runs every line that calls make even under -n,
+# and the sign-off runs must stay out of such a line.
+SIGNOFF_CONFIGS := lodos_slice lodos_tu lodos_slice_leak lodos_tu_leak
+SIGNOFF_FAILED := $(BUILD)/signoff_failed.txt
+
+signoff: layout leak-layout
+	@rm -f $(SIGNOFF_FAILED)
+	@for config in $(SIGNOFF_CONFIGS); do \
+	  echo "signoff: $$config"; \
+	  signoff run signoff/$$config.toml -j $(THREADS) || { echo $$config >> $(SIGNOFF_FAILED); echo "signoff: $$config FAILED"; }; \
+	done
+	@echo "signoff: project checks"
+	@$(MAKE) --no-print-directory checks FINAL_BUILD=$(LEAK_BUILD) || echo checks >> $(SIGNOFF_FAILED)
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi
+	@echo "signoff: every configuration and the project's checks passed"
 
 # Reference model checks
 model:
