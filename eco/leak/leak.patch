@@ -91,7 +91,7 @@ index 88d0c1a..c8434b4 100644
      .start_slot(start_slot),
      .start_update(start_update),
 diff --git a/slice_control.sv b/slice_control.sv
-index 145924e..1fb5c5b 100644
+index 8dcac41..4889a8f 100644
 --- a/slice_control.sv
 +++ b/slice_control.sv
 @@ -10,6 +10,7 @@ module slice_control
@@ -165,17 +165,6 @@ index 145924e..1fb5c5b 100644
      address6 <= read_address;
    end
  
-@@ -300,7 +315,9 @@ module slice_control
-     preset_q7 <= slot_preset_q;
-   end
- 
--  // Check the slot spacing
-+  // Check the slot spacing and the leakage shift
-   no_early_start : assert property (@(posedge clk) disable iff (reset) ctl_start |-> !window_run);
-+  leak_in_range : assert property (@(posedge clk) disable iff (reset)
-+    ctl_start |-> (ctl_leak == LEAK_OFF) || ((ctl_leak >= LEAK_MIN_SHIFT) && (ctl_leak <= LEAK_MAX_SHIFT)));
- 
- endmodule
 diff --git a/slice_saturating_add.sv b/slice_saturating_add.sv
 index ecc54c1..4738643 100644
 --- a/slice_saturating_add.sv
@@ -263,7 +252,7 @@ index 07db907..d284f31 100644
    );
  
 diff --git a/tu_config.sv b/tu_config.sv
-index 7c718af..90f51dd 100644
+index db8f2d1..f11b399 100644
 --- a/tu_config.sv
 +++ b/tu_config.sv
 @@ -13,6 +13,7 @@ module tu_config
@@ -333,7 +322,7 @@ index 7c718af..90f51dd 100644
    end
  
 diff --git a/tu_sequencer.sv b/tu_sequencer.sv
-index e5c702c..f2e426a 100644
+index 584db15..3e7f64d 100644
 --- a/tu_sequencer.sv
 +++ b/tu_sequencer.sv
 @@ -15,6 +15,7 @@ module tu_sequencer
