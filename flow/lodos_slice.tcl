@@ -23,8 +23,8 @@ set pin_layer M4
 
 # Power grid
 set grid_pin_layer M6
-set m5_strap_pitch 5.4
-set m6_strap_pitch 5.4
+set m5_strap_pitch 2.7
+set m6_strap_pitch 2.7
 set memory_strap_pitch 1.92
 
 # Taps
