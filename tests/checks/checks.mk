@@ -8,56 +8,93 @@ CHECK_PYTHON ?= python3
 CHECK_LIBS = $(foreach vt,LVT RVT SLVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))
 CHECK_VIEWS := views/ICGx1_ASAP7_75t_L.v views/fakeregfile_128x64.v
 CHECK_LEFS = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-  $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(BUILD)/lodos_slice/lodos_slice.lef
+  $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 CHECK_BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 
-# Each level's final netlist where the sign-off has written one, else its placed netlist
-check_netlist = $(or $(wildcard $(SIGNOFF_BUILD)/$(1)/layout/final.v),$(CHECKS_BUILD)/$(1)_placed.v)
+# Layout folder, sign-off suffix and RTL of each revision
+CHECK_REVISIONS := base leak
+REVISION_BUILD_base = $(BUILD)
+REVISION_BUILD_leak = $(FINAL_BUILD)
+REVISION_SUFFIX_base :=
+REVISION_SUFFIX_leak := _leak
+REVISION_RTL_base = $(TOP_RTL)
+REVISION_RTL_leak = $(patsubst rtl/%,$(FINAL_BUILD)/rtl/%,$(TOP_RTL))
 
-$(CHECKS_BUILD)/%_placed.v: $(BUILD)/%/9_detail_place.odb
-	@mkdir -p $(@D)
-	echo 'write_verilog $@' | $(PNR) -db $< -exit /dev/stdin > $(@D)/$*_placed.log 2>&1 \
-	  || { tail -20 $(@D)/$*_placed.log; exit 1; }
+# The routed netlist of a level, $(1) the revision and $(2) the level
+# A missing netlist stops the check script, and is never built from here.
+routed = $(REVISION_BUILD_$(1))/$(2)/final.v
+chains = $(REVISION_BUILD_$(1))/$(2)/scan_chains.txt
 
-SCAN_SLICE = $(CHECK_PYTHON) tests/checks/scan_shift.py --top lodos_slice \
-  --netlist $(call check_netlist,lodos_slice) --chains $(BUILD)/lodos_slice/scan_chains.txt \
+scan_slice = $(CHECK_PYTHON) tests/checks/scan_shift.py --top lodos_slice \
+  --netlist $(call routed,$(1),lodos_slice) --chains $(call chains,$(1),lodos_slice) \
   --liberty $(CHECK_LIBS) --views $(CHECK_VIEWS) --sim '$(SIM_CHECK)'
-SCAN_TOP = $(CHECK_PYTHON) tests/checks/scan_shift.py --top lodos_tu \
-  --netlist $(call check_netlist,lodos_tu) --chains $(BUILD)/lodos_tu/scan_chains.txt \
-  --block $(call check_netlist,lodos_slice) $(BUILD)/lodos_slice/scan_chains.txt 0,4,8,12 \
+scan_top = $(CHECK_PYTHON) tests/checks/scan_shift.py --top lodos_tu \
+  --netlist $(call routed,$(1),lodos_tu) --chains $(call chains,$(1),lodos_tu) \
+  --block $(call routed,$(1),lodos_slice) $(call chains,$(1),lodos_slice) 0,4,8,12 \
   --liberty $(CHECK_LIBS) --views $(CHECK_VIEWS) --sim '$(SIM_CHECK)'
-RESET_RTL = $(CHECK_PYTHON) tests/checks/reset_x.py --rtl $(TOP_RTL) --views $(CHECK_VIEWS) --sim '$(SIM_CHECK)'
-RESET_NETLIST = $(CHECK_PYTHON) tests/checks/reset_x.py \
-  --netlist $(call check_netlist,lodos_tu) $(call check_netlist,lodos_slice) \
+reset_rtl = $(CHECK_PYTHON) tests/checks/reset_x.py --rtl $(REVISION_RTL_$(1)) --views $(CHECK_VIEWS) \
+  --sim '$(SIM_CHECK)'
+reset_netlist = $(CHECK_PYTHON) tests/checks/reset_x.py \
+  --netlist $(call routed,$(1),lodos_tu) $(call routed,$(1),lodos_slice) \
   --liberty $(CHECK_LIBS) --views $(CHECK_VIEWS) --sim '$(SIM_CHECK)'
-FLAT = $(CHECK_PYTHON) tests/checks/flat_timing.py --pnr '$(PNR)' --platform $(PLATFORM_DIR) \
-  --build $(BUILD) --signoff-dir $(SIGNOFF_BUILD)
+flat = $(CHECK_PYTHON) tests/checks/flat_timing.py --pnr '$(PNR)' --platform $(PLATFORM_DIR) \
+  --build $(REVISION_BUILD_$(1)) --signoff-dir $(SIGNOFF_BUILD) --suffix '$(REVISION_SUFFIX_$(1))'
 TARGETS = $(CHECK_PYTHON) tests/checks/targets.py --build $(BUILD) --final-build $(FINAL_BUILD) --lef $(CHECK_LEFS)
 LATENCY = $(CHECK_PYTHON) tests/checks/latency_revisions.py --rtl $(TOP_RTL) --views $(CHECK_VIEWS) \
   --bench $(CHECK_BENCH) --sim '$(SIM_CHECK)'
 
-CHECK_NETLISTS = $(call check_netlist,lodos_slice) $(call check_netlist,lodos_tu)
+# Run each step in turn and count the failures, so that one failure hides no other
+# $(1) is the name printed, $(2) the steps
+define each_step
+	@failed=0; \
+	for step in $(2); do \
+	  $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "$(1): $$step FAILED"; }; \
+	done; \
+	echo "$(1): $$failed of $(words $(2)) failed"; \
+	test $$failed -eq 0
+endef
+
+# Per-revision checks
+# The final revision's RTL copy is made by its own rule, which does nothing while it is current.
+define revision_checks
+.PHONY: check-scan-$(1) check-reset-$(1) check-flat-$(1) check-clocks-$(1)
+
+check-scan-$(1):
+	@echo "check-scan-$(1): slice, then the top with its slices"
+	@$$(call scan_slice,$(1)) --out $$(CHECKS_BUILD)/scan/$(1)/lodos_slice
+	@$$(call scan_top,$(1)) --out $$(CHECKS_BUILD)/scan/$(1)/lodos_tu
+
+check-reset-$(1): $(if $(filter leak,$(1)),leak-rtl)
+	@echo "check-reset-$(1): RTL, then the routed netlists"
+	@$$(call reset_rtl,$(1)) --out $$(CHECKS_BUILD)/reset/$(1)/rtl
+	@$$(call reset_netlist,$(1)) --out $$(CHECKS_BUILD)/reset/$(1)/netlist
+
+check-flat-$(1):
+	@echo "check-flat-$(1): setup and hold of the top with its slices"
+	@$$(call flat,$(1)) --check slack --out $$(CHECKS_BUILD)/flat/$(1)/slack
+
+check-clocks-$(1):
+	@echo "check-clocks-$(1): clock arrival at the port registers"
+	@$$(call flat,$(1)) --check clocks --out $$(CHECKS_BUILD)/flat/$(1)/clocks
+endef
+$(foreach revision,$(CHECK_REVISIONS),$(eval $(call revision_checks,$(revision))))
 
 .PHONY: checks checks-damaged check-scan check-reset check-flat check-clocks check-targets check-latency \
         check-scan-damaged check-reset-damaged check-flat-damaged check-clocks-damaged check-targets-damaged \
         check-latency-damaged
 
-# Scan shift through every chain of the slice, then of the top with its slices
-check-scan: $(CHECK_NETLISTS)
-	@$(SCAN_SLICE) --out $(CHECKS_BUILD)/scan/lodos_slice
-	@$(SCAN_TOP) --out $(CHECKS_BUILD)/scan/lodos_tu
+# Scan shift through every chain, reset from X, flat setup and hold, and clock arrival, on both revisions
+check-scan:
+	$(call each_step,$@,$(addprefix check-scan-,$(CHECK_REVISIONS)))
 
-# Reset from X on the RTL and on the netlists
-check-reset: $(CHECK_NETLISTS)
-	@$(RESET_RTL) --out $(CHECKS_BUILD)/reset/rtl
-	@$(RESET_NETLIST) --out $(CHECKS_BUILD)/reset/netlist
+check-reset:
+	$(call each_step,$@,$(addprefix check-reset-,$(CHECK_REVISIONS)))
 
-# Flat setup and hold, and flat clock arrival at the port registers
 check-flat:
-	@$(FLAT) --check slack --out $(CHECKS_BUILD)/flat/slack
+	$(call each_step,$@,$(addprefix check-flat-,$(CHECK_REVISIONS)))
 
 check-clocks:
-	@$(FLAT) --check clocks --out $(CHECKS_BUILD)/flat/clocks
+	$(call each_step,$@,$(addprefix check-clocks-,$(CHECK_REVISIONS)))
 
 # SLVT share, slice utilization and channels
 check-targets:
@@ -67,42 +104,40 @@ check-targets:
 check-latency:
 	@$(LATENCY) --out $(CHECKS_BUILD)/latency/run
 
-# Run every check, each on its own so that one failure hides no other
+# Run every check
 CHECK_STEPS := check-scan check-reset check-flat check-clocks check-targets check-latency
 
 checks:
-	@failed=0; \
-	for step in $(CHECK_STEPS); do \
-	  $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "checks: $$step FAILED"; }; \
-	done; \
-	echo "checks: $$failed of $(words $(CHECK_STEPS)) failed"; \
-	test $$failed -eq 0
+	$(call each_step,$@,$(CHECK_STEPS))
 
-# Show that each check fails on a damaged input
-# Each damaged run must exit non-zero, and a damaged run that passes is the error.
+# Show that each check fails on a damaged input of the base revision
+# Each damaged run must exit non-zero after it has applied its damage. A run that passes, or that stops
+# before the damage, shows nothing and is the error.
 define damaged
 	@if $(1) --damage $(2) > $(3).log 2>&1; then \
 	  tail -5 $(3).log; echo "$@: the damaged input passed"; exit 1; \
+	elif ! grep -q "damage:" $(3).log; then \
+	  tail -5 $(3).log; echo "$@: the run stopped before its damage was applied"; exit 1; \
 	else \
 	  grep -h -E "damage:|FAIL" $(3).log | head -8; echo "$@: failed on the damaged input, as it must"; \
 	fi
 endef
 
-check-scan-damaged: $(CHECK_NETLISTS)
+check-scan-damaged:
 	@mkdir -p $(CHECKS_BUILD)/damaged
-	$(call damaged,$(SCAN_SLICE),--out $(CHECKS_BUILD)/damaged/scan,$(CHECKS_BUILD)/damaged/scan)
+	$(call damaged,$(call scan_slice,base),--out $(CHECKS_BUILD)/damaged/scan,$(CHECKS_BUILD)/damaged/scan)
 
 check-reset-damaged:
 	@mkdir -p $(CHECKS_BUILD)/damaged
-	$(call damaged,$(RESET_RTL),--out $(CHECKS_BUILD)/damaged/reset,$(CHECKS_BUILD)/damaged/reset)
+	$(call damaged,$(call reset_rtl,base),--out $(CHECKS_BUILD)/damaged/reset,$(CHECKS_BUILD)/damaged/reset)
 
 check-flat-damaged:
 	@mkdir -p $(CHECKS_BUILD)/damaged
-	$(call damaged,$(FLAT) --check slack --modes func,--out $(CHECKS_BUILD)/damaged/flat,$(CHECKS_BUILD)/damaged/flat)
+	$(call damaged,$(call flat,base) --check slack --modes func,--out $(CHECKS_BUILD)/damaged/flat,$(CHECKS_BUILD)/damaged/flat)
 
 check-clocks-damaged:
 	@mkdir -p $(CHECKS_BUILD)/damaged
-	$(call damaged,$(FLAT) --check clocks --modes func,--out $(CHECKS_BUILD)/damaged/clocks,$(CHECKS_BUILD)/damaged/clocks)
+	$(call damaged,$(call flat,base) --check clocks --modes func,--out $(CHECKS_BUILD)/damaged/clocks,$(CHECKS_BUILD)/damaged/clocks)
 
 check-targets-damaged:
 	@mkdir -p $(CHECKS_BUILD)/damaged
@@ -112,4 +147,5 @@ check-latency-damaged:
 	@mkdir -p $(CHECKS_BUILD)/damaged
 	$(call damaged,$(LATENCY),--out $(CHECKS_BUILD)/damaged/latency,$(CHECKS_BUILD)/damaged/latency)
 
-checks-damaged: $(addsuffix -damaged,$(CHECK_STEPS))
+checks-damaged:
+	$(call each_step,$@,$(addsuffix -damaged,$(CHECK_STEPS)))

@@ -12,6 +12,7 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.normpath(os.path.join(HERE, "..", ".."))
 LEVELS = ("lodos_tu", "lodos_slice")
 CORNERS = ("slow", "fast")
+SPEF_TAGS = {"slow": "SS", "fast": "FF"}
 SKEW_LIMIT_PS = 30.0
 
 # Late delays of the damaged slack check are this many times longer, so that setup fails
@@ -45,21 +46,52 @@ def run(command, environment, log_path, timeout):
     return lines
 
 
-def parasitics(args, pnr, out, placed_only):
-    """Netlists and SPEF of both levels: extracted where each level has them, else estimated from placement"""
+def same_file(first, second):
+    """True when two files hold the same bytes"""
+    if os.path.getsize(first) != os.path.getsize(second):
+        return False
+    with open(first, "rb") as one, open(second, "rb") as other:
+        while True:
+            block = one.read(1 << 22)
+            if block != other.read(1 << 22):
+                return False
+            if not block:
+                return True
+
+
+def extracted(args, level):
+    """The sign-off's netlist and SPEF of a level, or the reason they can't be used"""
+    folder = os.path.join(args.signoff_dir, level + args.suffix)
+    final = os.path.join(folder, "layout", "final.v")
+    spefs = {corner: os.path.join(folder, "parasitics", tag + ".spef") for corner, tag in SPEF_TAGS.items()}
+    missing = [path for path in [final] + list(spefs.values()) if not os.path.isfile(path)]
+    if missing:
+        return None, "no %s yet" % ", ".join(os.path.relpath(path, ROOT) for path in missing)
+
+    # Take the sign-off's files only when it ran on this build's layout
+    layout = os.path.join(args.build, level, "final.def")
+    exported = os.path.join(folder, "layout", "final.def")
+    if not os.path.isfile(layout):
+        return None, "no routed layout %s" % layout
+    if not os.path.isfile(exported) or not same_file(layout, exported):
+        return None, "%s was signed off on another layout than %s" % (folder, layout)
+    return {"netlist": final, "spef": spefs, "source": "extracted from %s" % os.path.relpath(folder, ROOT)}, None
+
+
+def parasitics(args, pnr, out, estimate):
+    """Netlists and SPEF of both levels: the sign-off's extraction, or an estimate from placement when asked"""
     chosen = {}
     for level in LEVELS:
-        final = os.path.join(args.signoff_dir, level, "layout", "final.v")
-        spefs = {corner: os.path.join(args.signoff_dir, level, "parasitics", corner + ".spef") for corner in CORNERS}
-        if not placed_only and os.path.isfile(final) and all(os.path.isfile(path) for path in spefs.values()):
-            chosen[level] = {"netlist": final, "spef": spefs, "source": "extracted"}
+        if not estimate:
+            chosen[level], reason = extracted(args, level)
+            if reason:
+                stop("%s%s: %s, so the flat timing can't run" % (level, args.suffix, reason))
             continue
         database = os.path.join(args.build, level, "9_detail_place.odb")
         if not os.path.isfile(database):
-            stop("%s has neither extracted parasitics under %s nor a placed database %s" %
-                 (level, args.signoff_dir, database))
+            stop("%s has no placed database %s" % (level, database))
         prefix = os.path.join(out, level)
-        log("%s: no extracted parasitics, estimating them from %s" % (level, database))
+        log("%s: estimating parasitics from %s" % (level, database))
         run(pnr + [os.path.join(HERE, "estimate_spef.tcl")],
             {"FLAT_DATABASE": database, "FLAT_OUT_PREFIX": prefix, "PLATFORM_DIR": args.platform},
             prefix + "_estimate.log", args.timeout)
@@ -156,14 +188,17 @@ def check_clocks(args, pnr, chosen, tree, out):
                 log("     %s (%s) at %+.1f ps" % (name, kind, time - mean))
             failures += bool(outside)
 
-            # Insertion delay of each slice against the top's own registers
+            # Show the port registers against the top's own registers too, as the top's own timing sees them
+            top_worst = max(registers, key=lambda item: abs(item[2] - levels["top"][1]))
+            log("note port registers against the top's own mean arrival %.1f ps: worst %s at %+.1f ps" %
+                (levels["top"][1], top_worst[0], top_worst[2] - levels["top"][1]))
+
+            # Show each slice's mean arrival against the top's registers
+            # No limit is set on it, because the flat slack check times every crossing that it affects.
             top_mean = levels["top"][1]
             for level in sorted(name for name in levels if name != "top"):
-                offset = levels[level][1] - top_mean
-                verdict = "FAIL" if abs(offset) > SKEW_LIMIT_PS else "ok  "
-                failures += abs(offset) > SKEW_LIMIT_PS
-                log("%s %s registers at %+.1f ps from the top's (%d registers)" %
-                    (verdict, level, offset, levels[level][0]))
+                log("note %s registers at %+.1f ps from the top's (%d registers)" %
+                    (level, levels[level][1] - top_mean, levels[level][0]))
     return failures
 
 
@@ -174,7 +209,10 @@ def main():
     parser.add_argument("--platform", required=True, help="the kit's platform folder")
     parser.add_argument("--build", default=os.path.join(ROOT, "build"), help="folder of each level's layout")
     parser.add_argument("--signoff-dir", default=os.path.join(ROOT, "build", "signoff"),
-                        help="folder of the sign-off runs, whose final netlists and SPEF are used where present")
+                        help="folder of the sign-off runs, whose final netlists and SPEF are timed")
+    parser.add_argument("--suffix", default="", help="suffix of the revision's sign-off folders (e.g. _leak)")
+    parser.add_argument("--estimate", action="store_true",
+                        help="estimate parasitics from the placed databases rather than take the sign-off's")
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--out", required=True, help="work folder")
     parser.add_argument("--timeout", type=int, default=900)
@@ -185,14 +223,18 @@ def main():
     out = os.path.abspath(args.out)
     os.makedirs(out, exist_ok=True)
     pnr = shlex.split(args.pnr) + ["-exit"]
+    revision = "final revision" if args.suffix else "base revision"
+    log("%s, layout under %s" % (revision, args.build))
+
     # The damaged clock check propagates the clock through the placed netlists' unbuffered clock net
     damage_clocks = args.damage and args.check == "clocks"
-    chosen = parasitics(args, pnr, out, damage_clocks)
-    tree = all(chosen[level]["source"] == "extracted" for level in LEVELS)
+    estimate = args.estimate or damage_clocks
+    chosen = parasitics(args, pnr, out, estimate)
+    tree = not estimate
     if damage_clocks:
         log("damage: clocks propagated through the placed netlists, which have no tree")
         tree = True
-    elif not tree:
+    elif estimate:
         log("note: placed netlists with estimated parasitics and ideal clocks, so these figures are estimates")
 
     failures = check_slack(args, pnr, chosen, tree, out) if args.check == "slack" else \

@@ -84,9 +84,15 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
 }
 
 # Registers on port paths, from the timer's paths to and from the ports
+# The scan ports count in mode shift only, because the scan flops' SI arcs stay timed while scan_en is low.
 set port_registers {}
-set inputs [get_ports {w_* rst_n scan_en scan_in*}]
-set outputs [get_ports {w_ready e_* scan_out*}]
+if {$mode eq "shift"} {
+  set inputs [get_ports {w_* rst_n scan_en scan_in*}]
+  set outputs [get_ports {w_ready e_* scan_out*}]
+} else {
+  set inputs [get_ports {w_* rst_n}]
+  set outputs [get_ports {w_ready e_*}]
+}
 foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
                 -unique_paths_to_endpoint] {
   set name [get_property [[$path endpoint] instance] full_name]

@@ -2,6 +2,7 @@
 """Latency of both revisions"""
 
 import argparse
+import json
 import os
 import re
 import shlex
@@ -79,32 +80,47 @@ def delay_copy(folder):
     return wrapper
 
 
-def bench_run(args, name, rtl, extra, out):
-    """Run the testbench on one copy and return its latency figure and verdict"""
+def bench_runs(args, name, design, rtl, extra, out):
+    """Run every bench run of one revision and return its latency figures and failed runs"""
+    with open(design) as handle:
+        plusargs = json.load(handle)["bench"]["plusargs"]
     files = os.path.join(out, name + ".f")
     sources = list(args.views) + rtl + extra + list(args.bench)
     with open(files, "w") as handle:
         handle.write("\n".join(os.path.abspath(path) for path in sources) + "\n")
-    command = args.sim.format(files=files, top=args.bench_top) + " +test=" + args.test
-    log("%s: %s" % (name, command))
-    sim_log = os.path.join(out, name + ".log")
-    try:
-        with open(sim_log, "w") as handle:
-            result = subprocess.run(shlex.split(command), stdout=handle, stderr=subprocess.STDOUT, cwd=out,
-                                    timeout=args.timeout)
-    except subprocess.TimeoutExpired:
-        stop("%s ran past %d s" % (name, args.timeout))
-    with open(sim_log) as handle:
-        text = handle.read()
-    figures = re.findall(r"^FIGURE latency_cycles (\d+)\s*$", text, re.MULTILINE)
-    passed = re.search(r"^BENCH PASS\s*$", text, re.MULTILINE) is not None and result.returncode == 0
-    if not figures:
-        log("FAIL %s printed no latency figure (exit %d); last lines:" % (name, result.returncode))
-        for line in text.splitlines()[-8:]:
-            log("  " + line)
-        return None, passed
-    log("%s: latency %s cycles, bench %s" % (name, figures[-1], "PASS" if passed else "FAIL"))
-    return int(figures[-1]), passed
+    figures = []
+    failed = []
+    for number, arguments in enumerate(plusargs):
+        run_name = "%s_%02d_%s" % (name, number, re.search(r"\+test=(\S+)", arguments).group(1))
+        command = args.sim.format(files=files, top=args.bench_top) + " " + arguments
+        sim_log = os.path.join(out, run_name + ".log")
+        try:
+            with open(sim_log, "w") as handle:
+                result = subprocess.run(shlex.split(command), stdout=handle, stderr=subprocess.STDOUT, cwd=out,
+                                        timeout=args.timeout)
+        except subprocess.TimeoutExpired:
+            stop("%s ran past %d s" % (run_name, args.timeout))
+        with open(sim_log) as handle:
+            text = handle.read()
+
+        # A run counts only when it passed and its model was of this revision
+        found = [int(value) for value in re.findall(r"^FIGURE latency_cycles (\d+)\s*$", text, re.MULTILINE)]
+        passed = re.search(r"^BENCH PASS\s*$", text, re.MULTILINE) is not None and result.returncode == 0
+        modelled = re.findall(r"^test \S+: .* (base|final) revision\s*$", text, re.MULTILINE)
+        problems = []
+        if not passed:
+            problems.append("bench FAIL (exit %d)" % result.returncode)
+        if modelled != [name]:
+            problems.append("the bench modelled %s" % (" and ".join(modelled) or "no revision"))
+        figures += found
+        log("%-5s %-26s %s  latency %s%s" % ("ok" if not problems else "FAIL", run_name, arguments,
+                                            ",".join(str(value) for value in found) or "-",
+                                            "" if not problems else "  (" + ", ".join(problems) + ")"))
+        if problems:
+            failed.append(run_name)
+            for line in text.splitlines()[-4:]:
+                log("  " + line)
+    return figures, failed
 
 
 def main():
@@ -113,7 +129,10 @@ def main():
     parser.add_argument("--views", nargs="*", default=[], help="models of the clock gate cell and the memory")
     parser.add_argument("--bench", nargs="+", required=True, help="testbench files")
     parser.add_argument("--bench-top", default="lodos_tu_tb")
-    parser.add_argument("--test", default="workload", help="testbench run")
+    parser.add_argument("--base-design", default=os.path.join(ROOT, "design.json"),
+                        help="design description whose bench runs the base revision takes")
+    parser.add_argument("--final-design", default=os.path.join(ROOT, "eco", "leak", "lodos_tu.json"),
+                        help="design description whose bench runs the final revision takes")
     parser.add_argument("--apply", default=os.path.join(ROOT, "eco", "leak", "apply.py"),
                         help="script that makes the final revision's copy")
     parser.add_argument("--sim", required=True, help="simulator command, with {files} and {top}")
@@ -124,7 +143,7 @@ def main():
 
     out = os.path.abspath(args.out)
     os.makedirs(out, exist_ok=True)
-    for path in args.rtl + args.views + args.bench + [args.apply]:
+    for path in args.rtl + args.views + args.bench + [args.apply, args.base_design, args.final_design]:
         if not os.path.isfile(path):
             stop("missing %s" % path)
 
@@ -140,22 +159,31 @@ def main():
             stop("the patched copy has no %s" % os.path.basename(path))
     extra = [delay_copy(final_dir)] if args.damage else []
 
-    # Run the bench on each revision
-    base, base_passed = bench_run(args, "base", args.rtl, [], out)
-    final, final_passed = bench_run(args, "final", final_rtl, extra, out)
+    # Run every bench run on each revision
+    results = {}
+    for name, design, rtl, added in (("base", args.base_design, args.rtl, []),
+                                     ("final", args.final_design, final_rtl, extra)):
+        log("%s revision: bench runs of %s" % (name, os.path.relpath(design, ROOT)))
+        results[name] = bench_runs(args, name, design, rtl, added, out)
 
+    # Every figure of both revisions must be the same 11 cycles
     misses = 0
-    for name, latency, passed in (("base", base, base_passed), ("final", final, final_passed)):
-        if latency != LATENCY_CYCLES:
-            log("FAIL %s latency %s, expected %d" % (name, latency, LATENCY_CYCLES))
+    for name, (figures, failed) in results.items():
+        values = sorted(set(figures))
+        if failed:
+            log("FAIL %s: %d runs failed, so their figures are no measurement" % (name, len(failed)))
             misses += 1
-        if not passed:
-            log("FAIL %s bench did not pass, so its figure is no measurement" % name)
+        if values != [LATENCY_CYCLES]:
+            log("FAIL %s: latency figures %s, expected %d only" % (name, values or "none", LATENCY_CYCLES))
             misses += 1
-    if base is not None and base == final:
-        log("ok   both revisions %d cycles" % base)
+        else:
+            log("ok   %s: %d latency figures, all %d cycles" % (name, len(figures), LATENCY_CYCLES))
+    every = set(results["base"][0]) | set(results["final"][0])
+    if every == {LATENCY_CYCLES} and all(figures for figures, _ in results.values()):
+        log("ok   both revisions %d cycles, spread 0" % LATENCY_CYCLES)
     else:
-        log("FAIL base %s and final %s cycles differ" % (base, final))
+        log("FAIL the revisions' figures are base %s and final %s" %
+            (sorted(set(results["base"][0])) or "none", sorted(set(results["final"][0])) or "none"))
         misses += 1
     if misses:
         log("verdict FAIL")

@@ -100,15 +100,15 @@ def check_utilization(verdict, slice_def, lefs, damage):
                    (100 * utilization, cells, free, 100 * UTILIZATION_TARGET, 100 * UTILIZATION_TOLERANCE))
 
 
-def check_channels(verdict, top_def, lefs, damage):
+def check_channels(verdict, revision, top_def, lefs, damage):
     if not os.path.isfile(top_def):
-        verdict.expect(False, "no top layout at %s" % top_def)
+        verdict.expect(False, "%s has no top layout at %s" % (revision, top_def))
         return
     sizes = read_lef_sizes(lefs)
     design = Def(top_def)
     missing = [name for name in SLICES if name not in design.components or design.components[name][1] is None]
     if missing:
-        verdict.expect(False, "%s not placed in %s" % (", ".join(missing), top_def))
+        verdict.expect(False, "%s %s not placed in %s" % (revision, ", ".join(missing), top_def))
         return
     boxes = {name: box_of(design, sizes, name) for name in SLICES}
     if damage:
@@ -119,15 +119,15 @@ def check_channels(verdict, top_def, lefs, damage):
     # Channels from north to south between neighbours
     for north, south in zip(SLICES, SLICES[1:]):
         gap = boxes[north][1] - boxes[south][3]
-        verdict.expect(0.0 <= gap <= CHANNEL_LIMIT_UM, "channel %s to %s %.2f um (at most %.0f)" %
-                       (north, south, gap, CHANNEL_LIMIT_UM))
+        verdict.expect(0.0 <= gap <= CHANNEL_LIMIT_UM, "%s channel %s to %s %.2f um (at most %.0f, %s)" %
+                       (revision, north, south, gap, CHANNEL_LIMIT_UM, os.path.basename(top_def)))
 
 
 def main():
     parser = argparse.ArgumentParser(description="Check SLVT share, slice utilization and channel widths.")
     parser.add_argument("--build", default=os.path.join(ROOT, "build"), help="base revision's layout folder")
     parser.add_argument("--final-build", required=True, help="final revision's layout folder")
-    parser.add_argument("--lef", nargs="+", required=True, help="cell, memory and slice LEF files")
+    parser.add_argument("--lef", nargs="+", required=True, help="cell and memory LEF files (each revision's slice LEF is read from its build)")
     parser.add_argument("--damage", action="store_true", help="count the slice's RVT cells as SLVT, grow its cells and widen a channel, in memory")
     args = parser.parse_args()
 
@@ -148,8 +148,13 @@ def main():
     check_utilization(verdict, os.path.join(args.final_build, "lodos_slice", "9_detail_place.def"), args.lef, args.damage)
 
     log("channels between slices")
-    top_def = layout_of(args.build, "lodos_tu") or os.path.join(args.build, "lodos_tu", "9_detail_place.def")
-    check_channels(verdict, top_def, args.lef, args.damage)
+    for revision, build in (("base", args.build), ("final", args.final_build)):
+        top_def = layout_of(build, "lodos_tu") or os.path.join(build, "lodos_tu", "9_detail_place.def")
+        slice_lef = os.path.join(build, "lodos_slice", "lodos_slice.lef")
+        if not os.path.isfile(slice_lef):
+            verdict.expect(False, "%s has no slice abstract %s" % (revision, slice_lef))
+            continue
+        check_channels(verdict, revision, top_def, args.lef + [slice_lef], args.damage)
 
     if verdict.misses:
         log("%d misses" % verdict.misses)
