@@ -139,9 +139,19 @@ def session(args, pnr, chosen, check, mode, corners, tree, out):
 def check_slack(args, pnr, chosen, tree, out):
     failures = 0
     results = 0
+    annotated = 0
     log("%-6s %-5s %-6s %10s %12s" % ("mode", "corner", "check", "worst ps", "total ps"))
     for mode in args.modes:
         for line in session(args, pnr, chosen, "slack", mode, CORNERS, tree, out):
+            annotation = re.fullmatch(r"flat: unannotated (\S+) (\d+) loaded (\d+) ?(.*)", line)
+            if annotation:
+                loaded = int(annotation.group(3))
+                log("%s %s: %s drivers without parasitics, %d of them with loads %s" %
+                    ("ok  " if not loaded else "FAIL", annotation.group(1), annotation.group(2), loaded,
+                     annotation.group(4)))
+                failures += loaded > 0
+                annotated += 1
+                continue
             match = re.fullmatch(r"flat: result (\S+) (\S+) (\S+) worst_ps (\S+) tns_ps (\S+)", line)
             if not match:
                 continue
@@ -152,8 +162,9 @@ def check_slack(args, pnr, chosen, tree, out):
             failures += worst < 0
             log("%-6s %-5s %-6s %10.1f %12.1f  %s" % (match.group(1), match.group(2), match.group(3), worst, total,
                                                     verdict))
-    if results != 4 * len(args.modes):
-        stop("%d of %d results read" % (results, 4 * len(args.modes)))
+    if results != 4 * len(args.modes) or annotated != len(args.modes):
+        stop("%d of %d results and %d of %d annotation counts read" %
+             (results, 4 * len(args.modes), annotated, len(args.modes)))
     log("paths in %s/<mode>_<corner>_<check>.rpt" % out)
     return failures
 

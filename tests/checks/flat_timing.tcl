@@ -56,6 +56,31 @@ if {$::clock_tree_built} {
 
 # Setup and hold at each corner
 if {$check eq "slack"} {
+
+  # Count unannotated drivers that have loads
+  # Drivers of unused outputs have no wire and no SPEF entry, so only the loaded ones matter.
+  set listing $report_dir/${mode}_unannotated.txt
+  report_parasitic_annotation -report_unannotated > $listing
+  set unannotated 0
+  set loaded {}
+  set handle [open $listing]
+  foreach line [split [read $handle] "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name]} {
+      continue
+    }
+    incr unannotated
+    set driver [get_pins -quiet $name]
+    if {$driver eq ""} {
+      set driver [get_ports -quiet $name]
+    }
+    set net [expr {$driver eq "" ? "" : [get_nets -quiet -of_objects $driver]}]
+    if {$net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
+      lappend loaded $name
+    }
+  }
+  close $handle
+  puts "flat: unannotated $mode $unannotated loaded [llength $loaded] [lrange $loaded 0 9]"
   foreach scene [sta::scenes] {
     set corner [$scene name]
     foreach side {max min} name {setup hold} {
