@@ -3,6 +3,7 @@
 set corners {slow fast}
 source [file dirname [info script]]/setup.tcl
 load_stage 9_detail_place
+free_scan_enable
 set_wire_values
 set_dont_use $dont_use
 estimate_parasitics -placement
@@ -152,6 +153,7 @@ detailed_placement
 # both corners
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
+free_scan_enable
 estimate_parasitics -placement
 report_clock_latency > $run_dir/10_cts_latency.rpt
 report_clock_skew >> $run_dir/10_cts_latency.rpt

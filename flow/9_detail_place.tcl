@@ -2,6 +2,7 @@
 
 source [file dirname [info script]]/setup.tcl
 load_stage 8_scan_stitch
+free_scan_enable
 set_wire_values
 set_dont_use $dont_use
 

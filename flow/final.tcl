@@ -3,7 +3,7 @@
 set corners {slow fast}
 source [file dirname [info script]]/setup.tcl
 set ::clock_tree_built 1
-load_stage 13_fill
+load_stage 14_eco
 
 # Write the database, DEF and netlist before extraction, which drops the
 # router's patches

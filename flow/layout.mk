@@ -81,7 +81,16 @@ $(call stage_rule,$(1),10_cts,$(LAYOUT_BUILD)/$(1)/9_detail_place.odb $(SDC_FILE
 $(call stage_rule,$(1),11_global_route,$(LAYOUT_BUILD)/$(1)/10_cts.odb $(SDC_FILES_$(1)))
 $(call stage_rule,$(1),12_detail_route,$(LAYOUT_BUILD)/$(1)/11_global_route.odb $(SDC_FILES_$(1)))
 $(call stage_rule,$(1),13_fill,$(LAYOUT_BUILD)/$(1)/12_detail_route.odb)
-$(call stage_rule,$(1),final,$(LAYOUT_BUILD)/$(1)/13_fill.odb $(SDC_FILES_$(1)))
+
+# Repair what the route left over slew, capacitance or hold, on its extracted parasitics
+$(call hashed,$(LAYOUT_BUILD)/$(1)/14_eco.sha,$(LAYOUT_BUILD)/$(1)/13_fill.odb flow/eco_parasitics.tcl flow/14_eco.tcl \
+  flow/setup.tcl flow/$(1).tcl $(SDC_FILES_$(1)))
+$(LAYOUT_BUILD)/$(1)/14_eco.odb: $(LAYOUT_BUILD)/$(1)/14_eco.sha
+	$$(call layout_stage,$(1),eco_parasitics)
+	$$(call layout_stage,$(1),14_eco)
+	@cat $(LAYOUT_BUILD)/$(1)/14_eco.rpt
+
+$(call stage_rule,$(1),final,$(LAYOUT_BUILD)/$(1)/14_eco.odb $(SDC_FILES_$(1)))
 
 $(LAYOUT_BUILD)/$(1)/final.def $(LAYOUT_BUILD)/$(1)/final.v $(LAYOUT_BUILD)/$(1)/final.spef: $(LAYOUT_BUILD)/$(1)/final.odb
 

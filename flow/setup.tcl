@@ -56,6 +56,16 @@ proc load_stage {stage} {
   read_sdc $::env(SDC)
 }
 
+# Lift the case analysis on scan_en while repairing. Held constant, its tree
+# carries no slew, so repair neither builds it nor keeps its buffers, and the
+# clock gates' SE pins ended up over the slew limit at sign-off. The false
+# path keeps the enable itself untimed, as it is in the functional mode.
+proc free_scan_enable {} {
+  set port [get_ports scan_en]
+  unset_case_analysis $port
+  set_false_path -from $port
+}
+
 proc save_stage {stage} {
   global run_dir
   write_db $run_dir/$stage.odb

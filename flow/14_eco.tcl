@@ -1,0 +1,119 @@
+# Electrical ECO on the routed design
+
+set corners {slow fast}
+source [file dirname [info script]]/setup.tcl
+set ::clock_tree_built 1
+load_stage 13_fill
+free_scan_enable
+set_wire_values
+set_dont_use $dont_use
+
+# Read the routed parasitics. ECO_SPEF can name another extraction of the
+# same layout, such as the sign-off's, with @CORNER@ for the corner's tag.
+set corner_tags {slow SS typical TT fast FF}
+foreach corner $corners {
+  if {[info exists ::env(ECO_SPEF)]} {
+    set spef [string map [list @CORNER@ [dict get $corner_tags $corner]] $::env(ECO_SPEF)]
+  } else {
+    set spef $run_dir/13_fill.spef
+  }
+  read_spef -corner $corner $spef
+  puts "eco: $corner parasitics from $spef"
+}
+
+proc electrical_figures {} {
+  set figures {}
+  foreach scene [sta::scenes] {
+    lappend figures [format "%s_hold_worst_ps %.1f" [$scene name] [expr {[sta::worst_slack_scene $scene min] * 1e12}]]
+    lappend figures [format "%s_setup_worst_ps %.1f" [$scene name] [expr {[sta::worst_slack_scene $scene max] * 1e12}]]
+  }
+  lappend figures "slew_violations [sta::max_slew_violation_count]"
+  lappend figures "capacitance_violations [sta::max_capacitance_violation_count]"
+  lappend figures "fanout_violations [sta::max_fanout_violation_count]"
+  lassign [cell_count] cells area
+  lappend figures "cells $cells"
+  return $figures
+}
+
+# Each net's pins and their places, to find the nets that the repair touches
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set places {}
+    foreach term [$net getITerms] {
+      set inst [$term getInst]
+      lappend places [$inst getName]/[[$term getMTerm] getName]@[join [$inst getLocation] ,]/[$inst getOrient]
+    }
+    dict set pins [$net getName] [lsort $places]
+  }
+  return $pins
+}
+
+# Report the figures before the repair
+set before [electrical_figures]
+puts "eco: before: [join $before {, }]"
+set pins_before [net_pins]
+
+# Repair slew, capacitance and hold with the flow's margins
+remove_fillers
+global_route -congestion_iterations $congestion_iterations
+global_route -start_incremental
+repair_design -slew_margin $slew_margin
+
+# Repair hold only where it fails. Otherwise every path inside the margin
+# would take buffers and a new route, which a clean design must not need.
+set worst_hold 0.0
+foreach scene [sta::scenes] {
+  set worst_hold [expr {min($worst_hold, [sta::worst_slack_scene $scene min])}]
+}
+if {$worst_hold < 0.0} {
+  repair_timing -hold -hold_margin $hold_margin
+}
+
+# Legalize the repaired cells and find the nets they touched
+detailed_placement
+check_placement
+set block [ord::get_db_block]
+set touched 0
+dict for {name places} [net_pins] {
+  if {[dict exists $pins_before $name] && [dict get $pins_before $name] == $places} {
+    continue
+  }
+  incr touched
+  set wire [[$block findNet $name] getWire]
+  if {$wire != "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: $touched nets touched"
+
+# Route the touched nets again, unless the repair changed nothing
+global_route -end_incremental -congestion_report_file $run_dir/14_eco_congestion.rpt
+if {$touched > 0} {
+  set bottom_layer [lindex [split $signal_layers -] 0]
+  detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_routing_layer \
+    -output_drc $run_dir/14_eco_drc.rpt
+}
+
+# Fill the rows again
+filler_placement $filler_cells
+global_connect
+check_placement
+
+save_stage 14_eco
+
+# Report the figures after the repair, with estimates on the new nets
+set after [electrical_figures]
+puts "eco: after: [join $after {, }]"
+set report [open $run_dir/14_eco.rpt w]
+puts $report "touched_nets $touched"
+foreach line $before {
+  puts $report "before_$line"
+}
+foreach line $after {
+  puts $report "after_$line"
+}
+close $report
