@@ -258,3 +258,9 @@ model:
 	python3 model/check_model.py
 
 FORCE:
+
+# Bump feed points of the top: the committed list must match the routed grid
+.PHONY: check-bumps
+check-bumps: $(TOP_DIR)/final.def
+	python3 flow/bumps.py --def $< --out $(TOP_DIR)/bumps.toml
+	cmp signoff/lodos_tu_bumps.toml $(TOP_DIR)/bumps.toml || { echo "check-bumps: signoff/lodos_tu_bumps.toml is out of date"; exit 1; }

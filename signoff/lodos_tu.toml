@@ -1,5 +1,5 @@
 # Lodos-TU top sign-off
-include = "signoff/lodos_tu.limits.toml"
+include = ["signoff/lodos_tu.limits.toml", "signoff/lodos_tu_bumps.toml"]
 design = "design.json"
 
 [files]

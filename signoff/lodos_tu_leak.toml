@@ -1,5 +1,5 @@
 # Lodos-TU top sign-off, final revision
-include = "signoff/lodos_tu.limits.toml"
+include = ["signoff/lodos_tu.limits.toml", "signoff/lodos_tu_bumps.toml"]
 design = "eco/leak/lodos_tu.json"
 
 [files]
