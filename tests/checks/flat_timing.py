@@ -140,6 +140,7 @@ def check_slack(args, pnr, chosen, tree, out):
     failures = 0
     results = 0
     annotated = 0
+    crossings = []
     log("%-6s %-5s %-6s %10s %12s" % ("mode", "corner", "check", "worst ps", "total ps"))
     for mode in args.modes:
         for line in session(args, pnr, chosen, "slack", mode, CORNERS, tree, out):
@@ -151,6 +152,10 @@ def check_slack(args, pnr, chosen, tree, out):
                      annotation.group(4)))
                 failures += loaded > 0
                 annotated += 1
+                continue
+            crossing = re.fullmatch(r"flat: crossing (\S+) (\S+) (\S+) worst_ps (\S+) from (\S+) to (\S+)", line)
+            if crossing:
+                crossings.append(crossing.groups())
                 continue
             match = re.fullmatch(r"flat: result (\S+) (\S+) (\S+) worst_ps (\S+) tns_ps (\S+)", line)
             if not match:
@@ -165,6 +170,9 @@ def check_slack(args, pnr, chosen, tree, out):
     if results != 4 * len(args.modes) or annotated != len(args.modes):
         stop("%d of %d results and %d of %d annotation counts read" %
              (results, 4 * len(args.modes), annotated, len(args.modes)))
+    # Show the worst path across the slice pins in each case, which the slack above already includes
+    for mode, corner, name, worst, start, end in crossings:
+        log("note %-5s %-4s %-5s across the slice pins %8.1f ps, %s to %s" % (mode, corner, name, float(worst), start, end))
     log("paths in %s/<mode>_<corner>_<check>.rpt" % out)
     return failures
 

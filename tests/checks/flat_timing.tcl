@@ -54,8 +54,11 @@ if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# Setup and hold at each corner
+# Setup and hold at each corner, and on paths across the slice pins
+# Slack properties are in the libraries' unit, ps. The scan pins count in mode shift only.
 if {$check eq "slack"} {
+  set patterns [expr {$mode eq "shift" ? {smp_* err_* ctl_* tap_* rst_n scan_*} : {smp_* err_* ctl_* tap_* rst_n}}]
+  set slice_pins [get_pins -quiet [lmap pattern $patterns { string cat u_slice*/ $pattern }]]
 
   # Count unannotated drivers that have loads
   # Drivers of unused outputs have no wire and no SPEF entry, so only the loaded ones matter.
@@ -87,6 +90,13 @@ if {$check eq "slack"} {
       set worst [expr {[sta::worst_slack_scene $scene $side] * 1e12}]
       set total [expr {[sta::total_negative_slack_scene_cmd $scene $side] * 1e12}]
       puts [format "flat: result %s %s %s worst_ps %.1f tns_ps %.1f" $mode $corner $name $worst $total]
+      set crossing [find_timing_paths -through $slice_pins -path_delay $side -scenes $corner -group_path_count 1]
+      if {[llength $crossing]} {
+        set path [lindex $crossing 0]
+        puts [format "flat: crossing %s %s %s worst_ps %.1f from %s to %s" $mode $corner $name \
+                [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+                [get_full_name [get_property $path endpoint]]]
+      }
       report_checks -path_delay $side -scenes $corner -format end -group_path_count 20 \
         > $report_dir/${mode}_${corner}_$name.rpt
       report_checks -path_delay $side -scenes $corner -group_path_count 3 >> $report_dir/${mode}_${corner}_$name.rpt
