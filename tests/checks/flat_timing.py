@@ -46,17 +46,32 @@ def run(command, environment, log_path, timeout):
     return lines
 
 
-def same_file(first, second):
-    """True when two files hold the same bytes"""
+def def_content(path):
+    """A DEF's lines, with each group's members as a set
+
+    The sign-off writes its DEF again from the database, which lists a group's members in another order."""
+    lines = []
+    groups = []
+    in_groups = False
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("GROUPS"):
+                in_groups = True
+            elif line.startswith("END GROUPS"):
+                in_groups = False
+                lines.append(sorted(" ".join(sorted(group.split())) for group in " ".join(groups).split(" ; ")))
+            if in_groups:
+                groups.extend(line.split())
+            else:
+                lines.append(line)
+    return lines
+
+
+def same_layout(first, second):
+    """True when two DEFs hold the same layout"""
     if os.path.getsize(first) != os.path.getsize(second):
         return False
-    with open(first, "rb") as one, open(second, "rb") as other:
-        while True:
-            block = one.read(1 << 22)
-            if block != other.read(1 << 22):
-                return False
-            if not block:
-                return True
+    return def_content(first) == def_content(second)
 
 
 def extracted(args, level):
@@ -73,7 +88,7 @@ def extracted(args, level):
     exported = os.path.join(folder, "layout", "final.def")
     if not os.path.isfile(layout):
         return None, "no routed layout %s" % layout
-    if not os.path.isfile(exported) or not same_file(layout, exported):
+    if not os.path.isfile(exported) or not same_layout(layout, exported):
         return None, "%s was signed off on another layout than %s" % (folder, layout)
     return {"netlist": final, "spef": spefs, "source": "extracted from %s" % os.path.relpath(folder, ROOT)}, None
 
