@@ -9,8 +9,8 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_strap_pitch -offset 1.2
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_strap_pitch -offset 1.2
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch $m7_strap_pitch -offset 1.6
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch $mesh_pitch -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch $mesh_pitch -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -22,8 +22,10 @@ add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.114
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Slices: the M7 straps land on their M6 pins
+# The straps over a slice stand twice as dense as elsewhere, because each
+# slice draws its whole current through them.
 define_pdn_grid -name slice -macro -cells $block_master
-add_pdn_stripe -grid slice -layer M7 -width 0.544 -spacing 0.256 -pitch $m7_strap_pitch -offset 1.6
+add_pdn_stripe -grid slice -layer M7 -width 0.544 -spacing 0.256 -pitch $m7_slice_pitch -offset 1.6
 add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid slice -layers {M7 M8} -cut_pitch 0.114
 

@@ -32,7 +32,10 @@ set grid_pin_layer M9
 set m5_strap_pitch 5.4
 set m6_strap_pitch 5.4
 set m7_strap_pitch 5.4
-set mesh_pitch 10.0
+set m7_slice_pitch 2.7
+set mesh_width 2.0
+set mesh_spacing 1.0
+set mesh_pitch 6.0
 set memory_strap_pitch 1.92
 
 # Taps
