@@ -83,8 +83,13 @@ First review
        share.
      - Serious
      - A feed point on each M9 strap under each bump pad on a 50 um pitch,
-       and the 3% shared as 0.6% in the slice and 2.4% in the top.
-     - Sign-off's ir check at both levels in the first full pass
+       and the 3% shared as 0.6% in the slice and 2.4% in the top. The
+       first pass drew 220 mW, twice the plan's density, and read 4.5%
+       with 1.6 um mesh straps 10 um apart, so the mesh now has 2.0 um
+       straps 6.0 um apart and the M7 straps over the slices stand
+       2.7 um apart.
+     - Sign-off's ir check at both levels in the first full pass (runs
+       S6 to S8 in the run table)
    * - DR-9
      - A top grid of M7 straps and an M8 and M9 mesh reaches neither the
        top's rows nor its four memories.

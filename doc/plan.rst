@@ -436,3 +436,11 @@ tap leakage as the ECO ``leak``, an RTL patch in ``eco/leak/`` that make
 applies to a copy. It is implemented again on the base's outline, pins,
 macro places and power grid. The slice's input ``ctl_leak`` exists in the
 base, where the top ties it to off.
+
+RTL freeze
+----------
+
+The RTL of both revisions is frozen at commit 57eb977, which removed the
+assertions that fired in gate-level simulation before reset had acted. From
+then on an RTL change needs a reason from a report, a review or a failing
+test, named in its commit.

@@ -1,0 +1,50 @@
+Runs
+====
+
+Each run that decided something has a row here, and a record where it
+changed the design or the flow. WNS and hold are the worst setup slack at SS
+and the worst hold slack at FF, in ps. Overflow is the global router's, and
+DRC counts the detailed router's markers. Area is the standard-cell area in
+um2. A dash marks a figure that the run did not produce.
+
+=====  =======  =========  ===================  ======  ======  =====  ========  ===  ======  ===========================
+Run    Commit   Level      Stage reached        WNS     TNS     Hold   Overflow  DRC  Area    Record
+=====  =======  =========  ===================  ======  ======  =====  ========  ===  ======  ===========================
+T1     4d7674c  slice      synthesis, L = 3..5  -59     -       -      -         -    4,544   trial_netlist.rst
+T2     1bcd4c2  top        synthesis            +139    -       -      -         -    1,934   trial_netlist.rst
+T3     0fcd1c0  both       synthesis, final     -46     -       -      -         -    4,744   trial_netlist.rst
+P1     66279c7  both       detailed placement   +8      0       -      -         -    3,562   trial_netlist.rst
+L1     4fa8bd7  slice      GDS                  +32     0       +15    0         0    3,782   first_pass.rst
+L1     4fa8bd7  top        GDS                  +55     0       +14    1         0    1,682   first_pass.rst
+S1     4fa8bd7  slice      whole sign-off       +39     0       +15    -         0    3,782   first_pass.rst
+L2     21b8e68  slice      GDS                  +46     0       +7     0         0    3,648   first_pass.rst
+S2     21b8e68  slice      whole sign-off, PASS +46     0       +7     -         0    3,648   first_pass.rst
+L3     0e56d7c  all four   GDS, both revisions  -       -       -      -         0    -       this table
+S3     0e56d7c  slice      whole sign-off, PASS +46     0       +16    -         0    3,617   this table
+S4     0e56d7c  slice fin  whole sign-off, PASS +36     0       +15    -         0    3,858   this table
+S5     0e56d7c  top        whole sign-off, FAIL +87     0       +18    -         0    1,655   top_ir.rst
+S6     0e56d7c  top fin    whole sign-off, FAIL +59     0       +12    -         0    1,661   top_ir.rst
+IR1    6bafe6f  top        IR drop only         -       -       -      -         -    -       top_ir.rst
+S7     6bafe6f  top        whole sign-off, PASS +34     0       +17    -         0    1,648   top_ir.rst
+S8     6bafe6f  top fin    whole sign-off, PASS +26     0       +13    -         0    1,672   top_ir.rst
+C1     6bafe6f  both       project checks, base +46     0       +16    -         -    -       this table
+C2     6bafe6f  both       project checks, fin  +36     0       -4.6   -         -    -       this table
+=====  =======  =========  ===================  ======  ======  =====  ========  ===  ======  ===========================
+
+Synthesis slack is the synthesis tool's own figure with ideal clocks. P1's
+row is the final revision's slice. S1's slack is the sign-off command's,
+with parasitics extracted from the routed slice.
+
+"fin" marks the final revision. S3 to S8 ran with the sign-off command's
+own parasitics of the routed layout, one configuration each. S5 started
+before the slice's own run had finished, so it counted the slices with no
+power and failed its levels check. C1 and C2 are the project's own checks
+(``make checks``) on the layouts of S3, S4, S7 and S8: scan shift, four-state
+reset, flat timing across the hierarchy, port-register clock arrival, SLVT
+share, utilization, channels and latency. Their slack is the flat timing's,
+setup at SS and hold at the worse of SS and FF. C1 passed every check. C2
+failed flat hold (-4.6 ps at SS, -1.0 ps at FF) and port-register arrival
+(+35.9 ps against 30) in the final revision's top, whose clock tree has one
+level more than the base's and clocks the top's registers about 24 ps after
+the slices'. Both misses stand in ``signoff/pending``.
+
