@@ -183,6 +183,9 @@ include tests/checks/checks.mk
 # Final revision
 include eco/leak/leak.mk
 
+# Speed grade 1.1 GHz of the final revision
+include flow/grade_1100.mk
+
 # Hold repair of the ECO stage on a top that fails hold
 include tests/cases/eco_hold/eco_hold.mk
 

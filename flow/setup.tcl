@@ -6,6 +6,11 @@ set run_dir $::env(RUN_DIR)
 set platform $::env(PLATFORM_DIR)
 source $flow_dir/$level.tcl
 
+# Settings of a speed grade, on top of the level's own
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
+  source $::env(GRADE_SETTINGS)
+}
+
 set_thread_count $::env(THREADS)
 
 # Read technology, cells and macros

@@ -1,0 +1,1 @@
+# Slice layout settings of the 1.1 GHz grade

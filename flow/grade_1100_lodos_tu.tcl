@@ -1,0 +1,1 @@
+# Top layout settings of the 1.1 GHz grade

@@ -1,0 +1,46 @@
+# Lodos-TU slice sign-off, 1.1 GHz grade of the final revision
+include = "signoff/lodos_slice_1100.limits.toml"
+design = "eco/leak/lodos_slice.json"
+
+[files]
+synth = "build/leak/lodos_slice/synth.v"
+def = "build/grade_1100/lodos_slice/final.def"
+gds = "build/grade_1100/lodos_slice/final.gds"
+
+# The grade is the final revision's netlist laid out again on the base's outline and pins
+[frozen]
+start = "build/lodos_slice/final.def"
+keep = ["outline", "pins"]
+reason = "the 1.1 GHz grade is a drop-in for the 1.0 GHz part, so it keeps the outline and every pin of the base revision"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["views/fakeregfile_128x64.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/grade_1100/lodos_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/grade_1100/lodos_slice_shift.sdc"]
+
+# Slice ports, 400 ps of each register-to-register crossing
+[[timing.port]]
+name = ["smp_*", "err_*", "ctl_*", "tap_*", "rst_n", "scan_en", "scan_in*", "scan_out*"]
+modes = ["func", "shift"]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = "clk"
+modes = ["func", "shift"]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout swaps flops for scan flops after the floorplan and stitches the chains after global placement"
