@@ -14,6 +14,9 @@ SYNTH_REF = $(SYNTH) ref --threads $(THREADS)
 # Placement and routing
 PNR := laypnr -threads $(THREADS) -no_splash
 
+# Procedures that the layout scripts call where the router has a command of its own
+PNR_HOOKS := tools/hooks.tcl
+
 # Simulation
 SIM := poppy sim
 
