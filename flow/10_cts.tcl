@@ -3,6 +3,7 @@
 set corners {slow fast}
 source [file dirname [info script]]/setup.tcl
 load_stage 9_detail_place
+lay_crossings
 free_scan_enable
 set_wire_values
 set_dont_use $dont_use

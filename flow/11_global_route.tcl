@@ -4,6 +4,7 @@ set corners {slow fast}
 source [file dirname [info script]]/setup.tcl
 set ::clock_tree_built 1
 load_stage 10_cts
+lay_crossings
 free_scan_enable
 set_wire_values
 set_dont_use $dont_use
@@ -14,6 +15,7 @@ global_route -congestion_iterations $congestion_iterations -congestion_report_fi
 estimate_parasitics -global_routing
 repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
+restring_outputs
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

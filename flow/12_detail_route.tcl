@@ -4,6 +4,7 @@ set corners {slow fast}
 source [file dirname [info script]]/setup.tcl
 set ::clock_tree_built 1
 load_stage 11_global_route
+lay_crossings
 set_wire_values
 
 # The guides of the global route live only in the session that made them

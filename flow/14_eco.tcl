@@ -4,6 +4,7 @@ set corners {slow fast}
 source [file dirname [info script]]/setup.tcl
 set ::clock_tree_built 1
 load_stage 13_fill
+lay_crossings
 free_scan_enable
 set_wire_values
 set_dont_use $dont_use

@@ -34,6 +34,65 @@ if {[llength $north_registers] > 0} {
   puts "placement: $members registers kept along the north edge"
 }
 
+# Keep each slice's own input registers in the strip beside that slice, and
+# the registers that feed every slice alike midway between them, so that the
+# longest branch of each crossing is as short as it can be
+proc keep_in_region {name boxes patterns} {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  foreach box $boxes {
+    odb::dbBox_create $region {*}$box
+  }
+  $region setRegionType INCLUSIVE
+  set group [odb::dbGroup_create $region $name]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach pattern $patterns {
+      if {[string match $pattern [string map {\\ {}} [$inst getName]]]} {
+        $group addInst $inst
+        incr members
+        break
+      }
+    }
+  }
+  puts "placement: $members registers kept in $name at [lmap box $boxes {lmap value $box {ord::dbu_to_microns $value}}]"
+}
+
+set block [ord::get_db_block]
+if {[info exists slice_registers]} {
+  set reach [ord::microns_to_dbu $slice_register_reach]
+  set overhang [ord::microns_to_dbu $slice_register_overhang]
+  foreach {slice patterns} $slice_registers {
+    set box [[$block findInst $slice] getBBox]
+    keep_in_region ${slice}_registers [list [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $overhang}] \
+      [$box xMin] [expr {[$box yMax] + $overhang}]]] $patterns
+  }
+}
+
+# Leave the channel at the middle free for the wires that enter it
+if {[info exists broadcast_registers]} {
+  set reach [ord::microns_to_dbu $broadcast_reach]
+  set middles {}
+  set west {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $block_masters} {
+      set box [$inst getBBox]
+      lappend middles [expr {([$box yMin] + [$box yMax]) / 2}]
+      set west [$box xMin]
+    }
+  }
+  set middle [expr {[tcl::mathop::+ {*}$middles] / [llength $middles]}]
+  set gap [expr {[ord::microns_to_dbu $broadcast_gap] / 2}]
+  set height [ord::microns_to_dbu $broadcast_height]
+  set west_edge [expr {$west - $reach}]
+  keep_in_region broadcast_registers [list \
+    [list $west_edge [expr {$middle - $gap - $height}] $west [expr {$middle - $gap}]] \
+    [list $west_edge [expr {$middle + $gap}] $west [expr {$middle + $gap + $height}]]] $broadcast_registers
+}
+
 global_placement -timing_driven -density $placement_density
 
 estimate_parasitics -placement

@@ -2,6 +2,7 @@
 
 source [file dirname [info script]]/setup.tcl
 load_stage 8_scan_stitch
+lay_crossings
 free_scan_enable
 set_wire_values
 set_dont_use $dont_use
@@ -27,6 +28,7 @@ foreach port [[ord::get_db_block] getBTerms] {
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
+restring_outputs
 detailed_placement
 check_placement
 

@@ -13,6 +13,11 @@ if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
 
 set_thread_count $::env(THREADS)
 
+# Procedures for steps where the router has a command of its own
+if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
+  source $::env(PNR_HOOKS)
+}
+
 # Read technology, cells and macros
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
@@ -106,6 +111,136 @@ proc free_scan_enable {} {
   set port [get_ports scan_en]
   unset_case_analysis $port
   set_false_path -from $port
+}
+
+# Give the long nets between the top's registers and the slices' pins the
+# upper layers, whose wires have about a quarter of M2's resistance, so that
+# repair lays them with fewer and larger repeaters. Each net from a slice pin
+# that crossing_pins names
+# is followed through buffers and inverters to the register or port at its
+# other end, and every net on the way counts if its pins span at least
+# crossing_min_um. The setting is given again in each stage, because repairs
+# add buffers and the routers read it from the session.
+proc buffer_like {inst} {
+  return [regexp {^(BUF|INV|HB)} [get_property $inst ref_name]]
+}
+
+proc net_span {net} {
+  set xs {}
+  set ys {}
+  foreach pin [get_pins -quiet -of_objects $net] {
+    set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {$inst == "NULL"} {
+      continue
+    }
+    set box [$inst getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  foreach port [get_ports -quiet -of_objects $net] {
+    set term [[ord::get_db_block] findBTerm [get_full_name $port]]
+    set box [$term getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  if {[llength $xs] < 2} {
+    return 0.0
+  }
+  return [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+                                     [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+
+proc lay_crossings {} {
+  global crossing_layers crossing_min_um crossing_pins block_masters
+  if {![info exists crossing_layers] || [llength $block_masters] == 0} {
+    return
+  }
+  set chosen [dict create]
+  set visited [dict create]
+  foreach master $block_masters {
+    foreach block_inst [get_cells -filter "ref_name == $master"] {
+      foreach pin [get_pins -of_objects $block_inst] {
+        set chosen_pin 0
+        foreach pattern $crossing_pins {
+          set chosen_pin [expr {$chosen_pin || [string match $pattern [get_property $pin lib_pin_name]]}]
+        }
+        if {!$chosen_pin || [get_nets -quiet -of_objects $pin] == {}} {
+          continue
+        }
+        set queue [list [get_nets -of_objects $pin]]
+        while {[llength $queue] > 0} {
+          set queue [lassign $queue net]
+          set name [get_full_name $net]
+          if {[dict exists $visited $name]} {
+            continue
+          }
+          dict set visited $name 1
+          if {[net_span $net] >= $crossing_min_um} {
+            dict set chosen $name $net
+          }
+          foreach other [get_pins -quiet -of_objects $net] {
+            set inst [get_cells -of_objects $other]
+            if {![buffer_like $inst]} {
+              continue
+            }
+            foreach next [get_pins -of_objects $inst] {
+              if {$next ne $other && [get_nets -quiet -of_objects $next] != {}} {
+                lappend queue [get_nets -of_objects $next]
+              }
+            }
+          }
+        }
+      }
+    }
+  }
+  if {[dict size $chosen] > 0} {
+    lay_nets_on $crossing_layers [dict values $chosen]
+  }
+  puts "crossings: [dict size $chosen] of [dict size $visited] nets at the slice pins laid on $crossing_layers"
+}
+
+# Take out the repeaters that repair strung along the long wire from a slice
+# pin to each output port that restrung_ports names, and keep the wire whole
+# on the upper layers. Repair buffers every 30 to 40 um there, which cost
+# over 30 ps more than the bare wire from the slice's output driver. The port
+# buffer stays, and the wire is held from further buffering.
+proc restring_outputs {} {
+  global restrung_ports
+  if {![info exists restrung_ports]} {
+    return
+  }
+  set block [ord::get_db_block]
+  set removed 0
+  foreach port [get_ports $restrung_ports] {
+    set pin [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == output"]
+    set chain {}
+    while {1} {
+      set input [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == input"]
+      set net [get_nets -of_objects $input]
+      if {[llength [get_pins -quiet -of_objects $net]] != 2} {
+        break
+      }
+      set pin [get_pins -of_objects $net -filter "direction == output"]
+      set inst [get_cells -of_objects $pin]
+      if {![buffer_like $inst]} {
+        break
+      }
+      lappend chain [get_full_name $inst]
+    }
+    if {[llength $chain] == 0} {
+      continue
+    }
+    foreach name $chain {
+      [$block findInst $name] setDoNotTouch 0
+    }
+    remove_buffers $chain
+    incr removed [llength $chain]
+    set input_net [get_nets -of_objects [get_pins -of_objects [get_cells -of_objects \
+      [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == output"]] -filter "direction == input"]]
+    [$block findNet [get_full_name $input_net]] setDoNotTouch 1
+  }
+  puts "restring: $removed repeaters taken out before [llength [get_ports $restrung_ports]] output ports"
+  lay_crossings
 }
 
 proc save_stage {stage} {

@@ -25,14 +25,26 @@ sdc = ["constraints/grade_1100/lodos_slice_func.sdc"]
 name = "shift"
 sdc = ["constraints/grade_1100/lodos_slice_shift.sdc"]
 
-# Slice ports, 400 ps of each register-to-register crossing
+# Slice ports: the top's side of each crossing at 909 ps, as measured on its layout
 [[timing.port]]
-name = ["smp_*", "err_*", "ctl_*", "tap_*", "rst_n", "scan_en", "scan_in*", "scan_out*"]
+name = ["err_data*", "ctl_freeze*", "ctl_preset*", "ctl_step*", "ctl_leak*", "tap_*", "rst_n", "scan_en", "scan_in*"]
 modes = ["func", "shift"]
 input_ns = [0.0, 0.6]
 output_ns = [0.0, 0.6]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4.0
+
+[[timing.port]]
+name = ["err_lane*", "err_valid", "ctl_start", "smp_*"]
+modes = ["func", "shift"]
+input_ns = [0.0, 0.52]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "shift"]
+output_ns = [0.0, 0.6]
+load_ff = 36.0
 
 [[timing.port]]
 name = "clk"

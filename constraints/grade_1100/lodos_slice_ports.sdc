@@ -28,17 +28,26 @@ set_load 4 $test_outputs
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# West inputs
-# Each crossing is register to register, and the top's side of it takes 600 ps.
-set_input_delay {*}$outside -max 600 $west_inputs
-set_input_delay {*}$outside -min 0 $west_inputs
+# Crossing split at 909 ps
+# Each crossing is register to register. The top's side takes what its layout was measured to need, with
+# a few tens of ps in hand, and the slice keeps the rest of the period. The error data, the control words
+# and the reset are broadcast to all four slices and need up to 570 ps, so they get 600. The error lane and
+# valid, the start and the samples need up to 510 ps and get 520, which leaves the slice's clock gate
+# enables behind them their time. The scan outputs run on over the height of the die to the top's north
+# edge, whose own budget is 500 ps, and need up to 595 ps; their wire loads the slice's driver with 36 fF.
+set early_inputs [get_ports {err_lane* err_valid ctl_start smp_*}]
+set late_inputs [get_ports {err_data* ctl_freeze* ctl_preset* ctl_step* ctl_leak* rst_n scan_en scan_in*}]
+set scan_outputs [get_ports {scan_out*}]
+set_load 36 $scan_outputs
 
-# East outputs
+# West inputs, reset and scan
+set_input_delay {*}$outside -max 600 $late_inputs
+set_input_delay {*}$outside -min 0 $late_inputs
+set_input_delay {*}$outside -max 520 $early_inputs
+set_input_delay {*}$outside -min 0 $early_inputs
+
+# East and scan outputs
 set_output_delay {*}$outside -max 600 $east_outputs
 set_output_delay {*}$outside -min 0 $east_outputs
-
-# Reset and scan
-set_input_delay {*}$outside -max 600 $test_inputs
-set_input_delay {*}$outside -min 0 $test_inputs
-set_output_delay {*}$outside -max 600 $test_outputs
-set_output_delay {*}$outside -min 0 $test_outputs
+set_output_delay {*}$outside -max 600 $scan_outputs
+set_output_delay {*}$outside -min 0 $scan_outputs
