@@ -265,7 +265,7 @@ check-views-damaged:
 	else echo "check-views-damaged: a LEF without w_valid failed, as it must"; fi
 
 # Full sign-off: every level of both revisions from the RTL to GDS, the sign-off command on each
-# configuration, then the project's own checks
+# configuration, then the project's own checks on both revisions
 # The two revisions run side by side, each slice before its top, whose levels check reads the slice's
 # run. Each step runs even when an earlier one failed, so that one run lists every failure. The failures
 # are kept in a file rather than in the shell, because make runs every line that calls make even under -n,
@@ -290,7 +290,7 @@ signoff: layout leak-layout
 	@rm -f $(SIGNOFF_FAILED)
 	@$(MAKE) --no-print-directory -j 2 signoff-chain-base signoff-chain-leak
 	@echo "signoff: project checks"
-	@$(MAKE) --no-print-directory checks FINAL_BUILD=$(LEAK_BUILD) || echo checks >> $(SIGNOFF_FAILED)
+	@$(MAKE) --no-print-directory checks FINAL_BUILD=$(LEAK_BUILD) CHECK_REVISIONS="base leak" || echo checks >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi
 	@echo "signoff: every configuration and the project's checks passed"
 

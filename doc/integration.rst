@@ -330,6 +330,27 @@ The chains of a slice pass through the top with buffers only. A load takes
 10.8 us and 11.3 us at 100 MHz. The top's chains start and end on registers
 next to the north edge.
 
+The 1.1 GHz grade's constraints for mode ``func`` exclude the paths from
+``scan_in`` through a slice's ``scan_in`` pins. Mode ``shift`` still times
+them. The exception is safe only while every flop that such a pin reaches
+takes its D input in mode ``func``, and ``make check-scan-inputs`` proves
+this on the routed netlists of each revision. It links the top with its
+four slices' netlists, reads the mode's constraints with ``scan_en`` held
+at 0, and walks forward from each slice's ``scan_in`` pin over every cell
+arc, including arcs that a constant blocks. Every endpoint that it reaches
+must be the SI pin of a scan flop (``SDFH``) whose SE pin is at 0 and is
+driven from the ``scan_en`` port. With SE at 0 the flop's next state depends
+on D alone. Any other endpoint fails the check, whether it is a D pin, a
+clock gate, a memory pin, an output, or an SI pin whose SE is not at 0. The
+check also fails when it finds no slice ``scan_in`` pin.
+
+You can't read this from a timing report, because ASAP7's scan flop keeps
+its SI setup and hold arcs while SE is low, so the timer still lists paths
+into SI in mode ``func``. ``make check-scan-inputs-damaged`` shows the check
+failing on the grade's constraints without the case analysis on
+``scan_en``, and on a copy of the slice netlist in which ``scan_in[0]`` also
+drives a flop's D pin.
+
 Revisions
 ---------
 

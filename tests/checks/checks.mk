@@ -2,6 +2,7 @@
 
 CHECKS_BUILD ?= $(BUILD)/checks
 FINAL_BUILD ?= $(BUILD)/leak
+GRADE_CHECK_BUILD ?= $(BUILD)/grade_1100
 SIGNOFF_BUILD ?= $(BUILD)/signoff
 CHECK_PYTHON ?= python3
 
@@ -11,14 +12,21 @@ CHECK_LEFS = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220
   $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 CHECK_BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 
-# Layout folder, sign-off suffix and RTL of each revision
-CHECK_REVISIONS := base leak
+# Layout folder, sign-off suffix, RTL and top constraints of each revision
+# The 1.1 GHz grade is checked as a third revision, with the final revision's RTL and its own layout.
+CHECK_REVISIONS ?= base leak grade
 REVISION_BUILD_base = $(BUILD)
 REVISION_BUILD_leak = $(FINAL_BUILD)
+REVISION_BUILD_grade = $(GRADE_CHECK_BUILD)
 REVISION_SUFFIX_base :=
 REVISION_SUFFIX_leak := _leak
+REVISION_SUFFIX_grade := _1100
 REVISION_RTL_base = $(TOP_RTL)
 REVISION_RTL_leak = $(patsubst rtl/%,$(FINAL_BUILD)/rtl/%,$(TOP_RTL))
+REVISION_RTL_grade = $(REVISION_RTL_leak)
+REVISION_SDC_base := constraints
+REVISION_SDC_leak := constraints
+REVISION_SDC_grade := constraints/grade_1100
 
 # The routed netlist of a level, $(1) the revision and $(2) the level
 # A missing netlist stops the check script, and is never built from here.
@@ -38,8 +46,10 @@ reset_netlist = $(CHECK_PYTHON) tests/checks/reset_x.py \
   --netlist $(call routed,$(1),lodos_tu) $(call routed,$(1),lodos_slice) \
   --liberty $(CHECK_LIBS) --views $(CHECK_VIEWS) --sim '$(SIM_CHECK)'
 flat = $(CHECK_PYTHON) tests/checks/flat_timing.py --pnr '$(PNR)' --platform $(PLATFORM_DIR) \
-  --build $(REVISION_BUILD_$(1)) --signoff-dir $(SIGNOFF_BUILD) --suffix '$(REVISION_SUFFIX_$(1))'
-TARGETS = $(CHECK_PYTHON) tests/checks/targets.py --build $(BUILD) --final-build $(FINAL_BUILD) --lef $(CHECK_LEFS)
+  --build $(REVISION_BUILD_$(1)) --signoff-dir $(SIGNOFF_BUILD) --suffix '$(REVISION_SUFFIX_$(1))' \
+  --revision $(1) --constraints $(REVISION_SDC_$(1))
+TARGETS = $(CHECK_PYTHON) tests/checks/targets.py --build $(BUILD) --final-build $(FINAL_BUILD) \
+  $(if $(filter grade,$(CHECK_REVISIONS)),--grade-build $(GRADE_CHECK_BUILD)) --lef $(CHECK_LEFS)
 LATENCY = $(CHECK_PYTHON) tests/checks/latency_revisions.py --rtl $(TOP_RTL) --views $(CHECK_VIEWS) \
   --bench $(CHECK_BENCH) --sim '$(SIM_CHECK)'
 
@@ -57,33 +67,38 @@ endef
 # Per-revision checks
 # The final revision's RTL copy is made by its own rule, which does nothing while it is current.
 define revision_checks
-.PHONY: check-scan-$(1) check-reset-$(1) check-flat-$(1) check-clocks-$(1)
+.PHONY: check-scan-$(1) check-reset-$(1) check-flat-$(1) check-clocks-$(1) check-scan-inputs-$(1)
 
 check-scan-$(1):
-	@echo "check-scan-$(1): slice, then the top with its slices"
+	@echo "check-scan-$(1): slice, then the top with its slices, in $$(REVISION_BUILD_$(1))"
 	@$$(call scan_slice,$(1)) --out $$(CHECKS_BUILD)/scan/$(1)/lodos_slice
 	@$$(call scan_top,$(1)) --out $$(CHECKS_BUILD)/scan/$(1)/lodos_tu
 
-check-reset-$(1): $(if $(filter leak,$(1)),leak-rtl)
-	@echo "check-reset-$(1): RTL, then the routed netlists"
+check-reset-$(1): $(if $(filter leak grade,$(1)),leak-rtl)
+	@echo "check-reset-$(1): RTL, then the routed netlists in $$(REVISION_BUILD_$(1))"
 	@$$(call reset_rtl,$(1)) --out $$(CHECKS_BUILD)/reset/$(1)/rtl
 	@$$(call reset_netlist,$(1)) --out $$(CHECKS_BUILD)/reset/$(1)/netlist
 
 check-flat-$(1):
-	@echo "check-flat-$(1): setup and hold of the top with its slices"
+	@echo "check-flat-$(1): setup and hold of the top with its slices, in $$(REVISION_BUILD_$(1))"
 	@$$(call flat,$(1)) --check slack --out $$(CHECKS_BUILD)/flat/$(1)/slack
 
 check-clocks-$(1):
-	@echo "check-clocks-$(1): clock arrival at the port registers"
+	@echo "check-clocks-$(1): clock arrival at the port registers, in $$(REVISION_BUILD_$(1))"
 	@$$(call flat,$(1)) --check clocks --out $$(CHECKS_BUILD)/flat/$(1)/clocks
+
+check-scan-inputs-$(1):
+	@echo "check-scan-inputs-$(1): endpoints of the slices' scan_in pins in mode func, in $$(REVISION_BUILD_$(1))"
+	@$$(call flat,$(1)) --check scan_inputs --out $$(CHECKS_BUILD)/flat/$(1)/scan_inputs
 endef
 $(foreach revision,$(CHECK_REVISIONS),$(eval $(call revision_checks,$(revision))))
 
-.PHONY: checks checks-damaged check-scan check-reset check-flat check-clocks check-targets check-latency \
-        check-scan-damaged check-reset-damaged check-flat-damaged check-clocks-damaged check-targets-damaged \
-        check-latency-damaged
+.PHONY: checks checks-damaged check-scan check-reset check-flat check-clocks check-scan-inputs check-targets \
+        check-latency check-scan-damaged check-reset-damaged check-flat-damaged check-clocks-damaged \
+        check-scan-inputs-damaged check-targets-damaged check-latency-damaged
 
-# Scan shift through every chain, reset from X, flat setup and hold, and clock arrival, on both revisions
+# Scan shift through every chain, reset from X, flat setup and hold, clock arrival and the scan inputs'
+# endpoints, on every revision
 check-scan:
 	$(call each_step,$@,$(addprefix check-scan-,$(CHECK_REVISIONS)))
 
@@ -96,28 +111,34 @@ check-flat:
 check-clocks:
 	$(call each_step,$@,$(addprefix check-clocks-,$(CHECK_REVISIONS)))
 
+check-scan-inputs:
+	$(call each_step,$@,$(addprefix check-scan-inputs-,$(CHECK_REVISIONS)))
+
 # SLVT share, slice utilization and channels
 check-targets:
 	@$(TARGETS)
 
 # Latency of the base and final revisions
+# The grade has the final revision's RTL and bench, so the final revision's figures are its own.
 check-latency:
 	@$(LATENCY) --out $(CHECKS_BUILD)/latency/run
 
 # Run every check
-CHECK_STEPS := check-scan check-reset check-flat check-clocks check-targets check-latency
+CHECK_STEPS := check-scan check-reset check-flat check-clocks check-scan-inputs check-targets check-latency
 
 checks:
 	$(call each_step,$@,$(CHECK_STEPS))
 
-# Show that each check fails on a damaged input of the base revision
+# Show that each check fails on a damaged input of the base revision, and the scan input check on the grade's
 # Each damaged run must exit non-zero after it has applied its damage. A run that passes, or that stops
-# before the damage, shows nothing and is the error.
+# before the damage, shows nothing and is the error. $(4), where given, is a line that the failure must print.
 define damaged
 	@if $(1) --damage $(2) > $(3).log 2>&1; then \
 	  tail -5 $(3).log; echo "$@: the damaged input passed"; exit 1; \
 	elif ! grep -q "damage:" $(3).log; then \
 	  tail -5 $(3).log; echo "$@: the run stopped before its damage was applied"; exit 1; \
+	elif [ -n '$(4)' ] && ! grep -q -E '$(4)' $(3).log; then \
+	  tail -5 $(3).log; echo "$@: the run failed without finding the damage"; exit 1; \
 	else \
 	  grep -h -E "damage:|FAIL" $(3).log | head -8; echo "$@: failed on the damaged input, as it must"; \
 	fi
@@ -138,6 +159,17 @@ check-flat-damaged:
 check-clocks-damaged:
 	@mkdir -p $(CHECKS_BUILD)/damaged
 	$(call damaged,$(call flat,base) --check clocks --modes func,--out $(CHECKS_BUILD)/damaged/clocks,$(CHECKS_BUILD)/damaged/clocks)
+
+# Take the case analysis off scan_en, then feed a D pin from a slice's scan input
+# Each run must fail on an endpoint that it names, not on a run that broke down.
+DAMAGED_SCAN_INPUTS ?= grade
+scan_inputs_damaged = $(call damaged,$(call flat,$(DAMAGED_SCAN_INPUTS)) --check scan_inputs,$(1) \
+  --out $(CHECKS_BUILD)/damaged/scan_inputs_$(1),$(CHECKS_BUILD)/damaged/scan_inputs_$(1),FAIL u_slice[0-9]/scan_in\[[0-9]+\] to .*$(2))
+
+check-scan-inputs-damaged:
+	@mkdir -p $(CHECKS_BUILD)/damaged
+	$(call scan_inputs_damaged,case,/SI: an SI pin whose SE is at X)
+	$(call scan_inputs_damaged,netlist,/D: pin D of)
 
 check-targets-damaged:
 	@mkdir -p $(CHECKS_BUILD)/damaged

@@ -18,6 +18,10 @@ SKEW_LIMIT_PS = 30.0
 # Late delays of the damaged slack check are this many times longer, so that setup fails
 DAMAGE_DERATE = 3.0
 
+# Damage of the scan input check: the case analysis on scan_en taken off, or a D pin fed from a scan input
+SCAN_DAMAGES = ("case", "netlist")
+SCAN_DAMAGE_PORT = "scan_in[0]"
+
 
 def log(text):
     print("flat_timing: " + text, flush=True)
@@ -39,6 +43,8 @@ def run(command, environment, log_path, timeout):
                                     timeout=timeout)
     except subprocess.TimeoutExpired:
         stop("%s ran past %d s" % (os.path.basename(log_path), timeout))
+    except OSError as error:
+        stop("the timer can't be started: %s" % error)
     with open(log_path) as handle:
         lines = handle.read().splitlines()
     if result.returncode != 0:
@@ -118,12 +124,17 @@ def parasitics(args, pnr, out, estimate):
 
 
 def constraints(args, mode, out):
-    sdc = os.path.join(ROOT, "constraints", "lodos_tu_%s.sdc" % mode)
+    sdc = os.path.join(ROOT, args.constraints, "lodos_tu_%s.sdc" % mode)
     if not os.path.isfile(sdc):
         stop("no constraints %s" % sdc)
-    if not args.damage or args.check == "clocks":
+    if not args.damage or args.check == "clocks" or args.damage == "netlist":
         return sdc
     damaged = os.path.join(out, "damaged_%s.sdc" % mode)
+    if args.check == "scan_inputs":
+        with open(damaged, "w") as handle:
+            handle.write("source %s\nunset_case_analysis [get_ports scan_en]\n" % sdc)
+        log("damage: %s without its case analysis on scan_en" % os.path.relpath(sdc, ROOT))
+        return damaged
     with open(damaged, "w") as handle:
         handle.write("source %s\nset_timing_derate -late -cell_delay %.1f\n" % (sdc, DAMAGE_DERATE))
     log("damage: %s with every late cell delay times %.1f" % (os.path.basename(sdc), DAMAGE_DERATE))
@@ -236,29 +247,114 @@ def check_clocks(args, pnr, chosen, tree, out):
     return failures
 
 
+def damage_netlist(chosen, out):
+    """A copy of the slice netlist in which the first scan flop's D pin is fed from a scan input"""
+    source = chosen["lodos_slice"]["netlist"]
+    with open(source) as handle:
+        text = handle.read()
+    flop = re.search(r"\n\s*(SDFH\w+)\s+(\\\S+ |\S+)\s*\(([^;]*);", text)
+    pin = re.search(r"\.D\(\s*[^)]*\)", flop.group(3)) if flop else None
+    if not pin:
+        stop("no scan flop with a D pin in %s, so the damage can't be applied" % source)
+    statement = flop.group(3)[:pin.start()] + ".D(%s)" % SCAN_DAMAGE_PORT + flop.group(3)[pin.end():]
+    damaged = os.path.join(out, "damaged_lodos_slice.v")
+    with open(damaged, "w") as handle:
+        handle.write(text[:flop.start(3)] + statement + text[flop.end(3):])
+    log("damage: D of %s (%s) fed from %s in a copy of %s" %
+        (flop.group(2).strip(), flop.group(1), SCAN_DAMAGE_PORT, source))
+    chosen["lodos_slice"] = dict(chosen["lodos_slice"], netlist=damaged)
+
+
+def check_scan_inputs(args, pnr, chosen, out):
+    """Every endpoint that a slice's scan_in pin reaches must be the SI pin of a scan flop whose SE is 0 from scan_en"""
+    if args.damage == "netlist":
+        damage_netlist(chosen, out)
+    declared = None
+    reached = {}
+    done = False
+    for line in session(args, pnr, chosen, "scan_inputs", "func", ["slow"], False, out):
+        fields = line.split()
+        kind = fields[1] if len(fields) > 1 else ""
+        if kind == "scan_pins" and len(fields) == 3 and fields[2].isdigit():
+            declared = int(fields[2])
+        elif kind == "scan_pin" and len(fields) == 5 and fields[3] == "endpoints" and fields[4].isdigit():
+            reached[fields[2]] = {"count": int(fields[4]), "endpoints": []}
+        elif kind == "scan_endpoint" and len(fields) == 8 and fields[2] in reached:
+            reached[fields[2]]["endpoints"].append(fields[3:])
+        elif kind == "scan_done" and len(fields) == 2:
+            done = True
+        elif kind in ("scan_pins", "scan_pin", "scan_endpoint", "scan_done"):
+            stop("unread line from the timer: %s" % line)
+    if not done or declared is None:
+        stop("the walk from the scan inputs did not finish")
+    if declared == 0:
+        stop("no slice scan_in pin found in the linked design")
+    if len(reached) != declared:
+        stop("%d scan_in pins declared, %d walked" % (declared, len(reached)))
+
+    failures = 0
+    log("mode func, constraints %s" % os.path.relpath(os.path.join(ROOT, args.constraints, "lodos_tu_func.sdc"), ROOT))
+    for pin in sorted(reached):
+        endpoints = reached[pin]["endpoints"]
+        if len(endpoints) != reached[pin]["count"]:
+            stop("%s: %d endpoints declared, %d read" % (pin, reached[pin]["count"], len(endpoints)))
+        if not endpoints:
+            log("FAIL %s reaches no endpoint, so the walk found nothing to check" % pin)
+            failures += 1
+            continue
+        for endpoint, name, cell, value, sources in endpoints:
+            drivers = sources.split(",")
+            if cell == "port":
+                problem = "an output port"
+            elif name != "SI" or not cell.startswith("SDFH"):
+                problem = "pin %s of %s, not a scan flop's SI" % (name, cell)
+            elif value != "0":
+                problem = "an SI pin whose SE is at %s, not 0" % value
+            elif "scan_en" not in drivers:
+                problem = "an SI pin whose SE is 0 from %s, not from scan_en" % sources
+            else:
+                log("ok   %s to %s (%s), SE at 0 from scan_en" % (pin, endpoint, cell))
+                continue
+            log("FAIL %s to %s: %s" % (pin, endpoint, problem))
+            failures += 1
+    log("%d slice scan_in pins walked, %d endpoints reached" %
+        (len(reached), sum(len(item["endpoints"]) for item in reached.values())))
+    return failures
+
+
 def main():
     parser = argparse.ArgumentParser(description="Time the top and its four slices flat.")
-    parser.add_argument("--check", choices=("slack", "clocks"), default="slack")
+    parser.add_argument("--check", choices=("slack", "clocks", "scan_inputs"), default="slack")
     parser.add_argument("--pnr", required=True, help="command of the router's timer")
     parser.add_argument("--platform", required=True, help="the kit's platform folder")
     parser.add_argument("--build", default=os.path.join(ROOT, "build"), help="folder of each level's layout")
     parser.add_argument("--signoff-dir", default=os.path.join(ROOT, "build", "signoff"),
                         help="folder of the sign-off runs, whose final netlists and SPEF are timed")
     parser.add_argument("--suffix", default="", help="suffix of the revision's sign-off folders (e.g. _leak)")
+    parser.add_argument("--revision", help="name of the revision, as printed")
+    parser.add_argument("--constraints", default="constraints",
+                        help="folder of the top's constraints of each mode (e.g. constraints/grade_1100)")
     parser.add_argument("--estimate", action="store_true",
                         help="estimate parasitics from the placed databases rather than take the sign-off's")
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--out", required=True, help="work folder")
     parser.add_argument("--timeout", type=int, default=900)
-    parser.add_argument("--damage", action="store_true",
-                        help="slack: multiply every late cell delay; clocks: take the placed netlists as if a tree were built")
+    parser.add_argument("--damage", nargs="?", const="default", choices=("default",) + SCAN_DAMAGES,
+                        help="slack: multiply every late cell delay; clocks: take the placed netlists as if a tree "
+                             "were built; scan_inputs: take off the case analysis on scan_en (case, the default) "
+                             "or feed a D pin from a slice's scan input (netlist)")
     args = parser.parse_args()
+    if args.check == "scan_inputs" and args.damage == "default":
+        args.damage = "case"
+    elif args.check != "scan_inputs" and args.damage in SCAN_DAMAGES:
+        parser.error("--damage %s is a damage of the scan input check" % args.damage)
 
     out = os.path.abspath(args.out)
     os.makedirs(out, exist_ok=True)
     pnr = shlex.split(args.pnr) + ["-exit"]
-    revision = "final revision" if args.suffix else "base revision"
-    log("%s, layout under %s" % (revision, args.build))
+    revision = args.revision or ("final" if args.suffix else "base")
+    log("revision %s, layout under %s, sign-off suffix '%s', constraints %s" %
+        (revision, args.build, args.suffix, args.constraints))
 
     # The damaged clock check propagates the clock through the placed netlists' unbuffered clock net
     damage_clocks = args.damage and args.check == "clocks"
@@ -268,11 +364,15 @@ def main():
     if damage_clocks:
         log("damage: clocks propagated through the placed netlists, which have no tree")
         tree = True
-    elif estimate:
+    elif estimate and args.check != "scan_inputs":
         log("note: placed netlists with estimated parasitics and ideal clocks, so these figures are estimates")
 
-    failures = check_slack(args, pnr, chosen, tree, out) if args.check == "slack" else \
-        check_clocks(args, pnr, chosen, tree, out)
+    if args.check == "slack":
+        failures = check_slack(args, pnr, chosen, tree, out)
+    elif args.check == "clocks":
+        failures = check_clocks(args, pnr, chosen, tree, out)
+    else:
+        failures = check_scan_inputs(args, pnr, chosen, out)
     if failures:
         log("%d misses" % failures)
         log("verdict FAIL")

@@ -34,6 +34,43 @@ read_verilog $::env(FLAT_TOP_NETLIST)
 link_design -hier lodos_tu
 puts "flat: linked [llength [get_cells -hierarchical *]] instances"
 
+# Endpoints reached from each slice scan_in pin in mode func
+# The walk follows every delay arc, constant or not, and only SE's value rests on the case analysis. The
+# timer's own paths can't show the exception safe, because ASAP7's scan flops keep their SI arcs with SE low.
+if {$check eq "scan_inputs"} {
+  read_sdc $::env(FLAT_SDC)
+  set scan_pins [get_pins -quiet {u_slice*/scan_in[*]}]
+  puts "flat: scan_pins [llength $scan_pins]"
+  foreach pin $scan_pins {
+    set endpoints [get_fanout -from $pin -endpoints_only -flat -trace_arcs all]
+    puts "flat: scan_pin [get_full_name $pin] endpoints [llength $endpoints]"
+    foreach endpoint $endpoints {
+      if {[sta::object_type $endpoint] ne "Pin"} {
+        puts "flat: scan_endpoint [get_full_name $pin] [get_full_name $endpoint] [get_full_name $endpoint] port - -"
+        continue
+      }
+
+      # Find the cell's SE pin, its constant and the ports and cells that drive it
+      set instance [$endpoint instance]
+      set value -
+      set drivers {}
+      foreach enable [get_pins -quiet -of_objects $instance] {
+        if {[get_property $enable name] eq "SE"} {
+          set value [sta::pin_sim_logic_value $enable]
+          foreach start [get_fanin -to $enable -startpoints_only -flat -trace_arcs all] {
+            lappend drivers [get_full_name $start]
+          }
+        }
+      }
+      set drivers [expr {[llength $drivers] ? [join $drivers ,] : "-"}]
+      puts "flat: scan_endpoint [get_full_name $pin] [get_full_name $endpoint] [get_property $endpoint name]\
+        [get_property $instance ref_name] $value $drivers"
+    }
+  }
+  puts "flat: scan_done"
+  exit 0
+}
+
 # Read the parasitics of each level, the slice's once for each instance
 proc read_parasitics {} {
   global corners slices

@@ -79,7 +79,8 @@ def main():
     if args.rtl:
         design = damaged_copy(args.rtl, out) if args.damage else args.rtl
         sources = list(args.views) + design
-        log("RTL, %d files%s" % (len(design), ", damaged" if args.damage else ""))
+        folders = sorted({os.path.dirname(path) or "." for path in args.rtl})
+        log("RTL, %d files from %s%s" % (len(design), ", ".join(folders), ", damaged" if args.damage else ""))
     else:
         if args.damage:
             stop("damage applies to the RTL only")

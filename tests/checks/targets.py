@@ -74,10 +74,10 @@ def check_slvt(verdict, build, revision, damage):
                    (revision, 100 * share, totals["SL"], cells))
 
 
-def check_utilization(verdict, slice_def, lefs, damage):
+def check_utilization(verdict, revision, slice_def, lefs, damage):
     """Cells, taps included, over the core less the memories and their halos, as the floorplan check counts it"""
     if not os.path.isfile(slice_def):
-        verdict.expect(False, "no first placement of the final revision's slice at %s" % slice_def)
+        verdict.expect(False, "no first placement of the %s slice at %s" % (revision, slice_def))
         return
     settings = read_settings(os.path.join(ROOT, "flow", "lodos_slice.tcl"))
     sizes = read_lef_sizes(lefs)
@@ -96,8 +96,8 @@ def check_utilization(verdict, slice_def, lefs, damage):
         log("damage: cell area times %.2f in memory" % DAMAGE_GROWTH)
     utilization = cells / free
     verdict.expect(abs(utilization - UTILIZATION_TARGET) <= UTILIZATION_TOLERANCE,
-                   "final revision slice utilization %.1f%% (%.1f um2 over %.1f um2), target %.0f%% within %.0f point" %
-                   (100 * utilization, cells, free, 100 * UTILIZATION_TARGET, 100 * UTILIZATION_TOLERANCE))
+                   "%s slice utilization %.1f%% (%.1f um2 over %.1f um2), target %.0f%% within %.0f point" %
+                   (revision, 100 * utilization, cells, free, 100 * UTILIZATION_TARGET, 100 * UTILIZATION_TOLERANCE))
 
 
 def check_channels(verdict, revision, top_def, lefs, damage):
@@ -127,6 +127,7 @@ def main():
     parser = argparse.ArgumentParser(description="Check SLVT share, slice utilization and channel widths.")
     parser.add_argument("--build", default=os.path.join(ROOT, "build"), help="base revision's layout folder")
     parser.add_argument("--final-build", required=True, help="final revision's layout folder")
+    parser.add_argument("--grade-build", help="layout folder of the 1.1 GHz grade, checked as the final revision is")
     parser.add_argument("--lef", nargs="+", required=True, help="cell and memory LEF files (each revision's slice LEF is read from its build)")
     parser.add_argument("--damage", action="store_true", help="count the slice's RVT cells as SLVT, grow its cells and widen a channel, in memory")
     args = parser.parse_args()
@@ -137,18 +138,27 @@ def main():
             log("verdict FAIL")
             return 1
 
+    revisions = [("base", args.build), ("final", args.final_build)]
+    if args.grade_build:
+        revisions.append(("grade", args.grade_build))
+    for revision, build in revisions:
+        log("%s layout under %s" % (revision, build))
+
     verdict = Verdict()
     log("SLVT share at most %.0f%% at each level and in all" % (100 * SLVT_LIMIT))
     if args.damage:
         log("damage: the slice's RVT cells counted as SLVT in memory")
-    check_slvt(verdict, args.build, "base", args.damage)
-    check_slvt(verdict, args.final_build, "final", args.damage)
+    for revision, build in revisions:
+        check_slvt(verdict, build, revision, args.damage)
 
-    log("slice utilization at the final revision's first placement")
-    check_utilization(verdict, os.path.join(args.final_build, "lodos_slice", "9_detail_place.def"), args.lef, args.damage)
+    # The 53% is the final revision's figure, and the grade places the final revision's netlist
+    log("slice utilization at the first placement of the final revision and the grade")
+    for revision, build in revisions[1:]:
+        check_utilization(verdict, revision, os.path.join(build, "lodos_slice", "9_detail_place.def"), args.lef,
+                          args.damage)
 
     log("channels between slices")
-    for revision, build in (("base", args.build), ("final", args.final_build)):
+    for revision, build in revisions:
         top_def = layout_of(build, "lodos_tu") or os.path.join(build, "lodos_tu", "9_detail_place.def")
         slice_lef = os.path.join(build, "lodos_slice", "lodos_slice.lef")
         if not os.path.isfile(slice_lef):

@@ -96,7 +96,7 @@ the step each one runs.
 | `make layout` | both levels of the base revision from RTL to GDS, with layout pictures and each level's clock arrival by group |
 | `make leak-layout` | the final revision on the base's outline and pins |
 | `make signoff` | every level of both revisions to GDS, the sign-off command on the four configurations (the two revisions side by side), and the project's own checks; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
-| `make checks` | the project's own checks: scan shift through every chain, four-state reset, flat timing, port-register clock arrival, SLVT share, utilization, channels and latency |
+| `make checks` | the project's own checks on the base and final revisions and the 1.1 GHz grade: scan shift through every chain, four-state reset, flat timing, port-register clock arrival, the endpoints of the slices' scan inputs in mode `func`, SLVT share, utilization, channels and latency (the grade has the final revision's RTL, so its latency is not simulated again) |
 | `make handoff` | the hand-off views of both revisions (below), then their comparison |
 | `make eco-hold` | the ECO stage's hold repair on a copy of the routed final top with a moved hold budget |
 | `make pictures` | the layout pictures in `runs/` |
