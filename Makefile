@@ -264,21 +264,22 @@ check-views-damaged:
 	  echo "check-views-damaged: a LEF without w_valid passed"; exit 1; \
 	else echo "check-views-damaged: a LEF without w_valid failed, as it must"; fi
 
-# Full sign-off: every level of both revisions from the RTL to GDS, the sign-off command on each
-# configuration, then the project's own checks on both revisions
-# The two revisions run side by side, each slice before its top, whose levels check reads the slice's
+# Full sign-off: every level of both revisions and of the 1.1 GHz grade from the RTL to GDS, the sign-off
+# command on each configuration, then the project's own checks on all three builds
+# The three builds run side by side, each slice before its top, whose levels check reads the slice's
 # run. Each step runs even when an earlier one failed, so that one run lists every failure. The failures
 # are kept in a file rather than in the shell, because make runs every line that calls make even under -n,
 # and the sign-off runs must stay out of such a line. Only SIGNOFF PASS counts, not OPEN or PARTIAL.
 # SIGNOFF_FLAGS can add --record or --release.
 SIGNOFF_FLAGS ?=
-SIGNOFF_THREADS ?= 6
+SIGNOFF_THREADS ?= 5
 SIGNOFF_FAILED := $(BUILD)/signoff_failed.txt
 SIGNOFF_CHAIN_base := lodos_slice lodos_tu
 SIGNOFF_CHAIN_leak := lodos_slice_leak lodos_tu_leak
+SIGNOFF_CHAIN_grade := lodos_slice_1100 lodos_tu_1100
 
-.PHONY: signoff signoff-chain-base signoff-chain-leak
-signoff-chain-base signoff-chain-leak: signoff-chain-%:
+.PHONY: signoff signoff-chain-base signoff-chain-leak signoff-chain-grade
+signoff-chain-base signoff-chain-leak signoff-chain-grade: signoff-chain-%:
 	@for config in $(SIGNOFF_CHAIN_$*); do \
 	  echo "signoff: $$config started $$(date -u +%H:%M:%S)"; \
 	  signoff run signoff/$$config.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff_$$config.log 2>&1; \
@@ -286,11 +287,11 @@ signoff-chain-base signoff-chain-leak: signoff-chain-%:
 	  echo "signoff: $$config ended $$(date -u +%H:%M:%S): $$(tail -n 1 $(BUILD)/signoff_$$config.log)"; \
 	done
 
-signoff: layout leak-layout
+signoff: layout leak-layout grade-layout
 	@rm -f $(SIGNOFF_FAILED)
-	@$(MAKE) --no-print-directory -j 2 signoff-chain-base signoff-chain-leak
+	@$(MAKE) --no-print-directory -j 3 signoff-chain-base signoff-chain-leak signoff-chain-grade
 	@echo "signoff: project checks"
-	@$(MAKE) --no-print-directory checks FINAL_BUILD=$(LEAK_BUILD) CHECK_REVISIONS="base leak" || echo checks >> $(SIGNOFF_FAILED)
+	@$(MAKE) --no-print-directory checks FINAL_BUILD=$(LEAK_BUILD) || echo checks >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi
 	@echo "signoff: every configuration and the project's checks passed"
 

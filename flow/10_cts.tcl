@@ -347,7 +347,9 @@ report_clock_latency > $run_dir/10_cts_latency.rpt
 report_clock_skew >> $run_dir/10_cts_latency.rpt
 repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+if {![info exists cts_hold_repair] || $cts_hold_repair} {
+  repair_timing -hold -hold_margin $hold_margin
+}
 detailed_placement
 check_placement
 

@@ -16,7 +16,11 @@ estimate_parasitics -global_routing
 repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 restring_outputs
-repair_timing -hold -hold_margin $hold_margin
+if {[info exists hold_buffer_cell]} {
+  repair_hold_short $hold_margin $hold_margin $setup_margin $hold_buffer_cell
+} else {
+  repair_timing -hold -hold_margin $hold_margin
+}
 detailed_placement
 check_placement
 global_route -congestion_iterations $congestion_iterations -congestion_report_file $run_dir/11_congestion.rpt -verbose

@@ -64,15 +64,13 @@ global_route -congestion_iterations $congestion_iterations
 global_route -start_incremental
 repair_design -slew_margin $slew_margin
 
-# Repair hold only where it fails. Otherwise every path inside the margin
-# would take buffers and a new route, which a clean design must not need.
-set worst_hold 0.0
-foreach scene [sta::scenes] {
-  set worst_hold [expr {min($worst_hold, [sta::worst_slack_scene $scene min])}]
+# Repair hold only at the endpoints that fail, up to the flow's margin.
+# Otherwise every path inside the margin would take buffers and a new route,
+# which a clean design must not need.
+if {![info exists hold_buffer_cell]} {
+  set hold_buffer_cell BUFx2_ASAP7_75t_R
 }
-if {$worst_hold < 0.0} {
-  repair_timing -hold -hold_margin $hold_margin
-}
+repair_hold_short 0 $hold_margin $setup_margin $hold_buffer_cell
 
 # Legalize the repaired cells and find the nets they touched
 detailed_placement

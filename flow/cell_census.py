@@ -28,7 +28,7 @@ ADDED = [
     ("repair buffers", re.compile(r"^(rebuffer|max_length|split|wire|load_slew)\d+$")),
     ("repair logic", re.compile(r"^remap\d+$")),
     ("clock tree", re.compile(r"^clk(buf|delay)_")),
-    ("hold buffers", re.compile(r"^hold\d+$")),
+    ("hold buffers", re.compile(r"^hold(\d+|_short\d*)$")),
 ]
 
 REGISTER = re.compile(r"^(ASYNC_)?(DFF|SDF|DHL|DLL)")

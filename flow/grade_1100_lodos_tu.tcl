@@ -1,17 +1,20 @@
 # Top layout settings of the 1.1 GHz grade
 
-# Crossings into the slices on the upper layers
+# Scan outputs on the upper layers
+# The slices' scan outputs leave their east edges and run the height of the
+# die to the north edge. Repair strung them with a repeater every 30 to 40 um,
+# and the bare wire on M6 and M7 behind the slice's own driver is faster. The
+# error and control crossings on these layers as well left 2,193 faults after
+# detailed routing (run T-M), so they keep the router's choice.
 set crossing_layers M6-M7
 set crossing_min_um 40
-set crossing_pins {err_* ctl_* scan_out*}
-
-# The scan outputs of the slices run the height of the die to the north edge
+set crossing_pins {scan_out*}
 set restrung_ports {scan_out[*]}
 
-# The quantizer's error register and the sequencer's control registers feed
-# all four slices alike, so they stay midway between them, out of the channel
-# there
-set broadcast_registers {u_quantizer.err_data* u_sequencer.ctl_*}
+# The quantizer's error register feeds all four slices alike, so it stays
+# midway between them, in two boxes beside the middle slices that leave the
+# channel there to the wires that enter it
+set broadcast_registers {u_quantizer.err_data*}
 set broadcast_reach 8
 set broadcast_height 20
 set broadcast_gap 16

@@ -243,6 +243,79 @@ proc restring_outputs {} {
   lay_crossings
 }
 
+# Repair hold at the endpoints whose slack at a corner is under select_ps, up
+# to target_ps, one buffer a round at each, the fast corner first. The buffer goes in
+# front of the pin nearest the endpoint on the short path whose setup slack
+# at the slow corner pays for it with guard_ps to spare, so that no hold
+# delay lands on a pin of a late path. The buffers are of one threshold
+# voltage and held from resizing, so that no later repair makes them SLVT.
+# Endpoints where no pin can pay are left, and counted.
+proc repair_hold_short {select_ps target_ps guard_ps buffer_cell} {
+  set added 0
+  foreach scene {fast slow} {
+    incr added [repair_hold_short_scene $scene $select_ps $target_ps $guard_ps $buffer_cell]
+  }
+  return $added
+}
+
+proc repair_hold_short_scene {scene select_ps target_ps guard_ps buffer_cell} {
+  set block [ord::get_db_block]
+  set added 0
+  set left {}
+  for {set round 1} {$round <= 12} {incr round} {
+    set paths [find_timing_paths -path_delay min -scenes $scene -slack_max $select_ps \
+                 -group_path_count 100000 -endpoint_path_count 1]
+    if {$round == 1} {
+      set first_count [llength $paths]
+    }
+    set buffered [dict create]
+    set left {}
+    foreach path $paths {
+      set slack [expr {[get_property $path slack]}]
+      if {$round > 1 && $slack >= $target_ps} {
+        continue
+      }
+      set need [expr {$target_ps - $slack}]
+      set chosen {}
+      foreach point [lreverse [get_property $path points]] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "input" || [get_ports -quiet [get_full_name $pin]] != {}} {
+          continue
+        }
+        set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+        if {$inst == "NULL" || [$inst isDoNotTouch]} {
+          continue
+        }
+        if {[get_property $pin slack_max] >= $guard_ps + 3.0 * $need} {
+          set chosen $pin
+          break
+        }
+      }
+      if {$chosen == {}} {
+        lappend left [get_full_name [get_property $path endpoint]]
+        continue
+      }
+      set name [get_full_name $chosen]
+      if {[dict exists $buffered $name]} {
+        continue
+      }
+      dict set buffered $name 1
+      set buffer [insert_buffer -buffer_cell $buffer_cell -load_pins $chosen -buffer_name hold_short -net_name hold_short]
+      [$block findInst [get_full_name $buffer]] setDoNotTouch 1
+      incr added
+    }
+    if {[dict size $buffered] == 0} {
+      break
+    }
+  }
+  puts "hold: $scene corner, $first_count endpoints under $select_ps ps, $added buffers on short paths,\
+    [llength $left] endpoints left"
+  foreach name [lrange $left 0 9] {
+    puts "hold: left $name"
+  }
+  return $added
+}
+
 proc save_stage {stage} {
   global run_dir
   write_db $run_dir/$stage.odb

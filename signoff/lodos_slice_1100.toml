@@ -13,6 +13,10 @@ start = "build/lodos_slice/final.def"
 keep = ["outline", "pins"]
 reason = "the 1.1 GHz grade is a drop-in for the 1.0 GHz part, so it keeps the outline and every pin of the base revision"
 
+# The grade's workload is the final revision's, with the bench's clock at the grade's period
+[power]
+workload = "test=workload,final_revision +period_ns=0.909"
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["views/fakeregfile_128x64.v"]
