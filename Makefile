@@ -153,10 +153,11 @@ checks-fail: $(SLICE_PLACED)
 floorplan-check: $(SLICE_DIR)/placed.check
 
 # What CI runs, each step on its own so that one failure hides no other
-# The final revision gets the same function checks and an early sign-off of its placed slice.
+# The final revision gets the same function checks and an early sign-off of its placed slice, and the
+# 1.1 GHz grade, which has the final revision's RTL and bench, an early sign-off of its own placed slice.
 CI_STEPS := tools-check function-top function-slice function-top-leak function-slice-leak synth-slice synth-top \
-            place-slice checks-slice checks-fail equiv-slice early-slice early-top early-slice-leak floorplan-check \
-            floorplan-check-fail-lodos_slice model
+            place-slice checks-slice checks-fail equiv-slice early-slice early-top early-slice-leak early-slice-grade \
+            floorplan-check floorplan-check-fail-lodos_slice model
 
 ci:
 	@passed=0; failed=0; failures=""; start=$$(date +%s); \
@@ -214,7 +215,7 @@ $(LAYOUT_BUILD)/$(1)/handoff/$(1)_$(2).sdc: $(LAYOUT_BUILD)/$(1)/final.odb $(LAY
 	@mkdir -p $$(@D)
 	@echo "handoff: $(1) $(2) constraints"
 	@printf '%s\n' 'source flow/setup.tcl' 'set ::clock_tree_built 1' 'read_db $$$$run_dir/final.odb' \
-	  'read_sdc constraints/$(1)_$(2).sdc' 'read_spef $$$$run_dir/final.spef' 'write_sdc -no_timestamp $$@' \
+	  'read_sdc $(dir $(SDC_$(1)))$(1)_$(2).sdc' 'read_spef $$$$run_dir/final.spef' 'write_sdc -no_timestamp $$@' \
 	  | $$($(1)_RUN) CORNERS="slow fast" $(PNR) -exit /dev/stdin > $$(@D)/$(1)_$(2).log 2>&1 \
 	  || { tail -n 20 $$(@D)/$(1)_$(2).log; exit 1; }
 endef
@@ -238,20 +239,24 @@ handoff-views: $(call handoff_views,lodos_slice,$(SLICE_VIEWS)) $(call handoff_v
 	  echo "handoff: $(HANDOFF_DIR)/$$level: $$(ls $(HANDOFF_DIR)/$$level | tr '\n' ' ')"; \
 	done
 
-# Hand-off of both revisions, the final one only once its frame matches the base's
-handoff: layout leak-layout
+# Hand-off of both revisions and of the 1.1 GHz grade, the final revision and the grade only once their
+# frames match the base's
+handoff: layout leak-layout grade-layout
 	$(MAKE) --no-print-directory handoff-views HANDOFF_DIR=$(BUILD)/handoff/base
 	$(LEAK_MAKE) handoff-views HANDOFF_DIR=$(BUILD)/handoff/leak
+	$(GRADE_MAKE) handoff-views HANDOFF_DIR=$(BUILD)/handoff/grade_1100
 	$(MAKE) --no-print-directory check-views
 
-# Views of both revisions against each other: the LEF's size, pins and obstructions, and each Liberty
-# view's pins and clock insertion delay
-COMPARE_VIEWS = $(PYTHON) tests/checks/compare_views.py --first $(BUILD)/handoff/base/$(1) \
-  --second $(BUILD)/handoff/leak/$(1) --level $(1)
+# Views of two builds against each other: the LEF's size, pins and obstructions, and each Liberty view's
+# pins and clock insertion delay. The final revision is held to the base, the grade to the final revision.
+COMPARE_VIEWS = $(PYTHON) tests/checks/compare_views.py --first $(BUILD)/handoff/$(2)/$(1) \
+  --second $(BUILD)/handoff/$(3)/$(1) --level $(1)
 .PHONY: check-views check-views-damaged
 check-views:
-	$(call COMPARE_VIEWS,lodos_tu)
-	$(call COMPARE_VIEWS,lodos_slice)
+	$(call COMPARE_VIEWS,lodos_tu,base,leak)
+	$(call COMPARE_VIEWS,lodos_slice,base,leak)
+	$(call COMPARE_VIEWS,lodos_tu,leak,grade_1100)
+	$(call COMPARE_VIEWS,lodos_slice,leak,grade_1100)
 
 # Show that the comparison fails on a final revision's LEF with one pin taken out
 check-views-damaged:

@@ -63,6 +63,7 @@ remove_fillers
 global_route -congestion_iterations $congestion_iterations
 global_route -start_incremental
 repair_design -slew_margin $slew_margin
+restring_outputs
 
 # Repair hold only at the endpoints that fail, up to the flow's margin.
 # Otherwise every path inside the margin would take buffers and a new route,

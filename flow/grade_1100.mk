@@ -35,6 +35,20 @@ early-slice-grade: leak-synth
 	signoff run signoff/lodos_slice_1100.toml -j $(THREADS) --early $(GRADE_BUILD)/lodos_slice/9_detail_place.def \
 	  --out $(GRADE_BUILD)/lodos_slice/signoff_early
 
+# Hold slack of the grade slice's repair estimate at global route against its sign-off, endpoint by endpoint
+GRADE_SLICE_RUN = LEVEL=lodos_slice RUN_DIR=$(GRADE_BUILD)/lodos_slice PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
+  SDC=$(GRADE_SDC_DIR)/lodos_slice_func.sdc GRADE_SETTINGS=flow/grade_1100_lodos_slice.tcl PNR_HOOKS=$(PNR_HOOKS)
+GRADE_HOLD = $(GRADE_BUILD)/lodos_slice/hold
+.PHONY: grade-hold-correlation
+grade-hold-correlation:
+	@mkdir -p $(GRADE_HOLD)
+	$(GRADE_SLICE_RUN) HOLD_STAGE=11_global_route HOLD_OUT=$(GRADE_HOLD)/repair.txt $(PNR) -exit flow/endpoint_hold.tcl \
+	  > $(GRADE_HOLD)/repair.log 2>&1 || { tail -n 20 $(GRADE_HOLD)/repair.log; exit 1; }
+	$(GRADE_SLICE_RUN) HOLD_DATABASE=$(GRADE_BUILD)/lodos_slice/final.odb \
+	  HOLD_SPEF=$(SIGNOFF_DIR)/lodos_slice_1100/parasitics/FF.spef HOLD_OUT=$(GRADE_HOLD)/signoff.txt \
+	  $(PNR) -exit flow/endpoint_hold.tcl > $(GRADE_HOLD)/signoff.log 2>&1 || { tail -n 20 $(GRADE_HOLD)/signoff.log; exit 1; }
+	python3 flow/hold_correlation.py --repair $(GRADE_HOLD)/repair.txt --signoff $(GRADE_HOLD)/signoff.txt
+
 signoff-slice-grade:
 	signoff run signoff/lodos_slice_1100.toml -j $(THREADS)
 

@@ -18,3 +18,9 @@ set broadcast_registers {u_quantizer.err_data*}
 set broadcast_reach 8
 set broadcast_height 20
 set broadcast_gap 16
+
+# Reset
+# Only the register that samples rst_n stays at the north edge. The reset
+# register behind it feeds every register of the die and both slices' rst_n
+# pins, and its paths missed 909 ps from the edge.
+set north_registers {u_reset.rst_n_sampled* u_east_merge.e_valid* u_east_merge.e_kind* u_east_merge.e_index*}

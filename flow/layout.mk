@@ -171,7 +171,7 @@ census-fail-$(1):
 	echo "census-fail: $(1) with an invented cell failed, as it must"
 
 # List the worst setup paths at SS and hold paths at FF, from the sign-off's reports where they exist
-$(1)_TIMING = $(SIGNOFF_DIR)/$(1)$(if $(LEAK_REVISION),_leak)/timing
+$(1)_TIMING = $(SIGNOFF_DIR)/$(1)$(if $(GRADE_REVISION),_$(GRADE_REVISION),$(if $(LEAK_REVISION),_leak))/timing
 
 .PHONY: paths-$(1)
 paths-$(1):

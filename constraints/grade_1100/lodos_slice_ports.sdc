@@ -32,7 +32,7 @@ set outside [at_mean_arrival clk]
 # Each crossing is register to register. The top's side takes what its layout was measured to need, with
 # a few tens of ps in hand, and the slice keeps the rest of the period. The error data, the control words
 # and the reset are broadcast to all four slices and need up to 570 ps, so they get 600. The error lane and
-# valid, the start and the samples need up to 510 ps and get 520, which leaves the slice's clock gate
+# valid, the start and the samples need up to 508 ps and get 520, which leaves the slice's clock gate
 # enables behind them their time. The scan outputs run on over the height of the die to the top's north
 # edge, whose own budget is 500 ps, and need up to 595 ps; their wire loads the slice's driver with 36 fF.
 set early_inputs [get_ports {err_lane* err_valid ctl_start smp_*}]
