@@ -3,7 +3,8 @@ Lodos-TU design review
 
 The plan was reviewed before design work by reviewers who had taken no part
 in it and read only the requirements and the plan. A second review worked
-further cases through the plan. Each row gives the failing case, its
+further cases through the plan, and the specification's section on the
+1.1 GHz grade was reviewed the same way. Each row gives the failing case, its
 severity, the fix now in the specification (*Lodos-TU specification*), and
 the test or run that covers it. Testbench runs are named by their plusargs.
 
@@ -251,3 +252,85 @@ engineer reads them, found the cases below.
        change no output by the reasoning in the README (not proved), so no
        bench run can catch them.
      - ``+test=extremes``; the mutants check of the four configurations
+
+Speed grade review
+------------------
+
+A review of the specification's section *Speed grade 1.1 GHz* worked the
+grade's budgets, limits and mode changes through it. It confirmed the
+scan-input exception, in mode ``func`` only, and found the cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - GR-1
+     - The error bank's input register is moved toward the multipliers that
+       it feeds. It ends the top's path from the quantizer register to
+       slice 3's ``err_data``, which missed 909 ps by 11 ps on the 1.0 GHz
+       layout, and the repeated wire there costs about 3.6 ps a micron. A
+       move of 3 um takes all that the top must gain, and the slice's own
+       run, with hundreds of ps of input share, does not see it.
+     - Serious
+     - The input registers stay next to the ``err_`` pins, and the fan-out
+       to the 24 multipliers is helped by buffering, sizing and threshold
+       voltage. The slice's input share is set from the top's measured
+       need, so a slice that takes more fails its own sign-off first.
+     - ``make check-flat-grade``; the sign-off of ``lodos_slice_1100``
+       with the port split
+   * - GR-2
+     - ``tap_q7`` to ``tap_q8`` needed 72 ps of hold buffers in the final
+       slice at 1.0 GHz, on pins that its 28-stage setup path shares. With
+       no hold buffer allowed on a path without setup slack, FF hold is
+       about -52 ps. Both pass only with +71 ps of setup slack at 1.0 GHz,
+       and the slice's worst was +27.8 ps. SLVT on the shared cells makes
+       it worse.
+     - Serious
+     - Hold delay goes on the pin nearest the endpoint of the short path
+       whose setup slack pays for it, so it never lands on a pin of the
+       late path. The buffers are RVT and held from resizing, so no later
+       repair makes them SLVT. No hold miss is left.
+     - The grade slice's hold at FF in its sign-off, with ``tap_q7`` to
+       ``tap_q8`` listed in ``runs/grade_1100.rst``
+   * - GR-3
+     - One quantizer register broadcasts each error beat to all four
+       slices, whose ``err_data`` pins span about 210 um. Moving it south
+       by d shortens slice 3's branch by d and lengthens slice 0's by d, so
+       it can't move toward the row that it feeds. A copy for each row is
+       an RTL change.
+     - Serious
+     - The register stays midway between the slices, in two boxes beside
+       the middle slices, and repair closes the four branches. A copy for
+       each row is named as an RTL change in the fallback.
+     - ``make check-flat-grade``, with the four branches' slack in
+       ``runs/grade_1100.rst``
+   * - GR-4
+     - An added correlator stage as the fallback makes the latency 12
+       cycles, while the grade is defined with the final revision's 11
+       cycles and testbench.
+     - Minor
+     - The fallback first names the RTL changes that keep 11 cycles, the
+       step shift sharing stage 7 with the leakage term or a copy of the
+       quantizer's error register for each slice row. A change of latency
+       makes a different part.
+     - ``runs/grade_1100.rst``, which names the RTL change for any class
+       of paths that misses after three attempts
+   * - GR-5
+     - The slice's outline was sized for the final revision's 1.0 GHz
+       netlist at 53%. Synthesis at 909 ps adds area on cones that miss by
+       63 ps, so the first placement starts above 53% and the floorplan
+       check fails.
+     - Minor
+     - The grade lays out the final revision's own netlist and does its
+       speed work in the layout stages. A resynthesis counts as one attempt
+       only if its first placement stays at 53%.
+     - ``make check-targets`` on the grade's first placement
+
+The review also noted that the ``[frozen]`` table of ``lodos_slice_1100``
+must point at the base revision's slice layout, not at the top's, and it
+does.

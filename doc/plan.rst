@@ -435,7 +435,174 @@ The base revision is built and signed off first. The final revision adds
 tap leakage as the ECO ``leak``, an RTL patch in ``eco/leak/`` that make
 applies to a copy. It is implemented again on the base's outline, pins,
 macro places and power grid. The slice's input ``ctl_leak`` exists in the
-base, where the top ties it to off.
+base, where the top ties it to off. The final revision is also closed at
+1.1 GHz, as the speed grade below.
+
+Speed grade 1.1 GHz
+-------------------
+
+The 1.1 GHz grade is the final revision closed again with mode ``func`` at
+909 ps. It is a drop-in for the final revision's 1.0 GHz part. The RTL, the
+testbench, the top's outline and pin file, the slice's outline and the
+latency of 11 cycles are the final revision's. Of the targets, only the
+period of mode ``func`` changes, and every other one holds. The
+figures that the grade's layout must meet are these.
+
+=========================  ==================================================
+Item                       Grade
+=========================  ==================================================
+``clk`` in mode ``func``   909 ps (1.1 GHz)
+``clk`` in mode ``shift``  10 ns (100 MHz), as in the 1.0 GHz part
+uncertainty                30 ps setup, 8 ps hold
+derates                    5% OCV on cells and nets
+SLVT                       at most 35% of the cells, at each level and in all
+port budgets               west 400 ps, east 450 ps, north 500 ps
+IR drop                    0.6% in the slice, 2.4% in the top
+memory power               at least 2.2 mW a memory at 1.1 GHz
+=========================  ==================================================
+
+The port budgets stay in picoseconds, not in shares of the period, because
+the equalizer's and the FIR's own registers and wires set them.
+
+The grade's sign-off configurations are ``lodos_slice_1100`` and
+``lodos_tu_1100``, and you build its layouts in ``build/grade_1100`` with
+``make grade-layout``. The grade lays out the final revision's own
+synthesized netlists and does its speed work in the layout stages, so the
+slice's first placement starts at 53%, as the final revision's does. A
+resynthesis at 909 ps may count as one attempt only if its first placement
+stays at 53%. Each configuration has a ``[frozen]`` table on the base
+revision's layout of the same level, which holds the outline and the pins,
+and at the top the pin order as well.
+
+Constraints by mode
+~~~~~~~~~~~~~~~~~~~
+
+The grade's constraint files are in ``constraints/grade_1100/``. The period
+is set once, in each level's ``func`` file. The ``shift`` files and the
+top's port file are links to the 1.0 GHz files. The slice's port file is
+the grade's own because it carries the crossing split, and the top's
+``func`` file adds the scan-input exception.
+
+Crossing split
+~~~~~~~~~~~~~~
+
+Each slice crossing is register to register. The top's side of a crossing
+is the slice's input or output delay, and the slice keeps the rest of the
+909 ps. The split is derived from the top's measured need, taken at global
+route at SS on a trial top laid out with the grade's top settings and the
+final revision's slice views (trial T-K in ``runs/grade_1100.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 12 18
+
+   * - Slice ports
+     - Top's need
+     - Top's share
+     - Slice's share
+   * - ``err_data``, ``ctl_freeze``, ``ctl_preset*``, ``ctl_step``,
+       ``ctl_leak``, ``rst_n``, ``scan_en``, ``scan_in`` (inputs)
+     - 570 ps (``err_data`` into the farthest slice), ``rst_n`` 566 ps,
+       control words 487 to 533 ps
+     - 600 ps
+     - 309 ps
+   * - ``err_lane``, ``err_valid``, ``ctl_start``, ``smp_*`` (inputs)
+     - 491 ps (``smp_data``), ``ctl_start`` 478 ps, ``err_valid`` 449 ps,
+       ``err_lane`` 444 ps
+     - 520 ps
+     - 389 ps
+   * - ``tap_*`` (outputs)
+     - under 350 ps
+     - 600 ps
+     - 309 ps
+   * - ``scan_out`` (outputs)
+     - the 500 ps port budget and 55 to 95 ps of wire to the north edge
+     - 600 ps
+     - 309 ps, into the wire's load of 36 fF
+
+The slice's own sign-off checks its share, so a slice that takes more than
+its share fails its own run before the top is laid out on it. The error
+bank's input registers stay next to the ``err_`` pins, because they end the
+top's worst crossing. Minimum input and output delays stay 0. ``scan_en``
+and ``scan_in`` take the first row's split with no measured need, because
+``scan_en`` is constant in mode ``func`` and the paths from ``scan_in`` are
+excluded there.
+
+Scan-input exception
+~~~~~~~~~~~~~~~~~~~~
+
+In mode ``func`` of the top, and in no other mode or level, the grade's
+constraints exclude the paths from the ``scan_in`` ports through the
+slices' ``scan_in`` pins.
+
+.. code-block:: tcl
+
+   set_false_path -from [get_ports {scan_in[*]}] -through [get_pins {u_slice*/scan_in[*]}]
+
+With ``scan_en`` held low, a slice's ``scan_in`` pins feed only the SI pins
+of scan flops that select D, so these paths carry no data in this mode. They
+stay timed in mode ``shift``, and the slices' scan outputs stay timed in
+both modes.
+
+``make check-scan-inputs-grade`` proves the exception on the routed
+netlists. It links the top with its four slices' own netlists, reads the
+grade's ``func`` constraints with their case analysis on ``scan_en``, and
+walks forward from every slice ``scan_in`` pin over every cell arc,
+including arcs that a constant blocks. It fails unless every endpoint
+reached is the SI pin of an ``SDFH`` scan flop whose SE pin is at logic 0
+under the case analysis and has the ``scan_en`` port in its fan-in. It also
+fails when it finds no slice ``scan_in`` pin, or a pin that reaches no
+endpoint. ``make check-scan-inputs-damaged`` shows it failing on the
+``func`` constraints without the case analysis, and on a copy of the slice
+netlist in which ``scan_in[0]`` also drives a flop's D pin.
+
+Layout
+~~~~~~
+
+Slice repair aims 30 ps past the setup target instead of 10 ps, because the
+correlators' gradient cones meet 909 ps with little in hand. Hold is
+repaired to 13 ps past the 8 ps uncertainty instead of 20 ps. Over the
+endpoints that repair reaches, the sign-off read hold up to 12.5 ps worse
+than repair's estimate at global route, so an endpoint that repair leaves at
+13 ps still passes. At global route the hold delay goes in RVT buffers
+(``BUFx2_ASAP7_75t_R``) that are held from resizing. Each is placed on the
+pin nearest the endpoint of the short path whose setup slack pays for the
+delay with the setup margin to spare. So no hold buffer sits on a pin of a
+late path, and no later repair makes one SLVT. The ECO stage repairs hold
+only at endpoints that fail.
+
+The top keeps the repair margins of the 1.0 GHz part. The slices' scan
+outputs run on M6 and M7, and repair's repeaters are taken out of them, so
+the slice's own driver drives the bare wire, which is faster than the
+repeated one. The error and control crossings keep the router's layers,
+because laying them on M6 and M7 as well left detailed-routing faults (trial
+T-M). The quantizer's error register feeds all four slices alike, so it is
+kept midway between them, in two boxes beside the middle slices. Each box
+is 8 um wide and 20 um high, and the 16 um gap between the boxes keeps the
+middle channel free for the wires that enter it. The clock tree keeps the scheme
+of the 1.0 GHz part. The slices' registers are aimed 6 ps ahead of the
+top's, and a port register clocked more than 6 ps from the mean moves to a
+nearer leaf.
+
+The figures of the grade's trials and runs are in ``runs/grade_1100.rst``.
+
+Power at 909 ps
+~~~~~~~~~~~~~~~
+
+Dynamic power grows by about 10% with the clock, so the IR drop of each
+level is checked again against its share. The sign-off's power workload is
+the final revision's sustained workload with the testbench's clock at
+909 ps (``test=workload,final_revision +period_ns=0.909``).
+
+Paths that do not close
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A class of paths that still misses after three different, well-founded
+attempts stays pending with its best figure and cause. Its run record then
+names the RTL change that would close it and keep the 11 cycles, either the
+step shift sharing stage 7 with the leakage term or a copy of the
+quantizer's error register for each slice row. A change of latency makes a
+different part, not this grade.
 
 RTL freeze
 ----------
