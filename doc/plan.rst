@@ -507,8 +507,8 @@ final revision's slice views (trial T-K in ``runs/grade_1100.rst``).
      - 600 ps
      - 309 ps
    * - ``err_lane``, ``err_valid``, ``ctl_start``, ``smp_*`` (inputs)
-     - 491 ps (``smp_data``), ``ctl_start`` 478 ps, ``err_valid`` 449 ps,
-       ``err_lane`` 444 ps
+     - 491 ps (``smp_data``; 508 ps in trial T-J), ``ctl_start`` 478 ps,
+       ``err_valid`` 449 ps, ``err_lane`` 444 ps
      - 520 ps
      - 389 ps
    * - ``tap_*`` (outputs)
@@ -579,7 +579,10 @@ because laying them on M6 and M7 as well left detailed-routing faults (trial
 T-M). The quantizer's error register feeds all four slices alike, so it is
 kept midway between them, in two boxes beside the middle slices. Each box
 is 8 um wide and 20 um high, and the 16 um gap between the boxes keeps the
-middle channel free for the wires that enter it. The clock tree keeps the scheme
+middle channel free for the wires that enter it. Of the reset's registers,
+only the one that samples ``rst_n`` stays at the north edge. The reset
+register behind it feeds every register of the die and the slices' ``rst_n``
+pins, and from the edge its paths missed 909 ps. The clock tree keeps the scheme
 of the 1.0 GHz part. The slices' registers are aimed 6 ps ahead of the
 top's, and a port register clocked more than 6 ps from the mean moves to a
 nearer leaf.

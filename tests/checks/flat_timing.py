@@ -167,6 +167,7 @@ def check_slack(args, pnr, chosen, tree, out):
     results = 0
     annotated = 0
     crossings = []
+    branches = []
     log("%-6s %-5s %-6s %10s %12s" % ("mode", "corner", "check", "worst ps", "total ps"))
     for mode in args.modes:
         for line in session(args, pnr, chosen, "slack", mode, CORNERS, tree, out):
@@ -178,6 +179,10 @@ def check_slack(args, pnr, chosen, tree, out):
                      annotation.group(4)))
                 failures += loaded > 0
                 annotated += 1
+                continue
+            branch = re.fullmatch(r"flat: branch (\S+) (\S+) (\S+) worst_ps (\S+) to (\S+)", line)
+            if branch:
+                branches.append(branch.groups())
                 continue
             crossing = re.fullmatch(r"flat: crossing (\S+) (\S+) (\S+) worst_ps (\S+) from (\S+) to (\S+)", line)
             if crossing:
@@ -199,6 +204,10 @@ def check_slack(args, pnr, chosen, tree, out):
     # Show the worst path across the slice pins in each case, which the slack above already includes
     for mode, corner, name, worst, start, end in crossings:
         log("note %-5s %-4s %-5s across the slice pins %8.1f ps, %s to %s" % (mode, corner, name, float(worst), start, end))
+    # Setup slack of each branch of the quantizer's error register, one branch a slice
+    for mode, corner, slice_name, worst, end in branches:
+        log("note %-5s %-4s setup from u_quantizer.err_data through %s/err_data %8.1f ps, to %s" %
+            (mode, corner, slice_name, float(worst), end))
     log("paths in %s/<mode>_<corner>_<check>.rpt" % out)
     return failures
 

@@ -114,8 +114,14 @@ if {$check eq "slack"} {
     if {$driver eq ""} {
       set driver [get_ports -quiet $name]
     }
-    set net [expr {$driver eq "" ? "" : [get_nets -quiet -of_objects $driver]}]
-    if {$net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
+    # A name that can't be found counts as loaded. An output pin with no net
+    # at all, such as a full adder's unused carry, drives nothing.
+    if {$driver eq ""} {
+      lappend loaded $name
+      continue
+    }
+    set net [get_nets -quiet -of_objects $driver]
+    if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
       lappend loaded $name
     }
   }
@@ -133,6 +139,17 @@ if {$check eq "slack"} {
         puts [format "flat: crossing %s %s %s worst_ps %.1f from %s to %s" $mode $corner $name \
                 [get_property $path slack] [get_full_name [get_property $path startpoint]] \
                 [get_full_name [get_property $path endpoint]]]
+      }
+      # Each branch of the quantizer's error register, one for each slice
+      set sources [get_cells -quiet {u_quantizer.err_data*}]
+      foreach slice [expr {$side eq "max" && [llength $sources] ? $slices : {}}] {
+        set branch [find_timing_paths -from $sources -through [get_pins $slice/err_data*] -path_delay max \
+                      -scenes $corner -group_path_count 1]
+        if {[llength $branch]} {
+          set path [lindex $branch 0]
+          puts [format "flat: branch %s %s %s worst_ps %.1f to %s" $mode $corner $slice [get_property $path slack] \
+                  [get_full_name [get_property $path endpoint]]]
+        }
       }
       report_checks -path_delay $side -scenes $corner -format end -group_path_count 20 \
         > $report_dir/${mode}_${corner}_$name.rpt
