@@ -262,8 +262,10 @@ proc repair_hold_short_scene {scene select_ps target_ps guard_ps buffer_cell} {
   set block [ord::get_db_block]
   set added 0
   set left {}
+  set chosen_ends [dict create]
   for {set round 1} {$round <= 12} {incr round} {
-    set paths [find_timing_paths -path_delay min -scenes $scene -slack_max $select_ps \
+    set limit [expr {$round == 1 ? $select_ps : $target_ps}]
+    set paths [find_timing_paths -path_delay min -scenes $scene -slack_max $limit \
                  -group_path_count 100000 -endpoint_path_count 1]
     if {$round == 1} {
       set first_count [llength $paths]
@@ -272,6 +274,14 @@ proc repair_hold_short_scene {scene select_ps target_ps guard_ps buffer_cell} {
     set left {}
     foreach path $paths {
       set slack [expr {[get_property $path slack]}]
+      set end [get_full_name [get_property $path endpoint]]
+
+      # Endpoints chosen in the first round go on up to the target, and no other
+      if {$round == 1} {
+        dict set chosen_ends $end 1
+      } elseif {$select_ps < $target_ps && ![dict exists $chosen_ends $end]} {
+        continue
+      }
       if {$round > 1 && $slack >= $target_ps} {
         continue
       }
@@ -292,7 +302,7 @@ proc repair_hold_short_scene {scene select_ps target_ps guard_ps buffer_cell} {
         }
       }
       if {$chosen == {}} {
-        lappend left [get_full_name [get_property $path endpoint]]
+        lappend left $end
         continue
       }
       set name [get_full_name $chosen]

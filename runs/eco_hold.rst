@@ -149,6 +149,38 @@ it must, and the flat miss stayed:
    flat: result func fast hold worst_ps -2.0 tns_ps -3.3
    eco-hold: FAIL the copy meets hold before the ECO, so the hold repair was not exercised
 
+Run E2: failing endpoints only
+------------------------------
+
+The ECO stage was then changed to repair hold only at endpoints whose slack
+is below 0 at a corner, up to the level's margin, with the grade's
+procedure ``repair_hold_short`` (*Runs*, 1.1 GHz grade record). Each round
+puts one RVT ``BUFx2`` in front of the pin nearest the endpoint on the
+short path whose setup slack pays for it. E2 ran ``make eco-hold`` again
+with the same test constraints, on the final revision's layout of release
+1.0 (R1), whose clock tree was already fixed, so its miss is smaller than
+E1's.
+
+==================================  ===========  ===========
+Figure                              Before       After
+==================================  ===========  ===========
+top, hold at SS (ps)                +12.7        +25.1
+top, hold at FF (ps)                -7.3         +0.03
+top, setup at SS (ps)               +45.2        +45.2
+flat, hold at FF (ps)               -            +12.9
+endpoints under 0 ps at FF          24           0
+hold buffers added                  -            53
+nets touched and routed again       -            111
+top cells                           13,086       13,156
+==================================  ===========  ===========
+
+Only the 24 failing endpoints, all ``u_ingress`` registers behind the west
+inputs, took buffers. The ECO's estimate had them at 20 ps or more, but the
+extraction of the repaired layout reads the worst of them at +0.03 ps
+(``u_ingress.beat_body[49]``), so the estimate of the new buffers' delay was
+about 20 ps too high. That is a weakness of the ECO's hold repair: it ends
+on its estimate and does not repeat after the route.
+
 Not checked
 -----------
 
