@@ -62,6 +62,15 @@ proc keep_in_region {name boxes patterns} {
 }
 
 set block [ord::get_db_block]
+
+# Keep named registers in boxes given in um, such as a slice's input
+# registers beside its pins
+if {[info exists register_boxes]} {
+  foreach {name box patterns} $register_boxes {
+    keep_in_region $name [list [lmap value $box {ord::microns_to_dbu $value}]] $patterns
+  }
+}
+
 if {[info exists slice_registers]} {
   set reach [ord::microns_to_dbu $slice_register_reach]
   set overhang [ord::microns_to_dbu $slice_register_overhang]

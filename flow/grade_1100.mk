@@ -29,6 +29,14 @@ grade-layout: leak-synth $(FRAME_DEFS)
 grade-frame: $(FRAME_DEFS)
 	$(GRADE_FRAME)
 
+# Cell census and worst sign-off paths of the grade's routed levels
+.PHONY: grade-census grade-paths
+grade-census:
+	$(GRADE_MAKE) census
+
+grade-paths:
+	$(GRADE_MAKE) paths
+
 # Early sign-off of the grade's placed slice
 early-slice-grade: leak-synth
 	$(GRADE_MAKE) place-slice

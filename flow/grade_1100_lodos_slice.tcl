@@ -13,3 +13,13 @@ set setup_margin 30
 # the delay goes on pins of the short paths alone, in RVT buffers.
 set hold_margin 13
 set hold_buffer_cell BUFx2_ASAP7_75t_R
+
+# Error bank's input registers
+# The last lane of the active register and the staged lanes take err_data
+# straight from the pins, which lie 21 to 35 um up the west edge. They end
+# the top's worst crossing, so they stay in a box beside the pins and the
+# fan-out to the correlators is left to repair. Placed freely they stood
+# about 100 um from their pins.
+set register_boxes {
+  error_inputs {1.08 8.0 14.0 48.0} {{u_error_bank.active\[4\]*} {u_error_bank.g_staged*}}
+}
