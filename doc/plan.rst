@@ -559,7 +559,10 @@ netlist in which ``scan_in[0]`` also drives a flop's D pin.
 Layout
 ~~~~~~
 
-Slice repair aims 30 ps past the setup target instead of 10 ps, because the
+The error bank's input registers, the last lane of its active register and
+its staged lanes, are kept in a box beside the ``err_`` pins, and repair
+buffers and sizes their fan-out to the correlators. Slice repair aims 30 ps
+past the setup target instead of 10 ps, because the
 correlators' gradient cones meet 909 ps with little in hand. Hold is
 repaired to 13 ps past the 8 ps uncertainty instead of 20 ps. Over the
 endpoints that repair reaches, the sign-off read hold up to 12.5 ps worse

@@ -86,11 +86,14 @@ G2     G1 with hold margin 13 ps and short-path hold at GR        +43.3     +44.
 G3     G2 without hold repair after the tree                      +39.4     +47.3     +2.1     25,518   2,862   1,319   11.5%
 G4     G2 with short-path hold at both corners, no other hold     +42.3     +43.0     +6.4     24,597   1,947   1,314   12.1%
        repair at GR
+G5     G4 with the error bank's input registers beside the        +32.6     +38.4     +10.9    24,968   2,110   1,593   13.4%
+       ``err_`` pins
 =====  =========================================================  ========  ========  =======  =======  ======  ======  =====
 
 TNS was 0 at global route and routed in every attempt but G0 (-56.6 ps and
 -2.3 ps). G0 and G1 were built from commit 79f0054's files with the earlier
-settings, G2 to G4 from 4ac5a70's, and G4 is the grade's slice. Hold buffers
+settings, G2 to G4 from 4ac5a70's and G5 from e953759's, and G5 is the
+grade's slice. Hold buffers
 count both the router's ``hold<n>`` cells and the grade's ``hold_short<n>``
 cells. SLVT is the share of the placed cells.
 
@@ -153,7 +156,22 @@ on its 28 stages. In G4, on the sign-off's parasitics, the worst path from
 ``tap_q7`` to ``tap_q8`` has +68.1 ps of setup at SS over 27 stages and the
 worst hold path between them +36.1 ps at FF, with no hold buffer on either.
 
-Sign-off of G4 (``build/signoff/lodos_slice_1100``, before the recorded run):
+Error bank's input registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The last lane of the error bank's active register (``active[4]``) and its
+staged lanes take ``err_data`` straight from the pins. Placed freely, they
+stood 104 um (``active[4]``) and 98 um (staged lanes) from their own pins at
+the median, in the 1.0 GHz final slice and in G4 alike, because they feed
+the correlators across the slice. The speed grade review asks that they
+stay beside the pins, since they end the top's worst crossing and the
+slice's own run does not see a move. G5 keeps all 300 of them in a box 13 um
+wide and 40 um high beside the pins (``register_boxes`` in
+``flow/grade_1100_lodos_slice.tcl``). It costs 4.6 ps of routed setup, 163
+hold buffers, 279 repair buffers and 1.3 points of SLVT against G4, and the
+fan-out to the 24 multipliers is left to repair. G5 is the grade's slice.
+
+Sign-off of G4 (``build/signoff/lodos_slice_1100``, before G5 and the recorded run):
 
 .. code-block:: text
 
