@@ -11,21 +11,6 @@ set_wire_values
 set_routing_adjustments
 global_route -congestion_iterations $congestion_iterations
 
-proc violations {report} {
-  if {![file exists $report]} {
-    return 0
-  }
-  set count 0
-  set handle [open $report]
-  foreach line [split [read $handle] \n] {
-    if {[string match "violation type:*" $line]} {
-      incr count
-    }
-  }
-  close $handle
-  return $count
-}
-
 # Route, then route again from the wires in place while faults remain. A pass
 # with another seed cleared the last few faults at the memories' pins.
 set bottom_layer [lindex [split $signal_layers -] 0]

@@ -90,12 +90,51 @@ dict for {name places} [net_pins] {
 }
 puts "eco: $touched nets touched"
 
+# Route again the signal nets that the detailed router left in violation
+set report $run_dir/12_detail_route_drc.rpt
+set faulty [dict create]
+if {[file exists $report]} {
+  set handle [open $report]
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      foreach source $sources {
+        if {[string match net:* $source]} {
+          dict set faulty [string range $source 4 end] 1
+        }
+      }
+    }
+  }
+  close $handle
+}
+foreach name [dict keys $faulty] {
+  set net [$block findNet $name]
+  if {$net == "NULL" || [$net isSpecial]} {
+    continue
+  }
+  incr touched
+  set wire [$net getWire]
+  if {$wire != "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $faulty] nets in the detailed router's faults, routed again"
+
 # Route the touched nets again, unless the repair changed nothing
 global_route -end_incremental -congestion_report_file $run_dir/14_eco_congestion.rpt
 if {$touched > 0} {
   set bottom_layer [lindex [split $signal_layers -] 0]
-  detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_routing_layer \
-    -output_drc $run_dir/14_eco_drc.rpt
+  set report $run_dir/14_eco_drc.rpt
+  detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_routing_layer -output_drc $report
+
+  # Route again from the wires in place while faults remain, as the detailed
+  # route stage does
+  for {set pass 1} {$pass <= 2 && [violations $report] > 0} {incr pass} {
+    puts "eco: [violations $report] violations left, routing again with seed $pass"
+    file delete $report
+    detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_routing_layer -or_seed $pass \
+      -output_drc $report
+  }
+  puts "eco: [violations $report] violations left"
 }
 
 # Fill the rows again

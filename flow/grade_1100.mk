@@ -57,6 +57,17 @@ grade-hold-correlation:
 	  $(PNR) -exit flow/endpoint_hold.tcl > $(GRADE_HOLD)/signoff.log 2>&1 || { tail -n 20 $(GRADE_HOLD)/signoff.log; exit 1; }
 	python3 flow/hold_correlation.py --repair $(GRADE_HOLD)/repair.txt --signoff $(GRADE_HOLD)/signoff.txt
 
+# Worst setup and hold path from tap_q7 to tap_q8 in the grade slice, on the sign-off's parasitics
+.PHONY: grade-tap-paths
+grade-tap-paths:
+	@mkdir -p $(GRADE_HOLD)
+	@for check in "slow max SS" "fast min FF"; do set -- $$check; \
+	  $(GRADE_SLICE_RUN) CORNERS=$$1 PATH_SIDE=$$2 PATH_DATABASE=$(GRADE_BUILD)/lodos_slice/final.odb \
+	    PATH_SPEF=$(SIGNOFF_DIR)/lodos_slice_1100/parasitics/$$3.spef PATH_FROM='*tap_q7*/CLK' PATH_TO='*tap_q8*/D' \
+	    $(PNR) -exit flow/path_between.tcl > $(GRADE_HOLD)/tap_$$3.log 2>&1 || { tail -n 5 $(GRADE_HOLD)/tap_$$3.log; exit 1; }; \
+	  grep "^path:" $(GRADE_HOLD)/tap_$$3.log; \
+	done
+
 signoff-slice-grade:
 	signoff run signoff/lodos_slice_1100.toml -j $(THREADS)
 

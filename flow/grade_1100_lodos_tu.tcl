@@ -24,3 +24,9 @@ set broadcast_gap 16
 # register behind it feeds every register of the die and both slices' rst_n
 # pins, and its paths missed 909 ps from the edge.
 set north_registers {u_reset.rst_n_sampled* u_east_merge.e_valid* u_east_merge.e_kind* u_east_merge.e_index*}
+
+# Routing
+# Two nets that run down the west edge of a slice on M7 dropped to M6 side by
+# side at the slice's corner, and detailed routing left five faults there
+# (run R3). Global routing keeps a fifth of M6 back, in place of a tenth.
+set routing_adjustments {M2 0.15 M3 0.1 M4 0.15 M5 0.1 M6 0.2 M7 0.1}

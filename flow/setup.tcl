@@ -326,6 +326,21 @@ proc repair_hold_short_scene {scene select_ps target_ps guard_ps buffer_cell} {
   return $added
 }
 
+proc violations {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  set count 0
+  set handle [open $report]
+  foreach line [split [read $handle] \n] {
+    if {[string match "violation type:*" $line]} {
+      incr count
+    }
+  }
+  close $handle
+  return $count
+}
+
 proc save_stage {stage} {
   global run_dir
   write_db $run_dir/$stage.odb
