@@ -277,9 +277,9 @@ scan-input exception, in mode ``func`` only, and found the cases below.
        move of 3 um takes all that the top must gain, and the slice's own
        run, with hundreds of ps of input share, does not see it.
      - Serious
-     - The input registers stay next to the ``err_`` pins, and the fan-out
-       to the 24 multipliers is helped by buffering, sizing and threshold
-       voltage. The slice's input share is set from the top's measured
+     - The input registers stay next to the ``err_`` pins, in a box that
+       the layout keeps them in, and the fan-out to the 24 multipliers is
+       helped by buffering, sizing and threshold voltage. The slice's input share is set from the top's measured
        need, so a slice that takes more fails its own sign-off first.
      - ``make check-flat-grade``; the sign-off of ``lodos_slice_1100``
        with the port split
@@ -318,8 +318,8 @@ scan-input exception, in mode ``func`` only, and found the cases below.
        step shift sharing stage 7 with the leakage term or a copy of the
        quantizer's error register for each slice row. A change of latency
        makes a different part.
-     - ``runs/grade_1100.rst``, which names the RTL change for any class
-       of paths that misses after three attempts
+     - ``runs/grade_1100.rst``: the grade closed on the final revision's
+       RTL and netlist, so no fallback was needed
    * - GR-5
      - The slice's outline was sized for the final revision's 1.0 GHz
        netlist at 53%. Synthesis at 909 ps adds area on cones that miss by

@@ -399,6 +399,60 @@ with the new currents, regenerate the scan patterns and repeat DRC and LVS
 on the merged GDS. Module and cell names are the same in both revisions, so
 both instances must be of one revision.
 
+Speed grade 1.1 GHz
+-------------------
+
+The final revision is also delivered as a 1.1 GHz grade (*Lodos-TU
+specification*, Speed grade 1.1 GHz). It has the final revision's RTL,
+function, latency, outline, pins, bumps and power grid, and closes mode
+``func`` at 909 ps. ``make handoff`` writes its views to
+``build/handoff/grade_1100``, and ``make check-views`` holds them to the
+final revision's: @VIEWS@
+
+Choose the grade where the DSP's clock runs faster than 1.0 GHz, up to
+1.1 GHz. At 1.0 GHz either part serves. The grade then has more setup
+margin, but it draws more power and leaves the chip less of the IR budget,
+so the 1.0 GHz final revision remains the part for a 1.0 GHz DSP. The port
+budgets are the same in ps for both, so the equalizer's and the FIR's own
+paths do not change. Figures of the grade come from run @RUN@ (*Runs*) at
+909 ps, those of the 1.0 GHz final revision from R1.
+
+=====================================  ================  ================
+Figure                                 Final, 1.0 GHz    Grade, 1.1 GHz
+=====================================  ================  ================
+period of mode ``func``                1,000 ps          909 ps
+setup at SS, slice and top             +27.8, +58.8 ps   @SETUP@
+hold at FF, slice and top              +17.7, +13.3 ps   @HOLD@
+power of one instance                  220.0 mW          @POWER@
+VDD and VSS current                    314.3 mA          @CURRENT@
+IR drop, slice and top                 0.46%, 2.03%      @IR@
+IR drop left to the chip               0.51% (3.6 mV)    @LEFT@
+standard cells in a slice, in the top  26,019, 13,103    @CELLS@
+SLVT share in all                      6.1%              @SLVT@
+=====================================  ================  ================
+
+The rail current of the grade is its power over the 0.7 V supply. In R1 the
+feed points' currents added up to the same figure on both rails.
+
+The grade's views give the clock insertion delay in ps, for a rising edge
+with a 20 ps transition at the pin:
+
+=========  ==========  ==========
+Corner     Grade min   Grade max
+=========  ==========  ==========
+@INSERTION@
+=========  ==========  ==========
+
+@REFERENCE@
+
+To change from the final revision to the grade, replace every file of
+``lodos_tu`` and ``lodos_slice`` by the grade's from ``build/handoff``, as
+for a change of revision. Then rebalance each ``clk`` branch to the grade's
+reference arrival, time the chip at 909 ps with the grade's Liberty and
+parasitics, repeat your IR analysis with the grade's currents against the
+smaller margin above, regenerate the scan patterns and repeat DRC and LVS
+on the merged GDS.
+
 What was not checked, and estimates
 -----------------------------------
 

@@ -585,7 +585,9 @@ is 8 um wide and 20 um high, and the 16 um gap between the boxes keeps the
 middle channel free for the wires that enter it. Of the reset's registers,
 only the one that samples ``rst_n`` stays at the north edge. The reset
 register behind it feeds every register of the die and the slices' ``rst_n``
-pins, and from the edge its paths missed 909 ps. The clock tree keeps the scheme
+pins, and from the edge its paths missed 909 ps. Global routing keeps a
+fifth of M6 back, in place of a tenth, because nets that drop from M7 at a
+slice's corner otherwise left faults there. The clock tree keeps the scheme
 of the 1.0 GHz part. The slices' registers are aimed 6 ps ahead of the
 top's, and a port register clocked more than 6 ps from the mean moves to a
 nearer leaf.

@@ -125,6 +125,8 @@ G1     all                           9,538  -22.5   -11.3   -1.1    +8.0
 G1     under 30 ps at global route   3,910  -12.5   -7.5    -0.4    -
 G4     all                           9,538  -17.9   -11.5   -0.7    +8.3
 G4     under 30 ps at global route   4,978  -13.9   -8.4    -0.0    +8.6
+G5     all (run R3)                  9,538  -16.7   -9.5    -0.8    +6.0
+G5     under 30 ps at global route   4,265  -9.9    -5.6    -0.2    +5.6
 =====  ============================  =====  ======  ======  ======  ======
 
 The figures are the sign-off's slack less repair's, in ps. Over the
@@ -132,6 +134,7 @@ endpoints that repair reaches, the sign-off read at most 12.5 ps worse than
 repair's estimate in G1, so the grade repairs hold to 13 ps past the 8 ps
 uncertainty in place of 20 ps. G4, repaired to that margin, read up to
 13.9 ps worse at one endpoint, and its worst hold at sign-off is +6.8 ps.
+G5 read at most 9.9 ps worse, and its worst hold at sign-off is +10.3 ps.
 The margin is therefore close to the least that is safe, and the ECO stage
 stands behind it. Every endpoint below 0 on the routed extraction gets hold
 buffers there, and none did in G4.
@@ -152,9 +155,15 @@ procedure alone at global route. It needs 1,947 hold buffers against the
 1.0 GHz final slice's 3,565 (-45%), with 145 on short paths at global route.
 
 The base revision's ``tap_q7`` to ``tap_q8`` path had 72 ps of hold buffers
-on its 28 stages. In G4, on the sign-off's parasitics, the worst path from
-``tap_q7`` to ``tap_q8`` has +68.1 ps of setup at SS over 27 stages and the
-worst hold path between them +36.1 ps at FF, with no hold buffer on either.
+on its 28 stages. In the grade's slice (G5, run R3), on the sign-off's
+parasitics, ``make grade-tap-paths`` reads:
+
+.. code-block:: text
+
+   path: max slack 63.5 ps, 26 stages, 0 hold buffers, g_mode[0].u_tap_update.tap_q7[0]$_DFF_P_/QN to g_mode[0].u_tap_update.tap_q8[18]$_DFF_P_/D
+   path: min slack 20.4 ps, 2 stages, 0 hold buffers, g_mode[1].u_tap_update.tap_q7[6]$_DFF_P_/QN to g_mode[1].u_tap_update.tap_q8[6]$_DFF_P_/D
+
+No hold buffer sits on either path, and both meet with room.
 
 Error bank's input registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -187,8 +196,8 @@ Top trials
 ----------
 
 Each trial laid out the top to global route, or further where the row says
-so, with the 1.0 GHz final slice's views (T-A to T-K) or G1's (from the
-grade top on). Figures are worst setup at SS.
+so, with the 1.0 GHz final slice's views (T-A to T-K), G1's (the first grade
+top to T-O), G4's (T-P and T-Q) or G5's (T-S). Figures are worst setup at SS.
 
 =====  ========================================================  ======================================  =============
 Trial  Settings                                                  Result                                  Decision
@@ -212,7 +221,8 @@ T-M    ``err_`` and ``ctl_`` nets also on M6-M7                  routed, 2,193 f
 T-N    only ``scan_out`` on M6-M7 and without repeaters          GR +42.8, routed clean                  kept
 T-O    T-N with the quantizer's register midway                  GR +11.3, routed clean; final -6.0      kept
 T-P    T-O with a setup margin of 25 ps and a 20 ps lead         final -66.7 on the reset                rejected
-T-Q    T-O with the reset register free of the north edge        final +42.4, routed clean               grade top
+T-Q    T-O with the reset register free of the north edge        final +42.4, routed clean               kept
+T-S    T-Q with a fifth of M6 kept back at global route          final +43.5, routed clean               grade top
 =====  ========================================================  ======================================  =============
 
 The streamer's per-slice registers feed their slices' ``smp_`` pins, which
@@ -240,6 +250,22 @@ two boxes beside the middle slices that leave the middle channel free.
 Without the boxes its 60 registers spread over 148 um of the west strip
 (T-N). With them they stand between 116.6 and 172.0 um, around the middle
 (144.5 um). Each branch's flat slack is in the grade's flat-timing check.
+
+T-Q, built on G5's views in run R3, passed every check of the sign-off but
+two. Detailed routing had left five faults where two nets that run down
+slice 1's west edge on M7 drop to M6 side by side at its south-west corner,
+and the sign-off's routing and DRC checks found them:
+
+.. code-block:: text
+
+   fail rule/M6.S.2: 2 of 'Min. horizontal spacing between M6 : 40nm' at (24.55, 148.37) in lodos_tu
+   fail rule/V6.S.1-2-3: 1 of 'Min. spacing between V6 : 45nm' at (24.56, 148.37) in lodos_tu
+
+The flow had carried on past the router's own report of them. Routing the
+two nets again in the ECO stage, with two more seeds, left the same five.
+Trial T-S keeps a fifth of M6 back at global route, in place of a tenth,
+and routed clean, with +43.5 ps of setup and +17.6 ps of hold in the flow's
+extraction. The grade's top has that setting.
 
 With the grade slice's views, the first top with the reset register held at
 the north edge missed by -6.0 ps after routing and by -4.5 ps at sign-off,

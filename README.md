@@ -5,7 +5,8 @@ equalizer. It takes snapshots of samples and errors on a 128-bit west link,
 correlates them in four hardened slices, and sends all 2,304 updated taps of
 the 36 filters to the equalizer's FIR on a 394-bit east link, once per
 snapshot, in 96 cycles. It is built in ASAP7 for 1.0 GHz, in a base revision
-and a final revision that adds tap leakage.
+and a final revision that adds tap leakage, and the final revision also as a
+1.1 GHz grade on the same RTL, outline and pins.
 
 ![Routed top level](runs/lodos_tu.png)
 
