@@ -407,43 +407,51 @@ specification*, Speed grade 1.1 GHz). It has the final revision's RTL,
 function, latency, outline, pins, bumps and power grid, and closes mode
 ``func`` at 909 ps. ``make handoff`` writes its views to
 ``build/handoff/grade_1100``, and ``make check-views`` holds them to the
-final revision's: @VIEWS@
+final revision's: in run H2 (*Runs*) the top's LEF had the same size, the same 569 pins on
+M4, M5 and M9 and the same obstructions, and every Liberty view the same
+573 pins.
 
 Choose the grade where the DSP's clock runs faster than 1.0 GHz, up to
 1.1 GHz. At 1.0 GHz either part serves. The grade then has more setup
 margin, but it draws more power and leaves the chip less of the IR budget,
 so the 1.0 GHz final revision remains the part for a 1.0 GHz DSP. The port
 budgets are the same in ps for both, so the equalizer's and the FIR's own
-paths do not change. Figures of the grade come from run @RUN@ (*Runs*) at
+paths do not change. Figures of the grade come from run R4 (*Runs*) at
 909 ps, those of the 1.0 GHz final revision from R1.
 
 =====================================  ================  ================
 Figure                                 Final, 1.0 GHz    Grade, 1.1 GHz
 =====================================  ================  ================
 period of mode ``func``                1,000 ps          909 ps
-setup at SS, slice and top             +27.8, +58.8 ps   @SETUP@
-hold at FF, slice and top              +17.7, +13.3 ps   @HOLD@
-power of one instance                  220.0 mW          @POWER@
-VDD and VSS current                    314.3 mA          @CURRENT@
-IR drop, slice and top                 0.46%, 2.03%      @IR@
-IR drop left to the chip               0.51% (3.6 mV)    @LEFT@
-standard cells in a slice, in the top  26,019, 13,103    @CELLS@
-SLVT share in all                      6.1%              @SLVT@
+setup at SS, slice and top             +27.8, +58.8 ps   +35.9, +61.0 ps
+hold at FF, slice and top              +17.7, +13.3 ps   +10.3, +16.2 ps
+power of one instance                  220.0 mW          241.5 mW
+VDD and VSS current                    314.3 mA          345.0 mA
+IR drop, slice and top                 0.46%, 2.03%      0.47%, 2.23%
+IR drop left to the chip               0.51% (3.6 mV)    0.30% (2.1 mV)
+standard cells in a slice, in the top  26,019, 13,103    24,968, 12,672
+SLVT share in all                      6.1%              12.6%
 =====================================  ================  ================
 
 The rail current of the grade is its power over the 0.7 V supply. In R1 the
 feed points' currents added up to the same figure on both rails.
 
-The grade's views give the clock insertion delay in ps, for a rising edge
-with a 20 ps transition at the pin:
+The grade's views give the clock insertion delay in ps, at the smallest
+input transition of their tables, as run H2 read them:
 
 =========  ==========  ==========
 Corner     Grade min   Grade max
 =========  ==========  ==========
-@INSERTION@
+slow       289.2       336.5
+typical    214.5       247.8
+fast       170.9       197.2
 =========  ==========  ==========
 
-@REFERENCE@
+The grade's hand-off SDC names ``u_ingress.beat_body[11]`` as the reference
+register of the port budgets (``-reference_pin``). It stands for the mean
+clock arrival of the top's registers, which the sign-off gives as 338.0 ps
+at SS (``clock_latency_ns`` of ``lodos_tu_1100`` in R4). Its early and late
+arrival at each corner was not timed for the grade.
 
 To change from the final revision to the grade, replace every file of
 ``lodos_tu`` and ``lodos_slice`` by the grade's from ``build/handoff``, as

@@ -7,56 +7,79 @@ and the worst hold slack at FF, in ps. Overflow is the global router's, and
 DRC counts the detailed router's markers. Area is the standard-cell area in
 um2. A dash marks a figure that the run did not produce.
 
-=====  =======  =========  ===================  ======  ======  =====  ========  ===  ======  ===========================
-Run    Commit   Level      Stage reached        WNS     TNS     Hold   Overflow  DRC  Area    Record
-=====  =======  =========  ===================  ======  ======  =====  ========  ===  ======  ===========================
-T1     4d7674c  slice      synthesis, L = 3..5  -59     -       -      -         -    4,544   trial_netlist.rst
-T2     1bcd4c2  top        synthesis            +139    -       -      -         -    1,934   trial_netlist.rst
-T3     0fcd1c0  both       synthesis, final     -46     -       -      -         -    4,744   trial_netlist.rst
-P1     66279c7  both       detailed placement   +8      0       -      -         -    3,562   trial_netlist.rst
-L1     4fa8bd7  slice      GDS                  +32     0       +15    0         0    3,782   first_pass.rst
-L1     4fa8bd7  top        GDS                  +55     0       +14    1         0    1,682   first_pass.rst
-S1     4fa8bd7  slice      whole sign-off       +39     0       +15    -         0    3,782   first_pass.rst
-L2     21b8e68  slice      GDS                  +46     0       +7     0         0    3,648   first_pass.rst
-S2     21b8e68  slice      whole sign-off, PASS +46     0       +7     -         0    3,648   first_pass.rst
-L3     0e56d7c  all four   GDS, both revisions  -       -       -      -         0    -       this table
-S3     0e56d7c  slice      whole sign-off, PASS +46     0       +16    -         0    3,617   this table
-S4     0e56d7c  slice fin  whole sign-off, PASS +36     0       +15    -         0    3,858   this table
-S5     0e56d7c  top        whole sign-off, FAIL +87     0       +18    -         0    1,655   top_ir.rst
-S6     0e56d7c  top fin    whole sign-off, FAIL +59     0       +12    -         0    1,661   top_ir.rst
-IR1    6bafe6f  top        IR drop only         -       -       -      -         -    -       top_ir.rst
-S7     6bafe6f  top        whole sign-off, PASS +34     0       +17    -         0    1,648   top_ir.rst
-S8     6bafe6f  top fin    whole sign-off, PASS +26     0       +13    -         0    1,672   top_ir.rst
-C1     6bafe6f  both       project checks, base +46     0       +16    -         -    -       this table
-C2     6bafe6f  both       project checks, fin  +36     0       -4.6   -         -    -       this table
-E1     5324c36  top fin    ECO alone, test SDC  +26     0       +22    -         0    1,840   eco_hold.rst
-L4     9cd3b6e  all four   GDS, both revisions  -       -       -      -         0    -       clock_balance.rst
-S9     558664a  slice      whole sign-off, PASS +39     0       +16    -         0    3,634   this table
-S10    558664a  slice fin  whole sign-off, FAIL +28     0       +18    -         0    3,896   this table
-A1-A4  dc176af  top, both  GDS, flat timing     -       -       -      -         0    -       clock_balance.rst
-R1     dc176af  slice      make signoff, PASS   +39     0       +16    -         0    3,634   closure.rst
-R1     dc176af  top        make signoff, PASS   +80     0       +13    -         0    1,601   closure.rst
-R1     dc176af  slice fin  make signoff, PASS   +28     0       +18    -         0    3,896   closure.rst
-R1     dc176af  top fin    make signoff, PASS   +59     0       +13    -         0    1,666   closure.rst
-C3     dc176af  both       project checks, PASS +28     0       +13    -         -    -       this table
-H1     d05b6fe  both       hand-off views       -       -       -      -         -    -       this table
-CI1    3e6838a  both       CI, clean clone      -       -       -      -         -    -       this table
-RL1    884b2f1  slice      release bars, PASS   +39     0       +16    -         0    3,634   this table
-RL2    884b2f1  top        release bars, PASS   +80     0       +13    -         0    1,601   this table
-RL3    884b2f1  slice fin  release bars, PASS   +28     0       +18    -         0    3,896   this table
-RL4    884b2f1  top fin    release bars, PASS   +59     0       +13    -         0    1,666   this table
-CI2    884b2f1  both       CI, clean clone      -       -       -      -         -    -       this table
-RL5    3196af9  slice      release bars, PASS   +39     0       +16    -         0    3,634   this table
-RL6    3196af9  top        release bars, PASS   +80     0       +13    -         0    1,601   this table
-RL7    3196af9  slice fin  release bars, PASS   +28     0       +18    -         0    3,896   this table
-RL8    3196af9  top fin    release bars, PASS   +59     0       +13    -         0    1,666   this table
-CI3    3196af9  both       CI, clean clone      -       -       -      -         -    -       this table
-RL9    2d84694  slice      release bars, PASS   +39     0       +16    -         0    3,634   this table
-RL10   2d84694  top        release bars, PASS   +80     0       +13    -         0    1,601   this table
-RL11   2d84694  slice fin  release bars, PASS   +28     0       +18    -         0    3,896   this table
-RL12   2d84694  top fin    release bars, PASS   +59     0       +13    -         0    1,666   this table
-CI4    2d84694  both       CI, clean clone      -       -       -      -         -    -       this table
-=====  =======  =========  ===================  ======  ======  =====  ========  ===  ======  ===========================
+=====  =======  =========  ====================  ======  ======  =====  ========  ===  ======  ===========================
+Run    Commit   Level      Stage reached         WNS     TNS     Hold   Overflow  DRC  Area    Record
+=====  =======  =========  ====================  ======  ======  =====  ========  ===  ======  ===========================
+T1     4d7674c  slice      synthesis, L = 3..5   -59     -       -      -         -    4,544   trial_netlist.rst
+T2     1bcd4c2  top        synthesis             +139    -       -      -         -    1,934   trial_netlist.rst
+T3     0fcd1c0  both       synthesis, final      -46     -       -      -         -    4,744   trial_netlist.rst
+P1     66279c7  both       detailed placement    +8      0       -      -         -    3,562   trial_netlist.rst
+L1     4fa8bd7  slice      GDS                   +32     0       +15    0         0    3,782   first_pass.rst
+L1     4fa8bd7  top        GDS                   +55     0       +14    1         0    1,682   first_pass.rst
+S1     4fa8bd7  slice      whole sign-off        +39     0       +15    -         0    3,782   first_pass.rst
+L2     21b8e68  slice      GDS                   +46     0       +7     0         0    3,648   first_pass.rst
+S2     21b8e68  slice      whole sign-off, PASS  +46     0       +7     -         0    3,648   first_pass.rst
+L3     0e56d7c  all four   GDS, both revisions   -       -       -      -         0    -       this table
+S3     0e56d7c  slice      whole sign-off, PASS  +46     0       +16    -         0    3,617   this table
+S4     0e56d7c  slice fin  whole sign-off, PASS  +36     0       +15    -         0    3,858   this table
+S5     0e56d7c  top        whole sign-off, FAIL  +87     0       +18    -         0    1,655   top_ir.rst
+S6     0e56d7c  top fin    whole sign-off, FAIL  +59     0       +12    -         0    1,661   top_ir.rst
+IR1    6bafe6f  top        IR drop only          -       -       -      -         -    -       top_ir.rst
+S7     6bafe6f  top        whole sign-off, PASS  +34     0       +17    -         0    1,648   top_ir.rst
+S8     6bafe6f  top fin    whole sign-off, PASS  +26     0       +13    -         0    1,672   top_ir.rst
+C1     6bafe6f  both       project checks, base  +46     0       +16    -         -    -       this table
+C2     6bafe6f  both       project checks, fin   +36     0       -4.6   -         -    -       this table
+E1     5324c36  top fin    ECO alone, test SDC   +26     0       +22    -         0    1,840   eco_hold.rst
+L4     9cd3b6e  all four   GDS, both revisions   -       -       -      -         0    -       clock_balance.rst
+S9     558664a  slice      whole sign-off, PASS  +39     0       +16    -         0    3,634   this table
+S10    558664a  slice fin  whole sign-off, FAIL  +28     0       +18    -         0    3,896   this table
+A1-A4  dc176af  top, both  GDS, flat timing      -       -       -      -         0    -       clock_balance.rst
+R1     dc176af  slice      make signoff, PASS    +39     0       +16    -         0    3,634   closure.rst
+R1     dc176af  top        make signoff, PASS    +80     0       +13    -         0    1,601   closure.rst
+R1     dc176af  slice fin  make signoff, PASS    +28     0       +18    -         0    3,896   closure.rst
+R1     dc176af  top fin    make signoff, PASS    +59     0       +13    -         0    1,666   closure.rst
+C3     dc176af  both       project checks, PASS  +28     0       +13    -         -    -       this table
+H1     d05b6fe  both       hand-off views        -       -       -      -         -    -       this table
+CI1    3e6838a  both       CI, clean clone       -       -       -      -         -    -       this table
+RL1    884b2f1  slice      release bars, PASS    +39     0       +16    -         0    3,634   this table
+RL2    884b2f1  top        release bars, PASS    +80     0       +13    -         0    1,601   this table
+RL3    884b2f1  slice fin  release bars, PASS    +28     0       +18    -         0    3,896   this table
+RL4    884b2f1  top fin    release bars, PASS    +59     0       +13    -         0    1,666   this table
+CI2    884b2f1  both       CI, clean clone       -       -       -      -         -    -       this table
+RL5    3196af9  slice      release bars, PASS    +39     0       +16    -         0    3,634   this table
+RL6    3196af9  top        release bars, PASS    +80     0       +13    -         0    1,601   this table
+RL7    3196af9  slice fin  release bars, PASS    +28     0       +18    -         0    3,896   this table
+RL8    3196af9  top fin    release bars, PASS    +59     0       +13    -         0    1,666   this table
+CI3    3196af9  both       CI, clean clone       -       -       -      -         -    -       this table
+RL9    2d84694  slice      release bars, PASS    +39     0       +16    -         0    3,634   this table
+RL10   2d84694  top        release bars, PASS    +80     0       +13    -         0    1,601   this table
+RL11   2d84694  slice fin  release bars, PASS    +28     0       +18    -         0    3,896   this table
+RL12   2d84694  top fin    release bars, PASS    +59     0       +13    -         0    1,666   this table
+CI4    2d84694  both       CI, clean clone       -       -       -      -         -    -       this table
+G0     79f0054  slice gr   GDS, 909 ps           -2      -2      +16    0         0    3,881   grade_1100.rst
+G1     79f0054  slice gr   GDS, 909 ps           +42     0       +11    0         0    3,894   grade_1100.rst
+SG1    79f0054  slice gr   whole sign-off, FAIL  +47     0       +13    -         0    3,894   grade_1100.rst
+T-E    79f0054  top gr     global route          -24     -82     -      0         -    -       grade_1100.rst
+T-K    79f0054  top gr     global route          +10     0       -      0         -    -       grade_1100.rst
+G2     4ac5a70  slice gr   GDS, 909 ps           +44     0       +8     0         0    3,805   grade_1100.rst
+G3     4ac5a70  slice gr   GDS, 909 ps           +47     0       +2     0         0    3,833   grade_1100.rst
+G4     4ac5a70  slice gr   GDS, 909 ps           +43     0       +6     0         0    3,781   grade_1100.rst
+SG4    4ac5a70  slice gr   whole sign-off, FAIL  +48     0       +7     -         0    3,781   grade_1100.rst
+ST1    4ac5a70  top gr     whole sign-off, FAIL  -4      -14     +9     -         0    1,659   grade_1100.rst
+T-Q    5ec0d6c  top gr     GDS, 909 ps           +42     0       +17    0         0    1,598   grade_1100.rst
+ST2    5ec0d6c  top gr     whole sign-off, FAIL  +54     0       +6     -         0    1,598   grade_1100.rst
+E2     fc7068f  top fin    ECO alone, test SDC   +45     0       +0     -         0    1,669   eco_hold.rst
+CI5    fc7068f  all        CI, clean clone       -       -       -      -         -    -       this table
+R2     04ea814  all six    make signoff, stop    -       -       -      -         -    -       this table
+G5     e953759  slice gr   GDS, 909 ps           +38     0       +11    0         0    3,797   grade_1100.rst
+R3     356ed13  slice gr   make signoff, PASS    +36     0       +10    -         0    3,797   grade_1100.rst
+R3     356ed13  top gr     make signoff, FAIL    +54     0       +14    -         5    1,627   grade_1100.rst
+T-S    5863d0f  top gr     GDS, 909 ps           +44     0       +18    0         0    1,628   grade_1100.rst
+R4     5863d0f  slice gr   make signoff, PASS    +36     0       +10    -         0    3,797   grade_1100.rst
+R4     5863d0f  top gr     make signoff, PASS    +61     0       +16    -         0    1,628   grade_1100.rst
+C4     5863d0f  grade      project checks, PASS  +21     0       +10    -         -    -       this table
+H2     5863d0f  all three  hand-off views        -       -       -      -         -    -       this table
+=====  =======  =========  ====================  ======  ======  =====  ========  ===  ======  ===========================
 
 Synthesis slack is the synthesis tool's own figure with ideal clocks. P1's
 row is the final revision's slice. S1's slack is the sign-off command's,
@@ -157,6 +180,66 @@ project's checks passed, and the routed DEFs are those of R1. The run took
 28 min 26 s. Two control mutants still survive (``valid7`` in the slices,
 ``start3`` in the tops), as the README explains. CI4 is CI from a clean
 clone of the same commit: 17 steps passed in 15 min 41 s.
+
+The 1.1 GHz grade
+-----------------
+
+"gr" marks the grade, whose attempts, trials and their figures are in
+``grade_1100.rst``. G0 to G5 are the slice's attempts, each laid out to GDS
+in a build folder of its own, with the flow's own extraction. T-E to T-S
+are trials of the top, of which the table lists those that decided the
+crossing split and the grade's settings. SG1 and SG4 signed off G1 and G4
+whole. Both failed only checks that a recorded run or a setting settled:
+their record check, and in SG1 the power check, which ran the bench's clock
+at 1 ns until the configuration gave the workload the grade's period. ST1
+signed off the first grade top, whose reset paths missed by 4.5 ps, and ST2
+the top of T-Q on G4's views, which failed only its levels and record
+checks. E2 repeated E1's ECO test with the hold repair limited to failing
+endpoints.
+
+CI5 is CI from a clean clone of fc7068f, beside other runs: 17 of 18 steps
+passed in 17 min 30 s. The slice's function step was stopped by hand after
+60 s together with R2's sign-off runs, so it did not run to its end there.
+R2 was a recorded run of 04ea814, stopped when G5 changed the grade's
+slice. R3 is one ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone
+of 356ed13 in 36 min 56 s. Five configurations gave SIGNOFF PASS and the
+project's checks passed on all three builds, but the grade's top failed its
+routing and DRC checks on five markers at one slice corner, which T-S
+cleared.
+
+R4 is one ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of
+5863d0f, with ``build/`` an empty link under ``/var/cache``, layout pinned to
+8 threads and each sign-off run to 5, the three builds' chains side by side.
+It took 34 min 57 s: 5.5 minutes of layout for the three builds, 26.5 of
+sign-off and 3 of project checks. All six configurations gave SIGNOFF
+PASS, and ``runs/signoff.csv`` holds their figures, the rows of the four
+1.0 GHz configurations unchanged. The routed DEFs of both revisions are byte
+for byte R1's, and those of the grade are those of G5 and T-S. C4 is the
+project's checks on the grade in the same run, all of which passed, as they
+did on both revisions:
+
+=====================  ==================================================================
+Check                  Grade
+=====================  ==================================================================
+scan shift             PASS, slice and top with its slices
+four-state reset       PASS, RTL and routed netlists
+flat timing            setup +21.2 ps SS (``scan_out[12]``), hold +10.2 ps FF
+scan-input exception   PASS, every endpoint of the 16 slice ``scan_in`` pins is an SI pin
+                       with SE at 0 from ``scan_en``
+port-register arrival  within 14.1 ps of the mean of all registers; the slices' registers
+                       2.3 to 2.8 ps ahead of the top's at SS
+SLVT share             12.6% in all (slice 13.4%, top 6.3%)
+utilization, channels  53.3% at the slice's first placement; 8.08 to 8.12 um
+=====================  ==================================================================
+
+The quantizer's error register reaches the four slices in flat timing with
+137.0, 255.5, 224.5 and 124.3 ps of setup slack at SS, from ``u_slice0`` to
+``u_slice3``. H2 ran ``make handoff`` on R4's layouts and compared the
+grade's views with the final revision's: the top's LEF has the same size,
+the same 569 pins on M4, M5 and M9 and the same obstructions, the slice's
+LEF the same 361 pins, and every Liberty view the same pins. The grade's
+top views give a clock insertion of 289.2 to 336.5 ps at SS, 214.5 to
+247.8 ps at TT and 170.9 to 197.2 ps at FF.
 
 Layout pictures
 ---------------

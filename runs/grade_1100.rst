@@ -44,18 +44,18 @@ arrival at the slice pin after the top registers' mean clock arrival, at
 global route at SS. The need of a scan output is its wire from the slice pin
 to the north edge, on top of the port's 500 ps budget.
 
-==============================  =======  =======  =====  ======================
-Slice pins                      T-J ps   T-K ps   Share  Slice keeps
-==============================  =======  =======  =====  ======================
-``err_data``                    590      570      600    309 ps
-``rst_n``                       572      566      600    309 ps
-``ctl_freeze``, ``ctl_preset*`` 555      533      600    309 ps
-``ctl_step``, ``ctl_leak``      482-500  487-519  600    309 ps
-``smp_data``                    508      491      520    389 ps
-``ctl_start``                   431      478      520    389 ps
-``err_valid``, ``err_lane``     435-447  444-449  520    389 ps
-``scan_out`` wire               58-214   55-95    600    309 ps, into 36 fF
-==============================  =======  =======  =====  ======================
+=================================  =======  =======  =====  ======================
+Slice pins                         T-J ps   T-K ps   Share  Slice keeps
+=================================  =======  =======  =====  ======================
+``err_data``                       590      570      600    309 ps
+``rst_n``                          572      566      600    309 ps
+``ctl_freeze``, ``ctl_preset*``    555      533      600    309 ps
+``ctl_step``, ``ctl_leak``         482-500  487-519  600    309 ps
+``smp_data``                       508      491      520    389 ps
+``ctl_start``                      431      478      520    389 ps
+``err_valid``, ``err_lane``        435-447  444-449  520    389 ps
+``scan_out`` wire                  58-214   55-95    600    309 ps, into 36 fF
+=================================  =======  =======  =====  ======================
 
 T-K differs from T-J by taking repair's repeaters off the scan outputs (see
 the top's trials), which cut their wire from up to 214 ps to up to 95 ps.
@@ -199,31 +199,82 @@ Each trial laid out the top to global route, or further where the row says
 so, with the 1.0 GHz final slice's views (T-A to T-K), G1's (the first grade
 top to T-O), G4's (T-P and T-Q) or G5's (T-S). Figures are worst setup at SS.
 
-=====  ========================================================  ======================================  =============
-Trial  Settings                                                  Result                                  Decision
-=====  ========================================================  ======================================  =============
-T-E    1.0 GHz top flow at 909 ps                                GR -24.4, TNS -82.1, all at             baseline
-                                                                 ``scan_out``; ``err_data`` +81.6
-T-A    all slice pins on M6-M7, streamer's per-slice registers   GR overflow, 424% at the middle         rejected
-       beside their slices, quantizer's register midway          channel's mouth
-T-B    as T-A with M4-M7                                         GR overflow, 502%                       rejected
-T-C    streamer and quantizer regions only                       GR overflow, 242%                       rejected
-T-F    ``err_``, ``ctl_``, ``scan_out`` nets on M6-M7, quantizer  GR +5.5, tightest 115%                  kept
-       register midway
-T-G    as T-F without the quantizer's region                     GR -18.0                                kept region
-T-H    T-F with the streamer's regions and the sequencer's       GR overflow, 572%                       rejected
-       control registers midway
-T-I    T-F with wider streamer regions                           GR overflow, 1003%                      rejected
-T-J    T-F with the sequencer's control registers midway         GR -17.7 at ``scan_out``                measured
-T-K    T-J with repair's repeaters taken off ``scan_out``        GR +9.5; ``scan_out`` wire 55-95 ps     measured
-grade  T-K on G1's views                                         routed, 345 faults left                 rejected
-T-M    ``err_`` and ``ctl_`` nets also on M6-M7                  routed, 2,193 faults left               rejected
-T-N    only ``scan_out`` on M6-M7 and without repeaters          GR +42.8, routed clean                  kept
-T-O    T-N with the quantizer's register midway                  GR +11.3, routed clean; final -6.0      kept
-T-P    T-O with a setup margin of 25 ps and a 20 ps lead         final -66.7 on the reset                rejected
-T-Q    T-O with the reset register free of the north edge        final +42.4, routed clean               kept
-T-S    T-Q with a fifth of M6 kept back at global route          final +43.5, routed clean               grade top
-=====  ========================================================  ======================================  =============
+.. list-table::
+   :header-rows: 1
+   :widths: 8 44 30 14
+
+   * - Trial
+     - Settings
+     - Result
+     - Decision
+   * - T-E
+     - 1.0 GHz top flow at 909 ps
+     - GR -24.4, TNS -82.1, all at ``scan_out``; ``err_data`` +81.6
+     - baseline
+   * - T-A
+     - all slice pins on M6-M7, streamer's per-slice registers beside their slices, quantizer's register midway
+     - GR overflow, 424% at the middle channel's mouth
+     - rejected
+   * - T-B
+     - as T-A with M4-M7
+     - GR overflow, 502%
+     - rejected
+   * - T-C
+     - streamer and quantizer regions only
+     - GR overflow, 242%
+     - rejected
+   * - T-F
+     - ``err_``, ``ctl_``, ``scan_out`` nets on M6-M7, quantizer register midway
+     - GR +5.5, tightest 115%
+     - kept
+   * - T-G
+     - as T-F without the quantizer's region
+     - GR -18.0
+     - kept region
+   * - T-H
+     - T-F with the streamer's regions and the sequencer's control registers midway
+     - GR overflow, 572%
+     - rejected
+   * - T-I
+     - T-F with wider streamer regions
+     - GR overflow, 1003%
+     - rejected
+   * - T-J
+     - T-F with the sequencer's control registers midway
+     - GR -17.7 at ``scan_out``
+     - measured
+   * - T-K
+     - T-J with repair's repeaters taken off ``scan_out``
+     - GR +9.5; ``scan_out`` wire 55-95 ps
+     - measured
+   * - grade
+     - T-K on G1's views
+     - routed, 345 faults left
+     - rejected
+   * - T-M
+     - ``err_`` and ``ctl_`` nets also on M6-M7
+     - routed, 2,193 faults left
+     - rejected
+   * - T-N
+     - only ``scan_out`` on M6-M7 and without repeaters
+     - GR +42.8, routed clean
+     - kept
+   * - T-O
+     - T-N with the quantizer's register midway
+     - GR +11.3, routed clean; final -6.0
+     - kept
+   * - T-P
+     - T-O with a setup margin of 25 ps and a 20 ps lead
+     - final -66.7 on the reset
+     - rejected
+   * - T-Q
+     - T-O with the reset register free of the north edge
+     - final +42.4, routed clean
+     - kept
+   * - T-S
+     - T-Q with a fifth of M6 kept back at global route
+     - final +43.5, routed clean
+     - grade top
 
 The streamer's per-slice registers feed their slices' ``smp_`` pins, which
 had 157 to 235 ps of slack at 909 ps. Held beside their slices, they pulled
@@ -249,7 +300,7 @@ The quantizer's error register is kept midway between the four slices, in
 two boxes beside the middle slices that leave the middle channel free.
 Without the boxes its 60 registers spread over 148 um of the west strip
 (T-N). With them they stand between 116.6 and 172.0 um, around the middle
-(144.5 um). Each branch's flat slack is in the grade's flat-timing check.
+(144.5 um). Each branch's flat slack is given with run R4 below.
 
 T-Q, built on G5's views in run R3, passed every check of the sign-off but
 two. Detailed routing had left five faults where two nets that run down
@@ -297,6 +348,126 @@ either corner, with ``repair_hold_short``, up to the flow's margin. In the
 grade, neither level had such an endpoint, and the ECO changed only the
 nets that the slew repair touched (27 in the first grade top, 6 in T-Q).
 The 1.0 GHz builds had none either, so their layouts are not moved by it.
+
+Sign-off of the grade (run R4)
+------------------------------
+
+Run R4 is one ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of
+5863d0f (*Runs*). Both of the grade's configurations gave SIGNOFF PASS, as
+did the four 1.0 GHz ones, and the project's checks passed on all three
+builds.
+
+=================================  ================  ================
+Figure                             lodos_slice_1100  lodos_tu_1100
+=================================  ================  ================
+setup at SS, mode func             +35.9 ps          +61.0 ps
+hold at FF                         +10.3 ps          +16.2 ps
+power on the workload at 909 ps    52.9 mW           241.5 mW
+of which the memories              36.4 mW           235.7 mW
+static IR drop, worse rail         0.47%             2.23%
+placed cells                       24,968            12,672
+port registers from the mean       26.1 ps           14.8 ps
+=================================  ================  ================
+
+The top's power counts its four slices and 28 memories, each memory at
+6.1 mW, over the 2.2 mW floor. The flat timing of the top with its slices'
+netlists read +21.2 ps of setup at SS, on ``scan_out[12]``, and +10.2 ps of
+hold at FF. The four branches of the quantizer's error register had
+137.0 ps (``u_slice0``), 255.5 ps (``u_slice1``), 224.5 ps (``u_slice2``)
+and 124.3 ps (``u_slice3``) of setup slack at SS.
+
+Worst paths
+~~~~~~~~~~~
+
+``make grade-paths`` on R4's reports gives the three worst setup paths at
+SS and hold paths at FF of each level, as the closure record does for the
+1.0 GHz part.
+
+.. table:: lodos_slice, sign-off build/signoff/lodos_slice_1100/timing
+
+   ========  ========  ===========  =========================================================  =====================================================  ======  ===============  ==========================================
+   Check     Slack ps  Mode         Start                                                      End                                                    Stages  Dominant         Largest terms ps
+   ========  ========  ===========  =========================================================  =====================================================  ======  ===============  ==========================================
+   setup SS  35.9      func, shift  ``err_data[15]``                                           ``u_error_bank.g_staged[1].beat[15]$_DFF_P_/D``        6       port budget      port budget 605, hold buffers 167, wire 25
+   setup SS  41.7      func, shift  ``err_data[3]``                                            ``u_error_bank.active[4][3]$_DFF_P_/D``                6       port budget      port budget 606, hold buffers 173, wire 24
+   setup SS  42.0      func, shift  ``err_data[9]``                                            ``u_error_bank.active[4][9]$_DFF_P_/D``                6       port budget      port budget 605, hold buffers 173, wire 24
+   hold FF   10.3      func, shift  ``g_mode[2].u_correlator.error_i_sample_i[4][1]$_DFF_P_``  ``u_error_bank.active[3][24]$_DFF_P_/SI``              0       clock to output  clock to output 47, clock skew 26
+   hold FF   10.5      func, shift  ``g_mode[4].u_correlator.error_q_sample_i[4][1]$_DFF_P_``  ``g_mode[4].u_correlator.gradient_q5[6]$_DFF_P_/SI``   0       clock to output  clock to output 46, clock skew 26
+   hold FF   11.5      func, shift  ``g_mode[3].u_correlator.error_i_sample_i[4][0]$_DFF_P_``  ``g_mode[3].u_correlator.gradient_q5[10]$_DFF_P_/SI``  0       clock to output  clock to output 45, clock skew 23
+   ========  ========  ===========  =========================================================  =====================================================  ======  ===============  ==========================================
+
+.. table:: lodos_tu, sign-off build/signoff/lodos_tu_1100/timing
+
+   ========  ========  ===========  ===================================  =======================================================  ======  =============  =============================================
+   Check     Slack ps  Mode         Start                                End                                                      Stages  Dominant       Largest terms ps
+   ========  ========  ===========  ===================================  =======================================================  ======  =============  =============================================
+   setup SS  61.0      func         ``u_slice3``                         ``scan_out[12]``                                         2       port budget    port budget 873, wire 157
+   setup SS  74.9      func         ``w_data[125]``                      ``u_ingress.sample_count[3]$_SDFFE_PP0P_/D``             13      port budget    port budget 402, wire 174, logic depth 152
+   setup SS  75.1      func         ``w_data[125]``                      ``u_ingress.sample_count[2]$_SDFFE_PP0P_/D``             13      port budget    port budget 402, wire 174, logic depth 153
+   hold FF   16.2      func, shift  ``w_data[12]``                       ``u_ingress.beat_body[12]$_DFF_P_/D``                    3       hold buffers   hold buffers 37, clock skew 27, wire 16
+   hold FF   17.9      shift        ``scan_in[2]``                       ``u_slice0/scan_in[2]``                                  1       port budget    port budget 80, wire 10
+   hold FF   18.0      func, shift  ``u_ingress.beat_body[68]$_DFF_P_``  ``u_snapshot_buffer.u_bank1_high.u_macro/wdata_in[32]``  3       memory access  memory access 50, clock to output 36, wire 35
+   ========  ========  ===========  ===================================  =======================================================  ======  =============  =============================================
+
+The slice's worst setup paths are now its own input paths from ``err_data``
+to the input registers that stand beside the pins: 605 ps of the top's
+budget and up to 173 ps of hold buffers, which the minimum input delay of
+0 ps asks for against the registers' clock. The correlators' gradient cones
+follow with about 45 ps. The top's worst is the scan output of slice 3 to
+the north edge, with the slice's arc and the 500 ps port budget as the
+largest term and 157 ps of bare wire.
+
+Cell census
+~~~~~~~~~~~
+
+``make grade-census`` on R4's layouts:
+
+.. table:: lodos_slice, build/grade_1100
+
+   ================================ ======== ==========
+   Class                               Cells   Area um2
+   ================================ ======== ==========
+   synthesized logic                  15,627     1773.0
+   synthesized registers               4,512     1645.7
+   port buffers                          358       31.3
+   repair buffers                      1,593      113.8
+   repair logic                           84        9.0
+   clock tree                            204       38.5
+   hold buffers                        2,110      164.3
+   tie cells                             480       21.0
+   placed cells                       24,968     3796.5
+
+   block fakeregfile_128x64                6     1685.4
+   taps                                1,456       42.5
+   fillers                           105,071     2951.3
+   decaps                                  0        0.0
+   ================================ ======== ==========
+
+.. table:: lodos_tu, build/grade_1100
+
+   ================================ ======== ==========
+   Class                               Cells   Area um2
+   ================================ ======== ==========
+   synthesized logic                   3,264      264.9
+   synthesized registers               1,977      720.6
+   port buffers                          498       43.6
+   repair buffers                      4,712      420.7
+   repair logic                           38        3.5
+   clock tree                            172       28.4
+   hold buffers                        1,635      130.3
+   tie cells                             376       16.4
+   placed cells                       12,672     1628.4
+
+   block fakeregfile_128x64                4     1123.6
+   block lodos_slice                       4    36860.6
+   taps                                5,482      159.9
+   fillers                           309,437     8955.6
+   decaps                                  0        0.0
+   ================================ ======== ==========
+
+Against the 1.0 GHz final revision (*Runs*, closure record), the grade's
+slice has 1,455 fewer hold buffers (2,110 against 3,565) and 420 more repair
+buffers, and places 1,051 fewer cells. Its top places 431 fewer.
 
 What was not run
 ----------------

@@ -13,6 +13,20 @@ lodos_slice,setup_slack_ns,0.039333
 lodos_slice,synth_cells,19025
 lodos_slice,timed_endpoints,18336
 lodos_slice,wire_length_um,157757
+lodos_slice_1100,bench_latency_cycles,11
+lodos_slice_1100,bench_snapshot_interval_cycles,96
+lodos_slice_1100,cell_area_um2,3796.54
+lodos_slice_1100,core_area_um2,8765.15
+lodos_slice_1100,die_area_um2,9215.14
+lodos_slice_1100,excepted_endpoints,0
+lodos_slice_1100,exceptions,2
+lodos_slice_1100,hold_slack_ns,0.010289
+lodos_slice_1100,period_ns,0.909
+lodos_slice_1100,power_mw,52.8676
+lodos_slice_1100,setup_slack_ns,0.035863
+lodos_slice_1100,synth_cells,20312
+lodos_slice_1100,timed_endpoints,19076
+lodos_slice_1100,wire_length_um,190641
 lodos_slice_leak,bench_latency_cycles,11
 lodos_slice_leak,bench_snapshot_interval_cycles,96
 lodos_slice_leak,cell_area_um2,3895.78
@@ -42,6 +56,21 @@ lodos_tu,setup_slack_ns,0.07996
 lodos_tu,synth_cells,5228
 lodos_tu,timed_endpoints,11066
 lodos_tu,wire_length_um,131454
+lodos_tu_1100,bench_latency_cycles,11
+lodos_tu_1100,bench_snapshot_interval_cycles,96
+lodos_tu_1100,cell_area_um2,1628.43
+lodos_tu_1100,core_area_um2,51128
+lodos_tu_1100,die_area_um2,52137.2
+lodos_tu_1100,excepted_endpoints,16
+lodos_tu_1100,exceptions,3
+lodos_tu_1100,hold_slack_ns,0.016152
+lodos_tu_1100,latency_spread_cycles,0
+lodos_tu_1100,period_ns,0.909
+lodos_tu_1100,power_mw,241.479
+lodos_tu_1100,setup_slack_ns,0.061032
+lodos_tu_1100,synth_cells,5269
+lodos_tu_1100,timed_endpoints,11130
+lodos_tu_1100,wire_length_um,145248
 lodos_tu_leak,bench_latency_cycles,11
 lodos_tu_leak,bench_snapshot_interval_cycles,96
 lodos_tu_leak,cell_area_um2,1665.49

@@ -10,6 +10,27 @@ and a final revision that adds tap leakage, and the final revision also as a
 
 ![Routed top level](runs/lodos_tu.png)
 
+## Release 1.1
+
+Release 1.1 adds the 1.1 GHz grade of the final revision, a drop-in for the
+1.0 GHz part with the same RTL, testbench, outline, pins and latency, closed
+with mode `func` at 909 ps (specification, section "Speed grade 1.1 GHz").
+One `make signoff SIGNOFF_FLAGS=--record` from a clean clone of commit
+5863d0f (run R4 in [runs/README.rst](runs/README.rst), 34 min 57 s on 15 cores)
+rebuilt both revisions and the grade to GDS, gave SIGNOFF PASS on all six
+configurations (`lodos_slice`, `lodos_tu`, `lodos_slice_leak`,
+`lodos_tu_leak`, `lodos_slice_1100` and `lodos_tu_1100`) and passed every
+project check on all three builds, with `signoff/pending` empty. The 1.0 GHz
+layouts of both revisions came out byte for byte those of release 1.0.
+The release commit is the one that adds the grade's records and this
+section, and its release run under the sign-off's release bars is recorded
+in [runs/README.rst](runs/README.rst).
+
+The grade's attempts, the crossing split measured on the top, the hold
+margin taken from the measured gap between repair's estimate and the
+sign-off, and the top's trials are in
+[runs/grade_1100.rst](runs/grade_1100.rst).
+
 ## Release 1.0
 
 Release 1.0 is the design of commit dc176af in both revisions. One
@@ -30,19 +51,34 @@ Chip integration is described in the integration notes
 ([doc/integration.rst](doc/integration.rst)), and the flow tools, their
 versions and the steps they run in [tools/README.rst](tools/README.rst).
 
-What is open:
+## What is open
 
 - Power and IR drop rest on the register file's typical-only Liberty, so
   they are estimates. The top's IR analysis draws each slice's current at
-  the middle of its supply pins ([runs/top_ir.rst](runs/top_ir.rst)).
-- Setup margin is under 30 ps in the final slice (+27.8 ps) and in the
-  final revision's flat timing (+27.7 ps), both on the slice's correlator
+  the middle of its supply pins ([runs/top_ir.rst](runs/top_ir.rst)). The
+  grade's IR drop leaves the chip 0.30% (2.1 mV) of the 3% budget, against 0.51%
+  for the 1.0 GHz final revision.
+- Setup margin is under 30 ps in the 1.0 GHz final slice (+27.8 ps) and in
+  that revision's flat timing (+27.7 ps), both on the slice's correlator
   path ([runs/closure.rst](runs/closure.rst)).
 - The clock balance of the top is set on estimates at the tree stage, with
-  a lead and a window tuned on these two layouts
-  ([runs/clock_balance.rst](runs/clock_balance.rst)).
-- The ECO stage's hold repair works but is heavy: 2,083 buffers for 114
-  failing endpoints in its one test ([runs/eco_hold.rst](runs/eco_hold.rst)).
+  a lead and a window tuned on the 1.0 GHz layouts
+  ([runs/clock_balance.rst](runs/clock_balance.rst)). In the grade the
+  slices' registers come out 4 to 6 ps after the top's, 10 to 12 ps later
+  than the aim, as at 1.0 GHz. A larger lead was tried only together with
+  another change, and not kept ([runs/grade_1100.rst](runs/grade_1100.rst)).
+- The grade's hold margin of 13 ps lies close to the largest gap measured
+  between repair's estimate and the sign-off (13.9 ps at one endpoint of
+  attempt G4, 9.9 ps in the grade's slice).
+- Of the top's speed means that the plan names for the grade, the
+  streamer's per-slice registers were not moved toward their slices (every
+  trial that moved them overflowed global routing), and only the slices'
+  scan outputs run on M6 and M7 (the error and control crossings there left
+  detailed-routing faults). The grade closed without them.
+- The ECO stage's hold repair now takes only the endpoints that fail (53
+  buffers for 24 endpoints in its test), but it ends on its own estimate,
+  which read the repaired endpoints about 20 ps better than the routed
+  extraction did ([runs/eco_hold.rst](runs/eco_hold.rst)).
 - The register file has no layout of its own, so the GDS holds it as an
   empty cell.
 - The sign-off's mutants check passes with two survivors that change no
@@ -51,7 +87,7 @@ What is open:
   enable (both slice configurations), stage 7 also loads while idle, but
   what it holds reaches an output or the tap memory only on the edge after
   it loaded a valid slot cycle, a load the mutant leaves alone. With
-  ``start3`` stuck at 0 in slice 3's group counter (both top
+  ``start3`` stuck at 0 in slice 3's group counter (all top
   configurations), a slot starts from ``group_count``, which is always zero
   then, because the sequencer starts a slot no sooner than 96 edges after
   the last one, when the counter has wrapped, or after a reset that cleared
@@ -61,28 +97,30 @@ What is open:
 
 ## Targets and results
 
-Figures are from run R1 (commit dc176af), for the final revision (with tap
-leakage), with the base revision's in parentheses.
+Figures of the 1.0 GHz part are from run R1 (commit dc176af), for the final
+revision (with tap leakage), with the base revision's in parentheses. Those
+of the 1.1 GHz grade are from run R4 (commit 5863d0f), in which the 1.0 GHz
+layouts came out identical to R1's.
 
-| Target | Specification | Measured |
-|---|---|---|
-| Setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack >= 0 | slice +27.8 ps, top +58.8 ps (base +39.3, +80.0) |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | slice +17.7 ps, top +13.3 ps (base +15.8, +13.3) |
-| Flat timing across the hierarchy | slack >= 0 | setup +27.7 ps at SS, hold +13.3 ps at FF (base +39.0, +13.4) |
-| Scan shift at 100 MHz | slack >= 0, every chain shifts | met in mode shift at every corner; all 20 chains shift in simulation |
-| Latency, last west beat to first east write | <= 13 cycles, constant | 11 cycles in every bench run of both revisions |
-| Snapshot interval | 96 cycles | 96 cycles |
-| Placed cells, four slices and the top | about 117,000 | 117,179 (base 109,208) |
-| Memories | 28 | 28 (six a slice, four in the top) |
-| SLVT share | <= 35% | 6.1% in all (base 7.2%) |
-| Outline | 1:1.6, long west and east edges | 180.468 x 288.900 um (52,137 um2, goal 52,138), slices 148.392 x 62.100 um (9,215 um2, goal 9,216) |
-| Slice utilization at first placement | 53% | 53.0% |
-| Channels between slices | <= 12 um | 8.08 to 8.12 um |
-| Layers | slices M1-M6, top M1-M7, M8-M9 power | as specified |
-| Static IR drop | <= 3% | slice 0.46%, top 2.03% (base 0.40%, 2.00%; limits 0.6% and 2.4%) |
-| Power on the sustained workload | memories >= 2 mW each | 220.0 mW for the die, 48.2 mW a slice (base 216.9, 47.4) |
-| Port registers, clock arrival | within 30 ps of the mean | sign-off: 23.4 ps (base 7.0); flat, all registers: 21.2 ps (base 16.4) |
-| Outlines, pins and views in both revisions | identical | identical LEF, pins, layers and obstructions; same Liberty pins |
+| Target | Specification | Final revision, 1.0 GHz (base) | Grade, 1.1 GHz |
+|---|---|---|---|
+| Setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 at 1.0 GHz, at 909 ps for the grade | slice +27.8 ps, top +58.8 ps (base +39.3, +80.0) | slice +35.9 ps, top +61.0 ps |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | slice +17.7 ps, top +13.3 ps (base +15.8, +13.3) | slice +10.3 ps, top +16.2 ps |
+| Flat timing across the hierarchy | slack >= 0 | setup +27.7 ps at SS, hold +13.3 ps at FF (base +39.0, +13.4) | setup +21.2 ps at SS, hold +10.2 ps at FF |
+| Scan shift at 100 MHz | slack >= 0, every chain shifts | met in mode shift at every corner; all 20 chains shift in simulation | the same |
+| Latency, last west beat to first east write | <= 13 cycles, constant | 11 cycles in every bench run of both revisions | 11 cycles (the final revision's RTL and bench) |
+| Snapshot interval | 96 cycles | 96 cycles | 96 cycles |
+| Placed cells, four slices and the top | about 117,000 | 117,179 (base 109,208) | 112,544 |
+| Memories | 28 | 28 (six a slice, four in the top) | 28 |
+| SLVT share | <= 35% | 6.1% in all (base 7.2%) | 12.6% in all |
+| Outline | 1:1.6, long west and east edges | 180.468 x 288.900 um (52,137 um2, goal 52,138), slices 148.392 x 62.100 um (9,215 um2, goal 9,216) | the same outline and pins |
+| Slice utilization at first placement | 53% | 53.0% | 53.3% |
+| Channels between slices | <= 12 um | 8.08 to 8.12 um | 8.08 to 8.12 um |
+| Layers | slices M1-M6, top M1-M7, M8-M9 power | as specified | as specified |
+| Static IR drop | <= 3% | slice 0.46%, top 2.03% (base 0.40%, 2.00%; limits 0.6% and 2.4%) | slice 0.47%, top 2.23% |
+| Power on the sustained workload | memories >= 2 mW each (2.2 mW at 1.1 GHz) | 220.0 mW for the die, 48.2 mW a slice (base 216.9, 47.4) | 241.5 mW for the die, 52.9 mW a slice |
+| Port registers, clock arrival | within 30 ps of the mean | sign-off: 23.4 ps (base 7.0); flat, all registers: 21.2 ps (base 16.4) | sign-off: 14.8 ps; flat: 14.1 ps |
+| Outlines, pins and views | identical | identical LEF, pins, layers and obstructions in both revisions; same Liberty pins | the grade's top LEF identical to the final revision's (run H2); same Liberty pins |
 
 ## Using the repository
 
@@ -96,25 +134,30 @@ the step each one runs.
 | `make ci` | the test command (see below) |
 | `make layout` | both levels of the base revision from RTL to GDS, with layout pictures and each level's clock arrival by group |
 | `make leak-layout` | the final revision on the base's outline and pins |
-| `make signoff` | every level of both revisions to GDS, the sign-off command on the four configurations (the two revisions side by side), and the project's own checks; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
+| `make grade-layout` | the 1.1 GHz grade, the final revision's netlists laid out again at 909 ps, in `build/grade_1100` |
+| `make signoff` | every level of both revisions and of the grade to GDS, the sign-off command on the six configurations (the three builds side by side), and the project's own checks; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
 | `make checks` | the project's own checks on the base and final revisions and the 1.1 GHz grade: scan shift through every chain, four-state reset, flat timing, port-register clock arrival, the endpoints of the slices' scan inputs in mode `func`, SLVT share, utilization, channels and latency (the grade has the final revision's RTL, so its latency is not simulated again) |
-| `make handoff` | the hand-off views of both revisions (below), then their comparison |
+| `make handoff` | the hand-off views of both revisions and the grade (below), then their comparison |
 | `make eco-hold` | the ECO stage's hold repair on a copy of the routed final top with a moved hold budget |
+| `make grade-hold-correlation`, `make grade-tap-paths` | the grade slice's hold slack at global route against the sign-off's, and its paths from `tap_q7` to `tap_q8` |
 | `make pictures` | the layout pictures in `runs/` |
 | `make model` | the reference model's checks |
 
 CI (`.ci/run`, which calls `make ci`) runs the function sign-off (lock,
 design, bench, coverage and mutants) of the slice and the top in both
-revisions. It also synthesizes both levels of the base revision, takes the
-base slice through detailed placement with the placement, floorplan and
-equivalence checks, runs the early sign-off on the base slice, the base
-top's netlist and the placed final slice, and checks the reference model.
-From a clean clone of the release commit it took 15 min 41 s (run CI4),
-most of it in the four mutant runs.
+revisions, which the grade shares with the final revision. It also
+synthesizes both levels of the base revision, takes the base slice through
+detailed placement with the placement, floorplan and equivalence checks,
+runs the early sign-off on the base slice, the base top's netlist, the
+placed final slice and the grade's placed slice, and checks the reference
+model. From a clean clone of commit fc7068f, beside other runs, 17 of its 18
+steps passed in 17 min 30 s (run CI5), the grade's early sign-off in 88 s.
+The slice's function step was stopped by hand there, and it passed in every
+sign-off run since.
 
-`make handoff` writes each revision's views to `build/handoff/base` and
-`build/handoff/leak`, with a folder for each level. None of them is
-committed.
+`make handoff` writes the views to `build/handoff/base`,
+`build/handoff/leak` and `build/handoff/grade_1100`, with a folder for each
+level. None of them is committed.
 
 | File | Contents | Made by |
 |---|---|---|
@@ -134,7 +177,7 @@ if you want the results kept apart (for example under `/var/cache`).
 | `views/` | behavioural models of the register file and the clock-gate cell |
 | `tb/` | the self-checking testbench and the replay harness |
 | `model/` | the Python reference model and its checks |
-| `constraints/` | SDC by level and mode |
+| `constraints/` | SDC by level and mode, the grade's in `constraints/grade_1100/` |
 | `flow/` | floorplan, pins, power grid, scan, placement, clock tree, routing and GDS stages |
 | `tools/` | the flow tools' command lines and synthesis script |
 | `eco/leak/` | the final revision's RTL patch and its build |
