@@ -334,7 +334,10 @@ The grade keeps the 1.0 GHz scheme: the slices' registers aimed 6 ps ahead
 of the top's at the tree, and port registers within 6 ps of the mean. At the
 tree G4's top put the slices 2.7 ps from that aim. Once routed they came
 4.4 to 5.7 ps after the top's registers at SS, 10 to 12 ps later than the
-aim, as in the 1.0 GHz part (*Runs*, clock balance record). The grade's
+aim, as in the 1.0 GHz part (*Runs*, clock balance record). On the
+sign-off's parasitics, in R4's flat timing, the slices' registers lie 2.3
+to 2.8 ps ahead of the top's at SS and 1.4 to 3.1 ps after them at FF, and
+every port register within 14.1 ps of the mean of all registers. The grade's
 paths from the slices to the top (``scan_out``, ``tap_``) have over 40 ps
 in hand, so the lead was not changed. T-P tried a 20 ps lead together with
 a larger setup margin and came out 66.7 ps short on the reset paths, so
@@ -472,9 +475,9 @@ buffers, and places 1,051 fewer cells. Its top places 431 fewer.
 What was not run
 ----------------
 
-* The attempts G0, G2 and G3 and the trials were not signed off, and only
-  G1 and G4 of the slice have sign-off figures. Power was measured only on
-  G4 and on the grade top.
+* The attempts G0, G2 and G3 and the trials were not signed off. G1, G4
+  and G5 of the slice and the tops of ST1, ST2, R3 and R4 have sign-off
+  figures, and power was measured on G4, G5 and those tops.
 * The 20 ps clock lead and the 25 ps setup margin of T-P were not tried
   apart.
 * A resynthesis at 909 ps was not tried, since the grade closed on the final
