@@ -79,6 +79,13 @@ R4     5863d0f  slice gr   make signoff, PASS    +36     0       +10    -       
 R4     5863d0f  top gr     make signoff, PASS    +61     0       +16    -         0    1,628   grade_1100.rst
 C4     5863d0f  grade      project checks, PASS  +21     0       +10    -         -    -       this table
 H2     5863d0f  all three  hand-off views        -       -       -      -         -    -       this table
+RL13   27ef66b  slice      release bars, PASS    +39     0       +16    -         0    3,634   this table
+RL14   27ef66b  top        release bars, PASS    +80     0       +13    -         0    1,601   this table
+RL15   27ef66b  slice fin  release bars, PASS    +28     0       +18    -         0    3,896   this table
+RL16   27ef66b  top fin    release bars, PASS    +59     0       +13    -         0    1,666   this table
+RL17   27ef66b  slice gr   release bars, PASS    +36     0       +10    -         0    3,797   this table
+RL18   27ef66b  top gr     release bars, PASS    +61     0       +16    -         0    1,628   this table
+CI6    27ef66b  all        CI, clean clone       -       -       -      -         -    -       this table
 =====  =======  =========  ====================  ======  ======  =====  ========  ===  ======  ===========================
 
 Synthesis slack is the synthesis tool's own figure with ideal clocks. P1's
@@ -240,6 +247,15 @@ the same 569 pins on M4, M5 and M9 and the same obstructions, the slice's
 LEF the same 361 pins, and every Liberty view the same pins. The grade's
 top views give a clock insertion of 289.2 to 336.5 ps at SS, 214.5 to
 247.8 ps at TT and 170.9 to 197.2 ps at FF.
+
+RL13 to RL18 are ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone
+of 27ef66b, the release commit of release 1.1. All six configurations gave
+SIGNOFF PASS under the release bars, their record checks included, and the
+project's checks passed on all three builds. The six routed DEFs are byte
+for byte those of R4, and so the 1.0 GHz ones those of R1. The run took
+37 min 37 s, with CI6 beside it. CI6 is CI from a clean clone of the same
+commit: all 18 steps passed in 19 min 16 s, the grade's early sign-off in
+105 s.
 
 Layout pictures
 ---------------

@@ -22,9 +22,11 @@ configurations (`lodos_slice`, `lodos_tu`, `lodos_slice_leak`,
 `lodos_tu_leak`, `lodos_slice_1100` and `lodos_tu_1100`) and passed every
 project check on all three builds, with `signoff/pending` empty. The 1.0 GHz
 layouts of both revisions came out byte for byte those of release 1.0.
-The release commit is the one that adds the grade's records and this
-section, and its release run under the sign-off's release bars is recorded
-in [runs/README.rst](runs/README.rst).
+Later commits add records and documents and change no layout. At commit
+27ef66b, the release commit, `make signoff SIGNOFF_FLAGS=--release` from a
+clean clone gave SIGNOFF PASS on all six configurations under the
+sign-off's release bars and passed the project's checks on all three
+builds, on layouts byte for byte R4's (runs RL13 to RL18, 37 min 37 s).
 
 The grade's attempts, the crossing split measured on the top, the hold
 margin taken from the measured gap between repair's estimate and the
@@ -150,10 +152,9 @@ synthesizes both levels of the base revision, takes the base slice through
 detailed placement with the placement, floorplan and equivalence checks,
 runs the early sign-off on the base slice, the base top's netlist, the
 placed final slice and the grade's placed slice, and checks the reference
-model. From a clean clone of commit fc7068f, beside other runs, 17 of its 18
-steps passed in 17 min 30 s (run CI5), the grade's early sign-off in 88 s.
-The slice's function step was stopped by hand there, and it passed in every
-sign-off run since.
+model. From a clean clone of the release commit, beside the release run, its 18
+steps passed in 19 min 16 s (run CI6), the grade's early sign-off in
+105 s.
 
 `make handoff` writes the views to `build/handoff/base`,
 `build/handoff/leak` and `build/handoff/grade_1100`, with a folder for each
