@@ -184,6 +184,9 @@ include tests/checks/checks.mk
 # Final revision
 include eco/leak/leak.mk
 
+# Settings readback, a metal-only ECO of the final revision and of the grade
+include eco/readback/readback.mk
+
 # Speed grade 1.1 GHz of the final revision
 include flow/grade_1100.mk
 
