@@ -1,7 +1,11 @@
 # Scan stitching by location
 
 source [file dirname [info script]]/setup.tcl
-load_stage 7_global_place
+if {[info exists ::env(SPARE_PLAN)] && $::env(SPARE_PLAN) != ""} {
+  load_stage 7_spares
+} else {
+  load_stage 7_global_place
+}
 
 set block [ord::get_db_block]
 

@@ -59,7 +59,8 @@ endef
 define layout_level
 $(1)_DIR = $(LAYOUT_BUILD)/$(1)
 $(1)_RUN = LEVEL=$(1) RUN_DIR=$(LAYOUT_BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(LAYOUT_THREADS) \
-           NETLIST=$(NETLIST_$(1)) SDC=$(SDC_$(1)) GRADE_SETTINGS=$(GRADE_SETTINGS_$(1)) PNR_HOOKS=$(PNR_HOOKS)
+           NETLIST=$(NETLIST_$(1)) SDC=$(SDC_$(1)) GRADE_SETTINGS=$(GRADE_SETTINGS_$(1)) PNR_HOOKS=$(PNR_HOOKS) \
+           SPARE_PLAN=$(SPARE_PLAN_$(1))
 
 $(call hashed,$(LAYOUT_BUILD)/$(1)/outline.sha,$(NETLIST_$(1)) flow/floorplan.py flow/layout_files.py flow/$(1).tcl \
   $(if $(filter lodos_tu,$(1)),$(SLICE_BUILD)/floorplan.json))
@@ -81,7 +82,8 @@ $(call stage_rule,$(1),4_grid,$(LAYOUT_BUILD)/$(1)/3_pins.odb flow/grid_$(1).tcl
 $(call stage_rule,$(1),5_taps,$(LAYOUT_BUILD)/$(1)/4_grid.odb)
 $(call stage_rule,$(1),6_scan_swap,$(LAYOUT_BUILD)/$(1)/5_taps.odb)
 $(call stage_rule,$(1),7_global_place,$(LAYOUT_BUILD)/$(1)/6_scan_swap.odb $(SDC_FILES_$(1)))
-$(call stage_rule,$(1),8_scan_stitch,$(LAYOUT_BUILD)/$(1)/7_global_place.odb)
+$(if $(SPARE_PLAN_$(1)),$(call stage_rule,$(1),7_spares,$(LAYOUT_BUILD)/$(1)/7_global_place.odb $(SPARE_PLAN_$(1))))
+$(call stage_rule,$(1),8_scan_stitch,$(LAYOUT_BUILD)/$(1)/$(if $(SPARE_PLAN_$(1)),7_spares,7_global_place).odb)
 $(call stage_rule,$(1),9_detail_place,$(LAYOUT_BUILD)/$(1)/8_scan_stitch.odb $(SDC_FILES_$(1)))
 $(call stage_rule,$(1),10_cts,$(LAYOUT_BUILD)/$(1)/9_detail_place.odb $(SDC_FILES_$(1)))
 $(call stage_rule,$(1),11_global_route,$(LAYOUT_BUILD)/$(1)/10_cts.odb $(SDC_FILES_$(1)))

@@ -26,6 +26,7 @@ leak-rtl: $(LEAK_BUILD)/rtl.done
 # The slice outline is frozen in its settings and the pins follow from the ports,
 # so both revisions come out on the same frame. The top reads the leak slice's views.
 LEAK_MAKE = $(MAKE) --no-print-directory BUILD=$(LEAK_BUILD) LEAK_REVISION=1 FINAL_NETLIST=1 \
+  SPARE_PLAN_lodos_slice=flow/spares_lodos_slice.tcl SPARE_PLAN_lodos_tu=flow/spares_lodos_tu.tcl \
   "SLICE_RTL=$(LEAK_SLICE_RTL)" "TOP_RTL=$(LEAK_TOP_RTL)"
 
 leak-synth: $(LEAK_BUILD)/rtl.done

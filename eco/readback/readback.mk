@@ -1,7 +1,7 @@
 # Settings readback: a metal-only ECO on the final revision's top and on the grade's top
 
-# The readback's own builds read this file too, and must not define its rules again
-ifndef READBACK_REVISION
+# The readback's builds and the final revision's read this file too, and must not define its rules again
+ifndef LEAK_REVISION
 
 READBACK_BUILD := $(BUILD)/readback
 READBACK_RTL_DIR := $(READBACK_BUILD)/rtl
