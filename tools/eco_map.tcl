@@ -1,0 +1,31 @@
+# Mapping of an ECO patch onto spare cells
+
+# Read the words of the command line
+set options [dict create threads 1 effort max]
+foreach word $argv {
+    set at [string first = $word]
+    dict set options [string range $word 0 $at-1] [string range $word $at+1 end]
+}
+foreach key {in out top cells libs} {
+    if {![dict exists $options $key] || [dict get $options $key] eq ""} {
+        error "eco_map.tcl: $key= is missing"
+    }
+}
+set_thread_count [dict get $options threads]
+
+# Read the libraries that hold the spare masters
+foreach lib [split [dict get $options libs] ,] {
+    read_liberty $lib
+}
+
+# Bar every cell but the spare masters
+set allowed [split [dict get $options cells] ,]
+set_dont_use [get_lib_cells *]
+unset_dont_use $allowed
+
+# Map for the fewest cells, with no clock
+read_rtl -top [dict get $options top] [dict get $options in]
+link_design [dict get $options top]
+synthesize -goal area -effort [dict get $options effort]
+report_cell_usage -flat
+write_netlist -noattr [dict get $options out]
