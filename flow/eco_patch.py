@@ -1,0 +1,2020 @@
+#!/usr/bin/env python3
+"""Metal-only ECO patch"""
+
+import argparse
+import copy
+import glob
+import gzip
+import hashlib
+import json
+import os
+import re
+import subprocess
+import sys
+import tempfile
+import time
+from itertools import combinations
+
+
+class EcoError(Exception):
+    pass
+
+
+STARTED = time.time()
+
+
+def log(message):
+    print("eco_patch %6.1fs: %s" % (time.time() - STARTED, message), flush=True)
+
+
+# Liberty expressions
+
+EXPRESSION_TOKEN = re.compile(r"\s*([A-Za-z_][A-Za-z0-9_\[\]\.]*|[01]|[()!'*&+|^])")
+
+
+def parse_expression(text):
+    tokens = []
+    position = 0
+    text = text.strip()
+    while position < len(text):
+        match = EXPRESSION_TOKEN.match(text, position)
+        if not match:
+            if text[position:].strip() == "":
+                break
+            raise EcoError("cannot read the Liberty function %r" % text)
+        tokens.append(match.group(1))
+        position = match.end()
+    tokens.append(None)
+    at = [0]
+
+    def peek():
+        return tokens[at[0]]
+
+    def take():
+        token = tokens[at[0]]
+        at[0] += 1
+        return token
+
+    def primary():
+        token = take()
+        if token == "(":
+            node = disjunction()
+            if take() != ")":
+                raise EcoError("unbalanced parentheses in %r" % text)
+        elif token == "!":
+            node = ("not", primary())
+        elif token in ("0", "1"):
+            node = ("const", int(token))
+        elif token is not None and re.match(r"[A-Za-z_]", token):
+            node = ("var", token)
+        else:
+            raise EcoError("unexpected %r in %r" % (token, text))
+        while peek() == "'":
+            take()
+            node = ("not", node)
+        return node
+
+    def exclusive():
+        node = primary()
+        while peek() == "^":
+            take()
+            node = ("xor", [node, primary()])
+        return node
+
+    def conjunction():
+        items = [exclusive()]
+        while True:
+            token = peek()
+            if token in ("*", "&"):
+                take()
+                items.append(exclusive())
+            elif token is not None and (token in ("(", "!", "0", "1") or re.match(r"[A-Za-z_]", token)):
+                items.append(exclusive())
+            else:
+                break
+        return items[0] if len(items) == 1 else ("and", items)
+
+    def disjunction():
+        items = [conjunction()]
+        while peek() in ("+", "|"):
+            take()
+            items.append(conjunction())
+        return items[0] if len(items) == 1 else ("or", items)
+
+    node = disjunction()
+    if peek() is not None:
+        raise EcoError("trailing text in the Liberty function %r" % text)
+    return node
+
+
+def expression_code(node, names):
+    kind = node[0]
+    if kind == "var":
+        if node[1] not in names:
+            raise EcoError("function names an unknown pin %s" % node[1])
+        return names[node[1]]
+    if kind == "const":
+        return "M" if node[1] else "0"
+    if kind == "not":
+        return "~" + expression_code(node[1], names)
+    joiner = {"and": " & ", "or": " | ", "xor": " ^ "}[kind]
+    return "(" + joiner.join(expression_code(item, names) for item in node[1]) + ")"
+
+
+# Liberty cells
+
+class Cell:
+    def __init__(self, name):
+        self.name = name
+        self.directions = {}
+        self.functions = {}
+        self.state = None
+        self.state_complement = None
+        self.next_state = None
+        self.clock = None
+        self.gate_kind = None
+        self.gate_pins = {}
+        self.input_order = []
+        self.path = None
+        self.latch = False
+
+    @property
+    def inputs(self):
+        return [pin for pin in self.input_order if self.directions.get(pin) == "input"]
+
+    @property
+    def outputs(self):
+        return [pin for pin in self.input_order if self.directions.get(pin) == "output"]
+
+    def kind(self):
+        if self.gate_kind:
+            return "gate"
+        if self.state:
+            return "flop"
+        if self.latch:
+            return "latch"
+        if self.outputs and all(pin in self.functions for pin in self.outputs):
+            return "logic"
+        return "macro"
+
+
+LIBERTY_ITEM = re.compile(
+    r"^[ \t]*(?:(cell|pin|bus|ff|latch|statetable)[ \t]*\([ \t]*\"?([^\")]*?)\"?[ \t]*\)[ \t]*\{"
+    r"|(direction|function|next_state|clocked_on|clock_gating_integrated_cell|clock_gate_enable_pin|"
+    r"clock_gate_test_pin|clock_gate_clock_pin|clock_gate_out_pin)[ \t]*:[ \t]*\"?([^\";\n]*)\"?[ \t]*;)",
+    re.MULTILINE)
+
+
+def read_liberty(paths):
+    cells = {}
+    for path in paths:
+        opener = gzip.open if path.endswith(".gz") else open
+        with opener(path, "rt") as handle:
+            text = handle.read()
+        cell = None
+        pin = None
+        bus = None
+        group = None
+        for match in LIBERTY_ITEM.finditer(text):
+            if match.group(1):
+                kind, name = match.group(1), match.group(2).strip()
+                if kind == "cell":
+                    cell = cells[name] = Cell(name)
+                    cell.path = path
+                    pin = bus = None
+                    group = "cell"
+                    continue
+                if cell is None:
+                    continue
+                if kind == "bus":
+                    bus = name
+                    pin = name
+                    group = "pin"
+                    if name not in cell.input_order:
+                        cell.input_order.append(name)
+                elif kind == "pin":
+                    # bit pins inside a bus take the bus's direction
+                    if bus and name.startswith(bus + "["):
+                        group = "bit"
+                        continue
+                    bus = None
+                    pin = name
+                    group = "pin"
+                    if name not in cell.input_order:
+                        cell.input_order.append(name)
+                elif kind == "latch":
+                    cell.latch = True
+                    group = kind
+                elif kind == "ff":
+                    names = [part.strip() for part in name.split(",")]
+                    cell.state = names[0]
+                    cell.state_complement = names[1] if len(names) > 1 else None
+                    group = "ff"
+                else:
+                    group = kind
+                continue
+            if cell is None:
+                continue
+            attribute, value = match.group(3), match.group(4).strip()
+            if group == "pin":
+                if attribute == "direction":
+                    cell.directions[pin] = value
+                elif attribute == "function":
+                    cell.functions[pin] = value
+                elif attribute.startswith("clock_gate_") and value == "true":
+                    cell.gate_pins[attribute] = pin
+            elif group == "ff":
+                if attribute == "next_state":
+                    cell.next_state = value
+                elif attribute == "clocked_on":
+                    cell.clock = value
+            if attribute == "clock_gating_integrated_cell":
+                cell.gate_kind = value
+    return cells
+
+
+def default_liberty():
+    home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
+    folder = os.path.join(home, "platforms/asap7/lib/NLDM")
+    paths = []
+    for flavour in ("LVT", "RVT", "SLVT"):
+        paths += sorted(glob.glob(os.path.join(folder, "asap7sc7p5t_*_%s_SS_nldm_2*.lib*" % flavour)))
+    paths.append(os.path.join(folder, "fakeregfile_128x64.lib"))
+    return paths
+
+
+# Gate-level Verilog
+
+STATEMENT_INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(?:#\s*\(.*?\)\s*)?(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)\)\s*$", re.DOTALL)
+CONNECTION = re.compile(r"\.\s*([A-Za-z_][\w$]*)\s*\(\s*((?:\\\S+\s|[^()])*?)\s*\)")
+RANGE = re.compile(r"\[\s*(-?\d+)\s*:\s*(-?\d+)\s*\]")
+CONSTANT = re.compile(r"^(\d*)'[sS]?([bBhHdD])([0-9a-fA-FxXzZ_]+)$")
+
+CONST0 = "1'b0"
+CONST1 = "1'b1"
+
+
+def net_name(text):
+    text = text.strip()
+    if text.startswith("\\"):
+        return text[1:].rstrip()
+    return text
+
+
+class Instance:
+    __slots__ = ("name", "master", "pins")
+
+    def __init__(self, name, master, pins):
+        self.name = name
+        self.master = master
+        self.pins = pins
+
+
+class Netlist:
+    def __init__(self, path):
+        self.path = path
+        self.top = None
+        self.ports = {}
+        self.port_order = []
+        self.vectors = {}
+        self.instances = []
+        self.assigns = []
+        self.read(path)
+
+    def bits(self, expression):
+        """Nets of one connection, least significant bit first"""
+        expression = expression.strip()
+        if expression == "":
+            return []
+        if expression.startswith("{"):
+            if not expression.endswith("}"):
+                raise EcoError("%s: cannot read the concatenation %s" % (self.path, expression[:80]))
+            parts = split_top(expression[1:-1])
+            nets = []
+            for part in parts:
+                nets = self.bits(part) + nets
+            return nets
+        constant = CONSTANT.match(expression)
+        if constant:
+            width, base, digits = constant.groups()
+            digits = digits.replace("_", "")
+            if re.search(r"[xXzZ]", digits):
+                value = 0
+            else:
+                value = int(digits, {"b": 2, "h": 16, "d": 10}[base.lower()])
+            width = int(width) if width else 32
+            return [CONST1 if (value >> bit) & 1 else CONST0 for bit in range(width)]
+        if expression.startswith("\\"):
+            return [net_name(expression)]
+        select = re.match(r"^([A-Za-z_][\w$]*)\s*\[\s*(-?\d+)\s*(?::\s*(-?\d+)\s*)?\]$", expression)
+        if select:
+            name, high, low = select.group(1), int(select.group(2)), select.group(3)
+            if low is None:
+                return ["%s[%d]" % (name, high)]
+            low = int(low)
+            step = 1 if high >= low else -1
+            return ["%s[%d]" % (name, bit) for bit in range(low, high + step, step)]
+        if expression in self.vectors:
+            high, low = self.vectors[expression]
+            step = 1 if high >= low else -1
+            return ["%s[%d]" % (expression, bit) for bit in range(low, high + step, step)]
+        return [expression]
+
+    def read(self, path):
+        with open(path) as handle:
+            text = handle.read()
+        text = re.sub(r"/\*.*?\*/", " ", text, flags=re.DOTALL)
+        text = re.sub(r"//[^\n]*", " ", text)
+        modules = re.findall(r"(?<![\w$])module\s+(\\\S+|[A-Za-z_][\w$]*)", text)
+        if len(modules) != 1:
+            raise EcoError("%s: expected one flat module, found %d" % (path, len(modules)))
+        self.top = net_name(modules[0])
+        body = text[text.index("module"):]
+        statements = body.split(";")
+        for statement in statements[1:]:
+            stripped = statement.strip()
+            if not stripped or stripped == "endmodule":
+                continue
+            word = stripped.split(None, 1)[0]
+            if word in ("input", "output", "inout", "wire", "reg", "tri"):
+                rest = stripped[len(word):]
+                vector = RANGE.search(rest)
+                if vector:
+                    rest = rest[:vector.start()] + rest[vector.end():]
+                for name in rest.split(","):
+                    name = net_name(name)
+                    if not name or name == "wire":
+                        continue
+                    if vector:
+                        self.vectors[name] = (int(vector.group(1)), int(vector.group(2)))
+                    if word != "wire" and word != "reg":
+                        self.ports[name] = word
+                        self.port_order.append(name)
+                continue
+            if word == "assign":
+                left, right = stripped[len(word):].split("=", 1)
+                left_bits = self.bits(left)
+                right_bits = self.bits(right)
+                if len(left_bits) != len(right_bits):
+                    raise EcoError("%s: assign of unequal widths: %s" % (path, stripped[:80]))
+                self.assigns += list(zip(left_bits, right_bits))
+                continue
+            if word in ("endmodule", "module", "parameter", "localparam", "supply0", "supply1"):
+                continue
+            match = STATEMENT_INSTANCE.match(stripped)
+            if not match:
+                raise EcoError("%s: cannot read the statement %s" % (path, stripped[:100]))
+            master, name, connections = match.groups()
+            pins = {}
+            if connections.strip():
+                found = CONNECTION.findall(connections)
+                if not found:
+                    raise EcoError("%s: instance %s connects pins by position" % (path, name))
+                for pin, expression in found:
+                    pins[pin] = self.bits(expression)
+            self.instances.append(Instance(net_name(name), master, pins))
+
+    def port_bits(self, name):
+        if name in self.vectors:
+            high, low = self.vectors[name]
+            step = 1 if high >= low else -1
+            return ["%s[%d]" % (name, bit) for bit in range(low, high + step, step)]
+        return [name]
+
+
+def split_top(text):
+    parts = []
+    depth = 0
+    current = []
+    escaped = False
+    for char in text:
+        if escaped:
+            current.append(char)
+            if char.isspace():
+                escaped = False
+            continue
+        if char == "\\":
+            escaped = True
+        elif char == "{":
+            depth += 1
+        elif char == "}":
+            depth -= 1
+        elif char == "," and depth == 0:
+            parts.append("".join(current))
+            current = []
+            continue
+        current.append(char)
+    if "".join(current).strip():
+        parts.append("".join(current))
+    return parts
+
+
+# Combinational model of one netlist
+
+class Gate:
+    __slots__ = ("instance", "pin", "output", "inputs", "pins", "node", "table")
+
+    def __init__(self, instance, pin, output, inputs, pins, node):
+        self.instance = instance
+        self.pin = pin
+        self.output = output
+        self.inputs = inputs
+        self.pins = pins
+        self.node = node
+        self.table = None
+
+
+class Model:
+    def __init__(self, netlist, cells, hold, skip_ports, label):
+        self.netlist = netlist
+        self.label = label
+        self.index = {}
+        self.names = []
+        self.gates = []
+        self.driver = {}
+        self.sources = {}
+        self.constants = {}
+        self.points = {}
+        self.point_sites = {}
+        self.sinks = {}
+        self.instances = {}
+        self.registers = set()
+        self.undriven = []
+        self.unconnected = 0
+        self.order = None
+        self.runner = None
+        self.reader_map = None
+        self.cells = cells
+        self.build(cells, hold, skip_ports)
+
+    def net(self, name):
+        if name not in self.index:
+            self.index[name] = len(self.names)
+            self.names.append(name)
+        return self.index[name]
+
+    def add_gate(self, instance, pin, output, inputs, pins, node):
+        if output in self.driver or output in self.sources:
+            raise EcoError("%s: net %s has several drivers" % (self.label, self.names[output]))
+        self.driver[output] = len(self.gates)
+        self.gates.append(Gate(instance, pin, output, inputs, pins, node))
+
+    def add_source(self, net, key):
+        if net in self.driver or net in self.sources:
+            raise EcoError("%s: net %s has several drivers" % (self.label, self.names[net]))
+        self.sources[net] = key
+
+    def sink(self, net, site):
+        self.sinks.setdefault(net, []).append(site)
+
+    def input_nets(self, instance, cell, pins):
+        nets = []
+        for pin in pins:
+            bits = instance.pins.get(pin) or []
+            if bits:
+                nets.append(self.net(bits[0]))
+                self.sink(nets[-1], (instance.name, pin, 0))
+            else:
+                self.unconnected += 1
+                nets.append(self.net(CONST0))
+        return nets
+
+    def build(self, cells, hold, skip_ports):
+        for constant, value in ((CONST0, 0), (CONST1, 1)):
+            self.constants[self.net(constant)] = value
+        for port in self.netlist.port_order:
+            direction = self.netlist.ports[port]
+            for bit in self.netlist.port_bits(port):
+                net = self.net(bit)
+                if direction == "input":
+                    if port in hold or bit in hold:
+                        self.constants[net] = hold.get(bit, hold.get(port))
+                    else:
+                        self.add_source(net, ("port", bit))
+                elif direction == "output":
+                    if any(matches(pattern, bit) or matches(pattern, port) for pattern in skip_ports):
+                        continue
+                    self.points[("output", bit)] = net
+                    self.point_sites[("output", bit)] = (None, bit, 0)
+                    self.sink(net, (None, bit, 0))
+                else:
+                    raise EcoError("%s: inout port %s is not handled" % (self.label, port))
+        for left, right in self.netlist.assigns:
+            output, source = self.net(left), self.net(right)
+            self.sink(source, (None, left, 0))
+            self.add_gate(None, None, output, [source], ["A"], ("var", "A"))
+
+        for instance in self.netlist.instances:
+            if not instance.pins:
+                continue
+            cell = cells.get(instance.master)
+            if cell is None:
+                raise EcoError("%s: no Liberty model for %s (instance %s)" % (self.label, instance.master, instance.name))
+            if instance.name in self.instances:
+                raise EcoError("%s: instance name %s is used twice" % (self.label, instance.name))
+            self.instances[instance.name] = instance
+            kind = cell.kind()
+            for pin in instance.pins:
+                if pin not in cell.directions:
+                    raise EcoError("%s: %s has no pin %s (instance %s)" % (self.label, cell.name, pin, instance.name))
+
+            if kind == "logic":
+                inputs = cell.inputs
+                nets = self.input_nets(instance, cell, inputs)
+                for pin in cell.outputs:
+                    bits = instance.pins.get(pin)
+                    if bits:
+                        node = parse_expression(cell.functions[pin])
+                        self.add_gate(instance.name, pin, self.net(bits[0]), nets, inputs, node)
+
+            elif kind == "flop":
+                state = self.net("@state:" + instance.name)
+                self.add_source(state, ("reg", instance.name))
+                self.registers.add(instance.name)
+                names = {cell.state: "S"}
+                if cell.state_complement:
+                    names[cell.state_complement] = "S"
+                for pin in cell.outputs:
+                    bits = instance.pins.get(pin)
+                    if not bits:
+                        continue
+                    node = parse_expression(cell.functions[pin])
+                    node = rename_state(node, cell.state, cell.state_complement)
+                    self.add_gate(instance.name, pin, self.net(bits[0]), [state], ["S"], node)
+                inputs = [pin for pin in cell.inputs if pin != cell.clock]
+                nets = self.input_nets(instance, cell, inputs)
+                next_net = self.net("@next:" + instance.name)
+                self.add_gate(instance.name, None, next_net, nets, inputs, parse_expression(cell.next_state))
+                self.points[("reg", instance.name)] = next_net
+                data = [pin for pin in inputs if pin not in ("SE", "SI")]
+                self.point_sites[("reg", instance.name)] = (instance.name, data[0], 0) if len(data) == 1 else None
+                if cell.clock:
+                    clock = self.input_nets(instance, cell, [cell.clock])[0]
+                    self.points[("clock", instance.name)] = clock
+
+            elif kind == "gate":
+                enable = cell.gate_pins.get("clock_gate_enable_pin")
+                test = cell.gate_pins.get("clock_gate_test_pin")
+                clock = cell.gate_pins.get("clock_gate_clock_pin")
+                out = cell.gate_pins.get("clock_gate_out_pin")
+                if not (enable and clock and out):
+                    raise EcoError("%s: clock gate %s lacks its pin roles" % (self.label, cell.name))
+                pins = [enable] + ([test] if test else [])
+                nets = self.input_nets(instance, cell, pins)
+                enable_net = self.net("@enable:" + instance.name)
+                node = ("or", [("var", pin) for pin in pins]) if test else ("var", enable)
+                self.add_gate(instance.name, None, enable_net, nets, pins, node)
+                self.points[("enable", instance.name)] = enable_net
+                self.point_sites[("enable", instance.name)] = (instance.name, enable, 0)
+                self.points[("clock", instance.name)] = self.input_nets(instance, cell, [clock])[0]
+                if instance.pins.get(out):
+                    self.add_source(self.net(instance.pins[out][0]), ("gclk", instance.name))
+                self.registers.add(instance.name)
+
+            elif kind == "latch":
+                # Lockup latches sit on the scan path alone, so their outputs count as free inputs
+                for pin in cell.outputs:
+                    if instance.pins.get(pin):
+                        self.add_source(self.net(instance.pins[pin][0]), ("latch", instance.name, pin))
+
+            else:
+                for pin, bits in instance.pins.items():
+                    direction = cell.directions.get(pin)
+                    for bit, name in enumerate(bits):
+                        label = pin if len(bits) == 1 else "%s[%d]" % (pin, bit)
+                        if direction == "input":
+                            net = self.net(name)
+                            self.sink(net, (instance.name, pin, bit))
+                            self.points[("pin", instance.name, label)] = net
+                            self.point_sites[("pin", instance.name, label)] = (instance.name, pin, bit)
+                        elif direction == "output":
+                            if name in (CONST0, CONST1):
+                                continue
+                            self.add_source(self.net(name), ("pin", instance.name, label))
+                        else:
+                            raise EcoError("%s: pin %s of %s has no direction" % (self.label, pin, cell.name))
+
+        for net in range(len(self.names)):
+            if net not in self.driver and net not in self.sources and net not in self.constants:
+                if net in self.sinks:
+                    self.undriven.append(self.names[net])
+                    self.constants[net] = 0
+
+    def topological(self):
+        if self.order is not None:
+            return self.order
+        needed = []
+        state = {}
+        for root in self.points.values():
+            stack = [(root, False)]
+            while stack:
+                net, done = stack.pop()
+                if done:
+                    state[net] = 2
+                    if net in self.driver:
+                        needed.append(self.driver[net])
+                    continue
+                if state.get(net) == 2:
+                    continue
+                if state.get(net) == 1:
+                    raise EcoError("%s: combinational loop through %s" % (self.label, self.names[net]))
+                state[net] = 1
+                stack.append((net, True))
+                if net in self.driver:
+                    for item in self.gates[self.driver[net]].inputs:
+                        if state.get(item) != 2:
+                            if state.get(item) == 1:
+                                raise EcoError("%s: combinational loop through %s" % (self.label, self.names[item]))
+                            stack.append((item, False))
+        self.order = needed
+        return needed
+
+    def topological_all(self):
+        """Every gate, inputs first"""
+        if getattr(self, "order_all", None) is None:
+            order = []
+            state = {}
+            for start in range(len(self.gates)):
+                if state.get(start):
+                    continue
+                stack = [(start, False)]
+                while stack:
+                    index, done = stack.pop()
+                    if done:
+                        state[index] = 2
+                        order.append(index)
+                        continue
+                    if state.get(index):
+                        continue
+                    state[index] = 1
+                    stack.append((index, True))
+                    for net in self.gates[index].inputs:
+                        if net in self.driver and not state.get(self.driver[net]):
+                            stack.append((self.driver[net], False))
+            self.order_all = order
+        return self.order_all
+
+    def compile(self, injected=()):
+        lines = ["def run(v, X, M):"]
+        for index in self.topological():
+            gate = self.gates[index]
+            names = {}
+            for pin, net in zip(gate.pins, gate.inputs):
+                site = (gate.instance, pin, 0)
+                names[pin] = "X[%r]" % (site,) if site in injected else "v[%d]" % net
+            lines.append("    v[%d] = (%s) & M" % (gate.output, expression_code(gate.node, names)))
+        lines.append("    return v")
+        scope = {}
+        exec(compile("\n".join(lines), "<%s>" % self.label, "exec"), scope)
+        return scope["run"]
+
+    def simulate(self, stimulus, mask, injected=None):
+        """Values of every net; injected gives some input pins their own value"""
+        injected = injected or {}
+        values = [0] * len(self.names)
+        for net, value in self.constants.items():
+            values[net] = mask if value else 0
+        for net, key in self.sources.items():
+            values[net] = stimulus(key)
+        if injected:
+            run = self.compile(set(injected))
+        else:
+            if self.runner is None:
+                self.runner = self.compile()
+            run = self.runner
+        return run(values, injected, mask)
+
+    def point_value(self, values, key, injected=None):
+        site = self.point_sites.get(key)
+        if injected and site in injected and key[0] in ("output", "pin"):
+            return injected[site]
+        return values[self.points[key]]
+
+    def readers(self):
+        if self.reader_map is None:
+            self.reader_map = {}
+            for index, gate in enumerate(self.gates):
+                for net in gate.inputs:
+                    self.reader_map.setdefault(net, []).append(index)
+        return self.reader_map
+
+    def gate_function(self, index):
+        gate = self.gates[index]
+        if gate.table is None:
+            names = {pin: "a[%d]" % number for number, pin in enumerate(gate.pins)}
+            gate.table = eval("lambda a, M: (%s) & M" % expression_code(gate.node, names))
+        return gate.table
+
+
+def rename_state(node, state, complement):
+    if node[0] == "var":
+        if node[1] == state:
+            return ("var", "S")
+        if node[1] == complement:
+            return ("not", ("var", "S"))
+        return node
+    if node[0] == "not":
+        return ("not", rename_state(node[1], state, complement))
+    if node[0] == "const":
+        return node
+    return (node[0], [rename_state(item, state, complement) for item in node[1]])
+
+
+def matches(pattern, name):
+    return re.fullmatch(re.escape(pattern).replace(r"\*", ".*"), name) is not None
+
+
+class Stimulus:
+    def __init__(self, bits, seed):
+        self.bits = bits
+        self.mask = (1 << bits) - 1
+        self.seed = seed
+        self.cache = {}
+
+    def __call__(self, key):
+        if key not in self.cache:
+            digest = hashlib.shake_128(("%s|%r" % (self.seed, key)).encode()).digest(self.bits // 8)
+            self.cache[key] = int.from_bytes(digest, "little") & self.mask
+        return self.cache[key]
+
+
+# Proof of equal points
+
+def cover_rows(table, count):
+    rows = []
+    for row in range(1 << count):
+        if (table >> row) & 1:
+            rows.append("".join("1" if (row >> bit) & 1 else "0" for bit in range(count)) + " 1")
+    return rows
+
+
+class Blif:
+    """One combinational network for ABC, built from cones of the models"""
+
+    def __init__(self, inputs):
+        self.inputs = inputs
+        self.lines = []
+        self.done = set()
+        self.outputs = []
+        self.tables = {}
+
+    def gate(self, node, pins, names, output):
+        unique = []
+        for name in names:
+            if name not in unique:
+                unique.append(name)
+        local = {pin: "u%d" % unique.index(name) for pin, name in zip(pins, names)}
+        code = (expression_code(node, local), len(unique))
+        if code not in self.tables:
+            self.tables[code] = truth_table_code(code[0], len(unique))
+        self.lines.append(".names " + " ".join(unique + [output]))
+        self.lines += cover_rows(self.tables[code], len(unique))
+
+    def model_net(self, model, net, prefix):
+        """Name of the net, with its cone written once"""
+        stack = [(net, False)]
+        while stack:
+            item, expanded = stack.pop()
+            name = "%s%d" % (prefix, item)
+            if name in self.done:
+                continue
+            if item in model.sources:
+                key = model.sources[item]
+                if key not in self.inputs:
+                    raise EcoError("%s: input %r has no counterpart" % (model.label, key))
+                self.lines += [".names %s %s" % (self.inputs[key], name), "1 1"]
+            elif item in model.constants or item not in model.driver:
+                self.lines += [".names %s" % name] + (["1"] if model.constants.get(item) else [])
+            else:
+                gate = model.gates[model.driver[item]]
+                if not expanded:
+                    stack.append((item, True))
+                    stack.extend((input_net, False) for input_net in gate.inputs)
+                    continue
+                self.gate(gate.node, gate.pins, ["%s%d" % (prefix, input_net) for input_net in gate.inputs], name)
+            self.done.add(name)
+        return "%s%d" % (prefix, net)
+
+    def target_net(self, search, target, tag):
+        """Name of a target's function: its cone with the held nets tied, over the new netlist"""
+        held = dict(target.held)
+        _, order = search.cone(target)
+        inside = set(order)
+        names = {}
+
+        def name_of(net):
+            if net in held:
+                name = "%s_c%d" % (tag, held[net])
+                if name not in self.done:
+                    self.lines += [".names %s" % name] + (["1"] if held[net] else [])
+                    self.done.add(name)
+                return name
+            if net in inside:
+                return names[net]
+            return self.model_net(search.new, net, "n")
+
+        for net in order:
+            gate = search.new.gates[search.new.driver[net]]
+            names[net] = "%s_%d" % (tag, net)
+            self.gate(gate.node, gate.pins, [name_of(item) for item in gate.inputs], names[net])
+        result = name_of(target.root)
+        if target.invert:
+            self.lines += [".names %s %s_not" % (result, tag), "0 1"]
+            result = "%s_not" % tag
+        return result
+
+    def output(self, name, source):
+        self.lines += [".names %s %s" % (source, name), "1 1"]
+        self.outputs.append(name)
+
+    def write(self, path):
+        text = [".model eco", ".inputs " + " ".join(sorted(self.inputs.values())),
+                ".outputs " + " ".join(self.outputs)] + self.lines + [".end"]
+        with open(path, "w") as handle:
+            handle.write("\n".join(text) + "\n")
+
+
+def input_names(*models):
+    keys = set()
+    for model in models:
+        keys.update(model.sources.values())
+    return {key: "i%d" % number for number, key in enumerate(sorted(keys, key=repr))}
+
+
+def run_cec(first, second, folder, label):
+    """None if ABC proves both networks equal, else a counterexample by source key"""
+    first_path = os.path.join(folder, "%s_first.blif" % label)
+    second_path = os.path.join(folder, "%s_second.blif" % label)
+    first.write(first_path)
+    second.write(second_path)
+    result = subprocess.run(["yosys-abc", "-c", "cec -T 300 -C 100000 %s %s" % (first_path, second_path)],
+                            capture_output=True, text=True, timeout=900)
+    text = result.stdout + result.stderr
+    if "Networks are equivalent" in text:
+        return None
+    assignment = dict(re.findall(r"\b(i\d+) = 1'h([01])", text))
+    if "NOT EQUIVALENT" not in text or not assignment:
+        raise EcoError("%s: the proof is undecided:\n%s" % (label, text[-1500:]))
+    by_name = {name: key for key, name in first.inputs.items()}
+    return {by_name[name]: int(value) for name, value in assignment.items()}
+
+
+def truth_table_code(code, count):
+    width = 1 << count
+    values = {"M": (1 << width) - 1}
+    for index in range(count):
+        pattern = 0
+        for row in range(width):
+            if (row >> index) & 1:
+                pattern |= 1 << row
+        values["u%d" % index] = pattern
+    return eval(code, {}, values) & values["M"]
+
+
+def prove_equal(first, second, points, folder, label):
+    """Prove the points equal; returns those that a counterexample separates"""
+    inputs = input_names(first, second)
+    separated = []
+    remaining = list(points)
+    for attempt in range(50):
+        if not remaining:
+            break
+        networks = [Blif(inputs), Blif(inputs)]
+        for number, point in enumerate(remaining):
+            for network, model in zip(networks, (first, second)):
+                network.output("p%d" % number, network.model_net(model, model.points[point], "n"))
+        vector = run_cec(networks[0], networks[1], folder, label)
+        if vector is None:
+            return separated
+
+        # Replay the counterexample on both netlists and drop every point that it separates
+        first_values = first.simulate(lambda key: vector.get(key, 0), 1)
+        second_values = second.simulate(lambda key: vector.get(key, 0), 1)
+        found = [point for point in remaining
+                 if first_values[first.points[point]] != second_values[second.points[point]]]
+        if not found:
+            raise EcoError("%s: the counterexample of the proof separates no point" % label)
+        separated += found
+        remaining = [point for point in remaining if point not in set(found)]
+    if remaining:
+        raise EcoError("%s: the proof did not settle after 50 rounds" % label)
+    return separated
+
+
+# Patch search
+
+class Target:
+    """Function wanted at a layout pin: a cone of the new netlist with some of its nets held constant"""
+    __slots__ = ("root", "held", "invert")
+
+    def __init__(self, root, held=(), invert=False):
+        self.root = root
+        self.held = tuple(sorted(dict(held).items()))
+        self.invert = invert
+
+
+def buffer_like(node):
+    """1 for a buffer, -1 for an inverter, 0 otherwise"""
+    if node[0] == "var":
+        return 1
+    if node[0] == "not" and node[1][0] == "var":
+        return -1
+    return 0
+
+
+class Search:
+    def __init__(self, layout, new, stimulus, rare):
+        self.layout = layout
+        self.new = new
+        self.mask = stimulus.mask
+        self.rare = rare
+        self.layout_values = layout.simulate(stimulus, stimulus.mask)
+        self.new_values = new.simulate(stimulus, stimulus.mask)
+        self.layout_fixed = fixed_nets(layout)
+        self.new_fixed = fixed_nets(new)
+
+        # Layout nets by value; nets that are almost never or almost always 1 are left out, since
+        # random vectors cannot tell them apart
+        self.by_value = {}
+        for net, name in enumerate(layout.names):
+            if name.startswith("@") or net in layout.constants:
+                continue
+            if net not in layout.driver and net not in layout.sources:
+                continue
+            value = self.layout_values[net]
+            if self.is_rare(value) and net not in self.layout_fixed:
+                continue
+            self.by_value.setdefault(value, []).append(net)
+        self.cones = {}
+
+    def is_rare(self, value):
+        ones = bin(value).count("1")
+        return ones < self.rare or ones > self.mask.bit_length() - self.rare
+
+    def known(self, value):
+        return value in self.by_value or (~value & self.mask) in self.by_value
+
+    def cone(self, target):
+        """Values and gates of the target's cone, cut at nets that the layout also has"""
+        key = (target.root, target.held)
+        if key in self.cones:
+            return self.cones[key]
+        held = dict(target.held)
+        values = {}
+        order = []
+        stack = [(target.root, False)]
+        while stack:
+            net, expanded = stack.pop()
+            if net in values and not expanded:
+                continue
+            if net in held:
+                values[net] = self.mask if held[net] else 0
+                continue
+            if net not in self.new.driver or (net != target.root and self.known(self.new_values[net])):
+                values[net] = self.new_values[net]
+                continue
+            gate_index = self.new.driver[net]
+            gate = self.new.gates[gate_index]
+            if expanded:
+                values[net] = self.new.gate_function(gate_index)([values[item] for item in gate.inputs], self.mask)
+                order.append(net)
+                continue
+            values[net] = None
+            stack.append((net, True))
+            stack.extend((item, False) for item in gate.inputs if item not in values)
+        self.cones[key] = (values, order)
+        return values, order
+
+    def evaluate(self, target, base, mask):
+        """The target's value over other values of the new netlist's nets"""
+        held = dict(target.held)
+        values, order = self.cone(target)
+        result = {}
+
+        def value_of(net):
+            if net in held:
+                return mask if held[net] else 0
+            if net in result:
+                return result[net]
+            return base[net]
+
+        for net in order:
+            gate_index = self.new.driver[net]
+            result[net] = self.new.gate_function(gate_index)([value_of(item) for item in self.new.gates[gate_index].inputs], mask)
+        value = value_of(target.root)
+        return (~value & mask) if target.invert else value
+
+    def value(self, target):
+        values, _ = self.cone(target)
+        value = values[target.root]
+        return (~value & self.mask) if target.invert else value
+
+    def size(self, target):
+        """Gates of the target's cone that the layout lacks, buffers and inverters aside, then its inputs"""
+        values, order = self.cone(target)
+        if not order or self.known(values[target.root]):
+            return (0, 0)
+        held = dict(target.held)
+        inside = set(order)
+        count = 0
+        leaves = set()
+        stack = [target.root]
+        seen = set()
+        while stack:
+            net = stack.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            if net in held:
+                continue
+            if net not in inside:
+                leaves.add(net)
+                continue
+            gate = self.new.gates[self.new.driver[net]]
+            if not buffer_like(gate.node):
+                count += 1
+            stack.extend(gate.inputs)
+        return (count, len(leaves))
+
+    def layout_net(self, site):
+        instance, pin, bit = site
+        if instance is None:
+            return self.layout.index[pin]
+        return self.layout.index[self.layout.instances[instance].pins[pin][bit]]
+
+    def new_root(self, key):
+        instance, pin, bit = self.new.point_sites[key]
+        if instance is None:
+            return self.new.index[pin]
+        return self.new.index[self.new.instances[instance].pins[pin][bit]]
+
+    def candidates(self, gate_index, target, loose):
+        """Ways to reach the target at the gate's output by changing one of its inputs"""
+        layout = self.layout
+        gate = layout.gates[gate_index]
+        function = layout.gate_function(gate_index)
+        inputs = [self.layout_values[net] for net in gate.inputs]
+        wanted = self.value(target)
+        table = gate_table(gate)
+        count = len(gate.inputs)
+
+        # Cones to start from: the target and the inputs of its gate, each also without held nets
+        bases = [(0, target)]
+        _, order = self.cone(target)
+        if target.root in self.new.driver and target.root in order:
+            new_gate = self.new.gates[self.new.driver[target.root]]
+            for item in dict.fromkeys(new_gate.inputs):
+                bases.append((0, Target(item, target.held, target.invert)))
+        bases += [(1, Target(base.root, (), base.invert)) for _, base in bases if base.held]
+
+        found = []
+        for position in range(count):
+            if gate.inputs[position] in self.layout_fixed:
+                continue
+            trial = list(inputs)
+            trial[position] = 0
+            low = function(trial, self.mask)
+            trial[position] = self.mask
+            high = function(trial, self.mask)
+            care = low ^ high
+            if (wanted ^ low) & ~care & self.mask:
+                continue
+            required = ~(wanted ^ high) & self.mask
+            sides = [index for index in range(count) if index != position]
+            cubes = sensitizing_cubes(table, count, position, sides)
+            for rank, base in bases:
+                base_values, _ = self.cone(base)
+                by_value = {}
+                for net, value in base_values.items():
+                    by_value.setdefault(value, []).append(net)
+                variants = [base]
+
+                # Cofactors: hold the cone's copies of side inputs at levels that pass the pin through
+                for cube in cubes:
+                    held = dict(base.held)
+                    for index, level in cube["values"].items():
+                        side = inputs[index]
+                        if self.is_rare(side):
+                            continue
+                        for net in by_value.get(side, []):
+                            held[net] = level
+                        for net in by_value.get(~side & self.mask, []):
+                            held[net] = 1 - level
+                    if len(held) > len(base.held):
+                        variants.append(Target(base.root, held, base.invert))
+                for variant in variants:
+                    for invert in (False, True):
+                        candidate = Target(variant.root, variant.held, variant.invert != invert)
+                        if (self.value(candidate) ^ required) & care:
+                            continue
+                        if loose:
+                            candidate = self.simplify(candidate, care)
+                        found.append((self.size(candidate), rank, position, candidate))
+        return found
+
+    def simplify(self, target, care):
+        """Hold further nets of the cone where the pin is not looked at"""
+        wanted = self.value(target) & care
+        size = self.size(target)
+        while size[0]:
+            values, order = self.cone(target)
+            held = dict(target.held)
+            best = None
+            for net in list(reversed(order)) + [net for net in values if net not in order]:
+                if net == target.root or net in held:
+                    continue
+                for level in (0, 1):
+                    trial = Target(target.root, list(held.items()) + [(net, level)], target.invert)
+                    trial_size = self.size(trial)
+                    if trial_size < size and (best is None or trial_size < best[0]):
+                        if (self.value(trial) & care) == wanted:
+                            best = (trial_size, trial)
+            if best is None:
+                break
+            size, target = best
+        return target
+
+    def walk(self, key, loose=True):
+        """Steps from the point's own pin down the layout, each with the function wanted there"""
+        site = self.layout.point_sites.get(key)
+        if site is None or self.new.point_sites.get(key) is None:
+            raise EcoError("point %s has no data pin to patch" % describe(key))
+        target = Target(self.new_root(key))
+        if loose:
+            target = self.simplify(target, self.mask)
+        steps = [Step(site, target, self.size(target), None)]
+        seen = set()
+        while True:
+            net = self.layout_net(site)
+            if net not in self.layout.driver or net in seen:
+                break
+            seen.add(net)
+            gate_index = self.layout.driver[net]
+            gate = self.layout.gates[gate_index]
+            instance = self.layout.instances.get(gate.instance)
+            if instance is None or self.layout.cells[instance.master].kind() != "logic":
+                break
+            options = self.candidates(gate_index, target, loose)
+            if not options:
+                break
+            options.sort(key=lambda option: option[:3])
+            size, _, position, target = options[0]
+            site = (gate.instance, gate.pins[position], 0)
+            steps.append(Step(site, target, size, gate_index))
+        return steps
+
+
+class Step:
+    __slots__ = ("site", "target", "size", "gate")
+
+    def __init__(self, site, target, size, gate):
+        self.site = site
+        self.target = target
+        self.size = size
+        self.gate = gate
+
+
+def fixed_nets(model):
+    """Nets that are constant by construction, such as tie cell outputs"""
+    fixed = dict(model.constants)
+    for index in model.topological_all():
+        gate = model.gates[index]
+        if all(net in fixed for net in gate.inputs):
+            value = model.gate_function(index)([1 if fixed[net] else 0 for net in gate.inputs], 1)
+            fixed[gate.output] = value
+    return fixed
+
+
+def gate_table(gate):
+    names = {pin: "u%d" % number for number, pin in enumerate(gate.pins)}
+    return truth_table_code(expression_code(gate.node, names), len(gate.pins))
+
+
+def sensitizing_cubes(table, count, position, sides):
+    """Partial assignments of the side inputs under which the output follows one input"""
+    cubes = []
+    for size in range(1, min(len(sides), 3) + 1):
+        for chosen in combinations(sides, size):
+            for levels in range(1 << size):
+                values = {index: (levels >> bit) & 1 for bit, index in enumerate(chosen)}
+                polarity = set()
+                for row in range(1 << count):
+                    if any(((row >> index) & 1) != level for index, level in values.items()):
+                        continue
+                    polarity.add(((table >> row) & 1) == ((row >> position) & 1))
+                    if len(polarity) > 1:
+                        break
+                if len(polarity) == 1:
+                    cubes.append({"values": values, "invert": not polarity.pop()})
+    return cubes
+
+
+def describe(key):
+    if key[0] == "output":
+        return "output %s" % key[1]
+    if key[0] == "pin":
+        return "pin %s/%s" % (key[1], key[2])
+    return "%s %s" % ({"reg": "register", "enable": "clock gate enable of", "clock": "clock of"}[key[0]], key[1])
+
+
+def prove_walks(search, walks, folder):
+    """Prove each step of each walk; a walk is cut before its first step that fails"""
+    layout, new = search.layout, search.new
+    inputs = input_names(layout, new)
+    tight = set()
+    for attempt in range(50):
+        first, second = Blif(inputs), Blif(inputs)
+        relations = []
+        for key, steps in walks.items():
+            for number, step in enumerate(steps):
+                tag = "w%d_%d" % (len(relations), number)
+                if step.gate is None:
+                    first.output(tag, first.target_net(search, step.target, tag + "a"))
+                    second.output(tag, second.model_net(new, search.new_root(key), "n"))
+                else:
+                    gate = layout.gates[step.gate]
+                    names = []
+                    for pin, net in zip(gate.pins, gate.inputs):
+                        if pin == step.site[1]:
+                            names.append(first.target_net(search, step.target, tag + "a"))
+                        else:
+                            names.append(first.model_net(layout, net, "l"))
+                    first.gate(gate.node, gate.pins, names, tag + "g")
+                    first.output(tag, tag + "g")
+                    second.output(tag, second.target_net(search, steps[number - 1].target, tag + "b"))
+                relations.append((key, number))
+        vector = run_cec(first, second, folder, "walks")
+        if vector is None:
+            return tight
+
+        # Replay the counterexample and cut every walk at its first step that it breaks
+        stimulus = lambda key: vector.get(key, 0)
+        layout_values = layout.simulate(stimulus, 1)
+        new_values = new.simulate(stimulus, 1)
+        cut = {}
+        for key, number in relations:
+            steps = walks[key]
+            step = steps[number]
+            if step.gate is None:
+                wrong = search.evaluate(step.target, new_values, 1) != new_values[search.new_root(key)]
+            else:
+                gate = layout.gates[step.gate]
+                inputs_now = [layout_values[net] for net in gate.inputs]
+                inputs_now[gate.pins.index(step.site[1])] = search.evaluate(step.target, new_values, 1)
+                wrong = layout.gate_function(step.gate)(inputs_now, 1) != search.evaluate(steps[number - 1].target, new_values, 1)
+            if wrong:
+                cut[key] = min(cut.get(key, number), number)
+        if not cut:
+            raise EcoError("the counterexample to the walks breaks no step")
+
+        # Walk again without don't-care holds, which rest on the vectors alone, and cut a walk that fails even so
+        for key, number in cut.items():
+            if key not in tight:
+                tight.add(key)
+                walks[key] = search.walk(key, loose=False)
+            elif number == 0:
+                walks[key] = [Step(walks[key][0].site, Target(search.new_root(key)), None, None)]
+            else:
+                walks[key] = walks[key][:number]
+    raise EcoError("the proof of the walks did not settle")
+
+
+# Choice of rectification pins
+
+def fan_in_gates(model, net, cache):
+    if net in cache:
+        return cache[net]
+    found = set()
+    stack = [net]
+    seen = set()
+    while stack:
+        item = stack.pop()
+        if item in seen:
+            continue
+        seen.add(item)
+        if item in model.driver:
+            index = model.driver[item]
+            found.add(index)
+            stack.extend(model.gates[index].inputs)
+    cache[net] = found
+    return found
+
+
+def sites_in_cone(layout, key, sites, cache):
+    gates = fan_in_gates(layout, layout.points[key], cache)
+    instances = {}
+    for index in gates:
+        gate = layout.gates[index]
+        instances.setdefault(gate.instance, set()).update(gate.pins)
+    point_site = layout.point_sites.get(key)
+    return [site for site in sites if site == point_site or
+            (site[0] is not None and site[1] in instances.get(site[0], ()))]
+
+
+def choose_pins(search, walks, stimulus):
+    """Cheapest and deepest pin of each walk such that all points then match, backing off where they don't"""
+    layout = search.layout
+    new = search.new
+
+    def best(steps, limit):
+        return min(range(limit), key=lambda index: (steps[index].size or (0, 0), -index))
+
+    chosen = {key: best(steps, len(steps)) for key, steps in walks.items()}
+    cache = {}
+    for attempt in range(200):
+        rewires = {}
+        conflicts = set()
+        for key, index in chosen.items():
+            step = walks[key][index]
+            value = search.value(step.target)
+            if step.site in rewires and rewires[step.site][1] != value:
+                conflicts.add(step.site)
+            rewires.setdefault(step.site, (step.target, value, []))[2].append(key)
+        failing_walks = set()
+        for site in conflicts:
+            failing_walks.update(rewires[site][2])
+        if not conflicts:
+            injected = {site: value for site, (_, value, _) in rewires.items()}
+            values = layout.simulate(stimulus, stimulus.mask, injected)
+            failing = [key for key in new.points if key in layout.points and
+                       layout.point_value(values, key, injected) != search.new_values[new.points[key]]]
+            if not failing:
+                return rewires, attempt
+            for key in failing:
+                for site in sites_in_cone(layout, key, rewires, cache):
+                    failing_walks.update(rewires[site][2])
+        moved = False
+        for key in failing_walks:
+            if key in chosen and chosen[key] > 0:
+                chosen[key] = best(walks[key], chosen[key])
+                moved = True
+        if not moved:
+            raise EcoError("no patch found: %s still differ with every point patched at its own pin" %
+                           ", ".join(describe(key) for key in sorted(failing_walks)[:5]))
+    raise EcoError("the choice of rectification pins did not settle")
+
+
+# Patch logic
+
+class Patch:
+    def __init__(self, search, rewires, strict=()):
+        self.search = search
+        self.layout = search.layout
+        self.new = search.new
+        self.mask = search.mask
+        self.nodes = []
+        self.cache = {}
+        self.leaves = {}
+        self.outputs = {}
+        self.tainted = self.taint(rewires)
+        self.source_nets = {}
+        for net, key in self.layout.sources.items():
+            self.source_nets[key] = net
+        for site, (target, _, owners) in sorted(rewires.items(), key=lambda item: repr(item[0])):
+            self.outputs[site] = (self.realize(target, site in strict), owners)
+
+    def taint(self, rewires):
+        layout = self.layout
+        readers = layout.readers()
+        gate_sites = {}
+        for index, gate in enumerate(layout.gates):
+            if gate.instance is not None:
+                gate_sites.setdefault(gate.instance, []).append(index)
+        tainted = set()
+        stack = []
+        for instance, pin, _ in rewires:
+            for index in gate_sites.get(instance, []):
+                if pin in layout.gates[index].pins:
+                    stack.append(layout.gates[index].output)
+        while stack:
+            net = stack.pop()
+            if net in tainted:
+                continue
+            tainted.add(net)
+            for index in readers.get(net, []):
+                stack.append(layout.gates[index].output)
+        return tainted
+
+    def layout_choice(self, value):
+        """An untouched layout net of this value or its complement, as (net, inverted)"""
+        options = []
+        for inverted, wanted in ((False, value), (True, ~value & self.mask)):
+            for net in self.search.by_value.get(wanted, []):
+                if net in self.tainted:
+                    continue
+                driver = self.layout.driver.get(net)
+                rank = 2 if driver is not None and buffer_like(self.layout.gates[driver].node) else 1
+                options.append((inverted, rank, self.layout.names[net], net))
+        if not options:
+            return None
+        inverted, _, _, net = min(options)
+        return net, inverted
+
+    def source_choice(self, net):
+        """The layout net that carries the same source as this net of the new netlist"""
+        new = self.new
+        if net in new.sources:
+            key = new.sources[net]
+        elif net in new.driver:
+            gate = new.gates[new.driver[net]]
+            if len(gate.inputs) != 1 or gate.inputs[0] not in new.sources or new.sources[gate.inputs[0]][0] != "reg":
+                return None
+            key = new.sources[gate.inputs[0]]
+            state = self.source_nets.get(key)
+            if state is None:
+                return None
+            for index in self.layout.readers().get(state, []):
+                layout_gate = self.layout.gates[index]
+                if layout_gate.instance == key[1] and layout_gate.pin == gate.pin:
+                    return layout_gate.output, False
+            return None
+        else:
+            return None
+        layout_net = self.source_nets.get(key)
+        if layout_net is None or self.layout.names[layout_net].startswith("@"):
+            return None
+        return layout_net, False
+
+    def realize(self, target, strict):
+        held = dict(target.held)
+        values, _ = self.search.cone(target)
+
+        def value_of(net):
+            if net not in values or values[net] is None:
+                values.update(self.search.cone(Target(net, target.held))[0])
+            return values[net]
+
+        def reference(net):
+            value = value_of(net)
+            if net in held:
+                return ("const", held[net])
+            if net in self.search.new_fixed:
+                return ("const", self.search.new_fixed[net])
+
+            # Rare values are kept apart, since equal values need not mean equal functions there
+            rare = self.search.is_rare(value)
+            key = ("net", net, target.held) if rare or strict else value
+            if key in self.cache:
+                return self.cache[key]
+            if not rare and not strict and (~value & self.mask) in self.cache:
+                return invert(self.cache[~value & self.mask])
+            choice = self.source_choice(net) if strict else (None if rare else self.layout_choice(value))
+            if choice is not None:
+                layout_net, inverted = choice
+                name = self.layout.names[layout_net]
+                self.leaves[name] = layout_net
+                found = invert(("leaf", name, False)) if inverted else ("leaf", name, False)
+            elif net in self.new.driver:
+                gate = self.new.gates[self.new.driver[net]]
+                inputs = [reference(item) for item in gate.inputs]
+                kind = buffer_like(gate.node)
+                if kind == 1:
+                    found = inputs[0]
+                elif kind == -1:
+                    found = invert(inputs[0])
+                else:
+                    self.nodes.append((gate.node, gate.pins, inputs, self.new.names[net]))
+                    found = ("node", len(self.nodes) - 1, False)
+            else:
+                raise EcoError("net %s of the new netlist has no counterpart in the layout" % self.new.names[net])
+            self.cache[key] = found
+            return found
+
+        result = reference(target.root)
+        return invert(result) if target.invert else result
+
+
+def invert(reference):
+    if reference[0] == "const":
+        return ("const", 1 - reference[1])
+    return (reference[0], reference[1], not reference[2])
+
+
+# Mapping onto the spare masters
+
+def verilog_expression(node, names):
+    kind = node[0]
+    if kind == "var":
+        return names[node[1]]
+    if kind == "const":
+        return "1'b1" if node[1] else "1'b0"
+    if kind == "not":
+        return "~" + verilog_expression(node[1], names)
+    joiner = {"and": " & ", "or": " | ", "xor": " ^ "}[kind]
+    return "(" + joiner.join(verilog_expression(item, names) for item in node[1]) + ")"
+
+
+def reference_code(reference, leaf_names):
+    if reference[0] == "const":
+        return "1'b1" if reference[1] else "1'b0"
+    name = leaf_names[reference[1]] if reference[0] == "leaf" else "w%d" % reference[1]
+    return ("~" + name) if reference[2] else name
+
+
+def map_patch(patch, masters, cells, mapper, folder):
+    """Map the patch logic onto the spare masters; returns the mapped netlist and the outputs' names"""
+    leaf_names = {name: "i%d" % number for number, name in enumerate(sorted(patch.leaves))}
+    outputs = {}
+    if not patch.outputs:
+        empty = Netlist.__new__(Netlist)
+        empty.instances, empty.assigns = [], []
+        return empty, leaf_names, outputs
+    for site, (reference, _) in patch.outputs.items():
+        outputs.setdefault(reference, "o%d" % len(outputs))
+    lines = ["module eco_patch(%s);" % ", ".join(list(leaf_names.values()) + list(outputs.values()))]
+    lines += ["  input %s;" % name for name in leaf_names.values()]
+    lines += ["  output %s;" % name for name in outputs.values()]
+    lines += ["  wire w%d;" % index for index in range(len(patch.nodes))]
+    for index, (node, pins, inputs, _) in enumerate(patch.nodes):
+        names = {pin: reference_code(item, leaf_names) for pin, item in zip(pins, inputs)}
+        lines.append("  assign w%d = %s;" % (index, verilog_expression(node, names)))
+    for reference, name in outputs.items():
+        lines.append("  assign %s = %s;" % (name, reference_code(reference, leaf_names)))
+    lines.append("endmodule")
+    source = os.path.join(folder, "patch_logic.v")
+    with open(source, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+    mapped = os.path.join(folder, "patch_mapped.v")
+    libraries = sorted({cells[name].path for name in masters})
+    command = [mapper, "in=" + source, "out=" + mapped, "top=eco_patch", "cells=" + ",".join(masters),
+               "libs=" + ",".join(libraries)]
+    with open(os.path.join(folder, "patch_mapping.log"), "w") as handle:
+        result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, timeout=600)
+    if result.returncode != 0 or not os.path.exists(mapped):
+        raise EcoError("mapping the patch failed (exit %d), see %s" % (result.returncode,
+                                                                       os.path.join(folder, "patch_mapping.log")))
+    netlist = Netlist(mapped)
+    for instance in netlist.instances:
+        if instance.master not in masters:
+            raise EcoError("the mapped patch uses %s, which is no spare master" % instance.master)
+    return netlist, leaf_names, outputs
+
+
+# Patched layout netlist
+
+IDENTIFIER = re.compile(r"^[A-Za-z_][A-Za-z0-9_$]*$")
+
+
+def verilog_name(name, vectors):
+    if IDENTIFIER.match(name) or name in (CONST0, CONST1):
+        return name
+    bit = re.match(r"^([A-Za-z_][A-Za-z0-9_$]*)\[(\d+)\]$", name)
+    if bit and bit.group(1) in vectors:
+        return name
+    return "\\" + name + " "
+
+
+def write_netlist(netlist, path, note):
+    vectors = netlist.vectors
+    lines = ["// %s" % note, "module %s (%s);" % (verilog_name(netlist.top, {}), ", ".join(netlist.port_order))]
+    port_nets = set()
+    for port in netlist.port_order:
+        if port in vectors:
+            high, low = vectors[port]
+            lines.append(" %s [%d:%d] %s;" % (netlist.ports[port], high, low, port))
+        else:
+            lines.append(" %s %s;" % (netlist.ports[port], port))
+        port_nets.update(netlist.port_bits(port))
+    wires = []
+    seen = set(port_nets)
+    for instance in netlist.instances:
+        for bits in instance.pins.values():
+            for net in bits:
+                if net not in seen and net not in (CONST0, CONST1):
+                    seen.add(net)
+                    wires.append(net)
+    for left, right in netlist.assigns:
+        for net in (left, right):
+            if net not in seen and net not in (CONST0, CONST1):
+                seen.add(net)
+                wires.append(net)
+    lines += [" wire %s;" % verilog_name(net, vectors) for net in wires]
+    for instance in netlist.instances:
+        connections = []
+        for pin, bits in instance.pins.items():
+            if len(bits) == 1:
+                connections.append(".%s(%s)" % (pin, verilog_name(bits[0], vectors)))
+            else:
+                connections.append(".%s({%s})" % (pin, ", ".join(verilog_name(net, vectors) for net in reversed(bits))))
+        lines.append(" %s %s (%s);" % (instance.master, verilog_name(instance.name, {}), ",\n    ".join(connections)))
+    for left, right in netlist.assigns:
+        lines.append(" assign %s = %s;" % (verilog_name(left, vectors), verilog_name(right, vectors)))
+    lines.append("endmodule")
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+def apply_patch(layout_netlist, layout, patch, mapped, leaf_names, outputs, tie_nets):
+    """A copy of the layout netlist with the mapped cells added and the rectification pins moved"""
+    patched = copy.copy(layout_netlist)
+    patched.instances = list(layout_netlist.instances)
+    patched.assigns = list(layout_netlist.assigns)
+    position = {instance.name: index for index, instance in enumerate(patched.instances)}
+    used = set(position)
+    used_nets = set(layout.index)
+    inputs = {name: net for net, name in leaf_names.items()}
+
+    def fresh(prefix, taken):
+        number = 0
+        while "%s%d" % (prefix, number) in taken:
+            number += 1
+        taken.add("%s%d" % (prefix, number))
+        return "%s%d" % (prefix, number)
+
+    def own(name):
+        # Copy an instance before its pins change, so that the layout netlist stays as read
+        index = position[name]
+        instance = patched.instances[index]
+        if index < len(layout_netlist.instances) and instance is layout_netlist.instances[index]:
+            instance = Instance(instance.name, instance.master, {pin: list(bits) for pin, bits in instance.pins.items()})
+            patched.instances[index] = instance
+        return instance
+
+    def rename(old, new):
+        for instance in list(patched.instances):
+            if any(old in bits for bits in instance.pins.values()):
+                for bits in own(instance.name).pins.values():
+                    for index, item in enumerate(bits):
+                        if item == old:
+                            bits[index] = new
+        patched.assigns = [(left, new if right == old else right) for left, right in patched.assigns]
+
+    # Name the mapped nets in the layout
+    aliases = dict(mapped.assigns)
+    names = {}
+
+    def resolve(net, depth=0):
+        if net in (CONST0, CONST1):
+            if net not in tie_nets:
+                raise EcoError("the patch needs a constant %s, and the layout has no tie cell for it" % net)
+            return tie_nets[net]
+        if net in inputs:
+            return inputs[net]
+        if net in aliases and depth < 50:
+            return resolve(aliases[net], depth + 1)
+        if net not in names:
+            names[net] = fresh("eco_net", used_nets)
+        return names[net]
+
+    cells = []
+    for instance in mapped.instances:
+        name = fresh("eco_", used)
+        pins = {pin: [resolve(bits[0])] for pin, bits in instance.pins.items() if bits}
+        position[name] = len(patched.instances)
+        patched.instances.append(Instance(name, instance.master, pins))
+        cells.append(name)
+
+    # Move each rectification pin onto its new net
+    rewires = []
+    ports_driven = {}
+    for site, (reference, owners) in sorted(patch.outputs.items(), key=lambda item: repr(item[0])):
+        net = resolve(outputs[reference])
+        net = ports_driven.get(net, net)
+        instance_name, pin, bit = site
+        points = [describe(key) for key in owners]
+        if instance_name is None:
+            # An output port moves by renaming the net it was on; the patch cell then drives the port net itself
+            old = fresh("eco_was_", used_nets)
+            rename(pin, old)
+            if net in names.values() and net not in ports_driven.values():
+                ports_driven[net] = pin
+                rename(net, pin)
+                for rewire in rewires:
+                    if rewire["new_net"] == net:
+                        rewire["new_net"] = pin
+                net = pin
+            else:
+                patched.assigns.append((pin, net))
+            rewires.append({"port": pin, "old_net": old, "new_net": net, "points": points})
+            continue
+        instance = own(instance_name)
+        old = instance.pins[pin][bit]
+        instance.pins[pin][bit] = net
+        label = pin if len(instance.pins[pin]) == 1 else "%s[%d]" % (pin, bit)
+        rewires.append({"instance": instance_name, "pin": label, "old_net": old, "new_net": net, "points": points})
+    return patched, [patched.instances[position[name]] for name in cells], rewires
+
+
+def net_ends(netlist, cells, model, rewires):
+    """Sources and sinks of every net that a patch cell touches, as instance/pin"""
+    patch = {cell.name: cell for cell in cells}
+    port_direction = {}
+    for port in netlist.port_order:
+        for bit in netlist.port_bits(port):
+            port_direction[bit] = netlist.ports[port]
+    ends = {}
+    for instance in netlist.instances:
+        for pin, bits in instance.pins.items():
+            for bit, net in enumerate(bits):
+                ends.setdefault(net, []).append((instance, pin, bit, len(bits)))
+    for left, right in netlist.assigns:
+        ends.setdefault(right, []).append((None, left, 0, 1))
+    touched = set()
+    for cell in cells:
+        for bits in cell.pins.values():
+            touched.update(bits)
+    for rewire in rewires:
+        touched.add(rewire["new_net"])
+    result = {}
+    for net in sorted(touched):
+        sources, sinks = [], []
+        if port_direction.get(net) == "input":
+            sources.append("port %s" % net)
+        for instance, pin, bit, width in ends.get(net, []):
+            if instance is None:
+                sinks.append("port %s" % pin)
+                continue
+            cell = model.cells.get(instance.master)
+            entry = "%s/%s" % (instance.name, pin if width == 1 else "%s[%d]" % (pin, bit))
+            (sources if cell and cell.directions.get(pin) == "output" else sinks).append(entry)
+        if port_direction.get(net) == "output":
+            sinks.append("port %s" % net)
+        moved = any(rewire["new_net"] == net for rewire in rewires)
+        result[net] = {"new": net.startswith("eco_") or moved, "sources": sources, "sinks": sinks}
+
+    # Layout instances next to each patch cell, for the choice of the nearest spare
+    near = {}
+    for cell in cells:
+        found = []
+        for pin, bits in cell.pins.items():
+            for entry in result.get(bits[0], {}).get("sources", []) + result.get(bits[0], {}).get("sinks", []):
+                name = entry.split("/")[0]
+                if name not in patch and not entry.startswith("port ") and name not in found:
+                    found.append(name)
+        near[cell.name] = found
+    return result, near
+
+
+# Comparison of two netlists point by point
+
+def compare(layout, new, stimulus, folder, label):
+    """Points that differ, each shown by a vector or a proof, and the count of those proved equal"""
+    missing = [key for key in new.points if key not in layout.points]
+    if missing:
+        registers = [key[1] for key in missing if key[0] in ("reg", "enable")]
+        if registers:
+            raise EcoError("no patch: the new netlist has %d register(s) that the layout lacks, such as %s; "
+                           "a metal-only patch cannot add one" % (len(registers), registers[0]))
+        raise EcoError("no patch: %d point(s) of the new netlist are missing from the layout, such as %s"
+                       % (len(missing), describe(missing[0])))
+    extra = [key for key in layout.points if key not in new.points]
+    if extra:
+        log("%s: %d layout points have no counterpart and are not compared (spare flops and the like), such as %s"
+            % (label, len(extra), describe(extra[0])))
+    layout_values = layout.simulate(stimulus, stimulus.mask)
+    new_values = new.simulate(stimulus, stimulus.mask)
+    points = [key for key in new.points]
+    differing = [key for key in points if layout_values[layout.points[key]] != new_values[new.points[key]]]
+    same = [key for key in points if key not in set(differing)]
+    log("%s: %d points, %d differ in %d random vectors" % (label, len(points), len(differing), stimulus.bits))
+    separated = prove_equal(layout, new, same, folder, label)
+    if separated:
+        log("%s: the proof separated %d more point(s) that the vectors missed" % (label, len(separated)))
+    log("%s: %d points proved equal" % (label, len(same) - len(separated)))
+    return differing + separated, len(same) - len(separated), len(points)
+
+
+def tie_nets_of(model):
+    ties = {}
+    for index, gate in enumerate(model.gates):
+        if not gate.inputs and gate.node[0] == "const" and gate.instance in model.instances:
+            ties.setdefault(CONST1 if gate.node[1] else CONST0, model.names[gate.output])
+    return ties
+
+
+def summary_of(keys):
+    groups = {}
+    for key in keys:
+        text = describe(key)
+        group = re.sub(r"\[\d+\]", "[*]", text)
+        groups.setdefault(group, []).append(text)
+    return {group: len(items) for group, items in sorted(groups.items())}
+
+
+def check_netlist(path, new, cells, args, folder, label):
+    """Every point of a netlist against the new netlist, by vectors and then by proof"""
+    netlist = Netlist(path)
+    model = Model(netlist, cells, args.hold, args.skip_port, label)
+    stimulus = Stimulus(args.vectors, args.seed + 1)
+    differing, proved, total = compare(model, new, stimulus, folder, label)
+    return model, differing, total
+
+
+def parse_hold(text):
+    hold = {}
+    for item in text.split(","):
+        if item.strip():
+            name, value = item.split("=")
+            hold[name.strip()] = int(value)
+    return hold
+
+
+def main(argv=None):
+    root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+    parser = argparse.ArgumentParser(description="Find a metal-only patch from a layout netlist to a new netlist")
+    parser.add_argument("--layout", help="layout netlist (gate level, flat)")
+    parser.add_argument("--new", help="netlist of the new revision")
+    parser.add_argument("--liberty", action="append", default=[], help="further Liberty files (hardened blocks)")
+    parser.add_argument("--masters", default=",".join(SPARE_MASTERS), help="spare masters the patch may use")
+    parser.add_argument("--hold", type=parse_hold, default=parse_hold("scan_en=0"), help="inputs held constant")
+    parser.add_argument("--skip-port", action="append", default=None, help="outputs left out (scan_out*)")
+    parser.add_argument("--vectors", type=int, default=16384)
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--rare", type=int, default=16, help="fewest ones or zeros in the vectors for a net to be matched")
+    parser.add_argument("--mapper", default=os.path.join(root, "tools", "eco_map.sh"))
+    parser.add_argument("--out", help="folder for the patch, the patched netlist and work files")
+    parser.add_argument("--check", help="only check this netlist against the new one")
+    parser.add_argument("--self-test", action="store_true", help="run the small cases in tests/cases/eco_patch")
+    args = parser.parse_args(argv)
+    if args.self_test:
+        if args.out:
+            return self_test(root, args.out)
+        with tempfile.TemporaryDirectory(prefix="eco_patch_") as folder:
+            return self_test(root, folder)
+    for name in ("new", "out") + (() if args.check else ("layout",)):
+        if not getattr(args, name):
+            parser.error("--%s is required" % name)
+    if args.skip_port is None:
+        args.skip_port = ["scan_out*"]
+    if args.vectors < 10000 or args.vectors % 64:
+        raise EcoError("--vectors must be a multiple of 64 and at least 10,000")
+    os.makedirs(args.out, exist_ok=True)
+    work = os.path.join(args.out, "work")
+    os.makedirs(work, exist_ok=True)
+
+    # Read the libraries and both netlists
+    cells = read_liberty(default_liberty() + args.liberty)
+    log("liberty: %d cells" % len(cells))
+    masters = [name for name in args.masters.split(",") if name]
+    for name in masters:
+        if name not in cells or cells[name].kind() != "logic":
+            raise EcoError("spare master %s is no logic cell of the libraries" % name)
+    new_netlist = Netlist(args.new)
+    new = Model(new_netlist, cells, args.hold, args.skip_port, "new")
+    log("new: %s, %d instances, %d registers" % (args.new, len(new_netlist.instances), len(new.registers)))
+    if args.check:
+        _, failing, total = check_netlist(args.check, new, cells, args, work, "check")
+        if failing:
+            raise EcoError("%s differs from the new netlist in %d of %d points, such as %s"
+                           % (args.check, len(failing), total, ", ".join(describe(key) for key in failing[:3])))
+        log("check: all %d points equal the new netlist (%d random vectors each, then proved)" % (total, args.vectors))
+        return 0
+    layout_netlist = Netlist(args.layout)
+    layout = Model(layout_netlist, cells, args.hold, args.skip_port, "layout")
+    log("layout: %s, %d instances, %d registers" % (args.layout, len(layout_netlist.instances), len(layout.registers)))
+    for model in (new, layout):
+        if model.undriven:
+            log("%s: %d undriven nets read as 0, such as %s" % (model.label, len(model.undriven), model.undriven[0]))
+
+    # Find the points that differ
+    stimulus = Stimulus(args.vectors, args.seed)
+    differing, proved, total = compare(layout, new, stimulus, work, "compare")
+    for group, count in summary_of(differing).items():
+        log("differs: %s (%d)" % (group, count))
+
+    # Walk down from each point, prove each step and choose the rectification pins
+    search = Search(layout, new, stimulus, args.rare)
+    walks = {key: search.walk(key) for key in differing}
+    log("walks: %d steps below %d points" % (sum(len(steps) - 1 for steps in walks.values()), len(walks)))
+    tight = prove_walks(search, walks, work) if walks else set()
+    log("walks: every step proved, %d walked again without don't-care holds" % len(tight))
+    strict = set()
+    patched_path = os.path.join(args.out, "patched.v")
+    for attempt in range(2):
+        rewires, backed = choose_pins(search, walks, stimulus) if walks else ({}, 0)
+        log("patch: %d rectification pins for %d points (%d rounds of backing off)" % (len(rewires), len(differing), backed))
+
+        # Build the patch logic and map it onto the spare masters
+        patch = Patch(search, rewires, strict)
+        log("patch: %d gates from the new netlist, %d layout nets read" % (len(patch.nodes), len(patch.leaves)))
+        mapped, leaf_names, outputs = map_patch(patch, masters, cells, args.mapper, work)
+        patched, patch_cells, moved = apply_patch(layout_netlist, layout, patch, mapped, leaf_names, outputs,
+                                                  tie_nets_of(layout))
+        by_master = {}
+        for cell in patch_cells:
+            by_master[cell.master] = by_master.get(cell.master, 0) + 1
+        log("patch: %d cells (%s)" % (len(patch_cells), ", ".join("%s %d" % item for item in sorted(by_master.items()))))
+
+        # Write the patched netlist and check it whole
+        write_netlist(patched, patched_path, "Layout netlist with the ECO patch, written by flow/eco_patch.py")
+        _, failing, checked = check_netlist(patched_path, new, cells, args, work, "check")
+        if not failing:
+            break
+        log("check: %d points differ, such as %s" % (len(failing), describe(failing[0])))
+        if attempt:
+            raise EcoError("the patched netlist differs from the new netlist in %d points, such as %s"
+                           % (len(failing), ", ".join(describe(key) for key in failing[:3])))
+
+        # Patch the walks behind failing points at their own pins, from registers and ports alone
+        cache = {}
+        for key in failing:
+            for site in sites_in_cone(layout, key, rewires, cache):
+                strict.add(site)
+                for owner in rewires[site][2]:
+                    first = walks[owner][0]
+                    walks[owner] = [Step(first.site, Target(search.new_root(owner)), None, None)]
+                    strict.add(first.site)
+        log("check: patching %d sites again from registers and ports alone" % len(strict))
+    log("check: all %d points equal the new netlist (%d random vectors each, then proved)" % (checked, args.vectors))
+
+    # Write the patch record
+    ends, near = net_ends(patched, patch_cells, layout, moved)
+    record = {
+        "layout": os.path.abspath(args.layout),
+        "new": os.path.abspath(args.new),
+        "masters": masters,
+        "points": {"compared": total, "differing": [describe(key) for key in differing],
+                   "groups": summary_of(differing)},
+        "cells": [{"name": cell.name, "master": cell.master,
+                   "inputs": {pin: bits[0] for pin, bits in cell.pins.items()
+                              if cells[cell.master].directions.get(pin) == "input"},
+                   "outputs": {pin: bits[0] for pin, bits in cell.pins.items()
+                               if cells[cell.master].directions.get(pin) == "output"},
+                   "near": near[cell.name]}
+                  for cell in patch_cells],
+        "new_nets": {net: {"sources": info["sources"], "sinks": info["sinks"]}
+                     for net, info in ends.items() if info["new"]},
+        "layout_nets": {net: {"sources": info["sources"], "sinks": info["sinks"]}
+                        for net, info in ends.items() if not info["new"]},
+        "rewires": moved,
+        "size": {"cells": len(patch_cells), "by_master": by_master},
+        "check": {"points": checked, "vectors": args.vectors, "proved": True, "netlist": os.path.abspath(patched_path)},
+    }
+    with open(os.path.join(args.out, "patch.json"), "w") as handle:
+        json.dump(record, handle, indent=1)
+    log("wrote %s and %s in %.1f s" % (os.path.join(args.out, "patch.json"), patched_path, time.time() - STARTED))
+    return 0
+
+
+def self_test(root, folder):
+    """The small cases: a patch that is found, one that cannot be, and a damaged netlist that the check refuses"""
+    cases = os.path.join(root, "tests", "cases", "eco_patch")
+    script = os.path.abspath(__file__)
+    results = []
+
+    def run(label, words, fails, message=None):
+        log("self-test: %s" % label)
+        result = subprocess.run([sys.executable, script] + words, capture_output=True, text=True, timeout=600)
+        text = result.stdout + result.stderr
+        passed = (result.returncode != 0) == fails and (message is None or message in text)
+        results.append(passed)
+        log("self-test: %s %s (exit %d)" % (label, "passed" if passed else "FAILED", result.returncode))
+        if not passed:
+            print(text[-2000:], flush=True)
+        return text
+
+    # A change behind the reset gating takes one AND-OR at the gating's data pin
+    good = os.path.join(folder, "good")
+    text = run("patch found", ["--layout", os.path.join(cases, "layout.v"), "--new", os.path.join(cases, "new.v"),
+                               "--out", good], False, "all 5 points equal")
+    record = os.path.join(good, "patch.json")
+    if os.path.exists(record):
+        with open(record) as handle:
+            size = json.load(handle)["size"]
+        results.append(size == {"cells": 1, "by_master": {"AO21x1_ASAP7_75t_L": 1}})
+        log("self-test: patch of one AO21x1 %s" % ("passed" if results[-1] else "FAILED: %r" % size))
+
+    # An output whose function changes gets its port moved onto the patch
+    moved = os.path.join(folder, "output")
+    run("output port moved", ["--layout", os.path.join(cases, "layout.v"), "--new", os.path.join(cases, "new_output.v"),
+                              "--out", moved], False, "all 5 points equal")
+    record = os.path.join(moved, "patch.json")
+    if os.path.exists(record):
+        with open(record) as handle:
+            ports = [rewire.get("port") for rewire in json.load(handle)["rewires"]]
+        results.append(ports.count("y") == 1)
+        log("self-test: port y moved %s" % ("passed" if results[-1] else "FAILED: %r" % ports))
+
+    # A register that the layout lacks stops the run
+    run("register missing from the layout", ["--layout", os.path.join(cases, "layout.v"),
+                                             "--new", os.path.join(cases, "new_extra_register.v"),
+                                             "--out", os.path.join(folder, "extra")], True, "the layout lacks")
+
+    # A damaged patch cell fails the check of the patched netlist
+    damaged = os.path.join(folder, "damaged.v")
+    patched = os.path.join(good, "patched.v")
+    if os.path.exists(patched):
+        with open(patched) as handle:
+            text = handle.read()
+        with open(damaged, "w") as handle:
+            handle.write(text.replace("AO21x1_ASAP7_75t_L eco_0", "OA21x2_ASAP7_75t_L eco_0"))
+    run("damaged patch refused", ["--new", os.path.join(cases, "new.v"), "--check", damaged,
+                                  "--out", os.path.join(folder, "damaged")], True, "differs from the new netlist")
+
+    passed = sum(1 for item in results if item)
+    print("%d passed, %d failed" % (passed, len(results) - passed), flush=True)
+    return 0 if passed == len(results) else 1
+
+
+SPARE_MASTERS = ["INVx1_ASAP7_75t_L", "INVx4_ASAP7_75t_L", "BUFx2_ASAP7_75t_L", "BUFx4_ASAP7_75t_L",
+                 "NAND2x1_ASAP7_75t_L", "NOR2x1_ASAP7_75t_L", "AO21x1_ASAP7_75t_L", "OA21x2_ASAP7_75t_L",
+                 "XOR2x2_ASAP7_75t_L"]
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except (EcoError, OSError, subprocess.SubprocessError) as error:
+        print("eco_patch: FAILED: %s" % error, file=sys.stderr, flush=True)
+        sys.exit(1)
