@@ -58,3 +58,7 @@ comma := ,
 
 # Simulator command of the project's check scripts, which fill in {files} and {top}
 SIM_CHECK = $(SIM) -f {files} --top {top}
+
+# Synthesis restricted to the spare masters, which maps an ECO patch onto them
+ECO_MAP := tools/eco_map.sh
+ECO_MAP_FILES := tools/eco_map.sh tools/eco_map.tcl
