@@ -184,11 +184,12 @@ include tests/checks/checks.mk
 # Final revision
 include eco/leak/leak.mk
 
-# Settings readback, a metal-only ECO of the final revision and of the grade
-include eco/readback/readback.mk
 
 # Speed grade 1.1 GHz of the final revision
 include flow/grade_1100.mk
+
+# Settings readback, a metal-only ECO of the final revision and of the grade
+include eco/readback/readback.mk
 
 # Hold repair of the ECO stage on a top that fails hold
 include tests/cases/eco_hold/eco_hold.mk

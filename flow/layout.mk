@@ -188,6 +188,18 @@ route-$(1): $(LAYOUT_BUILD)/$(1)/11_global_route.odb
 layout-$(1): $(LAYOUT_BUILD)/$(1)/final.gds $(LAYOUT_BUILD)/$(1)/routed.png $(LAYOUT_BUILD)/$(1)/clock_arrival.rpt
 endef
 
+# Merge the cells' layout into a routed design: $(1) is its folder, $(2) the level, $(3) the blocks' LEFs and $(4)
+# their GDS
+define merge_gds
+	@echo "layout: $(2) GDS in $(1)"
+	@$(KLAYOUT) -zz -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd design=$(1)/final.def -rd top=$(2) \
+	  -rd "lefs=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(LAYOUT_LEFS) $(3)" -rd "gds=$(GDS_CELLS)" -rd "blocks=$(4)" \
+	  -rd empty=fakeregfile_128x64 -rd out=$(1)/merging.gds -r flow/merge_gds.py > $(1)/gds.log 2>&1 \
+	  || { tail -n 20 $(1)/gds.log; exit 1; }
+	@tail -n 3 $(1)/gds.log
+	@mv $(1)/merging.gds $(1)/final.gds
+endef
+
 $(eval $(call layout_level,lodos_slice))
 $(eval $(call layout_level,lodos_tu))
 

@@ -35,3 +35,71 @@ function-top-readback: $(READBACK_BUILD)/rtl.done
 	  --out $(READBACK_BUILD)/lodos_tu/signoff_function
 
 endif
+
+# Readback tops: the ECO stage on each grade's routed top with spares
+# $(1) is the readback build, $(2) the build it starts from, $(3) the top's constraints, $(4) the grade's settings
+READBACK_NETLIST := $(READBACK_BUILD)/lodos_tu/synth.v
+READBACK_1100_BUILD := $(BUILD)/readback_1100
+ECO_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(LAYOUT_LEFS)
+ECO_LIBS = $(foreach vt,LVT RVT SLVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))
+
+# The patch between a layout's netlist and the readback netlist, mapped onto the spare masters
+SPARE_MASTERS := $(foreach cell,INVx1 INVx3 BUFx2 BUFx4 NAND2x1 NOR2x1 AO21x1 OA21x2 XOR2x2,$(cell)_ASAP7_75t_L)
+ECO_PATCH_FILES := $(ECO_MAP_FILES)
+define eco_patch_cmd
+	@rm -rf $(3)/eco_patch && mkdir -p $(3)/eco_patch
+	$(PYTHON) flow/eco_patch.py --layout $(1) --new $(2) --masters $(subst $(space),$(comma),$(SPARE_MASTERS)) \
+	  --mapper $(ECO_MAP) --out $(3)/eco_patch > $(3)/eco_patch.log 2>&1 || { tail -n 20 $(3)/eco_patch.log; exit 1; }
+	@grep -E "differing|patch:|cells" $(3)/eco_patch.log | tail -n 5
+	@cp $(3)/eco_patch/patch.json $(3)/patch.json
+endef
+
+define readback_top
+$(1)/lodos_slice:
+	@mkdir -p $(1)
+	ln -sfn ../$(notdir $(2))/lodos_slice $$@
+
+$(call hashed,$(1)/lodos_tu/patch.sha,$(READBACK_NETLIST) $(2)/lodos_tu/final.v flow/eco_patch.py $(ECO_PATCH_FILES))
+$(1)/lodos_tu/patch.json: $(1)/lodos_tu/patch.sha
+	@echo "eco: patch of $(1)/lodos_tu from $(READBACK_NETLIST)"
+	$(call eco_patch_cmd,$(2)/lodos_tu/final.v,$(READBACK_NETLIST),$(1)/lodos_tu)
+
+$(call hashed,$(1)/lodos_tu/edits.sha,$(1)/lodos_tu/patch.json $(2)/lodos_tu/final.def flow/eco_assign.py)
+$(1)/lodos_tu/eco_edits.tcl: $(1)/lodos_tu/edits.sha
+	$(PYTHON) flow/eco_assign.py --patch $(1)/lodos_tu/patch.json --def $(2)/lodos_tu/final.def --lef $(LAYOUT_LEFS) \
+	  $(SLICE_BUILD)/lodos_slice.lef --tcl $$@.new --report $(1)/lodos_tu/spares_used.rpt
+	@mv $$@.new $$@
+
+$(1)_ECO_RUN = LEVEL=lodos_tu RUN_DIR=$(1)/lodos_tu PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(LAYOUT_THREADS) \
+  NETLIST=$(READBACK_NETLIST) SDC=$(3) GRADE_SETTINGS=$(4) PNR_HOOKS=$(PNR_HOOKS) ECO_START=$(2)/lodos_tu/final.odb
+
+$(call hashed,$(1)/lodos_tu/14_eco.sha,$(1)/lodos_tu/eco_edits.tcl $(2)/lodos_tu/final.odb flow/eco_spares.tcl flow/setup.tcl \
+  flow/lodos_tu.tcl $(4) $(PNR_HOOKS) $(dir $(3))lodos_tu_*.sdc $(2)/lodos_slice/lodos_slice.lef)
+$(1)/lodos_tu/14_eco.odb: $(1)/lodos_tu/14_eco.sha | $(1)/lodos_slice
+	@echo "eco: spares of $(2)/lodos_tu rewired into $(1)/lodos_tu"
+	@$$($(1)_ECO_RUN) $(PNR) flow/eco_spares.tcl > $(1)/lodos_tu/eco_spares.log 2>&1 \
+	  || { tail -n 30 $(1)/lodos_tu/eco_spares.log; exit 1; }
+	@grep "^eco:" $(1)/lodos_tu/eco_spares.log
+
+$(call hashed,$(1)/lodos_tu/final.sha,$(1)/lodos_tu/14_eco.odb flow/final.tcl flow/setup.tcl flow/lodos_tu.tcl $(4) \
+  $(dir $(3))lodos_tu_*.sdc)
+$(1)/lodos_tu/final.odb: $(1)/lodos_tu/final.sha
+	@$$($(1)_ECO_RUN) $(PNR) flow/final.tcl > $(1)/lodos_tu/final.log 2>&1 || { tail -n 30 $(1)/lodos_tu/final.log; exit 1; }
+$(1)/lodos_tu/final.def $(1)/lodos_tu/final.v $(1)/lodos_tu/final.spef: $(1)/lodos_tu/final.odb
+
+$(call hashed,$(1)/lodos_tu/gds.sha,$(1)/lodos_tu/final.def flow/merge_gds.py $(2)/lodos_slice/lodos_slice.lef \
+  $(2)/lodos_slice/final.gds)
+$(1)/lodos_tu/final.gds: $(1)/lodos_tu/gds.sha
+	$(call merge_gds,$(1)/lodos_tu,lodos_tu,$(2)/lodos_slice/lodos_slice.lef,$(2)/lodos_slice/final.gds)
+endef
+
+$(eval $(call readback_top,$(READBACK_BUILD),$(LEAK_BUILD),constraints/lodos_tu_func.sdc,))
+$(eval $(call readback_top,$(READBACK_1100_BUILD),$(GRADE_BUILD),constraints/grade_1100/lodos_tu_func.sdc,flow/grade_1100_lodos_tu.tcl))
+
+.PHONY: readback-layout readback-layout-1000 readback-layout-1100
+readback-layout-1000: $(READBACK_BUILD)/lodos_tu/final.gds
+readback-layout-1100: $(READBACK_1100_BUILD)/lodos_tu/final.gds
+
+# The readback netlist comes first, made by its own build's rules
+readback-layout: readback-synth
+	$(MAKE) --no-print-directory readback-layout-1000 readback-layout-1100

@@ -1,0 +1,274 @@
+#!/usr/bin/env python3
+"""Spare cells for a functional patch"""
+
+import argparse
+import collections
+import json
+import re
+import sys
+
+SPARE = re.compile(r"^spare_([a-z]+)(\d+)_(\d+)_(\w+)$")
+FUNCTION = re.compile(r"^([A-Z]+[0-9]*?)(x|xp)[0-9p]+[a-z]*_ASAP7_75t_(L|R|SL)$")
+
+
+def log(message):
+    print("eco_assign: " + message, flush=True)
+
+
+def fail(message):
+    print("eco_assign: FAILED: " + message, file=sys.stderr, flush=True)
+    sys.exit(1)
+
+
+def function_of(master):
+    match = FUNCTION.match(master)
+    if not match:
+        fail("no function in the master name %s" % master)
+    return match.group(1)
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+def read_lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        macro = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    macro = words[1]
+                elif macro and len(words) >= 4 and words[0] == "SIZE":
+                    sizes[macro] = (float(words[1]), float(words[3]))
+    return sizes
+
+
+def read_def(path, sizes):
+    """Instances with their masters and centres in um, and each net's instance pins"""
+    text = open(path).read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    components = text[text.index("\nCOMPONENTS "):text.index("\nEND COMPONENTS")]
+    places = {}
+    masters = {}
+    raw = {}
+    for match in re.finditer(r"^\s*- (\S+) (\S+)(.*?);", components, re.M | re.S):
+        name, master, rest = match.groups()
+        point = re.search(r"\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \)", rest)
+        if not point:
+            continue
+        width, height = sizes.get(master, (0.0, 0.0))
+        places[unescape(name)] = (int(point.group(1)) / units + width / 2, int(point.group(2)) / units + height / 2)
+        masters[unescape(name)] = master
+        raw[unescape(name)] = name
+    nets = {}
+    pins_of = collections.defaultdict(dict)
+    section = text[text.index("\nNETS "):text.index("\nEND NETS")]
+    for match in re.finditer(r"^\s*- (\S+)((?:\s*\( \S+ \S+ \))*)", section, re.M):
+        net = unescape(match.group(1))
+        pins = [(unescape(inst), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", match.group(2))]
+        nets[net] = pins
+        raw[net] = match.group(1)
+        for inst, pin in pins:
+            pins_of[inst][pin] = net
+    return places, masters, nets, pins_of, raw
+
+
+def centroid(points):
+    if not points:
+        return None
+    return (sum(point[0] for point in points) / len(points), sum(point[1] for point in points) / len(points))
+
+
+def distance(first, second):
+    return abs(first[0] - second[0]) + abs(first[1] - second[1])
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Give each patch cell the nearest free spare of its function.")
+    parser.add_argument("--patch", required=True, help="patch from eco_patch.py")
+    parser.add_argument("--def", dest="layout", required=True, help="routed layout with spares")
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--reach-um", type=float, default=40.0, help="farthest spare from its patch cell's place")
+    parser.add_argument("--fanout", type=int, default=12, help="most loads on one patch net before it takes buffers")
+    parser.add_argument("--tcl", required=True, help="edits for the layout stage")
+    parser.add_argument("--report", required=True)
+    args = parser.parse_args()
+
+    patch = json.load(open(args.patch))
+    sizes = read_lef_sizes(args.lef)
+    places, masters, nets, pins_of, raw = read_def(args.layout, sizes)
+    log("%d instances and %d nets in %s" % (len(places), len(nets), args.layout))
+
+    # Free spares: gates whose output is open, flops left out
+    free = collections.defaultdict(list)
+    spares = {}
+    for name, master in masters.items():
+        match = SPARE.match(name)
+        if not match or master.startswith(("TIE", "SDFH")):
+            continue
+        spares[name] = (match.group(1), master)
+        outputs = [pin for pin, net in pins_of.get(name, {}).items() if pin in ("Y", "Z", "QN")]
+        if not outputs:
+            free[function_of(master)].append(name)
+    total = {function: len(names) for function, names in free.items()}
+    log("free spares: %s" % ", ".join("%d %s" % (count, function) for function, count in sorted(total.items())))
+
+    cells = {}
+    for cell in patch["cells"]:
+        if len(cell["outputs"]) != 1:
+            fail("patch cell %s has no single output" % cell["name"])
+        cells[cell["name"]] = {"master": cell["master"], "pins": dict(cell["inputs"], **cell["outputs"]),
+                               "output": list(cell["outputs"].values())[0], "inputs": cell["inputs"]}
+    driver = {cell["output"]: name for name, cell in cells.items()}
+    loads = collections.defaultdict(list)
+    for name, cell in cells.items():
+        for pin, net in cell["inputs"].items():
+            loads[net].append((name, pin))
+    rewired = collections.defaultdict(list)
+    for rewire in patch["rewires"]:
+        if rewire["instance"] not in places:
+            fail("rewired instance %s is not in the layout" % rewire["instance"])
+        rewired[rewire["new_net"]].append((rewire["instance"], rewire["pin"]))
+    sources = {}
+    for net, ends in patch.get("layout_nets", {}).items():
+        if net not in nets:
+            fail("layout net %s of the patch is not in %s" % (net, args.layout))
+        sources[net] = [end.rsplit("/", 1)[0] for end in ends["sources"]]
+    for net in loads:
+        if net not in driver and net not in nets:
+            fail("patch net %s has neither a patch driver nor a layout net" % net)
+
+    # Place cells from the rewired pins back toward their inputs. Each takes the free spare of its function with
+    # the shortest wire to its drivers and loads placed so far; a hardened block's pins are left out, since
+    # its centre lies far from them.
+    placed = {}
+    used = set()
+    remaining = set(cells)
+    order = []
+    detours = {}
+    while remaining:
+        ready = [name for name in sorted(remaining)
+                 if all(load in placed for load, _ in loads.get(cells[name]["output"], []))]
+        if not ready:
+            fail("the patch holds a loop among %s" % ", ".join(sorted(remaining)[:5]))
+        for name in ready:
+            cell = cells[name]
+            sinks = [places[inst] for inst, _ in rewired.get(cell["output"], [])]
+            sinks += [places[placed[load]] for load, _ in loads.get(cell["output"], [])]
+            ends = list(sinks)
+            for net in cell["inputs"].values():
+                if net in driver and driver[net] in placed:
+                    ends.append(places[placed[driver[net]]])
+                for inst in sources.get(net, []):
+                    if inst in places and not masters[inst].startswith("lodos_slice"):
+                        ends.append(places[inst])
+            if not sinks:
+                fail("patch cell %s drives nothing" % name)
+            median = (sorted(point[0] for point in ends)[len(ends) // 2], sorted(point[1] for point in ends)[len(ends) // 2])
+            floor = sum(distance(median, point) for point in ends)
+            sink_centre = centroid(sinks)
+            function = function_of(cell["master"])
+            candidates = [spare for spare in free[function] if spare not in used]
+            if not candidates:
+                fail("no free spare %s is left for patch cell %s" % (function, name))
+
+            def cost(spare):
+                wire = sum(distance(places[spare], point) for point in ends)
+                return (round(wire - floor, 3), distance(places[spare], sink_centre), spare)
+            best = min(candidates, key=cost)
+            detour = cost(best)[0]
+            if detour > args.reach_um:
+                fail("no free spare %s within %.0f um of detour for patch cell %s near (%.1f, %.1f); the best, %s, "
+                     "adds %.1f um" % (function, args.reach_um, name, sink_centre[0], sink_centre[1], best, detour))
+            placed[name] = best
+            detours[name] = detour
+            used.add(best)
+            order.append(name)
+            remaining.discard(name)
+
+    # Split a patch net with many loads among buffers, each beside its share of the loads
+    buffers = []
+    connections = []
+    for name in order:
+        cell = cells[name]
+        output = cell["output"]
+        sinks = [(placed[load], pin) for load, pin in loads.get(output, [])] + rewired.get(output, [])
+        if len(sinks) <= args.fanout:
+            continue
+        sinks.sort(key=lambda sink: (places[sink[0]][1], places[sink[0]][0]))
+        shares = (len(sinks) + args.fanout - 1) // args.fanout
+        for share in range(shares):
+            part = sinks[share * len(sinks) // shares:(share + 1) * len(sinks) // shares]
+            anchor = centroid([places[inst] for inst, _ in part])
+            candidates = [spare for spare in free["BUF"] if spare not in used]
+            if not candidates:
+                fail("no free spare buffer is left for net %s" % output)
+            best = min(candidates, key=lambda spare: (distance(places[spare], anchor), -sizes_rank(masters[spare]), spare))
+            if distance(places[best], anchor) > args.reach_um:
+                fail("no free spare buffer within %.0f um of (%.1f, %.1f) for net %s" % (args.reach_um, *anchor, output))
+            used.add(best)
+            branch = "%s_branch%d" % (output, share)
+            buffers.append((best, output, branch, part))
+    moved = {}
+    for spare, output, branch, part in buffers:
+        connections.append((spare, "A", output))
+        connections.append((spare, "Y", branch))
+        for inst, pin in part:
+            moved[(inst, pin)] = branch
+
+    # Connections of the used spares and the rewired pins
+    for name in order:
+        spare = placed[name]
+        for pin, net in sorted(cells[name]["pins"].items()):
+            connections.append((spare, pin, moved.get((spare, pin), net)))
+    for net, pins in sorted(rewired.items()):
+        for inst, pin in pins:
+            connections.append((inst, pin, moved.get((inst, pin), net)))
+
+    # Nets whose pins change: new nets, nets that gain loads, the ties that lose them and the rewired pins' old nets
+    touched = set()
+    for inst, pin, net in connections:
+        touched.add(net)
+        old = pins_of.get(inst, {}).get(pin)
+        if old:
+            touched.add(old)
+    new_nets = sorted(net for net in touched if net not in nets)
+
+    with open(args.tcl, "w") as handle:
+        handle.write("# Generated by flow/eco_assign.py from %s; do not edit\n" % args.patch)
+        handle.write("set eco_new_nets {%s}\n" % " ".join("{%s}" % net for net in new_nets))
+        handle.write("set eco_touched_nets {%s}\n" % " ".join("{%s}" % raw.get(net, net) for net in sorted(touched)))
+        handle.write("set eco_connections {\n")
+        for inst, pin, net in connections:
+            handle.write("  {{%s} %s {%s}}\n" % (raw.get(inst, inst), pin, raw.get(net, net)))
+        handle.write("}\n")
+
+    # Spares used and free by function and place
+    counts = collections.Counter()
+    for spare, (place, master) in spares.items():
+        counts[(function_of(master), place, "used" if spare in used else "free")] += 1
+    with open(args.report, "w") as handle:
+        handle.write("# Spare gates of the layout by function and place, used by this patch or free\n")
+        handle.write("%-8s %-8s %5s %5s\n" % ("function", "place", "used", "free"))
+        for function, place in sorted({(key[0], key[1]) for key in counts}):
+            handle.write("%-8s %-8s %5d %5d\n" % (function, place, counts[(function, place, "used")],
+                                                  counts[(function, place, "free")]))
+        handle.write("\n# Patch cell, spare, distance from its place in um\n")
+        for name in order:
+            handle.write("cell %s %s %s detour %.1f\n" % (name, placed[name], cells[name]["master"], detours[name]))
+        for spare, output, branch, part in buffers:
+            handle.write("buffer %s %s %d loads\n" % (spare, output, len(part)))
+    log("%d patch cells and %d buffers on spares, %d nets touched, %d new" %
+        (len(order), len(buffers), len(touched), len(new_nets)))
+    return 0
+
+
+def sizes_rank(master):
+    match = re.search(r"x(\d+)", master)
+    return int(match.group(1)) if match else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
