@@ -49,25 +49,30 @@ ECO_PATCH_FILES := $(ECO_MAP_FILES)
 define eco_patch_cmd
 	@rm -rf $(3)/eco_patch && mkdir -p $(3)/eco_patch
 	$(PYTHON) flow/eco_patch.py --layout $(1) --new $(2) --masters $(subst $(space),$(comma),$(SPARE_MASTERS)) \
-	  --mapper $(ECO_MAP) --out $(3)/eco_patch > $(3)/eco_patch.log 2>&1 || { tail -n 20 $(3)/eco_patch.log; exit 1; }
+	  --liberty $(4) --mapper $(ECO_MAP) --out $(3)/eco_patch > $(3)/eco_patch.log 2>&1 || { tail -n 20 $(3)/eco_patch.log; exit 1; }
 	@grep -E "differing|patch:|cells" $(3)/eco_patch.log | tail -n 5
 	@cp $(3)/eco_patch/patch.json $(3)/patch.json
 endef
+
+# Wire that a spare may add to its patch cell's shortest connection. The settings' nets have most of a cycle to
+# spare even at 909 ps, and 120 um of M4 adds about 40 ps at the slow corner.
+ECO_REACH_UM := 120
 
 define readback_top
 $(1)/lodos_slice:
 	@mkdir -p $(1)
 	ln -sfn ../$(notdir $(2))/lodos_slice $$@
 
-$(call hashed,$(1)/lodos_tu/patch.sha,$(READBACK_NETLIST) $(2)/lodos_tu/final.v flow/eco_patch.py $(ECO_PATCH_FILES))
+$(call hashed,$(1)/lodos_tu/patch.sha,$(READBACK_NETLIST) $(2)/lodos_tu/final.v $(2)/lodos_slice/lodos_slice_slow.lib \
+  flow/eco_patch.py $(ECO_PATCH_FILES))
 $(1)/lodos_tu/patch.json: $(1)/lodos_tu/patch.sha
 	@echo "eco: patch of $(1)/lodos_tu from $(READBACK_NETLIST)"
-	$(call eco_patch_cmd,$(2)/lodos_tu/final.v,$(READBACK_NETLIST),$(1)/lodos_tu)
+	$(call eco_patch_cmd,$(2)/lodos_tu/final.v,$(READBACK_NETLIST),$(1)/lodos_tu,$(2)/lodos_slice/lodos_slice_slow.lib)
 
-$(call hashed,$(1)/lodos_tu/edits.sha,$(1)/lodos_tu/patch.json $(2)/lodos_tu/final.def flow/eco_assign.py)
+$(call hashed,$(1)/lodos_tu/edits.sha,$(1)/lodos_tu/patch.json $(2)/lodos_tu/final.def flow/eco_assign.py eco/readback/readback.mk)
 $(1)/lodos_tu/eco_edits.tcl: $(1)/lodos_tu/edits.sha
 	$(PYTHON) flow/eco_assign.py --patch $(1)/lodos_tu/patch.json --def $(2)/lodos_tu/final.def --lef $(LAYOUT_LEFS) \
-	  $(SLICE_BUILD)/lodos_slice.lef --tcl $$@.new --report $(1)/lodos_tu/spares_used.rpt
+	  $(2)/lodos_slice/lodos_slice.lef --reach-um $(ECO_REACH_UM) --tcl $$@.new --report $(1)/lodos_tu/spares_used.rpt
 	@mv $$@.new $$@
 
 $(1)_ECO_RUN = LEVEL=lodos_tu RUN_DIR=$(1)/lodos_tu PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(LAYOUT_THREADS) \

@@ -14,19 +14,38 @@ CHECK_BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("d
 
 # Layout folder, sign-off suffix, RTL and top constraints of each revision
 # The 1.1 GHz grade is checked as a third revision, with the final revision's RTL and its own layout.
-CHECK_REVISIONS ?= base leak grade
+# The readback tops are checked with the slices of their grade, which their builds link to.
+CHECK_REVISIONS ?= base leak grade readback readback_1100
+READBACK_CHECK_BUILD ?= $(BUILD)/readback
+READBACK_1100_CHECK_BUILD ?= $(BUILD)/readback_1100
 REVISION_BUILD_base = $(BUILD)
 REVISION_BUILD_leak = $(FINAL_BUILD)
 REVISION_BUILD_grade = $(GRADE_CHECK_BUILD)
+REVISION_BUILD_readback = $(READBACK_CHECK_BUILD)
+REVISION_BUILD_readback_1100 = $(READBACK_1100_CHECK_BUILD)
 REVISION_SUFFIX_base :=
 REVISION_SUFFIX_leak := _leak
 REVISION_SUFFIX_grade := _1100
+REVISION_SUFFIX_readback := _readback
+REVISION_SUFFIX_readback_1100 := _1100_readback
+REVISION_SLICE_SUFFIX_base :=
+REVISION_SLICE_SUFFIX_leak := _leak
+REVISION_SLICE_SUFFIX_grade := _1100
+REVISION_SLICE_SUFFIX_readback := _leak
+REVISION_SLICE_SUFFIX_readback_1100 := _1100
 REVISION_RTL_base = $(TOP_RTL)
 REVISION_RTL_leak = $(patsubst rtl/%,$(FINAL_BUILD)/rtl/%,$(TOP_RTL))
 REVISION_RTL_grade = $(REVISION_RTL_leak)
+REVISION_RTL_readback = $(patsubst rtl/%,$(READBACK_CHECK_BUILD)/rtl/%,$(TOP_RTL))
+REVISION_RTL_readback_1100 = $(REVISION_RTL_readback)
 REVISION_SDC_base := constraints
 REVISION_SDC_leak := constraints
 REVISION_SDC_grade := constraints/grade_1100
+REVISION_SDC_readback := constraints
+REVISION_SDC_readback_1100 := constraints/grade_1100
+
+# Slice 0's tap pins that carry the readback's bits, e_data 64 to 20
+READBACK_TAPS := $(foreach bit,$(shell seq 20 64),u_slice0/tap_data[$(bit)])
 
 # The routed netlist of a level, $(1) the revision and $(2) the level
 # A missing netlist stops the check script, and is never built from here.
@@ -47,9 +66,11 @@ reset_netlist = $(CHECK_PYTHON) tests/checks/reset_x.py \
   --liberty $(CHECK_LIBS) --views $(CHECK_VIEWS) --sim '$(SIM_CHECK)'
 flat = $(CHECK_PYTHON) tests/checks/flat_timing.py --pnr '$(PNR)' --platform $(PLATFORM_DIR) \
   --build $(REVISION_BUILD_$(1)) --signoff-dir $(SIGNOFF_BUILD) --suffix '$(REVISION_SUFFIX_$(1))' \
+  --slice-suffix '$(REVISION_SLICE_SUFFIX_$(1))' \
   --revision $(1) --constraints $(REVISION_SDC_$(1))
 TARGETS = $(CHECK_PYTHON) tests/checks/targets.py --build $(BUILD) --final-build $(FINAL_BUILD) \
-  $(if $(filter grade,$(CHECK_REVISIONS)),--grade-build $(GRADE_CHECK_BUILD)) --lef $(CHECK_LEFS)
+  $(if $(filter grade,$(CHECK_REVISIONS)),--grade-build $(GRADE_CHECK_BUILD)) \
+  $(foreach revision,$(filter readback%,$(CHECK_REVISIONS)),--readback-build $(REVISION_BUILD_$(revision))) --lef $(CHECK_LEFS)
 LATENCY = $(CHECK_PYTHON) tests/checks/latency_revisions.py --rtl $(TOP_RTL) --views $(CHECK_VIEWS) \
   --bench $(CHECK_BENCH) --sim '$(SIM_CHECK)'
 
@@ -74,14 +95,15 @@ check-scan-$(1):
 	@$$(call scan_slice,$(1)) --out $$(CHECKS_BUILD)/scan/$(1)/lodos_slice
 	@$$(call scan_top,$(1)) --out $$(CHECKS_BUILD)/scan/$(1)/lodos_tu
 
-check-reset-$(1): $(if $(filter leak grade,$(1)),leak-rtl)
+check-reset-$(1): $(if $(filter leak grade,$(1)),leak-rtl) $(if $(filter readback%,$(1)),readback-rtl)
 	@echo "check-reset-$(1): RTL, then the routed netlists in $$(REVISION_BUILD_$(1))"
 	@$$(call reset_rtl,$(1)) --out $$(CHECKS_BUILD)/reset/$(1)/rtl
 	@$$(call reset_netlist,$(1)) --out $$(CHECKS_BUILD)/reset/$(1)/netlist
 
 check-flat-$(1):
 	@echo "check-flat-$(1): setup and hold of the top with its slices, in $$(REVISION_BUILD_$(1))"
-	@$$(call flat,$(1)) --check slack --out $$(CHECKS_BUILD)/flat/$(1)/slack
+	@$$(call flat,$(1)) --check slack $(if $(filter readback%,$(1)),--taps '$$(READBACK_TAPS)') \
+	  --out $$(CHECKS_BUILD)/flat/$(1)/slack
 
 check-clocks-$(1):
 	@echo "check-clocks-$(1): clock arrival at the port registers, in $$(REVISION_BUILD_$(1))"

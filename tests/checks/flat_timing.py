@@ -82,7 +82,8 @@ def same_layout(first, second):
 
 def extracted(args, level):
     """The sign-off's netlist and SPEF of a level, or the reason they can't be used"""
-    folder = os.path.join(args.signoff_dir, level + args.suffix)
+    suffix = args.slice_suffix if level == "lodos_slice" and args.slice_suffix is not None else args.suffix
+    folder = os.path.join(args.signoff_dir, level + suffix)
     final = os.path.join(folder, "layout", "final.v")
     spefs = {corner: os.path.join(folder, "parasitics", tag + ".spef") for corner, tag in SPEF_TAGS.items()}
     missing = [path for path in [final] + list(spefs.values()) if not os.path.isfile(path)]
@@ -150,6 +151,7 @@ def session(args, pnr, chosen, check, mode, corners, tree, out):
         "FLAT_REPORTS": out,
         "FLAT_SDC": constraints(args, mode, out),
         "FLAT_CLOCK_TREE": "1" if tree else "0",
+        "FLAT_TAPS": args.taps or "",
         "FLAT_TOP_NETLIST": chosen["lodos_tu"]["netlist"],
         "FLAT_SLICE_NETLIST": chosen["lodos_slice"]["netlist"],
     }
@@ -168,6 +170,7 @@ def check_slack(args, pnr, chosen, tree, out):
     annotated = 0
     crossings = []
     branches = []
+    taps = []
     log("%-6s %-5s %-6s %10s %12s" % ("mode", "corner", "check", "worst ps", "total ps"))
     for mode in args.modes:
         for line in session(args, pnr, chosen, "slack", mode, CORNERS, tree, out):
@@ -179,6 +182,10 @@ def check_slack(args, pnr, chosen, tree, out):
                      annotation.group(4)))
                 failures += loaded > 0
                 annotated += 1
+                continue
+            tap = re.fullmatch(r"flat: tap (\S+) (\S+) (\S+) (\S+) (none|worst_ps (\S+) top_ps (\S+) to (\S+))", line)
+            if tap:
+                taps.append(tap.groups())
                 continue
             branch = re.fullmatch(r"flat: branch (\S+) (\S+) (\S+) worst_ps (\S+) to (\S+)", line)
             if branch:
@@ -208,6 +215,21 @@ def check_slack(args, pnr, chosen, tree, out):
     for mode, corner, slice_name, worst, end in branches:
         log("note %-5s %-4s setup from u_quantizer.err_data through %s/err_data %8.1f ps, to %s" %
             (mode, corner, slice_name, float(worst), end))
+    # Each tap pin that the readback passes: positive slack, and the setup delay from the pin within the top's share
+    if args.taps:
+        expected = len(args.modes) * 4
+        pins = sorted({tap[3] for tap in taps})
+        if not pins or len(taps) != expected * len(pins):
+            stop("%d tap results read for %d pins, %d expected a pin" % (len(taps), len(pins), expected))
+        for mode, corner, name, pin, _, worst, top_part, end in taps:
+            if worst is None:
+                log("FAIL %-5s %-4s %-5s %s: no path" % (mode, corner, name, pin))
+                failures += 1
+                continue
+            within = float(worst) >= 0 and (name != "setup" or float(top_part) <= args.tap_share_ps)
+            failures += not within
+            log("%s %-5s %-4s %-5s %s %8.1f ps, %6.1f ps from the pin to %s" %
+                ("ok  " if within else "FAIL", mode, corner, name, pin, float(worst), float(top_part), end))
     log("paths in %s/<mode>_<corner>_<check>.rpt" % out)
     return failures
 
@@ -340,6 +362,9 @@ def main():
     parser.add_argument("--signoff-dir", default=os.path.join(ROOT, "build", "signoff"),
                         help="folder of the sign-off runs, whose final netlists and SPEF are timed")
     parser.add_argument("--suffix", default="", help="suffix of the revision's sign-off folders (e.g. _leak)")
+    parser.add_argument("--slice-suffix", help="suffix of the slice's sign-off folder, where it differs from the top's")
+    parser.add_argument("--taps", help="slice pins whose paths are listed one by one, such as the readback's tap pins")
+    parser.add_argument("--tap-share-ps", type=float, default=600.0, help="the top's share of a tap crossing")
     parser.add_argument("--revision", help="name of the revision, as printed")
     parser.add_argument("--constraints", default="constraints",
                         help="folder of the top's constraints of each mode (e.g. constraints/grade_1100)")

@@ -151,6 +151,21 @@ if {$check eq "slack"} {
                   [get_full_name [get_property $path endpoint]]]
         }
       }
+      # Each tap pin that the readback passes, with the delay from the pin to the register that takes it
+      foreach pin [expr {$::env(FLAT_TAPS) ne "" ? [get_pins $::env(FLAT_TAPS)] : {}}] {
+        set tap [find_timing_paths -through $pin -path_delay $side -scenes $corner -group_path_count 1]
+        if {![llength $tap]} {
+          puts "flat: tap $mode $corner $name [get_full_name $pin] none"
+          continue
+        }
+        set path [lindex $tap 0]
+        set end [get_property $path endpoint]
+        set late [expr {$side eq "max" ? "max" : "min"}]
+        set top_part [expr {[get_property $path arrival] - [lindex [lsort -real [list \
+          [get_property $pin arrival_${late}_rise] [get_property $pin arrival_${late}_fall]]] [expr {$side eq "max" ? 1 : 0}]]}]
+        puts [format "flat: tap %s %s %s %s worst_ps %.1f top_ps %.1f to %s" $mode $corner $name [get_full_name $pin] \
+                [get_property $path slack] $top_part [get_full_name $end]]
+      }
       report_checks -path_delay $side -scenes $corner -format end -group_path_count 20 \
         > $report_dir/${mode}_${corner}_$name.rpt
       report_checks -path_delay $side -scenes $corner -group_path_count 3 >> $report_dir/${mode}_${corner}_$name.rpt

@@ -15,6 +15,7 @@ from layout_files import Def, read_lef_sizes, read_settings, union_area  # noqa:
 SLVT_LIMIT = 0.35
 UTILIZATION_TARGET = 0.53
 UTILIZATION_TOLERANCE = 0.01
+SPARE_PREFIX = "spare_"
 CHANNEL_LIMIT_UM = 12.0
 DAMAGE_SHIFT_UM = 15.0
 DAMAGE_GROWTH = 1.10
@@ -88,8 +89,11 @@ def check_utilization(verdict, revision, slice_def, lefs, damage):
               if master in sizes and (sizes[master][2] or "").startswith("BLOCK")]
     halo = float(settings["memory_halo"])
     blocked = union_area([clip(grow(box, halo), core) for box in macros])
-    cells = sum(sizes[master][0] * sizes[master][1] for master, _ in design.components.values()
-                if master in sizes and not (sizes[master][2] or "").startswith("BLOCK"))
+    cells = sum(sizes[master][0] * sizes[master][1] for name, (master, _) in design.components.items()
+                if master in sizes and not (sizes[master][2] or "").startswith("BLOCK") and not name.startswith(SPARE_PREFIX))
+    spares = sum(1 for name in design.components if name.startswith(SPARE_PREFIX))
+    if spares:
+        log("%s: %d spare cells added after global placement, left out of the utilization" % (revision, spares))
     free = (core[2] - core[0]) * (core[3] - core[1]) - blocked
     if damage:
         cells *= DAMAGE_GROWTH
@@ -128,6 +132,8 @@ def main():
     parser.add_argument("--build", default=os.path.join(ROOT, "build"), help="base revision's layout folder")
     parser.add_argument("--final-build", required=True, help="final revision's layout folder")
     parser.add_argument("--grade-build", help="layout folder of the 1.1 GHz grade, checked as the final revision is")
+    parser.add_argument("--readback-build", action="append", default=[],
+                        help="layout folder of a readback top, whose slice is its grade's; SLVT and channels only")
     parser.add_argument("--lef", nargs="+", required=True, help="cell and memory LEF files (each revision's slice LEF is read from its build)")
     parser.add_argument("--damage", action="store_true", help="count the slice's RVT cells as SLVT, grow its cells and widen a channel, in memory")
     args = parser.parse_args()
@@ -141,6 +147,9 @@ def main():
     revisions = [("base", args.build), ("final", args.final_build)]
     if args.grade_build:
         revisions.append(("grade", args.grade_build))
+    placed = list(revisions)
+    for build in args.readback_build:
+        revisions.append((os.path.basename(os.path.normpath(build)), build))
     for revision, build in revisions:
         log("%s layout under %s" % (revision, build))
 
@@ -153,7 +162,7 @@ def main():
 
     # The 53% is the final revision's figure, and the grade places the final revision's netlist
     log("slice utilization at the first placement of the final revision and the grade")
-    for revision, build in revisions[1:]:
+    for revision, build in placed[1:]:
         check_utilization(verdict, revision, os.path.join(build, "lodos_slice", "9_detail_place.def"), args.lef,
                           args.damage)
 
