@@ -54,6 +54,8 @@ def physical_kind(master, lef_class):
 def classify(name, master, lef_class, synthesized):
     if lef_class in ("CORE WELLTAP", "CORE SPACER"):
         return physical_kind(master, lef_class)
+    if name.startswith("spare_"):
+        return "spare tie cells" if lef_class.startswith("CORE TIE") else "spare cells"
     if lef_class.startswith("BLOCK"):
         return "block " + master
     if lef_class.startswith("CORE TIE"):
@@ -128,6 +130,11 @@ def main():
     lines = [rule, row("Class", "Cells", "Area um2"), rule]
     lines += [row(kind, "{:,}".format(counts[kind]), "%.1f" % areas[kind]) for kind in PLACED]
     lines += [row("placed cells", "{:,}".format(total), "%.1f" % total_area), ""]
+    spares = [kind for kind in ("spare cells", "spare tie cells") if counts[kind]]
+    if spares:
+        lines += [row(kind, "{:,}".format(counts[kind]), "%.1f" % areas[kind]) for kind in spares]
+        lines += [row("placed cells with spares", "{:,}".format(total + sum(counts[kind] for kind in spares)),
+                      "%.1f" % (total_area + sum(areas[kind] for kind in spares))), ""]
     others = sorted(kind for kind in counts if kind.startswith("block ")) + ["taps", "fillers", "decaps"]
     lines += [row(kind, "{:,}".format(counts[kind]), "%.1f" % areas[kind]) for kind in others]
     lines += [rule]
@@ -144,6 +151,7 @@ def main():
     # Hold the total to the router's own count
     if args.report:
         expected = placed_count(args.report)
+        total += counts["spare cells"] + counts["spare tie cells"]
         if expected != total:
             faults.append("placed cells %d, but %s counts %d" % (total, args.report, expected))
         else:
