@@ -154,8 +154,10 @@ floorplan-check: $(SLICE_DIR)/placed.check
 
 # What CI runs, each step on its own so that one failure hides no other
 # The final revision gets the same function checks and an early sign-off of its placed slice, and the
-# 1.1 GHz grade, which has the final revision's RTL and bench, an early sign-off of its own placed slice.
-CI_STEPS := tools-check function-top function-slice function-top-leak function-slice-leak synth-slice synth-top \
+# 1.1 GHz grade, which has the final revision's RTL and bench, an early sign-off of its own placed slice. The
+# readback revision gets the top's function checks, and the ECO stage's patch search its small cases.
+CI_STEPS := tools-check function-top function-slice function-top-leak function-slice-leak function-top-readback \
+            eco-patch-cases synth-slice synth-top \
             place-slice checks-slice checks-fail equiv-slice early-slice early-top early-slice-leak early-slice-grade \
             floorplan-check floorplan-check-fail-lodos_slice model
 

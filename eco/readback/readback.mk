@@ -108,3 +108,20 @@ readback-layout-1100: $(READBACK_1100_BUILD)/lodos_tu/final.gds
 # The readback netlist comes first, made by its own build's rules
 readback-layout: readback-synth
 	$(MAKE) --no-print-directory readback-layout-1000 readback-layout-1100
+
+# Show that the ECO stage fails on a patch that can't fit: the readback patch held to 40 um of added wire, within
+# which the final top has too few free inverters along the settings' nets
+.PHONY: eco-fit-damaged eco-patch-cases
+eco-fit-damaged: $(READBACK_BUILD)/lodos_tu/patch.json
+	@if $(PYTHON) flow/eco_assign.py --patch $< --def $(LEAK_BUILD)/lodos_tu/final.def --lef $(LAYOUT_LEFS) \
+	    $(LEAK_BUILD)/lodos_slice/lodos_slice.lef --reach-um 40 --tcl $(READBACK_BUILD)/unfit_edits.tcl \
+	    --report $(READBACK_BUILD)/unfit.rpt > $(READBACK_BUILD)/unfit.log 2>&1; then \
+	  echo "eco-fit-damaged: a patch held to 40 um fitted"; exit 1; \
+	fi
+	@grep "FAILED: no free spare" $(READBACK_BUILD)/unfit.log || { tail -n 5 $(READBACK_BUILD)/unfit.log; \
+	  echo "eco-fit-damaged: the stage failed for another reason"; exit 1; }
+	@echo "eco-fit-damaged: the patch did not fit within 40 um, and the stage stopped, as it must"
+
+# Small cases of the patch search: a patch found, a moved output, a missing register and a damaged patch
+eco-patch-cases:
+	$(PYTHON) flow/eco_patch.py --self-test --mapper $(ECO_MAP)
