@@ -117,13 +117,15 @@ if {$spare_layout == "strips"} {
   }
 }
 set group_count [llength $groups]
-set east_count [llength [lsearch -all -index 0 $groups east]]
 puts "spares: $group_count groups ([join [lmap place {west east channel grid} {
   set n [llength [lsearch -all -index 0 $groups $place]]; expr {$n ? "$n $place" : [continue]}}] {, }])"
 
 # Mix of a group, in proportion to the census, one flop a group and at least one gate of each function
-set extra_and_or [expr {$east_count * $spare_east_and_or}]
-set gates_per_group [expr {int(round(double($spare_target_cells - $extra_and_or) / $group_count)) - 1}]
+set extra_cells 0
+foreach {place cell count} $spare_extra {
+  incr extra_cells [expr {[llength [lsearch -all -index 0 $groups $place]] * $count}]
+}
+set gates_per_group [expr {int(round(double($spare_target_cells - $extra_cells) / $group_count)) - 1}]
 set functions {
   inverter INVx1 inverter INVx3 buffer BUFx2 buffer BUFx4 nand NAND2x1 nor NOR2x1 and_or AO21x1 or_and OA21x2 xor XOR2x2
 }
@@ -258,8 +260,10 @@ foreach group $groups {
   lassign $group place x y window
   set name [format "spare_%s%02d" $place $group_index]
   set cells [concat [list SDFHx1_ASAP7_75t_L] $group_cells]
-  if {$place == "east"} {
-    lappend cells {*}[lrepeat $spare_east_and_or AO21x1_ASAP7_75t_L]
+  foreach {extra_place cell count} $spare_extra {
+    if {$place == $extra_place} {
+      lappend cells {*}[lrepeat $count ${cell}_ASAP7_75t_L]
+    }
   }
   set inputs 0
   foreach cell $cells {

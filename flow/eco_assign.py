@@ -92,6 +92,8 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--reach-um", type=float, default=40.0, help="farthest spare from its patch cell's place")
     parser.add_argument("--fanout", type=int, default=12, help="most loads on one patch net before it takes buffers")
+    parser.add_argument("--long-um", type=float, default=60.0,
+                        help="distance from a layout driver to a patch cell's loads beyond which the driver gets help")
     parser.add_argument("--tcl", required=True, help="edits for the layout stage")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
@@ -148,6 +150,7 @@ def main():
     remaining = set(cells)
     order = []
     detours = {}
+    drive_buffers = []
     while remaining:
         ready = [name for name in sorted(remaining)
                  if all(load in placed for load, _ in loads.get(cells[name]["output"], []))]
@@ -174,19 +177,52 @@ def main():
             if not candidates:
                 fail("no free spare %s is left for patch cell %s" % (function, name))
 
-            def cost(spare):
-                wire = sum(distance(places[spare], point) for point in ends)
-                return (round(wire - floor, 3), distance(places[spare], sink_centre), spare)
-            best = min(candidates, key=cost)
-            detour = cost(best)[0]
-            if detour > args.reach_um:
-                fail("no free spare %s within %.0f um of detour for patch cell %s near (%.1f, %.1f); the best, %s, "
-                     "adds %.1f um" % (function, args.reach_um, name, sink_centre[0], sink_centre[1], best, detour))
+            # Inputs whose layout driver stands far from this cell's loads
+            far = {}
+            for pin, net in cell["inputs"].items():
+                drivers = [places[inst] for inst in sources.get(net, [])
+                           if inst in places and not masters[inst].startswith("lodos_slice")]
+                if drivers and distance(drivers[0], sink_centre) > args.long_um:
+                    far[pin] = (net, drivers[0])
+
+            # An inverter or buffer on a long path stands beside its driver, and is the strongest free one there
+            if function in ("INV", "BUF") and len(cell["inputs"]) == 1 and far:
+                net, origin = list(far.values())[0]
+                best = min(candidates, key=lambda spare: (distance(places[spare], origin) > args.reach_um / 2,
+                                                          -strength(masters[spare]), distance(places[spare], origin),
+                                                          spare))
+                if distance(places[best], origin) > args.reach_um / 2:
+                    fail("no free spare %s within %.0f um of the driver of %s for patch cell %s; the nearest is %.1f um "
+                         "away" % (function, args.reach_um / 2, net, name, distance(places[best], origin)))
+                far = {}
+                detour = distance(places[best], origin)
+            else:
+                def cost(spare):
+                    wire = sum(distance(places[spare], point) for point in ends)
+                    return (round(wire - floor, 3), distance(places[spare], sink_centre), spare)
+                best = min(candidates, key=cost)
+                detour = cost(best)[0]
+                if detour > args.reach_um:
+                    fail("no free spare %s within %.0f um of detour for patch cell %s near (%.1f, %.1f); the best, %s, "
+                         "adds %.1f um" % (function, args.reach_um, name, sink_centre[0], sink_centre[1], best, detour))
             placed[name] = best
             detours[name] = detour
             used.add(best)
             order.append(name)
             remaining.discard(name)
+
+            # Any other long input takes the strongest free buffer beside its driver
+            for pin, (net, origin) in sorted(far.items()):
+                buffers_free = [spare for spare in free["BUF"] if spare not in used]
+                if not buffers_free:
+                    fail("no free spare buffer is left for the long net %s" % net)
+                driver_buffer = min(buffers_free, key=lambda spare: (distance(places[spare], origin) > args.reach_um / 2,
+                                                                     -strength(masters[spare]),
+                                                                     distance(places[spare], origin), spare))
+                if distance(places[driver_buffer], origin) > args.reach_um / 2:
+                    fail("no free spare buffer within %.0f um of the driver of %s" % (args.reach_um / 2, net))
+                used.add(driver_buffer)
+                drive_buffers.append((driver_buffer, net, "%s_%s_drive" % (name, pin), name, pin))
 
     # Split a patch net with many loads among buffers, each beside its share of the loads
     buffers = []
@@ -217,6 +253,11 @@ def main():
         connections.append((spare, "Y", branch))
         for inst, pin in part:
             moved[(inst, pin)] = branch
+
+    for spare, net, branch, name, pin in drive_buffers:
+        connections.append((spare, "A", net))
+        connections.append((spare, "Y", branch))
+        moved[(placed[name], pin)] = branch
 
     # Connections of the used spares and the rewired pins
     for name in order:
@@ -260,9 +301,16 @@ def main():
             handle.write("cell %s %s %s detour %.1f\n" % (name, placed[name], cells[name]["master"], detours[name]))
         for spare, output, branch, part in buffers:
             handle.write("buffer %s %s %d loads\n" % (spare, output, len(part)))
-    log("%d patch cells and %d buffers on spares, %d nets touched, %d new" %
-        (len(order), len(buffers), len(touched), len(new_nets)))
+        for spare, net, branch, name, pin in drive_buffers:
+            handle.write("driver buffer %s on %s for %s/%s\n" % (spare, net, name, pin))
+    log("%d patch cells, %d buffers on nets of many loads and %d beside long nets' drivers on spares, %d nets "
+        "touched, %d new" % (len(order), len(buffers), len(drive_buffers), len(touched), len(new_nets)))
     return 0
+
+
+def strength(master):
+    match = re.search(r"x(\d+)", master)
+    return int(match.group(1)) if match else 0
 
 
 def sizes_rank(master):

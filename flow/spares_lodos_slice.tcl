@@ -4,6 +4,6 @@
 set spare_layout grid
 set spare_target_cells 520
 set spare_grid_pitch 20
-set spare_east_and_or 0
+set spare_extra {}
 set spare_tie_loads 24
 set spare_run_um 6.0
