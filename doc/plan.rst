@@ -74,12 +74,17 @@ Type  Name         Payload                                    Default
                    bits 23-0: I value, two's complement       I = 2^22, Q = 0
 4     leakage      bits 4-0: 0 is off, 10 to 17 give S        off
                    (final revision only)
+5     settings     none (readback revision only)
+      read
 ====  ===========  =========================================  ==============
 
 The base revision answers type 4 with status 1 (unknown) and keeps no
 leakage setting. In the final revision a leakage payload other than 0 or 10
-to 17 is answered with status 2 and changes nothing. Every other type is
-answered with status 1 and changes nothing. A step, freeze or leakage packet
+to 17 is answered with status 2 and changes nothing. A settings read changes
+nothing. The readback revision answers it with status 0 and the settings in
+its response (see Settings readback), while the base and final revisions
+answer type 5 with status 1, as an unknown type. Every other type is answered
+with status 1 and changes nothing. A step, freeze or leakage packet
 replaces the setting. A tap preset packet owes one preset slot with its own
 P and values.
 
@@ -181,7 +186,9 @@ taps.
 
 For a response, ``e_data`` bits 7 to 0 hold the tag, bits 11 to 8 the packet
 type, bits 15 to 12 the status and bits 19 to 16 the beat kind. An order
-error's response has tag, type and kind 0. All other bits are zero.
+error's response has tag, type and kind 0. All other bits are zero, except
+that the response of a settings read in the readback revision carries the
+settings in bits 64 to 20 (see Settings readback).
 
 ======  ================================================================
 Status  Meaning
@@ -436,7 +443,9 @@ tap leakage as the ECO ``leak``, an RTL patch in ``eco/leak/`` that make
 applies to a copy. It is implemented again on the base's outline, pins,
 macro places and power grid. The slice's input ``ctl_leak`` exists in the
 base, where the top ties it to off. The final revision is also closed at
-1.1 GHz, as the speed grade below.
+1.1 GHz, as the speed grade below. Release 1.2 adds the readback revision,
+the final revision with a settings read made as a metal-only ECO (see
+Settings readback).
 
 Speed grade 1.1 GHz
 -------------------
@@ -611,6 +620,240 @@ names the RTL change that would close it and keep the 11 cycles, either the
 step shift sharing stage 7 with the leakage term or a copy of the
 quantizer's error register for each slice row. A change of latency makes a
 different part, not this grade.
+
+Settings readback
+-----------------
+
+The readback revision lets you read the settings back. It is the final
+revision with the ECO ``readback``, an RTL patch in ``eco/readback/`` that
+make applies to a copy of the final revision's RTL. Its layout is a
+metal-only change of the final revision's layout, made on spare cells that
+the final revision carries from release 1.2 on. The base revision stays byte
+for byte as released in 1.0, without spares and without the readback. The
+base and final revisions answer type 5 with status 1. The 1.1 GHz grade is
+the final revision and answers the same way, and its readback top is the
+readback revision at 1.1 GHz.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Name
+     - What it is
+   * - ``readback``
+     - the ECO, an RTL patch in ``eco/readback/`` on the final revision's RTL
+   * - ``lodos_tu_readback``
+     - the 1.0 GHz top with the ECO, made from the final revision's routed
+       top with spares, with the limits of ``lodos_tu``
+   * - ``lodos_tu_1100_readback``
+     - the 1.1 GHz top with the ECO, made from the grade's routed top with
+       spares, with the limits of ``lodos_tu_1100``
+   * - ``lodos_slice_leak``, ``lodos_slice_1100``
+     - the slices with spares, each serving both tops of its grade (the
+       final or grade top and its readback top), since the ECO changes no
+       slice
+   * - ``lodos_slice``, ``lodos_tu``
+     - the base revision, unchanged
+
+Read response
+~~~~~~~~~~~~~
+
+A packet of type 5 (settings read) has no payload. In the readback revision
+it is answered with status 0, and its response carries the step shift, the
+freeze mask and the leakage shift in ``e_data`` above bit 19. Bits 19 to 0
+are those of every response.
+
+=========  ==================================================================
+Bits       Contents of ``e_data``
+=========  ==================================================================
+7-0        tag of the read packet
+11-8       type, 5
+15-12      status, 0
+19-16      beat kind, 3
+23-20      step shift K
+59-24      freeze mask, bit 24 + 6o + i for filter (o, i), in the order of
+           the freeze packet's payload
+64-60      leakage shift S as stored, 0 for off or 10 to 17
+383-65     zero
+=========  ==================================================================
+
+The bit positions were chosen where the east strip's spare cells stand. Bits
+20 to 64 belong to slice 0's part of ``e_data``, whose capture registers are
+placed in the east strip beside slice 0, from y = 240 um to 262 um in the
+final top. The east strip holds a spare group every 12 um with eight AND-OR
+gates each, and seven of those groups (56 AND-OR gates) lie within 36 um of
+these 45 capture registers. The patch puts one AND-OR gate in front of each
+of them, so every readback bit finds a spare gate close to its register.
+
+Cut-off
+~~~~~~~
+
+The values are read from the settings registers as the response enters the
+east capture register, nine edges after the sequencer issues it. They are not
+carried with the packet, because a response passes eight delay stages in the
+sequencer, and 45 bits would need 360 flops there. Read at the capture
+register, the patch needs no register of its own.
+
+Let the sequencer issue the read's response at edge R. Then ``e_valid`` is
+high after edge E = R + 10, and the response is sampled on the east link at
+edge R + 11, as every response is. It shows every setting packet accepted at
+the west pins up to edge E - 3, and none accepted after it. A setting packet
+accepted between the read packet and that edge shows too. With the sequencer
+idle, a read accepted at edge A is issued at A + 1, so setting packets
+accepted from A + 1 to A + 8 show in it and those from A + 9 on do not. To
+read a given state, send no setting packet until the response is back.
+
+Otherwise a read is handled as any other packet. Its response takes its
+place in the response queue, counts toward the four owed responses (so
+``w_ready`` falls while four are owed), and is dropped by a reset. The latency
+of 11 cycles, the throughput, the ports, the pins and every other rule are
+those of the final revision.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare cells are part of release 1.2's base layers in ``lodos_slice_leak``,
+``lodos_tu_leak``, ``lodos_slice_1100`` and ``lodos_tu_1100``. They are
+planned from the data flow and fixed before any patch is mapped. The layout
+stage ``7_spares`` (``flow/7_spares.tcl``) adds them after global placement
+and before the scan stitch, following each level's plan in
+``flow/spares_lodos_tu.tcl`` and ``flow/spares_lodos_slice.tcl``.
+
+For each group, the stage queries the rows near the group's point for free
+sites, clear of fixed cells, blockages and every macro's or block's halo, and
+places the group's cells there as fixed (``FIRM``). Every gate input and every
+flop's D pin is tied low through ``TIELOx1`` cells, one for 24 inputs. Gate
+outputs are left open, and the gates are held from repair (``dont_touch``).
+Spare flops are ``SDFHx1`` scan flops on the clock and ``scan_en`` with only
+D tied, so the stitch puts them on the chains, and a later ECO that uses a
+spare flop finds it already scanned. All spares are LVT (``_ASAP7_75t_L``),
+so no ECO moves the SLVT share toward its cap. The slice's first placement is
+untouched at 53%, and the records count the spares apart from the cell
+census.
+
+A group holds gates of nine functions (``INVx1``, ``INVx3``, ``BUFx2``,
+``BUFx4``, ``NAND2x1``, ``NOR2x1``, ``AO21x1``, ``OA21x2`` and ``XOR2x2``)
+and one ``SDFHx1``. The mix comes from the level's census of logic functions
+at that stage. Each function gets at least one gate, and the rest
+are shared in proportion to the count of its family, with the strengths of a
+family splitting its count. Buffers count as many as inverters, because
+synthesis leaves almost none and repair adds them later.
+
+==================================  =======  ==========================
+Family in the census                Top      Slice
+==================================  =======  ==========================
+inverters                           1,357    5,411
+buffers                             3,064    555, counted as 5,411
+NAND and AND                        535      922
+NOR and OR                          567      935
+AND-OR, majority included           614      3,405
+OR-AND                              193      2,184
+XOR, full and half adders included  4        3,397
+==================================  =======  ==========================
+
+A top group of ten cells holds one of each of the nine functions and a flop,
+so the census leaves the top's mix at one of each. The east strip builds the
+east link's formats, so its groups take seven more ``AO21x1`` each, eight in
+all.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Item
+     - Top
+     - Slice
+   * - share of placed cells
+     - about 5% of the 13,111 of release 1.1
+     - about 2% of the 26,025 of release 1.1
+   * - groups
+     - 54, with 12 along the west strip and 6 in each of the three channels
+       at most 25 um apart, and 24 along the east strip 11.95 um apart
+     - 14, on a grid of 18.3 um by 20 um over the logic, none inside a
+       memory's halo
+   * - a group
+     - one of each function and one ``SDFHx1``, and seven more ``AO21x1``
+       in the east strip
+     - 5 ``INVx1``, 5 ``INVx3``, 4 ``BUFx2``, 4 ``BUFx4``, 2 ``NAND2x1``,
+       2 ``NOR2x1``, 5 ``AO21x1``, 4 ``OA21x2``, 5 ``XOR2x2`` and one
+       ``SDFHx1``
+   * - spares
+     - 708 (222 ``AO21x1``, 54 of each other gate and 54 flops), 5.4%
+     - 518, 2.0%
+   * - tie cells
+     - 78
+     - 42
+   * - scan chains, base revision
+     - 491, 492, 492, 492
+     - 1,081, 1,082, 1,082, 1,082
+   * - scan chains with spares
+     - 507, 508, 508, 508
+     - 1,131, 1,132, 1,131, 1,132
+
+The chains with spares are the same in the final revision and the grade.
+
+ECO flow
+~~~~~~~~
+
+The ECO is a scripted layout stage on a routed top with spares, not a hand
+edit, and it serves any later patch too. You build both readback tops with
+``make readback-layout``. The stage's scripts are ``flow/eco_patch.py``,
+``flow/eco_assign.py`` and ``flow/eco_spares.tcl``.
+
+1. The readback RTL is synthesized. That netlist is ``files.synth`` of the
+   readback configurations and the reference for equivalence.
+2. The patch is found. Each register's next state, clock-gate enable, output
+   and macro input of the layout's netlist is compared with the new netlist,
+   by random signatures and then by proof. From each differing point the
+   stage walks down through matching gates to the deepest single pin that
+   rectifies it. The patch is the new netlist's cone for that pin, down to
+   nets that the layout already has.
+3. The patch is mapped onto the spare functions alone, by synthesis
+   restricted to the spare masters. Each patch cell, from the rectified pins
+   back toward the inputs, gets the free spare of its function that adds the
+   least wire to its drivers and loads placed so far. Nets of more than 12
+   loads are split among spare buffers, and the spares are reconnected. No
+   cell is added, removed, moved or resized, and the stage stops if any
+   cell's master or place differs from the layout with spares.
+4. Only the changed nets are routed, by an incremental global route of the
+   nets whose pins changed and then a detailed route. Fillers are left as
+   they are.
+5. The readback top is signed off whole. Its ``[frozen]`` table on the
+   routed top with spares keeps ``base_layers``, ``pins`` and ``outline``,
+   which proves that the cells and their places, fill included, are those of
+   the layout with spares. The equivalence checks compare the routed netlist
+   with the resynthesized RTL.
+
+The stage fails when no free spare of a function lies within its reach of
+120 um of added wire. The settings' nets have most of a cycle to spare even
+at 909 ps, so that reach costs them no timing.
+
+The readback patch has 100 cells and takes 4 spare buffers on the readback
+select, which has 45 loads.
+
+=============  =====  =========================================================
+Spares         Count  Use
+=============  =====  =========================================================
+``AO21x1``     45     one a readback bit, in front of its capture register's
+                      reset gate
+inverters      44     mainly the settings bits, 41 of which exist in the
+                      layout only as the settings registers' inverted outputs
+``NAND2x1``    7      the decode of type 5 and the change of status
+``NOR2x1``     4      the decode of type 5 and the change of status
+buffers        4      the readback select
+=============  =====  =========================================================
+
+The AND-OR gate stands in series on the tap crossing of each readback bit.
+These 45 crossings (``u_slice0/tap_data[20]`` to ``[64]``) keep the top's
+600 ps share with positive slack in the flat timing of both grades, which
+``make check-flat-readback`` and ``make check-flat-readback_1100`` check pin
+by pin. The ECO record (``runs/eco_readback.rst``) gives these paths and a
+table of the spares used and free by function and place.
+
+A patch that needs a base-layer change is not a metal-only ECO. If a patch
+does not fit the spares, its record names the functions or places that ran
+short. A second spare plan is then a new base-layer layout and counts as an
+attempt.
 
 RTL freeze
 ----------
