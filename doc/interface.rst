@@ -28,26 +28,45 @@ Port           Dir    Bits   Edge    Contents
 
 Scan chain n of slice s is ``scan_in[4s + n]`` to ``scan_out[4s + n]``, and
 top chain n is ``scan_in[16 + n]`` to ``scan_out[16 + n]``. In mode ``func``
-``scan_out`` carries no information and must be ignored. Both revisions have
-exactly these ports at exactly the same places.
+``scan_out`` carries no information and must be ignored. The base, final and
+readback revisions have exactly these ports at exactly the same places.
 
 Settings
 --------
 
-The settings are not readable. Each packet's response tells you whether it
-was applied.
+Each packet's response tells you whether it was applied. In the base and
+final revisions the settings are not readable. In the readback revision you
+read them with a packet of type 5 (settings read), which changes nothing.
 
-============  =====  ===================  ==================================
-Setting       Bits   Default              Changed by
-============  =====  ===================  ==================================
-step shift K  4      8                    packet type 1
-freeze mask   36     0                    packet type 2
-leakage S     5      0 (off)              packet type 4, final revision
-============  =====  ===================  ==================================
+============  =====  ========  ============================  ==================
+Setting       Bits   Default   Changed by                    Read in ``e_data``
+============  =====  ========  ============================  ==================
+step shift K  4      8         packet type 1                 bits 23 to 20
+freeze mask   36     0         packet type 2                 bits 59 to 24
+leakage S     5      0 (off)   packet type 4, final          bits 64 to 60
+                               revision
+============  =====  ========  ============================  ==================
 
 A preset packet changes no setting. It owes a preset slot that carries the
 packet's own tap P and values. The default preset after reset uses P = 32,
 I = 2^22 and Q = 0.
+
+In the readback revision the response of a read has the read packet's tag,
+type 5, status 0 and kind 3 in bits 19 to 0, as every response does. Filter (o, i) is frozen when bit
+24 + 6o + i is set, and S is given as stored (0 for off, or 10 to 17). Every
+other bit of ``e_data``, and ``e_index``, is zero. The base and final
+revisions, and the 1.1 GHz grade without the readback, answer type 5 with
+status 1 and every bit above 19 zero, as they answer any unknown type.
+
+A read shows the settings in force as its response enters the east capture
+register. If the response is on the east pins in the cycle after edge E
+(``e_valid`` high after edge E), it shows every setting packet accepted at
+the west pins up to edge E - 3 and none accepted after it. For a read
+accepted at edge A whose response the sequencer issues at once, at edge
+A + 1, E is A + 11, so setting packets accepted up to edge A + 8 show. To read
+a given state, send no setting packet until the response is back. The
+specification derives this edge (*Lodos-TU specification*, section
+"Settings readback").
 
 Slice ports
 -----------
@@ -155,4 +174,17 @@ two preset packets in a row        Each gets its own preset slot with its own
 responses and the response queue   Up to four responses are owed, oldest
                                    first. ``w_ready`` falls while four are
                                    owed.
+a settings read and a setting      The read shows the setting packet if the
+packet behind it                   packet is accepted up to edge E - 3, E
+                                   being the edge after which the read's
+                                   response is on the east pins, and the
+                                   next read shows it otherwise.
+a settings read with four          The read waits while ``w_ready`` is low.
+responses owed                     Once accepted it counts as one of the
+                                   four, and its response is issued in
+                                   order behind the older ones.
+a settings read and a reset        The reset drops the read's response as it
+                                   drops any other. A read accepted after
+                                   the reset shows the defaults and the
+                                   setting packets accepted since.
 =================================  ==========================================
