@@ -3,8 +3,9 @@ Lodos-TU design review
 
 The plan was reviewed before design work by reviewers who had taken no part
 in it and read only the requirements and the plan. A second review worked
-further cases through the plan, and the specification's section on the
-1.1 GHz grade was reviewed the same way. Each row gives the failing case, its
+further cases through the plan, and the specification's sections on the
+1.1 GHz grade and on the settings readback were reviewed the same way. Each
+row gives the failing case, its
 severity, the fix now in the specification (*Lodos-TU specification*), and
 the test or run that covers it. Testbench runs are named by their plusargs.
 
@@ -334,3 +335,76 @@ scan-input exception, in mode ``func`` only, and found the cases below.
 The review also noted that the ``[frozen]`` table of ``lodos_slice_1100``
 must point at the base revision's slice layout, not at the top's, and it
 does.
+
+Settings readback review
+------------------------
+
+A review of the specification's section *Settings readback*, by a reviewer
+who had no part in it and read only the requirements, the plan and the
+released design, worked ordinary operation, limits, mode changes, the budgets
+and the metal-only premise through it. It confirmed the field widths (45 bits
+within slice 0's 96 bits of a response), the freeze mask's bit order, the
+cases of four owed responses and of a reset, the base and final revisions'
+answer to type 5, the cell count with spares and their effect on the SLVT
+share, and found the cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RB-1
+     - The settings are stored with the read packet. A read accepted at
+       edge A is issued at R = A + 1, and the queue's read pointer moves on
+       at R + 1. The response's 20 bits pass the sequencer's eight delay
+       stages and reach the capture register at R + 9. By then the queue's
+       head is the next entry, so a freeze packet accepted at A + 1 puts
+       its body in the response, and an empty entry, which has no reset,
+       puts X there. Carrying the 45 bits through the delay instead takes
+       360 flops.
+     - Serious
+     - The values are read from the settings registers as the response
+       enters the capture register, and the specification gives the edge up
+       to which setting packets show. The patch needs no register.
+     - ``+test=read_settings``, ``+test=read_cutoff`` (a setting packet
+       right behind the read, at the cut-off edge and one edge after it)
+       and ``+test=read_reset``, against the model
+   * - RB-2
+     - About 655 top spares spread evenly in about 41 groups of about 16
+       cells give one or two AND-OR gates a group. About 3 groups stand
+       beside slice 0's 45 capture registers, with about 6 AND-OR gates
+       where 45 are needed, and gates from farther groups put up to 200 um
+       of detour on slice 0's tap paths.
+     - Serious
+     - The east strip has a group every 12 um with eight AND-OR gates, the
+       readback bits are placed where those groups stand, and the spare
+       plan is fixed before the patch is mapped.
+     - The table of spares used and free by function and place in
+       ``runs/eco_readback.rst``, and the ``[frozen]`` check with
+       ``base_layers``
+   * - RB-3
+     - Spare flops with tied inputs. The floorplan check requires every
+       flop to be a scan flop, on a chain once, with ``scan_en`` on every
+       SE pin. A plain spare flop fails the first, and a scan flop with SI
+       and SE tied fails the other two. A flop that an ECO used would be
+       outside full scan.
+     - Serious
+     - Spare flops are scan flops with only D tied, added after global
+       placement and before the scan stitch, so they join the chains.
+     - The floorplan check and ``make check-scan`` on the layouts with
+       spares, and the sign-off of those layouts
+   * - RB-4
+     - The plan said that the readback leaves the tap crossing's slack
+       untouched, but the AND-OR gate stands in series between the slice's ``tap_data`` pins and the
+       capture register's D pins, so every readback bit's tap path gains at
+       least one gate delay.
+     - Minor
+     - The tap crossings that carry readback bits keep the top's 600 ps
+       share with positive slack in the flat timing of both grades.
+     - ``make check-flat-readback`` and ``make check-flat-readback_1100``,
+       which list each of the 45 tap pins, with the paths in
+       ``runs/eco_readback.rst``
