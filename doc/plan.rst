@@ -627,12 +627,12 @@ Settings readback
 The readback revision lets you read the settings back. It is the final
 revision with the ECO ``readback``, an RTL patch in ``eco/readback/`` that
 make applies to a copy of the final revision's RTL. Its layout is a
-metal-only change of the final revision's layout, made on spare cells that
-the final revision carries from release 1.2 on. The base revision stays byte
-for byte as released in 1.0, without spares and without the readback. The
-base and final revisions answer type 5 with status 1. The 1.1 GHz grade is
-the final revision and answers the same way, and its readback top is the
-readback revision at 1.1 GHz.
+metal-only change of the routed top of its grade, made on spare cells that
+the final revision and the grade carry from release 1.2 on. The base revision
+stays byte for byte as released in 1.0, without spares and without the
+readback. The base and final revisions answer type 5 with status 1. The
+1.1 GHz grade is the final revision and answers the same way, and its
+readback top is the readback revision at 1.1 GHz.
 
 .. list-table::
    :header-rows: 1
