@@ -91,12 +91,21 @@ def main():
     parser.add_argument("--def", dest="layout", required=True, help="routed layout with spares")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--reach-um", type=float, default=40.0, help="farthest spare from its patch cell's place")
-    parser.add_argument("--fanout", type=int, default=12, help="most loads on one patch net before it takes buffers")
+    parser.add_argument("--fanout", type=int, default=8, help="most loads on one patch net before it takes buffers")
+    parser.add_argument("--source-um", type=float, default=80.0,
+                        help="wire that a layout register drives within the slew limit at the slow corner")
+    parser.add_argument("--drive-um", type=float, default=160.0,
+                        help="wire that an x1 inverter or buffer drives within the slew limit at the slow corner")
+    parser.add_argument("--strong-drive-um", type=float, default=210.0,
+                        help="the same for a stronger one, whose wire's own resistance then limits it")
     parser.add_argument("--long-um", type=float, default=60.0,
                         help="distance from a layout driver to a patch cell's loads beyond which the driver gets help")
     parser.add_argument("--tcl", required=True, help="edits for the layout stage")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
+
+    def drive_reach(master):
+        return args.drive_um if strength(master) <= 1 else args.strong_drive_um
 
     patch = json.load(open(args.patch))
     sizes = read_lef_sizes(args.lef)
@@ -151,76 +160,97 @@ def main():
     order = []
     detours = {}
     drive_buffers = []
+    def stages_from(origin, sink_centre):
+        def stages(spare):
+            first = distance(origin, places[spare]) / args.source_um
+            second = distance(places[spare], sink_centre) / drive_reach(masters[spare])
+            return (round(max(first, second), 3), distance(origin, places[spare]), spare)
+        return stages
+
+    def choose(name):
+        """The spare for a patch cell, its difficulty (above 1 fails), and why it would fail"""
+        cell = cells[name]
+        sinks = [places[inst] for inst, _ in rewired.get(cell["output"], [])]
+        sinks += [places[placed[load]] for load, _ in loads.get(cell["output"], [])]
+        ends = list(sinks)
+        for net in cell["inputs"].values():
+            if net in driver and driver[net] in placed:
+                ends.append(places[placed[driver[net]]])
+            for inst in sources.get(net, []):
+                if inst in places and not masters[inst].startswith("lodos_slice"):
+                    ends.append(places[inst])
+        if not sinks:
+            fail("patch cell %s drives nothing" % name)
+        median = (sorted(point[0] for point in ends)[len(ends) // 2], sorted(point[1] for point in ends)[len(ends) // 2])
+        floor = sum(distance(median, point) for point in ends)
+        sink_centre = centroid(sinks)
+        function = function_of(cell["master"])
+        candidates = [spare for spare in free[function] if spare not in used]
+        if not candidates:
+            fail("no free spare %s is left for patch cell %s" % (function, name))
+
+        # Inputs whose layout driver stands far from this cell's loads
+        far = {}
+        for pin, net in cell["inputs"].items():
+            drivers = [places[inst] for inst in sources.get(net, [])
+                       if inst in places and not masters[inst].startswith("lodos_slice")]
+            if drivers and distance(drivers[0], sink_centre) > args.long_um:
+                far[pin] = (net, drivers[0])
+
+        # An inverter or buffer on a long path becomes its repeater: the spare whose worse stage, from the driver
+        # to the spare and from the spare to the loads, takes the smaller share of its drive's reach
+        if function in ("INV", "BUF") and len(cell["inputs"]) == 1 and far:
+            net, origin = list(far.values())[0]
+            stages = stages_from(origin, sink_centre)
+            best = min(candidates, key=stages)
+            why = ("no free spare %s lets patch cell %s repeat the long net %s within reach of the drives; the best, "
+                   "%s, needs %.2f times that" % (function, name, net, best, stages(best)[0]))
+            if stages(best)[0] <= 1:
+                return stages(best)[0], best, distance(places[best], origin), {}, sink_centre, why
+
+            # Otherwise it stands by its loads, and a buffer beside the driver repeats its input
+            ends = sinks + [origin]
+            median = (sorted(point[0] for point in ends)[len(ends) // 2],
+                      sorted(point[1] for point in ends)[len(ends) // 2])
+            floor = sum(distance(median, point) for point in ends)
+
+        def cost(spare):
+            wire = sum(distance(places[spare], point) for point in ends)
+            return (round(wire - floor, 3), distance(places[spare], sink_centre), spare)
+        best = min(candidates, key=cost)
+        detour = cost(best)[0]
+        why = ("no free spare %s within %.0f um of detour for patch cell %s near (%.1f, %.1f); the best, %s, adds %.1f um"
+               % (function, args.reach_um, name, sink_centre[0], sink_centre[1], best, detour))
+        return detour / args.reach_um, best, detour, far, sink_centre, why
+
+    # Place cells from the rewired pins back toward their inputs, the hardest to place first
     while remaining:
         ready = [name for name in sorted(remaining)
                  if all(load in placed for load, _ in loads.get(cells[name]["output"], []))]
         if not ready:
             fail("the patch holds a loop among %s" % ", ".join(sorted(remaining)[:5]))
-        for name in ready:
-            cell = cells[name]
-            sinks = [places[inst] for inst, _ in rewired.get(cell["output"], [])]
-            sinks += [places[placed[load]] for load, _ in loads.get(cell["output"], [])]
-            ends = list(sinks)
-            for net in cell["inputs"].values():
-                if net in driver and driver[net] in placed:
-                    ends.append(places[placed[driver[net]]])
-                for inst in sources.get(net, []):
-                    if inst in places and not masters[inst].startswith("lodos_slice"):
-                        ends.append(places[inst])
-            if not sinks:
-                fail("patch cell %s drives nothing" % name)
-            median = (sorted(point[0] for point in ends)[len(ends) // 2], sorted(point[1] for point in ends)[len(ends) // 2])
-            floor = sum(distance(median, point) for point in ends)
-            sink_centre = centroid(sinks)
-            function = function_of(cell["master"])
-            candidates = [spare for spare in free[function] if spare not in used]
-            if not candidates:
-                fail("no free spare %s is left for patch cell %s" % (function, name))
-
-            # Inputs whose layout driver stands far from this cell's loads
-            far = {}
-            for pin, net in cell["inputs"].items():
-                drivers = [places[inst] for inst in sources.get(net, [])
-                           if inst in places and not masters[inst].startswith("lodos_slice")]
-                if drivers and distance(drivers[0], sink_centre) > args.long_um:
-                    far[pin] = (net, drivers[0])
-
-            # An inverter or buffer on a long path stands beside its driver, and is the strongest free one there
-            if function in ("INV", "BUF") and len(cell["inputs"]) == 1 and far:
-                net, origin = list(far.values())[0]
-                best = min(candidates, key=lambda spare: (distance(places[spare], origin) > args.reach_um / 2,
-                                                          -strength(masters[spare]), distance(places[spare], origin),
-                                                          spare))
-                if distance(places[best], origin) > args.reach_um / 2:
-                    fail("no free spare %s within %.0f um of the driver of %s for patch cell %s; the nearest is %.1f um "
-                         "away" % (function, args.reach_um / 2, net, name, distance(places[best], origin)))
-                far = {}
-                detour = distance(places[best], origin)
-            else:
-                def cost(spare):
-                    wire = sum(distance(places[spare], point) for point in ends)
-                    return (round(wire - floor, 3), distance(places[spare], sink_centre), spare)
-                best = min(candidates, key=cost)
-                detour = cost(best)[0]
-                if detour > args.reach_um:
-                    fail("no free spare %s within %.0f um of detour for patch cell %s near (%.1f, %.1f); the best, %s, "
-                         "adds %.1f um" % (function, args.reach_um, name, sink_centre[0], sink_centre[1], best, detour))
+        while ready:
+            choices = {name: choose(name) for name in ready}
+            name = max(ready, key=lambda item: (choices[item][0], item))
+            difficulty, best, detour, far, sink_centre, why = choices[name]
+            if difficulty > 1:
+                fail(why)
             placed[name] = best
             detours[name] = detour
             used.add(best)
             order.append(name)
             remaining.discard(name)
+            ready.remove(name)
 
-            # Any other long input takes the strongest free buffer beside its driver
+            # Any other long input takes the free buffer that best repeats it
             for pin, (net, origin) in sorted(far.items()):
                 buffers_free = [spare for spare in free["BUF"] if spare not in used]
                 if not buffers_free:
                     fail("no free spare buffer is left for the long net %s" % net)
-                driver_buffer = min(buffers_free, key=lambda spare: (distance(places[spare], origin) > args.reach_um / 2,
-                                                                     -strength(masters[spare]),
-                                                                     distance(places[spare], origin), spare))
-                if distance(places[driver_buffer], origin) > args.reach_um / 2:
-                    fail("no free spare buffer within %.0f um of the driver of %s" % (args.reach_um / 2, net))
+                stages = stages_from(origin, sink_centre)
+                driver_buffer = min(buffers_free, key=stages)
+                if stages(driver_buffer)[0] > 1:
+                    fail("no free spare buffer repeats the long net %s within reach of the drives" % net)
                 used.add(driver_buffer)
                 drive_buffers.append((driver_buffer, net, "%s_%s_drive" % (name, pin), name, pin))
 
@@ -241,7 +271,8 @@ def main():
             candidates = [spare for spare in free["BUF"] if spare not in used]
             if not candidates:
                 fail("no free spare buffer is left for net %s" % output)
-            best = min(candidates, key=lambda spare: (distance(places[spare], anchor), -sizes_rank(masters[spare]), spare))
+            best = min(candidates, key=lambda spare: (distance(places[spare], anchor) > args.reach_um / 4,
+                                                      -strength(masters[spare]), distance(places[spare], anchor), spare))
             if distance(places[best], anchor) > args.reach_um:
                 fail("no free spare buffer within %.0f um of (%.1f, %.1f) for net %s" % (args.reach_um, *anchor, output))
             used.add(best)
