@@ -34,9 +34,10 @@ def write_bytes(data, slice_index, mode):
 class View:
     """What the pins show, taken from one run of the model."""
 
-    def __init__(self, case, trace, lanes):
+    def __init__(self, case, trace, lanes, readback=False):
         self.case = case
         self.lanes = lanes
+        self.readback = readback
         self.trace = trace
         self.cycles = len(trace)
         self.known = [r["out"] is not None for r in trace]
@@ -99,12 +100,14 @@ class View:
         return any(k + 1 <= edge <= k + 2 for k, _ in self.resets)
 
 
-def expected_status(data, final):
+def expected_status(data, final, readback=False):
     kind = data >> 124
     packet_type = data >> 120 & 0xF
     if kind != lm.KIND_PACKET:
         return lm.STATUS_UNKNOWN
     if packet_type in (lm.TYPE_STEP, lm.TYPE_FREEZE, lm.TYPE_PRESET):
+        return lm.STATUS_OK
+    if packet_type == lm.TYPE_READ and readback:
         return lm.STATUS_OK
     if packet_type == lm.TYPE_LEAK and final:
         shift = data & 0x1F
@@ -127,7 +130,8 @@ def check_quiet(view, final):
             expect(out["e_kind"] == 0 and out["e_index"] == 0 and out["e_data"] == 0,
                    "cycle %d: east link not zero while e_valid is low" % record["cycle"])
         elif out["e_kind"] == lm.EAST_RESPONSE:
-            expect(out["e_index"] == 0 and out["e_data"] >> 20 == 0,
+            high = lm.READ_LEAK_BIT + 5 if view.readback and lm.is_read(out["e_data"]) else 20
+            expect(out["e_index"] == 0 and out["e_data"] >> high == 0,
                    "cycle %d: response with index or high bits set" % record["cycle"])
     return "%d cycles" % view.cycles
 
@@ -191,9 +195,9 @@ def check_responses(view, final):
         tag = packet >> 112 & 0xFF
         packet_type = packet >> 120 & 0xF
         kind = packet >> 124
-        status = expected_status(packet, final)
+        status = expected_status(packet, final, view.readback)
         want = lm.response_data(tag, packet_type, status, kind)
-        expect(data == want, "cycle %d: response %05x, expected %05x" % (cycle, data, want))
+        expect(data & 0xFFFFF == want, "cycle %d: response %05x, expected %05x" % (cycle, data & 0xFFFFF, want))
         matched += 1
     for edge, packet in waiting:
         expect(any(edge <= k for k, _ in view.resets),
@@ -205,6 +209,58 @@ def check_responses(view, final):
         expect(orders == view.case.expect["order_errors"],
                "%d order errors, expected %d" % (orders, view.case.expect["order_errors"]))
     return "%d packets answered, %d order errors" % (matched, orders)
+
+
+def check_readback(view, final):
+    reads = [(cycle, data) for cycle, data in view.responses if lm.is_read(data)]
+    if not view.readback:
+        expect(not reads, "cycle %d: settings read answered in a revision without the readback" % reads[0][0]
+               if reads else "")
+        unknown = [data for _, data in view.responses if data >> 8 & 0xF == lm.TYPE_READ and data >> 16 == lm.KIND_PACKET]
+        return "%d settings reads answered as unknown" % len(unknown) if unknown else None
+
+    # fold the setting packets of the read's reset period up to the cut-off edge
+    packets = view.packets()
+    at_cutoff = 0
+    past_cutoff = 0
+    both_sides = 0
+    for cycle, data in reads:
+        last = cycle - lm.READ_CUTOFF
+        step, freeze, leak = lm.DEFAULT_STEP, 0, 0
+        sides = set()
+        for edge, packet in packets:
+            if view.segment(edge) != view.segment(cycle):
+                continue
+            packet_type = packet >> 120 & 0xF
+            if packet >> 124 != lm.KIND_PACKET or packet_type not in (lm.TYPE_STEP, lm.TYPE_FREEZE, lm.TYPE_LEAK):
+                continue
+            if edge in (last, last + 1):
+                sides.add(edge - last)
+            if edge > last:
+                continue
+            if packet_type == lm.TYPE_STEP:
+                step = packet & 0xF
+            elif packet_type == lm.TYPE_FREEZE:
+                freeze = packet & ((1 << 36) - 1)
+            elif expected_status(packet, final) == lm.STATUS_OK:
+                leak = packet & 0x1F
+        at_cutoff += 0 in sides
+        past_cutoff += 1 in sides
+        both_sides += sides == {0, 1}
+        want = lm.settings_data(step, freeze, leak)
+        expect(data >> 20 == want >> 20,
+               "cycle %d: read K %d freeze %09x S %d, expected K %d freeze %09x S %d" % (
+                   cycle, data >> lm.READ_STEP_BIT & 0xF, data >> lm.READ_FREEZE_BIT & ((1 << 36) - 1),
+                   data >> lm.READ_LEAK_BIT & 0x1F, step, freeze, leak))
+    if "reads" in view.case.expect:
+        expect(len(reads) == view.case.expect["reads"], "%d reads, expected %d" % (len(reads), view.case.expect["reads"]))
+    if "cutoff_reads" in view.case.expect:
+        expect(both_sides == view.case.expect["cutoff_reads"],
+               "%d reads with setting packets at the cut-off edge and the edge after it, expected %d" % (
+                   both_sides, view.case.expect["cutoff_reads"]))
+    if not reads:
+        return None
+    return "%d reads, %d with a setting packet at the cut-off edge, %d one edge later" % (len(reads), at_cutoff, past_cutoff)
 
 
 def owed_packets(view):
@@ -369,30 +425,33 @@ def check_worked(view, final):
 
 
 CHECKS = (check_quiet, check_runs, check_latency, check_interval, check_responses,
-          check_queue, check_presets, check_reset, check_frozen, check_worked)
+          check_readback, check_queue, check_presets, check_reset, check_frozen, check_worked)
 
 
 def main():
     parser = argparse.ArgumentParser(description="Check the Lodos-TU model against the specification's rules.")
     parser.add_argument("cases", nargs="*", help="case files, tests/cases by default")
     parser.add_argument("--perturb", choices=lm.PERTURBATIONS, help="break the model on purpose")
-    parser.add_argument("--revision", choices=("base", "final", "both"), default="both")
+    parser.add_argument("--revision", choices=("base", "final", "readback", "both", "all"), default="all")
     args = parser.parse_args()
 
     paths = args.cases or sorted(glob.glob(DEFAULT_CASES))
-    revisions = {"base": [False], "final": [True], "both": [False, True]}[args.revision]
+    revisions = {"base": ["base"], "final": ["final"], "readback": ["readback"], "both": ["base", "final"],
+                 "all": ["base", "final", "readback"]}[args.revision]
     passed = 0
     failed = 0
     if not paths:
         print("no cases found")
         failed += 1
     for path in paths:
-        for final in revisions:
-            label = "%s %s" % (os.path.basename(path), "final" if final else "base")
+        for revision in revisions:
+            label = "%s %s" % (os.path.basename(path), revision)
+            final = revision != "base"
+            readback = revision == "readback"
             try:
                 case = lm.read_case(path)
-                trace, model = lm.run_case(case, final, args.perturb)
-                view = View(case, trace, case.lanes or 4)
+                trace, model = lm.run_case(case, final, args.perturb, readback=readback)
+                view = View(case, trace, case.lanes or 4, readback)
             except (AssertionError, ValueError, OSError) as error:
                 print("FAIL %s: model: %s" % (label, error))
                 failed += 1

@@ -13,6 +13,10 @@ UPDATE_CYCLES = 96
 LATENCY = 11
 QUEUE_DEPTH = 4
 
+# A settings read shows every setting packet accepted up to edge E - 3, where the
+# response is on the east pins in the cycle after edge E
+READ_CUTOFF = 3
+
 KIND_SAMPLE = 1
 KIND_ERROR = 2
 KIND_PACKET = 3
@@ -21,6 +25,7 @@ TYPE_STEP = 1
 TYPE_FREEZE = 2
 TYPE_PRESET = 3
 TYPE_LEAK = 4
+TYPE_READ = 5
 
 STATUS_OK = 0
 STATUS_UNKNOWN = 1
@@ -34,7 +39,12 @@ EAST_RESPONSE = 3
 DEFAULT_STEP = 8
 DEFAULT_PRESET = (32, 1 << 22, 0)
 
-PERTURBATIONS = ("latency", "queue", "rounding")
+# First bit of each setting in a settings read's e_data
+READ_STEP_BIT = 20
+READ_FREEZE_BIT = 24
+READ_LEAK_BIT = 60
+
+PERTURBATIONS = ("latency", "queue", "rounding", "cutoff")
 
 
 def signed(value, bits):
@@ -92,6 +102,15 @@ def response_data(tag, packet_type, status, kind):
     return tag | (packet_type << 8) | (status << 12) | (kind << 16)
 
 
+def settings_data(step, freeze, leak):
+    return step << READ_STEP_BIT | freeze << READ_FREEZE_BIT | leak << READ_LEAK_BIT
+
+
+def is_read(data):
+    """True for a response that carries the settings."""
+    return data >> 8 & 0xF == TYPE_READ and data >> 12 & 0xF == STATUS_OK
+
+
 class Response:
     def __init__(self, accepted, tag=0, packet_type=0, status=STATUS_ORDER,
                  kind=0, preset=None):
@@ -101,6 +120,7 @@ class Response:
         self.status = status
         self.kind = kind
         self.preset = preset
+        self.read = False
 
     def data(self):
         return response_data(self.tag, self.packet_type, self.status, self.kind)
@@ -178,16 +198,21 @@ class Framing:
 
 
 class LodosModel:
-    def __init__(self, lanes=4, final=False, perturb=None):
+    def __init__(self, lanes=4, final=False, perturb=None, readback=False):
         if not 3 <= lanes <= 5:
             raise ValueError("LANES must be 3 to 5")
         if perturb is not None and perturb not in PERTURBATIONS:
             raise ValueError("unknown perturbation %s" % perturb)
+        if readback and not final:
+            raise ValueError("the readback revision is built on the final revision")
         self.lanes = lanes
         self.final = final
+        self.readback = readback
         self.perturb = perturb
         self.latency = LATENCY + (1 if perturb == "latency" else 0)
         self.queue_depth = QUEUE_DEPTH + (1 if perturb == "queue" else 0)
+        self.read_cutoff = READ_CUTOFF - (1 if perturb == "cutoff" else 0)
+        self.reads = set()
         self.cycle = 0
         self.known = False
         self.reset_history = [None, None, None]
@@ -318,7 +343,18 @@ class LodosModel:
                 change = ("leak", shift)
             else:
                 response.status = STATUS_RANGE
+        elif packet_type == TYPE_READ and self.readback:
+            response.status = STATUS_OK
+            response.read = True
         return response, change
+
+    # settings reads take the settings in force at the cut-off edge
+    def fill_reads(self, edge):
+        cycle = edge + self.read_cutoff
+        if cycle in self.reads:
+            self.reads.discard(cycle)
+            kind, index, data = self.east[cycle]
+            self.east[cycle] = (kind, index, data | settings_data(self.step, self.freeze, self.leak))
 
     # one edge of the abstract machine
     def edge(self, edge, accepted, data):
@@ -350,6 +386,8 @@ class LodosModel:
             elif self.queue and self.queue[0].accepted < edge:
                 response = self.queue.pop(0)
                 self.schedule(edge + self.latency - 1, (EAST_RESPONSE, 0, response.data()))
+                if response.read:
+                    self.reads.add(edge + self.latency - 1)
                 self.busy_until = edge + 1
                 self.events.append(("response", edge, response))
                 issued = 1
@@ -408,6 +446,8 @@ class LodosModel:
         if reset_at_edge:
             for cycle in [c for c in self.east if c > edge]:
                 del self.east[cycle]
+            self.reads = {c for c in self.reads if c <= edge}
+        self.fill_reads(edge)
         self.w_ready = ready
         self.cycle = edge
         for cycle in [c for c in self.east if c < edge]:
@@ -511,10 +551,10 @@ class Driver:
         return self.position >= len(self.items)
 
 
-def run_case(case, final=False, perturb=None, lanes=None, cycles=None):
+def run_case(case, final=False, perturb=None, lanes=None, cycles=None, readback=False):
     """Return one record a cycle: inputs, outputs (None while unknown) and the model."""
     lanes = lanes or case.lanes or 4
-    model = LodosModel(lanes, final, perturb)
+    model = LodosModel(lanes, final or readback, perturb, readback)
     driver = Driver(case.items)
     trace = []
     for cycle in range(cycles or case.cycles):
@@ -543,13 +583,14 @@ def main():
     parser = argparse.ArgumentParser(description="Run the Lodos-TU model on a case.")
     parser.add_argument("case", help="case file from tests/cases")
     parser.add_argument("--final", action="store_true", help="final revision with leakage")
+    parser.add_argument("--readback", action="store_true", help="final revision with the settings readback")
     parser.add_argument("--lanes", type=int, help="override the case's lane count")
     parser.add_argument("--cycles", type=int, help="override the case's cycle count")
     parser.add_argument("--all", action="store_true", help="print idle cycles too")
     args = parser.parse_args()
 
     case = read_case(args.case)
-    trace, model = run_case(case, args.final, lanes=args.lanes, cycles=args.cycles)
+    trace, model = run_case(case, args.final, lanes=args.lanes, cycles=args.cycles, readback=args.readback)
     print("# cycle rst_n w_valid w_ready e_valid e_kind e_index e_data")
     for record in trace:
         out = record["out"]

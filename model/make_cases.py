@@ -442,8 +442,97 @@ def case_reset_snapshot(lanes, seed):
     return builder
 
 
+# settings reads, which the base and final revisions answer as unknown
+def case_readback(lanes, seed):
+    builder = Builder("readback", "Settings reads after resets, after each kind of setting packet, around the cut-off edge, with four responses owed and inside a snapshot.", lanes, seed)
+    rng = builder.rng
+    power_up(builder)
+    reads = 0
+
+    def read(note=None):
+        nonlocal reads
+        reads += 1
+        builder.packet(lm.TYPE_READ, 100 + reads, rng.getrandbits(112), note=note)
+
+    # reads and setting packets queued behind the default preset, four responses owed
+    read("read the defaults behind the default preset")
+    builder.packet(lm.TYPE_STEP, 1, 3, note="step K 3")
+    read()
+    builder.packet(lm.TYPE_LEAK, 2, 12, note="leakage 12")
+    read()
+    read()
+    builder.idle(120)
+
+    # one setting packet of each kind with the sequencer idle
+    mask = rng.getrandbits(36)
+    builder.packet(lm.TYPE_FREEZE, 3, rng.getrandbits(76) << 36 | mask, note="freeze mask %09x" % mask)
+    builder.idle(12)
+    read()
+    builder.idle(12)
+    builder.packet(lm.TYPE_STEP, 4, 14, note="step K 14")
+    builder.idle(12)
+    read()
+    builder.idle(12)
+    builder.packet(lm.TYPE_LEAK, 5, 17, note="leakage 17")
+    builder.idle(12)
+    read()
+    builder.idle(12)
+    builder.packet(lm.TYPE_LEAK, 6, 18, note="leakage 18, refused")
+    builder.idle(12)
+    read()
+    builder.packet(lm.TYPE_PRESET, 7, preset_payload(9, 1 << 20, -(1 << 20)), note="preset P 9, no setting")
+    read()
+    builder.packet(lm.TYPE_READ, 8, kind=7, note="type 5 of an unknown beat kind")
+    builder.idle(150)
+
+    # setting packets at the cut-off edge and the edge after it
+    # With the sequencer idle, a read accepted at edge A is on the pins after edge A + 11, so its
+    # cut-off edge is A + 8.
+    values = ((lm.TYPE_STEP, 12, 5), (lm.TYPE_FREEZE, rng.getrandbits(36), rng.getrandbits(36)),
+              (lm.TYPE_LEAK, 17, 10), (lm.TYPE_STEP, 0, 15))
+    for index, (packet_type, first, second) in enumerate(values):
+        read("setting packets at A + 8 and A + 9" if index == 0 else None)
+        if index == 3:
+            builder.packet(lm.TYPE_LEAK, 20, 11, note="leakage 11 right behind the read")
+            builder.idle(6)
+        else:
+            builder.idle(7)
+        builder.packet(packet_type, 21 + 2 * index, first)
+        builder.packet(packet_type, 22 + 2 * index, second)
+        builder.idle(30)
+
+    # reads inside a snapshot and right after its last beat
+    builder.samples(30, note="reads inside a snapshot")
+    read()
+    builder.packet(lm.TYPE_STEP, 30, 6, note="step K 6 between samples")
+    builder.samples(33 + lanes)
+    read()
+    builder.errors(lanes - 1)
+    read()
+    builder.errors(1)
+    read()
+    builder.packet(lm.TYPE_FREEZE, 31, 0, note="nothing frozen right after the last beat")
+    builder.idle(150)
+
+    # a read whose response a reset drops, then a read offered before the reset ends
+    builder.packet(lm.TYPE_STEP, 40, 1, note="step K 1, lost in the reset")
+    dropped = len(builder.case.items)
+    builder.packet(lm.TYPE_READ, 41, note="read dropped by the reset")
+    builder.idle(6)
+    read("read accepted in the first cycle after the reset")
+    builder.packet(lm.TYPE_LEAK, 42, 16, note="leakage 16")
+    read()
+
+    def owed(record, out):
+        return record["position"] == dropped + 1 and record["rst_n"]
+    builder.reset_at(owed, 2, note="two cycles while a read is owed")
+    builder.finish()
+    builder.expect = {"reads": reads, "cutoff_reads": len(values)}
+    return builder
+
+
 CASES = (case_sustained, case_packets, case_preset_between, case_malformed,
-         case_backpressure, case_extremes, case_worked, case_reset_update, case_reset_snapshot)
+         case_backpressure, case_extremes, case_worked, case_reset_update, case_reset_snapshot, case_readback)
 
 
 def main():

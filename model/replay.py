@@ -144,6 +144,7 @@ def main():
                         help="simulator command, given -f FILE --top TOP (default: $SIM)")
     parser.add_argument("--rtl", default=os.path.join(ROOT, "rtl"), help="RTL folder")
     parser.add_argument("--final", action="store_true", help="compare with the final revision")
+    parser.add_argument("--readback", action="store_true", help="compare with the final revision with the settings readback")
     parser.add_argument("--build", default=os.path.join(ROOT, "build", "model"), help="output folder")
     parser.add_argument("--timeout", type=int, default=900, help="seconds for one simulation")
     args = parser.parse_args()
@@ -183,7 +184,7 @@ def main():
             failed += 1
             continue
 
-        trace, model = lm.run_case(case, args.final, lanes=lanes)
+        trace, model = lm.run_case(case, args.final, lanes=lanes, readback=args.readback)
         mismatches = compare(case, trace, model, records)
         compared = sum(1 for record in trace if record["out"] is not None)
         if mismatches:
