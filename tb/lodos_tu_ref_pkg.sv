@@ -9,6 +9,9 @@ package lodos_tu_ref_pkg;
   localparam int SLOT_CYCLES = 96;
   localparam int RESPONSE_LIMIT = 4;
 
+  // A settings read shows the settings after edge n when it is sampled at edge n + 4
+  localparam int READ_LEAD = 4;
+
   localparam int KIND_SAMPLE = 1;
   localparam int KIND_ERROR = 2;
   localparam int KIND_PACKET = 3;
@@ -17,6 +20,7 @@ package lodos_tu_ref_pkg;
   localparam int TYPE_FREEZE = 2;
   localparam int TYPE_PRESET = 3;
   localparam int TYPE_LEAKAGE = 4;
+  localparam int TYPE_READ = 5;
 
   localparam logic [1:0] EAST_UPDATE = 2'd1;
   localparam logic [1:0] EAST_PRESET = 2'd2;
@@ -32,6 +36,11 @@ package lodos_tu_ref_pkg;
   localparam int DEFAULT_PRESET_I = 1 << 22;
   localparam int DEFAULT_PRESET_Q = 0;
 
+  // Fields of a settings read's response
+  localparam int READ_STEP_BIT = 20;
+  localparam int READ_FREEZE_BIT = 24;
+  localparam int READ_LEAK_BIT = 60;
+
   typedef struct packed {
     logic         valid;
     logic [1:0]   kind;
@@ -46,6 +55,7 @@ package lodos_tu_ref_pkg;
     logic [3:0] status;
     logic [3:0] kind;
     bit         preset;
+    bit         read;
     int         preset_tap;
     int         preset_i;
     int         preset_q;
@@ -105,8 +115,9 @@ package lodos_tu_ref_pkg;
 
   class lodos_tu_ref;
 
-    // the final revision adds tap leakage
+    // the final revision adds tap leakage, and the readback revision the settings read
     bit final_revision;
+    bit readback_revision;
 
     // rst_n sampled at edges n to n - 3
     bit rst_seen[4];
@@ -145,8 +156,9 @@ package lodos_tu_ref_pkg;
     int        due_q;
     bit        ready;
 
-    // east link plan, by sampling edge
+    // east link plan, by sampling edge, and the settings reads in it
     east_t plan[longint];
+    bit    read_due[longint];
 
     // events of the last edge
     bit     last_beat;
@@ -167,8 +179,9 @@ package lodos_tu_ref_pkg;
     int     leak_terms[18];
     int     leak_shown[18];
 
-    function new(bit with_leakage);
+    function new(bit with_leakage, bit with_readback = 0);
       final_revision = with_leakage;
+      readback_revision = with_readback;
       foreach (rst_seen[d]) rst_seen[d] = 1;
       known = 0;
       in_reset = 0;
@@ -229,6 +242,11 @@ package lodos_tu_ref_pkg;
         if (e > n) later.push_back(e);
       end
       foreach (later[k]) plan.delete(later[k]);
+      later.delete();
+      foreach (read_due[e]) begin
+        if (e > n) later.push_back(e);
+      end
+      foreach (later[k]) read_due.delete(later[k]);
     endfunction
 
     function void schedule(longint n, east_t value);
@@ -276,8 +294,22 @@ package lodos_tu_ref_pkg;
       pending_step = -1;
       pending_leak = -1;
       freeze_changed = 0;
+      fill_read(n + READ_LEAD);
 
       ready = predict_ready(n);
+    endfunction
+
+    // Put the settings in force into the read sampled at edge m
+    function void fill_read(longint m);
+      if (!read_due.exists(m)) return;
+      read_due.delete(m);
+      if (!plan.exists(m)) begin
+        fault = $sformatf("model: settings read at edge %0d has no response", m);
+        return;
+      end
+      plan[m].data[READ_STEP_BIT +: 4] = 4'(step);
+      plan[m].data[READ_FREEZE_BIT +: 36] = freeze;
+      plan[m].data[READ_LEAK_BIT +: 5] = 5'(leak);
     endfunction
 
     function bit predict_ready(longint n);
@@ -324,6 +356,7 @@ package lodos_tu_ref_pkg;
       r.status = STATUS_ORDER;
       r.kind = 0;
       r.preset = 0;
+      r.read = 0;
       owed.push_back(r);
       order_errors++;
     endfunction
@@ -378,6 +411,7 @@ package lodos_tu_ref_pkg;
       r.tag = beat[119:112];
       r.status = STATUS_UNKNOWN;
       r.preset = 0;
+      r.read = 0;
       if (int'(r.kind) == KIND_PACKET) begin
         case (int'(r.packet_type))
           TYPE_STEP: begin
@@ -404,6 +438,12 @@ package lodos_tu_ref_pkg;
               pending_leak = int'(beat[4:0]);
             end else begin
               r.status = STATUS_RANGE;
+            end
+          end
+          TYPE_READ: begin
+            if (readback_revision) begin
+              r.status = STATUS_APPLIED;
+              r.read = 1;
             end
           end
           default: r.status = STATUS_UNKNOWN;
@@ -439,6 +479,7 @@ package lodos_tu_ref_pkg;
       value.data[15:12] = r.status;
       value.data[19:16] = r.kind;
       schedule(n + LATENCY, value);
+      if (r.read) read_due[n + LATENCY] = 1;
       free_at = n + 1;
       if (r.preset) begin
         preset_due = 1;

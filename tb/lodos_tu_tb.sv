@@ -74,6 +74,9 @@ module lodos_tu_tb;
   longint       first_writes[$];
   int           latency_seen = -1;
   int           beats_accepted = 0;
+  int           reads_seen = 0;
+  longint       read_edge = -1;
+  logic [383:0] read_data = '0;
 
   // Reset table
   bit           rst_before = 1'b1;
@@ -123,6 +126,31 @@ module lodos_tu_tb;
     fail($sformatf("east link: expected %s, seen %s", describe(expected), describe(seen)));
   endfunction
 
+  // Check a settings read's answer beyond the model: status 0 with the settings in bits 64 to 20 in
+  // the readback revision, status 1 with every bit above 19 zero in the others
+  function automatic void check_read(east_t seen);
+    if (seen.valid !== 1'b1 || seen.kind !== EAST_RESPONSE || seen.data[19:16] !== 4'(KIND_PACKET) ||
+        seen.data[11:8] !== 4'(TYPE_READ))
+      return;
+    reads_seen++;
+    read_edge = edge_number;
+    read_data = seen.data;
+    if (model.readback_revision) begin
+      if (seen.data[15:12] !== STATUS_APPLIED || seen.data[383:65] !== '0)
+        fail($sformatf("settings read answered with status %0d and bits above 64 %h", seen.data[15:12], seen.data[383:65]));
+    end else if (seen.data[15:12] !== STATUS_UNKNOWN || seen.data[383:20] !== '0) begin
+      fail($sformatf("settings read answered with status %0d and bits above 19 %h", seen.data[15:12], seen.data[383:20]));
+    end
+  endfunction
+
+  // Compare the last read with given settings, in the readback revision
+  function automatic void expect_read(int step, logic [35:0] freeze, int leak, string what);
+    if (!model.readback_revision) return;
+    if (read_data[23:20] !== 4'(step) || read_data[59:24] !== freeze || read_data[64:60] !== 5'(leak))
+      fail($sformatf("%s: read K %0d freeze %h S %0d, expected K %0d freeze %h S %0d", what, read_data[23:20],
+                     read_data[59:24], read_data[64:60], step, freeze, leak));
+  endfunction
+
   // Check the reset table from the raw pins
   function automatic void check_reset_table(longint n, bit rst_sampled, logic ready_sampled, east_t seen);
     if (!rst_sampled && rst_before) begin
@@ -167,6 +195,7 @@ module lodos_tu_tb;
       if (w_ready !== model.ready) fail($sformatf("w_ready %b, expected %0b", w_ready, model.ready));
       expected = model.east_at(edge_number);
       check_east(expected, seen);
+      check_read(seen);
     end else begin
       void'(model.east_at(edge_number));
     end
@@ -351,6 +380,10 @@ module lodos_tu_tb;
     payload[47:24] = 24'(preset_q);
     payload[23:0] = 24'(preset_i);
     return packet(TYPE_PRESET, payload);
+  endfunction
+
+  function automatic logic [127:0] read_packet(int kind = KIND_PACKET);
+    return packet(TYPE_READ, 112'(rng.wide()), kind);
   endfunction
 
   function automatic logic [127:0] leakage_packet(int shift);
@@ -872,6 +905,251 @@ module lodos_tu_tb;
     repeat (LANES - 1) push(error_beat_of('0));
   endfunction
 
+  // Settings reads, which the base and final revisions answer as unknown
+
+  // Read the settings after each kind of setting packet, with four responses owed and inside a snapshot
+  task automatic test_read_settings();
+    int          step = DEFAULT_STEP;
+    logic [35:0] freeze = '0;
+    int          leak = 0;
+    int          full_edges;
+    int          shifts[9] = '{10, 11, 12, 13, 14, 15, 16, 17, 0};
+    int          refused[5] = '{1, 9, 18, 24, 31};
+    logic [35:0] masks[6] = '{36'h5_5555_5555, 36'hA_AAAA_AAAA, '1, 36'(rng.wide()), 36'(rng.wide()), '0};
+    reset_block(4);
+
+    // queue reads and setting packets behind the default preset
+    full_edges = model.full_queue_edges;
+    step = 3;
+    freeze = 36'(rng.wide());
+    leak = 12;
+    push(read_packet());
+    push(step_packet(step));
+    push(read_packet());
+    push(freeze_packet(freeze));
+    push(read_packet());
+    push(leakage_packet(leak));
+    push(read_packet());
+    wait_quiet();
+    expect_read(step, freeze, leak, "reads queued behind the default preset");
+    progress("reads queued behind the default preset");
+    if (model.full_queue_edges == full_edges) fail("four responses were never owed");
+
+    // one setting packet at a time, each followed by a read
+    for (int k = 0; k < 16; k++) begin
+      step = (k + 5) % 16;
+      push(step_packet(step));
+      push(read_packet());
+      wait_quiet();
+      expect_read(step, freeze, leak, "read after a step packet");
+    end
+    foreach (masks[m]) begin
+      freeze = masks[m];
+      push(freeze_packet(freeze));
+      push(read_packet());
+      wait_quiet();
+      expect_read(step, freeze, leak, "read after a freeze packet");
+    end
+    foreach (shifts[h]) begin
+      leak = shifts[h];
+      push(leakage_packet(leak));
+      push(read_packet());
+      wait_quiet();
+      expect_read(step, freeze, leak, "read after a leakage packet");
+      if (h == 3) begin
+        foreach (refused[r]) push(leakage_packet(refused[r]));
+        push(read_packet());
+        wait_quiet();
+        expect_read(step, freeze, leak, "read after refused leakage packets");
+      end
+    end
+    push(random_preset_packet());
+    push(read_packet());
+    wait_quiet();
+    expect_read(step, freeze, leak, "read after a preset");
+    progress("a read after every step shift, leakage shift and six freeze masks");
+
+    // type 5 in other beat kinds, and a read with its payload all ones
+    push(read_packet(0));
+    push(read_packet(4));
+    push(read_packet(15));
+    push(packet(TYPE_READ, '1));
+    wait_quiet();
+    expect_read(step, freeze, leak, "read with its payload all ones");
+    progress("type 5 of other beat kinds");
+
+    // reads between beats of a snapshot, before its last beat and right after it
+    stage_snapshot();
+    staged.insert(SNAPSHOT_BEATS - 1, read_packet());
+    staged.insert(SAMPLE_BEATS + 1, read_packet());
+    staged.insert(SAMPLE_BEATS, freeze_packet(36'(rng.wide())));
+    staged.insert(SAMPLE_BEATS, read_packet());
+    staged.insert(30, step_packet(rng.below(16)));
+    staged.insert(30, read_packet());
+    staged.insert(1, read_packet());
+    push_staged();
+    push(read_packet());
+    push(leakage_packet(11));
+    push_snapshot();
+    wait_quiet();
+    progress("reads between beats of a snapshot and right after its last beat");
+  endtask
+
+  // Make a setting packet of kind 0 (K), 1 (freeze mask) or 2 (S) with a value other than the one given
+  function automatic logic [127:0] setting_packet(int which, longint in_force, output longint value);
+    do begin
+      case (which)
+        0: value = rng.below(16);
+        1: value = longint'(36'(rng.wide()));
+        default: value = rng.below(9) == 0 ? 0 : 10 + rng.below(8);
+      endcase
+    end while (value == in_force);
+    case (which)
+      0: return step_packet(int'(value));
+      1: return freeze_packet(36'(value));
+      default: return leakage_packet(int'(value));
+    endcase
+  endfunction
+
+  // Offer setting packets right behind a read, at its cut-off edge and one edge later
+  task automatic test_read_cutoff();
+    longint       settings[3] = '{DEFAULT_STEP, 0, 0};
+    longint       shown[3];
+    longint       values[3];
+    int           kinds[3];
+    logic [127:0] packets[3];
+    longint       read_accepted;
+    reset_block(4);
+    wait_quiet();
+
+    // with the sequencer idle, a read accepted at edge A is on the pins after edge A + 11
+    for (int round = 0; round < 6; round++) begin
+      foreach (kinds[p]) kinds[p] = round < 3 ? round : (round + p) % 3;
+      shown = settings;
+      foreach (packets[p]) begin
+        packets[p] = setting_packet(kinds[p], shown[kinds[p]], values[p]);
+        if (p < 2) shown[kinds[p]] = values[p];
+      end
+      push(read_packet(), 10);
+      push(packets[0], 11);
+      push_idle(6);
+      push(packets[1], 12);
+      push(packets[2], 13);
+      wait_quiet();
+      read_accepted = marked[10];
+      if (read_edge - 1 != read_accepted + LATENCY)
+        fail($sformatf("read accepted at edge %0d answered after edge %0d", read_accepted, read_edge - 1));
+      if (marked[11] != read_accepted + 1 || marked[12] != read_edge - 4 || marked[13] != read_edge - 3)
+        fail($sformatf("setting packets at edges A + %0d, A + %0d and A + %0d, planned at A + 1, A + 8 and A + 9",
+                       marked[11] - read_accepted, marked[12] - read_accepted, marked[13] - read_accepted));
+      expect_read(int'(shown[0]), 36'(shown[1]), int'(shown[2]), "setting packets around the cut-off edge");
+
+      // the packet past the cut-off edge shows in the next read
+      settings = shown;
+      settings[kinds[2]] = values[2];
+      push(read_packet());
+      wait_quiet();
+      expect_read(int'(settings[0]), 36'(settings[1]), int'(settings[2]), "read after the packet past the cut-off edge");
+    end
+    progress("setting packets at A + 1, A + 8 and A + 9 of reads at A");
+
+    // With an update slot running the read waits, and the cut-off edge follows its response
+    push_snapshot();
+    shown = settings;
+    packets[0] = setting_packet(0, settings[0], values[0]);
+    packets[1] = setting_packet(2, settings[2], values[1]);
+    shown[0] = values[0];
+    push(read_packet(), 14);
+    push_idle(SLOT_CYCLES + LATENCY - 6);
+    push(packets[0], 15);
+    push(packets[1], 16);
+    wait_quiet();
+    if (marked[15] != read_edge - 4 || marked[16] != read_edge - 3)
+      fail($sformatf("setting packets %0d and %0d edges before the read's response, planned at 4 and 3",
+                     read_edge - marked[15], read_edge - marked[16]));
+    expect_read(int'(shown[0]), 36'(shown[1]), int'(shown[2]), "read delayed by an update slot");
+    $display("test %s: read accepted at edge %0d behind an update slot, on the pins after edge %0d, step packet at edge %0d shown, leakage packet at edge %0d not",
+             test_name, marked[14], read_edge - 1, marked[15], marked[16]);
+    progress("cut-off of a read delayed by an update slot");
+  endtask
+
+  // Read the settings in the first cycle after a reset ends, and reset while reads are owed
+  task automatic test_read_reset();
+    int seen_before;
+    int dropped = 0;
+    int answered = 0;
+    reset_block(4);
+    push(step_packet(13));
+    push(freeze_packet('1));
+    push(leakage_packet(14));
+    wait_quiet();
+
+    // a read held off during the reset, accepted at edge j + 4
+    offer_in_reset = 0;
+    push(read_packet(), 20);
+    reset_block(3);
+    wait_mark(20);
+    if (marked[20] != last_reset_rise + 4) fail("the read after the reset was not accepted at edge j + 4");
+    wait_quiet();
+    expect_read(DEFAULT_STEP, '0, 0, "read in the first cycle after a reset");
+    progress("defaults read in the first cycle after a reset");
+
+    // a setting packet in the first cycle after a reset, then a read
+    push(step_packet(6), 21);
+    push(read_packet());
+    reset_block(4);
+    wait_mark(21);
+    if (marked[21] != last_reset_rise + 4) fail("the step packet after the reset was not accepted at edge j + 4");
+    wait_quiet();
+    expect_read(6, '0, 0, "read after a step packet in the first cycle after a reset");
+
+    // a read offered through the reset
+    offer_in_reset = 1;
+    push(freeze_packet(36'(rng.wide())));
+    push(read_packet());
+    reset_block(2);
+    wait_quiet();
+    progress("setting packet and read offered as the reset ends");
+
+    // reset 0 to 12 cycles after a read is accepted
+    offer_in_reset = 0;
+    for (int d = 0; d < 13; d++) begin
+      push(step_packet(d));
+      push(freeze_packet(36'(rng.wide())));
+      push(leakage_packet(10 + d % 8));
+      wait_quiet();
+      seen_before = reads_seen;
+      marked.delete(22);
+      push(read_packet(), 22);
+      wait_mark(22);
+      cycles(d);
+      reset_block(1 + d % 3);
+      wait_quiet();
+      if (reads_seen == seen_before) dropped++;
+      else answered++;
+      push(read_packet());
+      wait_quiet();
+      expect_read(DEFAULT_STEP, '0, 0, "read after a reset");
+    end
+    $display("test %s: resets 0 to 12 cycles after a read: %0d reads dropped, %0d answered", test_name, dropped, answered);
+    if (dropped == 0 || answered == 0) fail("the resets did not fall both before and after the reads' answers");
+
+    // four responses owed behind the default preset when the reset comes
+    reset_block(3);
+    push(step_packet(2));
+    repeat (3) push(read_packet());
+    for (int c = 0; c < 40 && model.owed.size() < RESPONSE_LIMIT; c++) @(observed);
+    if (model.owed.size() < RESPONSE_LIMIT) fail("four responses were never owed before the reset");
+    seen_before = reads_seen;
+    reset_block(2);
+    wait_quiet();
+    if (reads_seen != seen_before) fail("a read owed across a reset was answered");
+    push(read_packet());
+    wait_quiet();
+    expect_read(DEFAULT_STEP, '0, 0, "read after a reset with four responses owed");
+    progress("resets while reads are owed");
+  endtask
+
   // Grow taps of both signs far from zero, then update them under every leakage shift
   task automatic test_leakage();
     int shifts[10] = '{10, 17, 13, 0, 11, 16, 12, 15, 14, 17};
@@ -939,11 +1217,11 @@ module lodos_tu_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     rng = new(longint'(seed));
-    model = new($test$plusargs("final_revision"));
+    model = new($test$plusargs("final_revision"), $test$plusargs("readback"));
     reset_left = 4;
     @(posedge clk);
     $display("test %s: seed %0d, clock period %0.3f ns, %0d lanes, %s revision", test_name, seed, period_ns, LANES,
-             model.final_revision ? "final" : "base");
+             model.readback_revision ? "readback" : model.final_revision ? "final" : "base");
     forever begin
       @(negedge clk);
       observe();
@@ -957,23 +1235,39 @@ module lodos_tu_tb;
   end
 
   // Test program
+  // +test= takes one test or several, separated by commas, which run in turn.
   initial begin
+    string tests[$];
+    int    start;
     @(observed);
-    case (test_name)
-      "workload": test_workload();
-      "packets": test_packets();
-      "preset_between": test_preset_between();
-      "packet_edges": test_packet_edges();
-      "reset_idle": test_reset_idle();
-      "reset_snapshot": test_reset_snapshot();
-      "reset_update": test_reset_update();
-      "reset_preset": test_reset_preset();
-      "malformed": test_malformed();
-      "backpressure": test_backpressure();
-      "extremes": test_extremes();
-      "random": test_random();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    if (model.readback_revision && !model.final_revision) fail("the readback revision needs +final_revision");
+    start = 0;
+    for (int c = 0; c <= test_name.len(); c++) begin
+      if (c == test_name.len() || test_name[c] == ",") begin
+        tests.push_back(test_name.substr(start, c - 1));
+        start = c + 1;
+      end
+    end
+    foreach (tests[t]) begin
+      case (tests[t])
+        "workload": test_workload();
+        "packets": test_packets();
+        "preset_between": test_preset_between();
+        "packet_edges": test_packet_edges();
+        "reset_idle": test_reset_idle();
+        "reset_snapshot": test_reset_snapshot();
+        "reset_update": test_reset_update();
+        "reset_preset": test_reset_preset();
+        "malformed": test_malformed();
+        "backpressure": test_backpressure();
+        "extremes": test_extremes();
+        "random": test_random();
+        "read_settings": test_read_settings();
+        "read_cutoff": test_read_cutoff();
+        "read_reset": test_read_reset();
+        default: fail($sformatf("unknown test %s", tests[t]));
+      endcase
+    end
 
     // End any test with the leakage run
     if ($test$plusargs("leakage")) test_leakage();
@@ -983,9 +1277,9 @@ module lodos_tu_tb;
       if (latency_seen < 0) fail("no update write was seen");
       $display("FIGURE latency_cycles %0d", latency_seen);
     end
-    $display("test %s: %0d cycles, %0d beats accepted, %0d resets with %0d beats discarded, %0d writes and %0d responses checked, %0d order errors, %0d faults",
+    $display("test %s: %0d cycles, %0d beats accepted, %0d resets with %0d beats discarded, %0d writes and %0d responses checked, %0d settings reads, %0d order errors, %0d faults",
              test_name, cycles_checked, beats_accepted, resets_checked, model.discarded_beats, writes_checked, responses_checked,
-             model.order_errors, errors);
+             reads_seen, model.order_errors, errors);
     if (errors == 0 && writes_checked > 0) begin
       $display("BENCH PASS");
     end else begin
