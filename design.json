@@ -47,10 +47,10 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=packets",
+      "+test=packets,read_settings",
       "+test=preset_between",
-      "+test=packet_edges",
-      "+test=reset_idle",
+      "+test=packet_edges,read_cutoff",
+      "+test=reset_idle,read_reset",
       "+test=reset_snapshot",
       "+test=reset_update",
       "+test=reset_preset",

@@ -47,10 +47,10 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +final_revision",
-      "+test=packets +final_revision",
+      "+test=packets,read_settings +final_revision",
       "+test=preset_between +final_revision",
-      "+test=packet_edges +final_revision",
-      "+test=reset_idle +final_revision",
+      "+test=packet_edges,read_cutoff +final_revision",
+      "+test=reset_idle,read_reset +final_revision",
       "+test=reset_snapshot +final_revision",
       "+test=reset_update +final_revision",
       "+test=reset_preset +final_revision",

@@ -47,10 +47,10 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +final_revision +readback",
-      "+test=packets +final_revision +readback",
+      "+test=packets,read_settings +final_revision +readback",
       "+test=preset_between +final_revision +readback",
-      "+test=packet_edges +final_revision +readback",
-      "+test=reset_idle +final_revision +readback",
+      "+test=packet_edges,read_cutoff +final_revision +readback",
+      "+test=reset_idle,read_reset +final_revision +readback",
       "+test=reset_snapshot +final_revision +readback",
       "+test=reset_update +final_revision +readback",
       "+test=reset_preset +final_revision +readback",
