@@ -140,7 +140,7 @@ check-scan-inputs:
 check-targets:
 	@$(TARGETS)
 
-# Latency of the base and final revisions
+# Latency of the base, final and readback revisions
 # The grade has the final revision's RTL and bench, so the final revision's figures are its own.
 check-latency:
 	@$(LATENCY) --out $(CHECKS_BUILD)/latency/run

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Latency of both revisions"""
+"""Latency of every revision"""
 
 import argparse
 import json
@@ -106,7 +106,7 @@ def bench_runs(args, name, design, rtl, extra, out):
         # A run counts only when it passed and its model was of this revision
         found = [int(value) for value in re.findall(r"^FIGURE latency_cycles (\d+)\s*$", text, re.MULTILINE)]
         passed = re.search(r"^BENCH PASS\s*$", text, re.MULTILINE) is not None and result.returncode == 0
-        modelled = re.findall(r"^test \S+: .* (base|final) revision\s*$", text, re.MULTILINE)
+        modelled = re.findall(r"^test \S+: .* (base|final|readback) revision\s*$", text, re.MULTILINE)
         problems = []
         if not passed:
             problems.append("bench FAIL (exit %d)" % result.returncode)
@@ -124,7 +124,7 @@ def bench_runs(args, name, design, rtl, extra, out):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Measure the testbench's latency on the base and final revisions.")
+    parser = argparse.ArgumentParser(description="Measure the testbench's latency on the base, final and readback revisions.")
     parser.add_argument("--rtl", nargs="+", required=True, help="RTL files of the base revision, in order")
     parser.add_argument("--views", nargs="*", default=[], help="models of the clock gate cell and the memory")
     parser.add_argument("--bench", nargs="+", required=True, help="testbench files")
@@ -133,8 +133,12 @@ def main():
                         help="design description whose bench runs the base revision takes")
     parser.add_argument("--final-design", default=os.path.join(ROOT, "eco", "leak", "lodos_tu.json"),
                         help="design description whose bench runs the final revision takes")
+    parser.add_argument("--readback-design", default=os.path.join(ROOT, "eco", "readback", "lodos_tu.json"),
+                        help="design description whose bench runs the readback revision takes")
     parser.add_argument("--apply", default=os.path.join(ROOT, "eco", "leak", "apply.py"),
                         help="script that makes the final revision's copy")
+    parser.add_argument("--readback-patch", default=os.path.join(ROOT, "eco", "readback", "readback.patch"),
+                        help="patch that makes the readback revision from the final revision")
     parser.add_argument("--sim", required=True, help="simulator command, with {files} and {top}")
     parser.add_argument("--out", required=True, help="work folder")
     parser.add_argument("--timeout", type=int, default=600)
@@ -143,7 +147,8 @@ def main():
 
     out = os.path.abspath(args.out)
     os.makedirs(out, exist_ok=True)
-    for path in args.rtl + args.views + args.bench + [args.apply, args.base_design, args.final_design]:
+    for path in args.rtl + args.views + args.bench + [args.apply, args.base_design, args.final_design,
+                                                       args.readback_design, args.readback_patch]:
         if not os.path.isfile(path):
             stop("missing %s" % path)
 
@@ -157,16 +162,26 @@ def main():
     for path in final_rtl:
         if not os.path.isfile(path):
             stop("the patched copy has no %s" % os.path.basename(path))
+
+    # Make the readback revision's copy from the final revision's, before any damage
+    readback_dir = os.path.join(out, "readback_rtl")
+    result = subprocess.run([sys.executable, args.apply, "--rtl", final_dir, "--patch", args.readback_patch,
+                             "--out", readback_dir], capture_output=True, text=True)
+    if result.returncode != 0:
+        stop("the readback patch did not apply:\n%s" % (result.stdout + result.stderr).strip())
+    log("readback revision copied and patched in %s" % readback_dir)
+    readback_rtl = [os.path.join(readback_dir, os.path.basename(path)) for path in args.rtl]
     extra = [delay_copy(final_dir)] if args.damage else []
 
     # Run every bench run on each revision
     results = {}
     for name, design, rtl, added in (("base", args.base_design, args.rtl, []),
-                                     ("final", args.final_design, final_rtl, extra)):
+                                     ("final", args.final_design, final_rtl, extra),
+                                     ("readback", args.readback_design, readback_rtl, [])):
         log("%s revision: bench runs of %s" % (name, os.path.relpath(design, ROOT)))
         results[name] = bench_runs(args, name, design, rtl, added, out)
 
-    # Every figure of both revisions must be the same 11 cycles
+    # Every figure of every revision must be the same 11 cycles
     misses = 0
     for name, (figures, failed) in results.items():
         values = sorted(set(figures))
@@ -178,12 +193,12 @@ def main():
             misses += 1
         else:
             log("ok   %s: %d latency figures, all %d cycles" % (name, len(figures), LATENCY_CYCLES))
-    every = set(results["base"][0]) | set(results["final"][0])
+    every = set().union(*(set(figures) for figures, _ in results.values()))
     if every == {LATENCY_CYCLES} and all(figures for figures, _ in results.values()):
-        log("ok   both revisions %d cycles, spread 0" % LATENCY_CYCLES)
+        log("ok   every revision %d cycles, spread 0" % LATENCY_CYCLES)
     else:
-        log("FAIL the revisions' figures are base %s and final %s" %
-            (sorted(set(results["base"][0])) or "none", sorted(set(results["final"][0])) or "none"))
+        log("FAIL the revisions' figures are %s" % ", ".join(
+            "%s %s" % (name, sorted(set(figures)) or "none") for name, (figures, _) in results.items()))
         misses += 1
     if misses:
         log("verdict FAIL")
