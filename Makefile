@@ -247,14 +247,16 @@ handoff-views: $(call handoff_views,lodos_slice,$(SLICE_VIEWS)) $(call handoff_v
 
 # Hand-off of both revisions and of the 1.1 GHz grade, the final revision and the grade only once their
 # frames match the base's
-handoff: layout leak-layout grade-layout
+handoff: layout leak-layout grade-layout readback-layout
 	$(MAKE) --no-print-directory handoff-views HANDOFF_DIR=$(BUILD)/handoff/base
 	$(LEAK_MAKE) handoff-views HANDOFF_DIR=$(BUILD)/handoff/leak
 	$(GRADE_MAKE) handoff-views HANDOFF_DIR=$(BUILD)/handoff/grade_1100
+	$(MAKE) --no-print-directory handoff-readback handoff-readback_1100
 	$(MAKE) --no-print-directory check-views
 
 # Views of two builds against each other: the LEF's size, pins and obstructions, and each Liberty view's
-# pins and clock insertion delay. The final revision is held to the base, the grade to the final revision.
+# pins and clock insertion delay. The final revision is held to the base, the grade to the final revision, and
+# each readback top to the top it was made from.
 COMPARE_VIEWS = $(PYTHON) tests/checks/compare_views.py --first $(BUILD)/handoff/$(2)/$(1) \
   --second $(BUILD)/handoff/$(3)/$(1) --level $(1)
 .PHONY: check-views check-views-damaged
@@ -263,6 +265,8 @@ check-views:
 	$(call COMPARE_VIEWS,lodos_slice,base,leak)
 	$(call COMPARE_VIEWS,lodos_tu,leak,grade_1100)
 	$(call COMPARE_VIEWS,lodos_slice,leak,grade_1100)
+	$(call COMPARE_VIEWS,lodos_tu,leak,readback)
+	$(call COMPARE_VIEWS,lodos_tu,grade_1100,readback_1100)
 
 # Show that the comparison fails on a final revision's LEF with one pin taken out
 check-views-damaged:
@@ -286,8 +290,8 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_THREADS ?= 5
 SIGNOFF_FAILED := $(BUILD)/signoff_failed.txt
 SIGNOFF_CHAIN_base := lodos_slice lodos_tu
-SIGNOFF_CHAIN_leak := lodos_slice_leak lodos_tu_leak
-SIGNOFF_CHAIN_grade := lodos_slice_1100 lodos_tu_1100
+SIGNOFF_CHAIN_leak := lodos_slice_leak lodos_tu_leak lodos_tu_readback
+SIGNOFF_CHAIN_grade := lodos_slice_1100 lodos_tu_1100 lodos_tu_1100_readback
 
 .PHONY: signoff signoff-chain-base signoff-chain-leak signoff-chain-grade
 signoff-chain-base signoff-chain-leak signoff-chain-grade: signoff-chain-%:
@@ -298,7 +302,7 @@ signoff-chain-base signoff-chain-leak signoff-chain-grade: signoff-chain-%:
 	  echo "signoff: $$config ended $$(date -u +%H:%M:%S): $$(tail -n 1 $(BUILD)/signoff_$$config.log)"; \
 	done
 
-signoff: layout leak-layout grade-layout
+signoff: layout leak-layout grade-layout readback-layout
 	@rm -f $(SIGNOFF_FAILED)
 	@$(MAKE) --no-print-directory -j 3 signoff-chain-base signoff-chain-leak signoff-chain-grade
 	@echo "signoff: project checks"

@@ -125,3 +125,40 @@ eco-fit-damaged: $(READBACK_BUILD)/lodos_tu/patch.json
 # Small cases of the patch search: a patch found, a moved output, a missing register and a damaged patch
 eco-patch-cases:
 	$(PYTHON) flow/eco_patch.py --self-test --mapper $(ECO_MAP)
+
+# Hand-off views of each readback top, made as the final revision's are, and its slices' views, which are those
+# of its grade
+define readback_handoff
+$(1)/lodos_tu/lodos_tu.lef $(foreach corner,slow typical fast,$(1)/lodos_tu/lodos_tu_$(corner).lib) &: $(1)/lodos_tu/final.odb
+	@mkdir -p $(1)/lodos_tu/abstract
+	@for corner in slow typical fast; do \
+	  echo "handoff: $(1)/lodos_tu view at the $$$$corner corner"; \
+	  $$($(1)_ECO_RUN) CORNERS=$$$$corner $(PNR) flow/abstract.tcl > $(1)/lodos_tu/abstract/$$$$corner.log 2>&1 \
+	    || { tail -n 30 $(1)/lodos_tu/abstract/$$$$corner.log; exit 1; }; \
+	done
+	@cp $(1)/lodos_tu/abstract/lodos_tu.lef $(1)/lodos_tu/abstract/lodos_tu_*.lib $(1)/lodos_tu/
+
+$(1)/lodos_tu/handoff/lodos_tu_%.sdc: $(1)/lodos_tu/final.odb
+	@mkdir -p $$(@D)
+	@echo "handoff: $(1)/lodos_tu $$* constraints"
+	@printf '%s\n' 'source flow/setup.tcl' 'set ::clock_tree_built 1' 'read_db $$$$run_dir/final.odb' \
+	  'read_sdc $(dir $(3))lodos_tu_$$*.sdc' 'read_spef $$$$run_dir/final.spef' 'write_sdc -no_timestamp $$@' \
+	  | $$($(1)_ECO_RUN) CORNERS="slow fast" $(PNR) -exit /dev/stdin > $$(@D)/lodos_tu_$$*.log 2>&1 \
+	  || { tail -n 20 $$(@D)/lodos_tu_$$*.log; exit 1; }
+
+.PHONY: handoff-$(notdir $(1))
+handoff-$(notdir $(1)): $(1)/lodos_tu/final.gds $(1)/lodos_tu/lodos_tu.lef $(foreach mode,func shift,$(1)/lodos_tu/handoff/lodos_tu_$(mode).sdc)
+	@rm -rf $(BUILD)/handoff/$(notdir $(1)) && mkdir -p $(BUILD)/handoff/$(notdir $(1))/lodos_tu
+	@cp $(1)/lodos_tu/final.gds $(BUILD)/handoff/$(notdir $(1))/lodos_tu/lodos_tu.gds
+	@cp $(1)/lodos_tu/final.v $(BUILD)/handoff/$(notdir $(1))/lodos_tu/lodos_tu.v
+	@cp $(1)/lodos_tu/final.spef $(BUILD)/handoff/$(notdir $(1))/lodos_tu/lodos_tu.spef
+	@cp $(1)/lodos_tu/lodos_tu.lef $(1)/lodos_tu/lodos_tu_*.lib $(1)/lodos_tu/handoff/lodos_tu_*.sdc \
+	  $(BUILD)/handoff/$(notdir $(1))/lodos_tu/
+	@cp -r $(BUILD)/handoff/$(4)/lodos_slice $(BUILD)/handoff/$(notdir $(1))/lodos_slice
+	@for level in lodos_tu lodos_slice; do \
+	  echo "handoff: $(BUILD)/handoff/$(notdir $(1))/$$$$level: $$$$(ls $(BUILD)/handoff/$(notdir $(1))/$$$$level | tr '\n' ' ')"; \
+	done
+endef
+
+$(eval $(call readback_handoff,$(READBACK_BUILD),$(LEAK_BUILD),constraints/lodos_tu_func.sdc,leak))
+$(eval $(call readback_handoff,$(READBACK_1100_BUILD),$(GRADE_BUILD),constraints/grade_1100/lodos_tu_func.sdc,grade_1100))
