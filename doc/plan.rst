@@ -754,7 +754,22 @@ XOR, full and half adders included  4        3,397
 A top group of ten cells holds one of each of the nine functions and a flop,
 so the census leaves the top's mix at one of each. The east strip builds the
 east link's formats, so its groups take seven more ``AO21x1`` each, eight in
-all.
+all. The west strip holds the settings and the ingress state that a patch
+carries across the die, and its ``SDFHx1`` registers can't drive such a
+crossing within the slew limit (80 um at most at SS), so its groups stand
+every 12 um as the east strip's do, and each takes three more ``INVx3`` and
+one more ``BUFx4``, four strong inverters and two strong buffers in all.
+
+The top's spare plan is its second. The first had west groups 25 um apart
+with one strong inverter and one strong buffer each (708 spares, 5.4%). The
+readback patch mapped onto it and routed, but its 45 settings nets, each
+about 190 um from the west strip to the east strip, came out with up to
+0.76 ns of slew at SS against the limit of 0.32 ns, and only 6 strong
+drivers stood within 35 um of the settings registers against the 45 that
+the nets need. The second plan is a new base-layer layout of both tops and
+counts as the second attempt. It costs the top no routing, because its rows
+are about 17% full, but it holds 7.0% of the top's cells, above the 5% that
+was planned.
 
 .. list-table::
    :header-rows: 1
@@ -764,33 +779,37 @@ all.
      - Top
      - Slice
    * - share of placed cells
-     - about 5% of the 13,111 of release 1.1
+     - 7.0% of the 13,111 of release 1.1 (about 5% planned)
      - about 2% of the 26,025 of release 1.1
    * - groups
-     - 54, with 12 along the west strip and 6 in each of the three channels
-       at most 25 um apart, and 24 along the east strip 11.95 um apart
+     - 66, with 24 along the west strip and 24 along the east strip, each
+       11.95 um apart, and 6 in each of the three channels at most 25 um
+       apart
      - 14, on a grid of 18.3 um by 20 um over the logic, none inside a
        memory's halo
    * - a group
-     - one of each function and one ``SDFHx1``, and seven more ``AO21x1``
-       in the east strip
+     - one of each function and one ``SDFHx1``, seven more ``AO21x1`` in
+       the east strip, and three more ``INVx3`` and one more ``BUFx4`` in
+       the west strip
      - 5 ``INVx1``, 5 ``INVx3``, 4 ``BUFx2``, 4 ``BUFx4``, 2 ``NAND2x1``,
        2 ``NOR2x1``, 5 ``AO21x1``, 4 ``OA21x2``, 5 ``XOR2x2`` and one
        ``SDFHx1``
    * - spares
-     - 708 (222 ``AO21x1``, 54 of each other gate and 54 flops), 5.4%
+     - 924 (234 ``AO21x1``, 138 ``INVx3``, 90 ``BUFx4``, 66 of each other
+       gate and 66 flops), 7.0%
      - 518, 2.0%
    * - tie cells
-     - 78
+     - 90
      - 42
    * - scan chains, base revision
      - 491, 492, 492, 492
      - 1,081, 1,082, 1,082, 1,082
    * - scan chains with spares
-     - 507, 508, 508, 508
+     - 510, 511, 511, 511
      - 1,131, 1,132, 1,131, 1,132
 
-The chains with spares are the same in the final revision and the grade.
+The chains with spares are the same in the final revision, the grade and
+their readback tops.
 
 ECO flow
 ~~~~~~~~
@@ -810,11 +829,18 @@ edit, and it serves any later patch too. You build both readback tops with
    nets that the layout already has.
 3. The patch is mapped onto the spare functions alone, by synthesis
    restricted to the spare masters. Each patch cell, from the rectified pins
-   back toward the inputs, gets the free spare of its function that adds the
-   least wire to its drivers and loads placed so far. Nets of more than 12
-   loads are split among spare buffers, and the spares are reconnected. No
-   cell is added, removed, moved or resized, and the stage stops if any
-   cell's master or place differs from the layout with spares.
+   back toward the inputs and the hardest to place first, gets the free
+   spare of its function that adds the least wire to its drivers and loads
+   placed so far. An inverter or buffer on a long path (a layout driver more
+   than 60 um from its loads) becomes the path's repeater instead, the spare
+   that keeps both stages within reach of their drives (a register drives
+   80 um within the slew limit at SS, an x1 inverter 160 um, a stronger one
+   210 um). Where none does, it stands by its loads and a buffer beside the
+   driver repeats its input, as any other long input gets. Nets of more
+   than 8 loads are split among strong spare buffers, and the spares are
+   reconnected. No cell is added, removed, moved or resized, and the stage
+   stops if any cell's master or place differs from the layout with
+   spares.
 4. Only the changed nets are routed, by an incremental global route of the
    nets whose pins changed and then a detailed route. Fillers are left as
    they are.
@@ -828,8 +854,10 @@ The stage fails when no free spare of a function lies within its reach of
 120 um of added wire. The settings' nets have most of a cycle to spare even
 at 909 ps, so that reach costs them no timing.
 
-The readback patch has 100 cells and takes 4 spare buffers on the readback
-select, which has 45 loads.
+The readback patch has 100 cells. It takes 6 spare buffers on the readback
+select, which has 45 loads, and 4 buffers in the 1.0 GHz top (10 in the
+grade's top) beside the drivers of long settings nets whose inverter could
+not repeat them.
 
 =============  =====  =========================================================
 Spares         Count  Use
@@ -837,10 +865,13 @@ Spares         Count  Use
 ``AO21x1``     45     one a readback bit, in front of its capture register's
                       reset gate
 inverters      44     mainly the settings bits, 41 of which exist in the
-                      layout only as the settings registers' inverted outputs
+                      layout only as the settings registers' inverted
+                      outputs, most of them ``INVx3`` repeaters in the west
+                      strip
 ``NAND2x1``    7      the decode of type 5 and the change of status
 ``NOR2x1``     4      the decode of type 5 and the change of status
-buffers        4      the readback select
+buffers        10     the readback select (6) and long settings nets (4, or
+                      10 in the grade's top)
 =============  =====  =========================================================
 
 The AND-OR gate stands in series on the tap crossing of each readback bit.
