@@ -162,3 +162,15 @@ endef
 
 $(eval $(call readback_handoff,$(READBACK_BUILD),$(LEAK_BUILD),constraints/lodos_tu_func.sdc,leak))
 $(eval $(call readback_handoff,$(READBACK_1100_BUILD),$(GRADE_BUILD),constraints/grade_1100/lodos_tu_func.sdc,grade_1100))
+
+# Nets that each ECO changed and the wire it added, and a run with the layouts swapped, whose missing nets must
+# stop it
+.PHONY: eco-wires eco-wires-damaged
+eco-wires:
+	$(PYTHON) flow/eco_wires.py --before $(LEAK_BUILD)/lodos_tu/final.def --after $(READBACK_BUILD)/lodos_tu/final.def
+	$(PYTHON) flow/eco_wires.py --before $(GRADE_BUILD)/lodos_tu/final.def --after $(READBACK_1100_BUILD)/lodos_tu/final.def
+
+eco-wires-damaged:
+	@if $(PYTHON) flow/eco_wires.py --before $(READBACK_BUILD)/lodos_tu/final.def --after $(LEAK_BUILD)/lodos_tu/final.def; then \
+	  echo "eco-wires-damaged: a layout that lost nets passed"; exit 1; \
+	else echo "eco-wires-damaged: a layout that lost nets failed, as it must"; fi
