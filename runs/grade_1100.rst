@@ -366,11 +366,15 @@ Figure                             lodos_slice_1100  lodos_tu_1100
 setup at SS, mode func             +35.9 ps          +61.0 ps
 hold at FF                         +10.3 ps          +16.2 ps
 power on the workload at 909 ps    52.9 mW           241.5 mW
-of which the memories              36.4 mW           235.7 mW
+of which macros                    36.4 mW           235.7 mW
 static IR drop, worse rail         0.47%             2.23%
 placed cells                       24,968            12,672
 port registers from the mean       26.1 ps           14.8 ps
 =================================  ================  ================
+
+The row "of which macros" counts the slice's six memories in the slice, and
+in the top its four memories and its four slices, whose power the top takes
+as macros.
 
 The top's power counts its four slices and 28 memories, each memory at
 6.1 mW, over the 2.2 mW floor. The flat timing of the top with its slices'
