@@ -174,3 +174,19 @@ eco-wires-damaged:
 	@if $(PYTHON) flow/eco_wires.py --before $(READBACK_BUILD)/lodos_tu/final.def --after $(LEAK_BUILD)/lodos_tu/final.def; then \
 	  echo "eco-wires-damaged: a layout that lost nets passed"; exit 1; \
 	else echo "eco-wires-damaged: a layout that lost nets failed, as it must"; fi
+
+# Cell census and worst sign-off paths of both readback tops
+.PHONY: readback-census readback-paths
+readback-census:
+	@for build in $(READBACK_BUILD) $(READBACK_1100_BUILD); do \
+	  $(PYTHON) flow/cell_census.py --lef $(LAYOUT_LEFS) $$build/lodos_slice/lodos_slice.lef --netlist $(LEAK_BUILD)/lodos_tu/synth.v \
+	    --def $$build/lodos_tu/final.def --report $$build/lodos_tu/final.rpt --name "lodos_tu, $$build" || exit 1; \
+	done
+
+readback-paths:
+	@for config in readback 1100_readback; do \
+	  build=$(BUILD)/$$(echo $$config | sed 's/1100_readback/readback_1100/'); \
+	  $(PYTHON) flow/worst_paths.py --name "lodos_tu_$$config, sign-off $(SIGNOFF_DIR)/lodos_tu_$$config/timing" \
+	    --layout $$build/lodos_tu/final.def $(SIGNOFF_DIR)/lodos_tu_$$config/timing/*/SS/setup.rpt \
+	    $(SIGNOFF_DIR)/lodos_tu_$$config/timing/*/FF/hold.rpt || exit 1; \
+	done
