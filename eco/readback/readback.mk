@@ -190,3 +190,24 @@ readback-paths:
 	    --layout $$build/lodos_tu/final.def $(SIGNOFF_DIR)/lodos_tu_$$config/timing/*/SS/setup.rpt \
 	    $(SIGNOFF_DIR)/lodos_tu_$$config/timing/*/FF/hold.rpt || exit 1; \
 	done
+
+# Layers on which each readback top's GDS differs from the top it was made from: metal and vias only
+.PHONY: check-masks check-masks-damaged
+MASK_DIFF = $(PYTHON) flow/mask_diff.py --metal-only
+
+check-masks:
+	@echo "check-masks: the readback tops against the tops they were made from, in parallel"
+	@$(MASK_DIFF) --first $(LEAK_BUILD)/lodos_tu/final.gds --second $(READBACK_BUILD)/lodos_tu/final.gds --top lodos_tu \
+	  > $(READBACK_BUILD)/masks.log 2>&1 & first=$$!; \
+	$(MASK_DIFF) --first $(GRADE_BUILD)/lodos_tu/final.gds --second $(READBACK_1100_BUILD)/lodos_tu/final.gds \
+	  --top lodos_tu > $(READBACK_1100_BUILD)/masks.log 2>&1; second=$$?; wait $$first; status=$$?; \
+	cat $(READBACK_BUILD)/masks.log $(READBACK_1100_BUILD)/masks.log; test $$status -eq 0 -a $$second -eq 0
+
+# Show that the comparison fails on a change of cells: the base slice against the final revision's, with spares
+check-masks-damaged:
+	@if $(MASK_DIFF) --first $(BUILD)/lodos_slice/final.gds --second $(LEAK_BUILD)/lodos_slice/final.gds --top lodos_slice \
+	    > $(READBACK_BUILD)/masks_damaged.log 2>&1; then \
+	  tail -n 3 $(READBACK_BUILD)/masks_damaged.log; echo "check-masks-damaged: a change of cells passed"; exit 1; \
+	fi
+	@grep -E "not a metal|FAILED" $(READBACK_BUILD)/masks_damaged.log | tail -n 4
+	@echo "check-masks-damaged: a change of cells failed, as it must"

@@ -145,8 +145,8 @@ check-targets:
 check-latency:
 	@$(LATENCY) --out $(CHECKS_BUILD)/latency/run
 
-# Run every check
-CHECK_STEPS := check-scan check-reset check-flat check-clocks check-scan-inputs check-targets check-latency
+# Run every check, the readback tops' mask comparison among them
+CHECK_STEPS := check-scan check-reset check-flat check-clocks check-scan-inputs check-targets check-latency check-masks
 
 checks:
 	$(call each_step,$@,$(CHECK_STEPS))
