@@ -461,6 +461,65 @@ parasitics, repeat your IR analysis with the grade's currents against the
 smaller margin above, regenerate the scan patterns and repeat DRC and LVS
 on the merged GDS.
 
+Spare cells and the settings readback (release 1.2)
+----------------------------------------------------
+
+From release 1.2 the final revision and the grade carry spare cells in both
+levels (*Lodos-TU specification*, Settings readback). They are part of the
+base layers, so a later functional change can be made in the metal layers
+alone. The base revision stays as released in 1.0, without spares. The
+spares leave the outline, pins, LEF, bumps, port budgets and latency as they
+were, and they change the cell counts, the scan chains and, slightly, the
+power. Figures in this section come from run R5 (*Runs*).
+
+The readback revision answers a packet of type 5 with its settings (*Lodos-TU
+interface*, Settings). Its response is a normal response with status 0 and
+type 5, and it carries K in ``e_data`` bits 23 to 20, the freeze mask in bits
+59 to 24 (bit 24 + 6o + i for filter (o, i)) and S in bits 64 to 60. It
+shows every setting packet accepted at the west pins up to edge E - 3, where
+``e_valid`` carries the response after edge E. The final revision and the
+grade answer type 5 with status 1.
+
+The readback is delivered as two tops, ``lodos_tu_readback`` at 1.0 GHz and
+``lodos_tu_1100_readback`` at 1.1 GHz. Each is made from the routed top of
+its grade with spares by rewiring spare cells, and uses the slices of that
+grade unchanged. ``make handoff`` writes their views to
+``build/handoff/readback`` and ``build/handoff/readback_1100``, and
+``make check-views`` holds each to the top it was made from. In run H3 both
+had the same LEF size, the same 569 pins on M4, M5 and M9 and the same
+obstructions as their start, and every Liberty view the same 573 pins.
+
+For the chip, the change from the final revision (or the grade) to its
+readback top touches the metal masks only. ``make check-masks`` compares
+the GDS layer by layer: the readback tops differ from their start on M2 to
+M7 and on V1 to V6, and on no other layer. The cells, their places and the
+fill are the same, which the sign-off's ``[frozen]`` check with
+``base_layers`` confirmed in R5. To move a chip to the readback top, replace
+``lodos_tu``'s GDS, netlist, SPEF, Liberty views and constraints by the
+readback top's, keep the slice's files of the same grade, time the chip
+again and repeat DRC and LVS on the merged GDS. The scan patterns need not
+change, because the chains are the same.
+
+Scan chains with spares, in the final revision, the grade and both readback
+tops (from the chain lists of R5):
+
+==========================================  ==========================
+Chain (s = 0 to 3 is the slice)             Release 1.2, with spares
+==========================================  ==========================
+``scan_in[4s]`` to ``scan_out[4s]``         1,131, inverts
+``scan_in[4s+1]`` to ``scan_out[4s+1]``     1,132
+``scan_in[4s+2]`` to ``scan_out[4s+2]``     1,131, inverts
+``scan_in[4s+3]`` to ``scan_out[4s+3]``     1,132
+``scan_in[16]`` to ``scan_out[16]``         510
+``scan_in[17]`` to ``scan_out[17]``         511, inverts
+``scan_in[18]`` to ``scan_out[18]``         511, inverts
+``scan_in[19]`` to ``scan_out[19]``         511, inverts
+==========================================  ==========================
+
+A load then takes 1,132 shift cycles, 11.3 us at 100 MHz.
+
+@READBACK_FIGURES@
+
 What was not checked, and estimates
 -----------------------------------
 
