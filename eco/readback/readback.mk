@@ -214,3 +214,18 @@ check-masks-damaged:
 	fi
 	@grep -E "not a metal|FAILED" $(READBACK_BUILD)/masks_damaged.log | tail -n 4
 	@echo "check-masks-damaged: a change of cells failed, as it must"
+
+# Worst setup path of the settings into the capture registers in each readback top, on the sign-off's parasitics
+# at SS
+.PHONY: readback-settings-paths
+readback-settings-paths:
+	@for config in readback 1100_readback; do \
+	  build=$(BUILD)/$$(echo $$config | sed 's/1100_readback/readback_1100/'); \
+	  sdc=$$(if [ $$config = readback ]; then echo constraints; else echo constraints/grade_1100; fi)/lodos_tu_func.sdc; \
+	  LEVEL=lodos_tu RUN_DIR=$$build/lodos_tu PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) SDC=$$sdc PNR_HOOKS=$(PNR_HOOKS) \
+	    CORNERS=slow PATH_SIDE=max PATH_DATABASE=$$build/lodos_tu/final.odb \
+	    PATH_SPEF=$(SIGNOFF_DIR)/lodos_tu_$$config/parasitics/SS.spef PATH_FROM='u_config.*/CLK' \
+	    PATH_TO='u_east_merge.capture_data*/D' $(PNR) -exit flow/path_between.tcl > $$build/settings_paths.log 2>&1 \
+	    || { tail -n 5 $$build/settings_paths.log; exit 1; }; \
+	  echo "lodos_tu_$$config: $$(grep '^path:' $$build/settings_paths.log)"; \
+	done

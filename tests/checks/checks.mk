@@ -203,3 +203,16 @@ check-latency-damaged:
 
 checks-damaged:
 	$(call each_step,$@,$(addsuffix -damaged,$(CHECK_STEPS)))
+
+# Show that the readback taps' listing fails when the top's share is cut to 100 ps, below what the tap paths take
+.PHONY: check-taps-damaged
+check-taps-damaged:
+	@mkdir -p $(CHECKS_BUILD)/damaged
+	@if $(call flat,readback) --check slack --modes func --taps '$(READBACK_TAPS)' --tap-share-ps 100 \
+	    --out $(CHECKS_BUILD)/damaged/taps > $(CHECKS_BUILD)/damaged/taps.log 2>&1; then \
+	  echo "check-taps-damaged: a 100 ps share passed"; exit 1; \
+	fi
+	@grep -q "FAIL func  slow setup u_slice0/tap_data" $(CHECKS_BUILD)/damaged/taps.log || { tail -n 5 \
+	  $(CHECKS_BUILD)/damaged/taps.log; echo "check-taps-damaged: the run failed for another reason"; exit 1; }
+	@grep -c "FAIL func  slow setup u_slice0/tap_data" $(CHECKS_BUILD)/damaged/taps.log | sed 's/^/check-taps-damaged: tap pins over the share: /'
+	@echo "check-taps-damaged: a 100 ps share failed, as it must"

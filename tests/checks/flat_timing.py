@@ -228,7 +228,7 @@ def check_slack(args, pnr, chosen, tree, out):
                 continue
             within = float(worst) >= 0 and (name != "setup" or float(top_part) <= args.tap_share_ps)
             failures += not within
-            log("%s %-5s %-4s %-5s %s %8.1f ps, %6.1f ps from the pin to %s" %
+            log("%s %-5s %-4s %-5s %s %8.1f ps, %6.1f ps from the slice's output to %s" %
                 ("ok  " if within else "FAIL", mode, corner, name, pin, float(worst), float(top_part), end))
     log("paths in %s/<mode>_<corner>_<check>.rpt" % out)
     return failures

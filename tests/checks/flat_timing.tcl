@@ -151,7 +151,7 @@ if {$check eq "slack"} {
                   [get_full_name [get_property $path endpoint]]]
         }
       }
-      # Each tap pin that the readback passes, with the delay from the pin to the register that takes it
+      # Each tap pin that the readback passes, with the delay from the slice's output to the register that takes it
       foreach pin [expr {$::env(FLAT_TAPS) ne "" ? [get_pins $::env(FLAT_TAPS)] : {}}] {
         set tap [find_timing_paths -through $pin -path_delay $side -scenes $corner -group_path_count 1]
         if {![llength $tap]} {
@@ -160,9 +160,19 @@ if {$check eq "slack"} {
         }
         set path [lindex $tap 0]
         set end [get_property $path endpoint]
-        set late [expr {$side eq "max" ? "max" : "min"}]
-        set top_part [expr {[get_property $path arrival] - [lindex [lsort -real [list \
-          [get_property $pin arrival_${late}_rise] [get_property $pin arrival_${late}_fall]]] [expr {$side eq "max" ? 1 : 0}]]}]
+        set at_pin {}
+        # The slice's pin is no point of a flat path, so the top's part starts at the last point inside the slice
+        set slice [lindex [split [get_full_name $pin] /] 0]
+        foreach point [get_property $path points] {
+          if {[string match $slice/* [get_full_name [get_property $point pin]]]} {
+            set at_pin [get_property $point arrival]
+          }
+        }
+        if {$at_pin eq {}} {
+          puts "flat: tap $mode $corner $name [get_full_name $pin] none"
+          continue
+        }
+        set top_part [expr {[get_property $path arrival] - $at_pin}]
         puts [format "flat: tap %s %s %s %s worst_ps %.1f top_ps %.1f to %s" $mode $corner $name [get_full_name $pin] \
                 [get_property $path slack] $top_part [get_full_name $end]]
       }

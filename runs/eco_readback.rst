@@ -1,0 +1,265 @@
+Spare cells and the settings readback ECO
+=========================================
+
+Release 1.2 adds spare cells to both levels of the final revision and of the
+1.1 GHz grade, and builds the settings readback as a metal-only ECO on them
+(*Lodos-TU specification*, Settings readback). The layouts with spares are the
+new base layers, re-closed on the same outlines and pins. The ECO stage then
+rewires spares in each grade's routed top, and the two readback tops are
+signed off whole. The base revision was not touched: its layouts came out
+byte for byte those of release 1.0.
+
+The runs were made at 8 threads on the layout stages and 5 on each sign-off
+configuration. Figures from the record run R5 are marked; the others come
+from the runs of this record, on the same layouts where R5 repeated them.
+
+Runs
+----
+
+=====  ===============================================  ======================================================
+Run    What                                             Outcome
+=====  ===============================================  ======================================================
+SP1    first spare plan, four layouts re-closed         slices and tops SIGNOFF PASS but for the record check,
+                                                        whose figures predate the spares
+E1     readback ECO on SP1, both tops                   patch mapped and routed with no fault; electrical
+                                                        check failed on slew (110 pins at SS in the 1.0 GHz
+                                                        top, 99 in the grade's)
+E1b    ECO stage with repeaters on SP1                  stopped: no free inverter within 60 um of a settings
+                                                        register for the 41st of 41 inverted bits
+SP2    second spare plan of the top, tops re-closed     both tops signed off but for the record check
+E2     readback ECO on SP2, repeaters beside drivers    8 pins over the slew limit at SS in the 1.0 GHz top
+                                                        (worst 0.498 ns), 1 in the grade's (0.327 ns)
+E3     drives calibrated, hardest cells first,          electrical and slack passed in both tops; full
+       buffer beside the driver where no repeater fits  sign-off passed but for the record check
+R5     ``make signoff SIGNOFF_FLAGS=--record``          see *Runs*
+=====  ===============================================  ======================================================
+
+Spare plan
+----------
+
+The stage ``7_spares`` adds the spares after global placement and before
+the scan stitch. Its report (``build/<build>/<level>/spares.rpt``) lists
+every group with its place and cells. The slice's plan stayed as first made;
+the top's is its second (SP2), for the reason below.
+
+=====================  =========================  ========================
+Spares                 Top (SP2)                  Slice
+=====================  =========================  ========================
+groups                 66                         14
+spare gates and flops  924, 7.0% of 13,111        518, 2.0% of 26,025
+tie cells              90                         42
+with four slices       924 + 4 x 518 = 2,996 spares and 258 tie cells
+=====================  =====================================================
+
+Spares of the top by function and place (SP2, the same in the final
+revision and the grade):
+
+==========  =====  =====  =======
+Master      West   East   Channel
+==========  =====  =====  =======
+AO21x1      24     192    18
+INVx1       24     24     18
+INVx3       96     24     18
+BUFx2       24     24     18
+BUFx4       48     24     18
+NAND2x1     24     24     18
+NOR2x1      24     24     18
+OA21x2      24     24     18
+XOR2x2      24     24     18
+SDFHx1      24     24     18
+TIELOx1     24     48     18
+==========  =====  =====  =======
+
+Each of the slice's 14 groups holds 5 ``INVx1``, 5 ``INVx3``, 4 ``BUFx2``,
+4 ``BUFx4``, 2 ``NAND2x1``, 2 ``NOR2x1``, 5 ``AO21x1``, 4 ``OA21x2``,
+5 ``XOR2x2``, one ``SDFHx1`` and three ``TIELOx1``.
+
+First spare plan and why it fell short
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+SP1 gave the top 54 groups: 12 along the west strip and 18 in the channels,
+25 um apart at most, and 24 along the east strip, each with one of each
+function and a flop, and eight ``AO21x1`` in the east strip (708 spares,
+5.4%). The readback patch fitted it by function and routed with no fault
+(E1), and ``[frozen]`` with ``base_layers``, both equivalence checks and the
+slack check passed. The electrical check failed:
+
+.. code-block:: text
+
+   fail slew/func/SS: 110 pins over; worst spare_east35_1_INVx1/A 0.7616 ns (at most 0.32),
+        u_config.step[2]$_SDFFE_PP0P_/SI 0.7216 ns (at most 0.32)
+
+The settings registers stand in the west strip beside slice 1 and hold
+their values only on ``QN``, so 41 of the 45 readback bits need an inverter.
+The stage had put each inverter by its AND-OR gate in the east strip, and
+each settings register (``SDFHx1``) then drove about 190 um of wire. A
+register drives about 80 um within the limit at SS. A repeater beside each
+register was needed, and only 6 strong drivers (one ``INVx3`` and one
+``BUFx4`` a group) stood within 35 um of the settings registers. With the
+stage taught to place repeaters, it stopped on SP1 as it must (E1b):
+
+.. code-block:: text
+
+   eco_assign: FAILED: no free spare INV within 60 um of the driver of _00737_ for patch cell eco_42
+
+Per the plan's rule, the second plan is a new base-layer layout and counts
+as the second attempt. The west strip holds the state that any patch carries
+east, so its groups were made as close as the east strip's (every 12 um)
+and each was given four ``INVx3`` and two ``BUFx4``. The plan is not
+specific to the readback: it gives any west-strip register a strong driver
+within 6 um along the strip. It costs 216 more spares, 7.0% of the top's
+cells against the 5% planned, and no routing, with the top's rows about
+17% full.
+
+ECO stage
+---------
+
+``make readback-layout`` runs the stage on each grade's routed top with
+spares. The patch search found the same patch in both tops:
+
+.. code-block:: text
+
+   eco_patch: patch: 46 rectification pins for 49 points (3 rounds of backing off)
+   eco_patch: patch: 100 cells (AO21x1_ASAP7_75t_L 45, INVx1_ASAP7_75t_L 44, NAND2x1_ASAP7_75t_L 7, NOR2x1_ASAP7_75t_L 4)
+
+The 49 differing points are the capture registers of ``e_data`` bits 20 to
+64 and bit 12 (the status) of the four response-queue entries. The 46
+rectified pins are the data pins of the 45 capture registers' reset gates
+and one input of the status logic, shared by the four entries.
+
+The first placement of the patch on SP2 (E2) put each inverter as a
+repeater beside its settings register, the strongest free one within 60 um.
+Eight pins were still over the limit in the 1.0 GHz top: an ``INVx1``
+repeater drove 242 um to its AND-OR gate (0.468 ns), and an ``INVx3`` 266 um
+(0.39 ns). These two figures set the stage's drive reaches, an x1 inverter
+160 um and a stronger one 210 um. With them the grade's top stopped on its
+41st inverter, which needed 1.01 times the reach. E3 places the hardest
+cells first and, where no inverter can repeat a net, stands the inverter by
+its loads with a buffer beside the driver. Both tops then passed.
+
+Spares used and free (E3, the layouts of R5):
+
+==========  =======  ==============  ==============
+Function    Place    1.0 GHz top     grade's top
+                     used / free     used / free
+==========  =======  ==============  ==============
+AO21        east     42 / 150        42 / 150
+AO21        channel  3 / 15          3 / 15
+INV         west     37 / 83         30 / 90
+INV         channel  6 / 30          8 / 28
+INV         east     1 / 47          6 / 42
+BUF         west     3 / 69          4 / 68
+BUF         channel  2 / 34          7 / 29
+BUF         east     5 / 43          5 / 43
+NAND2       all      7 / 59          7 / 59
+NOR2        all      4 / 62          4 / 62
+OA21, XOR2  all      0 / 132         0 / 132
+==========  =======  ==============  ==============
+
+Buffers: six on the readback select, which has 45 loads, and 4 (1.0 GHz) or
+10 (grade) beside the drivers of settings nets. No spare flop was used.
+
+Nets and wire (``make eco-wires``):
+
+===============================  ======================  ======================
+Figure                           1.0 GHz top             grade's top
+===============================  ======================  ======================
+new nets                         110, 10,024 um          116, 9,749 um
+reconnected nets                 132, 389 to 3,644 um    130, 368 to 3,843 um
+nets rerouted with the same pins 97, 3,642 to 3,675 um   170, 5,338 to 5,369 um
+signal wire                      147,859 to 161,171 um   146,192 to 159,446 um
+detailed-routing faults          0                       0
+layers changed (check-masks)     M2 to M7, V1 to V6      M2 to M7, V1 to V6
+===============================  ======================  ======================
+
+The router also rerouted neighbours of the changed nets. ``[frozen]`` with
+``base_layers`` passed on both tops, with no cell added, removed, resized or
+moved.
+
+Before and after
+----------------
+
+Setup at SS and hold at FF from the sign-off, in ps. Release 1.1 is R1 (1.0
+GHz) and R4 (grade); the other columns are R5.
+
+==========================  ===============  ===============  ===============
+Level                       release 1.1      with spares      readback top
+==========================  ===============  ===============  ===============
+final slice, 1.0 GHz        +27.8 / +17.7    +46.9 / +15.1    (same slice)
+final top, 1.0 GHz          +58.8 / +13.3    +56.9 / +15.9    +55.6 / +17.5
+grade slice, 909 ps         +35.9 / +10.3    +40.5 / +7.7     (same slice)
+grade top, 909 ps           +61.0 / +16.2    +44.0 / +0.3     +43.1 / +0.2
+==========================  ===============  ===============  ===============
+
+The grade top's hold fell to +0.3 ps on ``scan_in[3]`` to
+``u_slice0/scan_in[3]`` in mode ``shift``. Mode ``func`` excludes the paths
+from the slices' scan inputs in the grade, so the flow's hold repair never
+sees them, and the tree changed with the spare flops on it. In release 1.1
+the same kind of path had +17.9 ps. Its hold in mode ``func`` is +6.8 ps.
+
+Power, IR drop and SLVT share (R5):
+
+==========================  ===============  ===============  ===============
+Figure                      release 1.1      with spares      readback top
+==========================  ===============  ===============  ===============
+power, 1.0 GHz top          220.0 mW         220.3 mW         220.3 mW
+power, grade's top          241.5 mW         243.2 mW         243.2 mW
+IR drop, 1.0 GHz top        2.03%            2.03%            2.03%
+IR drop, grade's top        2.23%            2.24%            2.24%
+IR drop, final slice        0.46%            0.43%            (same slice)
+IR drop, grade slice        0.47%            0.53%            (same slice)
+SLVT in all, 1.0 GHz        6.1%             5.9%             5.9%
+SLVT in all, grade          12.6%            11.6%            11.6%
+==========================  ===============  ===============  ===============
+
+Readback paths
+--------------
+
+The AND-OR gate stands on the tap crossing of each readback bit. ``make
+check-flat-readback`` and ``check-flat-readback_1100`` time the 45 pins
+``u_slice0/tap_data[20]`` to ``[64]`` one by one in the flat timing, and
+give the delay from the slice's output buffer to the capture register,
+which must fit the top's 600 ps share. Worst of the 45, on R5's layouts and
+sign-off parasitics, in mode ``func``:
+
+==========================  =====================  =====================
+Figure                      1.0 GHz top            grade's top
+==========================  =====================  =====================
+setup slack at SS           +464.4 ps, bit 20      +388.4 ps, bit 20
+top's part at SS            240.0 ps, bit 20       236.0 ps, bit 20
+hold slack at FF            +78.7 ps, bit 40       +68.5 ps, bit 64
+==========================  =====================  =====================
+
+Bit 20's AND-OR gate stands in a channel group beside slice 0's south
+corner, 48 um from its capture register, because the east groups nearest
+the capture registers had given their AND-OR gates to other bits.
+``make check-taps-damaged`` shows the listing failing when the share is cut
+to 100 ps (42 of the 45 pins over).
+
+The settings paths, from a settings register through its repeater and
+AND-OR gate to the capture register, had at least +398.6 ps of setup slack
+at SS in the 1.0 GHz top (``u_config.step[0]`` to ``capture_data[20]``) and
++338.0 ps at 909 ps in the grade's (``u_config.freeze[26]`` to
+``capture_data[50]``), on the sign-off's parasitics
+(``make readback-settings-paths``).
+
+Worst paths and census of the readback tops
+-------------------------------------------
+
+@READBACK_PATHS@
+
+What failed or went unchecked
+-----------------------------
+
+* SP1 fell short, as above, and the top's spares are 7.0% of its cells
+  against the 5% planned.
+* The grade top's hold in mode ``shift`` is +0.3 ps on a slice scan input
+  (+0.2 ps in its readback top), which the flow does not repair.
+* The stage's reaches (80 um for a register, 160 um and 210 um for x1 and
+  stronger inverters and buffers) were read off E2's two worst pins, not
+  characterised. The sign-off's slew check is what holds the result.
+* The patch search checks its patch with random vectors and ABC's ``cec``
+  before the layout stage. The sign-off's equivalence checks then proved
+  the routed netlists against the readback RTL's synthesis.
+* No spare flop was used, so a patch that uses one, and its place in the
+  tree, is untried.
