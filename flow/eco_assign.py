@@ -172,17 +172,8 @@ def main():
         cell = cells[name]
         sinks = [places[inst] for inst, _ in rewired.get(cell["output"], [])]
         sinks += [places[placed[load]] for load, _ in loads.get(cell["output"], [])]
-        ends = list(sinks)
-        for net in cell["inputs"].values():
-            if net in driver and driver[net] in placed:
-                ends.append(places[placed[driver[net]]])
-            for inst in sources.get(net, []):
-                if inst in places and not masters[inst].startswith("lodos_slice"):
-                    ends.append(places[inst])
         if not sinks:
             fail("patch cell %s drives nothing" % name)
-        median = (sorted(point[0] for point in ends)[len(ends) // 2], sorted(point[1] for point in ends)[len(ends) // 2])
-        floor = sum(distance(median, point) for point in ends)
         sink_centre = centroid(sinks)
         function = function_of(cell["master"])
         candidates = [spare for spare in free[function] if spare not in used]
@@ -196,6 +187,19 @@ def main():
                        if inst in places and not masters[inst].startswith("lodos_slice")]
             if drivers and distance(drivers[0], sink_centre) > args.long_um:
                 far[pin] = (net, drivers[0])
+
+        # The wire counts to the loads and the near drivers; a far driver gets a repeater of its own
+        ends = list(sinks)
+        for pin, net in cell["inputs"].items():
+            if net in driver and driver[net] in placed:
+                ends.append(places[placed[driver[net]]])
+            if pin in far:
+                continue
+            for inst in sources.get(net, []):
+                if inst in places and not masters[inst].startswith("lodos_slice"):
+                    ends.append(places[inst])
+        median = (sorted(point[0] for point in ends)[len(ends) // 2], sorted(point[1] for point in ends)[len(ends) // 2])
+        floor = sum(distance(median, point) for point in ends)
 
         # An inverter or buffer on a long path becomes its repeater: the spare whose worse stage, from the driver
         # to the spare and from the spare to the loads, takes the smaller share of its drive's reach
