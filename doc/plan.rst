@@ -855,9 +855,9 @@ The stage fails when no free spare of a function lies within its reach of
 at 909 ps, so that reach costs them no timing.
 
 The readback patch has 100 cells. It takes 6 spare buffers on the readback
-select, which has 45 loads, and 4 buffers in the 1.0 GHz top (10 in the
-grade's top) beside the drivers of long settings nets whose inverter could
-not repeat them.
+select, which has 45 loads, and 4 buffers in the 1.0 GHz top (9 in the
+grade's top) beside the drivers of long nets whose inverter could not
+repeat them, or that have no inverter.
 
 =============  =====  =========================================================
 Spares         Count  Use
@@ -870,8 +870,8 @@ inverters      44     mainly the settings bits, 41 of which exist in the
                       strip
 ``NAND2x1``    7      the decode of type 5 and the change of status
 ``NOR2x1``     4      the decode of type 5 and the change of status
-buffers        10     the readback select (6) and long settings nets (4, or
-                      10 in the grade's top)
+buffers        10     the readback select (6) and long nets (4, or 9 in
+                      the grade's top)
 =============  =====  =========================================================
 
 The AND-OR gate stands in series on the tap crossing of each readback bit.

@@ -31,6 +31,8 @@ E2     readback ECO on SP2, repeaters beside drivers    8 pins over the slew lim
                                                         (worst 0.498 ns), 1 in the grade's (0.327 ns)
 E3     drives calibrated, hardest cells first,          electrical and slack passed in both tops; full
        buffer beside the driver where no repeater fits  sign-off passed but for the record check
+E4     a far driver left out of its gate's placement    the K bits' AND-OR gates moved from a channel to
+                                                        the east strip; electrical and slack passed
 R5     ``make signoff SIGNOFF_FLAGS=--record``          see *Runs*
 =====  ===============================================  ======================================================
 
@@ -135,39 +137,45 @@ repeater drove 242 um to its AND-OR gate (0.468 ns), and an ``INVx3`` 266 um
 160 um and a stronger one 210 um. With them the grade's top stopped on its
 41st inverter, which needed 1.01 times the reach. E3 places the hardest
 cells first and, where no inverter can repeat a net, stands the inverter by
-its loads with a buffer beside the driver. Both tops then passed.
+its loads with a buffer beside the driver. Both tops then passed. E3 still
+counted each gate's far settings register as an end of its wires, so the
+AND-OR gates of three K bits, whose settings need no inverter, stood midway
+in the channel between slices 0 and 1, up to 112 um from their capture
+registers. E4 leaves a far driver out of its gate's placement, since the
+driver gets a repeater of its own, and all 45 AND-OR gates stand in the east
+strip.
 
-Spares used and free (E3, the layouts of R5):
+Spares used and free (E4, the layouts of R5):
 
 ==========  =======  ==============  ==============
 Function    Place    1.0 GHz top     grade's top
                      used / free     used / free
 ==========  =======  ==============  ==============
-AO21        east     42 / 150        42 / 150
-AO21        channel  3 / 15          3 / 15
-INV         west     37 / 83         30 / 90
-INV         channel  6 / 30          8 / 28
+AO21        east     45 / 147        45 / 147
+AO21        others   0 / 42          0 / 42
+INV         west     37 / 83         31 / 89
+INV         channel  6 / 30          7 / 29
 INV         east     1 / 47          6 / 42
-BUF         west     3 / 69          4 / 68
-BUF         channel  2 / 34          7 / 29
-BUF         east     5 / 43          5 / 43
+BUF         west     3 / 69          3 / 69
+BUF         channel  1 / 35          6 / 30
+BUF         east     6 / 42          6 / 42
 NAND2       all      7 / 59          7 / 59
 NOR2        all      4 / 62          4 / 62
 OA21, XOR2  all      0 / 132         0 / 132
 ==========  =======  ==============  ==============
 
 Buffers: six on the readback select, which has 45 loads, and 4 (1.0 GHz) or
-10 (grade) beside the drivers of settings nets. No spare flop was used.
+9 (grade) beside the drivers of long nets. No spare flop was used.
 
 Nets and wire (``make eco-wires``):
 
 ===============================  ======================  ======================
 Figure                           1.0 GHz top             grade's top
 ===============================  ======================  ======================
-new nets                         110, 10,024 um          116, 9,749 um
-reconnected nets                 132, 389 to 3,644 um    130, 368 to 3,843 um
-nets rerouted with the same pins 97, 3,642 to 3,675 um   170, 5,338 to 5,369 um
-signal wire                      147,859 to 161,171 um   146,192 to 159,446 um
+new nets                         110, 10,043 um          115, 9,848 um
+reconnected nets                 129, 377 to 3,278 um    128, 360 to 3,455 um
+nets rerouted with the same pins 134, 4,824 to 4,853 um  206, 6,734 to 6,738 um
+signal wire                      147,859 to 160,831 um   146,192 to 159,139 um
 detailed-routing faults          0                       0
 layers changed (check-masks)     M2 to M7, V1 to V6      M2 to M7, V1 to V6
 ===============================  ======================  ======================
