@@ -370,9 +370,11 @@ share, and found the cases below.
      - The values are read from the settings registers as the response
        enters the capture register, and the specification gives the edge up
        to which setting packets show. The patch needs no register.
-     - ``+test=read_settings``, ``+test=read_cutoff`` (a setting packet
+     - The tests ``read_settings``, ``read_cutoff`` (a setting packet
        right behind the read, at the cut-off edge and one edge after it)
-       and ``+test=read_reset``, against the model
+       and ``read_reset``, against the model, in the bench runs
+       ``+test=packets,read_settings``, ``+test=packet_edges,read_cutoff``
+       and ``+test=reset_idle,read_reset`` of the readback revision
    * - RB-2
      - About 655 top spares spread evenly in about 41 groups of about 16
        cells give one or two AND-OR gates a group. About 3 groups stand
