@@ -6,9 +6,30 @@ correlates them in four hardened slices, and sends all 2,304 updated taps of
 the 36 filters to the equalizer's FIR on a 394-bit east link, once per
 snapshot, in 96 cycles. It is built in ASAP7 for 1.0 GHz, in a base revision
 and a final revision that adds tap leakage, and the final revision also as a
-1.1 GHz grade on the same RTL, outline and pins.
+1.1 GHz grade on the same RTL, outline and pins. From release 1.2 the final
+revision and the grade carry spare cells, and a settings readback made on
+them in the metal layers alone gives a readback top for each.
 
 ![Routed top level](runs/lodos_tu.png)
+
+## Release 1.2
+
+Release 1.2 adds spare cells to both levels of the final revision and of the
+1.1 GHz grade, and on them the settings readback (packet type 5) as a
+metal-only ECO, in two new tops: `lodos_tu_readback` at 1.0 GHz and
+`lodos_tu_1100_readback` at 909 ps (specification, section "Settings
+readback"). The layouts with spares are the new base layers of the final
+revision and the grade, re-closed on the same outlines and pins. The ECO
+stage rewires their spares, routes only the changed nets, and changes no
+cell, place or fill, so each readback top differs from the top it was made
+from on M2 to M7 and V1 to V6 only. The base revision stays as released in
+1.0, without spares and without the readback.
+
+@R5_SUMMARY@
+
+The spare plans, the first top plan that fell short, the ECO's patch,
+spares, nets and wire, and the before-and-after figures are in
+[runs/eco_readback.rst](runs/eco_readback.rst).
 
 ## Release 1.1
 
@@ -55,6 +76,19 @@ versions and the steps they run in [tools/README.rst](tools/README.rst).
 
 ## What is open
 
+- The top's spares are 7.0% of its cells, above the 5% planned. The first
+  plan (5.4%) left the readback's settings nets over the slew limit, and the
+  second gives the west strip a group every 12 um with strong drivers
+  ([runs/eco_readback.rst](runs/eco_readback.rst)).
+- In the grade, hold in mode `shift` at FF is +0.3 ps in the top with spares
+  and +0.2 ps in its readback top, on `scan_in[3]` to `u_slice0/scan_in[3]`.
+  Mode `func` leaves these paths out in the grade, so the flow's hold repair
+  never sees them.
+- The ECO stage's drive reaches were read off two pins of an earlier ECO
+  run, not characterized, and no patch has yet used a spare flop.
+- The bench allows twelve runs, so the three read tests run after the
+  `packets`, `packet_edges` and `reset_idle` tests in their runs, whose names
+  now carry both tests.
 - Power and IR drop rest on the register file's typical-only Liberty, so
   they are estimates. The top's IR analysis draws each slice's current at
   the middle of its supply pins ([runs/top_ir.rst](runs/top_ir.rst)). The
@@ -137,9 +171,12 @@ the step each one runs.
 | `make layout` | both levels of the base revision from RTL to GDS, with layout pictures and each level's clock arrival by group |
 | `make leak-layout` | the final revision on the base's outline and pins |
 | `make grade-layout` | the 1.1 GHz grade, the final revision's netlists laid out again at 909 ps, in `build/grade_1100` |
-| `make signoff` | every level of both revisions and of the grade to GDS, the sign-off command on the six configurations (the three builds side by side), and the project's own checks; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
-| `make checks` | the project's own checks on the base and final revisions and the 1.1 GHz grade: scan shift through every chain, four-state reset, flat timing, port-register clock arrival, the endpoints of the slices' scan inputs in mode `func`, SLVT share, utilization, channels and latency (the grade has the final revision's RTL, so its latency is not simulated again) |
-| `make handoff` | the hand-off views of both revisions and the grade (below), then their comparison |
+| `make readback-layout` | both readback tops, by the ECO stage on the routed final and grade tops with spares, in `build/readback` and `build/readback_1100` |
+| `make signoff` | every level of both revisions, the grade and the readback tops to GDS, the sign-off command on the eight configurations (three chains side by side), and the project's own checks; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
+| `make checks` | the project's own checks on the five builds (base, final, grade and both readback tops): scan shift through every chain, four-state reset, flat timing (with each readback tap pin against the top's share), port-register clock arrival, the endpoints of the slices' scan inputs in mode `func`, SLVT share, utilization, channels, latency of the base, final and readback revisions, and the readback tops' GDS against their start, layer by layer |
+| `make handoff` | the hand-off views of both revisions, the grade and both readback tops (below), then their comparison |
+| `make eco-wires`, `make readback-census`, `make readback-paths`, `make readback-settings-paths` | the nets and wire each readback ECO changed, the readback tops' census and worst sign-off paths, and their settings paths |
+| `make eco-fit-damaged`, `make eco-patch-cases` | the ECO stage stopping on a patch that can't fit, and the patch search's small cases |
 | `make eco-hold` | the ECO stage's hold repair on a copy of the routed final top with a moved hold budget |
 | `make grade-hold-correlation`, `make grade-tap-paths` | the grade slice's hold slack at global route against the sign-off's, and its paths from `tap_q7` to `tap_q8` |
 | `make pictures` | the layout pictures in `runs/` |
@@ -147,18 +184,18 @@ the step each one runs.
 
 CI (`.ci/run`, which calls `make ci`) runs the function sign-off (lock,
 design, bench, coverage and mutants) of the slice and the top in both
-revisions, which the grade shares with the final revision. It also
+revisions, which the grade shares with the final revision, and of the
+readback revision's top, and the ECO patch search's small cases. It also
 synthesizes both levels of the base revision, takes the base slice through
 detailed placement with the placement, floorplan and equivalence checks,
 runs the early sign-off on the base slice, the base top's netlist, the
 placed final slice and the grade's placed slice, and checks the reference
-model. From a clean clone of the release commit, beside the release run, its 18
-steps passed in 19 min 16 s (run CI6), the grade's early sign-off in
-105 s.
+model. @CI_FIGURES@
 
 `make handoff` writes the views to `build/handoff/base`,
-`build/handoff/leak` and `build/handoff/grade_1100`, with a folder for each
-level. None of them is committed.
+`build/handoff/leak`, `build/handoff/grade_1100`, `build/handoff/readback`
+and `build/handoff/readback_1100`, with a folder for each level. None of
+them is committed.
 
 | File | Contents | Made by |
 |---|---|---|
@@ -182,6 +219,7 @@ if you want the results kept apart (for example under `/var/cache`).
 | `flow/` | floorplan, pins, power grid, scan, placement, clock tree, routing and GDS stages |
 | `tools/` | the flow tools' command lines and synthesis script |
 | `eco/leak/` | the final revision's RTL patch and its build |
+| `eco/readback/` | the settings readback's RTL patch, its design description and the readback tops' build |
 | `signoff/` | sign-off configurations and the specification's limits |
 | `tests/` | stimulus cases and the project's own checks |
 | `doc/` | specification, interface notes, integration notes, design review |
