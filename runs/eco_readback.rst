@@ -50,8 +50,10 @@ Spares                 Top (SP2)                  Slice
 groups                 66                         14
 spare gates and flops  924, 7.0% of 13,111        518, 2.0% of 26,025
 tie cells              90                         42
-with four slices       924 + 4 x 518 = 2,996 spares and 258 tie cells
-=====================  =====================================================
+=====================  =========================  ========================
+
+With its four slices the die holds 924 + 4 x 518 = 2,996 spares and 258 tie
+cells.
 
 Spares of the top by function and place (SP2, the same in the final
 revision and the grade):
@@ -169,16 +171,16 @@ Buffers: six on the readback select, which has 45 loads, and 4 (1.0 GHz) or
 
 Nets and wire (``make eco-wires``):
 
-===============================  ======================  ======================
-Figure                           1.0 GHz top             grade's top
-===============================  ======================  ======================
-new nets                         110, 10,043 um          115, 9,848 um
-reconnected nets                 129, 377 to 3,278 um    128, 360 to 3,455 um
-nets rerouted with the same pins 134, 4,824 to 4,853 um  206, 6,734 to 6,738 um
-signal wire                      147,859 to 160,831 um   146,192 to 159,139 um
-detailed-routing faults          0                       0
-layers changed (check-masks)     M2 to M7, V1 to V6      M2 to M7, V1 to V6
-===============================  ======================  ======================
+================================  =======================  =======================
+Figure                            1.0 GHz top              grade's top
+================================  =======================  =======================
+new nets                          110, 10,043 um           115, 9,848 um
+reconnected nets                  129, 377 to 3,278 um     128, 360 to 3,455 um
+nets rerouted with the same pins  134, 4,824 to 4,853 um   206, 6,734 to 6,738 um
+signal wire                       147,859 to 160,831 um    146,192 to 159,139 um
+detailed-routing faults           0                        0
+layers changed (check-masks)      M2 to M7, V1 to V6       M2 to M7, V1 to V6
+================================  =======================  =======================
 
 The router also rerouted neighbours of the changed nets. ``[frozen]`` with
 ``base_layers`` passed on both tops, with no cell added, removed, resized or
@@ -194,9 +196,9 @@ GHz) and R4 (grade); the other columns are R5.
 Level                       release 1.1      with spares      readback top
 ==========================  ===============  ===============  ===============
 final slice, 1.0 GHz        +27.8 / +17.7    +46.9 / +15.1    (same slice)
-final top, 1.0 GHz          +58.8 / +13.3    +56.9 / +15.9    +55.6 / +17.5
+final top, 1.0 GHz          +58.8 / +13.3    +56.9 / +15.9    +55.6 / +17.0
 grade slice, 909 ps         +35.9 / +10.3    +40.5 / +7.7     (same slice)
-grade top, 909 ps           +61.0 / +16.2    +44.0 / +0.3     +43.1 / +0.2
+grade top, 909 ps           +61.0 / +16.2    +44.0 / +0.3     +44.3 / +0.2
 ==========================  ===============  ===============  ===============
 
 The grade top's hold fell to +0.3 ps on ``scan_in[3]`` to
@@ -233,28 +235,117 @@ sign-off parasitics, in mode ``func``:
 ==========================  =====================  =====================
 Figure                      1.0 GHz top            grade's top
 ==========================  =====================  =====================
-setup slack at SS           +464.4 ps, bit 20      +388.4 ps, bit 20
-top's part at SS            240.0 ps, bit 20       236.0 ps, bit 20
-hold slack at FF            +78.7 ps, bit 40       +68.5 ps, bit 64
+setup slack at SS           +554.6 ps, bit 62      +492.9 ps, bit 21
+top's part at SS            206.8 ps, bit 64       172.3 ps, bit 57
+hold slack at FF            +78.2 ps, bit 40       +67.7 ps, bit 64
 ==========================  =====================  =====================
 
-Bit 20's AND-OR gate stands in a channel group beside slice 0's south
-corner, 48 um from its capture register, because the east groups nearest
-the capture registers had given their AND-OR gates to other bits.
-``make check-taps-damaged`` shows the listing failing when the share is cut
-to 100 ps (42 of the 45 pins over).
+On E3's layout, whose K bits' gates stood in the channel, bit 20 had
++464.4 ps and a top's part of 240.0 ps. ``make check-taps-damaged`` shows the
+listing failing when the share is cut to 100 ps (42 of the 45 pins over, on
+E3's layout).
 
 The settings paths, from a settings register through its repeater and
-AND-OR gate to the capture register, had at least +398.6 ps of setup slack
-at SS in the 1.0 GHz top (``u_config.step[0]`` to ``capture_data[20]``) and
-+338.0 ps at 909 ps in the grade's (``u_config.freeze[26]`` to
-``capture_data[50]``), on the sign-off's parasitics
+AND-OR gate to the capture register, had at least +449.0 ps of setup slack
+at SS in the 1.0 GHz top (``u_config.freeze[19]`` to ``capture_data[43]``)
+and +329.0 ps at 909 ps in the grade's (``u_config.freeze[26]`` to
+``capture_data[50]``), on R5's sign-off parasitics
 (``make readback-settings-paths``).
 
 Worst paths and census of the readback tops
 -------------------------------------------
 
-@READBACK_PATHS@
+The worst setup paths at SS and hold paths at FF of R5's sign-off
+(``make readback-paths``). In both tops the worst paths are those of the top
+they were made from, not the ECO's.
+
+.. table:: lodos_tu_readback, sign-off build/signoff/lodos_tu_readback/timing
+
+   ========  ========  ===========  ===================================================  ===========================================================  ======  ===============  =========================================
+   Check     Slack ps  Mode         Start                                                End                                                          Stages  Dominant         Largest terms ps
+   ========  ========  ===========  ===================================================  ===========================================================  ======  ===============  =========================================
+   setup SS  55.6      func, shift  ``scan_in[14]``                                      ``u_slice3/scan_in[2]``                                      7       port budget      port budget 508, clock skew 225, wire 182
+   setup SS  57.5      func, shift  ``scan_in[8]``                                       ``u_slice2/scan_in[0]``                                      6       port budget      port budget 518, clock skew 227, wire 167
+   setup SS  67.7      func, shift  ``scan_in[10]``                                      ``u_slice2/scan_in[2]``                                      7       port budget      port budget 510, clock skew 227, wire 165
+   hold FF   17.0      func, shift  ``u_sequencer.delay_data[0][6]$_DFF_P_``             ``u_config.gen_entry[2].response_stored[12]$_SDFF_PP1_/SI``  0       clock to output  clock to output 39, clock skew 20
+   hold FF   17.5      func, shift  ``spare_east30_0_SDFHx1``                            ``spare_east29_0_SDFHx1/SI``                                 0       clock to output  clock to output 30, clock skew 23
+   hold FF   17.8      func, shift  ``u_config.gen_entry[2].values_stored[20]$_DFF_P_``  ``u_config.gen_entry[1].values_stored[20]$_DFF_P_/SI``       0       clock to output  clock to output 40, clock skew 21
+   ========  ========  ===========  ===================================================  ===========================================================  ======  ===============  =========================================
+
+.. table:: lodos_tu_1100_readback, sign-off build/signoff/lodos_tu_1100_readback/timing
+
+   ========  ========  ===========  =========================  ==========================================  ======  ===========  ==================================================
+   Check     Slack ps  Mode         Start                      End                                         Stages  Dominant     Largest terms ps
+   ========  ========  ===========  =========================  ==========================================  ======  ===========  ==================================================
+   setup SS  44.3      func         ``u_slice3``               ``scan_out[13]``                            2       port budget  port budget 884, wire 149
+   setup SS  54.8      func         ``u_slice3``               ``scan_out[12]``                            2       port budget  port budget 869, wire 154
+   setup SS  71.2      func         ``w_data[124]``            ``u_ingress.w_ready$_SDFF_PP0_/D``          13      port budget  port budget 409, logic depth 250, wire 73
+   hold FF   0.2       shift        ``scan_in[3]``             ``u_slice0/scan_in[3]``                     1       port budget  port budget 91, wire 10
+   hold FF   6.4       shift        ``scan_in[0]``             ``u_slice0/scan_in[0]``                     1       port budget  port budget 84, wire 9
+   hold FF   6.8       func, shift  ``spare_east35_0_SDFHx1``  ``u_east_merge.e_data[192]$_SDFF_PP0_/SI``  2       clock skew   clock skew 37, clock to output 27, hold buffers 25
+   ========  ========  ===========  =========================  ==========================================  ======  ===========  ==================================================
+
+The census of each readback top (``make readback-census``) counts the spares
+apart. Its classes are those of the layout with spares, because the ECO
+adds no cell.
+
+.. table:: lodos_tu, build/readback
+
+   ================================ ======== ==========
+   Class                               Cells   Area um2
+   ================================ ======== ==========
+   synthesized logic                   3,283      274.0
+   synthesized registers               1,977      720.6
+   port buffers                          506       44.3
+   repair buffers                      4,976      449.4
+   repair logic                            5        0.4
+   clock tree                            170       28.8
+   hold buffers                        1,705      137.7
+   tie cells                             376       16.4
+   placed cells                       12,998     1671.6
+
+   spare cells                           924      100.3
+   spare tie cells                        90        3.9
+   placed cells with spares           14,012     1775.9
+
+   block fakeregfile_128x64                4     1123.6
+   block lodos_slice                       4    36860.6
+   taps                                5,482      159.9
+   fillers                           304,474     8808.2
+   decaps                                  0        0.0
+   ================================ ======== ==========
+
+The synthesized netlist has 5,277 instances, 8 of them blocks. 7 of its instances are no longer in the layout.
+Repair buffers by name: rebuffer 4,027, load_slew 828, max_length 121.
+
+.. table:: lodos_tu, build/readback_1100
+
+   ================================ ======== ==========
+   Class                               Cells   Area um2
+   ================================ ======== ==========
+   synthesized logic                   3,285      266.3
+   synthesized registers               1,977      720.6
+   port buffers                          499       43.7
+   repair buffers                      4,744      426.3
+   repair logic                            2        0.2
+   clock tree                            169       29.6
+   hold buffers                        1,536      126.0
+   tie cells                             376       16.4
+   placed cells                       12,588     1629.1
+
+   spare cells                           924      100.3
+   spare tie cells                        90        3.9
+   placed cells with spares           13,602     1733.4
+
+   block fakeregfile_128x64                4     1123.6
+   block lodos_slice                       4    36860.6
+   taps                                5,482      159.9
+   fillers                           305,756     8850.7
+   decaps                                  0        0.0
+   ================================ ======== ==========
+
+The synthesized netlist has 5,277 instances, 8 of them blocks. 5 of its instances are no longer in the layout.
+Repair buffers by name: rebuffer 3,506, load_slew 1,113, max_length 125.
 
 What failed or went unchecked
 -----------------------------
