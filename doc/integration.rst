@@ -518,7 +518,30 @@ Chain (s = 0 to 3 is the slice)             Release 1.2, with spares
 
 A load then takes 1,132 shift cycles, 11.3 us at 100 MHz.
 
-@READBACK_FIGURES@
+Figures of the release 1.2 parts (R5, and for the clock insertion run H3,
+``make handoff`` on R5's layouts):
+
+=====================================  ==============  ==============  ==============  ==============
+Figure                                 Final, spares   Readback 1.0    Grade, spares   Readback 1.1
+=====================================  ==============  ==============  ==============  ==============
+setup at SS, slice and top             +46.9, +56.9    +46.9, +55.6    +40.5, +44.0    +40.5, +44.3
+hold at FF, slice and top              +15.1, +15.9    +15.1, +17.0    +7.7, +0.3      +7.7, +0.2
+power of one instance                  220.3 mW        220.3 mW        243.2 mW        243.2 mW
+VDD and VSS current                    314.7 mA        314.7 mA        347.4 mA        347.4 mA
+IR drop, slice and top                 0.43%, 2.03%    0.43%, 2.03%    0.53%, 2.24%    0.53%, 2.24%
+cells in a slice, in the top           26,393, 14,012  26,393, 14,012  25,203, 13,602  25,203, 13,602
+of which spares and their ties         560, 1,014      560, 1,014      560, 1,014      560, 1,014
+SLVT share in all                      5.9%            5.9%            11.6%           11.6%
+clock insertion at SS, top view        293.4-349.5 ps  293.4-349.6 ps  274.8-337.5 ps  274.8-337.7 ps
+clock insertion at TT, top view        216.6-257.3 ps  216.9-257.4 ps  201.9-248.8 ps  202.0-248.9 ps
+clock insertion at FF, top view        171.8-205.6 ps  172.0-205.6 ps  159.7-198.1 ps  159.7-198.2 ps
+=====================================  ==============  ==============  ==============  ==============
+
+Times are in ps. The grade's hold of +0.3 ps (+0.2 ps in its readback top)
+is in mode ``shift``, on ``scan_in[3]`` to ``u_slice0/scan_in[3]``. Mode
+``func`` has +6.8 ps. The clock insertion is that of the views, at the
+smallest input transition of their tables; the readback tops' trees are
+those of their start, and their insertion differs by at most 0.3 ps.
 
 What was not checked, and estimates
 -----------------------------------

@@ -86,6 +86,26 @@ RL16   27ef66b  top fin    release bars, PASS    +59     0       +13    -       
 RL17   27ef66b  slice gr   release bars, PASS    +36     0       +10    -         0    3,797   this table
 RL18   27ef66b  top gr     release bars, PASS    +61     0       +16    -         0    1,628   this table
 CI6    27ef66b  all        CI, clean clone       -       -       -      -         -    -       this table
+CI7    d5e4aec  all        CI, clean clone       -       -       -      -         -    -       this table
+SP1    62b88b1  slice fin  whole sign-off, PASS  +47     0       +15    -         0    3,932   eco_readback.rst
+SP1    62b88b1  top fin    whole sign-off, rec.  +59     0       +11    -         0    1,765   eco_readback.rst
+SP1    62b88b1  slice gr   whole sign-off, PASS  +40     0       +8     -         0    3,835   eco_readback.rst
+SP1    62b88b1  top gr     whole sign-off, rec.  +57     0       +4     -         0    1,717   eco_readback.rst
+E1     e77e762  rb fin     whole sign-off, FAIL  -       -       -      -         0    1,765   eco_readback.rst
+E1     e77e762  rb gr      whole sign-off, FAIL  -       -       -      -         0    1,717   eco_readback.rst
+SP2    163b019  top fin    whole sign-off, rec.  +57     0       +16    -         0    1,776   eco_readback.rst
+SP2    163b019  top gr     whole sign-off, rec.  +44     0       +0     -         0    1,733   eco_readback.rst
+E3     15c99f8  tops rb    whole sign-off, rec.  +56     0       +0     -         0    -       eco_readback.rst
+R5     2049de5  slice      make signoff, PASS    +39     0       +16    -         0    3,634   this table
+R5     2049de5  top        make signoff, PASS    +80     0       +13    -         0    1,601   this table
+R5     2049de5  slice fin  make signoff, PASS    +47     0       +15    -         0    3,932   eco_readback.rst
+R5     2049de5  top fin    make signoff, PASS    +57     0       +16    -         0    1,776   eco_readback.rst
+R5     2049de5  rb fin     make signoff, PASS    +56     0       +17    -         0    1,776   eco_readback.rst
+R5     2049de5  slice gr   make signoff, PASS    +40     0       +8     -         0    3,835   eco_readback.rst
+R5     2049de5  top gr     make signoff, PASS    +44     0       +0     -         0    1,733   eco_readback.rst
+R5     2049de5  rb gr      make signoff, PASS    +44     0       +0     -         0    1,733   eco_readback.rst
+C5     2049de5  all five   project checks, PASS  -       -       -      -         -    -       this table
+H3     2049de5  all five   hand-off views        -       -       -      -         -    -       this table
 =====  =======  =========  ====================  ======  ======  =====  ========  ===  ======  ===========================
 
 Synthesis slack is the synthesis tool's own figure with ideal clocks. P1's
@@ -256,6 +276,52 @@ for byte those of R4, and so the 1.0 GHz ones those of R1. The run took
 37 min 37 s, with CI6 beside it. CI6 is CI from a clean clone of the same
 commit: all 18 steps passed in 19 min 16 s, the grade's early sign-off in
 105 s.
+
+SP1 to E3 are the attempts of release 1.2 (``eco_readback.rst``). "rb" marks a
+readback top ("tops rb" both), and "rec." a whole sign-off that passed every check but the
+record check, whose figures then predated the spares. E1's readback
+sign-offs were stopped after their electrical check had failed, so their
+slack figures were not written.
+
+R5 is one ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of
+2049de5, with ``build/`` an empty link to a cache folder outside the checkout
+and the layout stages at 8 threads. It took 65 min 35 s, rebuilt every level
+of the base and final revisions, the grade and both readback tops to GDS,
+and gave SIGNOFF PASS on all eight configurations, ``[frozen]`` with
+``base_layers`` and both equivalence checks of the readback tops included.
+The base revision's DEFs came out byte for byte those of release 1.0
+(``lodos_slice`` 2276d339, ``lodos_tu`` 658bec40, by SHA-256). C5 is the
+project's checks in the same run, on all five builds: 0 of 8 failed.
+
+=====================  ==============================================================
+Check                  R5
+=====================  ==============================================================
+scan shift             PASS on all five builds, slices and tops
+four-state reset       PASS, RTL of the base, final and readback revisions and every
+                       routed netlist
+flat timing            setup at SS +39.0 (base), +46.8 (final and readback), +15.9
+                       (grade) and +28.2 ps (grade readback); hold at FF +13.4, +14.9,
+                       +6.7 and +6.5 ps
+readback tap pins      45 pins in each readback top, setup +554.6 ps and +492.9 ps at
+                       least, the top's part 206.8 ps and 172.3 ps at most
+port-register arrival  within 18.4 ps of the mean of all registers in every build
+SLVT share             7.2% (base), 5.9% (final, readback), 11.6% (grade, readback)
+utilization, channels  52.9% and 53.3% at the first placement, spares left out;
+                       8.08 to 8.12 um
+latency                11 cycles in every bench run of the base, final and readback
+                       revisions
+masks                  each readback top differs from its start on M2 to M7 and V1 to
+                       V6 only
+=====================  ==============================================================
+
+CI7 is CI from a clean clone of d5e4aec, run while two sign-off runs shared
+the machine: all 20 steps passed in 22 min 4 s, the readback revision's
+function sign-off among them.
+
+H3 ran ``make handoff`` on R5's layouts. Each readback top's LEF has the
+size, the 569 pins on M4, M5 and M9 and the obstructions of the top it was
+made from, and every Liberty view the same 573 pins; the clock insertion
+differs by at most 0.3 ps.
 
 Layout pictures
 ---------------

@@ -25,7 +25,19 @@ cell, place or fill, so each readback top differs from the top it was made
 from on M2 to M7 and V1 to V6 only. The base revision stays as released in
 1.0, without spares and without the readback.
 
-@R5_SUMMARY@
+One `make signoff SIGNOFF_FLAGS=--record` from a clean clone of commit
+2049de5 (run R5 in [runs/README.rst](runs/README.rst), 65 min 35 s on 15
+cores) rebuilt every level of both revisions, the grade and both readback
+tops to GDS, gave SIGNOFF PASS on all eight configurations (`lodos_slice`,
+`lodos_tu`, `lodos_slice_leak`, `lodos_tu_leak`, `lodos_tu_readback`,
+`lodos_slice_1100`, `lodos_tu_1100` and `lodos_tu_1100_readback`), the
+readback tops' `[frozen]` check with `base_layers` and their equivalence
+checks included, and passed every project check on all five builds, with
+`signoff/pending` empty. The base revision's layouts came out byte for byte
+those of release 1.0. The readback answers packet type 5 with status 0 and
+the settings in its bench runs, and the base and final revisions answer it
+with status 1; the latency is 11 cycles in every run of all three. Later
+commits add records and documents and change no layout.
 
 The spare plans, the first top plan that fell short, the ECO's patch,
 spares, nets and wire, and the before-and-after figures are in
@@ -158,6 +170,24 @@ layouts came out identical to R1's.
 | Port registers, clock arrival | within 30 ps of the mean | sign-off: 23.4 ps (base 7.0); flat, all registers: 21.2 ps (base 16.4) | sign-off: 14.8 ps; flat: 14.1 ps |
 | Outlines, pins and views | identical | identical LEF, pins, layers and obstructions in both revisions; same Liberty pins | the grade's top LEF identical to the final revision's (run H2); same Liberty pins |
 
+Figures of release 1.2 are from run R5 (commit 2049de5). The 1.0 GHz parts
+are the final revision with spares and its readback top, at 1,000 ps, and
+the grade's at 909 ps. Slack is in ps, setup at SS and hold at FF.
+
+| Target | Specification | Final with spares | Readback, 1.0 GHz | Grade with spares | Readback, 1.1 GHz |
+|---|---|---|---|---|---|
+| Setup, slice and top | slack >= 0 | +46.9, +56.9 | +46.9, +55.6 | +40.5, +44.0 | +40.5, +44.3 |
+| Hold, slice and top | slack >= 0 | +15.1, +15.9 | +15.1, +17.0 | +7.7, +0.3 (mode shift) | +7.7, +0.2 (mode shift) |
+| Flat timing, setup and hold | slack >= 0 | +46.8, +14.9 | +46.8, +14.9 | +15.9, +6.7 | +28.2, +6.5 |
+| Readback tap crossings | top's 600 ps share, slack >= 0 | - | worst +554.6 ps, 206.8 ps of the share | - | worst +492.9 ps, 172.3 ps of the share |
+| Settings read | type 5, status 0 and the settings | status 1 | every read run against the model | status 1 | the readback revision's RTL and bench |
+| Latency | <= 13 cycles, constant | 11 | 11 | 11 | 11 |
+| Static IR drop, top | <= 2.4% for the top | 2.03% | 2.03% | 2.24% | 2.24% |
+| Power of the die | - | 220.3 mW | 220.3 mW | 243.2 mW | 243.2 mW |
+| SLVT share in all | <= 35% | 5.9% | 5.9% | 11.6% | 11.6% |
+| Spares | about 5% of the top, 2% of a slice | top 924 (7.0%), slice 518 (2.0%), and 258 tie cells in all | the same cells | the same as the final | the same cells |
+| Change from its start | metal only | - | M2 to M7 and V1 to V6 | - | M2 to M7 and V1 to V6 |
+
 ## Using the repository
 
 You need the `signoff` command (the project's sign-off), Python 3, make, the
@@ -190,7 +220,8 @@ synthesizes both levels of the base revision, takes the base slice through
 detailed placement with the placement, floorplan and equivalence checks,
 runs the early sign-off on the base slice, the base top's netlist, the
 placed final slice and the grade's placed slice, and checks the reference
-model. @CI_FIGURES@
+model. From a clean clone of d5e4aec its 20 steps passed in 22 min 4 s (run CI7),
+on a machine busy with two sign-off runs.
 
 `make handoff` writes the views to `build/handoff/base`,
 `build/handoff/leak`, `build/handoff/grade_1100`, `build/handoff/readback`
