@@ -836,7 +836,9 @@ edit, and it serves any later patch too. You build both readback tops with
    that keeps both stages within reach of their drives (a register drives
    80 um within the slew limit at SS, an x1 inverter 160 um, a stronger one
    210 um). Where none does, it stands by its loads and a buffer beside the
-   driver repeats its input, as any other long input gets. Nets of more
+   driver repeats its input, as any other long input gets. A far driver is
+   left out of the wire that places a cell, since its repeater takes that
+   net. Nets of more
    than 8 loads are split among strong spare buffers, and the spares are
    reconnected. No cell is added, removed, moved or resized, and the stage
    stops if any cell's master or place differs from the layout with
