@@ -106,9 +106,11 @@ versions and the steps they run in [tools/README.rst](tools/README.rst).
   the middle of its supply pins ([runs/top_ir.rst](runs/top_ir.rst)). The
   grade's IR drop leaves the chip 0.30% (2.1 mV) of the 3% budget, against 0.51%
   for the 1.0 GHz final revision.
-- Setup margin is under 30 ps in the 1.0 GHz final slice (+27.8 ps) and in
-  that revision's flat timing (+27.7 ps), both on the slice's correlator
-  path ([runs/closure.rst](runs/closure.rst)).
+- Setup margin was under 30 ps in the 1.0 GHz final slice of release 1.0
+  (+27.8 ps) and in that revision's flat timing (+27.7 ps), both on the
+  slice's correlator path ([runs/closure.rst](runs/closure.rst)). The
+  release 1.2 layouts with spares have +46.9 ps and +46.8 ps; the cause of
+  the gain was not traced.
 - The clock balance of the top is set on estimates at the tree stage, with
   a lead and a window tuned on the 1.0 GHz layouts
   ([runs/clock_balance.rst](runs/clock_balance.rst)). In the grade the
