@@ -293,6 +293,25 @@ The base revision's DEFs came out byte for byte those of release 1.0
 (``lodos_slice`` 2276d339, ``lodos_tu`` 658bec40, by SHA-256). C5 is the
 project's checks in the same run, on all five builds: 0 of 8 failed.
 
+==========================  =====================================================================
+Configuration               R5 verdict (the record check writes ``signoff.csv`` in a recording run)
+==========================  =====================================================================
+``lodos_slice``             PASS, 28 checks passed; frozen, antenna, rebuilt, levels, faults N/A
+``lodos_tu``                PASS, 29 passed; frozen, antenna, rebuilt, faults N/A
+``lodos_slice_leak``        PASS, 29 passed; antenna, rebuilt, levels, faults N/A
+``lodos_tu_leak``           PASS, 30 passed; antenna, rebuilt, faults N/A
+``lodos_tu_readback``       PASS, 30 passed, frozen with base_layers among them; antenna,
+                            rebuilt, faults N/A
+``lodos_slice_1100``        PASS, 29 passed; antenna, rebuilt, levels, faults N/A
+``lodos_tu_1100``           PASS, 30 passed; antenna, rebuilt, faults N/A
+``lodos_tu_1100_readback``  PASS, 30 passed, frozen with base_layers among them; antenna,
+                            rebuilt, faults N/A
+==========================  =====================================================================
+
+The kit has no antenna rules, no configuration lists a rebuilt view or a
+fault, and the record check is not applicable in a recording run, which
+writes ``signoff.csv``.
+
 =====================  ==============================================================
 Check                  R5
 =====================  ==============================================================
