@@ -294,7 +294,7 @@ The base revision's DEFs came out byte for byte those of release 1.0
 project's checks in the same run, on all five builds: 0 of 8 failed.
 
 ==========================  =====================================================================
-Configuration               R5 verdict (the record check writes ``signoff.csv`` in a recording run)
+Configuration               R5 verdict
 ==========================  =====================================================================
 ``lodos_slice``             PASS, 28 checks passed; frozen, antenna, rebuilt, levels, faults N/A
 ``lodos_tu``                PASS, 29 passed; frozen, antenna, rebuilt, faults N/A
