@@ -106,6 +106,15 @@ R5     2049de5  top gr     make signoff, PASS    +44     0       +0     -       
 R5     2049de5  rb gr      make signoff, PASS    +44     0       +0     -         0    1,733   eco_readback.rst
 C5     2049de5  all five   project checks, PASS  -       -       -      -         -    -       this table
 H3     2049de5  all five   hand-off views        -       -       -      -         -    -       this table
+RL19   af39b5d  slice      release bars, PASS    +39     0       +16    -         0    3,634   this table
+RL20   af39b5d  top        release bars, PASS    +80     0       +13    -         0    1,601   this table
+RL21   af39b5d  slice fin  release bars, PASS    +47     0       +15    -         0    3,932   this table
+RL22   af39b5d  top fin    release bars, PASS    +57     0       +16    -         0    1,776   this table
+RL23   af39b5d  rb fin     release bars, PASS    +56     0       +17    -         0    1,776   this table
+RL24   af39b5d  slice gr   release bars, PASS    +40     0       +8     -         0    3,835   this table
+RL25   af39b5d  top gr     release bars, PASS    +44     0       +0     -         0    1,733   this table
+RL26   af39b5d  rb gr      release bars, PASS    +44     0       +0     -         0    1,733   this table
+CI8    af39b5d  all        CI, clean clone       -       -       -      -         -    -       this table
 =====  =======  =========  ====================  ======  ======  =====  ========  ===  ======  ===========================
 
 Synthesis slack is the synthesis tool's own figure with ideal clocks. P1's
@@ -341,6 +350,16 @@ H3 ran ``make handoff`` on R5's layouts. Each readback top's LEF has the
 size, the 569 pins on M4, M5 and M9 and the obstructions of the top it was
 made from, and every Liberty view the same 573 pins; the clock insertion
 differs by at most 0.3 ps.
+
+RL19 to RL26 are ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone
+of af39b5d, the release commit of release 1.2. All eight configurations gave
+SIGNOFF PASS under the release bars, their record checks against R5's
+``signoff.csv`` included (29 to 31 checks passed each), and the project's
+checks passed on all five builds. The eight routed DEFs are byte for byte
+those of R5, and so the base revision's those of release 1.0. The run took
+72 min 30 s, with CI8 beside it. CI8 is CI from a clean clone of the same
+commit: all 20 steps passed in 28 min 30 s on the shared machine, the
+readback revision's function sign-off in 419 s.
 
 Layout pictures
 ---------------

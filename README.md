@@ -37,7 +37,11 @@ checks included, and passed every project check on all five builds, with
 those of release 1.0. The readback answers packet type 5 with status 0 and
 the settings in its bench runs, and the base and final revisions answer it
 with status 1; the latency is 11 cycles in every run of all three. Later
-commits add records and documents and change no layout.
+commits add records and documents and change no layout. At commit af39b5d,
+the release commit, `make signoff SIGNOFF_FLAGS=--release` from a clean
+clone gave SIGNOFF PASS on all eight configurations under the sign-off's
+release bars and passed the project's checks on all five builds, on layouts
+byte for byte R5's (runs RL19 to RL26, 72 min 30 s).
 
 The spare plans, the first top plan that fell short, the ECO's patch,
 spares, nets and wire, and the before-and-after figures are in
@@ -222,8 +226,9 @@ synthesizes both levels of the base revision, takes the base slice through
 detailed placement with the placement, floorplan and equivalence checks,
 runs the early sign-off on the base slice, the base top's netlist, the
 placed final slice and the grade's placed slice, and checks the reference
-model. From a clean clone of d5e4aec its 20 steps passed in 22 min 4 s (run CI7),
-on a machine busy with two sign-off runs.
+model. From a clean clone of the release commit, beside the release run, its 20
+steps passed in 28 min 30 s (run CI8), the readback revision's function
+sign-off in 419 s; alone the steps take about 20 minutes.
 
 `make handoff` writes the views to `build/handoff/base`,
 `build/handoff/leak`, `build/handoff/grade_1100`, `build/handoff/readback`
