@@ -228,7 +228,9 @@ runs the early sign-off on the base slice, the base top's netlist, the
 placed final slice and the grade's placed slice, and checks the reference
 model. From a clean clone of the release commit, beside the release run, its 20
 steps passed in 28 min 30 s (run CI8), the readback revision's function
-sign-off in 419 s; alone the steps take about 20 minutes.
+sign-off in 419 s. CI7, from a clean clone of d5e4aec beside two sign-off
+runs, took 22 min 4 s. CI has not been timed alone since these steps were
+added.
 
 `make handoff` writes the views to `build/handoff/base`,
 `build/handoff/leak`, `build/handoff/grade_1100`, `build/handoff/readback`
