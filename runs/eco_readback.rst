@@ -204,8 +204,9 @@ grade top, 909 ps           +61.0 / +16.2    +44.0 / +0.3     +44.3 / +0.2
 The grade top's hold fell to +0.3 ps on ``scan_in[3]`` to
 ``u_slice0/scan_in[3]`` in mode ``shift``. Mode ``func`` excludes the paths
 from the slices' scan inputs in the grade, so the flow's hold repair never
-sees them, and the tree changed with the spare flops on it. In release 1.1
-the same kind of path had +17.9 ps. Its hold in mode ``func`` is +6.8 ps.
+sees them. In release 1.1 the same kind of path had +17.9 ps; the spare
+flops joined the clock tree, but the cause of the drop was not traced. The
+top's hold in mode ``func`` is +6.8 ps.
 
 Power, IR drop and SLVT share (R5):
 
