@@ -49,7 +49,7 @@ endef
 # The stage runs again when the content of an input changes, never on a new date alone. The top's
 # stages read the slice's views, so those count as inputs of each.
 define stage_rule
-$(call hashed,$(LAYOUT_BUILD)/$(1)/$(2).sha,$(3) flow/$(2).tcl flow/setup.tcl flow/$(1).tcl $(GRADE_SETTINGS_$(1)) \
+$(call hashed,$(LAYOUT_BUILD)/$(1)/$(2).sha,$(3) flow/$(2).tcl flow/setup.tcl flow/$(1).tcl $(REVISION_SETTINGS_$(1)) $(GRADE_SETTINGS_$(1)) \
   $(PNR_HOOKS) $(call block_views,$(1)))
 $(LAYOUT_BUILD)/$(1)/$(2).odb: $(LAYOUT_BUILD)/$(1)/$(2).sha
 	$$(call layout_stage,$(1),$(2))
@@ -59,7 +59,7 @@ endef
 define layout_level
 $(1)_DIR = $(LAYOUT_BUILD)/$(1)
 $(1)_RUN = LEVEL=$(1) RUN_DIR=$(LAYOUT_BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(LAYOUT_THREADS) \
-           NETLIST=$(NETLIST_$(1)) SDC=$(SDC_$(1)) GRADE_SETTINGS=$(GRADE_SETTINGS_$(1)) PNR_HOOKS=$(PNR_HOOKS) \
+           NETLIST=$(NETLIST_$(1)) SDC=$(SDC_$(1)) REVISION_SETTINGS=$(REVISION_SETTINGS_$(1)) GRADE_SETTINGS=$(GRADE_SETTINGS_$(1)) PNR_HOOKS=$(PNR_HOOKS) \
            SPARE_PLAN=$(SPARE_PLAN_$(1))
 
 $(call hashed,$(LAYOUT_BUILD)/$(1)/outline.sha,$(NETLIST_$(1)) flow/floorplan.py flow/layout_files.py flow/$(1).tcl \
@@ -92,7 +92,7 @@ $(call stage_rule,$(1),13_fill,$(LAYOUT_BUILD)/$(1)/12_detail_route.odb)
 
 # Repair what the route left over slew, capacitance or hold, on its extracted parasitics
 $(call hashed,$(LAYOUT_BUILD)/$(1)/14_eco.sha,$(LAYOUT_BUILD)/$(1)/13_fill.odb flow/eco_parasitics.tcl flow/14_eco.tcl \
-  flow/setup.tcl flow/$(1).tcl $(GRADE_SETTINGS_$(1)) $(PNR_HOOKS) $(SDC_FILES_$(1)) $(call block_views,$(1)))
+  flow/setup.tcl flow/$(1).tcl $(REVISION_SETTINGS_$(1)) $(GRADE_SETTINGS_$(1)) $(PNR_HOOKS) $(SDC_FILES_$(1)) $(call block_views,$(1)))
 $(LAYOUT_BUILD)/$(1)/14_eco.odb: $(LAYOUT_BUILD)/$(1)/14_eco.sha
 	$$(call layout_stage,$(1),eco_parasitics)
 	$$(call layout_stage,$(1),14_eco)

@@ -6,7 +6,10 @@ set run_dir $::env(RUN_DIR)
 set platform $::env(PLATFORM_DIR)
 source $flow_dir/$level.tcl
 
-# Settings of a speed grade, on top of the level's own
+# Settings of the final revision and its grade, then of a speed grade, on top of the level's own
+if {[info exists ::env(REVISION_SETTINGS)] && $::env(REVISION_SETTINGS) ne ""} {
+  source $::env(REVISION_SETTINGS)
+}
 if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
   source $::env(GRADE_SETTINGS)
 }

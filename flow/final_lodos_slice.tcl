@@ -1,0 +1,1 @@
+# Slice settings of the final revision and its grade

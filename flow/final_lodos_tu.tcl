@@ -1,0 +1,1 @@
+# Top settings of the final revision and its grade
