@@ -3,7 +3,7 @@
 set corners {slow fast}
 source [file dirname [info script]]/setup.tcl
 set ::clock_tree_built 1
-load_stage 10_cts
+load_stage_modes 10_cts
 lay_crossings
 free_scan_enable
 set_wire_values

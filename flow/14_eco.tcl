@@ -3,7 +3,7 @@
 set corners {slow fast}
 source [file dirname [info script]]/setup.tcl
 set ::clock_tree_built 1
-load_stage 13_fill
+load_stage_modes 13_fill
 lay_crossings
 free_scan_enable
 set_wire_values
@@ -11,15 +11,10 @@ set_dont_use $dont_use
 
 # Read the routed parasitics. ECO_SPEF can name another extraction of the
 # same layout, such as the sign-off's, with @CORNER@ for the corner's tag.
-set corner_tags {slow SS typical TT fast FF}
-foreach corner $corners {
-  if {[info exists ::env(ECO_SPEF)]} {
-    set spef [string map [list @CORNER@ [dict get $corner_tags $corner]] $::env(ECO_SPEF)]
-  } else {
-    set spef $run_dir/13_fill.spef
-  }
-  read_spef -corner $corner $spef
-  puts "eco: $corner parasitics from $spef"
+if {[info exists ::env(ECO_SPEF)]} {
+  read_scene_spef $::env(ECO_SPEF)
+} else {
+  read_scene_spef $run_dir/13_fill.spef
 }
 
 proc electrical_figures {} {
@@ -71,7 +66,11 @@ restring_outputs
 if {![info exists hold_buffer_cell]} {
   set hold_buffer_cell BUFx2_ASAP7_75t_R
 }
-repair_hold_short 0 $hold_margin $setup_margin $hold_buffer_cell
+if {[info exists routed_hold_target_ps]} {
+  repair_hold_short $routed_hold_target_ps $routed_hold_target_ps $setup_margin $hold_buffer_cell
+} else {
+  repair_hold_short 0 $hold_margin $setup_margin $hold_buffer_cell
+}
 
 # Legalize the repaired cells and find the nets they touched
 detailed_placement

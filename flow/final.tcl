@@ -3,7 +3,7 @@
 set corners {slow fast}
 source [file dirname [info script]]/setup.tcl
 set ::clock_tree_built 1
-load_stage 14_eco
+load_stage_modes 14_eco
 
 # Write the database, DEF and netlist before extraction, which drops the
 # router's patches
@@ -15,7 +15,5 @@ puts "wrote $run_dir/final.odb, .def and .v"
 # Extract the routed wires and time both corners on them
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $run_dir/final.spef
-foreach corner $corners {
-  read_spef -corner $corner $run_dir/final.spef
-}
+read_scene_spef $run_dir/final.spef
 report_stage final

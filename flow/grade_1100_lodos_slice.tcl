@@ -6,14 +6,6 @@
 # than its estimate there, so repair aims further.
 set setup_margin 30
 
-# Hold repair
-# Sign-off read hold up to 12.5 ps worse than repair's estimate at global
-# route, over the endpoints that repair reaches (run G1 against its sign-off),
-# so repair aims 13 ps past the 8 ps uncertainty, not 20. At global route
-# the delay goes on pins of the short paths alone, in RVT buffers.
-set hold_margin 13
-set hold_buffer_cell BUFx2_ASAP7_75t_R
-
 # Error bank's input registers
 # The last lane of the active register and the staged lanes take err_data
 # straight from the pins, which lie 21 to 35 um up the west edge. They end

@@ -54,6 +54,7 @@ foreach corner $corners {
   foreach lib $block_libs {
     lappend files [string map [list @CORNER@ $corner] $lib]
   }
+  dict set corner_files $corner $files
   foreach file $files {
     if {[llength $corners] > 1} {
       read_liberty -corner $corner $file
@@ -104,6 +105,44 @@ proc load_stage {stage} {
   global run_dir
   read_db $run_dir/$stage.odb
   read_sdc $::env(SDC)
+}
+
+# Load a stage timed in every mode that repair_modes names, each mode at
+# every corner of the session. Hold repair then sees the scan paths of mode
+# shift beside the functional ones, including those that mode func leaves out.
+proc load_stage_modes {stage} {
+  global run_dir repair_modes corners corner_files
+  read_db $run_dir/$stage.odb
+  if {![info exists repair_modes] || [llength $repair_modes] < 2} {
+    read_sdc $::env(SDC)
+    return
+  }
+  read_sdc -mode [lindex $repair_modes 0] $::env(SDC)
+  foreach mode [lrange $repair_modes 1 end] {
+    set sdc [string map [list _[lindex $repair_modes 0].sdc _$mode.sdc] $::env(SDC)]
+    read_sdc -mode $mode $sdc
+    foreach corner $corners {
+      define_scene ${mode}_$corner -mode $mode -liberty [dict get $corner_files $corner]
+    }
+  }
+  set_mode [lindex $repair_modes 0]
+}
+
+# Read a routed extraction for each scene, @CORNER@ in the path standing
+# for the corner's tag
+proc read_scene_spef {pattern} {
+  foreach scene [sta::scenes] {
+    set corner [lindex [split [$scene name] _] end]
+    set spef [string map [list @CORNER@ [dict get {slow SS typical TT fast FF} $corner]] $pattern]
+    read_spef -corner [$scene name] $spef
+    puts "parasitics: [$scene name] from $spef"
+  }
+}
+
+# Scenes timed for hold, the fast corner of each mode first
+proc hold_scenes {} {
+  set names [lmap scene [sta::scenes] {$scene name}]
+  return [concat [lsearch -all -inline $names *fast] [lsearch -all -inline -not $names *fast]]
 }
 
 # Lift the case analysis on scan_en while repairing. Held constant, its tree
@@ -255,10 +294,32 @@ proc restring_outputs {} {
 # Endpoints where no pin can pay are left, and counted.
 proc repair_hold_short {select_ps target_ps guard_ps buffer_cell} {
   set added 0
-  foreach scene {fast slow} {
+  foreach scene [hold_scenes] {
     incr added [repair_hold_short_scene $scene $select_ps $target_ps $guard_ps $buffer_cell]
   }
   return $added
+}
+
+# Extra hold margin at an endpoint: memory_hold_extra_ps at the memories'
+# pins, whose Liberty is typical only, else none. With no endpoint given,
+# the largest extra of any endpoint.
+proc hold_extra {end} {
+  global memory_hold_extra_ps memory_master
+  if {![info exists memory_hold_extra_ps]} {
+    return 0.0
+  }
+  if {$end == {}} {
+    return $memory_hold_extra_ps
+  }
+  set pin [get_pins -quiet $end]
+  if {$pin == {}} {
+    return 0.0
+  }
+  set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+  if {$inst != "NULL" && [[$inst getMaster] getName] == $memory_master} {
+    return $memory_hold_extra_ps
+  }
+  return 0.0
 }
 
 proc repair_hold_short_scene {scene select_ps target_ps guard_ps buffer_cell} {
@@ -266,8 +327,9 @@ proc repair_hold_short_scene {scene select_ps target_ps guard_ps buffer_cell} {
   set added 0
   set left {}
   set chosen_ends [dict create]
+  set most_extra [hold_extra {}]
   for {set round 1} {$round <= 12} {incr round} {
-    set limit [expr {$round == 1 ? $select_ps : $target_ps}]
+    set limit [expr {($round == 1 ? $select_ps : $target_ps) + $most_extra}]
     set paths [find_timing_paths -path_delay min -scenes $scene -slack_max $limit \
                  -group_path_count 100000 -endpoint_path_count 1]
     if {$round == 1} {
@@ -278,6 +340,10 @@ proc repair_hold_short_scene {scene select_ps target_ps guard_ps buffer_cell} {
     foreach path $paths {
       set slack [expr {[get_property $path slack]}]
       set end [get_full_name [get_property $path endpoint]]
+      set extra [hold_extra $end]
+      if {$round == 1 && $slack > $select_ps + $extra} {
+        continue
+      }
 
       # Endpoints chosen in the first round go on up to the target, and no other
       if {$round == 1} {
@@ -285,10 +351,10 @@ proc repair_hold_short_scene {scene select_ps target_ps guard_ps buffer_cell} {
       } elseif {$select_ps < $target_ps && ![dict exists $chosen_ends $end]} {
         continue
       }
-      if {$round > 1 && $slack >= $target_ps} {
+      if {$round > 1 && $slack >= $target_ps + $extra} {
         continue
       }
-      set need [expr {$target_ps - $slack}]
+      set need [expr {$target_ps + $extra - $slack}]
       set chosen {}
       foreach point [lreverse [get_property $path points]] {
         set pin [get_property $point pin]

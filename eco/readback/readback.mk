@@ -76,11 +76,11 @@ $(1)/lodos_tu/eco_edits.tcl: $(1)/lodos_tu/edits.sha
 	@mv $$@.new $$@
 
 $(1)_ECO_RUN = LEVEL=lodos_tu RUN_DIR=$(1)/lodos_tu PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(LAYOUT_THREADS) \
-  NETLIST=$(READBACK_NETLIST) SDC=$(3) GRADE_SETTINGS=$(4) PNR_HOOKS=$(PNR_HOOKS) ECO_START=$(2)/lodos_tu/final.odb
+  NETLIST=$(READBACK_NETLIST) SDC=$(3) REVISION_SETTINGS=flow/final_lodos_tu.tcl GRADE_SETTINGS=$(4) PNR_HOOKS=$(PNR_HOOKS) ECO_START=$(2)/lodos_tu/final.odb
 
 $(call hashed,$(1)/lodos_tu/14_eco.sha,$(1)/lodos_tu/eco_edits.tcl $(2)/lodos_tu/final.odb $(2)/lodos_tu/scan_chains.txt \
   flow/eco_spares.tcl flow/setup.tcl \
-  flow/lodos_tu.tcl $(4) $(PNR_HOOKS) $(dir $(3))lodos_tu_*.sdc $(2)/lodos_slice/lodos_slice.lef)
+  flow/lodos_tu.tcl flow/final_lodos_tu.tcl $(4) $(PNR_HOOKS) $(dir $(3))lodos_tu_*.sdc $(2)/lodos_slice/lodos_slice.lef)
 # The ECO keeps the chains, so their list is the start's
 $(1)/lodos_tu/14_eco.odb: $(1)/lodos_tu/14_eco.sha | $(1)/lodos_slice
 	@echo "eco: spares of $(2)/lodos_tu rewired into $(1)/lodos_tu"
@@ -89,7 +89,7 @@ $(1)/lodos_tu/14_eco.odb: $(1)/lodos_tu/14_eco.sha | $(1)/lodos_slice
 	@grep "^eco:" $(1)/lodos_tu/eco_spares.log
 	@cp $(2)/lodos_tu/scan_chains.txt $(1)/lodos_tu/scan_chains.txt
 
-$(call hashed,$(1)/lodos_tu/final.sha,$(1)/lodos_tu/14_eco.odb flow/final.tcl flow/setup.tcl flow/lodos_tu.tcl $(4) \
+$(call hashed,$(1)/lodos_tu/final.sha,$(1)/lodos_tu/14_eco.odb flow/final.tcl flow/setup.tcl flow/lodos_tu.tcl flow/final_lodos_tu.tcl $(4) \
   $(dir $(3))lodos_tu_*.sdc)
 $(1)/lodos_tu/final.odb: $(1)/lodos_tu/final.sha
 	@$$($(1)_ECO_RUN) $(PNR) flow/final.tcl > $(1)/lodos_tu/final.log 2>&1 || { tail -n 30 $(1)/lodos_tu/final.log; exit 1; }
