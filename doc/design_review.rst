@@ -250,7 +250,8 @@ engineer reads them, found the cases below.
      - The extremes run ends with presets set 4 short of or past the tap's
        rounding point and a unit snapshot at step 6, so a step of exactly 4
        decides the rounding, and the first mutant fails it. The other two
-       change no output by the reasoning in the README (not proved), so no
+       change no output by the reasoning in the release notes (*Lodos-TU
+       release notes*, Open at release 1.2), which is not proved, so no
        bench run can catch them.
      - ``+test=extremes``; the mutants check of the four configurations
 

@@ -194,8 +194,8 @@ from a clean clone: 17 steps passed in 15 min 20 s. A damaged leakage patch
 bench, coverage and mutants.
 
 RL1 to RL4 are ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone
-of 884b2f1, the commit that the README's release section describes. The
-sign-off command applied its release bars to the four configurations, and
+of 884b2f1, the commit that the README's release section then described.
+The sign-off command applied its release bars to the four configurations, and
 each gave SIGNOFF PASS, its record check included, and the project's checks
 passed again. The run took 33 min 26 s, with CI2 running beside it. Its four
 routed DEFs are byte for byte those of R1. CI2 is CI from a clean clone of
@@ -214,8 +214,9 @@ extremes run now catches a mutant that had survived (review row CR-9). All
 four configurations gave SIGNOFF PASS under the release bars, the
 project's checks passed, and the routed DEFs are those of R1. The run took
 28 min 26 s. Two control mutants still survive (``valid7`` in the slices,
-``start3`` in the tops), as the README explains. CI4 is CI from a clean
-clone of the same commit: 17 steps passed in 15 min 41 s.
+``start3`` in the tops), as the release notes explain (*Lodos-TU release
+notes*, Open at release 1.2). CI4 is CI from a clean clone of the same
+commit: 17 steps passed in 15 min 41 s.
 
 The 1.1 GHz grade
 -----------------
