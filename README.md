@@ -1,200 +1,98 @@
 # Lodos-TU
 
 Lodos-TU is the delayed-LMS tap updater of a few-mode-fiber DSP's 6x6 MIMO
-equalizer. It takes snapshots of samples and errors on a 128-bit west link,
-correlates them in four hardened slices, and sends all 2,304 updated taps of
-the 36 filters to the equalizer's FIR on a 394-bit east link, once per
-snapshot, in 96 cycles. It is built in ASAP7 for 1.0 GHz, in a base revision
-and a final revision that adds tap leakage, and the final revision also as a
-1.1 GHz grade on the same RTL, outline and pins. From release 1.2 the final
-revision and the grade carry spare cells, and a settings readback made on
-them in the metal layers alone gives a readback top for each.
+equalizer. The top (`lodos_tu`) takes snapshots of samples and errors on a
+128-bit west link and streams them to four hardened slices (`lodos_slice`),
+which correlate them and update the taps. All 2,304 taps of the 36 filters go
+to the equalizer's FIR on a 394-bit east link, once per snapshot, in 96
+cycles. The design is built in ASAP7 for 1.0 GHz, in a base revision and a
+final revision that adds tap leakage, on one outline and one pin file. The
+final revision is also built as a 1.1 GHz grade (909 ps) on the same RTL,
+outline and pins. The final revision and the grade carry spare cells, and a
+settings readback made on them in the metal layers alone gives a readback
+top for each (`lodos_tu_readback` and `lodos_tu_1100_readback`).
+
+The [specification](doc/plan.rst), the [interface notes](doc/interface.rst),
+the [integration notes](doc/integration.rst), the
+[design review](doc/design_review.rst) and the
+[release notes](doc/release_notes.rst) are in `doc/`. The run table and the
+run records are in [runs/](runs/README.rst).
 
 ![Routed top level](runs/lodos_tu.png)
 
-## Release 1.2
+## Targets and results (run R5)
 
-Release 1.2 adds spare cells to both levels of the final revision and of the
-1.1 GHz grade, and on them the settings readback (packet type 5) as a
-metal-only ECO, in two new tops: `lodos_tu_readback` at 1.0 GHz and
-`lodos_tu_1100_readback` at 909 ps (specification, section "Settings
-readback"). The layouts with spares are the new base layers of the final
-revision and the grade, re-closed on the same outlines and pins. The ECO
-stage rewires their spares, routes only the changed nets, and changes no
-cell, place or fill, so each readback top differs from the top it was made
-from on M2 to M7 and V1 to V6 only. The base revision stays as released in
-1.0, without spares and without the readback.
+The figures are from run R5, one `make signoff SIGNOFF_FLAGS=--record` from a
+clean clone of commit 2049de5, in which all eight sign-off configurations
+passed and the project's checks passed on all five builds. The base
+revision's layouts in R5 are byte for byte those of run R1, so its census,
+IR drop and outline figures are R1's. Slack is in ps, setup at SS with 5% OCV
+and 30 ps uncertainty, hold at FF with 8 ps. Each readback top uses the
+slices of its grade unchanged.
 
-One `make signoff SIGNOFF_FLAGS=--record` from a clean clone of commit
-2049de5 (run R5 in [runs/README.rst](runs/README.rst), 65 min 35 s on 15
-cores) rebuilt every level of both revisions, the grade and both readback
-tops to GDS, gave SIGNOFF PASS on all eight configurations (`lodos_slice`,
-`lodos_tu`, `lodos_slice_leak`, `lodos_tu_leak`, `lodos_tu_readback`,
-`lodos_slice_1100`, `lodos_tu_1100` and `lodos_tu_1100_readback`), the
-readback tops' `[frozen]` check with `base_layers` and their equivalence
-checks included, and passed every project check on all five builds, with
-`signoff/pending` empty. The base revision's layouts came out byte for byte
-those of release 1.0. The readback answers packet type 5 with status 0 and
-the settings in its bench runs, and the base and final revisions answer it
-with status 1; the latency is 11 cycles in every run of all three. Later
-commits add records and documents and change no layout. At commit af39b5d,
-the release commit, `make signoff SIGNOFF_FLAGS=--release` from a clean
-clone gave SIGNOFF PASS on all eight configurations under the sign-off's
-release bars and passed the project's checks on all five builds, on layouts
-byte for byte R5's (runs RL19 to RL26, 72 min 30 s).
+| Target | Specification | Base | Final | Grade 1.1 GHz | Readback 1.0 GHz | Readback 1.1 GHz |
+|---|---|---|---|---|---|---|
+| Period of mode `func` | 1,000 ps, 909 ps for the grade | 1,000 ps | 1,000 ps | 909 ps | 1,000 ps | 909 ps |
+| Setup, slice and top | slack >= 0 | +39.3, +80.0 | +46.9, +56.9 | +40.5, +44.0 | +46.9, +55.6 | +40.5, +44.3 |
+| Hold, slice and top | slack >= 0 | +15.8, +13.3 | +15.1, +15.9 | +7.7, +0.3 (mode `shift`) | +15.1, +17.0 | +7.7, +0.2 (mode `shift`) |
+| Flat timing, setup and hold | slack >= 0 | +39.0, +13.4 | +46.8, +14.9 | +15.9, +6.7 | +46.8, +14.9 | +28.2, +6.5 |
+| Readback tap crossings, worst slack and top's part | top's 600 ps share | - | - | - | +554.6, 206.8 ps | +492.9, 172.3 ps |
+| Settings read (packet type 5) | status 0 and the settings in a readback top | status 1 | status 1 | status 1 | status 0 and the settings in every read run | the same RTL and bench |
+| Scan shift at 100 MHz | every chain shifts | all 20 chains | all 20 chains | all 20 chains | all 20 chains | all 20 chains |
+| Latency, last west beat to first east write | <= 13 cycles, constant | 11 cycles | 11 cycles | 11 cycles | 11 cycles | 11 cycles |
+| Snapshot interval | 96 cycles | 96 | 96 | 96 | 96 | 96 |
+| Power of the die, sustained workload | memories >= 2 mW each, 2.2 mW at 1.1 GHz | 216.9 mW | 220.3 mW | 243.2 mW | 220.3 mW | 243.2 mW |
+| Power of a slice | - | 47.4 mW | 48.2 mW | 53.2 mW | 48.2 mW | 53.2 mW |
+| Static IR drop, slice and top | <= 0.6% and 2.4%, 3% in all | 0.40%, 2.00% | 0.43%, 2.03% | 0.53%, 2.24% | 0.43%, 2.03% | 0.53%, 2.24% |
+| Placed cells, four slices and the top | about 117,000 | 109,208 | 119,584 | 114,414 | 119,584 | 114,414 |
+| Cells in a slice, in the top | - | 24,217, 12,340 | 26,393, 14,012 | 25,203, 13,602 | 26,393, 14,012 | 25,203, 13,602 |
+| Cell area of a slice, of the top | - | 3,633.7, 1,600.7 um2 | 3,932.2, 1,775.9 um2 | 3,834.7, 1,733.4 um2 | 3,932.2, 1,775.9 um2 | 3,834.7, 1,733.4 um2 |
+| Spares and their tie cells, slice and top | about 2% of a slice, 5% of the top | none | 518 and 42 (2.0%), 924 and 90 (7.0%) | as the final | the final's cells | the grade's cells |
+| Hold buffers, slice and top | - | 3,156, 1,484 | not counted, 1,705 | not counted, 1,536 | not counted, 1,705 | not counted, 1,536 |
+| Repair buffers, slice and top | - | 1,066, 4,604 | not counted, 4,976 | not counted, 4,744 | not counted, 4,976 | not counted, 4,744 |
+| SLVT share in all | <= 35% | 7.2% | 5.9% | 11.6% | 5.9% | 11.6% |
+| Port registers, clock arrival | within 30 ps of the mean | within 18.4 ps | within 18.4 ps | within 18.4 ps | within 18.4 ps | within 18.4 ps |
+| Slice utilization at first placement | 53% | not checked | 52.9% | 53.3% | 52.9% | 53.3% |
+| Outline | 1:1.6, long west and east edges | 180.468 x 288.900 um, slices 148.392 x 62.100 um | the same | the same | the same | the same |
+| Channels between slices | <= 12 um | 8.08 to 8.12 um | 8.08 to 8.12 um | 8.08 to 8.12 um | 8.08 to 8.12 um | 8.08 to 8.12 um |
+| Layers | slices M1-M6, top M1-M7, M8-M9 power | as specified | as specified | as specified | as specified | as specified |
+| Change from the top it was made from | metal only | - | - | - | M2 to M7, V1 to V6 | M2 to M7, V1 to V6 |
 
-The spare plans, the first top plan that fell short, the ECO's patch,
-spares, nets and wire, and the before-and-after figures are in
-[runs/eco_readback.rst](runs/eco_readback.rst).
-
-## Release 1.1
-
-Release 1.1 adds the 1.1 GHz grade of the final revision, a drop-in for the
-1.0 GHz part with the same RTL, testbench, outline, pins and latency, closed
-with mode `func` at 909 ps (specification, section "Speed grade 1.1 GHz").
-One `make signoff SIGNOFF_FLAGS=--record` from a clean clone of commit
-5863d0f (run R4 in [runs/README.rst](runs/README.rst), 34 min 57 s on 15 cores)
-rebuilt both revisions and the grade to GDS, gave SIGNOFF PASS on all six
-configurations (`lodos_slice`, `lodos_tu`, `lodos_slice_leak`,
-`lodos_tu_leak`, `lodos_slice_1100` and `lodos_tu_1100`) and passed every
-project check on all three builds, with `signoff/pending` empty. The 1.0 GHz
-layouts of both revisions came out byte for byte those of release 1.0.
-Later commits add records and documents and change no layout. At commit
-27ef66b, the release commit, `make signoff SIGNOFF_FLAGS=--release` from a
-clean clone gave SIGNOFF PASS on all six configurations under the
-sign-off's release bars and passed the project's checks on all three
-builds, on layouts byte for byte R4's (runs RL13 to RL18, 37 min 37 s).
-
-The grade's attempts, the crossing split measured on the top, the hold
-margin taken from the measured gap between repair's estimate and the
-sign-off, and the top's trials are in
-[runs/grade_1100.rst](runs/grade_1100.rst).
-
-## Release 1.0
-
-Release 1.0 is the design of commit dc176af in both revisions. One
-`make signoff` from a clean checkout of that commit (run R1 in
-[runs/README.rst](runs/README.rst), 30 min 13 s on 15 cores) rebuilt every
-level of both revisions to GDS, gave SIGNOFF PASS on `lodos_slice`,
-`lodos_tu`, `lodos_slice_leak` and `lodos_tu_leak`, and passed every project
-check on both revisions, with `signoff/pending` empty. Later commits add
-records, documents, checks of the views and two extensions of the bench
-(a leakage run in the final revision, and a rounding case in the extremes
-run), and change no layout. At commit 2d84694, the release commit,
-`make signoff SIGNOFF_FLAGS=--release` from a clean clone gave SIGNOFF
-PASS on all four configurations under the sign-off's release bars and
-passed the project's checks again, on byte-identical layouts (runs RL9 to
-RL12, after RL1 to RL8 at earlier commits).
-
-Chip integration is described in the integration notes
-([doc/integration.rst](doc/integration.rst)), and the flow tools, their
-versions and the steps they run in [tools/README.rst](tools/README.rst).
+Power and IR drop rest on the register file's typical-only Liberty, so they
+are estimates. The utilization leaves the spares out. The figures of earlier
+releases are in the [release notes](doc/release_notes.rst).
 
 ## What is open
 
-- The top's spares are 7.0% of its cells, above the 5% planned. The first
-  plan (5.4%) left the readback's settings nets over the slew limit, and the
-  second gives the west strip a group every 12 um with strong drivers
-  ([runs/eco_readback.rst](runs/eco_readback.rst)).
-- In the grade, hold in mode `shift` at FF is +0.3 ps in the top with spares
-  and +0.2 ps in its readback top, on `scan_in[3]` to `u_slice0/scan_in[3]`.
-  Mode `func` leaves these paths out in the grade, so the flow's hold repair
-  never sees them.
-- The ECO stage's drive reaches were read off two pins of an earlier ECO
-  run, not characterized, and no patch has yet used a spare flop.
-- The bench allows twelve runs, so the three read tests run after the
-  `packets`, `packet_edges` and `reset_idle` tests in their runs, whose names
-  now carry both tests.
-- Power and IR drop rest on the register file's typical-only Liberty, so
-  they are estimates. The top's IR analysis draws each slice's current at
-  the middle of its supply pins ([runs/top_ir.rst](runs/top_ir.rst)). The
-  grade's IR drop leaves the chip 0.30% (2.1 mV) of the 3% budget, against 0.51%
-  for the 1.0 GHz final revision.
-- Setup margin was under 30 ps in the 1.0 GHz final slice of release 1.0
-  (+27.8 ps) and in that revision's flat timing (+27.7 ps), both on the
-  slice's correlator path ([runs/closure.rst](runs/closure.rst)). The
-  release 1.2 layouts with spares have +46.9 ps and +46.8 ps; the cause of
-  the gain was not traced.
-- The clock balance of the top is set on estimates at the tree stage, with
-  a lead and a window tuned on the 1.0 GHz layouts
-  ([runs/clock_balance.rst](runs/clock_balance.rst)). In the grade the
-  slices' registers come out 4 to 6 ps after the top's, 10 to 12 ps later
-  than the aim, as at 1.0 GHz. A larger lead was tried only together with
-  another change, and not kept ([runs/grade_1100.rst](runs/grade_1100.rst)).
-- The grade's hold margin of 13 ps lies close to the largest gap measured
-  between repair's estimate and the sign-off (13.9 ps at one endpoint of
-  attempt G4, 9.9 ps in the grade's slice).
-- Of the top's speed means that the plan names for the grade, the
-  streamer's per-slice registers were not moved toward their slices (every
-  trial that moved them overflowed global routing), and only the slices'
-  scan outputs run on M6 and M7 (the error and control crossings there left
-  detailed-routing faults). The grade closed without them.
-- The ECO stage's hold repair now takes only the endpoints that fail (53
-  buffers for 24 endpoints in its test), but it ends on its own estimate,
-  which read the repaired endpoints about 20 ps better than the routed
-  extraction did ([runs/eco_hold.rst](runs/eco_hold.rst)).
-- The register file has no layout of its own, so the GDS holds it as an
-  empty cell.
-- The sign-off's mutants check passes with two survivors that change no
-  output, so no bench run can catch them, and its proof does not finish
-  within its time. With ``valid7`` stuck at 1 in the slice control's stage 7
-  enable (both slice configurations), stage 7 also loads while idle, but
-  what it holds reaches an output or the tap memory only on the edge after
-  it loaded a valid slot cycle, a load the mutant leaves alone. With
-  ``start3`` stuck at 0 in slice 3's group counter (all top
-  configurations), a slot starts from ``group_count``, which is always zero
-  then, because the sequencer starts a slot no sooner than 96 edges after
-  the last one, when the counter has wrapped, or after a reset that cleared
-  it. Both arguments were reasoned from the RTL and are not proved. A third
-  survivor, bit 2 of a correlator's shifted gradient, is now caught by the
-  extremes run (review row CR-9).
+- The power and area recovery of the final revision and the grade is in
+  progress for release 1.3.
+- The top's spares are 7.0% of its cells, against the 5% planned.
+- The grade's hold in mode `shift` is +0.3 ps on `scan_in[3]` to
+  `u_slice0/scan_in[3]` (+0.2 ps in its readback top), and the flow's hold
+  repair never sees that path.
+- The ECO stage's drive reaches are not characterized, and no patch has used
+  a spare flop yet.
+- The three settings read tests share their bench runs with three other
+  tests, because the bench allows twelve runs.
+- The top's IR analysis draws each slice's current at the middle of its
+  supply pins. The grade leaves the chip 0.30% of the 3% budget.
+- The final slice's setup gain from +27.8 ps to +46.9 ps with the spares was
+  not traced.
+- The top's clock balance is set on estimates, and in the grade the slices'
+  registers come out 10 to 12 ps later than the aim.
+- The grade's 13 ps hold margin lies close to the largest gap measured
+  between hold repair's estimate and the sign-off (13.9 ps).
+- Two of the top's speed means planned for the grade were left out.
+- The ECO stage's hold repair ends on its own estimate, about 20 ps
+  optimistic.
+- The register file has no layout, so the GDS holds it as an empty cell.
+- Two mutants survive because they change no output, which was reasoned
+  from the RTL and not proved.
 
-## Targets and results
+The [release notes](doc/release_notes.rst), section "Open at release 1.2",
+give the detail of each.
 
-Figures of the 1.0 GHz part are from run R1 (commit dc176af), for the final
-revision (with tap leakage), with the base revision's in parentheses. Those
-of the 1.1 GHz grade are from run R4 (commit 5863d0f), in which the 1.0 GHz
-layouts came out identical to R1's.
-
-| Target | Specification | Final revision, 1.0 GHz (base) | Grade, 1.1 GHz |
-|---|---|---|---|
-| Setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 at 1.0 GHz, at 909 ps for the grade | slice +27.8 ps, top +58.8 ps (base +39.3, +80.0) | slice +35.9 ps, top +61.0 ps |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | slice +17.7 ps, top +13.3 ps (base +15.8, +13.3) | slice +10.3 ps, top +16.2 ps |
-| Flat timing across the hierarchy | slack >= 0 | setup +27.7 ps at SS, hold +13.3 ps at FF (base +39.0, +13.4) | setup +21.2 ps at SS, hold +10.2 ps at FF |
-| Scan shift at 100 MHz | slack >= 0, every chain shifts | met in mode shift at every corner; all 20 chains shift in simulation | the same |
-| Latency, last west beat to first east write | <= 13 cycles, constant | 11 cycles in every bench run of both revisions | 11 cycles (the final revision's RTL and bench) |
-| Snapshot interval | 96 cycles | 96 cycles | 96 cycles |
-| Placed cells, four slices and the top | about 117,000 | 117,179 (base 109,208) | 112,544 |
-| Memories | 28 | 28 (six a slice, four in the top) | 28 |
-| SLVT share | <= 35% | 6.1% in all (base 7.2%) | 12.6% in all |
-| Outline | 1:1.6, long west and east edges | 180.468 x 288.900 um (52,137 um2, goal 52,138), slices 148.392 x 62.100 um (9,215 um2, goal 9,216) | the same outline and pins |
-| Slice utilization at first placement | 53% | 53.0% | 53.3% |
-| Channels between slices | <= 12 um | 8.08 to 8.12 um | 8.08 to 8.12 um |
-| Layers | slices M1-M6, top M1-M7, M8-M9 power | as specified | as specified |
-| Static IR drop | <= 3% | slice 0.46%, top 2.03% (base 0.40%, 2.00%; limits 0.6% and 2.4%) | slice 0.47%, top 2.23% |
-| Power on the sustained workload | memories >= 2 mW each (2.2 mW at 1.1 GHz) | 220.0 mW for the die, 48.2 mW a slice (base 216.9, 47.4) | 241.5 mW for the die, 52.9 mW a slice |
-| Port registers, clock arrival | within 30 ps of the mean | sign-off: 23.4 ps (base 7.0); flat, all registers: 21.2 ps (base 16.4) | sign-off: 14.8 ps; flat: 14.1 ps |
-| Outlines, pins and views | identical | identical LEF, pins, layers and obstructions in both revisions; same Liberty pins | the grade's top LEF identical to the final revision's (run H2); same Liberty pins |
-
-Figures of release 1.2 are from run R5 (commit 2049de5). The 1.0 GHz parts
-are the final revision with spares and its readback top, at 1,000 ps, and
-the grade's at 909 ps. Slack is in ps, setup at SS and hold at FF.
-
-| Target | Specification | Final with spares | Readback, 1.0 GHz | Grade with spares | Readback, 1.1 GHz |
-|---|---|---|---|---|---|
-| Setup, slice and top | slack >= 0 | +46.9, +56.9 | +46.9, +55.6 | +40.5, +44.0 | +40.5, +44.3 |
-| Hold, slice and top | slack >= 0 | +15.1, +15.9 | +15.1, +17.0 | +7.7, +0.3 (mode shift) | +7.7, +0.2 (mode shift) |
-| Flat timing, setup and hold | slack >= 0 | +46.8, +14.9 | +46.8, +14.9 | +15.9, +6.7 | +28.2, +6.5 |
-| Readback tap crossings | top's 600 ps share, slack >= 0 | - | worst +554.6 ps, 206.8 ps of the share | - | worst +492.9 ps, 172.3 ps of the share |
-| Settings read | type 5, status 0 and the settings | status 1 | every read run against the model | status 1 | the readback revision's RTL and bench |
-| Latency | <= 13 cycles, constant | 11 | 11 | 11 | 11 |
-| Static IR drop, top | <= 2.4% for the top | 2.03% | 2.03% | 2.24% | 2.24% |
-| Power of the die | - | 220.3 mW | 220.3 mW | 243.2 mW | 243.2 mW |
-| SLVT share in all | <= 35% | 5.9% | 5.9% | 11.6% | 11.6% |
-| Spares | about 5% of the top, 2% of a slice | top 924 (7.0%), slice 518 (2.0%), and 258 tie cells in all | the same cells | the same as the final | the same cells |
-| Change from its start | metal only | - | M2 to M7 and V1 to V6 | - | M2 to M7 and V1 to V6 |
-
-## Using the repository
+## Building and checking
 
 You need the `signoff` command (the project's sign-off), Python 3, make, the
 open tools that `signoff` runs, and the four flow tools named in
@@ -209,7 +107,7 @@ the step each one runs.
 | `make grade-layout` | the 1.1 GHz grade, the final revision's netlists laid out again at 909 ps, in `build/grade_1100` |
 | `make readback-layout` | both readback tops, by the ECO stage on the routed final and grade tops with spares, in `build/readback` and `build/readback_1100` |
 | `make signoff` | every level of both revisions, the grade and the readback tops to GDS, the sign-off command on the eight configurations (three chains side by side), and the project's own checks; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
-| `make checks` | the project's own checks on the five builds (base, final, grade and both readback tops): scan shift through every chain, four-state reset, flat timing (with each readback tap pin against the top's share), port-register clock arrival, the endpoints of the slices' scan inputs in mode `func`, SLVT share, utilization, channels, latency of the base, final and readback revisions, and the readback tops' GDS against their start, layer by layer |
+| `make checks` | the project's own checks on the five builds: scan shift through every chain, four-state reset, flat timing (with each readback tap pin against the top's share), port-register clock arrival, the endpoints of the slices' scan inputs in mode `func`, SLVT share, utilization, channels, latency of the base, final and readback revisions, and the readback tops' GDS against their start, layer by layer |
 | `make handoff` | the hand-off views of both revisions, the grade and both readback tops (below), then their comparison |
 | `make eco-wires`, `make readback-census`, `make readback-paths`, `make readback-settings-paths` | the nets and wire each readback ECO changed, the readback tops' census and worst sign-off paths, and their settings paths |
 | `make eco-fit-damaged`, `make eco-patch-cases` | the ECO stage stopping on a patch that can't fit, and the patch search's small cases |
@@ -226,11 +124,8 @@ synthesizes both levels of the base revision, takes the base slice through
 detailed placement with the placement, floorplan and equivalence checks,
 runs the early sign-off on the base slice, the base top's netlist, the
 placed final slice and the grade's placed slice, and checks the reference
-model. From a clean clone of the release commit, beside the release run, its 20
-steps passed in 28 min 30 s (run CI8), the readback revision's function
-sign-off in 419 s. CI7, from a clean clone of d5e4aec beside two sign-off
-runs, took 22 min 4 s. CI has not been timed alone since these steps were
-added.
+model. Its 20 steps last passed in 28 min 30 s beside a release run (run
+CI8). CI has not been timed alone since these steps were added.
 
 `make handoff` writes the views to `build/handoff/base`,
 `build/handoff/leak`, `build/handoff/grade_1100`, `build/handoff/readback`
@@ -262,5 +157,5 @@ if you want the results kept apart (for example under `/var/cache`).
 | `eco/readback/` | the settings readback's RTL patch, its design description and the readback tops' build |
 | `signoff/` | sign-off configurations and the specification's limits |
 | `tests/` | stimulus cases and the project's own checks |
-| `doc/` | specification, interface notes, integration notes, design review |
+| `doc/` | specification, interface notes, integration notes, design review, release notes |
 | `runs/` | run table, run records and layout pictures |
