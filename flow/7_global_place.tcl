@@ -102,7 +102,11 @@ if {[info exists broadcast_registers]} {
     [list $west_edge [expr {$middle + $gap}] $west [expr {$middle + $gap + $height}]]] $broadcast_registers
 }
 
-global_placement -timing_driven -density $placement_density
+if {[info exists placement_keeps_netlist] && $placement_keeps_netlist} {
+  global_placement -timing_driven -density $placement_density -keep_resize_below_overflow 0
+} else {
+  global_placement -timing_driven -density $placement_density
+}
 
 estimate_parasitics -placement
 report_wns

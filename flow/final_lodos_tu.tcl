@@ -9,3 +9,9 @@ set hold_margin 12
 set hold_buffer_cell BUFx2_ASAP7_75t_R
 set routed_hold_target_ps 3
 set memory_hold_extra_ps 10
+
+# Placement
+# Timing-driven placement leaves the netlist alone. Its buffers were laid on
+# nets of a rough placement and stayed, 3,069 of them in release 1.2's top.
+# Repair buffers the placed nets instead.
+set placement_keeps_netlist 1
