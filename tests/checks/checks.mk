@@ -145,8 +145,20 @@ check-targets:
 check-latency:
 	@$(LATENCY) --out $(CHECKS_BUILD)/latency/run
 
+# Base revision's routed DEF and GDS against release 1.0's digests
+# The base revision went to first samples, so a measure of a later release that leaks into a shared stage
+# must fail here, even where the bench, the equivalence checks and the sign-off still pass.
+BASE_RELEASE = $(CHECK_PYTHON) tests/checks/base_release.py --build $(REVISION_BUILD_base) \
+  --reference tests/cases/base_release.txt
+
+.PHONY: check-release-base check-release-base-damaged
+check-release-base:
+	@echo "check-release-base: routed DEF and GDS of both levels against release 1.0, in $(REVISION_BUILD_base)"
+	@$(BASE_RELEASE)
+
 # Run every check, the readback tops' mask comparison among them
-CHECK_STEPS := check-scan check-reset check-flat check-clocks check-scan-inputs check-targets check-latency check-masks
+CHECK_STEPS := $(if $(filter base,$(CHECK_REVISIONS)),check-release-base) check-scan check-reset check-flat \
+  check-clocks check-scan-inputs check-targets check-latency check-masks
 
 checks:
 	$(call each_step,$@,$(CHECK_STEPS))
@@ -200,6 +212,17 @@ check-targets-damaged:
 check-latency-damaged:
 	@mkdir -p $(CHECKS_BUILD)/damaged
 	$(call damaged,$(LATENCY),--out $(CHECKS_BUILD)/damaged/latency,$(CHECKS_BUILD)/damaged/latency)
+
+# A slice DEF with one cell moved, a top GDS with one shape moved, and a top GDS that is missing, each in a
+# copy of the base build's file
+release_damaged = $(call damaged,$(BASE_RELEASE) --work $(CHECKS_BUILD)/damaged/release,$(1),\
+  $(CHECKS_BUILD)/damaged/release_$(1),$(2))
+
+check-release-base-damaged:
+	@mkdir -p $(CHECKS_BUILD)/damaged
+	$(call release_damaged,def,FAIL lodos_slice final.def [0-9a-f]{64}$(comma) release 1.0 has)
+	$(call release_damaged,gds,FAIL lodos_tu final.gds [0-9a-f]{64}$(comma) release 1.0 has)
+	$(call release_damaged,missing,FAIL lodos_tu final.gds: .* is missing)
 
 checks-damaged:
 	$(call each_step,$@,$(addsuffix -damaged,$(CHECK_STEPS)))
