@@ -62,3 +62,7 @@ SIM_CHECK = $(SIM) -f {files} --top {top}
 # Synthesis restricted to the spare masters, which maps an ECO patch onto them
 ECO_MAP := tools/eco_map.sh
 ECO_MAP_FILES := tools/eco_map.sh tools/eco_map.tcl
+
+# Proof that an ECO's patched netlist equals the new netlist, register by register
+ECO_PROVE = tools/eco_prove.py --checker '$(EQUIV)' --threads $(THREADS) --wall-s $(EQUIV_WALL_S)
+ECO_PROVE_FILES := tools/eco_prove.py
