@@ -828,7 +828,10 @@ edit, and it serves any later patch too. You build both readback tops with
    rectifies it. The patch is the new netlist's cone for that pin, down to
    nets that the layout already has.
 3. The patch is mapped onto the spare functions alone, by synthesis
-   restricted to the spare masters. Each patch cell, from the rectified pins
+   restricted to the spare masters. The patched netlist is then compared
+   with the new netlist by random signatures and proved equal to it by the
+   equivalence checker, registers paired by name. The stage stops on a
+   difference and on a proof without an answer. Each patch cell, from the rectified pins
    back toward the inputs and the hardest to place first, gets the free
    spare of its function that adds the least wire to its drivers and loads
    placed so far. An inverter or buffer on a long path (a layout driver more

@@ -9,6 +9,7 @@ import hashlib
 import json
 import os
 import re
+import shlex
 import subprocess
 import sys
 import tempfile
@@ -1567,14 +1568,15 @@ def verilog_name(name, vectors):
 
 def write_netlist(netlist, path, note):
     vectors = netlist.vectors
-    lines = ["// %s" % note, "module %s (%s);" % (verilog_name(netlist.top, {}), ", ".join(netlist.port_order))]
+    lines = ["// %s" % note, "module %s (%s);" % (verilog_name(netlist.top, {}),
+                                                  ", ".join(verilog_name(port, vectors) for port in netlist.port_order))]
     port_nets = set()
     for port in netlist.port_order:
         if port in vectors:
             high, low = vectors[port]
             lines.append(" %s [%d:%d] %s;" % (netlist.ports[port], high, low, port))
         else:
-            lines.append(" %s %s;" % (netlist.ports[port], port))
+            lines.append(" %s %s;" % (netlist.ports[port], verilog_name(port, {})))
         port_nets.update(netlist.port_bits(port))
     wires = []
     seen = set(port_nets)
@@ -1589,7 +1591,17 @@ def write_netlist(netlist, path, note):
             if net not in seen and net not in (CONST0, CONST1):
                 seen.add(net)
                 wires.append(net)
-    lines += [" wire %s;" % verilog_name(net, vectors) for net in wires]
+
+    # A bit of a vector that is no port, such as an output left out of a proof, is declared with its whole vector
+    vector_wires = []
+    for net in wires:
+        bit = re.match(r"^([A-Za-z_][A-Za-z0-9_$]*)\[\d+\]$", net)
+        if bit and bit.group(1) in vectors:
+            if bit.group(1) not in vector_wires:
+                vector_wires.append(bit.group(1))
+                lines.append(" wire [%d:%d] %s;" % (vectors[bit.group(1)] + (bit.group(1),)))
+        else:
+            lines.append(" wire %s;" % verilog_name(net, vectors))
     for instance in netlist.instances:
         connections = []
         for pin, bits in instance.pins.items():
@@ -1748,8 +1760,8 @@ def net_ends(netlist, cells, model, rewires):
 
 # Comparison of two netlists point by point
 
-def compare(layout, new, stimulus, folder, label):
-    """Points that differ, each shown by a vector or a proof, and the count of those proved equal"""
+def compare_vectors(layout, new, stimulus, label):
+    """Points that differ in the random vectors, and those that agree in all of them"""
     missing = [key for key in new.points if key not in layout.points]
     if missing:
         registers = [key[1] for key in missing if key[0] in ("reg", "enable")]
@@ -1768,6 +1780,12 @@ def compare(layout, new, stimulus, folder, label):
     differing = [key for key in points if layout_values[layout.points[key]] != new_values[new.points[key]]]
     same = [key for key in points if key not in set(differing)]
     log("%s: %d points, %d differ in %d random vectors" % (label, len(points), len(differing), stimulus.bits))
+    return differing, same, points
+
+
+def compare(layout, new, stimulus, folder, label):
+    """Points that differ, each shown by a vector or a proof of the cones, and the count of those proved equal"""
+    differing, same, points = compare_vectors(layout, new, stimulus, label)
     separated = prove_equal(layout, new, same, folder, label)
     if separated:
         log("%s: the proof separated %d more point(s) that the vectors missed" % (label, len(separated)))
@@ -1792,13 +1810,137 @@ def summary_of(keys):
     return {group: len(items) for group, items in sorted(groups.items())}
 
 
+def clock_ports(model):
+    """Input ports that reach a clock pin, through buffers and clock gates"""
+    found = set()
+    seen = set()
+    stack = [net for key, net in model.points.items() if key[0] == "clock"]
+    while stack:
+        net = stack.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        source = model.sources.get(net)
+        if source and source[0] == "port":
+            found.add(source[1])
+        elif source and source[0] == "gclk":
+            stack.append(model.points[("clock", source[1])])
+        elif net in model.driver:
+            stack.extend(model.gates[model.driver[net]].inputs)
+    return sorted(found)
+
+
+def proof_copy(netlist, skip_ports, cut, free_nets, path, note):
+    """A copy without the skipped outputs and the cut instances, whose output nets become inputs"""
+    copy_of = copy.copy(netlist)
+    copy_of.ports = dict(netlist.ports)
+    copy_of.port_order = []
+    for port in netlist.port_order:
+        if netlist.ports[port] == "output" and any(matches(pattern, port) for pattern in skip_ports):
+            del copy_of.ports[port]
+        else:
+            copy_of.port_order.append(port)
+    copy_of.instances = [instance for instance in netlist.instances if instance.name not in cut]
+    for net in free_nets:
+        copy_of.ports[net] = "input"
+        copy_of.port_order.append(net)
+    write_netlist(copy_of, path, note)
+
+
+def prove_netlists(netlist, model, new, args, folder, label):
+    """Points that the equivalence proof of the whole netlists finds to differ; none when it proves them equal"""
+    folder = os.path.join(folder, "%s_proof" % label)
+    os.makedirs(folder, exist_ok=True)
+
+    # Cut the registers that the new netlist lacks (spare flops), and give both copies their outputs as inputs
+    cut = {key[1] for key in model.points if key[0] in ("reg", "enable") and key not in new.points}
+    free_nets = []
+    for name in sorted(cut):
+        instance = model.instances[name]
+        cell = model.cells[instance.master]
+        for pin in cell.outputs + ([cell.gate_pins["clock_gate_out_pin"]] if cell.gate_kind else []):
+            for net in instance.pins.get(pin) or []:
+                if net not in (CONST0, CONST1) and net not in free_nets:
+                    free_nets.append(net)
+    golden = os.path.join(folder, "new.v")
+    candidate = os.path.join(folder, "checked.v")
+    proof_copy(new.netlist, args.skip_port, set(), free_nets, golden, "New netlist for the proof, written by flow/eco_patch.py")
+    proof_copy(netlist, args.skip_port, cut, free_nets, candidate,
+               "Checked netlist for the proof, written by flow/eco_patch.py")
+    clocks = clock_ports(new)
+    inputs = {bit for port, direction in new.netlist.ports.items() if direction == "input"
+              for bit in [port] + new.netlist.port_bits(port)}
+    held = sorted(item for item in args.hold.items() if item[0] in inputs)
+    log("%s: proof of the whole netlists, %d registers cut as free inputs, clocks %s, held %s"
+        % (label, len(cut), " ".join(clocks) or "none", " ".join("%s=%d" % item for item in held) or "none"))
+
+    # Run the prover; it proves (0), lists the points that differ (1), or gives no answer
+    differences = os.path.join(folder, "differences.txt")
+    command = shlex.split(args.prover) + ["--golden", golden, "--candidate", candidate, "--top", new.netlist.top,
+                                          "--folder", os.path.join(folder, "run"), "--differences", differences]
+    command += [word for library in default_liberty() + args.liberty for word in ("--lib", library)]
+    command += [word for item in held for word in ("--hold", "%s=%d" % item)]
+    command += [word for clock in clocks for word in ("--clock", clock)]
+    started = time.time()
+    result = subprocess.run(command, capture_output=True, text=True, timeout=7200)
+    text = (result.stdout + result.stderr).strip()
+    with open(os.path.join(folder, "prove.log"), "w") as handle:
+        handle.write(" ".join(shlex.quote(word) for word in command) + "\n" + text + "\n")
+    for line in text.splitlines()[-3:]:
+        log("%s: %s" % (label, line))
+    if result.returncode == 0:
+        log("%s: the proof holds for every point, in %.1f s" % (label, time.time() - started))
+        return []
+    if result.returncode != 1 or not os.path.exists(differences):
+        raise EcoError("%s: the proof is undecided (exit %d), see %s" % (label, result.returncode,
+                                                                        os.path.join(folder, "prove.log")))
+
+    # Name the points that the proof separated
+    found = []
+    with open(differences) as handle:
+        for line in handle:
+            words = line.split()
+            key = point_of(words, model, new)
+            if key is None:
+                raise EcoError("%s: the proof found a difference at %s, which is no point of the netlists"
+                               % (label, " ".join(words)))
+            if key not in found:
+                found.append(key)
+    if not found:
+        raise EcoError("%s: the proof found a difference and named no point" % label)
+    log("%s: the proof separated %d point(s) that the vectors missed" % (label, len(found)))
+    return found
+
+
+def point_of(words, model, new):
+    """Key of a point named by the prover: register NAME, cell NAME PIN or point NAME"""
+    if (len(words) == 2 and words[0] == "register") or (len(words) == 3 and words[0] == "cell"):
+        for kind in ("reg", "enable", "clock"):
+            if (kind, words[1]) in new.points:
+                return (kind, words[1])
+        return None
+    if len(words) != 2 or words[0] != "point":
+        return None
+    name = words[1]
+    if ("output", name) in new.points:
+        return ("output", name)
+
+    # A macro pin is named INSTANCE.PIN, and instance names hold dots too
+    for at in range(len(name) - 1, 0, -1):
+        if name[at] == "." and ("pin", name[:at], name[at + 1:]) in new.points:
+            return ("pin", name[:at], name[at + 1:])
+    return None
+
+
 def check_netlist(path, new, cells, args, folder, label):
-    """Every point of a netlist against the new netlist, by vectors and then by proof"""
+    """Every point of a netlist against the new netlist, by vectors and then by the proof of the whole netlists"""
     netlist = Netlist(path)
     model = Model(netlist, cells, args.hold, args.skip_port, label)
     stimulus = Stimulus(args.vectors, args.seed + 1)
-    differing, proved, total = compare(model, new, stimulus, folder, label)
-    return model, differing, total
+    differing, _, total = compare_vectors(model, new, stimulus, label)
+    if not differing:
+        differing = prove_netlists(netlist, model, new, args, folder, label)
+    return model, differing, len(total)
 
 
 def parse_hold(text):
@@ -1823,15 +1965,18 @@ def main(argv=None):
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--rare", type=int, default=16, help="fewest ones or zeros in the vectors for a net to be matched")
     parser.add_argument("--mapper", default=os.path.join(root, "tools", "eco_map.sh"))
+    parser.add_argument("--prover", help="command that proves the patched netlist equal to the new one")
     parser.add_argument("--out", help="folder for the patch, the patched netlist and work files")
     parser.add_argument("--check", help="only check this netlist against the new one")
     parser.add_argument("--self-test", action="store_true", help="run the small cases in tests/cases/eco_patch")
     args = parser.parse_args(argv)
+    if not args.prover:
+        parser.error("--prover is required")
     if args.self_test:
         if args.out:
-            return self_test(root, args.out)
+            return self_test(root, args.out, args.mapper, args.prover)
         with tempfile.TemporaryDirectory(prefix="eco_patch_") as folder:
-            return self_test(root, folder)
+            return self_test(root, folder, args.mapper, args.prover)
     for name in ("new", "out") + (() if args.check else ("layout",)):
         if not getattr(args, name):
             parser.error("--%s is required" % name)
@@ -1947,15 +2092,16 @@ def main(argv=None):
     return 0
 
 
-def self_test(root, folder):
-    """The small cases: a patch that is found, one that cannot be, and a damaged netlist that the check refuses"""
+def self_test(root, folder, mapper, prover):
+    """The small cases: a patch that is found, one that cannot be, and damaged netlists that the check refuses"""
     cases = os.path.join(root, "tests", "cases", "eco_patch")
     script = os.path.abspath(__file__)
     results = []
 
-    def run(label, words, fails, message=None):
+    def run(label, words, fails, message=None, tools=None):
         log("self-test: %s" % label)
-        result = subprocess.run([sys.executable, script] + words, capture_output=True, text=True, timeout=600)
+        tools = tools or ["--mapper", mapper, "--prover", prover]
+        result = subprocess.run([sys.executable, script] + tools + words, capture_output=True, text=True, timeout=600)
         text = result.stdout + result.stderr
         passed = (result.returncode != 0) == fails and (message is None or message in text)
         results.append(passed)
@@ -2001,6 +2147,17 @@ def self_test(root, folder):
             handle.write(text.replace("AO21x1_ASAP7_75t_L eco_0", "OA21x2_ASAP7_75t_L eco_0"))
     run("damaged patch refused", ["--new", os.path.join(cases, "new.v"), "--check", damaged,
                                   "--out", os.path.join(folder, "damaged")], True, "differs from the new netlist")
+
+    # A difference under one input value in 2^24 passes the vectors, and the proof must find it
+    run("difference that the vectors miss", ["--new", os.path.join(cases, "new_rare.v"),
+                                             "--check", os.path.join(cases, "layout_rare.v"),
+                                             "--out", os.path.join(folder, "rare")], True,
+        "the proof separated 1 point(s) that the vectors missed")
+
+    # A proof that gives no answer fails the check
+    run("undecided proof refused", ["--new", os.path.join(cases, "new.v"), "--check", patched,
+                                    "--out", os.path.join(folder, "undecided")], True, "the proof is undecided",
+        ["--mapper", mapper, "--prover", "sh -c 'exit 2'"])
 
     passed = sum(1 for item in results if item)
     print("%d passed, %d failed" % (passed, len(results) - passed), flush=True)

@@ -45,11 +45,11 @@ ECO_LIBS = $(foreach vt,LVT RVT SLVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc
 
 # The patch between a layout's netlist and the readback netlist, mapped onto the spare masters
 SPARE_MASTERS := $(foreach cell,INVx1 INVx3 BUFx2 BUFx4 NAND2x1 NOR2x1 AO21x1 OA21x2 XOR2x2,$(cell)_ASAP7_75t_L)
-ECO_PATCH_FILES := $(ECO_MAP_FILES)
+ECO_PATCH_FILES := $(ECO_MAP_FILES) $(ECO_PROVE_FILES)
 define eco_patch_cmd
 	@rm -rf $(3)/eco_patch && mkdir -p $(3)/eco_patch
 	$(PYTHON) flow/eco_patch.py --layout $(1) --new $(2) --masters $(subst $(space),$(comma),$(SPARE_MASTERS)) \
-	  --liberty $(4) --mapper $(ECO_MAP) --out $(3)/eco_patch > $(3)/eco_patch.log 2>&1 || { tail -n 20 $(3)/eco_patch.log; exit 1; }
+	  --liberty $(4) --mapper $(ECO_MAP) --prover "$(ECO_PROVE)" --out $(3)/eco_patch > $(3)/eco_patch.log 2>&1 || { tail -n 20 $(3)/eco_patch.log; exit 1; }
 	@grep -E "differing|patch:|cells" $(3)/eco_patch.log | tail -n 5
 	@cp $(3)/eco_patch/patch.json $(3)/patch.json
 endef
@@ -125,9 +125,10 @@ eco-fit-damaged: $(READBACK_BUILD)/lodos_tu/patch.json
 	  echo "eco-fit-damaged: the stage failed for another reason"; exit 1; }
 	@echo "eco-fit-damaged: the patch did not fit within 40 um, and the stage stopped, as it must"
 
-# Small cases of the patch search: a patch found, a moved output, a missing register and a damaged patch
+# Small cases of the patch search: a patch found, a moved output, a missing register, a damaged patch, a
+# difference that only the proof finds and a proof with no answer
 eco-patch-cases:
-	$(PYTHON) flow/eco_patch.py --self-test --mapper $(ECO_MAP)
+	$(PYTHON) flow/eco_patch.py --self-test --mapper $(ECO_MAP) --prover "$(ECO_PROVE)"
 
 # Hand-off views of each readback top, made as the final revision's are, and its slices' views, which are those
 # of its grade
