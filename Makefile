@@ -193,6 +193,9 @@ include flow/grade_1100.mk
 # Settings readback, a metal-only ECO of the final revision and of the grade
 include eco/readback/readback.mk
 
+# Measures of the final revision's and the grade's layouts for the power and area recovery
+include flow/recovery.mk
+
 # Hold repair of the ECO stage on a top that fails hold
 include tests/cases/eco_hold/eco_hold.mk
 

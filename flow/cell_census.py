@@ -3,6 +3,7 @@
 
 import argparse
 import collections
+import json
 import os
 import re
 import sys
@@ -88,6 +89,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="LEF of the cells and blocks")
     parser.add_argument("--report", help="stage report whose cell count the total must equal")
     parser.add_argument("--name", default="", help="title of the table")
+    parser.add_argument("--json", help="file to write each class's cells and area to")
     args = parser.parse_args()
 
     # Read the inputs
@@ -163,6 +165,9 @@ def main():
         print("census: FAIL %d faults" % len(faults), file=sys.stderr)
         return 1
     print("census: every one of %d components has exactly one class" % len(design.components), file=sys.stderr)
+    if args.json:
+        with open(args.json, "w") as handle:
+            json.dump({"name": args.name, "cells": dict(counts), "area_um2": dict(areas)}, handle, indent=1, sort_keys=True)
     return 0
 
 
