@@ -15,9 +15,13 @@ RECOVERY_NETLISTS ?= $(LEAK_BUILD)
 RECOVERY_SIGNOFF ?= $(SIGNOFF_DIR)
 RECOVERY_OUT ?= $(BUILD)/recovery
 
-# Sign-off configuration suffix of each grade
+# Sign-off configuration suffix, constraints and settings of each grade
 RECOVERY_SUFFIX_leak := _leak
 RECOVERY_SUFFIX_grade := _1100
+RECOVERY_SDC_leak := constraints
+RECOVERY_SDC_grade := constraints/grade_1100
+RECOVERY_GRADE_SETTINGS_leak :=
+RECOVERY_GRADE_SETTINGS_grade := flow/grade_1100_@LEVEL@.tcl
 
 # Titles of each grade in the tables
 RECOVERY_TITLE_leak := final revision, 1.0 GHz
@@ -34,8 +38,8 @@ endef
 
 recovery_lefs = $(LAYOUT_LEFS) $(RECOVERY_BUILD_$(1))/lodos_slice/lodos_slice.lef
 
-.PHONY: recovery-measures recovery-census recovery-power power-classes-damaged
-recovery-measures: recovery-census recovery-power
+.PHONY: recovery-measures recovery-census recovery-power power-classes-damaged recovery-hold hold-correlation-damaged
+recovery-measures: recovery-census recovery-power recovery-hold
 
 # Census of every level, with spares apart, and the four side by side
 # $(1) is the grade, $(2) the level
@@ -84,5 +88,50 @@ power-classes-damaged:
 	  echo "power-classes-damaged: the table failed for another reason"; exit 1; }
 	@tail -n 1 $(RECOVERY_OUT)/damaged/power.log
 	@echo "power-classes-damaged: a top with an invented instance failed, as it must"
+
+# Hold slack of every endpoint in mode func at FF: the flow's estimate at global route, where hold is repaired,
+# the flow's own routed extraction, and the sign-off's, each against the sign-off's
+# $(1) is the grade, $(2) the level
+define recovery_hold
+$(2)_$(1)_HOLD_RUN = LEVEL=$(2) RUN_DIR=$(RECOVERY_BUILD_$(1))/$(2) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
+  SDC=$(RECOVERY_SDC_$(1))/$(2)_func.sdc REVISION_SETTINGS=flow/final_$(2).tcl \
+  GRADE_SETTINGS=$(subst @LEVEL@,$(2),$(RECOVERY_GRADE_SETTINGS_$(1))) PNR_HOOKS=$(PNR_HOOKS)
+$(2)_$(1)_HOLD = $(RECOVERY_OUT)/hold/$(1)_$(2)
+
+.PHONY: recovery-hold-$(1)-$(2)
+recovery-hold-$(1)-$(2):
+	@mkdir -p $$($(2)_$(1)_HOLD)
+	@echo "recovery-hold: $(2), $(RECOVERY_TITLE_$(1))"
+	$$($(2)_$(1)_HOLD_RUN) HOLD_STAGE=11_global_route HOLD_OUT=$$($(2)_$(1)_HOLD)/global_route.txt \
+	  $(PNR) -exit flow/endpoint_hold.tcl > $$($(2)_$(1)_HOLD)/global_route.log 2>&1 \
+	  || { tail -n 20 $$($(2)_$(1)_HOLD)/global_route.log; exit 1; }
+	$$($(2)_$(1)_HOLD_RUN) HOLD_DATABASE=$(RECOVERY_BUILD_$(1))/$(2)/final.odb HOLD_SPEF=$(RECOVERY_BUILD_$(1))/$(2)/final.spef \
+	  HOLD_OUT=$$($(2)_$(1)_HOLD)/routed.txt $(PNR) -exit flow/endpoint_hold.tcl > $$($(2)_$(1)_HOLD)/routed.log 2>&1 \
+	  || { tail -n 20 $$($(2)_$(1)_HOLD)/routed.log; exit 1; }
+	$$($(2)_$(1)_HOLD_RUN) HOLD_DATABASE=$(RECOVERY_BUILD_$(1))/$(2)/final.odb \
+	  HOLD_SPEF=$(RECOVERY_SIGNOFF)/$(2)$(RECOVERY_SUFFIX_$(1))/parasitics/FF.spef HOLD_OUT=$$($(2)_$(1)_HOLD)/signoff.txt \
+	  $(PNR) -exit flow/endpoint_hold.tcl > $$($(2)_$(1)_HOLD)/signoff.log 2>&1 \
+	  || { tail -n 20 $$($(2)_$(1)_HOLD)/signoff.log; exit 1; }
+	$(PYTHON) flow/hold_correlation.py --flow $$($(2)_$(1)_HOLD)/global_route.txt --signoff $$($(2)_$(1)_HOLD)/signoff.txt \
+	  --label "global route" --name "Hold gap, $(2), $(RECOVERY_TITLE_$(1)), global route against sign-off" \
+	  | tee $$($(2)_$(1)_HOLD)/global_route_gap.txt
+	$(PYTHON) flow/hold_correlation.py --flow $$($(2)_$(1)_HOLD)/routed.txt --signoff $$($(2)_$(1)_HOLD)/signoff.txt \
+	  --label "routed" --name "Hold gap, $(2), $(RECOVERY_TITLE_$(1)), the flow's routed extraction against sign-off" \
+	  | tee $$($(2)_$(1)_HOLD)/routed_gap.txt
+
+recovery-hold: recovery-hold-$(1)-$(2)
+endef
+
+$(foreach grade,$(RECOVERY_GRADES),$(foreach level,$(RECOVERY_LEVELS),$(eval $(call recovery_hold,$(grade),$(level)))))
+
+# Show that the comparison fails on the endpoints of two different levels
+hold-correlation-damaged:
+	@if $(PYTHON) flow/hold_correlation.py --flow $(RECOVERY_OUT)/hold/leak_lodos_slice/global_route.txt \
+	    --signoff $(RECOVERY_OUT)/hold/leak_lodos_tu/signoff.txt > $(RECOVERY_OUT)/hold/damaged.log 2>&1; then \
+	  echo "hold-correlation-damaged: the slice's endpoints against the top's passed"; exit 1; \
+	fi
+	@grep "FAIL fewer than 90% of the endpoints" $(RECOVERY_OUT)/hold/damaged.log || { tail -n 5 $(RECOVERY_OUT)/hold/damaged.log; \
+	  echo "hold-correlation-damaged: the comparison failed for another reason"; exit 1; }
+	@echo "hold-correlation-damaged: the slice's endpoints against the top's failed, as they must"
 
 endif
