@@ -38,8 +38,9 @@ endef
 
 recovery_lefs = $(LAYOUT_LEFS) $(RECOVERY_BUILD_$(1))/lodos_slice/lodos_slice.lef
 
-.PHONY: recovery-measures recovery-census recovery-power power-classes-damaged recovery-hold hold-correlation-damaged
-recovery-measures: recovery-census recovery-power recovery-hold
+.PHONY: recovery-measures recovery-census recovery-power power-classes-damaged recovery-hold hold-correlation-damaged \
+        recovery-repair-nets repair-nets-damaged
+recovery-measures: recovery-census recovery-power recovery-hold recovery-repair-nets
 
 # Census of every level, with spares apart, and the four side by side
 # $(1) is the grade, $(2) the level
@@ -133,5 +134,26 @@ hold-correlation-damaged:
 	@grep "FAIL fewer than 90% of the endpoints" $(RECOVERY_OUT)/hold/damaged.log || { tail -n 5 $(RECOVERY_OUT)/hold/damaged.log; \
 	  echo "hold-correlation-damaged: the comparison failed for another reason"; exit 1; }
 	@echo "hold-correlation-damaged: the slice's endpoints against the top's failed, as they must"
+
+# The top's repair buffers by the class of the nets they drive
+recovery-repair-nets:
+	@mkdir -p $(RECOVERY_OUT)
+	$(foreach grade,$(RECOVERY_GRADES),$(PYTHON) flow/repair_nets.py --lef $(call recovery_lefs,$(grade)) \
+	  --netlist $(RECOVERY_NETLISTS)/lodos_tu/synth.v --def $(RECOVERY_BUILD_$(grade))/lodos_tu/final.def \
+	  --name "Repair buffers of the top by net class, $(RECOVERY_TITLE_$(grade)), $(RECOVERY_BUILD_$(grade))" \
+	  > $(RECOVERY_OUT)/repair_nets_$(grade).txt && cat $(RECOVERY_OUT)/repair_nets_$(grade).txt$(newline))
+
+# Show that the table fails on a repair buffer that drives no net
+repair-nets-damaged:
+	@mkdir -p $(RECOVERY_OUT)/damaged
+	@sed '/^COMPONENTS /a - rebuffer999999 BUFx2_ASAP7_75t_R + PLACED ( 0 0 ) N ;' $(RECOVERY_BUILD_leak)/lodos_tu/final.def \
+	  > $(RECOVERY_OUT)/damaged/lodos_tu.def
+	@if $(PYTHON) flow/repair_nets.py --lef $(call recovery_lefs,leak) --netlist $(RECOVERY_NETLISTS)/lodos_tu/synth.v \
+	    --def $(RECOVERY_OUT)/damaged/lodos_tu.def > $(RECOVERY_OUT)/damaged/repair_nets.log 2>&1; then \
+	  echo "repair-nets-damaged: a buffer without nets passed"; exit 1; \
+	fi
+	@grep "FAIL.*rebuffer999999" $(RECOVERY_OUT)/damaged/repair_nets.log || { tail -n 5 $(RECOVERY_OUT)/damaged/repair_nets.log; \
+	  echo "repair-nets-damaged: the table failed for another reason"; exit 1; }
+	@echo "repair-nets-damaged: a buffer without nets failed, as it must"
 
 endif
