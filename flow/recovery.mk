@@ -6,7 +6,7 @@ ifndef LEAK_REVISION
 # Layouts to measure, their synthesized netlists and sign-off, and where the tables go
 # Every rule here only reads these folders. To measure the record run R5 without rebuilding it, for example:
 #   make recovery-measures RECOVERY_BUILD_leak=R5/leak RECOVERY_BUILD_grade=R5/grade_1100 \
-#     RECOVERY_NETLISTS=R5/leak RECOVERY_SIGNOFF=R5/signoff RECOVERY_OUT=build/r5
+#     RECOVERY_NETLISTS=R5/leak RECOVERY_SIGNOFF=R5/signoff RECOVERY_OUT=build/r5 RECOVERY_RUN=R5
 RECOVERY_GRADES := leak grade
 RECOVERY_LEVELS := lodos_slice lodos_tu
 RECOVERY_BUILD_leak ?= $(LEAK_BUILD)
@@ -14,6 +14,7 @@ RECOVERY_BUILD_grade ?= $(GRADE_BUILD)
 RECOVERY_NETLISTS ?= $(LEAK_BUILD)
 RECOVERY_SIGNOFF ?= $(SIGNOFF_DIR)
 RECOVERY_OUT ?= $(BUILD)/recovery
+RECOVERY_RUN ?= $(BUILD)
 
 # Sign-off configuration suffix, constraints and settings of each grade
 RECOVERY_SUFFIX_leak := _leak
@@ -23,7 +24,7 @@ RECOVERY_SDC_grade := constraints/grade_1100
 RECOVERY_GRADE_SETTINGS_leak :=
 RECOVERY_GRADE_SETTINGS_grade := flow/grade_1100_@LEVEL@.tcl
 
-# Titles of each grade in the tables
+# Titles of the tables, which name the run measured
 RECOVERY_TITLE_leak := final revision, 1.0 GHz
 RECOVERY_TITLE_grade := grade, 909 ps
 RECOVERY_LABEL_leak := final
@@ -47,7 +48,7 @@ recovery-measures: recovery-census recovery-power recovery-hold recovery-repair-
 define recovery_census
 	$(PYTHON) flow/cell_census.py --lef $(call recovery_lefs,$(1)) --netlist $(RECOVERY_NETLISTS)/$(2)/synth.v \
 	  --def $(RECOVERY_BUILD_$(1))/$(2)/final.def --report $(RECOVERY_BUILD_$(1))/$(2)/final.rpt \
-	  --name "$(2), $(RECOVERY_TITLE_$(1)), $(RECOVERY_BUILD_$(1))" --json $(RECOVERY_OUT)/census_$(1)_$(2).json \
+	  --name "$(RECOVERY_RUN), $(2), $(RECOVERY_TITLE_$(1))" --json $(RECOVERY_OUT)/census_$(1)_$(2).json \
 	  > $(RECOVERY_OUT)/census_$(1)_$(2).txt
 	@cat $(RECOVERY_OUT)/census_$(1)_$(2).txt
 
@@ -57,7 +58,7 @@ recovery-census:
 	@mkdir -p $(RECOVERY_OUT)
 	@rm -f $(RECOVERY_OUT)/census_*.json
 	$(foreach grade,$(RECOVERY_GRADES),$(foreach level,$(RECOVERY_LEVELS),$(call recovery_census,$(grade),$(level))))
-	$(PYTHON) flow/census_columns.py --name "Census by class, $(RECOVERY_OUT)" \
+	$(PYTHON) flow/census_columns.py --name "$(RECOVERY_RUN), census by class, make recovery-census" \
 	  $(foreach grade,$(RECOVERY_GRADES),$(foreach level,$(RECOVERY_LEVELS),$(RECOVERY_OUT)/census_$(grade)_$(level).json)) \
 	  --labels $(foreach grade,$(RECOVERY_GRADES),$(foreach level,$(RECOVERY_LEVELS),"$(RECOVERY_LABEL_$(grade)) $(RECOVERY_LABEL_$(level))")) \
 	  | tee $(RECOVERY_OUT)/census.txt
@@ -74,7 +75,8 @@ recovery_power = $(PYTHON) flow/power_classes.py --lef $(call recovery_lefs,$(1)
 recovery-power:
 	@mkdir -p $(RECOVERY_OUT)
 	$(foreach grade,$(RECOVERY_GRADES),$(call recovery_power,$(grade),$(RECOVERY_SIGNOFF)/lodos_tu$(RECOVERY_SUFFIX_$(grade))/power/instances.tsv) \
-	  --name "Power by class, $(RECOVERY_TITLE_$(grade)), $(RECOVERY_SIGNOFF)" > $(RECOVERY_OUT)/power_$(grade).txt \
+	  --name "$(RECOVERY_RUN), power by class, $(RECOVERY_TITLE_$(grade)), make recovery-power" \
+	  > $(RECOVERY_OUT)/power_$(grade).txt \
 	  && cat $(RECOVERY_OUT)/power_$(grade).txt$(newline))
 
 # Show that the power table fails on a top with an instance that the layout does not hold
@@ -114,10 +116,12 @@ recovery-hold-$(1)-$(2):
 	  $(PNR) -exit flow/endpoint_hold.tcl > $$($(2)_$(1)_HOLD)/signoff.log 2>&1 \
 	  || { tail -n 20 $$($(2)_$(1)_HOLD)/signoff.log; exit 1; }
 	$(PYTHON) flow/hold_correlation.py --flow $$($(2)_$(1)_HOLD)/global_route.txt --signoff $$($(2)_$(1)_HOLD)/signoff.txt \
-	  --label "global route" --name "Hold gap, $(2), $(RECOVERY_TITLE_$(1)), global route against sign-off" \
+	  --label "global route" \
+	  --name "$(RECOVERY_RUN), hold gap of $(2), $(RECOVERY_TITLE_$(1)), global route against sign-off, make recovery-hold" \
 	  | tee $$($(2)_$(1)_HOLD)/global_route_gap.txt
 	$(PYTHON) flow/hold_correlation.py --flow $$($(2)_$(1)_HOLD)/routed.txt --signoff $$($(2)_$(1)_HOLD)/signoff.txt \
-	  --label "routed" --name "Hold gap, $(2), $(RECOVERY_TITLE_$(1)), the flow's routed extraction against sign-off" \
+	  --label "routed" \
+	  --name "$(RECOVERY_RUN), hold gap of $(2), $(RECOVERY_TITLE_$(1)), routed extraction against sign-off, make recovery-hold" \
 	  | tee $$($(2)_$(1)_HOLD)/routed_gap.txt
 
 recovery-hold: recovery-hold-$(1)-$(2)
@@ -140,7 +144,7 @@ recovery-repair-nets:
 	@mkdir -p $(RECOVERY_OUT)
 	$(foreach grade,$(RECOVERY_GRADES),$(PYTHON) flow/repair_nets.py --lef $(call recovery_lefs,$(grade)) \
 	  --netlist $(RECOVERY_NETLISTS)/lodos_tu/synth.v --def $(RECOVERY_BUILD_$(grade))/lodos_tu/final.def \
-	  --name "Repair buffers of the top by net class, $(RECOVERY_TITLE_$(grade)), $(RECOVERY_BUILD_$(grade))" \
+	  --name "$(RECOVERY_RUN), repair buffers of the top by net class, $(RECOVERY_TITLE_$(grade)), make recovery-repair-nets" \
 	  > $(RECOVERY_OUT)/repair_nets_$(grade).txt && cat $(RECOVERY_OUT)/repair_nets_$(grade).txt$(newline))
 
 # Show that the table fails on a repair buffer that drives no net
