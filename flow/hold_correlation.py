@@ -89,19 +89,22 @@ def main():
     for name in common:
         groups[kind(name, masters[name], args.memory, args.block)].append(name)
     groups["all"] = common
-    rule = "=========  =====  =======  ======  =====  =======  " + "=" * 60
-    lines = [rule, "Endpoints  Count  Largest  99%     Under  Largest  Endpoint of the largest gap",
-             "                   gap ps  ps      %-5.0f  gap ps" % args.reach, rule]
+    reach = "under %.0f ps" % args.reach
+    rule = "=========  ============  =====  =======  ======  " + "=" * 60
+    lines = [rule, "Endpoints  Set           Count  Largest  99%     Endpoint of the largest gap",
+             "                                 gap ps   ps", rule]
     for label in KINDS + ["all"]:
-        names = groups[label]
-        if not names:
+        if not groups[label]:
             continue
-        gaps = sorted((flow[name] - signoff[name], name) for name in names)
-        near = [gap for gap, name in gaps if flow[name] < args.reach]
-        largest, end = gaps[-1]
-        lines.append("%-9s  %5d  %+7.1f  %+6.1f  %5d  %7s  ``%s``" %
-                     (label, len(gaps), largest, quantile([gap for gap, _ in gaps], 0.99), len(near),
-                      "%+.1f" % max(near) if near else "-", end))
+        for subset, names in (("all", groups[label]), (reach, [name for name in groups[label] if flow[name] < args.reach])):
+            if not names:
+                lines.append("%-9s  %-12s  %5d  %7s  %6s" % (label if subset == "all" else "", subset, 0, "-", "-"))
+                continue
+            gaps = sorted((flow[name] - signoff[name], name) for name in names)
+            largest, end = gaps[-1]
+            lines.append("%-9s  %-12s  %5d  %+7.1f  %+6.1f  ``%s``" %
+                         (label if subset == "all" else "", subset, len(gaps), largest,
+                          quantile([gap for gap, _ in gaps], 0.99), end))
     lines.append(rule)
     if args.name:
         lines = [".. table:: " + args.name, ""] + ["   " + line for line in lines]
