@@ -98,12 +98,12 @@ def main():
             continue
         for subset, names in (("all", groups[label]), (reach, [name for name in groups[label] if flow[name] < args.reach])):
             if not names:
-                lines.append("%-9s  %-12s  %5d  %7s  %6s" % (label if subset == "all" else "", subset, 0, "-", "-"))
+                lines.append("%-9s  %-12s  %5d  %7s  %6s" % (label, subset, 0, "-", "-"))
                 continue
             gaps = sorted((flow[name] - signoff[name], name) for name in names)
             largest, end = gaps[-1]
             lines.append("%-9s  %-12s  %5d  %+7.1f  %+6.1f  ``%s``" %
-                         (label if subset == "all" else "", subset, len(gaps), largest,
+                         (label, subset, len(gaps), largest,
                           quantile([gap for gap, _ in gaps], 0.99), end))
     lines.append(rule)
     if args.name:
