@@ -13,6 +13,10 @@ set_dont_use $dont_use
 set_routing_adjustments
 global_route -congestion_iterations $congestion_iterations -congestion_report_file $run_dir/11_congestion_first.rpt
 estimate_parasitics -global_routing
+if {[info exists reread_after_parasitics] && $reread_after_parasitics} {
+  reread_constraints
+  free_scan_enable
+}
 repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 restring_outputs

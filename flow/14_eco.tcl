@@ -16,6 +16,10 @@ if {[info exists ::env(ECO_SPEF)]} {
 } else {
   read_scene_spef $run_dir/13_fill.spef
 }
+if {[info exists reread_after_parasitics] && $reread_after_parasitics} {
+  reread_constraints
+  free_scan_enable
+}
 
 proc electrical_figures {} {
   set figures {}

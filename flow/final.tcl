@@ -16,4 +16,7 @@ puts "wrote $run_dir/final.odb, .def and .v"
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $run_dir/final.spef
 read_scene_spef $run_dir/final.spef
+if {[info exists reread_after_parasitics] && $reread_after_parasitics} {
+  reread_constraints
+}
 report_stage final

@@ -1,13 +1,13 @@
 # Top settings of the final revision and its grade
 
 # Hold repair
-# As in the slice: modes func and shift together, at global route to the
-# measured gap and on the routed extraction to a small target.
+# As in the slice, with the top's own measured gap at global route.
 set repair_modes {func shift}
+set reread_after_parasitics 1
 set cts_hold_repair 0
-set hold_margin 12
+set hold_margin 8
 set hold_buffer_cell BUFx2_ASAP7_75t_R
-set routed_hold_target_ps 3
+set routed_hold_target_ps 5
 set memory_hold_extra_ps 10
 
 # Placement

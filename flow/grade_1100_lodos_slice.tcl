@@ -6,6 +6,10 @@
 # than its estimate there, so repair aims further.
 set setup_margin 30
 
+# Hold repair
+# The grade slice's own gap at global route
+set hold_margin 12
+
 # Error bank's input registers
 # The last lane of the active register and the staged lanes take err_data
 # straight from the pins, which lie 21 to 35 um up the west edge. They end

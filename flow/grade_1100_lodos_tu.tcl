@@ -30,3 +30,7 @@ set north_registers {u_reset.rst_n_sampled* u_east_merge.e_valid* u_east_merge.e
 # side at the slice's corner, and detailed routing left five faults there
 # (run R3). Global routing keeps a fifth of M6 back, in place of a tenth.
 set routing_adjustments {M2 0.15 M3 0.1 M4 0.15 M5 0.1 M6 0.2 M7 0.1}
+
+# Hold repair
+# The grade top's own gap at global route, at a spare flop's scan input
+set hold_margin 14

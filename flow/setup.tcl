@@ -128,6 +128,22 @@ proc load_stage_modes {stage} {
   set_mode [lindex $repair_modes 0]
 }
 
+# Read the constraints of every mode again once parasitics are in place. The
+# port budgets count from the register nearest the mean clock arrival, which
+# the constraints choose as they are read, and read before any parasitics
+# they chose one that put the ports' hold up to 30 ps off the sign-off's.
+proc reread_constraints {} {
+  global repair_modes
+  if {![info exists repair_modes] || [llength $repair_modes] < 2} {
+    read_sdc $::env(SDC)
+    return
+  }
+  foreach mode $repair_modes {
+    read_sdc -mode $mode [string map [list _[lindex $repair_modes 0].sdc _$mode.sdc] $::env(SDC)]
+  }
+  set_mode [lindex $repair_modes 0]
+}
+
 # Read a routed extraction for each scene, @CORNER@ in the path standing
 # for the corner's tag
 proc read_scene_spef {pattern} {
