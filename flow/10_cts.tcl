@@ -228,6 +228,36 @@ set points [tap_points $clock_net]
 if {[dict size $memory_pins] > 0 && [llength $points] == 0} {
   error "clock: no point of the ungated tree to feed the memories"
 }
+# Feed a memory's clock buffer from the point of the tree that lands its pin
+# closest to the aim
+proc feed_memory {input place probe aim} {
+  global points clock_feed_estimate_ps clock_feed_ps_per_um clock_feed_trials
+
+  # Rank the points, then time the best few
+  set ranked {}
+  foreach point $points {
+    lassign $point feed feed_place time
+    set distance [ord::dbu_to_microns [expr {abs([lindex $feed_place 0] - [lindex $place 0]) + \
+                                              abs([lindex $feed_place 1] - [lindex $place 1])}]]
+    set estimate [expr {$time + $clock_feed_estimate_ps + $distance * $clock_feed_ps_per_um}]
+    lappend ranked [list [expr {abs($estimate - $aim)}] $feed $distance]
+  }
+  set best {}
+  foreach candidate [lrange [lsort -real -index 0 $ranked] 0 [expr {$clock_feed_trials - 1}]] {
+    lassign $candidate estimate feed distance
+    $input connect $feed
+    estimate_parasitics -placement
+    set error [expr {[rise_arrival $probe] - $aim}]
+    if {$best == {} || abs($error) < abs([lindex $best 0])} {
+      set best [list $error $feed $distance]
+    }
+    $input disconnect
+  }
+  lassign $best error feed distance
+  $input connect $feed
+  return $best
+}
+
 set count 0
 dict for {memory pins} $memory_pins {
   set place [center [[lindex $pins 0] getBBox]]
@@ -237,34 +267,57 @@ dict for {memory pins} $memory_pins {
   }
   set input [[$block findInst clkbuf_memory_$count] findITerm A]
   $input disconnect
-
-  # Rank the points, then time the best few
-  set ranked {}
-  foreach point $points {
-    lassign $point feed feed_place time
-    set distance [ord::dbu_to_microns [expr {abs([lindex $feed_place 0] - [lindex $place 0]) + \
-                                              abs([lindex $feed_place 1] - [lindex $place 1])}]]
-    set estimate [expr {$time + $clock_feed_estimate_ps + $distance * $clock_feed_ps_per_um}]
-    lappend ranked [list [expr {abs($estimate - $target)}] $feed $distance]
-  }
   set probe [$memory getName]/[[[lindex $pins 0] getMTerm] getName]
-  set best {}
-  foreach candidate [lrange [lsort -real -index 0 $ranked] 0 [expr {$clock_feed_trials - 1}]] {
-    lassign $candidate estimate feed distance
-    $input connect $feed
-    estimate_parasitics -placement
-    set error [expr {[rise_arrival $probe] - $target}]
-    if {$best == {} || abs($error) < abs([lindex $best 0])} {
-      set best [list $error $feed $distance]
-    }
-    $input disconnect
-  }
-  lassign $best error feed distance
-  $input connect $feed
+  lassign [feed_memory $input $place $probe $target] error feed distance
   puts [format "clock: %s on clkbuf_memory_%d, fed by %s %.1f um away, %+.1f ps from the registers' mean" \
     [$memory getName] $count [$feed getName] $distance $error]
   incr count
 }
+
+# Move each memory's clock toward the middle of its hold window, where the
+# settings ask for it. Clocked with the registers, a memory's inputs have
+# little hold slack against its 50 ps hold time and its outputs a lot, so an
+# earlier clock takes hold delay off the inputs. The shift is half the
+# difference of the two hold slacks at the fast corner, held within the
+# setup slack of the paths that it takes time from, less the setup margin.
+proc worst_slack {scene side pins through} {
+  set option [expr {$through ? "-through" : "-to"}]
+  set path [find_timing_paths $option $pins -path_delay $side -scenes $scene -group_path_count 1]
+  if {$path == {}} {
+    return {}
+  }
+  return [get_property $path slack]
+}
+
+if {[info exists memory_clock_from_slack] && $memory_clock_from_slack} {
+  set count 0
+  dict for {memory pins} $memory_pins {
+    estimate_parasitics -placement
+    set name [$memory getName]
+    set inputs [get_pins -filter "direction == input" $name/*]
+    set outputs [get_pins -filter "direction == output" $name/*]
+    set in_hold [worst_slack fast min $inputs 0]
+    set out_hold [worst_slack fast min $outputs 1]
+    set in_setup [worst_slack slow max $inputs 0]
+    set out_setup [worst_slack slow max $outputs 1]
+    if {$in_hold == {} || $out_hold == {} || $in_setup == {} || $out_setup == {}} {
+      error "clock: $name has no path in or out to time its clock by"
+    }
+    set shift [expr {($out_hold - $in_hold) / 2.0}]
+    set shift [expr {min($shift, $in_setup - $setup_margin, $memory_clock_max_shift_ps)}]
+    set shift [expr {max($shift, $setup_margin - $out_setup, -$memory_clock_max_shift_ps)}]
+    set input [[$block findInst clkbuf_memory_$count] findITerm A]
+    $input disconnect
+    set place [center [[lindex $pins 0] getBBox]]
+    set probe $name/[[[lindex $pins 0] getMTerm] getName]
+    lassign [feed_memory $input $place $probe [expr {$target - $shift}]] error feed distance
+    puts [format "clock: %s hold in %.1f out %.1f, setup in %.1f out %.1f ps; aimed %.1f ps ahead of the\
+      registers' mean, fed by %s %.1f um away, %+.1f ps from that aim" $name $in_hold $out_hold $in_setup \
+      $out_setup $shift [$feed getName] $distance $error]
+    incr count
+  }
+}
+
 # Move each port register that the ungated tree clocks far from the
 # registers' mean to the leaf net nearby that clocks it closest to that
 # mean, since the port budgets count from it. The reset's sampling register

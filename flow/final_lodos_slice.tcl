@@ -15,3 +15,10 @@ set hold_margin 12.5
 set hold_buffer_cell BUFx2_ASAP7_75t_R
 set routed_hold_target_ps 5
 set memory_hold_extra_ps 10
+
+# Memory clocks
+# Each memory's clock buffer is fed from the point of the tree that lands it
+# ahead of the registers by half the difference of its hold slacks out and in,
+# at most 60 ps and within its setup slack.
+set memory_clock_from_slack 1
+set memory_clock_max_shift_ps 60

@@ -15,3 +15,10 @@ set memory_hold_extra_ps 10
 # nets of a rough placement and stayed, 3,069 of them in release 1.2's top.
 # Repair buffers the placed nets instead.
 set placement_keeps_netlist 1
+
+# Memory clocks
+# Each memory's clock buffer is fed from the point of the tree that lands it
+# ahead of the registers by half the difference of its hold slacks out and in,
+# at most 60 ps and within its setup slack.
+set memory_clock_from_slack 1
+set memory_clock_max_shift_ps 60
