@@ -3,7 +3,11 @@
 set corners {slow fast}
 source [file dirname [info script]]/setup.tcl
 set ::clock_tree_built 1
-load_stage 10_cts
+if {[info exists ::env(SCAN_ORDER)] && $::env(SCAN_ORDER) != ""} {
+  load_stage 10_scan_order
+} else {
+  load_stage 10_cts
+}
 lay_crossings
 free_scan_enable
 set_wire_values

@@ -60,7 +60,7 @@ define layout_level
 $(1)_DIR = $(LAYOUT_BUILD)/$(1)
 $(1)_RUN = LEVEL=$(1) RUN_DIR=$(LAYOUT_BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(LAYOUT_THREADS) \
            NETLIST=$(NETLIST_$(1)) SDC=$(SDC_$(1)) REVISION_SETTINGS=$(REVISION_SETTINGS_$(1)) GRADE_SETTINGS=$(GRADE_SETTINGS_$(1)) PNR_HOOKS=$(PNR_HOOKS) \
-           SPARE_PLAN=$(SPARE_PLAN_$(1))
+           SPARE_PLAN=$(SPARE_PLAN_$(1)) SCAN_ORDER=$(SCAN_ORDER_$(1))
 
 $(call hashed,$(LAYOUT_BUILD)/$(1)/outline.sha,$(NETLIST_$(1)) flow/floorplan.py flow/layout_files.py flow/$(1).tcl \
   $(if $(filter lodos_tu,$(1)),$(SLICE_BUILD)/floorplan.json))
@@ -86,7 +86,18 @@ $(if $(SPARE_PLAN_$(1)),$(call stage_rule,$(1),7_spares,$(LAYOUT_BUILD)/$(1)/7_g
 $(call stage_rule,$(1),8_scan_stitch,$(LAYOUT_BUILD)/$(1)/$(if $(SPARE_PLAN_$(1)),7_spares,7_global_place).odb)
 $(call stage_rule,$(1),9_detail_place,$(LAYOUT_BUILD)/$(1)/8_scan_stitch.odb $(SDC_FILES_$(1)))
 $(call stage_rule,$(1),10_cts,$(LAYOUT_BUILD)/$(1)/9_detail_place.odb $(SDC_FILES_$(1)))
-$(call stage_rule,$(1),11_global_route,$(LAYOUT_BUILD)/$(1)/10_cts.odb $(SDC_FILES_$(1)))
+
+# Set SCAN_ORDER_<level>=1 to order each chain by clock-tree leaf once the tree is built. The order stage
+# rewrites scan_chains.txt, so the stitch's own list is kept for the placed check, which reads the stitched
+# layout.
+$(if $(SCAN_ORDER_$(1)),$(call stage_rule,$(1),10_scan_order,$(LAYOUT_BUILD)/$(1)/10_cts.odb \
+  $(LAYOUT_BUILD)/$(1)/scan_chains_stitched.txt $(SDC_FILES_$(1))))
+$(LAYOUT_BUILD)/$(1)/scan_chains_stitched.txt: $(LAYOUT_BUILD)/$(1)/8_scan_stitch.odb
+	cp $(LAYOUT_BUILD)/$(1)/scan_chains.txt $$@
+$(1)_PLACED_CHAINS = $(LAYOUT_BUILD)/$(1)/scan_chains$(if $(SCAN_ORDER_$(1)),_stitched).txt
+
+$(call stage_rule,$(1),11_global_route,$(LAYOUT_BUILD)/$(1)/$(if $(SCAN_ORDER_$(1)),10_scan_order,10_cts).odb \
+  $(SDC_FILES_$(1)))
 $(call stage_rule,$(1),12_detail_route,$(LAYOUT_BUILD)/$(1)/11_global_route.odb $(SDC_FILES_$(1)))
 $(call stage_rule,$(1),13_fill,$(LAYOUT_BUILD)/$(1)/12_detail_route.odb)
 
@@ -117,8 +128,9 @@ $(LAYOUT_BUILD)/$(1)/final.gds: $(LAYOUT_BUILD)/$(1)/gds.sha
 $(1)_CHECK = $(PYTHON) flow/check_floorplan.py --settings flow/$(1).tcl --limits signoff/$(1).limits.toml \
   --lef $(LAYOUT_LEFS) $(call block_lef,$(1))
 
-$(LAYOUT_BUILD)/$(1)/placed.check: $(LAYOUT_BUILD)/$(1)/9_detail_place.odb flow/check_floorplan.py flow/layout_files.py
-	$$($(1)_CHECK) --def $(LAYOUT_BUILD)/$(1)/9_detail_place.def --chains $(LAYOUT_BUILD)/$(1)/scan_chains.txt > $$@.tmp \
+$(LAYOUT_BUILD)/$(1)/placed.check: $(LAYOUT_BUILD)/$(1)/9_detail_place.odb flow/check_floorplan.py flow/layout_files.py \
+  $(if $(SCAN_ORDER_$(1)),$$($(1)_PLACED_CHAINS))
+	$$($(1)_CHECK) --def $(LAYOUT_BUILD)/$(1)/9_detail_place.def --chains $$($(1)_PLACED_CHAINS) > $$@.tmp \
 	  || { cat $$@.tmp; exit 1; }
 	@cat $$@.tmp
 	@mv $$@.tmp $$@
@@ -128,7 +140,7 @@ $(LAYOUT_BUILD)/$(1)/placed.check: $(LAYOUT_BUILD)/$(1)/9_detail_place.odb flow/
 floorplan-check-fail-$(1): $(LAYOUT_BUILD)/$(1)/placed.check
 	@for damage in memory pin chain; do \
 	  $(PYTHON) tests/layout/damage_layout.py $$$$damage --def $(LAYOUT_BUILD)/$(1)/9_detail_place.def \
-	    --chains $(LAYOUT_BUILD)/$(1)/scan_chains.txt --out $(LAYOUT_BUILD)/$(1)/damaged > /dev/null || exit 1; \
+	    --chains $$($(1)_PLACED_CHAINS) --out $(LAYOUT_BUILD)/$(1)/damaged > /dev/null || exit 1; \
 	  if $$($(1)_CHECK) --def $(LAYOUT_BUILD)/$(1)/damaged/damaged.def --chains $(LAYOUT_BUILD)/$(1)/damaged/damaged_chains.txt \
 	    > $(LAYOUT_BUILD)/$(1)/damaged/$$$$damage.check; then \
 	    echo "floorplan-check-fail: $(1) with a damaged $$$$damage passed"; exit 1; \
