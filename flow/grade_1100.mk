@@ -17,6 +17,7 @@ GRADE_TOP_SDC_FILES := $(wildcard $(GRADE_SDC_DIR)/lodos_tu_*.sdc)
 GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) LEAK_REVISION=1 GRADE_REVISION=1100 FINAL_NETLIST=1 \
   SPARE_PLAN_lodos_slice=flow/spares_lodos_slice.tcl SPARE_PLAN_lodos_tu=flow/spares_lodos_tu.tcl \
   REVISION_SETTINGS_lodos_slice=flow/final_lodos_slice.tcl REVISION_SETTINGS_lodos_tu=flow/final_lodos_tu.tcl \
+  SCAN_ORDER_lodos_slice=1 SCAN_ORDER_lodos_tu=1 \
   NETLIST_lodos_slice=$(LEAK_BUILD)/lodos_slice/synth.v NETLIST_lodos_tu=$(LEAK_BUILD)/lodos_tu/synth.v \
   SDC_lodos_slice=$(GRADE_SDC_DIR)/lodos_slice_func.sdc SDC_lodos_tu=$(GRADE_SDC_DIR)/lodos_tu_func.sdc \
   "SDC_FILES_lodos_slice=$(GRADE_SLICE_SDC_FILES)" "SDC_FILES_lodos_tu=$(GRADE_TOP_SDC_FILES)" \

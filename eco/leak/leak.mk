@@ -28,6 +28,7 @@ leak-rtl: $(LEAK_BUILD)/rtl.done
 LEAK_MAKE = $(MAKE) --no-print-directory BUILD=$(LEAK_BUILD) LEAK_REVISION=1 FINAL_NETLIST=1 \
   SPARE_PLAN_lodos_slice=flow/spares_lodos_slice.tcl SPARE_PLAN_lodos_tu=flow/spares_lodos_tu.tcl \
   REVISION_SETTINGS_lodos_slice=flow/final_lodos_slice.tcl REVISION_SETTINGS_lodos_tu=flow/final_lodos_tu.tcl \
+  SCAN_ORDER_lodos_slice=1 SCAN_ORDER_lodos_tu=1 \
   "SLICE_RTL=$(LEAK_SLICE_RTL)" "TOP_RTL=$(LEAK_TOP_RTL)"
 
 leak-synth: $(LEAK_BUILD)/rtl.done
