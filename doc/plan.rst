@@ -298,6 +298,23 @@ placement. Each top chain starts and ends on a register next to the north
 edge. ASAP7's scan flop has only an inverted output, so a chain may invert
 its data, and the shift test allows for it.
 
+In the final revision and the grade, a stage after the clock tree
+(``flow/10_scan_order.tcl``) orders each chain again by clock-tree leaf, the
+net that drives a flop's clock pin. A link between two leaves crosses their
+skew, which costs hold buffers that no functional path needs. The flops of
+one leaf follow each other on a short path, and the leaves come in the order
+in which the stitched chain met them, shortened as a path between the
+chain's two ends. Each chain keeps its first and last flop, next to its
+ports. Chains keep their lengths and their spare flops, and flops move
+between chains only to gather a leaf on one chain. A leaf can stay split
+where a spare flop or a chain's end holds part of it on another chain, and
+one leaf at each boundary between neighbouring chains can be split to keep
+the lengths. The stage takes out the buffers that the tree stage's hold
+repair put on the old links, and global routing's repair buffers the new
+ones that need it. The placement check reads the stitch's chain list
+(``scan_chains_stitched.txt``), and every later step reads the ordered one
+(``scan_chains.txt``).
+
 Clock gates with a test enable on ``scan_en`` stop the datapath between
 slots, and gate the error bank, the sample window and the settings. A stage's
 clock runs while it holds or receives a valid slot cycle, so a slot drains
