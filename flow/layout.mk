@@ -38,10 +38,12 @@ block_views = $(if $(filter lodos_tu,$(1)),$(SLICE_VIEWS))
 block_lef = $(if $(filter lodos_tu,$(1)),$(SLICE_BUILD)/lodos_slice.lef)
 
 # Run one stage: $(1) is the level, $(2) the stage
+# The tool returns 0 after an error in a script that it runs without -exit, and an earlier run's database
+# then passed for the stage's result, so every stage runs with -exit.
 define layout_stage
 	@echo "layout: $(1) $(2)"
 	@start=$$(date +%s); \
-	$($(1)_RUN) $(PNR) flow/$(2).tcl > $($(1)_DIR)/$(2).log 2>&1 || { tail -n 30 $($(1)_DIR)/$(2).log; exit 1; }; \
+	$($(1)_RUN) $(PNR) -exit flow/$(2).tcl > $($(1)_DIR)/$(2).log 2>&1 || { tail -n 30 $($(1)_DIR)/$(2).log; exit 1; }; \
 	echo "layout: $(1) $(2) took $$(( $$(date +%s) - start )) s"
 endef
 
