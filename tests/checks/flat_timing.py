@@ -2,6 +2,7 @@
 """Flat timing of the top with its slices"""
 
 import argparse
+import hashlib
 import os
 import re
 import shlex
@@ -21,6 +22,11 @@ DAMAGE_DERATE = 3.0
 # Damage of the scan input check: the case analysis on scan_en taken off, or a D pin fed from a scan input
 SCAN_DAMAGES = ("case", "netlist")
 SCAN_DAMAGE_PORT = "scan_in[0]"
+
+# Slice input pins are measured at the fast corner, the scan inputs in mode shift and the rest in mode func
+INPUT_CORNER = "fast"
+SHIFT_INPUTS = ("scan_in",)
+SLICES = ("u_slice0", "u_slice1", "u_slice2", "u_slice3")
 
 
 def log(text):
@@ -278,6 +284,107 @@ def check_clocks(args, pnr, chosen, tree, out):
     return failures
 
 
+def pin_order(pin):
+    """Sort key of a port name, bus bits in number order"""
+    match = re.fullmatch(r"(\w+)\[(\d+)\]", pin)
+    return (match.group(1), int(match.group(2))) if match else (pin, -1)
+
+
+def measure_inputs(args, pnr, chosen, tree, out):
+    """Earliest data arrival at each slice input pin, from its own slice's mean clock arrival
+
+    Returns rows of pin, slice, mode, arrival, slice clock, earliest arrival and driver, in ps."""
+    if not tree:
+        stop("no clock tree in these netlists, so the slices' clock arrival can't be measured")
+    rows = []
+    for mode in ("func", "shift"):
+        clocks = {}
+        inputs = []
+        done = False
+        for line in session(args, pnr, chosen, "inputs", mode, [INPUT_CORNER], tree, out):
+            fields = line.split()
+            kind = fields[1] if len(fields) > 1 else ""
+            if kind == "level_arrival" and len(fields) == 7:
+                clocks[fields[4]] = float(fields[6])
+            elif kind == "input" and len(fields) == 9:
+                inputs.append(fields[4:])
+            elif kind == "inputs_done" and len(fields) == 2:
+                done = True
+            elif kind in ("level_arrival", "input", "inputs_done"):
+                stop("unread line from the timer: %s" % line)
+        if not done:
+            stop("mode %s: the timer did not list the slice input pins to the end" % mode)
+        missing = [name for name in SLICES if name not in clocks]
+        if missing:
+            stop("mode %s: no clock arrival read for %s" % (mode, " ".join(missing)))
+        for name in SLICES:
+            log("mode %s, corner %s: %s registers' mean clock arrival %.1f ps" % (mode, INPUT_CORNER, name, clocks[name]))
+
+        # Keep the pins of this mode, and set aside scan_en where case analysis holds it
+        for name, rise, fall, value, drivers in inputs:
+            slice_name, pin = name.split("/", 1)
+            bus = pin_order(pin)[0]
+            if slice_name not in SLICES:
+                stop("input pin %s is on no known slice" % name)
+            if bus != "scan_en" and (bus in SHIFT_INPUTS) != (mode == "shift"):
+                continue
+            arrival = min(float(rise), float(fall))
+            if bus == "scan_en" and value in ("0", "1"):
+                log("note mode %s: %s is held at %s by case analysis, so it is not timed" % (mode, name, value))
+                continue
+            if arrival != arrival or abs(arrival) == float("inf"):
+                arrival = None
+            earliest = None if arrival is None else arrival - clocks[slice_name]
+            rows.append((pin, slice_name, mode, arrival, clocks[slice_name], earliest, drivers))
+    if not rows:
+        stop("no slice input pin listed")
+
+    # Write the table of this build
+    table = args.table or os.path.join(out, "input_arrivals.tsv")
+    rows.sort(key=lambda row: (pin_order(row[0]), row[1]))
+    with open(table, "w") as handle:
+        handle.write("# Earliest data arrival at each slice input pin, %s corner, from the slice's mean clock arrival\n"
+                     % INPUT_CORNER)
+        handle.write("# revision %s\n" % (args.revision or "unnamed"))
+        handle.write("# layout %s, sign-off suffix '%s', constraints %s\n" % (args.build, args.suffix, args.constraints))
+        handle.write("# final.def sha256 %s\n" % ", ".join(
+            "%s %s" % (level, sha256(os.path.join(args.build, level, "final.def"))[:12]) for level in LEVELS))
+        handle.write("pin\tslice\tmode\tarrival_ps\tslice_clock_ps\tearliest_ps\tdriver\n")
+        for pin, slice_name, mode, arrival, clock, earliest, drivers in rows:
+            handle.write("%s\t%s\t%s\t%s\t%.2f\t%s\t%s\n" % (pin, slice_name, mode,
+                         "none" if arrival is None else "%.2f" % arrival, clock,
+                         "none" if earliest is None else "%.2f" % earliest, drivers))
+    log("table of %d slice input pins in %s" % (len(rows), table))
+
+    # Every pin must have an arrival, and every pin must be on all four slices
+    unreached = [row for row in rows if row[5] is None]
+    for pin, slice_name, mode, _, _, _, drivers in unreached:
+        log("FAIL %s/%s (mode %s, driven by %s): no arrival, so its minimum can't be measured" %
+            (slice_name, pin, mode, drivers))
+    if unreached:
+        stop("%d slice input pins without an arrival" % len(unreached))
+    counts = {}
+    for row in rows:
+        counts.setdefault(row[0], set()).add(row[1])
+    uneven = sorted(pin for pin, slices in counts.items() if len(slices) != len(SLICES))
+    if uneven:
+        stop("pins not measured on every slice: %s" % " ".join(uneven[:10]))
+    return rows
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def check_inputs(args, pnr, chosen, tree, out):
+    measure_inputs(args, pnr, chosen, tree, out)
+    return 0
+
+
 def damage_netlist(chosen, out):
     """A copy of the slice netlist in which the first scan flop's D pin is fed from a scan input"""
     source = chosen["lodos_slice"]["netlist"]
@@ -355,7 +462,7 @@ def check_scan_inputs(args, pnr, chosen, out):
 
 def main():
     parser = argparse.ArgumentParser(description="Time the top and its four slices flat.")
-    parser.add_argument("--check", choices=("slack", "clocks", "scan_inputs"), default="slack")
+    parser.add_argument("--check", choices=("slack", "clocks", "scan_inputs", "inputs"), default="slack")
     parser.add_argument("--pnr", required=True, help="command of the router's timer")
     parser.add_argument("--platform", required=True, help="the kit's platform folder")
     parser.add_argument("--build", default=os.path.join(ROOT, "build"), help="folder of each level's layout")
@@ -370,6 +477,7 @@ def main():
                         help="folder of the top's constraints of each mode (e.g. constraints/grade_1100)")
     parser.add_argument("--estimate", action="store_true",
                         help="estimate parasitics from the placed databases rather than take the sign-off's")
+    parser.add_argument("--table", help="inputs: table of the earliest arrival at each slice pin")
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--out", required=True, help="work folder")
     parser.add_argument("--timeout", type=int, default=900)
@@ -405,6 +513,8 @@ def main():
         failures = check_slack(args, pnr, chosen, tree, out)
     elif args.check == "clocks":
         failures = check_clocks(args, pnr, chosen, tree, out)
+    elif args.check == "inputs":
+        failures = check_inputs(args, pnr, chosen, tree, out)
     else:
         failures = check_scan_inputs(args, pnr, chosen, out)
     if failures:

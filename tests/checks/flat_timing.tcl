@@ -197,6 +197,41 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
   dict set arrivals [get_property [$pin instance] full_name] [expr {($early + $late) / 2}]
 }
 
+# Print the mean arrival of each level
+foreach level [concat top $slices] {
+  set total 0.0
+  set count 0
+  dict for {name time} $arrivals {
+    set owner [expr {[regexp {^(u_slice\d)/} $name -> slice] ? $slice : "top"}]
+    if {$owner eq $level} {
+      set total [expr {$total + $time}]
+      incr count
+    }
+  }
+  if {$count} {
+    puts [format "flat: level_arrival %s %s %s %d %.2f" $mode $corners $level $count [expr {$total / $count}]]
+  }
+}
+
+# Earliest data arrival at each slice input pin
+# A slice's pin is no vertex of the flat graph, and the timer gives it the arrival at its driver's output, so
+# the top's last wire to the pin is left out and the figure errs early. A pin that no path reaches reads INF.
+if {$check eq "inputs"} {
+  foreach pin [get_pins -quiet [lmap slice $slices { string cat $slice /* }] -filter "direction == input"] {
+    if {[get_property $pin name] eq "clk"} {
+      continue
+    }
+    # Take the constant from the driver, because the timer holds none on a hierarchical pin
+    set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    set value [expr {[llength $drivers] == 1 ? [sta::pin_sim_logic_value $drivers] : "-"}]
+    set names [expr {[llength $drivers] ? [join [lmap driver $drivers { get_full_name $driver }] ,] : "-"}]
+    puts [format "flat: input %s %s %s %s %s %s %s" $mode $corners [get_full_name $pin] \
+            [get_property $pin arrival_min_rise] [get_property $pin arrival_min_fall] $value $names]
+  }
+  puts "flat: inputs_done"
+  exit 0
+}
+
 # Registers on port paths, from the timer's paths to and from the ports
 # The scan ports count in mode shift only, because the scan flops' SI arcs stay timed while scan_en is low.
 set port_registers {}
@@ -222,22 +257,8 @@ foreach path [find_timing_paths -to $outputs -path_delay max -group_path_count 1
   }
 }
 
-# Print each port register, and the mean arrival of each level
+# Print each port register
 dict for {name kind} $port_registers {
   puts [format "flat: port_register %s %s %s %s %.2f" $mode $corners $kind $name [dict get $arrivals $name]]
-}
-foreach level [concat top $slices] {
-  set total 0.0
-  set count 0
-  dict for {name time} $arrivals {
-    set owner [expr {[regexp {^(u_slice\d)/} $name -> slice] ? $slice : "top"}]
-    if {$owner eq $level} {
-      set total [expr {$total + $time}]
-      incr count
-    }
-  }
-  if {$count} {
-    puts [format "flat: level_arrival %s %s %s %d %.2f" $mode $corners $level $count [expr {$total / $count}]]
-  }
 }
 exit 0
