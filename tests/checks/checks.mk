@@ -44,6 +44,13 @@ REVISION_SDC_grade := constraints/grade_1100
 REVISION_SDC_readback := constraints
 REVISION_SDC_readback_1100 := constraints/grade_1100
 
+# Minimum input delays that each revision's slices were built with
+# The base revision's slices take 0 ps on every input, as released, and have no fragment.
+REVISION_INPUT_MIN_leak := constraints/final/lodos_slice_input_min.sdc
+REVISION_INPUT_MIN_grade := constraints/grade_1100/lodos_slice_input_min.sdc
+REVISION_INPUT_MIN_readback := $(REVISION_INPUT_MIN_leak)
+REVISION_INPUT_MIN_readback_1100 := $(REVISION_INPUT_MIN_grade)
+
 # Slice 0's tap pins that carry the readback's bits, e_data 64 to 20
 READBACK_TAPS := $(foreach bit,$(shell seq 20 64),u_slice0/tap_data[$(bit)])
 
@@ -216,3 +223,24 @@ check-taps-damaged:
 	  $(CHECKS_BUILD)/damaged/taps.log; echo "check-taps-damaged: the run failed for another reason"; exit 1; }
 	@grep -c "FAIL func  slow setup u_slice0/tap_data" $(CHECKS_BUILD)/damaged/taps.log | sed 's/^/check-taps-damaged: tap pins over the share: /'
 	@echo "check-taps-damaged: a 100 ps share failed, as it must"
+
+# Slice input minimums from the top's earliest arrival at each slice pin
+# INPUT_MIN_FROM is a whole build, with leak/, grade_1100/ and signoff/, which is only read. INPUT_MIN_RUN names
+# it in the written file, as the run records do, and INPUT_MIN_MARGIN_PS is taken off every pin.
+INPUT_MIN_FROM ?= $(BUILD)
+INPUT_MIN_FOLDER_leak := leak
+INPUT_MIN_FOLDER_grade := grade_1100
+
+.PHONY: input-min-leak input-min-grade
+input-min-leak input-min-grade: input-min-%:
+	@test -n "$(INPUT_MIN_RUN)" -a -n "$(INPUT_MIN_MARGIN_PS)" || \
+	  { echo "$@: set INPUT_MIN_RUN and INPUT_MIN_MARGIN_PS"; exit 1; }
+	@mkdir -p $(CHECKS_BUILD)/input_min
+	@echo "$@: earliest arrival at each slice pin in $(INPUT_MIN_FROM)/$(INPUT_MIN_FOLDER_$*)"
+	@$(CHECK_PYTHON) tests/checks/flat_timing.py --pnr '$(PNR)' --platform $(PLATFORM_DIR) \
+	  --build $(INPUT_MIN_FROM)/$(INPUT_MIN_FOLDER_$*) --signoff-dir $(INPUT_MIN_FROM)/signoff \
+	  --suffix '$(REVISION_SUFFIX_$*)' --slice-suffix '$(REVISION_SLICE_SUFFIX_$*)' --revision $* \
+	  --constraints $(REVISION_SDC_$*) --check inputs --table $(CHECKS_BUILD)/input_min/$*.tsv \
+	  --out $(CHECKS_BUILD)/input_min/$*
+	@$(CHECK_PYTHON) flow/input_min.py --table $(CHECKS_BUILD)/input_min/$*.tsv --margin-ps $(INPUT_MIN_MARGIN_PS) \
+	  --run '$(INPUT_MIN_RUN)' --out $(REVISION_INPUT_MIN_$*)
