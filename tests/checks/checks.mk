@@ -110,7 +110,7 @@ check-reset-$(1): $(if $(filter leak grade,$(1)),leak-rtl) $(if $(filter readbac
 check-flat-$(1):
 	@echo "check-flat-$(1): setup and hold of the top with its slices, in $$(REVISION_BUILD_$(1))"
 	@$$(call flat,$(1)) --check slack $(if $(filter readback%,$(1)),--taps '$$(READBACK_TAPS)') \
-	  --out $$(CHECKS_BUILD)/flat/$(1)/slack
+	  $(if $(REVISION_INPUT_MIN_$(1)),--input-min $(REVISION_INPUT_MIN_$(1))) --out $$(CHECKS_BUILD)/flat/$(1)/slack
 
 check-clocks-$(1):
 	@echo "check-clocks-$(1): clock arrival at the port registers, in $$(REVISION_BUILD_$(1))"
@@ -181,9 +181,17 @@ check-reset-damaged:
 	@mkdir -p $(CHECKS_BUILD)/damaged
 	$(call damaged,$(call reset_rtl,base),--out $(CHECKS_BUILD)/damaged/reset,$(CHECKS_BUILD)/damaged/reset)
 
-check-flat-damaged:
+check-flat-damaged: check-input-min-damaged
 	@mkdir -p $(CHECKS_BUILD)/damaged
 	$(call damaged,$(call flat,base) --check slack --modes func,--out $(CHECKS_BUILD)/damaged/flat,$(CHECKS_BUILD)/damaged/flat)
+
+# Raise the input minimum of the final revision's closest passing slice pin above the top's arrival there
+# The run must fail on that pin, not on a run that broke down or on another pin alone.
+.PHONY: check-input-min-damaged
+check-input-min-damaged:
+	@mkdir -p $(CHECKS_BUILD)/damaged
+	$(call damaged,$(call flat,leak) --check inputs --input-min $(REVISION_INPUT_MIN_leak),--out \
+	  $(CHECKS_BUILD)/damaged/input_min,$(CHECKS_BUILD)/damaged/input_min,FAIL [a-z_]+(\[[0-9]+\])? +u_slice[0-9] .* damaged$$)
 
 check-clocks-damaged:
 	@mkdir -p $(CHECKS_BUILD)/damaged

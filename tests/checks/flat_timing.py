@@ -3,6 +3,7 @@
 
 import argparse
 import hashlib
+import math
 import os
 import re
 import shlex
@@ -27,6 +28,10 @@ SCAN_DAMAGE_PORT = "scan_in[0]"
 INPUT_CORNER = "fast"
 SHIFT_INPUTS = ("scan_in",)
 SLICES = ("u_slice0", "u_slice1", "u_slice2", "u_slice3")
+CLOSEST_SHOWN = 10
+
+# Damage of the input minimums: the passing pin with the least margin gets a minimum this far above its arrival
+INPUT_DAMAGE_PS = 5
 
 
 def log(text):
@@ -134,7 +139,7 @@ def constraints(args, mode, out):
     sdc = os.path.join(ROOT, args.constraints, "lodos_tu_%s.sdc" % mode)
     if not os.path.isfile(sdc):
         stop("no constraints %s" % sdc)
-    if not args.damage or args.check == "clocks" or args.damage == "netlist":
+    if not args.damage or args.check in ("clocks", "inputs") or args.damage == "netlist":
         return sdc
     damaged = os.path.join(out, "damaged_%s.sdc" % mode)
     if args.check == "scan_inputs":
@@ -237,6 +242,10 @@ def check_slack(args, pnr, chosen, tree, out):
             log("%s %-5s %-4s %-5s %s %8.1f ps, %6.1f ps from the slice's output to %s" %
                 ("ok  " if within else "FAIL", mode, corner, name, pin, float(worst), float(top_part), end))
     log("paths in %s/<mode>_<corner>_<check>.rpt" % out)
+    if args.input_min:
+        failures += check_input_minimums(args, measure_inputs(args, pnr, chosen, tree, out), out)
+    else:
+        log("note: no input minimums named, so the slices' minimum input delays are not compared")
     return failures
 
 
@@ -372,6 +381,28 @@ def measure_inputs(args, pnr, chosen, tree, out):
     return rows
 
 
+def read_input_minimums(path):
+    """The minimum input delay in ps of each pin that an SDC fragment names"""
+    line_form = re.compile(r"set_input_delay \{\*\}\$outside -min (-?\d+) \[get_ports \{(\w+(?:\[\d+\])?)\}\]")
+    if not os.path.isfile(path):
+        stop("no input minimums %s" % path)
+    minimums = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            text = line.strip()
+            if not text or text.startswith("#"):
+                continue
+            match = line_form.fullmatch(text)
+            if not match:
+                stop("%s line %d is not an input minimum of one pin: %s" % (path, number, text))
+            if match.group(2) in minimums:
+                stop("%s line %d sets %s a second time" % (path, number, match.group(2)))
+            minimums[match.group(2)] = int(match.group(1))
+    if not minimums:
+        stop("%s sets no input minimum" % path)
+    return minimums
+
+
 def sha256(path):
     digest = hashlib.sha256()
     with open(path, "rb") as handle:
@@ -380,9 +411,81 @@ def sha256(path):
     return digest.hexdigest()
 
 
+def check_input_minimums(args, rows, out):
+    """Each slice input pin's earliest arrival against the slice's minimum input delay"""
+    path = os.path.join(ROOT, args.input_min)
+    name = os.path.relpath(path, ROOT)
+    minimums = read_input_minimums(path)
+
+    # Find the fragment among the inputs of the slice's last layout stage
+    stage = os.path.join(args.build, "lodos_slice", "final.sha")
+    if not os.path.isfile(stage):
+        stop("no %s, so the fragment that the slice was built with is unknown" % stage)
+    built = {}
+    with open(stage) as handle:
+        for line in handle:
+            fields = line.split()
+            if len(fields) == 2:
+                built[fields[1]] = fields[0]
+    if name not in built:
+        log("note: %s is not among the slice's inputs in %s, so the slice predates it and took 0 ps on every "
+            "input, which the fragment's minimums are at least" % (name, stage))
+    elif built[name] != sha256(path):
+        stop("the slice in %s was built with another %s; build it again or compare with the one it used" %
+             (os.path.dirname(stage), name))
+    else:
+        log("%s is the fragment that the slice in %s was built with" % (name, os.path.dirname(stage)))
+
+    # Raise the closest passing pin above its arrival in a copy, to show the comparison failing
+    damaged_pin = None
+    if args.damage and args.check == "inputs":
+        passing = [row for row in rows if row[0] in minimums and row[5] >= minimums[row[0]]]
+        if not passing:
+            stop("no pin arrives at or above its minimum, so none can be damaged")
+        pin, slice_name, _, _, _, earliest, _ = min(passing, key=lambda row: row[5] - minimums[row[0]])
+        raised = math.ceil(earliest) + INPUT_DAMAGE_PS
+        damaged = os.path.join(out, "damaged_" + os.path.basename(path))
+        with open(path) as source, open(damaged, "w") as handle:
+            for line in source:
+                if re.search(r"\[get_ports \{%s\}\]" % re.escape(pin), line) and not line.startswith("#"):
+                    line = re.sub(r"-min -?\d+", "-min %d" % raised, line)
+                handle.write(line)
+        log("damage: %s's minimum raised from %d ps to %d ps in a copy of %s, above its %.1f ps arrival in %s" %
+            (pin, minimums[pin], raised, name, earliest, slice_name))
+        minimums = read_input_minimums(damaged)
+        damaged_pin = pin
+
+    # Every timed pin needs a minimum, and every minimum a timed pin
+    failures = 0
+    measured = {row[0] for row in rows}
+    for pin in sorted(set(minimums) - measured, key=pin_order):
+        log("FAIL %s in %s is no timed slice input pin" % (pin, name))
+        failures += 1
+    for pin in sorted(measured - set(minimums), key=pin_order):
+        log("FAIL %s has no minimum in %s" % (pin, name))
+        failures += 1
+
+    # List the closest pins, and every pin that arrives before its minimum
+    compared = sorted(((row[5] - minimums[row[0]],) + row for row in rows if row[0] in minimums),
+                      key=lambda item: (item[0], pin_order(item[1]), item[2]))
+    below = [item for item in compared if item[0] < 0]
+    log("slice input pins against %s, earliest arrival and minimum from the slice's mean clock arrival:" % name)
+    log("     %-20s %-9s %-6s %12s %11s %10s" % ("pin", "slice", "mode", "earliest ps", "minimum ps", "margin ps"))
+    for margin, pin, slice_name, mode, _, _, earliest, _ in compared[:max(CLOSEST_SHOWN, len(below))]:
+        log("%s %-20s %-9s %-6s %12.1f %11d %10.1f%s" % ("FAIL" if margin < 0 else "ok  ", pin, slice_name, mode,
+                                                         earliest, minimums[pin], margin,
+                                                         "  damaged" if pin == damaged_pin else ""))
+    log("%d of %d pin arrivals below their minimum, least margin %.1f ps (%s in %s)" %
+        (len(below), len(compared), compared[0][0], compared[0][1], compared[0][2]))
+    return failures + len(below)
+
+
 def check_inputs(args, pnr, chosen, tree, out):
-    measure_inputs(args, pnr, chosen, tree, out)
-    return 0
+    rows = measure_inputs(args, pnr, chosen, tree, out)
+    if not args.input_min:
+        log("no input minimums named, so the table is only written")
+        return 0
+    return check_input_minimums(args, rows, out)
 
 
 def damage_netlist(chosen, out):
@@ -477,6 +580,8 @@ def main():
                         help="folder of the top's constraints of each mode (e.g. constraints/grade_1100)")
     parser.add_argument("--estimate", action="store_true",
                         help="estimate parasitics from the placed databases rather than take the sign-off's")
+    parser.add_argument("--input-min", help="SDC fragment of the slices' minimum input delays, compared with the "
+                                            "top's earliest arrival at each slice pin (slack and inputs)")
     parser.add_argument("--table", help="inputs: table of the earliest arrival at each slice pin")
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--out", required=True, help="work folder")
@@ -484,15 +589,20 @@ def main():
     parser.add_argument("--damage", nargs="?", const="default", choices=("default",) + SCAN_DAMAGES,
                         help="slack: multiply every late cell delay; clocks: take the placed netlists as if a tree "
                              "were built; scan_inputs: take off the case analysis on scan_en (case, the default) "
-                             "or feed a D pin from a slice's scan input (netlist)")
+                             "or feed a D pin from a slice's scan input (netlist); inputs: raise the closest pin's "
+                             "minimum above its arrival")
     args = parser.parse_args()
     if args.check == "scan_inputs" and args.damage == "default":
         args.damage = "case"
     elif args.check != "scan_inputs" and args.damage in SCAN_DAMAGES:
         parser.error("--damage %s is a damage of the scan input check" % args.damage)
+    if args.check == "inputs" and args.damage and not args.input_min:
+        parser.error("--damage of the inputs check needs --input-min")
 
     out = os.path.abspath(args.out)
     os.makedirs(out, exist_ok=True)
+    if args.input_min:
+        read_input_minimums(os.path.join(ROOT, args.input_min))
     pnr = shlex.split(args.pnr) + ["-exit"]
     revision = args.revision or ("final" if args.suffix else "base")
     log("revision %s, layout under %s, sign-off suffix '%s', constraints %s" %
