@@ -29,6 +29,30 @@ sdc = ["constraints/grade_1100/lodos_slice_func.sdc"]
 name = "shift"
 sdc = ["constraints/grade_1100/lodos_slice_shift.sdc"]
 
+# Ceilings of the slice's input minimums, bus by bus
+# Each pin's own minimum is in the generated constraints/grade_1100/lodos_slice_input_min.sdc, the top's earliest arrival
+# there less a margin, and the project's flat timing check holds the top to it. Each ceiling is the largest
+# minimum of its group rounded up to 10 ps, so a fragment made from another top may need it raised.
+[[timing.port]]
+name = ["err_data*", "ctl_freeze*", "ctl_preset*", "ctl_step*", "ctl_leak*"]
+modes = ["func", "shift"]
+input_ns = [0.08, 0.6]
+
+[[timing.port]]
+name = ["err_lane*", "err_valid", "ctl_start"]
+modes = ["func", "shift"]
+input_ns = [0.08, 0.52]
+
+[[timing.port]]
+name = ["smp_*"]
+modes = ["func", "shift"]
+input_ns = [0.04, 0.52]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func", "shift"]
+input_ns = [0.06, 0.6]
+
 # Slice ports: the top's side of each crossing at 909 ps, as measured on its layout
 [[timing.port]]
 name = ["err_data*", "ctl_freeze*", "ctl_preset*", "ctl_step*", "ctl_leak*", "tap_*", "rst_n", "scan_en", "scan_in*"]

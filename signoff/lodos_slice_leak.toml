@@ -19,11 +19,35 @@ model = ["views/fakeregfile_128x64.v"]
 
 [[mode]]
 name = "func"
-sdc = ["constraints/lodos_slice_func.sdc"]
+sdc = ["constraints/final/lodos_slice_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/lodos_slice_shift.sdc"]
+sdc = ["constraints/final/lodos_slice_shift.sdc"]
+
+# Ceilings of the slice's input minimums, bus by bus
+# Each pin's own minimum is in the generated constraints/final/lodos_slice_input_min.sdc, the top's earliest arrival
+# there less a margin, and the project's flat timing check holds the top to it. Each ceiling is the largest
+# minimum of its group rounded up to 10 ps, so a fragment made from another top may need it raised.
+[[timing.port]]
+name = ["smp_*"]
+modes = ["func", "shift"]
+input_ns = [0.04, 0.6]
+
+[[timing.port]]
+name = ["err_*"]
+modes = ["func", "shift"]
+input_ns = [0.1, 0.6]
+
+[[timing.port]]
+name = ["ctl_*"]
+modes = ["func", "shift"]
+input_ns = [0.08, 0.6]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func", "shift"]
+input_ns = [0.19, 0.6]
 
 # Slice ports, 400 ps of each register-to-register crossing
 [[timing.port]]

@@ -42,9 +42,14 @@ set_load 36 $scan_outputs
 
 # West inputs, reset and scan
 set_input_delay {*}$outside -max 600 $late_inputs
-set_input_delay {*}$outside -min 0 $late_inputs
 set_input_delay {*}$outside -max 520 $early_inputs
-set_input_delay {*}$outside -min 0 $early_inputs
+
+# Input minimums from the top's earliest arrival
+# Each input's minimum is the top's earliest arrival at that slice pin, measured in the flat timing of a routed
+# top and less a margin, so the slice adds no hold delay that the top's path already has. The project's flat
+# timing check fails when the top's arrival falls below it. scan_en is held by case analysis in both modes.
+source [file join [file dirname [info script]] lodos_slice_input_min.sdc]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
 
 # East and scan outputs
 set_output_delay {*}$outside -max 600 $east_outputs
