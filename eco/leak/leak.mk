@@ -25,9 +25,14 @@ leak-rtl: $(LEAK_BUILD)/rtl.done
 # Build the final revision by the base's own rules, with the patched copy as RTL
 # The slice outline is frozen in its settings and the pins follow from the ports,
 # so both revisions come out on the same frame. The top reads the leak slice's views.
+# The slice's layout reads the final revision's constraints, whose input minimums come from the top's
+# earliest arrivals. Its synthesis keeps the base's, which differ only in those minimums.
+FINAL_SDC_DIR := constraints/final
+FINAL_SLICE_SDC_FILES := $(wildcard $(FINAL_SDC_DIR)/lodos_slice_*.sdc)
 LEAK_MAKE = $(MAKE) --no-print-directory BUILD=$(LEAK_BUILD) LEAK_REVISION=1 FINAL_NETLIST=1 \
   SPARE_PLAN_lodos_slice=flow/spares_lodos_slice.tcl SPARE_PLAN_lodos_tu=flow/spares_lodos_tu.tcl \
   REVISION_SETTINGS_lodos_slice=flow/final_lodos_slice.tcl REVISION_SETTINGS_lodos_tu=flow/final_lodos_tu.tcl \
+  SDC_lodos_slice=$(FINAL_SDC_DIR)/lodos_slice_func.sdc "SDC_FILES_lodos_slice=$(FINAL_SLICE_SDC_FILES)" \
   "SLICE_RTL=$(LEAK_SLICE_RTL)" "TOP_RTL=$(LEAK_TOP_RTL)"
 
 leak-synth: $(LEAK_BUILD)/rtl.done
