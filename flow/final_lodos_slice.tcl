@@ -7,12 +7,14 @@
 # extraction the target covers the largest gap between the flow's extraction
 # and the sign-off's (4.6 ps). The clock tree stage adds no hold delay, since
 # its estimate is the least reliable. The register file's pins keep 10 ps
-# more, because its Liberty is typical only.
+# more, because its Liberty is typical only. At global route the router's own
+# hold repair shares a buffer among the registers behind one input pin, where
+# the short-path procedure gave each register its own, 855 hold buffers
+# against 1,367 on a trial slice.
 set repair_modes {func shift}
 set reread_after_parasitics 1
 set cts_hold_repair 0
 set hold_margin 12.5
-set hold_buffer_cell BUFx2_ASAP7_75t_R
 set routed_hold_target_ps 5
 set memory_hold_extra_ps 10
 

@@ -58,19 +58,11 @@ print("input_min: %d pins read from %s" % (len(arrivals), args.table))
 
 # Take the earliest slice of each pin, less the margin
 minimums = {}
-lifted = []
 for pin, slices in arrivals.items():
     if sorted(slices) != list(SLICES):
         fail("%s is measured on %s, not on all four slices" % (pin, " ".join(sorted(slices))))
     earliest = min(slices.values())
-    minimums[pin] = max(0, math.floor(earliest - args.margin_ps))
-    if earliest < minimums[pin]:
-        lifted.append("%s (%.1f ps)" % (pin, earliest))
-
-# Name the pins that the floor puts above their own arrival, which the flat timing check will fail
-if lifted:
-    print("input_min: note: %d pins arrive before the slice's mean clock arrival, so their minimum of 0 ps is above "
-          "their earliest arrival: %s" % (len(lifted), ", ".join(sorted(lifted, key=pin_order))))
+    minimums[pin] = math.floor(earliest - args.margin_ps)
 
 # Write the fragment, one bus after another
 build = os.path.basename(os.path.normpath(layout.split(",")[0].split(" ", 1)[1]))
@@ -80,12 +72,13 @@ with open(args.out, "w") as handle:
     handle.write("# Measured on run %s, build %s, in the flat timing at the fast corner\n" % (args.run, build))
     handle.write("# (%s).\n" % hashes)
     handle.write("# Each minimum is the earliest arrival over the four slices, counted from the slice's mean clock\n")
-    handle.write("# arrival, less a margin of %g ps, floored at 0 and rounded down to 1 ps.\n" % args.margin_ps)
+    handle.write("# arrival, less a margin of %g ps, rounded down to 1 ps. A pin that the top drives ahead of the\n"
+                 "# slice's registers gets a minimum below 0.\n" % args.margin_ps)
     bus = None
     for pin in sorted(minimums, key=pin_order):
         if pin_order(pin)[0] != bus:
             bus = pin_order(pin)[0]
             handle.write("\n# %s\n" % bus)
         handle.write("set_input_delay {*}$outside -min %d [get_ports {%s}]\n" % (minimums[pin], pin))
-print("input_min: %d minimums with a %g ps margin, %d of them at 0 ps, written to %s" %
-      (len(minimums), args.margin_ps, sum(value == 0 for value in minimums.values()), args.out))
+print("input_min: %d minimums with a %g ps margin, %d of them below 0 ps, written to %s" %
+      (len(minimums), args.margin_ps, sum(value < 0 for value in minimums.values()), args.out))
