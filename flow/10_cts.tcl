@@ -77,14 +77,18 @@ proc register_mean {} {
 }
 
 proc block_arrivals {} {
-  global block_pins corner
+  global block_pins corner block_clock_from_registers
   estimate_parasitics -placement
   set arrivals {}
   foreach pin $block_pins {
     set name [[$pin getInst] getName]/[[$pin getMTerm] getName]
     set slew [get_property [get_pins $name] slew_max_rise]
     lassign [block_insertion $corner [[$pin getMTerm] getName] $slew] early late
-    lappend arrivals [list [[$pin getInst] getName] [rise_arrival $name] [expr {[rise_arrival $name] + ($early + $late) / 2}]]
+    set insertion [expr {($early + $late) / 2}]
+    if {[info exists block_clock_from_registers] && $block_clock_from_registers} {
+      set insertion [expr {$late - [block_register_spread $corner]}]
+    }
+    lappend arrivals [list [[$pin getInst] getName] [rise_arrival $name] [expr {[rise_arrival $name] + $insertion}]]
   }
   return $arrivals
 }

@@ -26,6 +26,21 @@ read_spef $run_dir/final.spef
 # One corner a session, so that each view has its own corner's delays
 set corner [lindex $corners 0]
 write_timing_model -library_name ${level}_$corner $view_dir/${level}_$corner.lib
+
+# Write the registers' mean and latest clock arrival beside the view. The
+# view's clock tree paths run from the earliest to the latest sink, and with
+# the memories clocked ahead their middle no longer gives the registers' mean.
+set_propagated_clock [all_clocks]
+set arrivals {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    lappend arrivals [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+  }
+}
+set handle [open $view_dir/${level}_$corner.clock w]
+puts $handle [format "registers_mean_ps %.2f" [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
+puts $handle [format "registers_latest_ps %.2f" [tcl::mathfunc::max {*}$arrivals]]
+close $handle
 if {$corner == "slow"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/$level.lef
 }

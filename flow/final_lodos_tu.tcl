@@ -22,3 +22,9 @@ set placement_keeps_netlist 1
 # at most 60 ps and within its setup slack.
 set memory_clock_from_slack 1
 set memory_clock_max_shift_ps 60
+
+# Slice clocks
+# The slices are balanced on their registers' mean, which their views give
+# beside the Liberty, since the memories clocked ahead widen the views' own
+# clock tree paths.
+set block_clock_from_registers 1

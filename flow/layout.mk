@@ -29,7 +29,8 @@ FLOORPLAN_FLAGS = $(if $(FINAL_NETLIST),--final)
 
 SLICE_BUILD = $(LAYOUT_BUILD)/lodos_slice
 SLICE_LIBS = $(foreach corner,slow typical fast,$(SLICE_BUILD)/lodos_slice_$(corner).lib)
-SLICE_VIEWS = $(SLICE_BUILD)/lodos_slice.lef $(SLICE_LIBS)
+SLICE_CLOCKS = $(foreach corner,slow typical fast,$(SLICE_BUILD)/lodos_slice_$(corner).clock)
+SLICE_VIEWS = $(SLICE_BUILD)/lodos_slice.lef $(SLICE_LIBS) $(SLICE_CLOCKS)
 SLICE_GDS = $(SLICE_BUILD)/final.gds
 GDS_CELLS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 

@@ -101,6 +101,17 @@ proc block_insertion {corner pin_name slew} {
   return $result
 }
 
+# How far a block's latest register is clocked after its registers' mean, at
+# a corner, from the file written beside its timing view
+proc block_register_spread {corner} {
+  global block_libs
+  set path [string map [list @CORNER@ $corner] [file rootname [lindex $block_libs 0]].clock]
+  set handle [open $path]
+  set figures [dict create {*}[read $handle]]
+  close $handle
+  return [expr {[dict get $figures registers_latest_ps] - [dict get $figures registers_mean_ps]}]
+}
+
 proc load_stage {stage} {
   global run_dir
   read_db $run_dir/$stage.odb
