@@ -411,3 +411,89 @@ share, and found the cases below.
      - ``make check-flat-readback`` and ``make check-flat-readback_1100``,
        which list each of the 45 tap pins, with the paths in
        ``runs/eco_readback.rst``
+
+Power and area recovery review
+------------------------------
+
+The specification's section *Power and area recovery (release 1.3)* was
+reviewed once, by a reviewer who had no part in it and read only the
+requirements and the plan, hunting faults in ordinary operation, at limits
+and mode changes (both modes, both grades, the remade readback ECO, the
+frozen base revision), and against the budgets. The reviewer recomputed the
+census shares and the hold margins. No requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - PR-1
+     - A measure in a shared stage (the scan order, the new hold stage or
+       the slices' input minimums) reaches the base revision's build. The
+       base's netlist and GDS then differ from release 1.0, which went to
+       first samples, while its bench, equivalence and sign-off all pass,
+       because no base configuration compares against the release.
+     - Serious
+     - Every measure is set only in the final revision's and the grade's
+       builds, and a project check compares the base's rebuilt routed DEF
+       and GDS with release 1.0's.
+     - ``make check-release-base`` in ``make checks``, shown failing by
+       ``make check-release-base-damaged`` on a moved cell, a moved shape
+       and a missing GDS
+   * - PR-2
+     - Recovery can take the slack and drive that the remade readback ECO
+       needs on the settings registers' nets and the response path, and
+       at tape-out the ECO may only use spares and wires.
+     - Serious
+     - No threshold or downsizing pass runs, and the readback stage runs on
+       each candidate layout before a measure is kept.
+     - Both readback tops' sign-off with ``[frozen]`` ``base_layers`` on
+       the recovered layouts
+   * - PR-3
+     - The claim that 13 ps covered the largest measured gap was wrong:
+       the gap was 13.9 ps at one endpoint.
+     - Minor
+     - The margin at global route equals the largest gap measured at that
+       level, measured again on the recovered layouts.
+     - The hold correlation of every level in ``runs/recovery.rst``
+       (``make recovery-hold``)
+   * - PR-4
+     - The census sentence put the hold buffers in the top, and the
+       slices' counts of release 1.2 were not in the records, so "half of
+       release 1.2's" had no slice baseline.
+     - Minor
+     - The plan says where they are, and every level's census on run R5 is
+       measured first.
+     - The before-and-after census tables of ``runs/recovery.rst``
+   * - PR-5
+     - Repairing only failing endpoints leaves scan paths thinner than the
+       stated target.
+     - Minor
+     - Both repairs time modes ``func`` and ``shift`` together, to the same
+       margin at global route and the same target on the routed
+       extraction.
+     - The grade's sign-off hold per mode, beside release 1.2's +0.3 ps
+   * - PR-6
+     - Moving the memories' clocks trades hold on a typical-only model: the
+       register file's 50 ps hold time is then covered only by the 10%
+       derate. The plan called the memory clock "held off the tree" while
+       its clocking section said the tree balances it.
+     - Minor
+     - The change is stated in the specification's clocking section, and
+       the memory pins keep a fixed extra 10 ps in the routed repair.
+     - The memory pins' hold paths at the fast corner in
+       ``runs/recovery.rst`` (``flow/memory_slack.tcl``)
+   * - PR-7
+     - Slice input minimums taken from a top that the job then rebuilds: a
+       hold miss appears only in the flat timing.
+     - Minor
+     - The minimums are measured on a top already rebuilt with the other
+       measures, with a margin at least the spread between two such tops,
+       and the flat timing check fails when an arrival falls below its
+       minimum.
+     - ``make check-flat-leak`` and ``make check-flat-grade``, shown
+       failing by ``make check-input-min-damaged``

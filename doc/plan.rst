@@ -408,6 +408,19 @@ The clock enters at the west edge at mid-height, between ``u_slice1`` and
 four slice clock pins, using the insertion delay of the slice's timing view.
 Registers on port paths lie within 30 ps of the mean arrival.
 
+In the final revision and the grade (release 1.3), each memory's clock buffer
+is fed from the point of the tree that lands the memory ahead of the
+registers' mean, by half the difference between the hold slack of the paths
+out of it and into it at the fast corner, at most 60 ps and never more than
+the setup slack of the paths into it less the setup margin. Clocked with the
+registers, a memory's inputs had little hold slack against its 50 ps hold
+time and its outputs over 150 ps, so the inputs needed hold buffers that an
+earlier clock saves (335 in a trial slice). The slices' memories then lie
+about 40 to 85 ps ahead of their registers, so the middle of a slice view's
+clock tree paths no longer gives its registers' mean. The slice's views come
+with a small file of its registers' mean and latest arrival at each corner,
+and the top balances the slices on that mean.
+
 Power
 -----
 
@@ -907,6 +920,110 @@ A patch that needs a base-layer change is not a metal-only ECO. If a patch
 does not fit the spares, its record names the functions or places that ran
 short. A second spare plan is then a new base-layer layout and counts as an
 attempt.
+
+Power and area recovery (release 1.3)
+-------------------------------------
+
+Release 1.3 lays out the final revision and the grade again, with their
+spares, to take back area and power that closure spent without need. Their
+base layers have not gone to tape-out. The RTL, the testbench, the outline,
+the pins, the latency, the spare plans and the sign-off limits stay as they
+are, and the base revision stays byte for byte as released in 1.0: every
+measure below is set in the final revision's and the grade's own files
+(``flow/final_lodos_slice.tcl``, ``flow/final_lodos_tu.tcl``, the grade's
+settings, ``constraints/final/`` and the make variables of their builds),
+and ``make check-release-base`` compares the rebuilt base's routed DEF and
+GDS with release 1.0's.
+
+In release 1.2 about a seventh of the die's cells were hold buffers, 89% of
+them in the slices, and half of the top's cells were buffers. The record
+*Power and area recovery* (``runs/recovery.rst``) gives the baseline of
+each level, the cause of each class of waste and what each measure saved.
+
+=====================  ======================================================
+Measure                Means
+=====================  ======================================================
+hold where the         modes ``func`` and ``shift`` timed together in every
+sign-off sees it       repair, constraints read again once parasitics are in
+                       place, no hold repair at the clock tree, a margin at
+                       global route equal to the measured gap, and a routed
+                       target on the flow's own extraction
+scan order             each chain ordered by clock-tree leaf after the tree
+                       (see Clocks and test)
+slice input budgets    each slice input's minimum delay from the top's
+                       earliest arrival at it, less a margin
+memory clocks          each memory clocked ahead of the registers by half the
+                       difference of its hold slacks (see Clocks)
+top placement          timing-driven placement adds no buffers, repair
+                       buffers the placed nets
+thresholds             none: the standard cells leak about 0.1 mW of the
+                       die's 3.7 mW, the rest is the memories'
+=====================  ======================================================
+
+Hold margins
+~~~~~~~~~~~~
+
+Hold is repaired at global route to a margin equal to the largest gap that
+was measured at that level between the repair's estimate and the sign-off's
+extraction, over the endpoints within 30 ps of their limit, and never below
+it. The routed extraction of the flow is then repaired to a target of 5 ps,
+which covers the largest gap between it and the sign-off's (4.6 ps). The
+register file's pins get 10 ps more in the routed repair, because its
+Liberty is typical only and its 50 ps hold time is covered otherwise only
+by the 10% derate.
+
+===================  ==========  ========
+Level                Gap         Margin
+===================  ==========  ========
+final slice          12.4 ps     12.5 ps
+final top            7.7 ps      8 ps
+grade slice          11.9 ps     12 ps
+grade top            13.9 ps     14 ps
+===================  ==========  ========
+
+The gaps are release 1.2's (run R5, ``make recovery-hold``) and were
+measured again on the recovered layouts, where the record gives them. The
+constraints are read again after the parasitics, because the port budgets
+count from the register nearest the mean clock arrival, which the
+constraints pick as they are read. Read before any parasitics, they picked
+one that put the ports' hold up to 30 ps off the sign-off's.
+
+Both repairs time mode ``shift`` beside mode ``func``, so that no timed path
+is left out and a scan path ends no thinner than a functional one. In the
+grade, mode ``func`` leaves the slices' scan inputs out, and in release 1.2
+no repair saw them. Their hold was also short at its source: the top drives
+``u_slice0``'s scan inputs about 2 to 6 ps ahead of that slice's registers'
+mean, against the slice's assumed minimum of 0 ps. The slice input budgets
+below now carry that.
+
+Slice input budgets
+~~~~~~~~~~~~~~~~~~~
+
+Each slice input's minimum delay is the earliest arrival of the top at that
+pin over the four slices, counted from the slice's own mean clock arrival at
+the fast corner in the flat timing, less a margin. A pin that the top drives
+ahead of the slice's registers gets a minimum below 0 ps. ``make
+input-min-leak`` and ``make input-min-grade`` write them
+(``constraints/final/lodos_slice_input_min.sdc`` and
+``constraints/grade_1100/lodos_slice_input_min.sdc``) from a routed build
+whose top has every other measure, and the project's flat timing check fails
+when the top's earliest arrival at a slice pin falls below the slice's
+minimum. The margin is at least the spread of the arrivals between two such
+tops, which the record gives.
+
+Top
+~~~
+
+Timing-driven placement leaves the netlist alone. In release 1.2 it added
+3,069 buffers on nets of a rough placement, which stayed. Repair buffers
+the placed nets instead.
+
+The readback ECO needs drive and slack on the 45 settings registers' nets
+and on the response path into the east capture register. No threshold or
+downsizing pass runs in this release, and the readback stage is run on each
+candidate layout before a measure is kept. Both readback tops are made again
+on the recovered layouts by the same stage and signed off with
+``[frozen]`` ``base_layers`` against them.
 
 RTL freeze
 ----------
