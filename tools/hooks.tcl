@@ -5,3 +5,10 @@
 proc lay_nets_on {layers nets} {
   set_net_routing -layers $layers $nets
 }
+
+# Leave out the repairs that sharpen edges against coupling noise at the
+# pins of blocks and macros and on long wires, which no slew limit asks for.
+# Slew, capacitance and fanout repair stay.
+proc skip_noise_repair {} {
+  set_signoff_parts -noise_cures 0
+}
