@@ -7,6 +7,7 @@ lay_crossings
 free_scan_enable
 set_wire_values
 set_dont_use $dont_use
+set_repair_scope
 estimate_parasitics -placement
 
 # Take the memories' and blocks' clock pins off the clock net. Left on it,

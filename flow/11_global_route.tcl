@@ -8,6 +8,7 @@ lay_crossings
 free_scan_enable
 set_wire_values
 set_dont_use $dont_use
+set_repair_scope
 
 # Route, repair on the routes' parasitics, then route the repaired design
 set_routing_adjustments

@@ -8,6 +8,7 @@ lay_crossings
 free_scan_enable
 set_wire_values
 set_dont_use $dont_use
+set_repair_scope
 
 # Read the routed parasitics. ECO_SPEF can name another extraction of the
 # same layout, such as the sign-off's, with @CORNER@ for the corner's tag.

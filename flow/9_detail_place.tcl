@@ -6,6 +6,7 @@ lay_crossings
 free_scan_enable
 set_wire_values
 set_dont_use $dont_use
+set_repair_scope
 
 # Put a buffer on every port, so that no port meets logic directly. Keep
 # these buffers through the later repairs, which took one out.

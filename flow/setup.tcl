@@ -432,6 +432,16 @@ proc set_wire_values {} {
   set_routing_layers -signal $signal_layers -clock M4-[lindex [split $signal_layers -] 1]
 }
 
+# Keep repair to the limits of slew, capacitance and fanout where
+# noise_repair is 0. Its noise cures otherwise sharpen edges into and over
+# the slices and memories and cut long wires, on nets that meet their limits.
+proc set_repair_scope {} {
+  global noise_repair
+  if {[info exists noise_repair] && !$noise_repair} {
+    skip_noise_repair
+  }
+}
+
 proc set_routing_adjustments {} {
   global routing_adjustments
   foreach {layer adjustment} $routing_adjustments {
