@@ -14,6 +14,7 @@ set_repair_scope
 set_routing_adjustments
 global_route -congestion_iterations $congestion_iterations -congestion_report_file $run_dir/11_congestion_first.rpt
 estimate_parasitics -global_routing
+release_crossings
 repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 restring_outputs

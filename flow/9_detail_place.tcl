@@ -27,6 +27,7 @@ foreach port [[ord::get_db_block] getBTerms] {
 # Buffer scan_en and the new chain nets, win back the setup time that the
 # chains' loads took, then legalize
 estimate_parasitics -placement
+size_crossing_drivers
 repair_design
 repair_timing -setup
 restring_outputs

@@ -193,7 +193,7 @@ proc net_span {net} {
 }
 
 proc lay_crossings {} {
-  global crossing_layers crossing_min_um crossing_pins block_masters
+  global crossing_layers crossing_min_um crossing_pins block_masters crossing_nets
   if {![info exists crossing_layers] || [llength $block_masters] == 0} {
     return
   }
@@ -238,7 +238,120 @@ proc lay_crossings {} {
   if {[dict size $chosen] > 0} {
     lay_nets_on $crossing_layers [dict values $chosen]
   }
+  set crossing_nets [dict keys $chosen]
   puts "crossings: [dict size $chosen] of [dict size $visited] nets at the slice pins laid on $crossing_layers"
+}
+
+# Size the driver of each crossing whose loads are all slice pins, where it
+# is an inverter or a buffer, to the smallest of its kind and threshold
+# voltage whose estimated slew at every load is at most crossing_slew_share
+# of that load's limit. The driver and its net are then held through the
+# repairs on placement estimates, which strung four or five INVx1 and INVx2
+# cells along such a wire and took 520 ps from the error register to the
+# far slice. The global route's repair gets them back.
+proc slew_against_limit {net} {
+  with_output_to_variable report {
+    report_check_types -max_slew -net $net
+  }
+  if {![regexp {\n\S+\s+([0-9.]+)\s+([0-9.]+)\s+-?[0-9.]+ \((MET|VIOLATED)\)} $report -> limit slew]} {
+    error "size_crossing_drivers: no slew check on [get_full_name $net]"
+  }
+  return [expr {$slew / $limit}]
+}
+
+proc size_crossing_drivers {} {
+  global crossing_nets crossing_slew_share dont_use block_masters
+  if {![info exists crossing_slew_share] || ![info exists crossing_nets]} {
+    return
+  }
+  set block [ord::get_db_block]
+  estimate_parasitics -placement
+  set held 0
+  foreach name $crossing_nets {
+    set net [get_nets $name]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {$driver == {}} {
+      continue
+    }
+    set inst [get_cells -of_objects $driver]
+    set master [get_property $inst ref_name]
+    if {![regexp {^(INV|BUF)x([0-9]+)f?_ASAP7_75t_(R|L|SL)$} $master -> kind strength vt]} {
+      continue
+    }
+    set db_inst [$block findInst [get_full_name $inst]]
+    if {[$db_inst isDoNotTouch]} {
+      continue
+    }
+    set other_loads 0
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+      if {[get_property [get_cells -of_objects $load] ref_name] ni $block_masters} {
+        incr other_loads
+      }
+    }
+    if {$other_loads > 0} {
+      continue
+    }
+
+    # Try the stronger cells of the kind in order of drive
+    set sizes {}
+    foreach cell [get_lib_cells */${kind}x*_ASAP7_75t_$vt] {
+      set cell_name [get_name $cell]
+      if {![regexp "^${kind}x(\[0-9\]+)f?_" $cell_name -> drive] || $drive < $strength} {
+        continue
+      }
+      set barred 0
+      foreach pattern $dont_use {
+        set barred [expr {$barred || [string match $pattern $cell_name]}]
+      }
+      if {!$barred} {
+        lappend sizes [list $drive $cell_name]
+      }
+    }
+    set share [slew_against_limit $net]
+    foreach size [lsort -integer -index 0 [lsort -unique $sizes]] {
+      if {$share <= $crossing_slew_share} {
+        break
+      }
+      set cell_name [lindex $size 1]
+      if {$cell_name ne [get_property $inst ref_name]} {
+        replace_cell $inst $cell_name
+        set share [slew_against_limit $net]
+      }
+    }
+    if {$share <= $crossing_slew_share} {
+      $db_inst setDoNotTouch 1
+      [$block findNet $name] setDoNotTouch 1
+      incr held
+    } elseif {[get_property $inst ref_name] ne $master} {
+      replace_cell $inst $master
+    }
+  }
+  puts "crossings: $held drivers sized for [expr {round($crossing_slew_share * 100)}]% of their loads' slew limits and held"
+}
+
+# Hand the crossings that size_crossing_drivers held back to repair, which
+# buffers those that the global route's estimate finds over their limits
+proc release_crossings {} {
+  global crossing_nets crossing_slew_share block_masters
+  if {![info exists crossing_slew_share] || ![info exists crossing_nets]} {
+    return
+  }
+  set block [ord::get_db_block]
+  set released 0
+  foreach name $crossing_nets {
+    set net [$block findNet $name]
+    if {![$net isDoNotTouch]} {
+      continue
+    }
+    set driver [get_pins -quiet -of_objects [get_nets $name] -filter "direction == output"]
+    if {$driver == {} || ![buffer_like [get_cells -of_objects $driver]]} {
+      continue
+    }
+    $net setDoNotTouch 0
+    [$block findInst [get_full_name [get_cells -of_objects $driver]]] setDoNotTouch 0
+    incr released
+  }
+  puts "crossings: $released held crossings handed back to repair"
 }
 
 # Take out the repeaters that repair strung along the long wire from a slice
@@ -443,9 +556,27 @@ proc set_repair_scope {} {
 }
 
 proc set_routing_adjustments {} {
-  global routing_adjustments
+  global routing_adjustments crossing_band_um crossing_band_adjustments block_masters
   foreach {layer adjustment} $routing_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
+  }
+
+  # Keep back more of the given layers in a band of crossing_band_um along
+  # the west edge of each block, where the crossings turn into its pins
+  if {![info exists crossing_band_um]} {
+    return
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ni $block_masters} {
+      continue
+    }
+    set box [$inst getBBox]
+    set west [ord::dbu_to_microns [$box xMin]]
+    set band [list [expr {$west - $crossing_band_um}] [ord::dbu_to_microns [$box yMin]] \
+      $west [ord::dbu_to_microns [$box yMax]]]
+    foreach {layer adjustment} $crossing_band_adjustments {
+      set_global_routing_region_adjustment $band -layer $layer -adjustment $adjustment
+    }
   }
 }
 
