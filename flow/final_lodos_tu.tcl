@@ -22,3 +22,19 @@ set placement_keeps_netlist 1
 # memories whose worst slew was 99 ps against limits of 320 ps, and cut 478
 # long wires at placement. The sign-off times no crosstalk.
 set noise_repair 0
+
+# Crossings
+# The nets between the top's registers and the slices' pins that span 40 um
+# or more run on M5 to M7. Where all their loads are slice pins, the driver
+# is sized for half of the loads' slew limit on the placement estimate and
+# held until global route, in place of the four or five INVx1 and INVx2
+# cells that repair strung along each such wire. Global routing keeps back
+# more of M5 to M7 within 4 um of the slices' west edges, where these trunks
+# crowded beside the pins and the first pass of detailed routing found
+# 19,821 faults.
+set crossing_layers M5-M7
+set crossing_min_um 40
+set crossing_pins {smp_* err_* ctl_* tap_* rst_n scan_out*}
+set crossing_slew_share 0.5
+set crossing_band_um 4
+set crossing_band_adjustments {M5 0.6 M6 0.3 M7 0.6}
