@@ -26,6 +26,13 @@ set broadcast_gap 16
 set north_registers {u_reset.rst_n_sampled* u_east_merge.e_valid* u_east_merge.e_kind* u_east_merge.e_index*}
 
 # Routing
+# The grade's crossings other than the scan outputs keep the router's
+# choice, so no band of the upper layers is kept back beside the slices.
+# Laid on M5 to M7 as in the final revision, they saved 276 repair buffers,
+# but the clock of the ingress registers in the west strip came 34 ps later
+# and hold on the w_data inputs took 113 more buffers.
+set crossing_band_adjustments {}
+
 # Two nets that run down the west edge of a slice on M7 dropped to M6 side by
 # side at the slice's corner, and detailed routing left five faults there
 # (run R3). Global routing keeps a fifth of M6 back, in place of a tenth.
