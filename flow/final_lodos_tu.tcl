@@ -18,7 +18,7 @@ set placement_keeps_netlist 1
 
 # Repair
 # Repair works to the limits of slew, capacitance and fanout alone. Its
-# noise cures put 1,460 buffers at global route into nets to the slices and
+# noise repair put 1,460 buffers at global route into nets to the slices and
 # memories whose worst slew was 99 ps against limits of 320 ps, and cut 478
 # long wires at placement. The sign-off times no crosstalk.
 set noise_repair 0

@@ -546,8 +546,8 @@ proc set_wire_values {} {
 }
 
 # Keep repair to the limits of slew, capacitance and fanout where
-# noise_repair is 0. Its noise cures otherwise sharpen edges into and over
-# the slices and memories and cut long wires, on nets that meet their limits.
+# noise_repair is 0. Its noise repair otherwise sharpens edges into and over
+# the slices and memories and cuts long wires, on nets that meet their limits.
 proc set_repair_scope {} {
   global noise_repair
   if {[info exists noise_repair] && !$noise_repair} {

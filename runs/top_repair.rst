@@ -15,25 +15,17 @@ any of them.
 Causes
 ------
 
-At global route, repair added 1,499 buffers and resized 1,383 cells on a top
-that had no slew or capacitance violation. Before that repair the worst slew
-at any slice input was 99 ps, against limits of 320 ps. The repair's own
-report names the reason:
-
-.. code-block:: text
-
-   [INFO RSZ-9914] 136 nets meet their limits too narrowly for what routing may add.
-   [INFO RSZ-0037] Found 248 long wires.
-   [INFO RSZ-9972] Found 1620 net(s) into or over blocks that need sharper edges.
-   [INFO RSZ-0038] Inserted 1499 buffers in 1459 nets.
-
-These are the router's noise cures. They sharpen the edges of nets into and
-over the slices and memories, and cut long wires, whatever their slew. With
-the cures off, the same repair on the same database found nothing to do and
-added no buffer. At detailed placement the cures had also cut 478 long
-wires, with about 1,000 buffers. No check of the sign-off asks for them, and
-its timing includes no crosstalk. They account for about 2,500 of the
-3,797 buffers.
+At global route, repair added 1,499 buffers in 1,459 nets and resized 1,383
+cells on a top that had no slew or capacitance violation. Before that repair
+the worst slew at any slice input was 99 ps, against limits of 320 ps. Its
+report counted 1,620 nets into or over the slices and memories whose edges
+it wanted sharper, and 248 long wires. This is repair's guard against
+crosstalk noise, which sharpens the edges of nets into and over blocks and
+cuts long wires, whatever their slew. With it off, the same repair on the
+same database found nothing to do and added no buffer. At detailed
+placement it had also cut 478 long wires, with about 1,000 buffers. No check
+of the sign-off asks for it, and the sign-off's timing includes no
+crosstalk. It accounts for about 2,500 of the 3,797 buffers.
 
 The rest sat on the crossings themselves. Each bit of the error register and
 of the control registers is inverted once after the register's ``QN`` by an
@@ -129,7 +121,7 @@ first pass of detailed routing and at its end.
      - 31,467, 0
      - dropped
    * - N2
-     - N0 without noise cures
+     - N0 without noise repair
      - 722
      - 767
      - 7,845
@@ -208,7 +200,7 @@ sized its drivers down again and strung 659 buffers along them. N4 only
 moved the strings from the placement's setup repair to the clock tree's.
 
 At 1.1 GHz the grade's top went from 3,600 to 738 repair buffers without the
-noise cures (NG1), with setup at +39.6 ps. Laying its crossings on M5 to M7
+noise repair (NG1), with setup at +39.6 ps. Laying its crossings on M5 to M7
 with sized drivers saved another 276 (NG3), but the clock of the ingress
 registers in the west strip came out 34 ps later at SS, and hold on the
 ``w_data`` inputs took 113 more buffers, so the grade keeps NG1's
@@ -235,7 +227,7 @@ crossings and no band.
      - +3.2
      - 1,760, 0
    * - NG1
-     - NG0 without noise cures
+     - NG0 without noise repair
      - 738
      - 763
      - 7,839
@@ -263,7 +255,8 @@ Not done
 --------
 
 The sign-off, the flat timing of the tops with their slices and the
-readback ECO were not run on these layouts. The noise cures guarded against
+readback ECO were not run on these layouts. The noise repair guarded against
 crosstalk, which neither the flow nor the sign-off times, so the top's
-crossings carry slower edges than the cures would have left. The slices'
-own layouts are unchanged.
+crossings now carry slower edges than it would have left. The slices' own
+layouts are unchanged: rebuilt with these scripts, both slices came out byte
+for byte as before.
