@@ -12,6 +12,7 @@ lay_crossings
 free_scan_enable
 set_wire_values
 set_dont_use $dont_use
+set_repair_scope
 
 # Route, repair on the routes' parasitics, then route the repaired design
 set_routing_adjustments
@@ -21,6 +22,7 @@ if {[info exists reread_after_parasitics] && $reread_after_parasitics} {
   reread_constraints
   free_scan_enable
 }
+release_crossings
 repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 restring_outputs

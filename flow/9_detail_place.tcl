@@ -6,6 +6,7 @@ lay_crossings
 free_scan_enable
 set_wire_values
 set_dont_use $dont_use
+set_repair_scope
 
 # Put a buffer on every port, so that no port meets logic directly. Keep
 # these buffers through the later repairs, which took one out.
@@ -26,6 +27,7 @@ foreach port [[ord::get_db_block] getBTerms] {
 # Buffer scan_en and the new chain nets, win back the setup time that the
 # chains' loads took, then legalize
 estimate_parasitics -placement
+size_crossing_drivers
 repair_design
 repair_timing -setup
 restring_outputs
