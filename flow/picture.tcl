@@ -16,10 +16,11 @@ set dbu [$block getDefUnits]
 # Units of each level with their highlight group and legend name. The group
 # numbers pick OpenROAD's fixed highlight colours, whose values are repeated
 # here for the legend, with the blue lightened so that its text reads on
-# black.
+# black. The brown of group 13 is read off a drawn picture instead, where
+# its highlight laid twenty times over settles at that value.
 set colours {
   0 #00ff00 1 #ffff00 2 #00ffff 3 #ff00ff 4 #ff0000 7 #4060ff 8 #ffa500
-  10 #bfff00 12 #ffc0cb 15 #40e0d0
+  10 #bfff00 12 #ffc0cb 13 #8b4411 15 #40e0d0
 }
 set units(lodos_tu) {
   ingress 0 ingress
@@ -41,6 +42,7 @@ set units(lodos_slice) {
 }
 set memory_group 7
 set pin_group 8
+set spare_group 13
 
 set level [$block getName]
 if {![info exists units($level)]} {
@@ -50,12 +52,17 @@ foreach {unit group label} $units($level) {
   set group_of($unit) $group
 }
 
-# Take the unit of every cell that has one in its instance name
+# Set the spare cells apart and take the unit of every other cell that has one in its name
 array set unit_of {}
 set open {}
+set spares {}
 set unlisted {}
 foreach inst [$block getInsts] {
   set type [[$inst getMaster] getType]
+  if {$type != "BLOCK" && [string match spare_* [$inst getName]]} {
+    lappend spares $inst
+    continue
+  }
   if {$type != "CORE" && $type != "BLOCK"} {
     continue
   }
@@ -148,6 +155,7 @@ if {$level == "lodos_slice"} {
 } else {
   lappend legend "memory" [dict get $colours $memory_group]
 }
+lappend legend "spare cells" [dict get $colours $spare_group]
 lappend legend "pin edge" [dict get $colours $pin_group] "clock tree" #a0a0a0
 
 # Size the picture, with a band under the die for the legend
@@ -227,8 +235,41 @@ foreach inst [$block getInsts] {
   mark_pin_edges [$inst getBBox] $pins
 }
 
+# Mark each group of spare cells with a box two pixels wider on every side
+# than its cells, since a group is only a few rows high and its brown is
+# dark. The boxes are obstructions, so that they take a highlight group
+# apart from the blockages of the pin edges, and each is laid eight times
+# over to come close to the legend's colour.
+foreach obstruction [$block getObstructions] {
+  odb::dbObstruction_destroy $obstruction
+}
+array set spare_box {}
+foreach inst $spares {
+  if {![regexp {^spare_([a-z]+[0-9]+)_} [$inst getName] -> group]} {
+    error "picture: spare cell [$inst getName] is in no group"
+  }
+  set box [$inst getBBox]
+  if {[info exists spare_box($group)]} {
+    lassign $spare_box($group) x0 y0 x1 y1
+    set spare_box($group) [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+      [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+  } else {
+    set spare_box($group) [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set pad [expr {round(2 * $micron_per_pixel * $dbu)}]
+set spare_layer [[ord::get_db_tech] findRoutingLayer 1]
+foreach {group box} [array get spare_box] {
+  lassign $box x0 y0 x1 y1
+  for {set copy 0} {$copy < 8} {incr copy} {
+    odb::dbObstruction_create $block $spare_layer [expr {$x0 - $pad}] [expr {$y0 - $pad}] \
+      [expr {$x1 + $pad}] [expr {$y1 + $pad}]
+  }
+}
+puts "picture: [llength $spares] spare cells in [array size spare_box] groups"
+
 proc draw {} {
-  global unit_of group_of macros memory_group pin_group dbu
+  global unit_of group_of spares macros memory_group pin_group spare_group dbu
   global legend legend_columns legend_rows legend_row left right top bottom width margin
 
   # Show cells, macros and the die, and leave out every wire and layer
@@ -239,12 +280,16 @@ proc draw {} {
   gui::set_display_controls "Instances/Physical/*" visible false
   gui::set_display_controls "Misc/Labels" visible true
 
-  # Colour the cells by unit, and the memories and their pin edges
+  # Colour the cells by unit, the spare groups, and the memories and their pin edges
   foreach inst [array names unit_of] {
     if {[[$inst getMaster] getType] == "CORE"} {
       gui::highlight_inst [$inst getName] $group_of($unit_of($inst))
     }
   }
+  foreach inst $spares {
+    gui::highlight_inst [$inst getName] $spare_group
+  }
+  select -type Obstruction -highlight $spare_group
   select -type Blockage -highlight $pin_group
   foreach inst $macros {
     set box [$inst getBBox]
