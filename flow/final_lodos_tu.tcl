@@ -38,3 +38,12 @@ set crossing_pins {smp_* err_* ctl_* tap_* rst_n scan_out*}
 set crossing_slew_share 0.5
 set crossing_band_um 4
 set crossing_band_adjustments {M5 0.6 M6 0.3 M7 0.6}
+
+# The quantizer's error register feeds all four slices alike, so it stays
+# midway between them, as in the grade. Spread along the west strip, each
+# bit's net spanned about 286 um, and the strong drivers of many of them
+# still needed repair's buffers.
+set broadcast_registers {u_quantizer.err_data*}
+set broadcast_reach 8
+set broadcast_height 20
+set broadcast_gap 16

@@ -192,6 +192,22 @@ first pass of detailed routing and at its end.
      - +4.1
      - 2,511, 0
      - dropped
+   * - N10
+     - N8, the error register midway between the slices
+     - 441
+     - 662
+     - 7,464
+     - +104.3
+     - +5.0
+     - 5,126, 0
+     - kept
+
+N10 keeps the quantizer's error register midway between the slices, in
+the two boxes beside the middle slices that the grade uses. Each bit of it
+drives all four slices, and from midway the farthest pin is half as far.
+It saved another 102 repair and 57 hold buffers and gave 34 ps of setup.
+Its global route reports 29 tracks over on 29 gcell edges, all within the
+share kept back, and detailed routing needed six passes to end clean.
 
 Every trial's ECO stage ended with no router fault, and all but N6 with no
 slew or capacitance violation. N5 was stopped after global route, where it
