@@ -118,6 +118,7 @@ CI8    af39b5d  all        CI, clean clone       -       -       -      -       
 N0     e50925d  top fin    GDS, trial            +58     0       +8     1         0    1,572   top_repair.rst
 N2     32cb5f5  top fin    GDS, trial            +78     0       +4     1         0    1,306   top_repair.rst
 N8     317af94  top fin    GDS, trial            +70     0       +3     65        0    1,302   top_repair.rst
+N10    b790253  top fin    GDS, trial            +104    0       +5     29        0    1,290   top_repair.rst
 NG0    e50925d  top gr     GDS, trial            +33     0       +3     1         0    1,562   top_repair.rst
 NG1    32cb5f5  top gr     GDS, trial            +40     0       +5     1         0    1,304   top_repair.rst
 =====  =======  =========  ====================  ======  ======  =====  ========  ===  ======  ===========================
