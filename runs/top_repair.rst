@@ -70,9 +70,10 @@ takes the held nets back (``release_crossings``) and buffers the few that
 its estimate finds over the limit less the 10% margin. Held to the end (N6),
 36 slice pins ended over their limit, which the ECO could not repair.
 
-The trunks of these nets crowded within 4 um of the slices' west edges,
-beside the pins, and the first pass of detailed routing found 19,821 faults
-there (N7), nearly all on M5 to M7. It still ended clean, but only after 12
+The trunks of these nets crowded beside the pins. The first pass of
+detailed routing found 19,821 faults (N7), and in a repeat of its first
+passes four in five of those left lay within 4 um of the slices' west
+edges, on M5 to M7 and their vias. N7 still ended clean, but only after 12
 passes. Global routing now keeps back 60% of M5 and M7 and 30% of M6 in that
 band (``crossing_band_um``, ``crossing_band_adjustments``), which moves the
 trunks west. The first pass then found 3,445 faults and the second none. The
