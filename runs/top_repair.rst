@@ -70,9 +70,10 @@ takes the held nets back (``release_crossings``) and buffers the few that
 its estimate finds over the limit less the 10% margin. Held to the end (N6),
 36 slice pins ended over their limit, which the ECO could not repair.
 
-The trunks of these nets crowded within 4 um of the slices' west edges,
-beside the pins, and the first pass of detailed routing found 19,821 faults
-there (N7), nearly all on M5 to M7. It still ended clean, but only after 12
+The trunks of these nets crowded beside the pins. The first pass of
+detailed routing found 19,821 faults (N7), and in a repeat of its first
+passes four in five of those left lay within 4 um of the slices' west
+edges, on M5 to M7 and their vias. N7 still ended clean, but only after 12
 passes. Global routing now keeps back 60% of M5 and M7 and 30% of M6 in that
 band (``crossing_band_um``, ``crossing_band_adjustments``), which moves the
 trunks west. The first pass then found 3,445 faults and the second none. The
@@ -192,6 +193,22 @@ first pass of detailed routing and at its end.
      - +4.1
      - 2,511, 0
      - dropped
+   * - N10
+     - N8, the error register midway between the slices
+     - 441
+     - 662
+     - 7,464
+     - +104.3
+     - +5.0
+     - 5,126, 0
+     - kept
+
+N10 keeps the quantizer's error register midway between the slices, in
+the two boxes beside the middle slices that the grade uses. Each bit of it
+drives all four slices, and from midway the farthest pin is half as far.
+It saved another 102 repair and 57 hold buffers and gave 34 ps of setup.
+Its global route reports 29 tracks over on 29 gcell edges, all within the
+share kept back, and detailed routing needed six passes to end clean.
 
 Every trial's ECO stage ended with no router fault, and all but N6 with no
 slew or capacitance violation. N5 was stopped after global route, where it
