@@ -60,3 +60,8 @@ set broadcast_registers {u_quantizer.err_data*}
 set broadcast_reach 8
 set broadcast_height 20
 set broadcast_gap 16
+
+# Port registers behind a clock gate
+# A gate whose port registers the tree clocks far from the registers' mean
+# is fed from the point of the ungated tree that brings them closest to it.
+set clock_port_gates 1

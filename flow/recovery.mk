@@ -21,6 +21,7 @@ RECOVERY_SUFFIX_leak := _leak
 RECOVERY_SUFFIX_grade := _1100
 RECOVERY_SDC_leak := constraints
 RECOVERY_SDC_grade := constraints/grade_1100
+RECOVERY_SDC_leak_lodos_slice := constraints/final
 RECOVERY_GRADE_SETTINGS_leak :=
 RECOVERY_GRADE_SETTINGS_grade := flow/grade_1100_@LEVEL@.tcl
 
@@ -97,7 +98,7 @@ power-classes-damaged:
 # $(1) is the grade, $(2) the level
 define recovery_hold
 $(2)_$(1)_HOLD_RUN = LEVEL=$(2) RUN_DIR=$(RECOVERY_BUILD_$(1))/$(2) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
-  SDC=$(RECOVERY_SDC_$(1))/$(2)_func.sdc REVISION_SETTINGS=flow/final_$(2).tcl \
+  SDC=$(or $(RECOVERY_SDC_$(1)_$(2)),$(RECOVERY_SDC_$(1)))/$(2)_func.sdc REVISION_SETTINGS=flow/final_$(2).tcl \
   GRADE_SETTINGS=$(subst @LEVEL@,$(2),$(RECOVERY_GRADE_SETTINGS_$(1))) PNR_HOOKS=$(PNR_HOOKS)
 $(2)_$(1)_HOLD = $(RECOVERY_OUT)/hold/$(1)_$(2)
 
