@@ -39,5 +39,7 @@ set crossing_band_adjustments {}
 set routing_adjustments {M2 0.15 M3 0.1 M4 0.15 M5 0.1 M6 0.2 M7 0.1}
 
 # Hold repair
-# The grade top's own gap at global route, at a spare flop's scan input
-set hold_margin 14
+# The grade top's own gap at global route: 13.9 ps at a spare flop's scan
+# input in release 1.2, 19.4 ps on trial top P4 at the ingress registers,
+# whose gated branch of the tree the estimate puts about 30 ps early.
+set hold_margin 19.5
