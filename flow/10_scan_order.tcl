@@ -21,7 +21,7 @@ proc distance {first second} {
 
 # Buffers and the inverters that repair puts on a net in pairs
 proc is_buffer {inst} {
-  return [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]
+  return [regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]
 }
 
 proc input_of {inst} {
@@ -71,7 +71,7 @@ proc link_source {inst} {
     if {![is_buffer $source]} {
       return "[$source getName]/[[$driver getMTerm] getName]$mark"
     }
-    if {[string match INV* [[$source getMaster] getName]]} {
+    if {[regexp {^(INV|CKINV)} [[$source getMaster] getName]]} {
       set mark [expr {$mark == "" ? " inverted" : ""}]
     }
     set net [[input_of $source] getNet]

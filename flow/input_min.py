@@ -20,65 +20,95 @@ def pin_order(pin):
     return (match.group(1), int(match.group(2))) if match else (pin, -1)
 
 
-parser = argparse.ArgumentParser(description="Write the slice's minimum input delays from a table of earliest arrivals")
-parser.add_argument("--table", required=True, help="earliest arrival at each slice pin, from the flat timing check")
-parser.add_argument("--margin-ps", type=float, required=True, help="taken off every pin's earliest arrival")
-parser.add_argument("--run", required=True, help="name of the run whose build was measured, as the records give it")
+parser = argparse.ArgumentParser(description="Write the slice's minimum input delays from tables of earliest arrivals")
+parser.add_argument("--table", required=True, action="append",
+                    help="earliest arrival at each slice pin, from the flat timing check; give two tops' tables to "
+                         "take the spread between them into the margin")
+parser.add_argument("--margin-ps", type=float, required=True, help="least margin taken off each bus's earliest arrival")
+parser.add_argument("--run", required=True, help="names of the runs whose builds were measured, as the records give them")
 parser.add_argument("--out", required=True, help="SDC fragment to write")
 args = parser.parse_args()
 if args.margin_ps < 0:
     fail("a negative margin of %g ps would assume arrivals later than measured" % args.margin_ps)
 
-# Read the table
-arrivals = {}
-with open(args.table) as handle:
-    lines = handle.read().splitlines()
-notes = [line[2:] for line in lines if line.startswith("# ")]
-rows = [line for line in lines if not line.startswith("#")]
-revision = next((note.split()[1] for note in notes if note.startswith("revision ")), None)
-layout = next((note for note in notes if note.startswith("layout ")), None)
-hashes = next((note for note in notes if note.startswith("final.def sha256 ")), None)
-if not revision or not layout or not hashes:
-    fail("%s names no revision or layout" % args.table)
-if not rows or rows[0].split("\t") != COLUMNS:
-    fail("%s has no header %s" % (args.table, " ".join(COLUMNS)))
-for number, line in enumerate(rows[1:], 2):
-    fields = line.split("\t")
-    if len(fields) != len(COLUMNS):
-        fail("%s row %d can't be read: %r" % (args.table, number, line))
-    pin, slice_name, earliest = fields[0], fields[1], fields[5]
-    try:
-        earliest = float(earliest)
-    except ValueError:
-        fail("%s row %d: %s in %s has no arrival" % (args.table, number, pin, slice_name))
-    if slice_name not in SLICES or slice_name in arrivals.setdefault(pin, {}):
-        fail("%s row %d: %s in %s is unknown or listed twice" % (args.table, number, pin, slice_name))
-    arrivals[pin][slice_name] = earliest
-print("input_min: %d pins read from %s" % (len(arrivals), args.table))
 
-# Take the earliest slice of each pin, less the margin
+def read_table(path):
+    """Earliest arrival of each pin in each slice, and the table's notes"""
+    arrivals = {}
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    notes = [line[2:] for line in lines if line.startswith("# ")]
+    rows = [line for line in lines if not line.startswith("#")]
+    revision = next((note.split()[1] for note in notes if note.startswith("revision ")), None)
+    layout = next((note for note in notes if note.startswith("layout ")), None)
+    hashes = next((note for note in notes if note.startswith("final.def sha256 ")), None)
+    if not revision or not layout or not hashes:
+        fail("%s names no revision or layout" % path)
+    if not rows or rows[0].split("\t") != COLUMNS:
+        fail("%s has no header %s" % (path, " ".join(COLUMNS)))
+    for number, line in enumerate(rows[1:], 2):
+        fields = line.split("\t")
+        if len(fields) != len(COLUMNS):
+            fail("%s row %d can't be read: %r" % (path, number, line))
+        pin, slice_name, earliest = fields[0], fields[1], fields[5]
+        try:
+            earliest = float(earliest)
+        except ValueError:
+            fail("%s row %d: %s in %s has no arrival" % (path, number, pin, slice_name))
+        if slice_name not in SLICES or slice_name in arrivals.setdefault(pin, {}):
+            fail("%s row %d: %s in %s is unknown or listed twice" % (path, number, pin, slice_name))
+        arrivals[pin][slice_name] = earliest
+    for pin, slices in arrivals.items():
+        if sorted(slices) != list(SLICES):
+            fail("%s: %s is measured on %s, not on all four slices" % (path, pin, " ".join(sorted(slices))))
+    print("input_min: %d pins read from %s" % (len(arrivals), path))
+    return arrivals, revision, layout, hashes
+
+
+tables = [read_table(path) for path in args.table]
+if len(tables) > 2:
+    fail("give one or two tables, not %d" % len(tables))
+revision = tables[0][1]
+if any(table[1] != revision for table in tables) or any(set(table[0]) != set(tables[0][0]) for table in tables):
+    fail("the tables are of different revisions or pins")
+
+# Take each bus's earliest arrival over its pins and the four slices, in every table. A single pin's arrival
+# moves by tens of ps between two builds of the top, a bus's earliest far less. The margin of a bus is the least
+# margin or the spread of its earliest arrival between the two tables, whichever is larger.
+buses = {}
+for arrivals, _, _, _ in tables:
+    earliest = {}
+    for pin, slices in arrivals.items():
+        bus = pin_order(pin)[0]
+        earliest[bus] = min(earliest.get(bus, math.inf), min(slices.values()))
+    for bus, value in earliest.items():
+        buses.setdefault(bus, []).append(value)
 minimums = {}
-for pin, slices in arrivals.items():
-    if sorted(slices) != list(SLICES):
-        fail("%s is measured on %s, not on all four slices" % (pin, " ".join(sorted(slices))))
-    earliest = min(slices.values())
-    minimums[pin] = math.floor(earliest - args.margin_ps)
+margins = {}
+for bus, values in buses.items():
+    margins[bus] = max(args.margin_ps, max(values) - min(values))
+    minimums[bus] = math.floor(min(values) - margins[bus])
+    print("input_min: %-16s earliest %s ps, margin %.1f ps, minimum %d ps" %
+          (bus, " and ".join("%.1f" % value for value in values), margins[bus], minimums[bus]))
 
-# Write the fragment, one bus after another
-build = os.path.basename(os.path.normpath(layout.split(",")[0].split(" ", 1)[1]))
+# Write the fragment, one bus after another, a line for each pin
+pins = sorted(tables[0][0], key=pin_order)
 with open(args.out, "w") as handle:
     handle.write("# Lodos-TU slice input minimums, generated by flow/input_min.py\n")
-    handle.write("# Do not edit. make input-min-%s writes it again from a routed build.\n" % revision)
-    handle.write("# Measured on run %s, build %s, in the flat timing at the fast corner\n" % (args.run, build))
-    handle.write("# (%s).\n" % hashes)
-    handle.write("# Each minimum is the earliest arrival over the four slices, counted from the slice's mean clock\n")
-    handle.write("# arrival, less a margin of %g ps, rounded down to 1 ps. A pin that the top drives ahead of the\n"
+    handle.write("# Do not edit. make input-min-%s writes it again from routed builds.\n" % revision)
+    handle.write("# Measured on run %s, in the flat timing at the fast corner\n" % args.run)
+    for _, _, layout, hashes in tables:
+        build = os.path.basename(os.path.normpath(layout.split(",")[0].split(" ", 1)[1]))
+        handle.write("# (build %s, %s).\n" % (build, hashes))
+    handle.write("# Each bus's minimum is its earliest arrival over its pins, the four slices and the runs,\n")
+    handle.write("# counted from the slice's mean clock arrival, less the larger of %g ps and the spread of that\n"
+                 "# arrival between the runs, rounded down to 1 ps. A bus that the top drives ahead of the\n"
                  "# slice's registers gets a minimum below 0.\n" % args.margin_ps)
     bus = None
-    for pin in sorted(minimums, key=pin_order):
+    for pin in pins:
         if pin_order(pin)[0] != bus:
             bus = pin_order(pin)[0]
-            handle.write("\n# %s\n" % bus)
-        handle.write("set_input_delay {*}$outside -min %d [get_ports {%s}]\n" % (minimums[pin], pin))
-print("input_min: %d minimums with a %g ps margin, %d of them below 0 ps, written to %s" %
+            handle.write("\n# %s, margin %.1f ps\n" % (bus, margins[bus]))
+        handle.write("set_input_delay {*}$outside -min %d [get_ports {%s}]\n" % (minimums[bus], pin))
+print("input_min: %d buses with a margin of at least %g ps, %d of them below 0 ps, written to %s" %
       (len(minimums), args.margin_ps, sum(value < 0 for value in minimums.values()), args.out))
