@@ -1,12 +1,13 @@
 # Top settings of the final revision and its grade
 
 # Hold repair
-# As in the slice, with the top's own gap at global route: 7.7 ps in
-# release 1.2, 15.2 ps on trial top P5 at a spare flop's scan input.
+# As in the slice, with the top's own gap at global route, the largest of
+# the builds measured: 7.7 ps in release 1.2, 15.2 ps on trial top P5 at a
+# spare flop's scan input and 19.8 ps on P8 at a sequencer register's.
 set repair_modes {func shift}
 set reread_after_parasitics 1
 set cts_hold_repair 0
-set hold_margin 15.5
+set hold_margin 20
 set hold_buffer_cell BUFx2_ASAP7_75t_R
 set routed_hold_target_ps 5
 set memory_hold_extra_ps 10

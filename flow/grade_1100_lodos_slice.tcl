@@ -7,8 +7,9 @@
 set setup_margin 30
 
 # Hold repair
-# The grade slice's own gap at global route
-set hold_margin 12
+# The grade slice's own gap at global route, the largest of the builds
+# measured: 11.9 ps in release 1.2 and 12.6 ps on trial slice P8
+set hold_margin 13
 
 # Error bank's input registers
 # The last lane of the active register and the staged lanes take err_data

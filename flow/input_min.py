@@ -22,8 +22,8 @@ def pin_order(pin):
 
 parser = argparse.ArgumentParser(description="Write the slice's minimum input delays from tables of earliest arrivals")
 parser.add_argument("--table", required=True, action="append",
-                    help="earliest arrival at each slice pin, from the flat timing check; give two tops' tables to "
-                         "take the spread between them into the margin")
+                    help="earliest arrival at each slice pin, from the flat timing check; give several tops' tables to "
+                         "take the spread among them into the margin")
 parser.add_argument("--margin-ps", type=float, required=True, help="least margin taken off each bus's earliest arrival")
 parser.add_argument("--run", required=True, help="names of the runs whose builds were measured, as the records give them")
 parser.add_argument("--out", required=True, help="SDC fragment to write")
@@ -66,15 +66,13 @@ def read_table(path):
 
 
 tables = [read_table(path) for path in args.table]
-if len(tables) > 2:
-    fail("give one or two tables, not %d" % len(tables))
 revision = tables[0][1]
 if any(table[1] != revision for table in tables) or any(set(table[0]) != set(tables[0][0]) for table in tables):
     fail("the tables are of different revisions or pins")
 
 # Take each bus's earliest arrival over its pins and the four slices, in every table. A single pin's arrival
 # moves by tens of ps between two builds of the top, a bus's earliest far less. The margin of a bus is the least
-# margin or the spread of its earliest arrival between the two tables, whichever is larger.
+# margin or the spread of its earliest arrival among the tables, whichever is larger.
 buses = {}
 for arrivals, _, _, _ in tables:
     earliest = {}
@@ -102,7 +100,7 @@ with open(args.out, "w") as handle:
         handle.write("# (build %s, %s).\n" % (build, hashes))
     handle.write("# Each bus's minimum is its earliest arrival over its pins, the four slices and the runs,\n")
     handle.write("# counted from the slice's mean clock arrival, less the larger of %g ps and the spread of that\n"
-                 "# arrival between the runs, rounded down to 1 ps. A bus that the top drives ahead of the\n"
+                 "# arrival among the runs, rounded down to 1 ps. A bus that the top drives ahead of the\n"
                  "# slice's registers gets a minimum below 0.\n" % args.margin_ps)
     bus = None
     for pin in pins:

@@ -258,7 +258,7 @@ check-taps-damaged:
 # Slice input minimums from the top's earliest arrival at each slice pin
 # INPUT_MIN_FROM is a whole build, with leak/, grade_1100/ and signoff/, which is only read. INPUT_MIN_RUN names
 # it in the written file, as the run records do, and INPUT_MIN_MARGIN_PS is the least margin of a bus.
-# INPUT_MIN_PREVIOUS_<revision> can name another top's table (a copy of build/checks/input_min/<revision>.tsv),
+# INPUT_MIN_PREVIOUS_<revision> can name other tops' tables (copies of build/checks/input_min/<revision>.tsv),
 # whose spread from this one then widens the margins.
 INPUT_MIN_FROM ?= $(BUILD)
 INPUT_MIN_FOLDER_leak := leak
@@ -276,5 +276,5 @@ input-min-leak input-min-grade: input-min-%:
 	  --constraints $(REVISION_SDC_$*) --check inputs --table $(CHECKS_BUILD)/input_min/$*.tsv \
 	  --out $(CHECKS_BUILD)/input_min/$*
 	@$(CHECK_PYTHON) flow/input_min.py --table $(CHECKS_BUILD)/input_min/$*.tsv \
-	  $(if $(INPUT_MIN_PREVIOUS_$*),--table $(INPUT_MIN_PREVIOUS_$*)) --margin-ps $(INPUT_MIN_MARGIN_PS) \
+	  $(foreach table,$(INPUT_MIN_PREVIOUS_$*),--table $(table)) --margin-ps $(INPUT_MIN_MARGIN_PS) \
 	  --run '$(INPUT_MIN_RUN)' --out $(REVISION_INPUT_MIN_$*)
