@@ -355,8 +355,8 @@ the buffered wire on M6 and M7 (7,777 um and 20,722 um at 1.0 GHz), though
 only the grade's scan outputs are held to those layers. Four groups reach
 both an ``e_*`` and a ``scan_*`` port and are counted under scan.
 
-What failed or went unchecked
------------------------------
+What the baseline left out
+--------------------------
 
 * The hold correlation covers mode ``func`` only. The grade top's worst hold
   at sign-off is in mode ``shift`` (+0.3 ps on ``scan_in[3]`` to
@@ -372,3 +372,173 @@ What failed or went unchecked
 * The grade's earlier correlation runs G1 to G5 (*Closing the 1.1 GHz
   grade*) read the sign-off's extraction after the constraints. Their
   figures were not made again.
+
+Measures
+--------
+
+Each measure is set in the final revision's and the grade's own files
+only, and the base revision's routed DEF and GDS stayed release 1.0's
+through every trial (``make check-release-base``). The trials below were
+layouts of the final revision (V and P runs, 1.0 GHz and 909 ps) built from
+the commit named in the run table, and the figures are the census's and the
+flow's final report, unless a sign-off run is named.
+
+Hold repaired where the sign-off sees it
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 repaired hold at the clock tree and at global route, to 20 ps at
+1.0 GHz and 13 ps in the grade, in mode ``func`` only. Every repair now
+loads both modes' constraints as scenes of one session, so that the shift
+paths that mode ``func`` leaves out are repaired with the rest, and reads
+the constraints again once parasitics are in place. The clock tree stage
+adds no hold delay. Global route repairs to the level's measured gap, and
+the post-route stage (``flow/14_eco.tcl``) repairs every endpoint under
+5 ps on the flow's own extraction, in both modes, and the register file's
+pins under 15 ps.
+
+The short-path procedure that the grade used at global route puts one
+buffer in front of each endpoint. Behind a slice input that feeds many
+registers this gave each register its own string, and the router's own
+hold repair, which shares a buffer among them, took the trial slice from
+1,367 hold buffers to 855 (V8). The slices repair at global route with the
+router's repair, and the tops keep the short-path procedure.
+
+The gaps were measured again on the trial builds with ``make
+recovery-hold``. Over the endpoints within 30 ps at global route:
+
+===========  ==========  ===============  ========  ==========================================
+Level        R5          trial            margin    largest on the trial
+===========  ==========  ===============  ========  ==========================================
+final slice  12.4 ps     10.7 ps (P4)     12.5 ps   ``tap_q8[16]`` SI
+final top    7.7 ps      15.2 ps (P5)     15.5 ps   ``spare_channel63_0_SDFHx1`` SI
+grade slice  11.9 ps     10.3 ps (P5)     12 ps     ``u_window.g_preload[3].beat[24]`` D
+grade top    13.9 ps     19.4 ps (P4)     19.5 ps   ``u_ingress.beat_body[1]`` D
+===========  ==========  ===============  ========  ==========================================
+
+The routed extraction stayed within 3.0 ps of the sign-off's over the same
+endpoints (P4, final slice), under the 5 ps target.
+
+Scan order
+~~~~~~~~~~
+
+The stitch before the tree linked flops on different leaves in 2,758 of
+4,522 scan links of the slice and 734 of 2,039 in the top. Ordered by leaf
+after the tree, 171 and 133 links cross leaves, and the scan inputs under
+20 ps at the fast corner after the tree fell from 1,563 to 207 in the slice
+and from 574 to 78 in the top (``10_scan_order.log``). On R5's hold scheme
+this took the slice's hold buffers from 3,426 to 1,970, 1,468 of them off
+the scan links. Chain lengths are unchanged (slice 1,131 and 1,132, top 510
+and 511).
+
+Memory clocks
+~~~~~~~~~~~~~
+
+On R5's final slice, the memories' inputs had 15 to 20 ps of hold slack at
+FF and their outputs 157 to 187 ps, with 487 ps or more of setup slack both
+ways (``flow/memory_slack.tcl``), so every memory input path needed hold
+delay against the 50 ps hold time. Each memory is now clocked ahead of the
+registers by half the difference of its hold slacks, at most 60 ps:
+
+.. code-block:: text
+
+   clock: g_mode\[2\].u_tap_update.u_memory.u_macro hold in -7.1 out 208.9, setup in 626.3 out 522.0 ps;
+     aimed 60.0 ps ahead of the registers' mean, fed by clknet_0_clk 31.0 um away, +7.2 ps from that aim
+
+The hold buffers on memory inputs of the trial slice fell from 695 to 63
+(V6), and the slice with every other measure has 1,190 hold buffers without
+it and 855 with it (V10 against P4's slice).
+
+With the memories ahead, the middle of the slice view's clock tree paths
+lay 30 to 40 ps before the slice's registers, and the top balanced its
+registers on it. The trial grade top V9 then missed setup by 2.2 ps on the
+slice's scan outputs, and its arrivals at the slice pins moved by up to
+58 ps between two builds. The slice's views now come with its registers'
+mean and latest arrival, and the top balances on the mean (V11: +24.4 ps).
+
+Slice input budgets
+~~~~~~~~~~~~~~~~~~~
+
+With 0 ps minimum input delays the slices padded every input path. On V7,
+2,300 of the final slice's 2,503 hold buffers started at its input pins,
+1,548 of them on ``smp_data``. The minimums are now the earliest arrival of
+the top at each pin less 10 ps, measured on the trial tops P5 (1.0 GHz and
+909 ps), which carried every other measure. ``scan_in[0]`` to ``[3]`` of
+``u_slice0`` arrive 2 to 6 ps ahead of that slice's registers, so their
+minimums lie below 0 ps. In release 1.2 these pins were assumed at 0 ps,
+which is where the grade's thin shift-mode hold on ``scan_in[3]`` came from:
+the top drove them ahead of the slice's assumption, and no repair timed
+them in mode ``shift``.
+
+Top placement and repair
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Timing-driven placement had added 3,069 buffers on nets of a rough
+placement, which stayed. With placement leaving the netlist alone, the
+trial top V3 had 3,797 repair buffers against 5,051. The record *The top's
+repair buffers* (``runs/top_repair.rst``) traces the rest: the router's
+noise repair had put 1,460 buffers at global route into nets to the slices
+and memories whose worst slew was 99 ps against 320 ps, and cut 478 long
+wires at placement. Repair now works to the limits of slew, capacitance and
+fanout alone, and in the final revision the crossings of 40 um or more run
+on M5 to M7 from drivers sized for half their slew limit, with part of
+M5 to M7 kept back beside the slices' west edges.
+
+Thresholds
+~~~~~~~~~~
+
+Not taken. Of the die's 3.70 mW of leakage at TT, the memories draw 3.61
+mW, so moving standard cells to a higher threshold could save at most about
+0.1 mW (R5, ``make recovery-power``).
+
+Trials
+------
+
+Hold buffers and repair buffers are the census's, setup and hold the flow's
+final report at SS and FF on its own extraction, in ps. A dash marks a
+level that the trial did not build again or whose census was not taken.
+
+=====  =======  ================================================  ========  ========  ========  ========  ================
+Trial  Commit   Change                                            slice     top       top       top       grade slice, top
+                                                                  hold      hold      repair    setup     hold, top repair
+=====  =======  ================================================  ========  ========  ========  ========  ================
+R5     2049de5  release 1.2                                       3,426     1,705     4,976     +47.6     1,737, 1,536,
+                                                                                                          4,744
+V1     59d9d5f  both modes, short-path repair at global route     3,755     611       5,051     +46.9     -
+                to 12 ps, none at the tree, 3 ps routed target
+V2     59d9d5f  V1 with the router's repair at global route       2,328     -         -         -         -
+V3     e50925d  placement adds no buffers                         -         831       3,797     +58.1     -
+V4     e50925d  V3 with every crossing on M5 to M7                -         1,069     3,838     +56.3     -
+V5     5936142  margins from R5's gaps, constraints read again    3,653     561       3,586     +57.0     2,951, 717,
+                                                                                                          3,829
+V6     5936142  V5 with the memories clocked ahead                3,119     -         -         -         -
+V7     72812ee  V6 with the scan order                            2,503     -         -         -         2,226, 467,
+                                                                                                          3,546
+V8     f5a8e32  V7 with input minimums, short-path and router's   1,367     -         -         -         -
+                repair at global route                            855
+V9     b06b05c  V8 with the router's repair                       855       435       3,838     +54.4     831, 451,
+                                                                                                          3,455
+V10    b06b05c  V9 without the memories ahead                     1,190     -         -         -         -
+V11    04fa5bf  slices balanced on their registers' mean          855       415       3,871     +66.0     -, 472, 3,611
+P4     5586437  noise repair off, crossings on M5 to M7           855       435       540       +70.9     831, 835, 655
+P5     6c80513  error register midway, clock gates of port        855       408       544       +87.4     831, 835, 655
+                registers
+P6     2fe0567  input minimums per pin from P5, top margins       978       550       560       +73.2     -
+                15.5 and 19.5 ps
+P7     33ba0fa  input minimums per bus from P5 and P6             971       560       632       +71.1     569, 860, 848
+P8     33ba0fa  input minimums per bus from P5 to P7, margin      1,256     610       549       +23.9     846, 976, 738
+                at least 20 ps
+=====  =======  ================================================  ========  ========  ========  ========  ================
+
+V9 is the trial where the grade top missed setup by 2.2 ps and its arrivals
+at the slice pins moved by up to 58 ps (V11 traces it). P8's slice has more
+hold buffers than P7's because its sample buses' minimums fell below 0 ps
+once a fourth top's spread was counted.
+
+The slices' input minimums do not settle from one top to the next. A single
+pin's earliest arrival moved by up to 100 ps between two builds of the top,
+and even a bus's earliest by up to 106 ps on ``rst_n``, which is a single
+net. The flat timing check failed on P6 (14 pins, least -38.5 ps) and P7 (5
+pins in the final revision, 4 in the grade, least -14.3 ps) against
+minimums taken from fewer tops, while the flat hold itself held (+0.8 ps at
+worst). The minimums are therefore per bus, over every trial top measured,
+with a margin of at least 20 ps.
