@@ -999,17 +999,19 @@ below now carry that.
 Slice input budgets
 ~~~~~~~~~~~~~~~~~~~
 
-Each slice input's minimum delay is the earliest arrival of the top at that
-pin over the four slices, counted from the slice's own mean clock arrival at
-the fast corner in the flat timing, less a margin. A pin that the top drives
-ahead of the slice's registers gets a minimum below 0 ps. ``make
+Each slice input bus's minimum delay is the earliest arrival of the top at
+any of its pins over the four slices, counted from the slice's own mean clock
+arrival at the fast corner in the flat timing, less a margin. A bus that the
+top drives ahead of the slice's registers gets a minimum below 0 ps. The
+minimum is set by bus, because a single pin's arrival moved by up to 100 ps
+between two builds of the top and a bus's earliest by at most 45 ps. ``make
 input-min-leak`` and ``make input-min-grade`` write them
 (``constraints/final/lodos_slice_input_min.sdc`` and
 ``constraints/grade_1100/lodos_slice_input_min.sdc``) from a routed build
 whose top has every other measure, and the project's flat timing check fails
 when the top's earliest arrival at a slice pin falls below the slice's
-minimum. The margin is at least the spread of the arrivals between two such
-tops, which the record gives.
+minimum. A bus's margin is the larger of 10 ps and the spread of its
+earliest arrival between two such tops, which the record gives.
 
 Top
 ~~~
