@@ -10,6 +10,7 @@ set_propagated_clock [all_clocks]
 # Report each memory's worst paths in and out, in ps, at this session's corner
 set block [ord::get_db_block]
 set corner [lindex $corners 0]
+set count 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] != $memory_master} {
     continue
@@ -27,4 +28,8 @@ foreach inst [$block getInsts] {
     }
   }
   puts "memory: $corner $name [join $figures { }]"
+  incr count
+}
+if {$count == 0} {
+  error "memory: no $memory_master in the layout"
 }

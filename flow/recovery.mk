@@ -42,7 +42,7 @@ recovery_lefs = $(LAYOUT_LEFS) $(RECOVERY_BUILD_$(1))/lodos_slice/lodos_slice.le
 
 .PHONY: recovery-measures recovery-census recovery-power power-classes-damaged recovery-hold hold-correlation-damaged \
         recovery-repair-nets repair-nets-damaged
-recovery-measures: recovery-census recovery-power recovery-hold recovery-repair-nets
+recovery-measures: recovery-census recovery-power recovery-hold recovery-repair-nets recovery-memory
 
 # Census of every level, with spares apart, and the four side by side
 # $(1) is the grade, $(2) the level
@@ -139,6 +139,20 @@ hold-correlation-damaged:
 	@grep "FAIL fewer than 90% of the endpoints" $(RECOVERY_OUT)/hold/damaged.log || { tail -n 5 $(RECOVERY_OUT)/hold/damaged.log; \
 	  echo "hold-correlation-damaged: the comparison failed for another reason"; exit 1; }
 	@echo "hold-correlation-damaged: the slice's endpoints against the top's failed, as they must"
+
+# Setup and hold slack into and out of each memory, at SS and FF on the sign-off's parasitics
+recovery-memory:
+	@mkdir -p $(RECOVERY_OUT)
+	@rm -f $(RECOVERY_OUT)/memory.txt
+	@$(foreach grade,$(RECOVERY_GRADES),$(foreach level,$(RECOVERY_LEVELS),$(foreach corner,slow fast,\
+	  $($(level)_$(grade)_HOLD_RUN) CORNERS=$(corner) SLACK_DATABASE=$(RECOVERY_BUILD_$(grade))/$(level)/final.odb \
+	    SLACK_SPEF=$(RECOVERY_SIGNOFF)/$(level)$(RECOVERY_SUFFIX_$(grade))/parasitics/$(if $(filter slow,$(corner)),SS,FF).spef \
+	    $(PNR) -exit flow/memory_slack.tcl > $(RECOVERY_OUT)/memory_$(grade)_$(level)_$(corner).log 2>&1 \
+	    || { tail -n 5 $(RECOVERY_OUT)/memory_$(grade)_$(level)_$(corner).log; exit 1; }; \
+	  sed -n 's/^memory: /$(grade) $(level) /p' $(RECOVERY_OUT)/memory_$(grade)_$(level)_$(corner).log \
+	    >> $(RECOVERY_OUT)/memory.txt;$(newline))))
+	@echo "recovery-memory: $(RECOVERY_RUN), slack into and out of each memory in ps, make recovery-memory"
+	@cat $(RECOVERY_OUT)/memory.txt
 
 # The top's repair buffers by the class of the nets they drive
 recovery-repair-nets:
