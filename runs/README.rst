@@ -121,6 +121,18 @@ N8     317af94  top fin    GDS, trial            +70     0       +3     65      
 N10    b790253  top fin    GDS, trial            +104    0       +5     29        0    1,290   top_repair.rst
 NG0    e50925d  top gr     GDS, trial            +33     0       +3     1         0    1,562   top_repair.rst
 NG1    32cb5f5  top gr     GDS, trial            +40     0       +5     1         0    1,304   top_repair.rst
+V1     59d9d5f  slice fin  GDS, trial            +31     0       +4     -         0    3,928   recovery.rst
+V1     59d9d5f  top fin    GDS, trial            +47     0       +4     -         0    1,683   recovery.rst
+V3     e50925d  top fin    GDS, trial            +58     0       +8     -         0    1,572   recovery.rst
+V5     5936142  slice fin  GDS, trial            +38     0       +6     -         0    3,921   recovery.rst
+V5     5936142  top fin    GDS, trial            +57     0       +4     -         0    1,549   recovery.rst
+V9     b06b05c  slice fin  GDS, trial            +35     0       +7     -         0    3,728   recovery.rst
+V9     b06b05c  top gr     GDS, trial            -2      -       +8     -         0    1,512   recovery.rst
+V11    04fa5bf  top gr     GDS, trial            +24     0       +6     -         0    1,529   recovery.rst
+P9     d811170  slice fin  GDS, slack only       +42     0       +12    -         0    3,765   recovery.rst
+P9     d811170  top fin    GDS, slack only       +41     0       +6     -         0    1,297   recovery.rst
+P9     d811170  slice gr   GDS, slack only       +16     0       +6     -         0    3,770   recovery.rst
+P9     d811170  top gr     GDS, slack only       +85     0       +12    -         0    1,314   recovery.rst
 =====  =======  =========  ====================  ======  ======  =====  ========  ===  ======  ===========================
 
 Synthesis slack is the synthesis tool's own figure with ideal clocks. P1's
@@ -371,17 +383,21 @@ readback revision's function sign-off in 419 s.
 Layout pictures
 ---------------
 
-``lodos_tu.png`` and ``lodos_slice.png`` show the routed top and slice. They
-are generated files. ``make pictures`` draws them with ``flow/picture.tcl``
-from each level's ``final.def``, cuts them to 128 colours and copies them
-here. ``make layout`` draws the same pictures into ``build/<level>/routed.png``.
+``lodos_tu.png`` and ``lodos_slice.png`` show the routed top and slice of
+the final revision, with its spare cells, from the layouts of run R6. They
+are generated files. ``make pictures-final`` draws them with
+``flow/picture.tcl`` from each level's ``final.def``, cuts them to 128
+colours and copies them here (``make pictures`` does the same for the base
+revision). ``make layout`` draws the same pictures into
+``build/<level>/routed.png``.
 
 Each standard cell is coloured by its unit, as the legend under the die
 names it. A cell whose instance name holds its unit (``u_streamer.``,
 ``g_mode[2].u_tap_update.``) takes that unit. The logic and buffers that
 synthesis and repair named take the unit of most of the cells they drive,
 and failing that, of most of the cells on their nets. Memories are blue and
-carry their mode in the slice. An orange bar marks each edge of the die, a
+carry their mode in the slice. Spare cells are brown, each group in a box
+a little larger than its cells. An orange bar marks each edge of the die, a
 memory or a slice that holds signal pins. Wires and the power grid are left
 out. Clock tree buffers are drawn as grey outlines. Buffers on nets of more
 than 16 sinks, such as reset and scan enable, take no unit and are not drawn.

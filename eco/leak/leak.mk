@@ -77,6 +77,11 @@ early-slice-leak: $(LEAK_BUILD)/rtl.done
 	signoff run signoff/lodos_slice_leak.toml -j $(THREADS) --early $(LEAK_BUILD)/lodos_slice/9_detail_place.def \
 	  --out $(LEAK_BUILD)/lodos_slice/signoff_early
 
+# Pictures of the final revision's routed levels, with their spares, for runs/
+.PHONY: pictures-final
+pictures-final: leak-layout
+	$(LEAK_MAKE) pictures
+
 signoff-slice-leak:
 	signoff run signoff/lodos_slice_leak.toml -j $(THREADS)
 
