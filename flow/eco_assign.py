@@ -160,9 +160,16 @@ def main():
     order = []
     detours = {}
     drive_buffers = []
-    def stages_from(origin, sink_centre):
+    def net_span(net):
+        points = [places[end] for end, _ in nets.get(net, []) if end in places]
+        if not points:
+            return 0.0
+        return (max(x for x, _ in points) - min(x for x, _ in points) +
+                max(y for _, y in points) - min(y for _, y in points))
+
+    def stages_from(origin, sink_centre, span=0.0):
         def stages(spare):
-            first = distance(origin, places[spare]) / args.source_um
+            first = (distance(origin, places[spare]) + span) / args.source_um
             second = distance(places[spare], sink_centre) / drive_reach(masters[spare])
             return (round(max(first, second), 3), distance(origin, places[spare]), spare)
         return stages
@@ -205,7 +212,7 @@ def main():
         # to the spare and from the spare to the loads, takes the smaller share of its drive's reach
         if function in ("INV", "BUF") and len(cell["inputs"]) == 1 and far:
             net, origin = list(far.values())[0]
-            stages = stages_from(origin, sink_centre)
+            stages = stages_from(origin, sink_centre, net_span(net))
             best = min(candidates, key=stages)
             why = ("no free spare %s lets patch cell %s repeat the long net %s within reach of the drives; the best, "
                    "%s, needs %.2f times that" % (function, name, net, best, stages(best)[0]))
@@ -218,11 +225,25 @@ def main():
                       sorted(point[1] for point in ends)[len(ends) // 2])
             floor = sum(distance(median, point) for point in ends)
 
+        # A near layout driver keeps its whole net, the new branch included, within its reach
+        near = []
+        for pin, net in cell["inputs"].items():
+            if pin in far or net not in nets:
+                continue
+            for inst in sources.get(net, []):
+                if inst in places and not masters[inst].startswith("lodos_slice"):
+                    near.append((places[inst], net_span(net)))
+
         def cost(spare):
             wire = sum(distance(places[spare], point) for point in ends)
-            return (round(wire - floor, 3), distance(places[spare], sink_centre), spare)
+            over = any(distance(origin, places[spare]) + span > args.source_um for origin, span in near)
+            return (over, round(wire - floor, 3), distance(places[spare], sink_centre), spare)
         best = min(candidates, key=cost)
-        detour = cost(best)[0]
+        if cost(best)[0]:
+            why = ("no free spare %s for patch cell %s keeps its layout driver's net within %.0f um"
+                   % (function, name, args.source_um))
+            return 2.0, best, cost(best)[1], far, sink_centre, why
+        detour = cost(best)[1]
         why = ("no free spare %s within %.0f um of detour for patch cell %s near (%.1f, %.1f); the best, %s, adds %.1f um"
                % (function, args.reach_um, name, sink_centre[0], sink_centre[1], best, detour))
         return detour / args.reach_um, best, detour, far, sink_centre, why
@@ -246,17 +267,37 @@ def main():
             remaining.discard(name)
             ready.remove(name)
 
-            # Any other long input takes the free buffer that best repeats it
+            # Any other long input takes the free buffer that best repeats it. The layout driver's own net counts
+            # against its reach, and where no one buffer closes the way, a buffer within the driver's reach and
+            # nearest the loads repeats it first, up to three in a row.
             for pin, (net, origin) in sorted(far.items()):
-                buffers_free = [spare for spare in free["BUF"] if spare not in used]
-                if not buffers_free:
-                    fail("no free spare buffer is left for the long net %s" % net)
-                stages = stages_from(origin, sink_centre)
-                driver_buffer = min(buffers_free, key=stages)
-                if stages(driver_buffer)[0] > 1:
-                    fail("no free spare buffer repeats the long net %s within reach of the drives" % net)
-                used.add(driver_buffer)
-                drive_buffers.append((driver_buffer, net, "%s_%s_drive" % (name, pin), name, pin))
+                chain = []
+                start, span, reach = origin, net_span(net), args.source_um
+                while True:
+                    buffers_free = [spare for spare in free["BUF"] if spare not in used]
+                    if not buffers_free:
+                        fail("no free spare buffer is left for the long net %s" % net)
+
+                    def stages(spare):
+                        first = (distance(start, places[spare]) + span) / reach
+                        second = distance(places[spare], sink_centre) / drive_reach(masters[spare])
+                        return (round(max(first, second), 3), distance(start, places[spare]), spare)
+                    best = min(buffers_free, key=stages)
+                    if stages(best)[0] <= 1:
+                        chain.append(best)
+                        used.add(best)
+                        break
+                    reachable = [spare for spare in buffers_free
+                                 if (distance(start, places[spare]) + span) / reach <= 1]
+                    step = min(reachable, key=lambda spare: (distance(places[spare], sink_centre), spare)) \
+                        if reachable else None
+                    if step is None or len(chain) == 2 or \
+                            distance(places[step], sink_centre) >= distance(start, sink_centre):
+                        fail("no free spare buffer repeats the long net %s within reach of the drives" % net)
+                    chain.append(step)
+                    used.add(step)
+                    start, span, reach = places[step], 0.0, drive_reach(masters[step])
+                drive_buffers.append((chain, net, "%s_%s_drive" % (name, pin), name, pin))
 
     # Split a patch net with many loads among buffers, each beside its share of the loads
     buffers = []
@@ -289,9 +330,13 @@ def main():
         for inst, pin in part:
             moved[(inst, pin)] = branch
 
-    for spare, net, branch, name, pin in drive_buffers:
-        connections.append((spare, "A", net))
-        connections.append((spare, "Y", branch))
+    for chain, net, branch, name, pin in drive_buffers:
+        previous = net
+        for index, spare in enumerate(chain):
+            output = branch if index == len(chain) - 1 else "%s_%d" % (branch, index + 1)
+            connections.append((spare, "A", previous))
+            connections.append((spare, "Y", output))
+            previous = output
         moved[(placed[name], pin)] = branch
 
     # Connections of the used spares and the rewired pins
@@ -336,10 +381,11 @@ def main():
             handle.write("cell %s %s %s detour %.1f\n" % (name, placed[name], cells[name]["master"], detours[name]))
         for spare, output, branch, part in buffers:
             handle.write("buffer %s %s %d loads\n" % (spare, output, len(part)))
-        for spare, net, branch, name, pin in drive_buffers:
-            handle.write("driver buffer %s on %s for %s/%s\n" % (spare, net, name, pin))
+        for chain, net, branch, name, pin in drive_buffers:
+            handle.write("driver buffer %s on %s for %s/%s\n" % (" ".join(chain), net, name, pin))
     log("%d patch cells, %d buffers on nets of many loads and %d beside long nets' drivers on spares, %d nets "
-        "touched, %d new" % (len(order), len(buffers), len(drive_buffers), len(touched), len(new_nets)))
+        "touched, %d new" % (len(order), len(buffers), sum(len(chain) for chain, *_ in drive_buffers), len(touched),
+                             len(new_nets)))
     return 0
 
 
