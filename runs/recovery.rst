@@ -525,8 +525,10 @@ P5     6c80513  error register midway, clock gates of port        855       408 
 P6     2fe0567  input minimums per pin from P5, top margins       978       550       560       +73.2     -
                 15.5 and 19.5 ps
 P7     33ba0fa  input minimums per bus from P5 and P6             971       560       632       +71.1     569, 860, 848
-P8     33ba0fa  input minimums per bus from P5 to P7, margin      1,256     610       549       +23.9     846, 976, 738
+P8     33ba0fa  input minimums per bus from P5 to P7 (not kept), margin      1,256     610       549       +23.9     846, 976, 738
                 at least 20 ps
+P9     d811170  input minimums from P5 to P8, margins 20 ps       1,281     766       508       +40.2     841, 906, 687
+                (final top) and 13 ps (grade slice)
 =====  =======  ================================================  ========  ========  ========  ========  ================
 
 V9 is the trial where the grade top missed setup by 2.2 ps and its arrivals
@@ -542,3 +544,159 @@ pins in the final revision, 4 in the grade, least -14.3 ps) against
 minimums taken from fewer tops, while the flat hold itself held (+0.8 ps at
 worst). The minimums are therefore per bus, over every trial top measured,
 with a margin of at least 20 ps.
+
+Recovered layouts (run R7)
+--------------------------
+
+R7 is one ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone (see
+*Runs*). Its layouts of the final revision and the grade are byte for byte
+those of trial P9, and the tables come from ``make recovery-measures`` on its
+builds and sign-off folder. R6, the record run before it, had the same
+layouts but for the grade's readback top, which failed the slew limit
+(below).
+
+.. table:: Targets against R5, census with spares apart (make recovery-census)
+
+   ===========  ==========  ==========  ==========  ================  ================  ==========================
+   Level        Hold, R5    Hold, R7    Target      Repair, R5        Repair, R7        Cell area um2, R5 and R7
+   ===========  ==========  ==========  ==========  ================  ================  ==========================
+   final slice  3,426       1,281       1,713       1,140             1,156             3,879.3, 3,712.3
+   final top    1,705       766         852         4,976             508               1,671.6, 1,192.3
+   grade slice  1,737       841         868         1,590             1,468             3,781.8, 3,717.4
+   grade top    1,536       906         768         4,744             687               1,629.1, 1,210.1
+   ===========  ==========  ==========  ==========  ================  ================  ==========================
+
+Every target is met but the grade top's hold buffers (906 against 768),
+which the open items below give. The die has 102,599 placed cells at
+1.0 GHz with the spares apart (R5: 116,330) and 102,790 in the grade (R5:
+111,160), and 5,890 hold buffers at 1.0 GHz (R5: 15,409), 87% of them in the
+slices, and 4,270 in the grade (R5: 8,484).
+
+.. table:: Die power on the sustained workload at TT, mW (make recovery-power)
+
+   ======================  ==========  ==========  ==========  ==========
+   Class                   1.0 GHz R5  1.0 GHz R7  909 ps R5   909 ps R7
+   ======================  ==========  ==========  ==========  ==========
+   memories                154.605     154.617     169.707     169.724
+   clock network           9.639       9.587       12.054      11.975
+   registers               28.252      28.101      31.237      31.050
+   combinational logic     19.068      19.279      21.836      22.231
+   hold buffers            2.307       0.511       1.230       0.583
+   repair buffers          6.238       5.559       6.960       6.087
+   spares                  0.157       0.157       0.172       0.172
+   total                   220.266     217.811     243.195     241.822
+   leakage in the total    3.702       3.696       3.747       3.741
+   ======================  ==========  ==========  ==========  ==========
+
+The die's power falls by 2.5 mW at 1.0 GHz and 1.4 mW in the grade. The
+hold buffers give 1.8 and 0.6 mW of it, the repair buffers 0.7 and 0.9 mW,
+and the combinational logic takes back 0.2 and 0.4 mW, mostly the drivers
+sized for the crossings. The memories, whose typical-only model draws 70% of
+the die, do not change.
+
+Each measure's share of the cells is the step it made in the trials above,
+in the order it was added, since the measures act on the same paths: the
+memory clocks took 534 hold buffers off the slice (V5 to V6), the scan order
+616 (V6 to V7), the input budgets with the router's own hold repair 1,648
+(V7 to V9), placement without buffers 1,254 repair buffers off the top (V1 to
+V3), and repair at the limits alone with the crossings on M5 to M7 about
+3,300 more (V11 to P5). The margins raised to the measured gaps and the
+input minimums taken per bus over four tops put back 358 hold buffers in the
+final top, 71 in the grade top and 426 in the final slice (P5 to P9).
+
+.. table:: Sign-off slack and drop, ps and % (R5 and R7)
+
+   ======================  ===============  ===============  ===============  ===============  ============
+   Configuration           Setup func SS    Hold func FF     Hold shift FF    IR drop          SLVT share
+   ======================  ===============  ===============  ===============  ===============  ============
+   final slice             +46.9, +42.1     +15.1, +11.8     +15.1, +11.8     0.43%, 0.43%     5.9%, 6.3%
+   final top               +56.9, +41.0     +15.9, +5.6      +15.9, +5.6      2.03%, 2.03%     in all 5.9%,
+                                                                                                6.4%
+   readback 1.0 GHz top    +55.6, +40.3     +17.0, +5.7      +17.0, +5.7      2.03%, 2.03%     as the final
+   grade slice             +40.5, +16.3     +7.7, +6.1       +7.7, +6.1       0.53%, 0.53%     13.0% (R7)
+   grade top               +44.0, +84.7     +6.8, +11.7      +0.3, +11.7      2.24%, 2.24%     in all 11.6%,
+                                                                                                12.4%
+   readback 1.1 GHz top    +44.3, +83.7     +6.8, +12.6      +0.2, +12.6      2.24%, 2.24%     as the grade
+   ======================  ===============  ===============  ===============  ===============  ============
+
+No limit changed and every timed path in both modes was repaired to the
+same target, so the grade's worst hold in mode ``shift`` (+11.7 ps) is no
+thinner than in mode ``func``, against +0.3 ps in R5. The hold slack that
+the sign-off reads is thinner than R5's at 1.0 GHz (+5.6 ps in the final
+top) because repair no longer pads every path by 20 ps. The grade slice's
+setup fell from +40.5 to +16.3 ps, on its correlators' gradient cones at
+909 ps, with the hold buffers that R5 had on them gone. SLVT rose from 11.6%
+to 12.4% in the grade, by the repair's own sizing (no threshold pass runs).
+The flat timing of all five builds passed (``make checks``), and no slice
+pin's earliest arrival fell below its minimum, by at least 15.1 ps (final)
+and 17.0 ps (grade).
+
+The memory pins keep their extra margin. Their least hold slack at FF on the
+sign-off's parasitics is 14.9 ps in the final slice, 18.1 ps in the grade
+slice and 42.2 and 44.1 ps in the tops (``make recovery-memory``), against
+15 ps asked on the routed extraction.
+
+Hold gaps on R7
+~~~~~~~~~~~~~~~
+
+.. table:: Largest gap over the endpoints within 30 ps, estimate at global route and routed extraction against the sign-off (make recovery-hold)
+
+   ===========  ==========  ==========  ============  ======================================================
+   Level        Margin      Global      Routed        Largest at global route
+                            route gap   gap
+   ===========  ==========  ==========  ============  ======================================================
+   final slice  12.5 ps     8.3 ps      3.3 ps        ``g_mode[3].u_tap_update.u_memory.u_macro/wdata_in[2]``
+   final top    20 ps       14.0 ps     4.3 ps        ``u_ingress.beat_header[11]`` D
+   grade slice  13 ps       9.3 ps      3.0 ps        ``g_mode[3].u_tap_update.u_memory.u_macro/wdata_in[33]``
+   grade top    19.5 ps     10.5 ps     6.7 ps        ``u_east_merge.e_data[178]`` SI
+   ===========  ==========  ==========  ============  ======================================================
+
+Every gap at global route is within its margin. The routed gap of the grade
+top, 6.7 ps at ``u_east_merge.capture_data[315]`` SI, is above the 5 ps
+target at that one endpoint; the sign-off reads +11.7 ps there at worst.
+
+The top's repair buffers by net class
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At 1.0 GHz the top's repair and port buffers fell from 5,482 to 1,052, and
+the buffered wire from 125,513 um to 56,583 um, 44% of it on M6 and M7. The
+streamer, error and control crossings hold 246 buffers (R5: 2,398). The
+largest class is now the east merge (393), whose nets to the ``e_*`` ports
+run the east strip's length.
+
+Readback tops
+~~~~~~~~~~~~~
+
+``make readback-layout`` remade both readback tops on the recovered layouts
+with the same stage and spare plans, and both passed the sign-off with
+``[frozen]`` ``base_layers`` against them in R7. In R6 the grade's readback
+top failed the slew limit: 0.397 ns against 0.32 ns at ``_06826_/A`` and
+the spare ``spare_west21_12_INVx3``, on the net of ``u_config.freeze[4]``,
+whose register drives 45 um of wire in the recovered top before a spare
+69.5 um away joined it. The stage's reach model counted only the new wire.
+It now counts the driver's whole net against the register's 80 um reach,
+and a long input gets up to three buffers in a row. The patch is still 100
+cells; the 1.0 GHz top takes 6 buffers beside long nets' drivers and the
+grade's 14, and 6 more on the 45-load select in each.
+
+What failed or went unchecked
+-----------------------------
+
+* The grade top keeps 906 hold buffers, above the target of 768. Most stand
+  on ``w_data`` into the ingress registers, whose gated branch of the tree
+  the routed layout clocks about 44 ps after the registers' mean while the
+  tree stage's estimate put it at +12.9 ps. Three attempts: margins from the
+  measured gaps (V5, P4 to P9), feeding the ingress clock gate from another
+  point of the tree by that estimate (P5, which found no better point), and
+  the crossings on M5 to M7 in the grade (N9 in *The top's repair buffers*,
+  113 more buffers on ``w_data``).
+* The slices' input minimums do not settle between builds of the top (see
+  Trials). They rest on four trial tops and a margin of at least 20 ps, and
+  the rebuilt tops of R7 passed the check with at least 15.1 ps to spare,
+  but a later rebuild of the top can move a single net (``rst_n``) by up to
+  106 ps.
+* The hold gaps were measured on each trial build, and the margins were
+  raised twice to the largest gap seen. A gap is a single endpoint's, and
+  it moved by up to 6 ps between builds; the routed repair covers the rest.
+* Power and IR rest on the register file's typical-only Liberty.
+* No release run (``--release``) of release 1.3 was made in this session.
