@@ -574,3 +574,36 @@ What was not checked, and estimates
   generated and capture was not simulated.
 * Two instances side by side, the chip's clock tree and the chip's grid
   were not analysed.
+
+Recovered layouts (release 1.3)
+-------------------------------
+
+Release 1.3 lays out the final revision, the grade and both readback tops
+again with fewer buffers (*Lodos-TU specification*, Power and area
+recovery). The outline, pins, LEF, bumps, port budgets, latency and spare
+plans are unchanged, and so are the scan chains' lengths, their inversion
+and the shift cycles of a load given above. The chains now link their flops
+in another order, so scan patterns must be generated again from the new
+netlists. The base revision is unchanged. Figures come from run R7 and, for
+the clock insertion, from run H4 (``make handoff`` on P9's layouts, which R7
+repeats byte for byte).
+
+=====================================  ==============  ==============  ==============  ==============
+Figure                                 Final           Readback 1.0    Grade           Readback 1.1
+=====================================  ==============  ==============  ==============  ==============
+power of one instance                  217.8 mW        @RB1P        241.8 mW        @RB2P
+VDD and VSS current                    311.2 mA        as the final    345.5 mA        as the grade
+IR drop, slice and top                 0.43%, 2.03%    0.43%, 2.03%    0.53%, 2.24%    0.53%, 2.24%
+cells in a slice, in the top           24,298, 8,661   24,298, 8,661   24,279, 8,928   24,279, 8,928
+clock insertion at SS, top view        239.5-355.3 ps  239.6-355.3 ps  240.9-367.8 ps  240.9-367.9 ps
+clock insertion at TT, top view        172.9-261.1 ps  173.0-261.1 ps  175.4-272.7 ps  175.4-272.9 ps
+clock insertion at FF, top view        135.8-208.7 ps  135.8-208.8 ps  138.6-219.5 ps  138.6-219.5 ps
+=====================================  ==============  ==============  ==============  ==============
+
+The current is the power over the 0.7 V supply, as the IR analysis feeds it
+in. The top's view now reaches wider than in release 1.2 (293.4 to 349.5 ps
+at SS in the final revision), because the memories are clocked up to 60 ps
+ahead of the registers. The sign-off's clock latency of the top's registers
+at SS is 331.2 ps at 1.0 GHz (release 1.2: 335.2 ps) and 370.7 ps in the grade
+(release 1.2: 324.5 ps), whose tree now carries more delay ahead of the
+registers to balance the slices.

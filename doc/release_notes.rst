@@ -12,8 +12,55 @@ here are listed in the run table (*Runs*).
 Release 1.3
 -----------
 
-The power and area recovery of the final revision and of the 1.1 GHz grade
-is in progress.
+Release 1.3 lays out the final revision and the 1.1 GHz grade again, spares
+included, to take back the area and power that closure spent without need,
+and remakes both readback tops on the new layouts with the same ECO stage
+(*Lodos-TU specification*, Power and area recovery). The RTL, the
+testbench, the outlines, the pins, the latency, the spare plans and the
+sign-off limits are unchanged, and the base revision is byte for byte
+release 1.0's, which ``make check-release-base`` now checks.
+
+* Hold is repaired in modes ``func`` and ``shift`` together, at global route
+  to the gap measured at each level and on the routed extraction to 5 ps,
+  with 10 ps more at the register file's pins. The grade's worst hold in
+  mode ``shift`` went from +0.3 ps to +11.7 ps.
+* Scan chains are ordered by clock-tree leaf after the tree.
+* The slices take each input bus's minimum delay from the top's earliest
+  arrival, and the flat timing check fails below it.
+* Each memory is clocked ahead of the registers by half the difference of
+  its hold slacks, and the top balances the slices on their registers' mean.
+* The top's placement adds no buffers, its repair works to the limits of
+  slew, capacitance and fanout alone, and in the final revision its long
+  crossings run on M5 to M7 from sized drivers.
+* The ECO stage counts a driver's whole net against its reach and chains up
+  to three buffers on a long input. The ECO patch is proved by the
+  equivalence checker.
+
+Run R7 (``make signoff SIGNOFF_FLAGS=--record`` from a clean clone) gave
+SIGNOFF PASS on all eight configurations and the project's checks passed on
+all five builds. Against R5, at 1.0 GHz and in the grade:
+
+=====================================  ======================  ======================
+Figure                                 Final, R5 to R7         Grade, R5 to R7
+=====================================  ======================  ======================
+hold buffers, slice                    3,426 to 1,281          1,737 to 841
+hold buffers, top                      1,705 to 766            1,536 to 906
+repair buffers, top                    4,976 to 508            4,744 to 687
+placed cells with spares, die          119,584 to 105,853      114,414 to 106,044
+cell area, slice                       3,932.2 to 3,765.2 um2  3,834.7 to 3,770.2 um2
+cell area, top                         1,775.9 to 1,296.6 um2  1,733.4 to 1,314.3 um2
+die power, sustained workload          220.3 to 217.8 mW       243.2 to 241.8 mW
+setup, slice and top                   +46.9, +56.9 to         +40.5, +44.0 to
+                                       +42.1, +41.0            +16.3, +84.7
+hold, slice and top                    +15.1, +15.9 to         +7.7, +0.3 to
+                                       +11.8, +5.6             +6.1, +11.7
+IR drop, slice and top                 0.43%, 2.03%            0.53%, 2.24%
+=====================================  ======================  ======================
+
+Open at release 1.3: the grade top's hold buffers (906, against a target of
+768), the slices' input minimums that rest on four trial tops, margins set
+from single endpoints' gaps that move between builds, and no release run of
+1.3 yet. The README lists them.
 
 Release 1.2
 -----------

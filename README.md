@@ -18,44 +18,42 @@ the [integration notes](doc/integration.rst), the
 [release notes](doc/release_notes.rst) are in `doc/`. The run table and the
 run records are in [runs/](runs/README.rst).
 
-![Routed top level](runs/lodos_tu.png)
+![Routed top of the final revision, spare cells in brown](runs/lodos_tu.png)
 
-## Targets and results (run R5)
+## Targets and results (run R7)
 
-The figures are from run R5, one `make signoff SIGNOFF_FLAGS=--record` from a
-clean clone of commit 2049de5, in which all eight sign-off configurations
-passed and the project's checks passed on all five builds. The base
-revision's layouts in R5 are byte for byte those of run R1, so its census,
-IR drop and outline figures are R1's. Slack is in ps, setup at SS with 5% OCV
-and 30 ps uncertainty, hold at FF with 8 ps. Each readback top uses the
-slices of its grade unchanged.
+The figures are from run R7, one `make signoff SIGNOFF_FLAGS=--record` from a
+clean clone, in which all eight sign-off configurations passed and the
+project's checks passed on all five builds. Release 1.3 laid out the final
+revision, the grade and both readback tops again to take back area and power
+(see the record *Power and area recovery*, `runs/recovery.rst`). The base
+revision is byte for byte release 1.0's, so its census, IR drop and outline
+are those of run R1. Slack is in ps, setup at SS with 5% OCV and 30 ps
+uncertainty, hold at FF with 8 ps. Each readback top uses the slices of its
+grade unchanged.
 
 | Target | Specification | Base | Final | Grade 1.1 GHz | Readback 1.0 GHz | Readback 1.1 GHz |
 |---|---|---|---|---|---|---|
 | Period of mode `func` | 1,000 ps, 909 ps for the grade | 1,000 ps | 1,000 ps | 909 ps | 1,000 ps | 909 ps |
-| Setup, slice and top | slack >= 0 | +39.3, +80.0 | +46.9, +56.9 | +40.5, +44.0 | +46.9, +55.6 | +40.5, +44.3 |
-| Hold, slice and top | slack >= 0 | +15.8, +13.3 | +15.1, +15.9 | +7.7, +0.3 (mode `shift`) | +15.1, +17.0 | +7.7, +0.2 (mode `shift`) |
-| Flat timing, setup and hold | slack >= 0 | +39.0, +13.4 | +46.8, +14.9 | +15.9, +6.7 | +46.8, +14.9 | +28.2, +6.5 |
-| Readback tap crossings, worst slack and top's part | top's 600 ps share | - | - | - | +554.6, 206.8 ps | +492.9, 172.3 ps |
+| Setup, slice and top | slack >= 0 | +39.3, +80.0 | +42.1, +41.0 | +16.3, +84.7 | +42.1, @RB1S | +16.3, @RB2S |
+| Hold, slice and top, worse of both modes | slack >= 0 | +15.8, +13.3 | +11.8, +5.6 | +6.1, +11.7 | +11.8, @RB1H | +6.1, @RB2H |
+| Flat timing, setup and hold | slack >= 0 | +39.0, +13.4 | +26.0, +5.5 | +57.3, +6.1 | +25.9, +5.6 | +43.0, +6.1 |
+| Slice pins, top's earliest arrival over the slice's minimum | >= 0 | - | +15.1 | +17.0 | +15.1 | +17.5 |
 | Settings read (packet type 5) | status 0 and the settings in a readback top | status 1 | status 1 | status 1 | status 0 and the settings in every read run | the same RTL and bench |
 | Scan shift at 100 MHz | every chain shifts | all 20 chains | all 20 chains | all 20 chains | all 20 chains | all 20 chains |
 | Latency, last west beat to first east write | <= 13 cycles, constant | 11 cycles | 11 cycles | 11 cycles | 11 cycles | 11 cycles |
-| Snapshot interval | 96 cycles | 96 | 96 | 96 | 96 | 96 |
-| Power of the die, sustained workload | memories >= 2 mW each, 2.2 mW at 1.1 GHz | 216.9 mW | 220.3 mW | 243.2 mW | 220.3 mW | 243.2 mW |
-| Power of a slice | - | 47.4 mW | 48.2 mW | 53.2 mW | 48.2 mW | 53.2 mW |
+| Power of the die, sustained workload | memories >= 2 mW each | 216.9 mW | 217.8 mW | 241.8 mW | @RB1P | @RB2P |
 | Static IR drop, slice and top | <= 0.6% and 2.4%, 3% in all | 0.40%, 2.00% | 0.43%, 2.03% | 0.53%, 2.24% | 0.43%, 2.03% | 0.53%, 2.24% |
-| Placed cells, four slices and the top | about 117,000 | 109,208 | 119,584 | 114,414 | 119,584 | 114,414 |
-| Cells in a slice, in the top | - | 24,217, 12,340 | 26,393, 14,012 | 25,203, 13,602 | 26,393, 14,012 | 25,203, 13,602 |
-| Cell area of a slice, of the top | - | 3,633.7, 1,600.7 um2 | 3,932.2, 1,775.9 um2 | 3,834.7, 1,733.4 um2 | 3,932.2, 1,775.9 um2 | 3,834.7, 1,733.4 um2 |
-| Spares and their tie cells, slice and top | about 2% of a slice, 5% of the top | none | 518 and 42 (2.0%), 924 and 90 (7.0%) | as the final | the final's cells | the grade's cells |
-| Hold buffers, slice and top | - | 3,156, 1,484 | not counted, 1,705 | not counted, 1,536 | not counted, 1,705 | not counted, 1,536 |
-| Repair buffers, slice and top | - | 1,066, 4,604 | not counted, 4,976 | not counted, 4,744 | not counted, 4,976 | not counted, 4,744 |
-| SLVT share in all | <= 35% | 7.2% | 5.9% | 11.6% | 5.9% | 11.6% |
-| Port registers, clock arrival | within 30 ps of the mean | within 18.4 ps | within 18.4 ps | within 18.4 ps | within 18.4 ps | within 18.4 ps |
+| Placed cells with spares, four slices and the top | about 117,000 | 109,208 | 105,853 | 106,044 | 105,853 | 106,044 |
+| Cells in a slice, in the top | - | 24,217, 12,340 | 24,298, 8,661 | 24,279, 8,928 | 24,298, 8,661 | 24,279, 8,928 |
+| Cell area of a slice, of the top | - | 3,633.7, 1,600.7 um2 | 3,765.2, 1,296.6 um2 | 3,770.2, 1,314.3 um2 | 3,765.2, 1,296.6 um2 | 3,770.2, 1,314.3 um2 |
+| Hold buffers, slice and top | at most half of release 1.2's | 3,156, 1,484 | 1,281, 766 (R5: 3,426, 1,705) | 841, 906 (R5: 1,737, 1,536) | the final's | the grade's |
+| Repair buffers of the top | a quarter fewer than release 1.2's | 4,604 | 508 (R5: 4,976) | 687 (R5: 4,744) | the final's | the grade's |
+| Spares and their tie cells, slice and top | about 2% of a slice, 5% of the top | none | 518 and 42, 924 and 90 | as the final | the final's cells | the grade's cells |
+| SLVT share in all | <= 35% | 7.2% | 6.4% | 12.4% | 6.4% | 12.4% |
 | Slice utilization at first placement | 53% | not checked | 52.9% | 53.3% | 52.9% | 53.3% |
 | Outline | 1:1.6, long west and east edges | 180.468 x 288.900 um, slices 148.392 x 62.100 um | the same | the same | the same | the same |
 | Channels between slices | <= 12 um | 8.08 to 8.12 um | 8.08 to 8.12 um | 8.08 to 8.12 um | 8.08 to 8.12 um | 8.08 to 8.12 um |
-| Layers | slices M1-M6, top M1-M7, M8-M9 power | as specified | as specified | as specified | as specified | as specified |
 | Change from the top it was made from | metal only | - | - | - | M2 to M7, V1 to V6 | M2 to M7, V1 to V6 |
 
 Power and IR drop rest on the register file's typical-only Liberty, so they
@@ -64,33 +62,31 @@ releases are in the [release notes](doc/release_notes.rst).
 
 ## What is open
 
-- The power and area recovery of the final revision and the grade is in
-  progress for release 1.3.
-- The top's spares are 7.0% of its cells, against the 5% planned.
-- The grade's hold in mode `shift` is +0.3 ps on `scan_in[3]` to
-  `u_slice0/scan_in[3]` (+0.2 ps in its readback top), and the flow's hold
-  repair never sees that path.
+- The grade top keeps 906 hold buffers, above its target of 768, mostly on
+  `w_data` into the ingress registers, whose gated clock branch the routed
+  tree clocks about 44 ps after the registers' mean while the tree stage's
+  estimate put it at +12.9 ps. Three attempts are in the recovery record.
+- The slices' input minimums rest on four trial tops and a margin of at
+  least 20 ps, because a single crossing's arrival moved by up to 106 ps
+  between builds of the top. A later rebuild of the top can break the flat
+  timing check's bound, which then fails.
+- The hold gaps that set the margins are single endpoints' and moved by up
+  to 6 ps between builds. The grade top's routed gap is 6.7 ps at one
+  endpoint, above its 5 ps routed target.
+- No release run (`--release`) of release 1.3 has been made, and CI has not
+  been timed alone since the readback steps were added.
+- The top's spares are 7.0% of its cells in release 1.2's count, against the
+  5% planned.
 - The ECO stage's drive reaches are not characterized, and no patch has used
   a spare flop yet.
 - The three settings read tests share their bench runs with three other
   tests, because the bench allows twelve runs.
-- The top's IR analysis draws each slice's current at the middle of its
-  supply pins. The grade leaves the chip 0.30% of the 3% budget.
-- The final slice's setup gain from +27.8 ps to +46.9 ps with the spares was
-  not traced.
-- The top's clock balance is set on estimates, and in the grade the slices'
-  registers come out 10 to 12 ps later than the aim.
-- The grade's 13 ps hold margin lies close to the largest gap measured
-  between hold repair's estimate and the sign-off (13.9 ps).
-- Two of the top's speed means planned for the grade were left out.
-- The ECO stage's hold repair ends on its own estimate, about 20 ps
-  optimistic.
-- The register file has no layout, so the GDS holds it as an empty cell.
-- Two mutants survive because they change no output, which was reasoned
-  from the RTL and not proved.
+- The register file has no layout, so the GDS holds it as an empty cell, and
+  two mutants survive because they change no output, which was reasoned from
+  the RTL and not proved.
 
-The [release notes](doc/release_notes.rst), section "Open at release 1.2",
-give the detail of each.
+The [release notes](doc/release_notes.rst) give the detail of each release's
+open items.
 
 ## Building and checking
 
@@ -107,13 +103,15 @@ the step each one runs.
 | `make grade-layout` | the 1.1 GHz grade, the final revision's netlists laid out again at 909 ps, in `build/grade_1100` |
 | `make readback-layout` | both readback tops, by the ECO stage on the routed final and grade tops with spares, in `build/readback` and `build/readback_1100` |
 | `make signoff` | every level of both revisions, the grade and the readback tops to GDS, the sign-off command on the eight configurations (three chains side by side), and the project's own checks; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
-| `make checks` | the project's own checks on the five builds: scan shift through every chain, four-state reset, flat timing (with each readback tap pin against the top's share), port-register clock arrival, the endpoints of the slices' scan inputs in mode `func`, SLVT share, utilization, channels, latency of the base, final and readback revisions, and the readback tops' GDS against their start, layer by layer |
+| `make checks` | the project's own checks on the five builds: the base's routed DEF and GDS against release 1.0, scan shift through every chain, four-state reset, flat timing (with each readback tap pin against the top's share, and each slice pin's earliest arrival against the slice's minimum), port-register clock arrival, the endpoints of the slices' scan inputs in mode `func`, SLVT share, utilization, channels, latency of the base, final and readback revisions, and the readback tops' GDS against their start, layer by layer |
 | `make handoff` | the hand-off views of both revisions, the grade and both readback tops (below), then their comparison |
 | `make eco-wires`, `make readback-census`, `make readback-paths`, `make readback-settings-paths` | the nets and wire each readback ECO changed, the readback tops' census and worst sign-off paths, and their settings paths |
 | `make eco-fit-damaged`, `make eco-patch-cases` | the ECO stage stopping on a patch that can't fit, and the patch search's small cases |
 | `make eco-hold` | the ECO stage's hold repair on a copy of the routed final top with a moved hold budget |
 | `make grade-hold-correlation`, `make grade-tap-paths` | the grade slice's hold slack at global route against the sign-off's, and its paths from `tap_q7` to `tap_q8` |
-| `make pictures` | the layout pictures in `runs/` |
+| `make recovery-measures` | census, power by class, hold gaps, the top's repair buffers by net class and the memories' slack of the final revision and the grade (variables in `flow/recovery.mk`) |
+| `make input-min-leak`, `make input-min-grade` | the slices' input minimums from the flat timing of routed tops |
+| `make pictures-final`, `make pictures` | the layout pictures in `runs/`, of the final revision or the base |
 | `make model` | the reference model's checks |
 
 CI (`.ci/run`, which calls `make ci`) runs the function sign-off (lock,
@@ -150,7 +148,7 @@ if you want the results kept apart (for example under `/var/cache`).
 | `views/` | behavioural models of the register file and the clock-gate cell |
 | `tb/` | the self-checking testbench and the replay harness |
 | `model/` | the Python reference model and its checks |
-| `constraints/` | SDC by level and mode, the grade's in `constraints/grade_1100/` |
+| `constraints/` | SDC by level and mode, the final revision's slice in `constraints/final/`, the grade's in `constraints/grade_1100/` |
 | `flow/` | floorplan, pins, power grid, scan, placement, clock tree, routing and GDS stages |
 | `tools/` | the flow tools' command lines and synthesis script |
 | `eco/leak/` | the final revision's RTL patch and its build |
