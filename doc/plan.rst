@@ -871,7 +871,9 @@ edit, and it serves any later patch too. You build both readback tops with
    210 um). Where none does, it stands by its loads and a buffer beside the
    driver repeats its input, as any other long input gets. A far driver is
    left out of the wire that places a cell, since its repeater takes that
-   net. Nets of more
+   net. A layout register's reach counts its whole net, the wire it drove
+   before the patch included, and where no single buffer closes a long
+   input, up to three buffers repeat it in a row (release 1.3). Nets of more
    than 8 loads are split among strong spare buffers, and the spares are
    reconnected. No cell is added, removed, moved or resized, and the stage
    stops if any cell's master or place differs from the layout with

@@ -133,6 +133,14 @@ P9     d811170  slice fin  GDS, slack only       +42     0       +12    -       
 P9     d811170  top fin    GDS, slack only       +41     0       +6     -         0    1,297   recovery.rst
 P9     d811170  slice gr   GDS, slack only       +16     0       +6     -         0    3,770   recovery.rst
 P9     d811170  top gr     GDS, slack only       +85     0       +12    -         0    1,314   recovery.rst
+H4     d811170  all five   hand-off views        -       -       -      -         -    -       this table
+R6     2595a08  slice fin  make signoff, PASS    +42     0       +12    -         0    3,765   recovery.rst
+R6     2595a08  top fin    make signoff, PASS    +41     0       +6     -         0    1,297   recovery.rst
+R6     2595a08  rb fin     make signoff, PASS    +40     0       +6     -         0    1,297   recovery.rst
+R6     2595a08  slice gr   make signoff, PASS    +16     0       +6     -         0    3,770   recovery.rst
+R6     2595a08  top gr     make signoff, PASS    +85     0       +12    -         0    1,314   recovery.rst
+R6     2595a08  rb gr      make signoff, FAIL    +85     0       +12    -         0    1,314   recovery.rst
+C6     2595a08  all five   project checks, PASS  -       -       -      -         -    -       this table
 =====  =======  =========  ====================  ======  ======  =====  ========  ===  ======  ===========================
 
 Synthesis slack is the synthesis tool's own figure with ideal clocks. P1's

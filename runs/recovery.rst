@@ -525,7 +525,7 @@ P5     6c80513  error register midway, clock gates of port        855       408 
 P6     2fe0567  input minimums per pin from P5, top margins       978       550       560       +73.2     -
                 15.5 and 19.5 ps
 P7     33ba0fa  input minimums per bus from P5 and P6             971       560       632       +71.1     569, 860, 848
-P8     33ba0fa  input minimums per bus from P5 to P7 (not kept), margin      1,256     610       549       +23.9     846, 976, 738
+P8     33ba0fa  minimums per bus from P5 to P7, not kept, margin  1,256     610       549       +23.9     846, 976, 738
                 at least 20 ps
 P9     d811170  input minimums from P5 to P8, margins 20 ps       1,281     766       508       +40.2     841, 906, 687
                 (final top) and 13 ps (grade slice)
