@@ -677,7 +677,22 @@ whose register drives 45 um of wire in the recovered top before a spare
 It now counts the driver's whole net against the register's 80 um reach,
 and a long input gets up to three buffers in a row. The patch is still 100
 cells; the 1.0 GHz top takes 6 buffers beside long nets' drivers and the
-grade's 14, and 6 more on the 45-load select in each.
+grade's 14, and 6 more on the 45-load select in each. The top's spare gates,
+used and free (``build/readback*/lodos_tu/spares_used.rpt``; the 66 spare
+flops stay free):
+
+========  ================  ================
+Function  1.0 GHz top       1.1 GHz top
+          used, free        used, free
+========  ================  ================
+AO21      45, 189           45, 189
+INV       44, 160           44, 160
+BUF       12, 144           20, 136
+NAND2     7, 59             7, 59
+NOR2      4, 62             4, 62
+OA21      0, 66             0, 66
+XOR2      0, 66             0, 66
+========  ================  ================
 
 What failed or went unchecked
 -----------------------------
