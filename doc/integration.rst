@@ -591,7 +591,7 @@ repeats byte for byte).
 =====================================  ==============  ==============  ==============  ==============
 Figure                                 Final           Readback 1.0    Grade           Readback 1.1
 =====================================  ==============  ==============  ==============  ==============
-power of one instance                  217.8 mW        @RB1P        241.8 mW        @RB2P
+power of one instance                  217.8 mW        217.8 mW        241.8 mW        241.9 mW
 VDD and VSS current                    311.2 mA        as the final    345.5 mA        as the grade
 IR drop, slice and top                 0.43%, 2.03%    0.43%, 2.03%    0.53%, 2.24%    0.53%, 2.24%
 cells in a slice, in the top           24,298, 8,661   24,298, 8,661   24,279, 8,928   24,279, 8,928

@@ -36,7 +36,8 @@ release 1.0's, which ``make check-release-base`` now checks.
   to three buffers on a long input. The ECO patch is proved by the
   equivalence checker.
 
-Run R7 (``make signoff SIGNOFF_FLAGS=--record`` from a clean clone) gave
+Run R7 (``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of b834f0f)
+gave
 SIGNOFF PASS on all eight configurations and the project's checks passed on
 all five builds. Against R5, at 1.0 GHz and in the grade:
 

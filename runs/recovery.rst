@@ -548,8 +548,9 @@ with a margin of at least 20 ps.
 Recovered layouts (run R7)
 --------------------------
 
-R7 is one ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone (see
-*Runs*). Its layouts of the final revision and the grade are byte for byte
+R7 is one ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of
+b834f0f, 56 min 56 s, in which all eight configurations passed and the
+project's checks passed on all five builds (see *Runs*). Its layouts of the final revision and the grade are byte for byte
 those of trial P9, and the tables come from ``make recovery-measures`` on its
 builds and sign-off folder. R6, the record run before it, had the same
 layouts but for the grade's readback top, which failed the slew limit
@@ -612,7 +613,7 @@ final top, 71 in the grade top and 426 in the final slice (P5 to P9).
    final slice             +46.9, +42.1     +15.1, +11.8     +15.1, +11.8     0.43%, 0.43%     5.9%, 6.3%
    final top               +56.9, +41.0     +15.9, +5.6      +15.9, +5.6      2.03%, 2.03%     in all 5.9%,
                                                                                                 6.4%
-   readback 1.0 GHz top    +55.6, +40.3     +17.0, +5.7      +17.0, +5.7      2.03%, 2.03%     as the final
+   readback 1.0 GHz top    +55.6, +41.3     +17.0, +5.6      +17.0, +5.6      2.03%, 2.03%     as the final
    grade slice             +40.5, +16.3     +7.7, +6.1       +7.7, +6.1       0.53%, 0.53%     13.0% (R7)
    grade top               +44.0, +84.7     +6.8, +11.7      +0.3, +11.7      2.24%, 2.24%     in all 11.6%,
                                                                                                 12.4%

@@ -15,32 +15,32 @@ lodos_slice,timed_endpoints,18336
 lodos_slice,wire_length_um,157757
 lodos_slice_1100,bench_latency_cycles,11
 lodos_slice_1100,bench_snapshot_interval_cycles,96
-lodos_slice_1100,cell_area_um2,3834.66
+lodos_slice_1100,cell_area_um2,3770.24
 lodos_slice_1100,core_area_um2,8765.15
 lodos_slice_1100,die_area_um2,9215.14
 lodos_slice_1100,excepted_endpoints,0
 lodos_slice_1100,exceptions,2
-lodos_slice_1100,hold_slack_ns,0.007716
+lodos_slice_1100,hold_slack_ns,0.006122
 lodos_slice_1100,period_ns,0.909
-lodos_slice_1100,power_mw,53.2366
-lodos_slice_1100,setup_slack_ns,0.04048
+lodos_slice_1100,power_mw,53.0489
+lodos_slice_1100,setup_slack_ns,0.016268
 lodos_slice_1100,synth_cells,20312
 lodos_slice_1100,timed_endpoints,19104
-lodos_slice_1100,wire_length_um,190681
+lodos_slice_1100,wire_length_um,186174
 lodos_slice_leak,bench_latency_cycles,11
 lodos_slice_leak,bench_snapshot_interval_cycles,96
-lodos_slice_leak,cell_area_um2,3932.18
+lodos_slice_leak,cell_area_um2,3765.21
 lodos_slice_leak,core_area_um2,8765.15
 lodos_slice_leak,die_area_um2,9215.14
 lodos_slice_leak,excepted_endpoints,0
 lodos_slice_leak,exceptions,2
-lodos_slice_leak,hold_slack_ns,0.015066
+lodos_slice_leak,hold_slack_ns,0.011796
 lodos_slice_leak,period_ns,1
-lodos_slice_leak,power_mw,48.17
-lodos_slice_leak,setup_slack_ns,0.046909
+lodos_slice_leak,power_mw,47.7168
+lodos_slice_leak,setup_slack_ns,0.042116
 lodos_slice_leak,synth_cells,20312
 lodos_slice_leak,timed_endpoints,19104
-lodos_slice_leak,wire_length_um,167537
+lodos_slice_leak,wire_length_um,162767
 lodos_tu,bench_latency_cycles,11
 lodos_tu,bench_snapshot_interval_cycles,96
 lodos_tu,cell_area_um2,1600.69
@@ -58,61 +58,61 @@ lodos_tu,timed_endpoints,11066
 lodos_tu,wire_length_um,131454
 lodos_tu_1100,bench_latency_cycles,11
 lodos_tu_1100,bench_snapshot_interval_cycles,96
-lodos_tu_1100,cell_area_um2,1733.4
+lodos_tu_1100,cell_area_um2,1314.34
 lodos_tu_1100,core_area_um2,51128
 lodos_tu_1100,die_area_um2,52137.2
 lodos_tu_1100,excepted_endpoints,16
 lodos_tu_1100,exceptions,3
-lodos_tu_1100,hold_slack_ns,0.000271
+lodos_tu_1100,hold_slack_ns,0.011664
 lodos_tu_1100,latency_spread_cycles,0
 lodos_tu_1100,period_ns,0.909
-lodos_tu_1100,power_mw,243.195
-lodos_tu_1100,setup_slack_ns,0.044022
+lodos_tu_1100,power_mw,241.822
+lodos_tu_1100,setup_slack_ns,0.084665
 lodos_tu_1100,synth_cells,5269
 lodos_tu_1100,timed_endpoints,11262
-lodos_tu_1100,wire_length_um,146192
+lodos_tu_1100,wire_length_um,137439
 lodos_tu_1100_readback,bench_latency_cycles,11
 lodos_tu_1100_readback,bench_snapshot_interval_cycles,96
-lodos_tu_1100_readback,cell_area_um2,1733.4
+lodos_tu_1100_readback,cell_area_um2,1314.34
 lodos_tu_1100_readback,core_area_um2,51128
 lodos_tu_1100_readback,die_area_um2,52137.2
 lodos_tu_1100_readback,excepted_endpoints,16
 lodos_tu_1100_readback,exceptions,3
-lodos_tu_1100_readback,hold_slack_ns,0.000245
+lodos_tu_1100_readback,hold_slack_ns,0.012635
 lodos_tu_1100_readback,latency_spread_cycles,0
 lodos_tu_1100_readback,period_ns,0.909
-lodos_tu_1100_readback,power_mw,243.227
-lodos_tu_1100_readback,setup_slack_ns,0.044264
+lodos_tu_1100_readback,power_mw,241.857
+lodos_tu_1100_readback,setup_slack_ns,0.083696
 lodos_tu_1100_readback,synth_cells,5308
 lodos_tu_1100_readback,timed_endpoints,11262
-lodos_tu_1100_readback,wire_length_um,159139
+lodos_tu_1100_readback,wire_length_um,150477
 lodos_tu_leak,bench_latency_cycles,11
 lodos_tu_leak,bench_snapshot_interval_cycles,96
-lodos_tu_leak,cell_area_um2,1775.9
+lodos_tu_leak,cell_area_um2,1296.56
 lodos_tu_leak,core_area_um2,51128
 lodos_tu_leak,die_area_um2,52137.2
 lodos_tu_leak,excepted_endpoints,0
 lodos_tu_leak,exceptions,2
-lodos_tu_leak,hold_slack_ns,0.015936
+lodos_tu_leak,hold_slack_ns,0.00561
 lodos_tu_leak,latency_spread_cycles,0
 lodos_tu_leak,period_ns,1
-lodos_tu_leak,power_mw,220.266
-lodos_tu_leak,setup_slack_ns,0.05689
+lodos_tu_leak,power_mw,217.811
+lodos_tu_leak,setup_slack_ns,0.041031
 lodos_tu_leak,synth_cells,5269
 lodos_tu_leak,timed_endpoints,11278
-lodos_tu_leak,wire_length_um,147859
+lodos_tu_leak,wire_length_um,145477
 lodos_tu_readback,bench_latency_cycles,11
 lodos_tu_readback,bench_snapshot_interval_cycles,96
-lodos_tu_readback,cell_area_um2,1775.9
+lodos_tu_readback,cell_area_um2,1296.56
 lodos_tu_readback,core_area_um2,51128
 lodos_tu_readback,die_area_um2,52137.2
 lodos_tu_readback,excepted_endpoints,0
 lodos_tu_readback,exceptions,2
-lodos_tu_readback,hold_slack_ns,0.016955
+lodos_tu_readback,hold_slack_ns,0.005616
 lodos_tu_readback,latency_spread_cycles,0
 lodos_tu_readback,period_ns,1
-lodos_tu_readback,power_mw,220.297
-lodos_tu_readback,setup_slack_ns,0.055593
+lodos_tu_readback,power_mw,217.84
+lodos_tu_readback,setup_slack_ns,0.041344
 lodos_tu_readback,synth_cells,5308
 lodos_tu_readback,timed_endpoints,11278
-lodos_tu_readback,wire_length_um,160831
+lodos_tu_readback,wire_length_um,158636

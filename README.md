@@ -23,7 +23,7 @@ run records are in [runs/](runs/README.rst).
 ## Targets and results (run R7)
 
 The figures are from run R7, one `make signoff SIGNOFF_FLAGS=--record` from a
-clean clone, in which all eight sign-off configurations passed and the
+clean clone of commit b834f0f (56 min 56 s), in which all eight sign-off configurations passed and the
 project's checks passed on all five builds. Release 1.3 laid out the final
 revision, the grade and both readback tops again to take back area and power
 (see the record *Power and area recovery*, `runs/recovery.rst`). The base
@@ -35,14 +35,14 @@ grade unchanged.
 | Target | Specification | Base | Final | Grade 1.1 GHz | Readback 1.0 GHz | Readback 1.1 GHz |
 |---|---|---|---|---|---|---|
 | Period of mode `func` | 1,000 ps, 909 ps for the grade | 1,000 ps | 1,000 ps | 909 ps | 1,000 ps | 909 ps |
-| Setup, slice and top | slack >= 0 | +39.3, +80.0 | +42.1, +41.0 | +16.3, +84.7 | +42.1, @RB1S | +16.3, @RB2S |
-| Hold, slice and top, worse of both modes | slack >= 0 | +15.8, +13.3 | +11.8, +5.6 | +6.1, +11.7 | +11.8, @RB1H | +6.1, @RB2H |
+| Setup, slice and top | slack >= 0 | +39.3, +80.0 | +42.1, +41.0 | +16.3, +84.7 | +42.1, +41.3 | +16.3, +83.7 |
+| Hold, slice and top, worse of both modes | slack >= 0 | +15.8, +13.3 | +11.8, +5.6 | +6.1, +11.7 | +11.8, +5.6 | +6.1, +12.6 |
 | Flat timing, setup and hold | slack >= 0 | +39.0, +13.4 | +26.0, +5.5 | +57.3, +6.1 | +25.9, +5.6 | +43.0, +6.1 |
 | Slice pins, top's earliest arrival over the slice's minimum | >= 0 | - | +15.1 | +17.0 | +15.1 | +17.5 |
 | Settings read (packet type 5) | status 0 and the settings in a readback top | status 1 | status 1 | status 1 | status 0 and the settings in every read run | the same RTL and bench |
 | Scan shift at 100 MHz | every chain shifts | all 20 chains | all 20 chains | all 20 chains | all 20 chains | all 20 chains |
 | Latency, last west beat to first east write | <= 13 cycles, constant | 11 cycles | 11 cycles | 11 cycles | 11 cycles | 11 cycles |
-| Power of the die, sustained workload | memories >= 2 mW each | 216.9 mW | 217.8 mW | 241.8 mW | @RB1P | @RB2P |
+| Power of the die, sustained workload | memories >= 2 mW each | 216.9 mW | 217.8 mW | 241.8 mW | 217.8 mW | 241.9 mW |
 | Static IR drop, slice and top | <= 0.6% and 2.4%, 3% in all | 0.40%, 2.00% | 0.43%, 2.03% | 0.53%, 2.24% | 0.43%, 2.03% | 0.53%, 2.24% |
 | Placed cells with spares, four slices and the top | about 117,000 | 109,208 | 105,853 | 106,044 | 105,853 | 106,044 |
 | Cells in a slice, in the top | - | 24,217, 12,340 | 24,298, 8,661 | 24,279, 8,928 | 24,298, 8,661 | 24,279, 8,928 |
