@@ -150,6 +150,7 @@ R7     b834f0f  slice gr   make signoff, PASS    +16     0       +6     -       
 R7     b834f0f  top gr     make signoff, PASS    +85     0       +12    -         0    1,314   recovery.rst
 R7     b834f0f  rb gr      make signoff, PASS    +84     0       +13    -         0    1,314   recovery.rst
 C7     b834f0f  all five   project checks, PASS  -       -       -      -         -    -       this table
+CI9    0da4c93  all        CI, clean clone       -       -       -      -         -    -       this table
 =====  =======  =========  ====================  ======  ======  =====  ========  ===  ======  ===========================
 
 Synthesis slack is the synthesis tool's own figure with ideal clocks. P1's
@@ -412,7 +413,9 @@ is the same from a clean clone of b834f0f, which fixed the ECO stage's
 reach, in 56 min 56 s: SIGNOFF PASS on all eight configurations, the project's
 checks C7 passing on all five builds (0 of 9 failed), and the base revision's routed DEF and GDS those of
 release 1.0. Its layouts of the final revision and the grade are byte for
-byte R6's and P9's. ``signoff.csv`` holds R7's figures.
+byte R6's and P9's. ``signoff.csv`` holds R7's figures. CI9 is CI from a clean
+clone of 0da4c93 with nothing else running: all 20 steps passed in 18 min
+38 s.
 
 Layout pictures
 ---------------

@@ -73,8 +73,7 @@ releases are in the [release notes](doc/release_notes.rst).
 - The hold gaps that set the margins are single endpoints' and moved by up
   to 6 ps between builds. The grade top's routed gap is 6.7 ps at one
   endpoint, above its 5 ps routed target.
-- No release run (`--release`) of release 1.3 has been made, and CI has not
-  been timed alone since the readback steps were added.
+- No release run (`--release`) of release 1.3 has been made.
 - The top's spares are 7.0% of its cells in release 1.2's count, against the
   5% planned.
 - The ECO stage's drive reaches are not characterized, and no patch has used
@@ -122,8 +121,7 @@ synthesizes both levels of the base revision, takes the base slice through
 detailed placement with the placement, floorplan and equivalence checks,
 runs the early sign-off on the base slice, the base top's netlist, the
 placed final slice and the grade's placed slice, and checks the reference
-model. Its 20 steps last passed in 28 min 30 s beside a release run (run
-CI8). CI has not been timed alone since these steps were added.
+model. Its 20 steps passed in 18 min 38 s from a clean clone of 0da4c93 with nothing else running (run CI9).
 
 `make handoff` writes the views to `build/handoff/base`,
 `build/handoff/leak`, `build/handoff/grade_1100`, `build/handoff/readback`
