@@ -47,13 +47,21 @@ def clip(box, frame):
 def check_utilization(check, design, sizes, settings, macros, core):
     halo = float(settings["memory_halo"])
     blocked = union_area([clip(grow(box, halo), core) for box in macros.values()])
-    cells = sum(sizes[master][0] * sizes[master][1] for master, place in design.components.values()
-                if master in sizes and not (sizes[master][2] or "").startswith("BLOCK"))
+    # Count spare cells apart, as the outline's target does
+    cells = 0.0
+    spares = 0.0
+    for name, (master, place) in design.components.items():
+        if master in sizes and not (sizes[master][2] or "").startswith("BLOCK"):
+            area = sizes[master][0] * sizes[master][1]
+            if name.startswith("spare_"):
+                spares += area
+            else:
+                cells += area
     free = (core[2] - core[0]) * (core[3] - core[1]) - blocked
     utilization = cells / free
     low, high = (float(value) for value in settings["utilization_limits"])
-    check.expect(low <= utilization <= high, "utilization %.1f%% (%.1f um2 of cells over %.1f um2), limits %.0f%% to %.0f%%"
-                 % (100 * utilization, cells, free, 100 * low, 100 * high))
+    check.expect(low <= utilization <= high, "utilization %.1f%% (%.1f um2 of cells over %.1f um2, spares' %.1f um2 apart), "
+                 "limits %.0f%% to %.0f%%" % (100 * utilization, cells, free, spares, 100 * low, 100 * high))
 
 
 def check_keepouts(check, design, sizes, settings, macros, core):
@@ -142,6 +150,30 @@ def check_pins(check, design, settings):
         if found != expected:
             wrong.append("%s on the %s edge, not %s" % (name, found, expected))
     check.expect(not wrong, "every pin on its edge (%d pins)%s" % (len(design.pins), "" if not wrong else ": " + ", ".join(wrong[:5])))
+
+
+def edge_order(design):
+    """Signal pins of each edge, in order along it: west and east from south, north and south from west"""
+    order = {}
+    for name, pin in design.pins.items():
+        if name.startswith(("VDD", "VSS")) or pin["place"] is None:
+            continue
+        side = pin_side(design, pin)
+        along = pin["place"][1] if side in ("west", "east") else pin["place"][0]
+        order.setdefault(side, []).append((along, name))
+    return {side: [name for _, name in sorted(pins)] for side, pins in order.items()}
+
+
+def check_pin_order(check, design, reference_path):
+    reference = edge_order(Def(reference_path))
+    found = edge_order(design)
+    for side in sorted(set(reference) | set(found)):
+        expected = reference.get(side, [])
+        pins = found.get(side, [])
+        first = next((index for index, (one, other) in enumerate(zip(pins, expected)) if one != other), None)
+        detail = "" if pins == expected else ": %d pins against %d%s" % (
+            len(pins), len(expected), "" if first is None else ", first differs at %s" % pins[first])
+        check.expect(pins == expected, "%s edge in the order of %s%s" % (side, os.path.basename(reference_path), detail))
 
 
 def sinks(design, drives, net, buffers):
@@ -236,11 +268,12 @@ def check_layers(check, settings, limits_path):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", nargs="+", required=True, help="settings files, a later one replacing values")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--chains", required=True)
     parser.add_argument("--limits", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--order-from", help="DEF whose pins give each edge's order, for a derivative on a new outline")
     args = parser.parse_args()
 
     check = Check()
@@ -262,6 +295,8 @@ def main():
     else:
         check_slice_macros(check, design, settings, macros, core)
     check_pins(check, design, settings)
+    if args.order_from:
+        check_pin_order(check, design, args.order_from)
     check_chains(check, design, settings, args.chains)
     check_layers(check, settings, args.limits)
 

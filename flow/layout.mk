@@ -53,7 +53,7 @@ endef
 # stages read the slice's views, so those count as inputs of each.
 define stage_rule
 $(call hashed,$(LAYOUT_BUILD)/$(1)/$(2).sha,$(3) flow/$(2).tcl flow/setup.tcl flow/$(1).tcl $(REVISION_SETTINGS_$(1)) $(GRADE_SETTINGS_$(1)) \
-  $(PNR_HOOKS) $(call block_views,$(1)))
+  $(DERIVATIVE_SETTINGS_$(1)) $(PNR_HOOKS) $(call block_views,$(1)))
 $(LAYOUT_BUILD)/$(1)/$(2).odb: $(LAYOUT_BUILD)/$(1)/$(2).sha
 	$$(call layout_stage,$(1),$(2))
 endef
@@ -63,21 +63,24 @@ define layout_level
 $(1)_DIR = $(LAYOUT_BUILD)/$(1)
 $(1)_RUN = LEVEL=$(1) RUN_DIR=$(LAYOUT_BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(LAYOUT_THREADS) \
            NETLIST=$(NETLIST_$(1)) SDC=$(SDC_$(1)) REVISION_SETTINGS=$(REVISION_SETTINGS_$(1)) GRADE_SETTINGS=$(GRADE_SETTINGS_$(1)) PNR_HOOKS=$(PNR_HOOKS) \
-           SPARE_PLAN=$(SPARE_PLAN_$(1)) SCAN_ORDER=$(SCAN_ORDER_$(1))
+           SPARE_PLAN=$(SPARE_PLAN_$(1)) SCAN_ORDER=$(SCAN_ORDER_$(1)) DERIVATIVE_SETTINGS=$(DERIVATIVE_SETTINGS_$(1))
 
-$(call hashed,$(LAYOUT_BUILD)/$(1)/outline.sha,$(NETLIST_$(1)) flow/floorplan.py flow/layout_files.py flow/$(1).tcl \
+# Settings files that the floorplan, pin and check scripts read, a derivative's after the level's own
+$(1)_SETTINGS = flow/$(1).tcl $(DERIVATIVE_SETTINGS_$(1))
+
+$(call hashed,$(LAYOUT_BUILD)/$(1)/outline.sha,$(NETLIST_$(1)) flow/floorplan.py flow/layout_files.py $$($(1)_SETTINGS) \
   $(if $(filter lodos_tu,$(1)),$(SLICE_BUILD)/floorplan.json))
 $(LAYOUT_BUILD)/$(1)/outline.tcl: $(LAYOUT_BUILD)/$(1)/outline.sha
-	$(PYTHON) flow/floorplan.py --settings flow/$(1).tcl --netlist $(NETLIST_$(1)) --lef $(LAYOUT_LEFS) \
+	$(PYTHON) flow/floorplan.py --settings $$($(1)_SETTINGS) --netlist $(NETLIST_$(1)) --lef $(LAYOUT_LEFS) \
 	  $(FLOORPLAN_FLAGS) $(if $(filter lodos_tu,$(1)),--slice-plan $(SLICE_BUILD)/floorplan.json) --out $$(@D)
 
 $(call stage_rule,$(1),1_floorplan,$(LAYOUT_BUILD)/$(1)/outline.tcl $(NETLIST_$(1)) flow/tracks.tcl $(call block_views,$(1)))
 $(call stage_rule,$(1),2_macros,$(LAYOUT_BUILD)/$(1)/1_floorplan.odb flow/macros_$(1).tcl)
 
-$(call hashed,$(LAYOUT_BUILD)/$(1)/pins.sha,$(LAYOUT_BUILD)/$(1)/2_macros.odb flow/pins.py flow/layout_files.py flow/$(1).tcl \
+$(call hashed,$(LAYOUT_BUILD)/$(1)/pins.sha,$(LAYOUT_BUILD)/$(1)/2_macros.odb flow/pins.py flow/layout_files.py $$($(1)_SETTINGS) \
   $(if $(filter lodos_tu,$(1)),$(SLICE_BUILD)/pins.json))
 $(LAYOUT_BUILD)/$(1)/pins.tcl: $(LAYOUT_BUILD)/$(1)/pins.sha
-	$(PYTHON) flow/pins.py --settings flow/$(1).tcl --def $(LAYOUT_BUILD)/$(1)/2_macros.def \
+	$(PYTHON) flow/pins.py --settings $$($(1)_SETTINGS) --def $(LAYOUT_BUILD)/$(1)/2_macros.def \
 	  $(if $(filter lodos_tu,$(1)),--slice-dir $(SLICE_BUILD)) --out $$(@D)
 
 $(call stage_rule,$(1),3_pins,$(LAYOUT_BUILD)/$(1)/2_macros.odb $(LAYOUT_BUILD)/$(1)/pins.tcl)
@@ -106,7 +109,7 @@ $(call stage_rule,$(1),13_fill,$(LAYOUT_BUILD)/$(1)/12_detail_route.odb)
 
 # Repair what the route left over slew, capacitance or hold, on its extracted parasitics
 $(call hashed,$(LAYOUT_BUILD)/$(1)/14_eco.sha,$(LAYOUT_BUILD)/$(1)/13_fill.odb flow/eco_parasitics.tcl flow/14_eco.tcl \
-  flow/setup.tcl flow/$(1).tcl $(REVISION_SETTINGS_$(1)) $(GRADE_SETTINGS_$(1)) $(PNR_HOOKS) $(SDC_FILES_$(1)) $(call block_views,$(1)))
+  flow/setup.tcl flow/$(1).tcl $(REVISION_SETTINGS_$(1)) $(GRADE_SETTINGS_$(1)) $(DERIVATIVE_SETTINGS_$(1)) $(PNR_HOOKS) $(SDC_FILES_$(1)) $(call block_views,$(1)))
 $(LAYOUT_BUILD)/$(1)/14_eco.odb: $(LAYOUT_BUILD)/$(1)/14_eco.sha
 	$$(call layout_stage,$(1),eco_parasitics)
 	$$(call layout_stage,$(1),14_eco)
@@ -128,8 +131,8 @@ $(LAYOUT_BUILD)/$(1)/final.gds: $(LAYOUT_BUILD)/$(1)/gds.sha
 	@tail -n 3 $(LAYOUT_BUILD)/$(1)/gds.log
 	@mv $$(@D)/merging.gds $$@
 
-$(1)_CHECK = $(PYTHON) flow/check_floorplan.py --settings flow/$(1).tcl --limits signoff/$(1).limits.toml \
-  --lef $(LAYOUT_LEFS) $(call block_lef,$(1))
+$(1)_CHECK = $(PYTHON) flow/check_floorplan.py --settings $$($(1)_SETTINGS) --limits signoff/$(1)$(LIMITS_SUFFIX).limits.toml \
+  --lef $(LAYOUT_LEFS) $(call block_lef,$(1)) $(if $(ORDER_FROM_$(1)),--order-from $(ORDER_FROM_$(1)))
 
 $(LAYOUT_BUILD)/$(1)/placed.check: $(LAYOUT_BUILD)/$(1)/9_detail_place.odb flow/check_floorplan.py flow/layout_files.py \
   $(if $(SCAN_ORDER_$(1)),$$($(1)_PLACED_CHAINS))
@@ -138,10 +141,11 @@ $(LAYOUT_BUILD)/$(1)/placed.check: $(LAYOUT_BUILD)/$(1)/9_detail_place.odb flow/
 	@cat $$@.tmp
 	@mv $$@.tmp $$@
 
-# Show that the check rejects a turned memory, a pin on the wrong edge and a broken chain
+# Show that the check rejects a turned memory, a pin on the wrong edge, two pins out of order where the order
+# is held, and a broken chain
 .PHONY: floorplan-check-fail-$(1)
 floorplan-check-fail-$(1): $(LAYOUT_BUILD)/$(1)/placed.check
-	@for damage in memory pin chain; do \
+	@for damage in memory pin $(if $(ORDER_FROM_$(1)),order) chain; do \
 	  $(PYTHON) tests/layout/damage_layout.py $$$$damage --def $(LAYOUT_BUILD)/$(1)/9_detail_place.def \
 	    --chains $$($(1)_PLACED_CHAINS) --out $(LAYOUT_BUILD)/$(1)/damaged > /dev/null || exit 1; \
 	  if $$($(1)_CHECK) --def $(LAYOUT_BUILD)/$(1)/damaged/damaged.def --chains $(LAYOUT_BUILD)/$(1)/damaged/damaged_chains.txt \
@@ -188,7 +192,7 @@ census-fail-$(1):
 	echo "census-fail: $(1) with an invented cell failed, as it must"
 
 # List the worst setup paths at SS and hold paths at FF, from the sign-off's reports where they exist
-$(1)_TIMING = $(SIGNOFF_DIR)/$(1)$(if $(GRADE_REVISION),_$(GRADE_REVISION),$(if $(LEAK_REVISION),_leak))/timing
+$(1)_TIMING = $(SIGNOFF_DIR)/$(1)$(if $(COMPACT_REVISION),_compact,$(if $(GRADE_REVISION),_$(GRADE_REVISION),$(if $(LEAK_REVISION),_leak)))/timing
 
 .PHONY: paths-$(1)
 paths-$(1):

@@ -4,16 +4,18 @@ import collections
 import re
 
 
-def read_settings(path):
+def read_settings(paths):
+    """Reads one settings file, or several in turn, a later one's values replacing an earlier one's."""
     settings = {}
-    with open(path) as handle:
-        for line in handle:
-            words = line.split(None, 2)
-            if len(words) == 3 and words[0] == "set":
-                value = words[2].strip()
-                if value.startswith("{") and value.endswith("}"):
-                    value = value[1:-1].split()
-                settings[words[1]] = value
+    for path in [paths] if isinstance(paths, str) else paths:
+        with open(path) as handle:
+            for line in handle:
+                words = line.split(None, 2)
+                if len(words) == 3 and words[0] == "set":
+                    value = words[2].strip()
+                    if value.startswith("{") and value.endswith("}"):
+                        value = value[1:-1].split()
+                    settings[words[1]] = value
     return settings
 
 

@@ -111,7 +111,7 @@ def plan_top(design, settings, slice_pins, slice_plan):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", nargs="+", required=True, help="settings files, a later one replacing values")
     parser.add_argument("--def", dest="def_file", required=True, help="DEF after macro placement")
     parser.add_argument("--slice-dir", help="layout folder of the slice, for the top")
     parser.add_argument("--out", required=True)

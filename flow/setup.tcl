@@ -14,6 +14,11 @@ if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
   source $::env(GRADE_SETTINGS)
 }
 
+# Settings of a derivative on a new outline, last of all
+if {[info exists ::env(DERIVATIVE_SETTINGS)] && $::env(DERIVATIVE_SETTINGS) ne ""} {
+  source $::env(DERIVATIVE_SETTINGS)
+}
+
 set_thread_count $::env(THREADS)
 
 # Procedures for steps where the router has a command of its own

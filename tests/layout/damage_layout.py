@@ -29,6 +29,19 @@ def move_pin(text):
     sys.exit("damage: no pin on the west edge")
 
 
+def swap_pins(text):
+    """Swaps the places of the first two pins on the west edge, which keeps both on their edge."""
+    die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    east = int(die.group(3))
+    pattern = re.compile(r"(\+ (?:FIXED|PLACED) \( )(\d+) (-?\d+)( \) N ;)")
+    found = [match for match in pattern.finditer(text, text.index("\nPINS ")) if int(match.group(2)) < east // 10][:2]
+    if len(found) < 2 or found[0].group(3) == found[1].group(3):
+        sys.exit("damage: no two pins apart on the west edge")
+    first, second = found
+    return (text[:first.start(3)] + second.group(3) + text[first.end(3):second.start(3)] + first.group(3)
+            + text[second.end(3):])
+
+
 def drop_flop(lines):
     """Leaves the second flop of the first chain out of the chain file."""
     flops = [index for index, line in enumerate(lines) if line.strip() and not line.startswith(("#", "chain"))]
@@ -37,7 +50,7 @@ def drop_flop(lines):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("damage", choices=["memory", "pin", "chain"])
+    parser.add_argument("damage", choices=["memory", "pin", "order", "chain"])
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--chains", required=True)
     parser.add_argument("--out", required=True)
@@ -52,6 +65,8 @@ def main():
         text = turn_memory(text)
     elif args.damage == "pin":
         text = move_pin(text)
+    elif args.damage == "order":
+        text = swap_pins(text)
     with open(def_out, "w") as handle:
         handle.write(text)
     if args.damage == "chain":
