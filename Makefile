@@ -155,11 +155,14 @@ floorplan-check: $(SLICE_DIR)/placed.check
 # What CI runs, each step on its own so that one failure hides no other
 # The final revision gets the same function checks and an early sign-off of its placed slice, and the
 # 1.1 GHz grade, which has the final revision's RTL and bench, an early sign-off of its own placed slice. The
-# readback revision gets the top's function checks, and the ECO stage's patch search its small cases.
+# readback revision gets the top's function checks, and the ECO stage's patch search its small cases. The
+# compact derivative's placed slice gets the floorplan check, with its failure on damaged copies, and an
+# early sign-off.
 CI_STEPS := tools-check function-top function-slice function-top-leak function-slice-leak function-top-readback \
             eco-patch-cases synth-slice synth-top \
             place-slice checks-slice checks-fail equiv-slice early-slice early-top early-slice-leak early-slice-grade \
-            floorplan-check floorplan-check-fail-lodos_slice model
+            floorplan-check floorplan-check-fail-lodos_slice floorplan-check-compact floorplan-check-fail-compact \
+            early-slice-compact model
 
 ci:
 	@passed=0; failed=0; failures=""; start=$$(date +%s); \
@@ -195,6 +198,9 @@ include eco/readback/readback.mk
 
 # Measures of the final revision's and the grade's layouts for the power and area recovery
 include flow/recovery.mk
+
+# Compact derivative of the final revision
+include flow/compact.mk
 
 # Hold repair of the ECO stage on a top that fails hold
 include tests/cases/eco_hold/eco_hold.mk

@@ -2,6 +2,12 @@
 
 source [file dirname [info script]]/setup.tcl
 load_stage 8_scan_stitch
+
+# Build the planned reset branch to the slices, where the settings name one
+if {[info exists reset_branch_register]} {
+  source $flow_dir/reset_branch.tcl
+  plan_reset_branch
+}
 lay_crossings
 free_scan_enable
 set_wire_values
@@ -32,6 +38,9 @@ repair_design
 repair_timing -setup
 restring_outputs
 detailed_placement
+if {[info exists reset_branch_register]} {
+  fix_reset_branch
+}
 check_placement
 
 save_stage 9_detail_place

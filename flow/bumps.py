@@ -2,6 +2,7 @@
 # Bump feed points of the top level
 
 import argparse
+import os
 import re
 import sys
 
@@ -11,7 +12,17 @@ parser.add_argument("--out", required=True, help="TOML file to write")
 parser.add_argument("--pitch", type=float, default=50.0, help="bump pitch of each rail, um")
 parser.add_argument("--pad", type=float, default=16.0, help="bump pad width, um")
 parser.add_argument("--layer", default="M9")
+parser.add_argument("--settings", nargs="+", help="settings files whose bump_pitch, bump_pad and bump_layer replace the options")
 args = parser.parse_args()
+
+# Take a derivative's bump inputs from its own settings, so that the released top's stay as they are
+if args.settings:
+    sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+    from layout_files import read_settings
+    settings = read_settings(args.settings)
+    args.pitch = float(settings.get("bump_pitch", args.pitch))
+    args.pad = float(settings.get("bump_pad", args.pad))
+    args.layer = settings.get("bump_layer", args.layer)
 
 text = open(args.def_file).read()
 units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))

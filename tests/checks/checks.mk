@@ -14,35 +14,42 @@ CHECK_BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("d
 
 # Layout folder, sign-off suffix, RTL and top constraints of each revision
 # The 1.1 GHz grade is checked as a third revision, with the final revision's RTL and its own layout.
-# The readback tops are checked with the slices of their grade, which their builds link to.
-CHECK_REVISIONS ?= base leak grade readback readback_1100
+# The readback tops are checked with the slices of their grade, which their builds link to. The compact
+# derivative is checked as a sixth build, with the final revision's RTL and its own layout and constraints.
+CHECK_REVISIONS ?= base leak grade readback readback_1100 compact
 READBACK_CHECK_BUILD ?= $(BUILD)/readback
+COMPACT_CHECK_BUILD ?= $(BUILD)/compact
 READBACK_1100_CHECK_BUILD ?= $(BUILD)/readback_1100
 REVISION_BUILD_base = $(BUILD)
 REVISION_BUILD_leak = $(FINAL_BUILD)
 REVISION_BUILD_grade = $(GRADE_CHECK_BUILD)
 REVISION_BUILD_readback = $(READBACK_CHECK_BUILD)
 REVISION_BUILD_readback_1100 = $(READBACK_1100_CHECK_BUILD)
+REVISION_BUILD_compact = $(COMPACT_CHECK_BUILD)
 REVISION_SUFFIX_base :=
 REVISION_SUFFIX_leak := _leak
 REVISION_SUFFIX_grade := _1100
 REVISION_SUFFIX_readback := _readback
 REVISION_SUFFIX_readback_1100 := _1100_readback
+REVISION_SUFFIX_compact := _compact
 REVISION_SLICE_SUFFIX_base :=
 REVISION_SLICE_SUFFIX_leak := _leak
 REVISION_SLICE_SUFFIX_grade := _1100
 REVISION_SLICE_SUFFIX_readback := _leak
 REVISION_SLICE_SUFFIX_readback_1100 := _1100
+REVISION_SLICE_SUFFIX_compact := _compact
 REVISION_RTL_base = $(TOP_RTL)
 REVISION_RTL_leak = $(patsubst rtl/%,$(FINAL_BUILD)/rtl/%,$(TOP_RTL))
 REVISION_RTL_grade = $(REVISION_RTL_leak)
 REVISION_RTL_readback = $(patsubst rtl/%,$(READBACK_CHECK_BUILD)/rtl/%,$(TOP_RTL))
 REVISION_RTL_readback_1100 = $(REVISION_RTL_readback)
+REVISION_RTL_compact = $(REVISION_RTL_leak)
 REVISION_SDC_base := constraints
 REVISION_SDC_leak := constraints
 REVISION_SDC_grade := constraints/grade_1100
 REVISION_SDC_readback := constraints
 REVISION_SDC_readback_1100 := constraints/grade_1100
+REVISION_SDC_compact := constraints/compact
 
 # Minimum input delays that each revision's slices were built with
 # The base revision's slices take 0 ps on every input, as released, and have no fragment.
@@ -50,6 +57,7 @@ REVISION_INPUT_MIN_leak := constraints/final/lodos_slice_input_min.sdc
 REVISION_INPUT_MIN_grade := constraints/grade_1100/lodos_slice_input_min.sdc
 REVISION_INPUT_MIN_readback := $(REVISION_INPUT_MIN_leak)
 REVISION_INPUT_MIN_readback_1100 := $(REVISION_INPUT_MIN_grade)
+REVISION_INPUT_MIN_compact := constraints/compact/lodos_slice_input_min.sdc
 
 # Slice 0's tap pins that carry the readback's bits, e_data 64 to 20
 READBACK_TAPS := $(foreach bit,$(shell seq 20 64),u_slice0/tap_data[$(bit)])
@@ -77,6 +85,7 @@ flat = $(CHECK_PYTHON) tests/checks/flat_timing.py --pnr '$(PNR)' --platform $(P
   --revision $(1) --constraints $(REVISION_SDC_$(1))
 TARGETS = $(CHECK_PYTHON) tests/checks/targets.py --build $(BUILD) --final-build $(FINAL_BUILD) \
   $(if $(filter grade,$(CHECK_REVISIONS)),--grade-build $(GRADE_CHECK_BUILD)) \
+  $(if $(filter compact,$(CHECK_REVISIONS)),--compact-build $(COMPACT_CHECK_BUILD)) \
   $(foreach revision,$(filter readback%,$(CHECK_REVISIONS)),--readback-build $(REVISION_BUILD_$(revision))) --lef $(CHECK_LEFS)
 LATENCY = $(CHECK_PYTHON) tests/checks/latency_revisions.py --rtl $(TOP_RTL) --views $(CHECK_VIEWS) \
   --bench $(CHECK_BENCH) --sim '$(SIM_CHECK)'
@@ -102,7 +111,7 @@ check-scan-$(1):
 	@$$(call scan_slice,$(1)) --out $$(CHECKS_BUILD)/scan/$(1)/lodos_slice
 	@$$(call scan_top,$(1)) --out $$(CHECKS_BUILD)/scan/$(1)/lodos_tu
 
-check-reset-$(1): $(if $(filter leak grade,$(1)),leak-rtl) $(if $(filter readback%,$(1)),readback-rtl)
+check-reset-$(1): $(if $(filter leak grade compact,$(1)),leak-rtl) $(if $(filter readback%,$(1)),readback-rtl)
 	@echo "check-reset-$(1): RTL, then the routed netlists in $$(REVISION_BUILD_$(1))"
 	@$$(call reset_rtl,$(1)) --out $$(CHECKS_BUILD)/reset/$(1)/rtl
 	@$$(call reset_netlist,$(1)) --out $$(CHECKS_BUILD)/reset/$(1)/netlist
@@ -165,7 +174,8 @@ check-release-base:
 
 # Run every check, the readback tops' mask comparison among them
 CHECK_STEPS := $(if $(filter base,$(CHECK_REVISIONS)),check-release-base) check-scan check-reset check-flat \
-  check-clocks check-scan-inputs check-targets check-latency check-masks
+  check-clocks check-scan-inputs check-targets check-latency check-masks \
+  $(if $(filter compact,$(CHECK_REVISIONS)),check-floorplan-compact)
 
 checks:
 	$(call each_step,$@,$(CHECK_STEPS))
@@ -263,9 +273,10 @@ check-taps-damaged:
 INPUT_MIN_FROM ?= $(BUILD)
 INPUT_MIN_FOLDER_leak := leak
 INPUT_MIN_FOLDER_grade := grade_1100
+INPUT_MIN_FOLDER_compact := compact
 
-.PHONY: input-min-leak input-min-grade
-input-min-leak input-min-grade: input-min-%:
+.PHONY: input-min-leak input-min-grade input-min-compact
+input-min-leak input-min-grade input-min-compact: input-min-%:
 	@test -n "$(INPUT_MIN_RUN)" -a -n "$(INPUT_MIN_MARGIN_PS)" || \
 	  { echo "$@: set INPUT_MIN_RUN and INPUT_MIN_MARGIN_PS"; exit 1; }
 	@mkdir -p $(CHECKS_BUILD)/input_min

@@ -14,6 +14,7 @@ from layout_files import Def, read_lef_sizes, read_settings, union_area  # noqa:
 
 SLVT_LIMIT = 0.35
 UTILIZATION_TARGET = 0.53
+COMPACT_UTILIZATION_TARGET = 0.65
 UTILIZATION_TOLERANCE = 0.01
 SPARE_PREFIX = "spare_"
 CHANNEL_LIMIT_UM = 12.0
@@ -75,7 +76,7 @@ def check_slvt(verdict, build, revision, damage):
                    (revision, 100 * share, totals["SL"], cells))
 
 
-def check_utilization(verdict, revision, slice_def, lefs, damage):
+def check_utilization(verdict, revision, slice_def, lefs, damage, target):
     """Cells, taps included, over the core less the memories and their halos, as the floorplan check counts it"""
     if not os.path.isfile(slice_def):
         verdict.expect(False, "no first placement of the %s slice at %s" % (revision, slice_def))
@@ -99,9 +100,9 @@ def check_utilization(verdict, revision, slice_def, lefs, damage):
         cells *= DAMAGE_GROWTH
         log("damage: cell area times %.2f in memory" % DAMAGE_GROWTH)
     utilization = cells / free
-    verdict.expect(abs(utilization - UTILIZATION_TARGET) <= UTILIZATION_TOLERANCE,
+    verdict.expect(abs(utilization - target) <= UTILIZATION_TOLERANCE,
                    "%s slice utilization %.1f%% (%.1f um2 over %.1f um2), target %.0f%% within %.0f point" %
-                   (revision, 100 * utilization, cells, free, 100 * UTILIZATION_TARGET, 100 * UTILIZATION_TOLERANCE))
+                   (revision, 100 * utilization, cells, free, 100 * target, 100 * UTILIZATION_TOLERANCE))
 
 
 def check_channels(verdict, revision, top_def, lefs, damage):
@@ -132,6 +133,7 @@ def main():
     parser.add_argument("--build", default=os.path.join(ROOT, "build"), help="base revision's layout folder")
     parser.add_argument("--final-build", required=True, help="final revision's layout folder")
     parser.add_argument("--grade-build", help="layout folder of the 1.1 GHz grade, checked as the final revision is")
+    parser.add_argument("--compact-build", help="layout folder of the compact derivative, whose slice starts at 65%%")
     parser.add_argument("--readback-build", action="append", default=[],
                         help="layout folder of a readback top, whose slice is its grade's; SLVT and channels only")
     parser.add_argument("--lef", nargs="+", required=True, help="cell and memory LEF files (each revision's slice LEF is read from its build)")
@@ -147,6 +149,8 @@ def main():
     revisions = [("base", args.build), ("final", args.final_build)]
     if args.grade_build:
         revisions.append(("grade", args.grade_build))
+    if args.compact_build:
+        revisions.append(("compact", args.compact_build))
     placed = list(revisions)
     for build in args.readback_build:
         revisions.append((os.path.basename(os.path.normpath(build)), build))
@@ -160,11 +164,13 @@ def main():
     for revision, build in revisions:
         check_slvt(verdict, build, revision, args.damage)
 
-    # The 53% is the final revision's figure, and the grade places the final revision's netlist
-    log("slice utilization at the first placement of the final revision and the grade")
+    # The 53% is the final revision's figure, and the grade places the final revision's netlist. The compact
+    # places it on its own outline at 65%.
+    log("slice utilization at the first placement of the final revision, the grade and the compact")
     for revision, build in placed[1:]:
+        target = COMPACT_UTILIZATION_TARGET if revision == "compact" else UTILIZATION_TARGET
         check_utilization(verdict, revision, os.path.join(build, "lodos_slice", "9_detail_place.def"), args.lef,
-                          args.damage)
+                          args.damage, target)
 
     log("channels between slices")
     for revision, build in revisions:

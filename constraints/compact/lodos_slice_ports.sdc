@@ -1,0 +1,1 @@
+../final/lodos_slice_ports.sdc

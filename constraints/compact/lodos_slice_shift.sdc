@@ -1,0 +1,1 @@
+../lodos_slice_shift.sdc

@@ -1,0 +1,1 @@
+../lodos_tu_shift.sdc

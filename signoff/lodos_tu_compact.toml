@@ -1,0 +1,45 @@
+# Lodos-TU top sign-off, compact derivative of the final revision
+include = ["signoff/lodos_tu_compact.limits.toml", "signoff/lodos_tu_compact_bumps.toml"]
+design = "eco/leak/lodos_tu.json"
+
+[files]
+synth = "build/leak/lodos_tu/synth.v"
+def = "build/compact/lodos_tu/final.def"
+gds = "build/compact/lodos_tu/final.gds"
+
+# The compact keeps every pin of the final revision on its edge and in its order
+[frozen]
+start = "build/leak/lodos_tu/final.def"
+keep = ["pin_order"]
+reason = "the compact derivative has its own outline and pin places, and keeps each pin's edge and order"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["views/fakeregfile_128x64.v"]
+
+# The compact slice's own sign-off run, which the level check reads
+[[macro]]
+name = "lodos_slice"
+lef = "build/compact/lodos_slice/lodos_slice.lef"
+gds = "build/compact/lodos_slice/final.gds"
+lib = { slow = "build/compact/lodos_slice/lodos_slice_slow.lib", typical = "build/compact/lodos_slice/lodos_slice_typical.lib", fast = "build/compact/lodos_slice/lodos_slice_fast.lib" }
+report = "build/signoff/lodos_slice_compact/report.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/compact/lodos_tu_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/compact/lodos_tu_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout swaps flops for scan flops after the floorplan and stitches the chains after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["w_data[72]", "w_data[73]", "w_data[80]", "w_data[81]", "w_data[88]", "w_data[89]", "w_data[96]", "w_data[97]", "w_data[98]", "w_data[99]", "w_data[100]", "w_data[101]", "w_data[102]", "w_data[103]", "w_data[104]", "w_data[105]", "w_data[106]", "w_data[107]", "w_data[108]", "w_data[109]", "w_data[110]", "w_data[111]"]
+reason = "Bits 111 to 96 of a beat carry nothing in any beat kind. Bits 73 to 72, 81 to 80 and 89 to 88 are the two low bits of error modes 3 to 5, which the rounding to 5 bits never reads; in modes 0 to 2 the same bits are sample bits."
