@@ -196,6 +196,9 @@ include eco/readback/readback.mk
 # Measures of the final revision's and the grade's layouts for the power and area recovery
 include flow/recovery.mk
 
+# Static IR drop estimate of a placed level
+include flow/ir_estimate.mk
+
 # Hold repair of the ECO stage on a top that fails hold
 include tests/cases/eco_hold/eco_hold.mk
 
