@@ -108,6 +108,7 @@ the step each one runs.
 | `make eco-fit-damaged`, `make eco-patch-cases` | the ECO stage stopping on a patch that can't fit, and the patch search's small cases |
 | `make eco-hold` | the ECO stage's hold repair on a copy of the routed final top with a moved hold budget |
 | `make grade-hold-correlation`, `make grade-tap-paths` | the grade slice's hold slack at global route against the sign-off's, and its paths from `tap_q7` to `tap_q8` |
+| `make ir-estimate`, `make ir-estimate-fail` | the static IR drop estimate of a placed or routed level from a sign-off run's power (variables in `flow/ir_estimate.mk`, record in `runs/ir_estimate.rst`), and the estimate stopping on a bump file without VSS sources |
 | `make recovery-measures` | census, power by class, hold gaps, the top's repair buffers by net class and the memories' slack of the final revision and the grade (variables in `flow/recovery.mk`) |
 | `make input-min-leak`, `make input-min-grade` | the slices' input minimums from the flat timing of routed tops |
 | `make pictures-final`, `make pictures` | the layout pictures in `runs/`, of the final revision or the base |
