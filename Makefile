@@ -202,6 +202,9 @@ include flow/recovery.mk
 # Compact derivative of the final revision
 include flow/compact.mk
 
+# Static IR drop estimate of a placed level
+include flow/ir_estimate.mk
+
 # Hold repair of the ECO stage on a top that fails hold
 include tests/cases/eco_hold/eco_hold.mk
 
