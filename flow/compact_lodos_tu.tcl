@@ -25,3 +25,24 @@ set reset_branch_rest BUFx8_ASAP7_75t_L
 set bump_pitch 50.0
 set bump_pad 16.0
 set bump_layer M9
+
+# Power grid
+# M9 straps 4 um wide on a 10 um pitch, which divides the bump pitch, so
+# every pad covers the same straps. The slices' centre column lies 20 um
+# from the nearest VDD bumps, and VDD read 2.16% on the first placement
+# with the base's mesh against 1.81% with this one (runs/compact.rst).
+set mesh_layer_width(M9) 4.0
+set mesh_layer_pitch(M9) 10.0
+
+# The M6 straps in the channels keep at least 0.3 um from the slices' north
+# and south edges. At the base's offset the strap at y 131.82 um overlapped
+# slice 2's north edge, and detailed routing left a spacing fault at its
+# corner (run C1).
+set m6_strap_offset 4.55
+
+# Routing
+# The band kept back beside the slices' west edges is 2 um wide. At 4 um it
+# took the tracks just west of it too, where the compact's crossings turn
+# into slice 2's pins, and global routing ended 13 tracks over there (run
+# C2), against 1 at 2 um.
+set crossing_band_um 2

@@ -7,10 +7,17 @@ define_pdn_grid -name core -pins $grid_pin_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_strap_pitch -offset 1.2
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_strap_pitch -offset 1.2
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_strap_pitch \
+  -offset [expr {[info exists m6_strap_offset] ? $m6_strap_offset : 1.2}]
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch $m7_strap_pitch -offset 1.6
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset 2.0
+
+# Each layer of the mesh alternates the rails, at the mesh's width and pitch
+# unless the layer has its own
+foreach layer {M8 M9} {
+  set width [expr {[info exists mesh_layer_width($layer)] ? $mesh_layer_width($layer) : $mesh_width}]
+  set pitch [expr {[info exists mesh_layer_pitch($layer)] ? $mesh_layer_pitch($layer) : $mesh_pitch}]
+  add_pdn_stripe -grid core -layer $layer -width $width -spacing $mesh_spacing -pitch $pitch -offset 2.0
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -7,10 +7,12 @@ ifndef LEAK_REVISION
 # Every rule here only reads these folders. To measure the record run R5 without rebuilding it, for example:
 #   make recovery-measures RECOVERY_BUILD_leak=R5/leak RECOVERY_BUILD_grade=R5/grade_1100 \
 #     RECOVERY_NETLISTS=R5/leak RECOVERY_SIGNOFF=R5/signoff RECOVERY_OUT=build/r5 RECOVERY_RUN=R5
-RECOVERY_GRADES := leak grade
+# RECOVERY_GRADES="leak compact" measures the compact derivative beside the final revision.
+RECOVERY_GRADES ?= leak grade
 RECOVERY_LEVELS := lodos_slice lodos_tu
 RECOVERY_BUILD_leak ?= $(LEAK_BUILD)
 RECOVERY_BUILD_grade ?= $(GRADE_BUILD)
+RECOVERY_BUILD_compact ?= $(BUILD)/compact
 RECOVERY_NETLISTS ?= $(LEAK_BUILD)
 RECOVERY_SIGNOFF ?= $(SIGNOFF_DIR)
 RECOVERY_OUT ?= $(BUILD)/recovery
@@ -19,17 +21,23 @@ RECOVERY_RUN ?= $(BUILD)
 # Sign-off configuration suffix, constraints and settings of each grade
 RECOVERY_SUFFIX_leak := _leak
 RECOVERY_SUFFIX_grade := _1100
+RECOVERY_SUFFIX_compact := _compact
 RECOVERY_SDC_leak := constraints
 RECOVERY_SDC_grade := constraints/grade_1100
+RECOVERY_SDC_compact := constraints/compact
 RECOVERY_SDC_leak_lodos_slice := constraints/final
 RECOVERY_GRADE_SETTINGS_leak :=
 RECOVERY_GRADE_SETTINGS_grade := flow/grade_1100_@LEVEL@.tcl
+RECOVERY_GRADE_SETTINGS_compact :=
+RECOVERY_DERIVATIVE_SETTINGS_compact := flow/compact_@LEVEL@.tcl
 
 # Titles of the tables, which name the run measured
 RECOVERY_TITLE_leak := final revision, 1.0 GHz
 RECOVERY_TITLE_grade := grade, 909 ps
+RECOVERY_TITLE_compact := compact derivative, 1.0 GHz
 RECOVERY_LABEL_leak := final
 RECOVERY_LABEL_grade := grade
+RECOVERY_LABEL_compact := compact
 RECOVERY_LABEL_lodos_slice := slice
 RECOVERY_LABEL_lodos_tu := top
 
@@ -99,7 +107,8 @@ power-classes-damaged:
 define recovery_hold
 $(2)_$(1)_HOLD_RUN = LEVEL=$(2) RUN_DIR=$(RECOVERY_BUILD_$(1))/$(2) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
   SDC=$(or $(RECOVERY_SDC_$(1)_$(2)),$(RECOVERY_SDC_$(1)))/$(2)_func.sdc REVISION_SETTINGS=flow/final_$(2).tcl \
-  GRADE_SETTINGS=$(subst @LEVEL@,$(2),$(RECOVERY_GRADE_SETTINGS_$(1))) PNR_HOOKS=$(PNR_HOOKS)
+  GRADE_SETTINGS=$(subst @LEVEL@,$(2),$(RECOVERY_GRADE_SETTINGS_$(1))) PNR_HOOKS=$(PNR_HOOKS) \
+  DERIVATIVE_SETTINGS=$(subst @LEVEL@,$(2),$(RECOVERY_DERIVATIVE_SETTINGS_$(1)))
 $(2)_$(1)_HOLD = $(RECOVERY_OUT)/hold/$(1)_$(2)
 
 .PHONY: recovery-hold-$(1)-$(2)

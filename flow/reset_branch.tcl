@@ -1,8 +1,8 @@
 # Planned reset branch to the slices
 
-# The reset register drives a short net of two loads, both held: the root of
-# the branch and a buffer that takes over the register's other loads, which
-# repair then buffers freely. The root drives a trunk down the slices' west
+# The reset register drives a short net to the root of the branch and to a
+# buffer that takes over the register's other loads, which repair then
+# buffers freely. The root drives a trunk down the slices' west
 # edges, and a leaf beside each slice's rst_n pin drives that pin alone. Each
 # cell is placed from the slices' pin places, so the slices see the same
 # arrival from one build to the next, where repair's own tree moved the
@@ -116,7 +116,7 @@ proc plan_reset_branch {} {
   [$root findITerm A] connect $source
   [$root findITerm Y] connect $trunk
   set reset_branch_cells [list $register $rest $root]
-  set nets [list $source $trunk]
+  set nets [list $trunk]
 
   # Give each slice's pin a leaf level with it
   foreach pin $pins y $ys {
@@ -131,8 +131,10 @@ proc plan_reset_branch {} {
     lappend nets $net
   }
 
-  # Hold every cell and net of the branch through the repairs
-  foreach object [concat $reset_branch_cells $nets] {
+  # Hold every cell and net of the branch through the repairs. The register
+  # and its output net stay open to the scan order stage, which restitches
+  # the register's scan input and the chain's next link from its output.
+  foreach object [concat [lrange $reset_branch_cells 1 end] $nets] {
     $object setDoNotTouch 1
   }
   puts "reset_branch: [llength $pins] $reset_branch_pin pins fed from [$register getName] through $root_master and\
