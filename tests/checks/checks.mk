@@ -163,9 +163,24 @@ check-release-base:
 	@echo "check-release-base: routed DEF and GDS of both levels against release 1.0, in $(REVISION_BUILD_base)"
 	@$(BASE_RELEASE)
 
+# Release 1.3's builds and the sign-off inputs that shared scripts write for them, against release 1.3's digests
+# A later derivative that changes a shared script must fail here, even where every released layout stays the same.
+# FINAL_RELEASE_BUILD can name another build folder, which is only read.
+FINAL_RELEASE_BUILD ?= $(BUILD)
+FINAL_RELEASE_REVISIONS := leak grade readback readback_1100
+FINAL_RELEASE = $(CHECK_PYTHON) tests/checks/final_release.py --build $(FINAL_RELEASE_BUILD) \
+  --reference tests/cases/release_1_3.txt
+
+.PHONY: check-release-final check-release-final-damaged
+check-release-final:
+	@echo "check-release-final: layouts, views, netlists and sign-off inputs against release 1.3, in $(FINAL_RELEASE_BUILD)"
+	@$(FINAL_RELEASE) --work $(CHECKS_BUILD)/release_1_3
+
 # Run every check, the readback tops' mask comparison among them
-CHECK_STEPS := $(if $(filter base,$(CHECK_REVISIONS)),check-release-base) check-scan check-reset check-flat \
-  check-clocks check-scan-inputs check-targets check-latency check-masks
+# Each release check runs only when every revision that it compares is checked.
+CHECK_STEPS := $(if $(filter base,$(CHECK_REVISIONS)),check-release-base) \
+  $(if $(filter-out $(CHECK_REVISIONS),$(FINAL_RELEASE_REVISIONS)),,check-release-final) check-scan check-reset \
+  check-flat check-clocks check-scan-inputs check-targets check-latency check-masks
 
 checks:
 	$(call each_step,$@,$(CHECK_STEPS))
@@ -238,6 +253,18 @@ check-release-base-damaged:
 	$(call release_damaged,def,FAIL lodos_slice final.def [0-9a-f]{64}$(comma) release 1.0 has)
 	$(call release_damaged,gds,FAIL lodos_tu final.gds [0-9a-f]{64}$(comma) release 1.0 has)
 	$(call release_damaged,missing,FAIL lodos_tu final.gds: .* is missing)
+
+# A changed released bump file, the bump script run as if its pitch default had changed, a final slice DEF with
+# one cell moved, and a grade slice clock file that is missing
+final_release_damaged = $(call damaged,$(FINAL_RELEASE) --work $(CHECKS_BUILD)/damaged/release_1_3,$(1),\
+  $(CHECKS_BUILD)/damaged/release_1_3_$(1),$(2))
+
+check-release-final-damaged:
+	@mkdir -p $(CHECKS_BUILD)/damaged
+	$(call final_release_damaged,bumps,FAIL committed signoff/lodos_tu_bumps.toml [0-9a-f]{64}$(comma) release 1.3 has)
+	$(call final_release_damaged,bump-pitch,FAIL written leak/lodos_tu/bumps.toml [0-9a-f]{64}$(comma) release 1.3 has)
+	$(call final_release_damaged,def,FAIL build leak/lodos_slice/final.def [0-9a-f]{64}$(comma) release 1.3 has)
+	$(call final_release_damaged,missing,FAIL build grade_1100/lodos_slice/lodos_slice_fast.clock: .* is missing)
 
 checks-damaged:
 	$(call each_step,$@,$(addsuffix -damaged,$(CHECK_STEPS)))
