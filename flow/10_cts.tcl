@@ -229,6 +229,9 @@ proc tap_points {root} {
 
 set target [register_mean]
 puts [format "clock: registers' mean arrival %.1f ps" $target]
+if {[info exists memory_feed_tree_shift_ps] && [llength $block_pins] > 0} {
+  set block_target [block_mean]
+}
 set points [tap_points $clock_net]
 if {[dict size $memory_pins] > 0 && [llength $points] == 0} {
   error "clock: no point of the ungated tree to feed the memories"
@@ -236,7 +239,8 @@ if {[dict size $memory_pins] > 0 && [llength $points] == 0} {
 # Feed a memory's clock buffer from the point of the tree that lands its pin
 # closest to the aim
 proc feed_memory {input place probe aim} {
-  global points clock_feed_estimate_ps clock_feed_ps_per_um clock_feed_trials
+  global points clock_feed_estimate_ps clock_feed_ps_per_um clock_feed_trials memory_feed_tree_shift_ps
+  global target block_pins block_target
 
   # Rank the points, then time the best few
   set ranked {}
@@ -253,10 +257,26 @@ proc feed_memory {input place probe aim} {
     $input connect $feed
     estimate_parasitics -placement
     set error [expr {[rise_arrival $probe] - $aim}]
+
+    # Where the settings bound it, pass over a point whose load moves the
+    # registers or the blocks off their balance
+    if {[info exists memory_feed_tree_shift_ps]} {
+      set shift [expr {abs([register_mean] - $target)}]
+      if {[llength $block_pins] > 0} {
+        set shift [expr {max($shift, abs([block_mean] - $block_target))}]
+      }
+      if {$shift > $memory_feed_tree_shift_ps} {
+        $input disconnect
+        continue
+      }
+    }
     if {$best == {} || abs($error) < abs([lindex $best 0])} {
       set best [list $error $feed $distance]
     }
     $input disconnect
+  }
+  if {$best == {}} {
+    error "clock: no point feeds $probe within $memory_feed_tree_shift_ps ps of the tree's balance"
   }
   lassign $best error feed distance
   $input connect $feed

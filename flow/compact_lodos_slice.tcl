@@ -11,3 +11,9 @@ set frozen_die_width 137.7
 
 # Targets held by check_floorplan.py
 set utilization_limits {0.63 0.67}
+
+# Hold repair
+# The largest gap between the repair's estimate at global route and the
+# sign-off's extraction over the compact slice's endpoints within 30 ps
+# (8.3 ps on run C3)
+set hold_margin 8.5

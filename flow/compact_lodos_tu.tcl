@@ -46,3 +46,17 @@ set m6_strap_offset 4.55
 # into slice 2's pins, and global routing ended 13 tracks over there (run
 # C2), against 1 at 2 um.
 set crossing_band_um 2
+
+# Hold repair
+# The largest gap between the repair's estimate at global route and the
+# sign-off's extraction over the compact top's endpoints within 30 ps
+# (13.5 ps on run C3, at a reset register's scan input)
+set hold_margin 13.5
+
+# Memory clocks
+# A memory's clock buffer is fed only from a point whose extra load keeps
+# the registers' and the slices' mean arrivals within 5 ps of their balance.
+# The best feeds for the aim lay on the net that drives the registers' root,
+# and their 340 um of wire clocked every register of the top 84 ps late
+# (run C4).
+set memory_feed_tree_shift_ps 5
