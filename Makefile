@@ -259,16 +259,18 @@ handoff-views: $(call handoff_views,lodos_slice,$(SLICE_VIEWS)) $(call handoff_v
 
 # Hand-off of both revisions and of the 1.1 GHz grade, the final revision and the grade only once their
 # frames match the base's
-handoff: layout leak-layout grade-layout readback-layout
+handoff: layout leak-layout grade-layout readback-layout compact-layout
 	$(MAKE) --no-print-directory handoff-views HANDOFF_DIR=$(BUILD)/handoff/base
 	$(LEAK_MAKE) handoff-views HANDOFF_DIR=$(BUILD)/handoff/leak
 	$(GRADE_MAKE) handoff-views HANDOFF_DIR=$(BUILD)/handoff/grade_1100
 	$(MAKE) --no-print-directory handoff-readback handoff-readback_1100
+	$(COMPACT_MAKE) handoff-views HANDOFF_DIR=$(BUILD)/handoff/compact
 	$(MAKE) --no-print-directory check-views
 
 # Views of two builds against each other: the LEF's size, pins and obstructions, and each Liberty view's
-# pins and clock insertion delay. The final revision is held to the base, the grade to the final revision, and
-# each readback top to the top it was made from.
+# pins and clock insertion delay. The final revision is held to the base, the grade to the final revision,
+# each readback top to the top it was made from, and the compact derivative to the final revision's pins, their
+# directions and layers, on its own outline.
 COMPARE_VIEWS = $(PYTHON) tests/checks/compare_views.py --first $(BUILD)/handoff/$(2)/$(1) \
   --second $(BUILD)/handoff/$(3)/$(1) --level $(1)
 .PHONY: check-views check-views-damaged
@@ -279,6 +281,8 @@ check-views:
 	$(call COMPARE_VIEWS,lodos_slice,leak,grade_1100)
 	$(call COMPARE_VIEWS,lodos_tu,leak,readback)
 	$(call COMPARE_VIEWS,lodos_tu,grade_1100,readback_1100)
+	$(call COMPARE_VIEWS,lodos_tu,leak,compact) --derivative
+	$(call COMPARE_VIEWS,lodos_slice,leak,compact) --derivative
 
 # Show that the comparison fails on a final revision's LEF with one pin taken out
 check-views-damaged:
@@ -291,9 +295,9 @@ check-views-damaged:
 	  echo "check-views-damaged: a LEF without w_valid passed"; exit 1; \
 	else echo "check-views-damaged: a LEF without w_valid failed, as it must"; fi
 
-# Full sign-off: every level of both revisions and of the 1.1 GHz grade from the RTL to GDS, the sign-off
-# command on each configuration, then the project's own checks on all three builds
-# The three builds run side by side, each slice before its top, whose levels check reads the slice's
+# Full sign-off: every level of both revisions, the 1.1 GHz grade and the compact derivative from the RTL to GDS,
+# the sign-off command on each configuration, then the project's own checks on every build
+# The four builds' sign-off chains run side by side, each slice before its top, whose levels check reads the slice's
 # run. Each step runs even when an earlier one failed, so that one run lists every failure. The failures
 # are kept in a file rather than in the shell, because make runs every line that calls make even under -n,
 # and the sign-off runs must stay out of such a line. Only SIGNOFF PASS counts, not OPEN or PARTIAL.
@@ -304,9 +308,10 @@ SIGNOFF_FAILED := $(BUILD)/signoff_failed.txt
 SIGNOFF_CHAIN_base := lodos_slice lodos_tu
 SIGNOFF_CHAIN_leak := lodos_slice_leak lodos_tu_leak lodos_tu_readback
 SIGNOFF_CHAIN_grade := lodos_slice_1100 lodos_tu_1100 lodos_tu_1100_readback
+SIGNOFF_CHAIN_compact := lodos_slice_compact lodos_tu_compact
 
-.PHONY: signoff signoff-chain-base signoff-chain-leak signoff-chain-grade
-signoff-chain-base signoff-chain-leak signoff-chain-grade: signoff-chain-%:
+.PHONY: signoff signoff-chain-base signoff-chain-leak signoff-chain-grade signoff-chain-compact
+signoff-chain-base signoff-chain-leak signoff-chain-grade signoff-chain-compact: signoff-chain-%:
 	@for config in $(SIGNOFF_CHAIN_$*); do \
 	  echo "signoff: $$config started $$(date -u +%H:%M:%S)"; \
 	  signoff run signoff/$$config.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff_$$config.log 2>&1; \
@@ -314,9 +319,9 @@ signoff-chain-base signoff-chain-leak signoff-chain-grade: signoff-chain-%:
 	  echo "signoff: $$config ended $$(date -u +%H:%M:%S): $$(tail -n 1 $(BUILD)/signoff_$$config.log)"; \
 	done
 
-signoff: layout leak-layout grade-layout readback-layout
+signoff: layout leak-layout grade-layout readback-layout compact-layout
 	@rm -f $(SIGNOFF_FAILED)
-	@$(MAKE) --no-print-directory -j 3 signoff-chain-base signoff-chain-leak signoff-chain-grade
+	@$(MAKE) --no-print-directory -j 4 signoff-chain-base signoff-chain-leak signoff-chain-grade signoff-chain-compact
 	@echo "signoff: project checks"
 	@$(MAKE) --no-print-directory checks FINAL_BUILD=$(LEAK_BUILD) || echo checks >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi

@@ -68,6 +68,9 @@ def main():
     parser.add_argument("--first", required=True, help="folder of the first revision's views")
     parser.add_argument("--second", required=True, help="folder of the second revision's views")
     parser.add_argument("--level", default="lodos_tu")
+    parser.add_argument("--derivative", action="store_true",
+                        help="the second is a derivative on its own outline: its size, pin shapes and obstructions may differ, "
+                             "each pin keeps its direction and layers")
     args = parser.parse_args()
 
     failures = 0
@@ -79,11 +82,16 @@ def main():
         log("verdict FAIL")
         return 1
     log("LEF size %s x %s um against %s x %s um" % (first[0] + second[0]))
-    if first[0] != second[0]:
+    if first[0] != second[0] and not args.derivative:
         log("FAIL the sizes differ")
         failures += 1
+
+    # A derivative's pins keep their direction and layers, at places of its own
+    def kept(pin):
+        return (pin[0], tuple(sorted({shape[0] for shape in pin[1]}))) if args.derivative else pin
+
     missing = sorted(set(first[1]) ^ set(second[1]))
-    moved = sorted(name for name in set(first[1]) & set(second[1]) if first[1][name] != second[1][name])
+    moved = sorted(name for name in set(first[1]) & set(second[1]) if kept(first[1][name]) != kept(second[1][name]))
     log("LEF %d and %d pins, %d in one only, %d with another direction, layer or shape" %
         (len(first[1]), len(second[1]), len(missing), len(moved)))
     for name in (missing + moved)[:10]:
@@ -91,7 +99,9 @@ def main():
     failures += bool(missing or moved)
     layers = sorted({shape[0] for _, shapes in first[1].values() for shape in shapes})
     log("LEF pin layers %s" % " ".join(layers))
-    if first[2] != second[2]:
+    if args.derivative:
+        log("LEF obstructions of the derivative's own outline, %d and %d characters" % (len(first[2]), len(second[2])))
+    elif first[2] != second[2]:
         log("FAIL the obstructions differ")
         failures += 1
     else:
