@@ -37,20 +37,20 @@ set mesh_layer_pitch(M9) 10.0
 # The M6 straps in the channels keep at least 0.3 um from the slices' north
 # and south edges. At the base's offset the strap at y 131.82 um overlapped
 # slice 2's north edge, and detailed routing left a spacing fault at its
-# corner (run C1).
+# corner (run K1).
 set m6_strap_offset 4.55
 
 # Routing
 # The band kept back beside the slices' west edges is 2 um wide. At 4 um it
 # took the tracks just west of it too, where the compact's crossings turn
 # into slice 2's pins, and global routing ended 13 tracks over there (run
-# C2), against 1 at 2 um.
+# K2), against 1 at 2 um.
 set crossing_band_um 2
 
 # Hold repair
 # The largest gap between the repair's estimate at global route and the
 # sign-off's extraction over the compact top's endpoints within 30 ps
-# (13.5 ps on run C3, at a reset register's scan input)
+# (13.5 ps on run K3, at a reset register's scan input)
 set hold_margin 13.5
 
 # Memory clocks
@@ -58,5 +58,5 @@ set hold_margin 13.5
 # the registers' and the slices' mean arrivals within 5 ps of their balance.
 # The best feeds for the aim lay on the net that drives the registers' root,
 # and their 340 um of wire clocked every register of the top 84 ps late
-# (run C4).
+# (run K4).
 set memory_feed_tree_shift_ps 5
