@@ -25,6 +25,30 @@ sdc = ["constraints/compact/lodos_slice_func.sdc"]
 name = "shift"
 sdc = ["constraints/compact/lodos_slice_shift.sdc"]
 
+# Ceilings of the slice's input minimums, bus by bus
+# Each pin's own minimum is in the generated constraints/compact/lodos_slice_input_min.sdc, the compact top's
+# earliest arrival there less a margin, and the project's flat timing check holds the top to it. Each ceiling is
+# the largest minimum of its group rounded up to 10 ps, so a fragment made from another top may need it raised.
+[[timing.port]]
+name = ["smp_*"]
+modes = ["func", "shift"]
+input_ns = [0.01, 0.6]
+
+[[timing.port]]
+name = ["err_*"]
+modes = ["func", "shift"]
+input_ns = [0.06, 0.6]
+
+[[timing.port]]
+name = ["ctl_*"]
+modes = ["func", "shift"]
+input_ns = [0.07, 0.6]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func", "shift"]
+input_ns = [0.06, 0.6]
+
 # Slice ports, 400 ps of each register-to-register crossing
 [[timing.port]]
 name = ["smp_*", "err_*", "ctl_*", "tap_*", "rst_n", "scan_en", "scan_in*", "scan_out*"]
