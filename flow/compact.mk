@@ -80,6 +80,12 @@ compact-census:
 compact-paths:
 	$(COMPACT_MAKE) paths
 
+# Picture of the compact's routed top, for runs/
+.PHONY: pictures-compact
+pictures-compact: compact-layout
+	$(COMPACT_MAKE) $(COMPACT_BUILD)/lodos_tu/routed.png
+	cp $(COMPACT_BUILD)/lodos_tu/routed.png runs/lodos_tu_compact.png
+
 signoff-slice-compact:
 	signoff run signoff/lodos_slice_compact.toml -j $(THREADS)
 
