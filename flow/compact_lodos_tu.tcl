@@ -60,3 +60,10 @@ set hold_margin 13.5
 # and their 340 um of wire clocked every register of the top 84 ps late
 # (run K4).
 set memory_feed_tree_shift_ps 5
+
+# Slice clocks
+# The slices are aimed 24 ps ahead of the top's registers. Aimed 6 ps ahead
+# by their views, flat timing put their registers 18 ps after the top's on
+# average at both corners (run K6), and the output registers of the east
+# link then missed the port clock window.
+set clock_block_lead_ps 24
