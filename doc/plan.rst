@@ -974,17 +974,19 @@ register file's pins get 10 ps more in the routed repair, because its
 Liberty is typical only and its 50 ps hold time is covered otherwise only
 by the 10% derate.
 
-===================  ==========  ========
-Level                Gap         Margin
-===================  ==========  ========
-final slice          12.4 ps     12.5 ps
-final top            7.7 ps      8 ps
-grade slice          11.9 ps     12 ps
-grade top            13.9 ps     14 ps
-===================  ==========  ========
+===================  ==========  ==========================================  ========
+Level                Gap         Build                                       Margin
+===================  ==========  ==========================================  ========
+final slice          12.4 ps     release 1.2 (run R5)                        12.5 ps
+final top            19.8 ps     trial top P8, a sequencer register          20 ps
+grade slice          12.6 ps     trial slice P8                              13 ps
+grade top            19.4 ps     trial top P4, the ingress registers         19.5 ps
+===================  ==========  ==========================================  ========
 
-The gaps are release 1.2's (run R5, ``make recovery-hold``) and were
-measured again on the recovered layouts, where the record gives them. The
+Each margin covers the largest gap of the builds measured, release 1.2's
+(``make recovery-hold``) and the recovery's trial layouts. On R7 every gap
+at global route lies within its margin, as the record *Power and area
+recovery* shows. The
 constraints are read again after the parasitics, because the port budgets
 count from the register nearest the mean clock arrival, which the
 constraints pick as they are read. Read before any parasitics, they picked
