@@ -475,7 +475,8 @@ macro places and power grid. The slice's input ``ctl_leak`` exists in the
 base, where the top ties it to off. The final revision is also closed at
 1.1 GHz, as the speed grade below. Release 1.2 adds the readback revision,
 the final revision with a settings read made as a metal-only ECO (see
-Settings readback).
+Settings readback). Release 1.4 adds the compact derivative, the final
+revision laid out again on a smaller outline (see Compact derivative).
 
 Speed grade 1.1 GHz
 -------------------
@@ -1030,6 +1031,293 @@ downsizing pass runs in this release, and the readback stage is run on each
 candidate layout before a measure is kept. Both readback tops are made again
 on the recovered layouts by the same stage and signed off with
 ``[frozen]`` ``base_layers`` against them.
+
+Compact derivative (release 1.4)
+--------------------------------
+
+The compact derivative is the final revision, with its spares, laid out at
+1.0 GHz on an outline about a tenth smaller than release 1.0's, for a chip
+that has a smaller slot for the block. It places the final revision's
+synthesized netlists and spare plans on a floorplan, pin file, power grid
+and clock trees of its own, and is closed on its own. Function, ports,
+their edges and order, the latency, the spare plans and every target other
+than the outline and the slices' starting utilization are the final
+revision's. The RTL and the testbench do not change. The base revision, the
+final revision, the grade and both readback tops stay as released in 1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Item
+     - Compact derivative
+   * - builds
+     - ``build/compact/lodos_slice`` and ``build/compact/lodos_tu``, made by
+       ``make compact-layout``
+   * - settings
+     - ``flow/compact_lodos_slice.tcl`` and ``flow/compact_lodos_tu.tcl``,
+       read after the final revision's by every stage and by the floorplan,
+       pin and check scripts (``DERIVATIVE_SETTINGS_<level>``)
+   * - constraints
+     - ``constraints/compact/``
+   * - sign-off configurations
+     - ``lodos_slice_compact`` and ``lodos_tu_compact``, with the locked
+       limits files of the same names
+   * - bump file
+     - ``signoff/lodos_tu_compact_bumps.toml``
+   * - hand-off views
+     - ``build/handoff/compact``
+
+Outline
+~~~~~~~
+
+The slices start at 65% utilization in place of 53%. Utilization is
+counted as in the final revision, as standard cells and taps over the core
+less the memories and their halos, with the spares apart. At its first
+placement the final revision's slice holds about 3,600 um2 of cells and
+taps at 52.9%, and its memories with their halos take about 1,960 um2 of
+the core. At 65% a slice therefore needs about 5,530 um2 of free area and
+a core of about 7,490 um2.
+
+The slice is 205 rows tall between its 1.08 um margins, so its height is
+2 x 1.08 + 205 x 0.27 = 57.51 um. That is exactly 213 of the top's rows,
+and the slices keep the top's row grid. The width then comes to about
+137.5 um. The outline was fixed after the compact slice's first placement
+(run K1) at 137.7 um by 57.51 um.
+
+.. table:: First placement of the compact slice, run K1
+
+   ===============================  ============
+   Figure                           K1
+   ===============================  ============
+   cells and taps                   3,592.6 um2
+   free area                        5,536.5 um2
+   utilization, spares apart        64.9%
+   spare cells                      54.9 um2
+   utilization with the spares      65.9%
+   ===============================  ============
+
+The top is four slices, three channels and the north and south margins
+tall. Its width is a west strip of 24 um, the slice and an east strip of
+8 um, and the slices stand at x = 24 um. Stretched to 1 : 1.6 this gives a
+die of 169.776 um by 271.89 um (46,160 um2, 88.5% of release 1.0's
+52,137 um2), with channels and margins of 8.37 um.
+
+The limits carry the outline as goals on ``die_area_um2``, both derived
+from one slice figure. The slice's goal is 1% over the estimate of about
+7,910 um2. The die's goal is what a slice at its goal gives with 32 um of
+strips at 1 : 1.6, with the outline snapped to sites and rows, so a slice
+that meets its own goal can't push the die over the die's.
+
+=====  ==================  ============
+Level  Goal                Outline
+=====  ==================  ============
+slice  at most 7,990 um2   7,919 um2
+top    at most 46,900 um2  46,160 um2
+=====  ==================  ============
+
+Floorplan
+~~~~~~~~~
+
+The slice keeps the final revision's arrangement. The six memories stand
+in three back-to-back pairs flush with the south edge, each with its pins
+facing its own tap update logic, which leaves about 20.7 um (77 rows)
+above them. The error bank, window and correlators lie west of and above
+the memories, and the output register along the east edge.
+
+In the top, the snapshot memories stay in one column in the west strip, one
+bank north and one south of mid-height, and the clock enters at mid-height
+on the west edge, between ``u_slice1`` and ``u_slice2``. Of the reset's
+registers, only those that sample ``rst_n`` stay at the north edge (see
+Reset branch).
+
+Pins
+~~~~
+
+The compact has a pin file of its own, which ``flow/pins.py`` writes from
+queries of the placed macros, with the slices' pins facing the top's. Every
+pin keeps its name, edge, order and layer, at places spread over the
+compact edges.
+
+=====  ==========  ==========  ==========
+Level  West        East        North
+=====  ==========  ==========  ==========
+slice  249 on M4   110 on M4   none
+top    131 on M4   394 on M4   42 on M5
+=====  ==========  ==========  ==========
+
+The floorplan check holds each edge's pin order to the base revision's
+placed level, whose order the final revision keeps. Each compact sign-off
+configuration holds it to the final revision's routed level with a
+``[frozen]`` table that keeps ``pin_order``.
+
+Power grid and bumps
+~~~~~~~~~~~~~~~~~~~~
+
+The chip's bumps keep their 50 um pitch, their 16 um pads and their places
+from the block's south-west corner, VDD at 12.5 + 50k um and VSS at
+37.5 + 50k um in both axes. On the compact die VDD keeps 24 bumps (four
+columns of six), but VSS falls from 18 to 15 (three columns of five),
+because its row at y = 287.5 um lies off a die 271.89 um tall. The IR drop
+shares stay at 0.6% in the slice and 2.4% in the top.
+
+Scaled at first order with the current per bump, the top's 2.03% of
+release 1.3 would become 2.03 x 18 / 15 = 2.44% on 15 VSS bumps, over its
+share. The top's mesh was therefore chosen on the IR estimate of the first
+placed compact top (``make ir-estimate``, see the record *IR drop estimate
+before routing*), with the power of R7's sign-off tables (217.8 mW for the
+die). That estimate found VDD, not VSS, to be the rail that binds. The
+slices' centre column at x = 92.85 um lies about 20 um from the nearest
+column of VDD bumps (x = 112.5 um) and 5 um from a column of VSS bumps
+(x = 87.5 um).
+
+.. table:: IR estimate of the first placed compact top, by M9 mesh
+
+   =============================  ==================  ==================
+   M9 straps, width and pitch     VDD                 VSS
+   =============================  ==================  ==================
+   2.0 um on 6 um, as released    2.157% (15.1 mV)    1.602% (11.2 mV)
+   3.0 um on 8 um                 2.097%              1.508%
+   4.0 um on 10 um, chosen        1.805% (12.6 mV)    1.359% (9.5 mV)
+   5.25 um on 12.5 um             1.865%              1.401%
+   6.5 um on 15 um                1.966%              1.297%
+   9.0 um on 20 um                2.175%              1.359%
+   =============================  ==================  ==================
+
+The compact top's M9 straps are 4.0 um wide on a 10 um pitch for each rail.
+The pitch divides the bump pitch, so every pad lands on the same two straps
+of its rail. M8 keeps the released mesh, 2.0 um straps on a 6 um pitch. On
+release 1.3's top the estimate read 5% under the sign-off on VDD and 10%
+over it on VSS (run IE1). Corrected by those, the chosen mesh comes to
+about 1.90% and 1.24%.
+
+The bump script writes the compact's feed points, 42 on VDD and 30 on VSS,
+into the compact's own bump file, from the inputs that the compact's
+settings give it. The released bump file is never written by a compact
+build.
+
+The slice's drop was expected to rise with its current density, to about
+0.43 x 65 / 52.9 = 0.53%. On the compact slice's clock tree stage the
+estimate read 0.526% on VDD and 0.461% on VSS, where release 1.3's slice
+reads 0.561% and 0.493% by the same method and 0.422% and 0.394% in its
+sign-off. The compact slice's sign-off in run K3 read 0.412% and 0.390%.
+
+Reset branch
+~~~~~~~~~~~~
+
+In release 1.3 repair builds its own tree on the reset register's net, and
+the earliest arrival at a slice's ``rst_n`` moved by up to 106 ps between
+trial tops. The final revision's slices therefore take ``rst_n`` with a
+margin of 105.7 ps on its minimum delay. The compact top plans this branch
+instead (``flow/reset_branch.tcl``), so the slices see the same arrival
+from one build to the next.
+
+The reset register stands 2 um west of the slices, midway between their
+``rst_n`` pins. It drives a short net to two cells. The first is the
+branch's root, an ``INVx8``, or a ``BUFx12f`` where the polarity at the
+pins asks for a buffer. The second is a ``BUFx8`` that takes the
+register's other loads, which repair then buffers freely. The root drives a
+trunk down the slices' west edges, and a ``BUFx4`` leaf beside each slice's
+``rst_n`` pin drives that pin alone. Each cell is placed from queries of
+the slices' pin places. The cells and the branch's nets are held through
+repair (``dont_touch``), except the register and its output net, which stay
+open to the scan order stage so that it can link the register into its
+chain.
+
+Earliest ``rst_n`` arrival at the slices, at the fast corner, from the
+slice's mean clock arrival:
+
+=====  ========  ===================================================
+Run    Arrival   Note
+=====  ========  ===================================================
+K3     74.5 ps
+K4     121.7 ps  its registers' tree clocked 84 ps late (see Closure)
+K5     73.8 ps
+=====  ========  ===================================================
+
+Closure
+~~~~~~~
+
+The closure measures of release 1.3 apply as they stand (see Power and
+area recovery). The compact's settings change only what its own trials
+measured.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 44 30
+
+   * - Item
+     - Compact
+     - Final revision
+   * - hold margin at global route, slice
+     - 8.5 ps, over the largest gap of 8.3 ps in run K3
+     - 12.5 ps
+   * - hold margin at global route, top
+     - 13.5 ps, the largest gap in run K3 (13.5 ps at a reset register's
+       scan input)
+     - 20 ps
+   * - slice input minimums
+     - from the compact's trial tops K3 and K5, with a margin of at least
+       20 ps
+     - from release 1.3's trial tops
+   * - crossing band beside the slices' west edges
+     - 2 um
+     - 4 um
+   * - M6 channel straps
+     - offset to keep 0.3 um from the slices' north and south edges
+     - the base's offset
+   * - memory clock feeds
+     - only points that keep the registers' and the slices' mean arrival
+       within 5 ps of the tree's balance
+     - no bound
+
+The routed hold repair to 5 ps in modes ``func`` and ``shift``, with 10 ps
+more at the memories' pins, the scan order by clock-tree leaf, the
+memories clocked ahead of the registers, the top's crossings on M5 to M7
+and repair at the limits of slew, capacitance and fanout alone are
+those of release 1.3. The slices' input minimums are never taken from
+release 1.3's tops, because the compact's crossings are shorter.
+
+Three settings came from the trials. At the base's offset one M6 channel
+strap overlapped slice 2's north edge, and detailed routing left a spacing
+fault at its corner (K1). A 4 um band took the tracks where the crossings
+turn into slice 2's pins, and global routing ended 13 tracks over (K2),
+against 1 with a 2 um band (K3). The best memory feeds for the aim lay on
+the net that drives the registers' root, and their wire clocked every
+register of the top 84 ps late (K4), which the clock check caught.
+
+Isolation and checks
+~~~~~~~~~~~~~~~~~~~~
+
+The released builds must not move. The compact's inputs to shared scripts
+are given only in its own settings and written to its own files. ``make
+check-release-final`` compares 98 files of the final revision's, the
+grade's and both readback tops' builds with release 1.3's (run R7, commit
+b834f0f), as ``make check-release-base`` does the base revision's with
+release 1.0's. It compares the routed DEF, the GDS with its dates set to
+zero, the netlists and scan chains, the slices' views and clock files, the
+abstracts' constraints, the synthesized netlists and the patched RTL. It
+also compares the sign-off inputs that shared scripts write, because those
+can change while every layout stays the same: the committed input
+minimums and bump file, and the feed points that ``flow/bumps.py`` writes
+again from each released top. ``make check-release-final-damaged`` shows it
+failing on a changed released bump file, on the bump script run with
+another pitch default (45 um), on a moved cell and on a missing clock file.
+
+``make checks`` takes the compact as a sixth build, with the final
+revision's RTL and its own layout and constraints: scan shift, four-state
+reset, flat timing with the slices' input minimums, clock arrival, the
+scan inputs, SLVT share, the slice's utilization (65% within 1 point) and
+the channels, and the latency of the final revision's RTL. It also runs the
+floorplan check on both placed compact levels (pin sides and order,
+keep-outs, macros, chains and routing layers). CI runs the compact slice's
+floorplan check, its failure on damaged copies (a turned memory, a pin on
+the wrong edge, two pins swapped in order and a broken chain) and the
+compact slice's early sign-off.
+
+``make handoff`` writes the compact's views and compares them with the
+final revision's. The pins, their directions and their layers must be the
+same, on the compact's own size.
 
 RTL freeze
 ----------
