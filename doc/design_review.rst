@@ -4,10 +4,10 @@ Lodos-TU design review
 The plan was reviewed before design work by reviewers who had taken no part
 in it and read only the requirements and the plan. A second review worked
 further cases through the plan, and the specification's sections on the
-1.1 GHz grade and on the settings readback were reviewed the same way. Each
-row gives the failing case, its
-severity, the fix now in the specification (*Lodos-TU specification*), and
-the test or run that covers it. Testbench runs are named by their plusargs.
+1.1 GHz grade, the settings readback, the power and area recovery and the
+compact derivative were reviewed the same way. Each row gives the failing
+case, its severity, the fix now in the specification (*Lodos-TU
+specification*), and the test or run that covers it. Testbench runs are named by their plusargs.
 
 First review
 ------------
@@ -497,3 +497,81 @@ census shares and the hold margins. No requirement was eased.
        minimum.
      - ``make check-flat-leak`` and ``make check-flat-grade``, shown
        failing by ``make check-input-min-damaged``
+
+Compact derivative review
+-------------------------
+
+The specification's section *Compact derivative (release 1.4)* was
+reviewed once, by a reviewer who had no part in it and read only the
+requirements and the plan, hunting budget faults in area, rows, pins, IR
+drop, routing, boundary timing and the isolation of the released builds.
+The reviewer recomputed the outline from the final revision's first
+placement (about 3,600 um2 of cells and taps, 5,530 um2 free at 65%, a
+slice of about 7,910 um2 and a die of about 46,000 um2) and the east pin
+pitch (394 pins at about 0.69 um), and confirmed both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CD-1
+     - The chip's bumps keep their 50 um pitch and their places from the
+       block's south-west corner, so on a die about 271 um tall VSS falls
+       from 18 to 15 bumps while VDD keeps 24. Scaled at first order, the
+       top's drop becomes 2.03 x 18 / 15 = 2.44%, over its 2.4% share,
+       and the slice's rises to about 0.53% of 0.6%, so neither level can
+       give to the other. The plan checked IR drop only at the first
+       routed trial, when the outline and grid are already fixed.
+     - Serious
+     - The specification states the bump places and counts. The IR drop of
+       both levels is estimated on the first placed compact top, before the
+       outline is fixed. That estimate found VDD binding (2.16% on the
+       released mesh), and the compact top's M9 mesh is designed again,
+       with 4.0 um straps on a 10 um pitch (1.81% on VDD, 1.36% on VSS).
+     - The IR estimate of the first placed compact top and of the slice's
+       clock tree stage (``make ir-estimate``), then the sign-off's IR check
+       of ``lodos_slice_compact`` and ``lodos_tu_compact``
+   * - CD-2
+     - The compact needs the bump script with new inputs. If the script's
+       default changes instead, the released top's bump feed points move
+       and its IR result with them, while its routed DEF and GDS stay byte
+       for byte release 1.3's and an isolation check of layouts alone
+       passes.
+     - Serious
+     - The compact's inputs to shared scripts are given only in its own
+       settings and written to its own files. The isolation check also
+       compares the sign-off inputs that shared scripts write for the
+       released builds (input minimums, bump file and feed points, clock
+       files, abstract constraints) with release 1.3's.
+     - ``make check-release-final`` in ``make checks``, 98 files against
+       run R7, passing on R7's build and on the release run's (RL27 to
+       RL34), and shown failing by ``make check-release-final-damaged`` on
+       a changed released bump file, a changed bump script default
+       (``--pitch 45``), a moved cell and a missing clock file
+   * - CD-3
+     - "213 or 214 rows" counted the outline, not the core inside its
+       1.08 um margins. Sized from 213 core rows, the slice is 59.67 um
+       tall and 8,193 um2, over its goal, and the die grows to about
+       279 um tall.
+     - Minor
+     - The slice is 205 rows, 57.51 um tall, exactly 213 of the top's rows,
+       with about 20.7 um of rows above the memories.
+     - The floorplan check of the placed compact slice in CI (utilization,
+       rows, pins, keep-outs), with its failure on damaged copies, and
+       of both compact levels in ``make checks``
+   * - CD-4
+     - A slice at an area goal of 8,000 um2 gives a 1 : 1.6 die of about
+       46,300 um2, over a die goal of 46,200 um2, so the slice passes its
+       own sign-off and the miss shows only at the top.
+     - Minor
+     - Both goals derive from one slice figure, at most 7,990 um2 for the
+       slice (1% over the estimate) and 46,900 um2 for the die that such a
+       slice gives with 32 um of strips, snapped to sites and rows.
+     - The ``die_area_um2`` goals of ``lodos_slice_compact`` and
+       ``lodos_tu_compact``, against an outline of 7,919 um2 and
+       46,160 um2 fixed after run K1
