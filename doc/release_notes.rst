@@ -9,6 +9,42 @@ recorded commit, is then run again from a clean clone with
 ``SIGNOFF_FLAGS=--release`` under the sign-off's release bars. The runs named
 here are listed in the run table (*Runs*).
 
+Release 1.4
+-----------
+
+Release 1.4 adds the compact derivative, the final revision with its spares
+laid out again at 1.0 GHz on an outline about a tenth smaller, for a chip
+that has a smaller slot for the block (*Lodos-TU specification*, Compact
+derivative (release 1.4)). It places the final revision's synthesized
+netlists and spare plans on a slice of 137.7 um by 57.51 um and a die of
+169.776 um by 271.89 um, with a pin file, power grid, clock trees and
+closure of its own. The RTL, the testbench, the ports with their edges and
+order, the latency and the spare plans are the final revision's. The
+released builds of 1.3 stay as they were, which a new check holds.
+
+* ``make compact-layout`` builds both compact levels in ``build/compact``,
+  with the sign-off configurations ``lodos_slice_compact`` and
+  ``lodos_tu_compact``. ``make signoff``, ``make checks`` and ``make
+  handoff`` take the compact beside the released builds.
+* A derivative's settings stand in a file of their own, which every stage
+  and the floorplan, pin and check scripts read last
+  (``DERIVATIVE_SETTINGS_<level>``), so the released settings are not
+  touched.
+* The compact top's reset reaches the slices through a planned branch,
+  placed from the slices' pin places and held through repair, in place of
+  repair's own tree.
+* ``make ir-estimate`` estimates the static IR drop of a placed or routed
+  level. It chose the compact top's M9 mesh, 4.0 um straps on a 10 um
+  pitch, for the chip's 24 VDD and 15 VSS bumps on the compact die.
+* ``make check-release-final`` compares the final revision's, the grade's
+  and both readback tops' builds, and the sign-off inputs that shared
+  scripts write for them, with release 1.3's.
+* The clock tree stage can hold the memories' clock feeds to points that
+  keep the registers' and the slices' mean arrival within 5 ps of the
+  tree's balance, which the compact does.
+* The floorplan check can hold each edge's pin order to a reference level,
+  and counts spare cells apart from the utilization.
+
 Release 1.3
 -----------
 
@@ -58,10 +94,18 @@ hold, slice and top                    +15.1, +15.9 to         +7.7, +0.3 to
 IR drop, slice and top                 0.43%, 2.03%            0.53%, 2.24%
 =====================================  ======================  ======================
 
+Later commits add records and documents and change no layout. At commit
+e8f418b, which adds to R7's records and documents only the compact
+derivative's locked limits files, ``make signoff THREADS=8
+SIGNOFF_FLAGS=--release`` from a clean clone gave SIGNOFF PASS on all eight
+configurations under the release bars and passed the project's checks on
+all five builds, on layouts byte for byte R7's (runs RL27 to RL34,
+76 min 44 s beside other work).
+
 Open at release 1.3: the grade top's hold buffers (906, against a target of
-768), the slices' input minimums that rest on four trial tops, margins set
-from single endpoints' gaps that move between builds, and no release run of
-1.3 yet. The README lists them.
+768), the slices' input minimums that rest on four trial tops, and margins
+set from single endpoints' gaps that move between builds. The README lists
+them.
 
 Release 1.2
 -----------
