@@ -6,7 +6,9 @@ the equalizer on its west edge and writes taps to the equalizer's FIR on its
 east edge. The DSP holds two instances, one for each receive port, and each
 has its own clock branch, reset, scan chains and bumps. You place the base
 revision for first samples and later swap in the final revision, which adds
-tap leakage, on the same outline and pins. What the ports carry is in the
+tap leakage, on the same outline and pins. For a chip with a smaller slot,
+a compact derivative of the final revision measures 169.776 um by 271.89 um
+(see Compact derivative (release 1.4)). What the ports carry is in the
 interface notes (*Lodos-TU interface*) and the specification
 (*Lodos-TU specification*).
 
@@ -607,3 +609,92 @@ ahead of the registers. The sign-off's clock latency of the top's registers
 at SS is 331.2 ps at 1.0 GHz (release 1.2: 335.2 ps) and 370.7 ps in the grade
 (release 1.2: 324.5 ps), whose tree now carries more delay ahead of the
 registers to balance the slices.
+
+Compact derivative (release 1.4)
+--------------------------------
+
+From release 1.4 the final revision is also delivered as a compact
+derivative, for a chip that has a smaller slot for the block (*Lodos-TU
+specification*, Compact derivative (release 1.4)). It has the final
+revision's RTL, function, ports, latency and port budgets (the compact's
+port constraints are the released files), on an outline, pin file, power
+grid and clock tree of its own. It is not a drop-in for the released block,
+because its size, pin places and bumps differ. ``make handoff`` writes its
+views to ``build/handoff/compact`` and compares them with the final
+revision's, and every pin must keep its direction and layers there.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+Place each instance in orientation N, as the released block, with the west
+edge facing the equalizer and the east edge facing the FIR.
+
+==================  ==============================================================
+Item                Value
+==================  ==============================================================
+outline             169.776 um by 271.89 um (46,160 um2), long edges west and east
+slices inside       four of 137.7 um by 57.51 um at x = 24 um, ``u_slice0`` north
+                    to ``u_slice3`` south, channels and margins of 8.37 um
+signal pins         567, of which 131 are west and 394 east on M4, and 42 north
+                    on M5
+pin file            ``build/compact/lodos_tu/pins.tcl``, written by
+                    ``flow/pins.py``
+==================  ==============================================================
+
+Every pin keeps the final revision's name, edge, order and layer, but the
+places are new, so your routes to the pins must be planned for the compact.
+As in the released block, the slices route signals on M1 to M6 and the top
+on M1 to M7, and M8 and M9 carry power only.
+
+Power and bumps
+~~~~~~~~~~~~~~~
+
+The compact takes the chip's bumps at the released pitch and places, counted
+from its own south-west corner. Its M9 straps are 4.0 um wide on a 10 um
+pitch for each rail, in place of 2.0 um on 6 um, so that the fewer VSS bumps
+still feed the mesh. M8 keeps the released straps. The feed points are held
+in ``signoff/lodos_tu_compact_bumps.toml``, which ``make compact-bumps``
+writes from the compact top's final DEF and ``make compact-layout`` checks
+against its build.
+
+=====================  ======================  ======================
+Item                   VDD                     VSS
+=====================  ======================  ======================
+bump pitch             50 um                   50 um
+pad width              16 um                   16 um
+first bump centre      (12.5, 12.5)            (37.5, 37.5)
+bumps on one block     24 (4 by 6)             15 (3 by 5)
+M9 strap centres       x = 8.08 + 10k          x = 3.08 + 10k
+feed points            42                      30
+=====================  ======================  ======================
+
+The east column of VDD pads (x = 162.5 um) reaches 0.7 um past the east
+edge. The released block's sixth row of VSS bumps (y = 287.5 um) has no
+place on the compact die.
+
+The compact places the final revision's netlists, so plan with the final
+revision's power on the sustained workload, 217.8 mW for the die at TT in
+run R7, which the IR estimate below also took. At 0.7 V that is about
+311 mA on each rail, on average 13.0 mA a VDD bump and 20.7 mA a VSS bump,
+where the released block draws 17.3 mA a VSS bump.
+
+The IR drop shares stay at 0.6% in the slice and 2.4% in the top. The IR
+estimate of the first placed compact top (``make ir-estimate``) read 1.805%
+(12.6 mV) on VDD and 1.359% (9.5 mV) on VSS, with the chosen mesh. On
+release 1.3's top the same estimate read 5% under the sign-off on VDD and
+10% over it on VSS (run IE1). The compact slice's sign-off in trial K3 read
+0.412% on VDD and 0.390% on VSS.
+
+Clock
+~~~~~
+
+``clk`` enters on the west edge on M4 at mid-height, between ``u_slice1``
+and ``u_slice2``, as in the released block. The top's tree clocks its
+registers, its memories ahead of them, and the four slices on their
+registers' mean arrival. A memory's clock feed is taken only from a point
+that keeps that balance within 5 ps. The timing views give the insertion
+delay from the pin as ``min_clock_tree_path`` and ``max_clock_tree_path``,
+and the hand-off SDC names the reference register of the port budgets by
+``-reference_pin``, as for the released block. The compact's tree is its
+own, so balance your ``clk`` branch to the compact's reference arrival, not
+to the final revision's (see Clock).
