@@ -685,8 +685,8 @@ release 1.3's top the same estimate read 5% under the sign-off on VDD and
 10% over it on VSS (run IE1). The compact slice's sign-off in trial K3 read
 0.412% on VDD and 0.390% on VSS.
 
-Clock
-~~~~~
+Clock insertion
+~~~~~~~~~~~~~~~
 
 ``clk`` enters on the west edge on M4 at mid-height, between ``u_slice1``
 and ``u_slice2``, as in the released block. The top's tree clocks its

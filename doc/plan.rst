@@ -1116,8 +1116,8 @@ slice  at most 7,990 um2   7,919 um2
 top    at most 46,900 um2  46,160 um2
 =====  ==================  ============
 
-Floorplan
-~~~~~~~~~
+Slice and top floorplan
+~~~~~~~~~~~~~~~~~~~~~~~
 
 The slice keeps the final revision's arrangement. The six memories stand
 in three back-to-back pairs flush with the south edge, each with its pins
