@@ -151,8 +151,27 @@ R7     b834f0f  top gr     make signoff, PASS    +85     0       +12    -       
 R7     b834f0f  rb gr      make signoff, PASS    +84     0       +13    -         0    1,314   recovery.rst
 C7     b834f0f  all five   project checks, PASS  -       -       -      -         -    -       this table
 CI9    0da4c93  all        CI, clean clone       -       -       -      -         -    -       this table
+RL27   e8f418b  slice      release bars, PASS    +39     0       +16    -         0    3,634   this table
+RL28   e8f418b  top        release bars, PASS    +80     0       +13    -         0    1,601   this table
+RL29   e8f418b  slice fin  release bars, PASS    +42     0       +12    -         0    3,765   this table
+RL30   e8f418b  top fin    release bars, PASS    +41     0       +6     -         0    1,297   this table
+RL31   e8f418b  rb fin     release bars, PASS    +41     0       +6     -         0    1,297   this table
+RL32   e8f418b  slice gr   release bars, PASS    +16     0       +6     -         0    3,770   this table
+RL33   e8f418b  top gr     release bars, PASS    +85     0       +12    -         0    1,314   this table
+RL34   e8f418b  rb gr      release bars, PASS    +84     0       +13    -         0    1,314   this table
 IE1    907ad8a  both fin   IR estimate, R7       -       -       -      -         -    -       ir_estimate.rst
 IE2    907ad8a  both fin   IR estimate variants  -       -       -      -         -    -       ir_estimate.rst
+K1     6b8ccb3  slice cmp  GDS, trial            -       -       -      0         0    -       compact.rst
+K1     6b8ccb3  top cmp    GDS, trial            -       -       -      27        1    -       compact.rst
+K2     6b8ccb3  top cmp    GDS, trial            -       -       -      13        0    -       compact.rst
+K3     6b8ccb3  slice cmp  whole sign-off, rec.  +38.6   0       +12.6  -         0    -       compact.rst
+K3     6b8ccb3  top cmp    GDS, part sign-off    +86.3   0       +10.1  1         0    -       compact.rst
+K4     ef6df7d  slice cmp  GDS, part sign-off    +33.3   0       +8.8   -         -    -       compact.rst
+K4     ef6df7d  top cmp    clock check, FAIL     +29.5   0       +6.3   -         -    -       compact.rst
+K5     ef6df7d  slice cmp  GDS, part sign-off    +41.9   0       +9.8   -         -    -       compact.rst
+K5     ef6df7d  top cmp    GDS, part sign-off    +86.4   0       +9.6   -         -    -       compact.rst
+K6     566ef23  slice cmp  GDS, trial            -       -       -      3         0    -       compact.rst
+K6     566ef23  top cmp    GDS, trial            -       -       -      3         0    -       compact.rst
 =====  =======  =========  ====================  ======  ======  =====  ========  ===  ======  ===========================
 
 Synthesis slack is the synthesis tool's own figure with ideal clocks. P1's
@@ -418,6 +437,54 @@ release 1.0. Its layouts of the final revision and the grade are byte for
 byte R6's and P9's. ``signoff.csv`` holds R7's figures. CI9 is CI from a clean
 clone of 0da4c93 with nothing else running: all 20 steps passed in 18 min
 38 s.
+
+RL27 to RL34 are ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` from a
+clean clone of e8f418b, the release commit of release 1.3, with ``build/``
+an empty link to a cache folder. The commit adds to R7's records and
+documents (ef4bfab) only the locked limits files of the compact derivative,
+and changes no design, flow or record file. All eight configurations gave
+SIGNOFF PASS under the release bars, their record checks against R7's
+figures included, and the project's checks passed on all five builds (0 of
+9 failed). The eight routed DEFs are byte for byte those of R7, so the rows
+repeat R7's slack. The run took 76 min 44 s beside other work on the same
+machine.
+
+==========================  ==============
+Configuration               Checks passed
+==========================  ==============
+``lodos_slice``             29
+``lodos_tu``                30
+``lodos_slice_leak``        30
+``lodos_tu_leak``           31
+``lodos_tu_readback``       31
+``lodos_slice_1100``        30
+``lodos_tu_1100``           31
+``lodos_tu_1100_readback``  31
+==========================  ==============
+
+IE1 and IE2 ran the IR drop estimate on R7's final revision, placed and
+routed, to compare it with the sign-off (``ir_estimate.rst``).
+
+The compact derivative
+----------------------
+
+"cmp" marks the compact derivative. K1 to K6 are its trial layouts, each
+built in a working tree at the commit named, and the compact derivative's
+record (``compact.rst``) gives what each changed and its figures. The rows
+here give the figures that decided the next trial. "part sign-off" marks
+slack from a sign-off run of part of the checks.
+
+K1 placed the compact slice first and fixed its outline at 64.9%. Its top
+overflowed global routing by 35 tracks without the reset branch and by 27
+with it, and detailed routing left one M6 spacing fault at slice 2's
+corner. K2 moved the M6 channel straps clear of the slices' edges, which
+removed the fault, and K3 narrowed the crossing band beside the slices to
+2 um, which left one track over. K3's slice passed every sign-off check but
+the record check. K4 took the compact's own hold margins and the slices'
+input minimums from K3, and its top failed the clock check, because the
+memories' clock feeds clocked the top's registers 84 ps late. K5 held those
+feeds to the tree's balance. K6 built both levels again, with 3 tracks
+over at each level and no detailed-routing fault.
 
 Layout pictures
 ---------------
