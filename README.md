@@ -11,6 +11,9 @@ final revision is also built as a 1.1 GHz grade (909 ps) on the same RTL,
 outline and pins. The final revision and the grade carry spare cells, and a
 settings readback made on them in the metal layers alone gives a readback
 top for each (`lodos_tu_readback` and `lodos_tu_1100_readback`).
+Release 1.4 adds a compact derivative of the final revision, laid out from
+the same netlists on a die of 169.776 x 271.89 um for a chip with a smaller
+slot, with its own pins, power grid and clock trees.
 
 The [specification](doc/plan.rst), the [interface notes](doc/interface.rst),
 the [integration notes](doc/integration.rst), the
@@ -73,7 +76,6 @@ releases are in the [release notes](doc/release_notes.rst).
 - The hold gaps that set the margins are single endpoints' and moved by up
   to 6 ps between builds. The grade top's routed gap is 6.7 ps at one
   endpoint, above its 5 ps routed target.
-- No release run (`--release`) of release 1.3 has been made.
 - The top's spares are 7.0% of its cells in release 1.2's count, against the
   5% planned.
 - The ECO stage's drive reaches are not characterized, and no patch has used
@@ -101,16 +103,17 @@ the step each one runs.
 | `make leak-layout` | the final revision on the base's outline and pins |
 | `make grade-layout` | the 1.1 GHz grade, the final revision's netlists laid out again at 909 ps, in `build/grade_1100` |
 | `make readback-layout` | both readback tops, by the ECO stage on the routed final and grade tops with spares, in `build/readback` and `build/readback_1100` |
-| `make signoff` | every level of both revisions, the grade and the readback tops to GDS, the sign-off command on the eight configurations (three chains side by side), and the project's own checks; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
-| `make checks` | the project's own checks on the five builds: the base's routed DEF and GDS against release 1.0, scan shift through every chain, four-state reset, flat timing (with each readback tap pin against the top's share, and each slice pin's earliest arrival against the slice's minimum), port-register clock arrival, the endpoints of the slices' scan inputs in mode `func`, SLVT share, utilization, channels, latency of the base, final and readback revisions, and the readback tops' GDS against their start, layer by layer |
-| `make handoff` | the hand-off views of both revisions, the grade and both readback tops (below), then their comparison |
+| `make compact-layout` | the compact derivative, the final revision's netlists on the compact outline with its own settings (`flow/compact_*.tcl`) and constraints (`constraints/compact/`), in `build/compact`, signed off as `lodos_slice_compact` and `lodos_tu_compact` |
+| `make signoff` | every level of both revisions, the grade, the readback tops and the compact derivative to GDS, the sign-off command on the ten configurations (four chains side by side), and the project's own checks; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
+| `make checks` | the project's own checks on the six builds: the base's routed DEF and GDS against release 1.0, the final revision's, the grade's and the readback tops' builds and sign-off inputs against release 1.3, scan shift through every chain, four-state reset, flat timing (with each readback tap pin against the top's share, and each slice pin's earliest arrival against the slice's minimum), port-register clock arrival, the endpoints of the slices' scan inputs in mode `func`, SLVT share, utilization, channels, latency of the base, final and readback revisions, the readback tops' GDS against their start, layer by layer, and the floorplan check of both compact levels |
+| `make handoff` | the hand-off views of both revisions, the grade, both readback tops and the compact derivative (below), then their comparison |
 | `make eco-wires`, `make readback-census`, `make readback-paths`, `make readback-settings-paths` | the nets and wire each readback ECO changed, the readback tops' census and worst sign-off paths, and their settings paths |
 | `make eco-fit-damaged`, `make eco-patch-cases` | the ECO stage stopping on a patch that can't fit, and the patch search's small cases |
 | `make eco-hold` | the ECO stage's hold repair on a copy of the routed final top with a moved hold budget |
 | `make grade-hold-correlation`, `make grade-tap-paths` | the grade slice's hold slack at global route against the sign-off's, and its paths from `tap_q7` to `tap_q8` |
-| `make ir-estimate`, `make ir-estimate-fail` | the static IR drop estimate of a placed or routed level from a sign-off run's power (variables in `flow/ir_estimate.mk`, record in `runs/ir_estimate.rst`), and the estimate stopping on a bump file without VSS sources |
+| `make ir-estimate`, `make ir-estimate-fail` | the static IR drop estimate of a placed or routed level from a sign-off run's power, also of a compact level (variables in `flow/ir_estimate.mk`, record in `runs/ir_estimate.rst`), and the estimate stopping on a bump file without VSS sources |
 | `make recovery-measures` | census, power by class, hold gaps, the top's repair buffers by net class and the memories' slack of the final revision and the grade (variables in `flow/recovery.mk`) |
-| `make input-min-leak`, `make input-min-grade` | the slices' input minimums from the flat timing of routed tops |
+| `make input-min-leak`, `make input-min-grade`, `make input-min-compact` | the slices' input minimums from the flat timing of routed tops |
 | `make pictures-final`, `make pictures` | the layout pictures in `runs/`, of the final revision or the base |
 | `make model` | the reference model's checks |
 
@@ -122,11 +125,16 @@ synthesizes both levels of the base revision, takes the base slice through
 detailed placement with the placement, floorplan and equivalence checks,
 runs the early sign-off on the base slice, the base top's netlist, the
 placed final slice and the grade's placed slice, and checks the reference
-model. Its 20 steps passed in 18 min 38 s from a clean clone of 0da4c93 with nothing else running (run CI9).
+model. For the compact derivative it runs the floorplan check of the placed
+compact slice, that check failing on damaged copies, and the compact
+slice's early sign-off. CI's 20 steps passed in 18 min 38 s from a clean
+clone of 0da4c93 with nothing else running (run CI9), before the compact's
+three steps were added.
 
 `make handoff` writes the views to `build/handoff/base`,
-`build/handoff/leak`, `build/handoff/grade_1100`, `build/handoff/readback`
-and `build/handoff/readback_1100`, with a folder for each level. None of
+`build/handoff/leak`, `build/handoff/grade_1100`, `build/handoff/readback`,
+`build/handoff/readback_1100` and `build/handoff/compact`, with a folder for
+each level. None of
 them is committed.
 
 | File | Contents | Made by |
@@ -147,7 +155,7 @@ if you want the results kept apart (for example under `/var/cache`).
 | `views/` | behavioural models of the register file and the clock-gate cell |
 | `tb/` | the self-checking testbench and the replay harness |
 | `model/` | the Python reference model and its checks |
-| `constraints/` | SDC by level and mode, the final revision's slice in `constraints/final/`, the grade's in `constraints/grade_1100/` |
+| `constraints/` | SDC by level and mode, the final revision's slice in `constraints/final/`, the grade's in `constraints/grade_1100/`, the compact derivative's in `constraints/compact/` |
 | `flow/` | floorplan, pins, power grid, scan, placement, clock tree, routing and GDS stages |
 | `tools/` | the flow tools' command lines and synthesis script |
 | `eco/leak/` | the final revision's RTL patch and its build |
