@@ -134,8 +134,7 @@ three steps were added.
 `make handoff` writes the views to `build/handoff/base`,
 `build/handoff/leak`, `build/handoff/grade_1100`, `build/handoff/readback`,
 `build/handoff/readback_1100` and `build/handoff/compact`, with a folder for
-each level. None of
-them is committed.
+each level. None of them is committed.
 
 | File | Contents | Made by |
 |---|---|---|
