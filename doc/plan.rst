@@ -1107,7 +1107,7 @@ The limits carry the outline as goals on ``die_area_um2``, both derived
 from one slice figure. The slice's goal is 1% over the estimate of about
 7,910 um2. The die's goal is what a slice at its goal gives with 32 um of
 strips at 1 : 1.6, with the outline snapped to sites and rows, so a slice
-that meets its own goal can't push the die over the die's.
+within its goal can't push the die over its goal.
 
 =====  ==================  ============
 Level  Goal                Outline
@@ -1185,8 +1185,9 @@ column of VDD bumps (x = 112.5 um) and 5 um from a column of VSS bumps
    =============================  ==================  ==================
 
 The compact top's M9 straps are 4.0 um wide on a 10 um pitch for each rail.
-The pitch divides the bump pitch, so every pad lands on the same two straps
-of its rail. M8 keeps the released mesh, 2.0 um straps on a 6 um pitch. On
+The pitch divides the bump pitch, so every pad lies over its rail's straps
+in the same way, two straps under each pad, except one under each pad of
+the east column of VDD bumps at the die's edge. M8 keeps the released mesh, 2.0 um straps on a 6 um pitch. On
 release 1.3's top the estimate read 5% under the sign-off on VDD and 10%
 over it on VSS (run IE1). Corrected by those, the chosen mesh comes to
 about 1.90% and 1.24%.
@@ -1275,8 +1276,7 @@ The routed hold repair to 5 ps in modes ``func`` and ``shift``, with 10 ps
 more at the memories' pins, the scan order by clock-tree leaf, the
 memories clocked ahead of the registers, the top's crossings on M5 to M7
 and repair at the limits of slew, capacitance and fanout alone are
-those of release 1.3. The slices' input minimums are never taken from
-release 1.3's tops, because the compact's crossings are shorter.
+those of release 1.3.
 
 Three settings came from the trials. At the base's offset one M6 channel
 strap overlapped slice 2's north edge, and detailed routing left a spacing
@@ -1296,7 +1296,8 @@ grade's and both readback tops' builds with release 1.3's (run R7, commit
 b834f0f), as ``make check-release-base`` does the base revision's with
 release 1.0's. It compares the routed DEF, the GDS with its dates set to
 zero, the netlists and scan chains, the slices' views and clock files, the
-abstracts' constraints, the synthesized netlists and the patched RTL. It
+constraints that the views were made from, the synthesized netlists and
+the patched RTL. It
 also compares the sign-off inputs that shared scripts write, because those
 can change while every layout stays the same: the committed input
 minimums and bump file, and the feed points that ``flow/bumps.py`` writes
