@@ -164,14 +164,16 @@ IE2    907ad8a  both fin   IR estimate variants  -       -       -      -       
 K1     6b8ccb3  slice cmp  GDS, trial            -       -       -      0         0    -       compact.rst
 K1     6b8ccb3  top cmp    GDS, trial            -       -       -      27        1    -       compact.rst
 K2     6b8ccb3  top cmp    GDS, trial            -       -       -      13        0    -       compact.rst
-K3     6b8ccb3  slice cmp  whole sign-off, rec.  +38.6   0       +12.6  -         0    -       compact.rst
-K3     6b8ccb3  top cmp    GDS, part sign-off    +86.3   0       +10.1  1         0    -       compact.rst
+K3     ef6df7d  slice cmp  whole sign-off, rec.  +38.6   0       +12.6  -         0    -       compact.rst
+K3     ef6df7d  top cmp    GDS, part sign-off    +86.3   0       +10.1  1         0    -       compact.rst
 K4     ef6df7d  slice cmp  GDS, part sign-off    +33.3   0       +8.8   -         -    -       compact.rst
 K4     ef6df7d  top cmp    clock check, FAIL     +29.5   0       +6.3   -         -    -       compact.rst
-K5     ef6df7d  slice cmp  GDS, part sign-off    +41.9   0       +9.8   -         -    -       compact.rst
-K5     ef6df7d  top cmp    GDS, part sign-off    +86.4   0       +9.6   -         -    -       compact.rst
-K6     566ef23  slice cmp  GDS, trial            -       -       -      3         0    -       compact.rst
-K6     566ef23  top cmp    GDS, trial            -       -       -      3         0    -       compact.rst
+K5     566ef23  slice cmp  GDS, part sign-off    +41.9   0       +9.8   -         -    -       compact.rst
+K5     566ef23  top cmp    GDS, part sign-off    +86.4   0       +9.6   -         -    -       compact.rst
+K6     20dd7db  slice cmp  GDS, trial            -       -       -      3         0    -       compact.rst
+K6     20dd7db  top cmp    GDS, trial            -       -       -      3         0    -       compact.rst
+K7     d288ccb  slice cmp  GDS, part sign-off    +34.9   0       +9.2   3         0    -       compact.rst
+K7     d288ccb  top cmp    GDS, part sign-off    +84.1   0       +11.9  3         0    -       compact.rst
 =====  =======  =========  ====================  ======  ======  =====  ========  ===  ======  ===========================
 
 Synthesis slack is the synthesis tool's own figure with ideal clocks. P1's
@@ -468,13 +470,14 @@ routed, to compare it with the sign-off (``ir_estimate.rst``).
 The compact derivative
 ----------------------
 
-"cmp" marks the compact derivative. K1 to K6 are its trial layouts, each
-built in a working tree at the commit named, and the compact derivative's
+"cmp" marks the compact derivative. K1 to K7 are its trial layouts, each
+built in a working tree at the commit named or just after it, with the
+settings that the next commit holds, and the compact derivative's
 record (``compact.rst``) gives what each changed and its figures. The rows
 here give the figures that decided the next trial. "part sign-off" marks
 slack from a sign-off run of part of the checks.
 
-K1 placed the compact slice first and fixed its outline at 64.9%. Its top
+K1 plac6b8ccb3compact slice first and fixed its outline at 64.9%. Its top
 overflowed global routing by 35 tracks without the reset branch and by 27
 with it, and detailed routing left one M6 spacing fault at slice 2's
 corner. K2 moved the M6 channel straps clear of the slices' edges, which
@@ -484,7 +487,10 @@ the record check. K4 took the compact's own hold margins and the slices'
 input minimums from K3, and its top failed the clock check, because the
 memories' clock feeds clocked the top's registers 84 ps late. K5 held those
 feeds to the tree's balance. K6 built both levels again, with 3 tracks
-over at each level and no detailed-routing fault.
+over at each level and no detailed-routing fault, and flat timing put its
+slices' registers 18 ps after the top's and missed hold at the east link's
+outputs by 2.3 ps. K7 aimed the slices 24 ps ahead, and passed the flat
+timing, input minimum and clock checks.
 
 Layout pictures
 ---------------
