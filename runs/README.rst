@@ -173,7 +173,7 @@ K5     566ef23  top cmp    GDS, part sign-off    +86.4   0       +9.6   -       
 K6     20dd7db  slice cmp  GDS, trial            -       -       -      3         0    -       compact.rst
 K6     20dd7db  top cmp    GDS, trial            -       -       -      3         0    -       compact.rst
 K7     d288ccb  slice cmp  GDS, part sign-off    +34.9   0       +9.2   3         0    -       compact.rst
-K7     d288ccb  top cmp    GDS, part sign-off    +84.1   0       +11.9  3         0    -       compact.rst
+K7     d288ccb  top cmp    GDS, part sign-off    +84.1   0       +11.9  2         0    -       compact.rst
 =====  =======  =========  ====================  ======  ======  =====  ========  ===  ======  ===========================
 
 Synthesis slack is the synthesis tool's own figure with ideal clocks. P1's
