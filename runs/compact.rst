@@ -1,0 +1,187 @@
+Compact derivative
+==================
+
+The compact derivative lays the final revision's synthesized netlists,
+with their spares, out again at 1.0 GHz on an outline about a tenth smaller
+than release 1.0's, for a chip that holds Lodos-TU in a smaller slot.
+``make compact-layout`` builds it into ``build/compact`` with the settings
+``flow/compact_lodos_slice.tcl`` and ``flow/compact_lodos_tu.tcl``, which
+every stage reads after the final revision's own, and the constraints in
+``constraints/compact``. K1 to K7 are its trial layouts and R8 its record
+run. The specification's section *Compact derivative (release 1.4)* sets
+its targets.
+
+Outline
+-------
+
+The slice has 205 rows between its 1.08 um margins, 57.51 um in all, which
+is 213 of the top's rows. The floorplan script sized its width at 65%
+starting utilization from the final revision's netlist, and the first
+placement (K1) fixed it.
+
+==========================================  ===============  ===============
+Figure, first placement                     Final (R7)       Compact (K1)
+==========================================  ===============  ===============
+slice outline, um                           148.392 x 62.1   137.7 x 57.51
+slice area, um2 (goal)                      9,215            7,919 (7,990)
+free area, core less memories and halos     6,799.5 um2      5,536.5 um2
+cells and taps, spares apart                3,596.9 um2      3,592.6 um2
+spare cells                                 52.9 um2         54.9 um2
+utilization, spares apart                   52.9%            64.9%
+top outline, um                             180.468 x 288.9  169.776 x 271.89
+die area, um2 (goal)                        52,137           46,160 (46,900)
+channels and margins                        8.1 um           8.37 um
+==========================================  ===============  ===============
+
+The floorplan check counted the spares in before this release, and read
+53.7% for the final revision and 65.9% for K1. It now counts them apart,
+as the outline's target is defined. The pins keep their names, edges,
+order and layers (249 west and 110 east on M4 in the slice, 131 west and
+394 east on M4 and 42 north on M5 at the top), at places that the pin
+script derives from the compact outline.
+
+Power grid
+----------
+
+The chip's bumps keep their 50 um pitch and their places from the block's
+south-west corner, so the compact die has 24 VDD and 15 VSS bumps, against
+24 and 18. The IR drop of the first placed compact top was estimated
+(``make ir-estimate``, ``runs/ir_estimate.rst``) with the power of R7's
+sign-off tables, 217.8 mW, for each M9 mesh below, on the grid stage's
+database. M8 stayed at 2.0 um straps on a 6 um pitch, the widest that the
+kit allows there.
+
+==================================  =========  =========  ===============
+M9 mesh, strap and pitch            VDD        VSS        Feed points
+==================================  =========  =========  ===============
+2.0 um on 6 um (base)               2.157%     1.602%     66 and 40
+3.0 um on 8 um                      2.097%     1.508%     48 and 30
+**4.0 um on 10 um (chosen)**        1.805%     1.359%     42 and 30
+5.25 um on 12.5 um                  1.865%     1.401%     24 and 15
+6.5 um on 15 um                     1.966%     1.297%     24 and 15
+9.0 um on 20 um                     2.175%     1.359%     12 and 15
+==================================  =========  =========  ===============
+
+The estimate read R7's final top 5% low on VDD and 10% high on VSS against
+its sign-off. VDD binds on the compact die, not VSS, although VSS lost
+three bumps. The slices draw their current at the middle of their supply
+pins, at x = 92.85 um, which lies about 20 um from the nearest VDD bump
+columns and 5 um from a VSS column. A 10 um pitch divides the bump pitch,
+so each pad covers the same straps. Wider straps on a longer pitch leave
+fewer straps under each pad, and the drop rose again. The compact slice's
+estimate at its clock tree stage was 0.526% and 0.461%, against 0.561% and
+0.493% for R7's slice by the same method, and its sign-off (K3) read
+0.412% and 0.390% of its 0.6%.
+
+Reset branch
+------------
+
+The top's reset register reaches the slices' ``rst_n`` pins through a
+planned branch (``flow/reset_branch.tcl``). The register stands west of the
+slices midway between their pins and drives a held root, an INVx8 here,
+and a buffer that takes its other loads. The root drives a trunk down the
+slices' west edges, and a BUFx4 beside each slice's pin drives that pin
+alone. The cells and nets are placed from the slices' pin places and held
+through repair. The earliest arrival at each slice's ``rst_n``, at the fast
+corner from that slice's mean clock arrival, came out as below.
+
+=========  =======  =======  =======  =======  ==============
+Run        slice 0  slice 1  slice 2  slice 3  spread, ps
+=========  =======  =======  =======  =======  ==============
+P5 (1.3)   116.3    106.9    141.7    164.9    58.0
+P6 (1.3)   62.1     183.9    210.3    217.3    155.1
+P7 (1.3)   148.4    151.8    179.9    179.8    31.5
+P8 (1.3)   258.4    254.3    196.8    167.9    90.5
+K3         74.5     78.7     87.5     93.1     18.6
+K5         75.5     73.8     75.0     85.3     11.5
+K7         96.2     95.3     100.7    103.2    7.9
+=========  =======  =======  =======  =======  ==============
+
+The earliest arrival over the four slices moved 106 ps among release 1.3's
+trial tops and 0.7 ps between K3 and K5. K7 aimed the slices' clocks 24 ps
+earlier, which moves every input's arrival against the slices' clock by
+about that much. K4's top was clocked 84 ps late and is left out.
+
+Trials
+------
+
+===  ============  ==========  ============  ==========  ===============  ===============
+Run  Slice util.   Overflow    Route faults  Flow hold   Slice setup      Top setup
+                   slice, top  slice, top    margins     and hold, ps     and hold, ps
+===  ============  ==========  ============  ==========  ===============  ===============
+K1   64.9%         0, 27       0, 1          12.5, 20    -                -
+K2   64.9%         0, 13       0, 0          12.5, 20    -                -
+K3   64.9%         0, 1        0, 0          12.5, 20    +38.6, +12.6     +86.3, +10.1
+K4   64.9%         0, 3        0, 0          8.5, 13.5   +33.3, +8.8      +29.5, +6.3
+K5   64.9%         -           0, 0          8.5, 13.5   +41.9, +9.8      +86.4, +9.6
+K6   64.9%         3, 3        0, 0          8.5, 13.5   +34.9, +9.2      +60.4, +10.5
+K7   64.9%         3, 2        0, 0          8.5, 13.5   +34.9, +9.2      +84.1, +11.9
+===  ============  ==========  ============  ==========  ===============  ===============
+
+The slack figures are the sign-off's at SS and FF, from whole runs (K3's
+slice, K6) or runs of the parasitics and slack checks alone. The slice's
+input minimums were 0 ps in K1 to K3, from K3 in K4, and from K3 and K5 in
+K5 onwards. The router's faults are those after the ECO stage.
+
+Decisions
+---------
+
+K1's top left one fault after detailed routing::
+
+    violation type: Metal Spacing
+        srcs: net:VSS inst:u_slice2
+        bbox = (23.9400, 131.7360) - (24.0000, 131.7660) on Layer M6
+
+The top's M6 strap in the channel at y = 131.82 um overlapped slice 2's
+north edge (131.766 um). The compact's strap offset is 4.55 um, which keeps
+every channel strap at least 0.3 um from the slices' edges, and K2 routed
+clean.
+
+K2's global route ended 13 tracks over, in a column 4 um west of slice 2's
+west edge, just outside the band of the upper layers that the final
+revision keeps back beside the slices. On K2's clock tree stage, global
+routing alone gave 13 tracks at 4 um, 17 at 3 um, 1 at 2 um and 3 at
+1.5 um, and the compact keeps a 2 um band. The remaining tracks over moved
+from trial to trial between 1 and 3, and detailed routing cleared them in
+every trial.
+
+The hold margins come from K3's gaps between the repair's estimate at
+global route and the sign-off's extraction, over endpoints within 30 ps
+(``make recovery-hold RECOVERY_GRADES="leak compact"``): 8.3 ps in the
+slice and 13.5 ps in the top, against 12.5 and 20 ps in the final revision.
+
+K4's top failed the project's clock check. Its memories' clock buffers were
+fed from the net that drives the registers' root, 55 to 115 um away::
+
+    clock: u_snapshot_buffer.u_bank0_high.u_macro ... fed by clknet_clkdelay_3 115.2 um away
+    registers                                      2041    441.4    428.7    453.8     +0.0
+
+That wire clocked every register of the top 84 ps after the tree stage's
+balance (357.5 ps). A memory's feed is now taken only where its load keeps
+the registers' and the slices' means within 5 ps of the balance, and K5's
+top registers came out at 340.6 ps.
+
+K6 failed flat timing and the clock check. Its slices' registers were
+clocked 4.5 to 25.1 ps after the top's at SS, where their views put them
+2 to 21 ps before, and the east link's output registers missed hold by
+2.3 ps against the die's mean clock::
+
+    flat_timing: func   fast  hold         -2.3        -88.0  FAIL
+
+K7 aims the slices 24 ps ahead of the top's registers, the measured 18 ps
+added to the final revision's 6 ps. Its slices came out 21.4 ps before to
+0.9 ps after the top's at SS and 8.1 ps before to 5.3 ps after at FF, and
+flat timing, the input minimums (least margin 18.1 ps) and the clock check
+passed.
+
+What failed or went unchecked
+-----------------------------
+
+* Global routing ends 2 to 3 tracks over at each level; the plan asks for
+  none before detailed routing. Every trial routed without a fault.
+* The slice input minimums rest on two trial tops, K3 and K5, and K7
+  clocks the slices 24 ps earlier than both. Its arrivals are later
+  against the slices' clock, so the margins grew, but the least margin in
+  K7 is 18.1 ps at ``scan_in[0]``, under the 20 ps that the fragment took.
+* The IR estimates use R7's power tables, not the compact's, and the
+  register file's typical-only Liberty.
