@@ -27,6 +27,20 @@ lodos_slice_1100,setup_slack_ns,0.016268
 lodos_slice_1100,synth_cells,20312
 lodos_slice_1100,timed_endpoints,19104
 lodos_slice_1100,wire_length_um,186174
+lodos_slice_compact,bench_latency_cycles,11
+lodos_slice_compact,bench_snapshot_interval_cycles,96
+lodos_slice_compact,cell_area_um2,3748.96
+lodos_slice_compact,core_area_um2,7502.14
+lodos_slice_compact,die_area_um2,7919.13
+lodos_slice_compact,excepted_endpoints,0
+lodos_slice_compact,exceptions,2
+lodos_slice_compact,hold_slack_ns,0.009193
+lodos_slice_compact,period_ns,1
+lodos_slice_compact,power_mw,47.8551
+lodos_slice_compact,setup_slack_ns,0.034913
+lodos_slice_compact,synth_cells,20312
+lodos_slice_compact,timed_endpoints,19106
+lodos_slice_compact,wire_length_um,159262
 lodos_slice_leak,bench_latency_cycles,11
 lodos_slice_leak,bench_snapshot_interval_cycles,96
 lodos_slice_leak,cell_area_um2,3765.21
@@ -86,6 +100,21 @@ lodos_tu_1100_readback,setup_slack_ns,0.083696
 lodos_tu_1100_readback,synth_cells,5308
 lodos_tu_1100_readback,timed_endpoints,11262
 lodos_tu_1100_readback,wire_length_um,150477
+lodos_tu_compact,bench_latency_cycles,11
+lodos_tu_compact,bench_snapshot_interval_cycles,96
+lodos_tu_compact,cell_area_um2,1286.29
+lodos_tu_compact,core_area_um2,45211.1
+lodos_tu_compact,die_area_um2,46160.4
+lodos_tu_compact,excepted_endpoints,0
+lodos_tu_compact,exceptions,2
+lodos_tu_compact,hold_slack_ns,0.011878
+lodos_tu_compact,latency_spread_cycles,0
+lodos_tu_compact,period_ns,1
+lodos_tu_compact,power_mw,218.348
+lodos_tu_compact,setup_slack_ns,0.084053
+lodos_tu_compact,synth_cells,5269
+lodos_tu_compact,timed_endpoints,11274
+lodos_tu_compact,wire_length_um,135848
 lodos_tu_leak,bench_latency_cycles,11
 lodos_tu_leak,bench_snapshot_interval_cycles,96
 lodos_tu_leak,cell_area_um2,1296.56
