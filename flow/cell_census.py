@@ -20,6 +20,7 @@ PLACED = [
     "repair logic",
     "clock tree",
     "hold buffers",
+    "reset branch",
     "tie cells",
 ]
 
@@ -30,6 +31,7 @@ ADDED = [
     ("repair logic", re.compile(r"^remap\d+$")),
     ("clock tree", re.compile(r"^clk(buf|delay)_")),
     ("hold buffers", re.compile(r"^hold(\d+|_short\d*)$")),
+    ("reset branch", re.compile(r"^reset_branch_")),
 ]
 
 REGISTER = re.compile(r"^(ASYNC_)?(DFF|SDF|DHL|DLL)")

@@ -18,7 +18,7 @@ CLASSES = [
     ("memories", ["block fakeregfile_128x64"]),
     ("clock network", ["clock tree", "clock gates"]),
     ("registers", ["synthesized registers"]),
-    ("combinational logic", ["synthesized logic", "tie cells", "repair logic"]),
+    ("combinational logic", ["synthesized logic", "tie cells", "repair logic", "reset branch"]),
     ("hold buffers", ["hold buffers"]),
     ("repair buffers", ["repair buffers", "port buffers"]),
     ("spares", ["spare cells", "spare tie cells"]),
