@@ -672,18 +672,24 @@ The east column of VDD pads (x = 162.5 um) reaches 0.7 um past the east
 edge. The released block's sixth row of VSS bumps (y = 287.5 um) has no
 place on the compact die.
 
-The compact places the final revision's netlists, so plan with the final
-revision's power on the sustained workload, 217.8 mW for the die at TT in
-run R7, which the IR estimate below also took. At 0.7 V that is about
-311 mA on each rail, on average 13.0 mA a VDD bump and 20.7 mA a VSS bump,
-where the released block draws 17.3 mA a VSS bump.
+The compact's sign-off (run R8) put the die at 218.3 mW at TT on the
+sustained workload, against 217.8 mW for the final revision. At 0.7 V that
+is about 312 mA on each rail, on average 13.0 mA a VDD bump and 20.8 mA a
+VSS bump, where the released block draws 17.3 mA a VSS bump.
 
-The IR drop shares stay at 0.6% in the slice and 2.4% in the top. The IR
-estimate of the first placed compact top (``make ir-estimate``) read 1.805%
-(12.6 mV) on VDD and 1.359% (9.5 mV) on VSS, with the chosen mesh. On
-release 1.3's top the same estimate read 5% under the sign-off on VDD and
-10% over it on VSS (run IE1). The compact slice's sign-off in trial K3 read
-0.412% on VDD and 0.390% on VSS.
+The IR drop shares stay at 0.6% in the slice and 2.4% in the top.
+
+=============  ================  ================  ================
+Level          VDD               VSS               Share
+=============  ================  ================  ================
+slice (R8)     0.412% (2.88 mV)  0.389% (2.73 mV)  0.6%
+top (R8)       1.889% (13.2 mV)  1.073% (7.51 mV)  2.4%
+=============  ================  ================  ================
+
+The top's worst point is at ``u_slice2``'s supply pins (92.85, 102.57),
+about 20 um from the nearest VDD bump column. The IR estimate of the first
+placed compact top (``make ir-estimate``) had read 1.805% on VDD and
+1.359% on VSS with this mesh, and 2.157% on VDD with the released one.
 
 Clock insertion
 ~~~~~~~~~~~~~~~

@@ -23,11 +23,13 @@ run records are in [runs/](runs/README.rst).
 
 ![Routed top of the final revision, spare cells in brown](runs/lodos_tu.png)
 
-## Targets and results (run R7)
+## Targets and results (runs R7 and R8)
 
 The figures are from run R7, one `make signoff SIGNOFF_FLAGS=--record` from a
 clean clone of commit b834f0f (56 min 56 s), in which all eight sign-off configurations passed and the
-project's checks passed on all five builds. Release 1.3 laid out the final
+project's checks passed on all five builds. The compact derivative's figures are from run R8, the same
+command from a clean clone of commit d288ccb, in which all ten configurations passed and the eight
+released ones repeated R7's layouts byte for byte (`runs/compact.rst`). Release 1.3 laid out the final
 revision, the grade and both readback tops again to take back area and power
 (see the record *Power and area recovery*, `runs/recovery.rst`). The base
 revision is byte for byte release 1.0's, so its census, IR drop and outline
@@ -35,29 +37,30 @@ are those of run R1. Slack is in ps, setup at SS with 5% OCV and 30 ps
 uncertainty, hold at FF with 8 ps. Each readback top uses the slices of its
 grade unchanged.
 
-| Target | Specification | Base | Final | Grade 1.1 GHz | Readback 1.0 GHz | Readback 1.1 GHz |
-|---|---|---|---|---|---|---|
-| Period of mode `func` | 1,000 ps, 909 ps for the grade | 1,000 ps | 1,000 ps | 909 ps | 1,000 ps | 909 ps |
-| Setup, slice and top | slack >= 0 | +39.3, +80.0 | +42.1, +41.0 | +16.3, +84.7 | +42.1, +41.3 | +16.3, +83.7 |
-| Hold, slice and top, worse of both modes | slack >= 0 | +15.8, +13.3 | +11.8, +5.6 | +6.1, +11.7 | +11.8, +5.6 | +6.1, +12.6 |
-| Flat timing, setup and hold | slack >= 0 | +39.0, +13.4 | +26.0, +5.5 | +57.3, +6.1 | +25.9, +5.6 | +43.0, +6.1 |
-| Slice pins, top's earliest arrival over the slice's minimum | >= 0 | - | +15.1 | +17.0 | +15.1 | +17.5 |
-| Settings read (packet type 5) | status 0 and the settings in a readback top | status 1 | status 1 | status 1 | status 0 and the settings in every read run | the same RTL and bench |
-| Scan shift at 100 MHz | every chain shifts | all 20 chains | all 20 chains | all 20 chains | all 20 chains | all 20 chains |
-| Latency, last west beat to first east write | <= 13 cycles, constant | 11 cycles | 11 cycles | 11 cycles | 11 cycles | 11 cycles |
-| Power of the die, sustained workload | memories >= 2 mW each | 216.9 mW | 217.8 mW | 241.8 mW | 217.8 mW | 241.9 mW |
-| Static IR drop, slice and top | <= 0.6% and 2.4%, 3% in all | 0.40%, 2.00% | 0.43%, 2.03% | 0.53%, 2.24% | 0.43%, 2.03% | 0.53%, 2.24% |
-| Placed cells with spares, four slices and the top | about 117,000 | 109,208 | 105,853 | 106,044 | 105,853 | 106,044 |
-| Cells in a slice, in the top | - | 24,217, 12,340 | 24,298, 8,661 | 24,279, 8,928 | 24,298, 8,661 | 24,279, 8,928 |
-| Cell area of a slice, of the top | - | 3,633.7, 1,600.7 um2 | 3,765.2, 1,296.6 um2 | 3,770.2, 1,314.3 um2 | 3,765.2, 1,296.6 um2 | 3,770.2, 1,314.3 um2 |
-| Hold buffers, slice and top | at most half of release 1.2's | 3,156, 1,484 | 1,281, 766 (R5: 3,426, 1,705) | 841, 906 (R5: 1,737, 1,536) | the final's | the grade's |
-| Repair buffers of the top | a quarter fewer than release 1.2's | 4,604 | 508 (R5: 4,976) | 687 (R5: 4,744) | the final's | the grade's |
-| Spares and their tie cells, slice and top | about 2% of a slice, 5% of the top | none | 518 and 42, 924 and 90 | as the final | the final's cells | the grade's cells |
-| SLVT share in all | <= 35% | 7.2% | 6.4% | 12.4% | 6.4% | 12.4% |
-| Slice utilization at first placement | 53% | not checked | 52.9% | 53.3% | 52.9% | 53.3% |
-| Outline | 1:1.6, long west and east edges | 180.468 x 288.900 um, slices 148.392 x 62.100 um | the same | the same | the same | the same |
-| Channels between slices | <= 12 um | 8.08 to 8.12 um | 8.08 to 8.12 um | 8.08 to 8.12 um | 8.08 to 8.12 um | 8.08 to 8.12 um |
-| Change from the top it was made from | metal only | - | - | - | M2 to M7, V1 to V6 | M2 to M7, V1 to V6 |
+| Target | Specification | Base | Final | Grade 1.1 GHz | Readback 1.0 GHz | Readback 1.1 GHz | Compact |
+|---|---|---|---|---|---|---|---|
+| Period of mode `func` | 1,000 ps, 909 ps for the grade | 1,000 ps | 1,000 ps | 909 ps | 1,000 ps | 909 ps | 1,000 ps |
+| Setup, slice and top | slack >= 0 | +39.3, +80.0 | +42.1, +41.0 | +16.3, +84.7 | +42.1, +41.3 | +16.3, +83.7 | +34.9, +84.1 |
+| Hold, slice and top, worse of both modes | slack >= 0 | +15.8, +13.3 | +11.8, +5.6 | +6.1, +11.7 | +11.8, +5.6 | +6.1, +12.6 | +9.2, +11.9 |
+| Flat timing, setup and hold | slack >= 0 | +39.0, +13.4 | +26.0, +5.5 | +57.3, +6.1 | +25.9, +5.6 | +43.0, +6.1 | +34.7, +9.2 |
+| Slice pins, top's earliest arrival over the slice's minimum | >= 0 | - | +15.1 | +17.0 | +15.1 | +17.5 | +18.1 |
+| Settings read (packet type 5) | status 0 and the settings in a readback top | status 1 | status 1 | status 1 | status 0 and the settings in every read run | the same RTL and bench | status 1 |
+| Scan shift at 100 MHz | every chain shifts | all 20 chains | all 20 chains | all 20 chains | all 20 chains | all 20 chains | all 20 chains |
+| Latency, last west beat to first east write | <= 13 cycles, constant | 11 cycles | 11 cycles | 11 cycles | 11 cycles | 11 cycles | 11 cycles |
+| Power of the die, sustained workload | memories >= 2 mW each | 216.9 mW | 217.8 mW | 241.8 mW | 217.8 mW | 241.9 mW | 218.3 mW |
+| Static IR drop, slice and top | <= 0.6% and 2.4%, 3% in all | 0.40%, 2.00% | 0.43%, 2.03% | 0.53%, 2.24% | 0.43%, 2.03% | 0.53%, 2.24% | 0.41%, 1.89% |
+| Placed cells with spares, four slices and the top | about 117,000 | 109,208 | 105,853 | 106,044 | 105,853 | 106,044 | 104,920 |
+| Cells in a slice, in the top | - | 24,217, 12,340 | 24,298, 8,661 | 24,279, 8,928 | 24,298, 8,661 | 24,279, 8,928 | 24,096, 8,536 |
+| Cell area of a slice, of the top | - | 3,633.7, 1,600.7 um2 | 3,765.2, 1,296.6 um2 | 3,770.2, 1,314.3 um2 | 3,765.2, 1,296.6 um2 | 3,770.2, 1,314.3 um2 | 3,749.0, 1,286.3 um2 |
+| Hold buffers, slice and top | at most half of release 1.2's | 3,156, 1,484 | 1,281, 766 (R5: 3,426, 1,705) | 841, 906 (R5: 1,737, 1,536) | the final's | the grade's | 967, 727 |
+| Repair buffers of the top | a quarter fewer than release 1.2's | 4,604 | 508 (R5: 4,976) | 687 (R5: 4,744) | the final's | the grade's | 464 |
+| Spares and their tie cells, slice and top | about 2% of a slice, 5% of the top | none | 518 and 42, 924 and 90 | as the final | the final's cells | the grade's cells | 525 and 45, 893 and 87 |
+| SLVT share in all | <= 35% | 7.2% | 6.4% | 12.4% | 6.4% | 12.4% | 7.2% |
+| Slice utilization at first placement | 53%, 65% for the compact | not checked | 52.9% | 53.3% | 52.9% | 53.3% | 64.9% (target 65%) |
+| Outline | 1:1.6, long west and east edges | 180.468 x 288.900 um, slices 148.392 x 62.100 um | the same | the same | the same | the same | 169.776 x 271.890 um, slices 137.700 x 57.510 um |
+| Area of the slice, of the die | compact: at most 7,990 and 46,900 um2 | 9,215, 52,137 um2 | the same | the same | the same | the same | 7,919, 46,160 um2 |
+| Channels between slices | <= 12 um | 8.08 to 8.12 um | 8.08 to 8.12 um | 8.08 to 8.12 um | 8.08 to 8.12 um | 8.08 to 8.12 um | 8.35 to 8.39 um |
+| Change from the top it was made from | metal only | - | - | - | M2 to M7, V1 to V6 | M2 to M7, V1 to V6 | - |
 
 Power and IR drop rest on the register file's typical-only Liberty, so they
 are estimates. The utilization leaves the spares out. The figures of earlier
