@@ -174,6 +174,54 @@ added to the final revision's 6 ps. Its slices came out 21.4 ps before to
 flat timing, the input minimums (least margin 18.1 ps) and the clock check
 passed.
 
+Record run R8
+-------------
+
+R8 is one ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of
+commit d288ccb, with ``build/`` an empty link to a cache folder and the
+layout stages at 8 threads. Its layouts and sign-off took 75 min 40 s, and
+all ten configurations gave SIGNOFF PASS, ``lodos_slice_compact`` with 29
+checks passed and ``lodos_tu_compact`` with 30. The eight released
+configurations' routed DEFs are byte for byte R7's, and the compact's are
+K7's. The compact's rows of ``runs/signoff.csv`` are R8's.
+
+The compact against the final revision, both from R8 (``make
+recovery-measures RECOVERY_GRADES="leak compact"``), slack in ps:
+
+=====================================  =====================  =====================
+Figure                                 Final revision         Compact
+=====================================  =====================  =====================
+setup, slice and top, SS               +42.1, +41.0           +34.9, +84.1
+hold, slice and top, FF                +11.8, +5.6            +9.2, +11.9
+flat timing, setup and hold            +26.0, +5.5            +34.7, +9.2
+slice pins over their minimums         +15.1                  +18.1
+cells with spares, slice and top       24,298, 8,661          24,096, 8,536
+cell area with spares, um2             3,765.2, 1,296.6       3,749.0, 1,286.3
+hold buffers, slice and top            1,281, 766             967, 727
+repair buffers, slice and top          1,156, 508             1,261, 464
+clock tree cells, slice and top        219, 198               231, 175
+spare cells and ties, slice and top    560, 1,014             570, 980
+power, slice, top and die, mW          47.72, 26.94, 217.81   47.86, 26.93, 218.35
+clock network power of the die, mW     9.59                   10.04
+IR drop, slice, VDD and VSS            0.422%, 0.394%         0.412%, 0.389%
+IR drop, top, VDD and VSS              2.009%, 1.515%         1.889%, 1.073%
+SLVT share in all                      6.4%                   7.2%
+=====================================  =====================  =====================
+
+The compact slice's worst setup path is the same tap update path as the
+final revision's (``leak_i7`` to ``tap_i8``), 7 ps shorter in slack at the
+denser placement. Its worst hold is an input, ``smp_data[69]`` into a window
+preload register at FF (+9.2 ps), where its minimum input delay gives it
+little hold slack to lose. The top's worst setup is still the scan input
+crossing into ``u_slice3``, and its worst hold a scan link of the sequencer
+at FF (+11.9 ps). Power differs by 0.5 mW, mostly in the slices' clock
+network, whose trees serve the same registers in a narrower core. On R8
+the repair's estimate at global route was within 13.3 ps of the sign-off
+at the top and the flow's routed extraction within 2.9 ps at both levels,
+over endpoints within 30 ps, so K3's margins hold. The top keeps 34 fewer
+spare cells, because the spare plan's grid fits fewer groups in the
+smaller channels.
+
 What failed or went unchecked
 -----------------------------
 
@@ -183,5 +231,10 @@ What failed or went unchecked
   clocks the slices 24 ps earlier than both. Its arrivals are later
   against the slices' clock, so the margins grew, but the least margin in
   K7 is 18.1 ps at ``scan_in[0]``, under the 20 ps that the fragment took.
-* The IR estimates use R7's power tables, not the compact's, and the
-  register file's typical-only Liberty.
+* The IR estimates use R7's power tables, not the compact's, and every
+  power and IR figure rests on the register file's typical-only Liberty.
+* The top's spares are 980 cells against the final revision's 1,014, on
+  the same plan.
+* The project's checks of R8 were stopped at the readback tops' mask
+  comparison when the shell that ran them was restarted, after the
+  checks before it had passed, and were run again on R8's build (run C8).
