@@ -45,6 +45,45 @@ released builds of 1.3 stay as they were, which a new check holds.
 * The floorplan check can hold each edge's pin order to a reference level,
   and counts spare cells apart from the utilization.
 
+Run R8 (``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of
+d288ccb) gave SIGNOFF PASS on all ten configurations, and the eight
+released ones' routed DEFs are byte for byte R7's. Its sign-off took
+75 min 40 s. Its project checks were cut short by a restart of the shell
+that ran them, after the checks up to the readback tops' mask comparison
+had passed, and were run again on R8's build (run C8). The compact against
+the final revision, both from R8, slack in ps:
+
+==================================  ======================  ======================
+Figure                              Final revision          Compact
+==================================  ======================  ======================
+slice outline, die outline, um      148.392 x 62.1,         137.7 x 57.51,
+                                    180.468 x 288.9         169.776 x 271.89
+slice area, die area, um2           9,215, 52,137           7,919, 46,160
+setup, slice and top                +42.1, +41.0            +34.9, +84.1
+hold, slice and top                 +11.8, +5.6             +9.2, +11.9
+flat timing, setup and hold         +26.0, +5.5             +34.7, +9.2
+hold buffers, slice and top         1,281, 766              967, 727
+die power, mW                       217.8                   218.3
+IR drop, slice and top              0.42%, 2.01%            0.41%, 1.89%
+SLVT share in all                   6.4%                    7.2%
+==================================  ======================  ======================
+
+Open items of release 1.4:
+
+* Release 1.4's release run (``SIGNOFF_FLAGS=--release`` at d3fc946) was
+  stopped with its slices' sign-off under way when the shell that ran it
+  was restarted, and was started again in the same clone and build. Its
+  verdicts are listed in the run table only as far as it had come when
+  this release's records were written.
+* Global routing of the compact ends 2 to 3 tracks over at each level,
+  which the detailed router clears; the plan asks for none.
+* The compact slice's input minimums rest on two trial tops, and the least
+  margin in R8 is 18.1 ps at ``scan_in[0]``, under the 20 ps taken.
+* The compact top holds 980 spare cells against the final revision's
+  1,014, on the same plan.
+* CI alone was not timed on a quiet machine. CI11, beside the release run,
+  is in the run table.
+
 Release 1.3
 -----------
 

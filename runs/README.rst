@@ -174,6 +174,18 @@ K6     20dd7db  slice cmp  GDS, trial            -       -       -      3       
 K6     20dd7db  top cmp    GDS, trial            -       -       -      3         0    -       compact.rst
 K7     d288ccb  slice cmp  GDS, part sign-off    +34.9   0       +9.2   3         0    -       compact.rst
 K7     d288ccb  top cmp    GDS, part sign-off    +84.1   0       +11.9  2         0    -       compact.rst
+R8     d288ccb  slice      make signoff, PASS    +39     0       +16    -         0    3,634   this table
+R8     d288ccb  top        make signoff, PASS    +80     0       +13    -         0    1,601   this table
+R8     d288ccb  slice cmp  make signoff, PASS    +35     0       +9     -         0    3,749   compact.rst
+R8     d288ccb  top cmp    make signoff, PASS    +84     0       +12    -         0    1,286   compact.rst
+R8     d288ccb  slice fin  make signoff, PASS    +42     0       +12    -         0    3,765   recovery.rst
+R8     d288ccb  top fin    make signoff, PASS    +41     0       +6     -         0    1,297   recovery.rst
+R8     d288ccb  rb fin     make signoff, PASS    +41     0       +6     -         0    1,297   recovery.rst
+R8     d288ccb  slice gr   make signoff, PASS    +16     0       +6     -         0    3,770   recovery.rst
+R8     d288ccb  top gr     make signoff, PASS    +85     0       +12    -         0    1,314   recovery.rst
+R8     d288ccb  rb gr      make signoff, PASS    +84     0       +13    -         0    1,314   recovery.rst
+C8     d288ccb  all six    project checks        -       -       -      -         -    -       this table
+CI11   5de365b  CI         make ci               -       -       -      -         -    -       this table
 =====  =======  =========  ====================  ======  ======  =====  ========  ===  ======  ===========================
 
 Synthesis slack is the synthesis tool's own figure with ideal clocks. P1's
@@ -491,6 +503,22 @@ over at each level and no detailed-routing fault, and flat timing put its
 slices' registers 18 ps after the top's and missed hold at the east link's
 outputs by 2.3 ps. K7 aimed the slices 24 ps ahead, and passed the flat
 timing, input minimum and clock checks.
+
+R8 is ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of
+d288ccb, with ``build/`` an empty link to a cache folder and the layout
+stages at 8 threads. Its layouts and sign-off took 75 min 40 s and gave
+SIGNOFF PASS on all ten configurations, the eight released ones' routed
+DEFs byte for byte R7's and the compact's K7's. The project's checks that
+it ran next had passed up to the readback tops' mask comparison when the
+shell that ran them was restarted, which stopped them. C8 is ``make
+checks`` run again on R8's build. ``signoff.csv`` holds R8's rows for the
+compact and R7's, which R8 repeated, for the rest.
+
+Release 1.4's release run, ``make signoff SIGNOFF_FLAGS=--release`` from a
+clean clone of d3fc946, was stopped by the same restart while its slices'
+sign-off ran, and was started again in the same clone and build. CI11 is
+CI from a clean clone of 5de365b, run beside it, so its time is not CI's
+alone.
 
 Layout pictures
 ---------------
