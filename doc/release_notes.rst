@@ -50,7 +50,8 @@ d288ccb) gave SIGNOFF PASS on all ten configurations, and the eight
 released ones' routed DEFs are byte for byte R7's. Its sign-off took
 75 min 40 s. Its project checks were cut short by a restart of the shell
 that ran them, after the checks up to the readback tops' mask comparison
-had passed, and were run again on R8's build (run C8). The compact against
+had passed, and were run again on R8's build (run C8), where all 11
+passed on all six builds. The compact against
 the final revision, both from R8, slack in ps:
 
 ==================================  ======================  ======================

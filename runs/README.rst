@@ -184,7 +184,7 @@ R8     d288ccb  rb fin     make signoff, PASS    +41     0       +6     -       
 R8     d288ccb  slice gr   make signoff, PASS    +16     0       +6     -         0    3,770   recovery.rst
 R8     d288ccb  top gr     make signoff, PASS    +85     0       +12    -         0    1,314   recovery.rst
 R8     d288ccb  rb gr      make signoff, PASS    +84     0       +13    -         0    1,314   recovery.rst
-C8     d288ccb  all six    project checks        -       -       -      -         -    -       this table
+C8     d288ccb  all six    project checks, PASS  -       -       -      -         -    -       this table
 CI11   5de365b  CI         make ci               -       -       -      -         -    -       this table
 =====  =======  =========  ====================  ======  ======  =====  ========  ===  ======  ===========================
 
@@ -511,7 +511,10 @@ SIGNOFF PASS on all ten configurations, the eight released ones' routed
 DEFs byte for byte R7's and the compact's K7's. The project's checks that
 it ran next had passed up to the readback tops' mask comparison when the
 shell that ran them was restarted, which stopped them. C8 is ``make
-checks`` run again on R8's build. ``signoff.csv`` holds R8's rows for the
+checks`` run again on R8's build, in 15 min 18 s: 0 of 11 checks failed,
+the scan, reset, flat timing, clock and scan input checks on all six
+builds, the release checks against 1.0 and 1.3, the targets, latency and
+mask checks, and the compact's floorplan check. ``signoff.csv`` holds R8's rows for the
 compact and R7's, which R8 repeated, for the rest.
 
 Release 1.4's release run, ``make signoff SIGNOFF_FLAGS=--release`` from a
