@@ -535,7 +535,8 @@ pitch (394 pins at about 0.69 um), and confirmed both.
        with 4.0 um straps on a 10 um pitch (1.81% on VDD, 1.36% on VSS).
      - The IR estimate of the first placed compact top and of the slice's
        clock tree stage (``make ir-estimate``), then the sign-off's IR check
-       of ``lodos_slice_compact`` and ``lodos_tu_compact``
+       of ``lodos_slice_compact`` and ``lodos_tu_compact``, which passed in
+       run R8 (slice 0.41%, top 1.89% on VDD and 1.07% on VSS)
    * - CD-2
      - The compact needs the bump script with new inputs. If the script's
        default changes instead, the released top's bump feed points move
@@ -574,4 +575,4 @@ pitch (394 pins at about 0.69 um), and confirmed both.
        slice gives with 32 um of strips, snapped to sites and rows.
      - The ``die_area_um2`` goals of ``lodos_slice_compact`` and
        ``lodos_tu_compact``, against an outline of 7,919 um2 and
-       46,160 um2 fixed after run K1
+       46,160 um2 fixed after run K1, both passing in run R8

@@ -1201,7 +1201,9 @@ The slice's drop was expected to rise with its current density, to about
 0.43 x 65 / 52.9 = 0.53%. On the compact slice's clock tree stage the
 estimate read 0.526% on VDD and 0.461% on VSS, where release 1.3's slice
 reads 0.561% and 0.493% by the same method and 0.422% and 0.394% in its
-sign-off. The compact slice's sign-off in run K3 read 0.412% and 0.390%.
+sign-off. The compact slice's sign-off in run K3 read 0.412% and 0.390%,
+and run R8 read 0.412% and 0.389% in the slice and 1.889% and 1.073% in
+the top.
 
 Reset branch
 ~~~~~~~~~~~~
