@@ -68,14 +68,20 @@ releases are in the [release notes](doc/release_notes.rst).
 
 ## What is open
 
+- Release 1.4's release run was interrupted and started again in its own
+  clone. The run table lists its verdicts as far as it had come.
+- The compact's global routing ends 2 to 3 tracks over at each level before
+  the detailed router clears them, and its slice input minimums rest on two
+  trial tops, with a least margin of 18.1 ps in run R8. The compact top
+  holds 980 spare cells against the final revision's 1,014.
 - The grade top keeps 906 hold buffers, above its target of 768, mostly on
   `w_data` into the ingress registers, whose gated clock branch the routed
   tree clocks about 44 ps after the registers' mean while the tree stage's
   estimate put it at +12.9 ps. Three attempts are in the recovery record.
-- The slices' input minimums rest on four trial tops and a margin of at
-  least 20 ps, because a single crossing's arrival moved by up to 106 ps
-  between builds of the top. A later rebuild of the top can break the flat
-  timing check's bound, which then fails.
+- The final revision's and the grade's slice input minimums rest on four
+  trial tops and a margin of at least 20 ps, because a single crossing's
+  arrival moved by up to 106 ps between builds of the top. The compact
+  builds that crossing as a planned branch, which held it within 0.7 ps.
 - The hold gaps that set the margins are single endpoints' and moved by up
   to 6 ps between builds. The grade top's routed gap is 6.7 ps at one
   endpoint, above its 5 ps routed target.
