@@ -66,3 +66,9 @@ ECO_MAP_FILES := tools/eco_map.sh tools/eco_map.tcl
 # Proof that an ECO's patched netlist equals the new netlist, register by register
 ECO_PROVE = tools/eco_prove.py --checker '$(EQUIV)' --threads $(THREADS) --wall-s $(EQUIV_WALL_S)
 ECO_PROVE_FILES := tools/eco_prove.py
+
+# Sequential proof of a mutant against the design, from reset
+MUTANT_WALL_S := 600
+MUTANT_PROVE = python3 tools/mutant_prove.py --checker '$(EQUIV)' --synth '$(SYNTH)' --threads $(THREADS) \
+  --wall-s $(MUTANT_WALL_S)
+MUTANT_PROVE_FILES := tools/mutant_prove.py tools/mutant_synth.tcl
