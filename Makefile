@@ -199,6 +199,9 @@ include flow/recovery.mk
 # Hold repair of the ECO stage on a top that fails hold
 include tests/cases/eco_hold/eco_hold.mk
 
+# Equivalence proofs of the mutants that survive the sign-off
+include tests/cases/mutants/mutants.mk
+
 # Hand-off views and full sign-off of both revisions
 
 # Views of the routed top: its abstract and a timing view for each corner, made as the slice's are
