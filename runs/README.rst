@@ -151,6 +151,7 @@ R7     b834f0f  top gr     make signoff, PASS    +85     0       +12    -       
 R7     b834f0f  rb gr      make signoff, PASS    +84     0       +13    -         0    1,314   recovery.rst
 C7     b834f0f  all five   project checks, PASS  -       -       -      -         -    -       this table
 CI9    0da4c93  all        CI, clean clone       -       -       -      -         -    -       this table
+M1     d2623e9  both       mutant proofs, FAIL   -       -       -      -         -    -       mutants.rst
 =====  =======  =========  ====================  ======  ======  =====  ========  ===  ======  ===========================
 
 Synthesis slack is the synthesis tool's own figure with ideal clocks. P1's

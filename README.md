@@ -80,9 +80,12 @@ releases are in the [release notes](doc/release_notes.rst).
   a spare flop yet.
 - The three settings read tests share their bench runs with three other
   tests, because the bench allows twelve runs.
-- The register file has no layout, so the GDS holds it as an empty cell, and
-  two mutants survive because they change no output, which was reasoned from
-  the RTL and not proved.
+- The register file has no layout, so the GDS holds it as an empty cell.
+- Two mutants survive because they change no output, which was reasoned from
+  the RTL. `make prove-mutants` failed to prove them equal to the design in
+  run M1 ([runs/mutants.rst](runs/mutants.rst)). For `start3` at the top the
+  relation's step holds but the entry from reset is not shown, and for
+  `valid7` no relation was found.
 
 The [release notes](doc/release_notes.rst) give the detail of each release's
 open items.
@@ -112,6 +115,7 @@ the step each one runs.
 | `make input-min-leak`, `make input-min-grade` | the slices' input minimums from the flat timing of routed tops |
 | `make pictures-final`, `make pictures` | the layout pictures in `runs/`, of the final revision or the base |
 | `make model` | the reference model's checks |
+| `make prove-mutants` | the equivalence proofs of the sign-off's surviving mutants, from reset, and of two mutants that must fail (`tests/cases/mutants`) |
 
 CI (`.ci/run`, which calls `make ci`) runs the function sign-off (lock,
 design, bench, coverage and mutants) of the slice and the top in both
