@@ -70,31 +70,26 @@ The run ends ``prove-mutants: 3 passed, 4 failed, in 1735 s``. The two
 mutants that the bench catches (``last3`` by the workload test and
 ``running3`` by ``reset_snapshot``) fail as they must, each with a trace.
 
-For ``valid7`` the checker gives::
+For ``valid7`` the checker spent its budget searching for a relation
+between the two designs' registers and found none. The mutant's stage 7
+registers load while the slice is idle, so they differ from the design's in
+most states, and only an invariant of the form "stage 7 is equal while
+``valid7`` is high" relates them. Before M1, a search of 1,917 s on the same
+slice found none either, and a hand-written relation for stages 7 and 8 left
+the register file's pins open.
 
-   Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation used up its share at 537 s; no-proof no relation between the registers was found
-
-The mutant's stage 7 registers load while the slice is idle, so they differ
-from the design's in most states, and only an invariant of the form "when
-``valid7`` is high, stage 7 is equal" relates them. The checker's own search
-did not find one. Before M1, a search of 1,917 s on the same slice found
-none either, and a hand-written relation for stages 7 and 8 left the
-register file's pins open.
-
-For ``start3`` the relation holds through every transition, and the checker
-reports what stays open with ``open``::
-
-   A B, step: 23453 of 23453 goals proved
-   not proved: no-proof: the step holds, but it is not shown that from each power-up of the candidate a start of the golden leads into the relation (fwd)
-
-So every state that satisfies the relation has equal outputs and box pins,
-and leads only to such states. What is not shown is that the reset brings
-both designs into the relation. The specification's reset table clears the
-slice registers from edge k + 3 only, and until then ``start3`` and
-``group_count`` hold their power-up values, so the mutant can present another read address to
-the tap memories, and the checker can't rule out that a box keeps what it
-saw. A cut-down design of the counter and the sequencer gave the same
-message when a box read ``group3``, and proved equal without the box.
+For ``start3`` the checker proved all 23,453 goals of the relation's step at
+the base top (23,987 at the final revision's top), and its report of what
+stays open names only the entry from reset. ``tools/README.rst`` quotes the
+lines of both verdicts. So every state that satisfies the relation has equal
+outputs and box pins, and leads only to such states. What is not shown is
+that the reset brings both designs into the relation. The specification's
+reset table clears the slice registers from edge k + 3 only, and until then
+``start3`` and ``group_count`` hold their power-up values. The mutant can
+then present another read address to the tap memories, and the checker
+can't rule out that a box keeps what it saw. A cut-down design of the
+counter and the sequencer gave the same report when a box read ``group3``,
+and proved equal without the box.
 
 Not proved and not run
 ----------------------
