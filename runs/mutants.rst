@@ -35,15 +35,15 @@ write enable and leaves the array as a box. The slice proofs keep the
 correlators, the window and the error bank as boxes. The top proofs also box
 the tap update, the ingress, the settings queue, the quantizer, the snapshot
 buffer and the streamer. A box is the same module in both designs and is
-compared at its pins, so a proof with boxes still covers the whole level.
+compared at its pins, so a pass with boxes would hold for the whole level.
 
-``valid7`` is proved on the slice. ``start3`` cannot be, because the slice
-alone takes ``ctl_start`` at any edge, and the argument rests on the
-sequencer, which starts a slot no sooner than 96 edges after the last. Job
-``start3-slice`` shows this: the checker finds the mutant's tap read
-address differing at frame 42. The top proofs of ``start3`` take the
-relation ``tools/mutants/start3_top/hints.lec``, a set of invariants that
-tie slice 3's counters to the sequencer's busy count and to the reset
+The ``valid7`` proofs run on the slice. ``start3`` can't be proved there,
+because the slice alone takes ``ctl_start`` at any edge, and the argument
+rests on the sequencer, which starts a slot no sooner than 96 edges after
+the last. Job ``start3-slice`` shows this, as the checker finds the mutant's
+tap read address differing at frame 42. The top proofs of ``start3`` take
+the relation ``tools/mutants/start3_top/hints.lec``, a set of invariants
+that tie slice 3's counters to the sequencer's busy count and to the reset
 stages.
 
 Results
