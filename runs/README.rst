@@ -186,6 +186,7 @@ R8     d288ccb  top gr     make signoff, PASS    +85     0       +12    -       
 R8     d288ccb  rb gr      make signoff, PASS    +84     0       +13    -         0    1,314   recovery.rst
 C8     d288ccb  all six    project checks, PASS  -       -       -      -         -    -       this table
 CI11   5de365b  CI         make ci               -       -       -      -         -    -       this table
+M1     d2623e9  both       mutant proofs, FAIL   -       -       -      -         -    -       mutants.rst
 =====  =======  =========  ====================  ======  ======  =====  ========  ===  ======  ===========================
 
 Synthesis slack is the synthesis tool's own figure with ideal clocks. P1's
