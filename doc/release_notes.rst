@@ -84,6 +84,12 @@ Open items of release 1.4:
   1,014, on the same plan.
 * CI alone was not timed on a quiet machine. CI11, beside the release run,
   is in the run table.
+* The two control mutants that survive the sign-off's mutants check
+  (``valid7`` in the slices, ``start3`` in slice 3) could not be proved
+  equal to the design by the equivalence checker (run M1, ``make
+  prove-mutants``). Both stay listed misses, argued from the RTL only. For
+  ``start3`` every goal of the inductive step was proved, and only the
+  entry from reset stays open.
 
 Release 1.3
 -----------
