@@ -185,7 +185,7 @@ R8     d288ccb  slice gr   make signoff, PASS    +16     0       +6     -       
 R8     d288ccb  top gr     make signoff, PASS    +85     0       +12    -         0    1,314   recovery.rst
 R8     d288ccb  rb gr      make signoff, PASS    +84     0       +13    -         0    1,314   recovery.rst
 C8     d288ccb  all six    project checks, PASS  -       -       -      -         -    -       this table
-CI11   5de365b  CI         make ci               -       -       -      -         -    -       this table
+CI11   5de365b  CI         make ci, 22 of 23     -       -       -      -         -    -       this table
 M1     d2623e9  both       mutant proofs, FAIL   -       -       -      -         -    -       mutants.rst
 =====  =======  =========  ====================  ======  ======  =====  ========  ===  ======  ===========================
 
@@ -522,7 +522,10 @@ Release 1.4's release run, ``make signoff SIGNOFF_FLAGS=--release`` from a
 clean clone of d3fc946, was stopped by the same restart while its slices'
 sign-off ran, and was started again in the same clone and build. CI11 is
 CI from a clean clone of 5de365b, run beside it, so its time is not CI's
-alone.
+alone: 22 of 23 steps passed in 20 min 32 s, the compact's three steps in
+95 s. The readback revision's function step failed because the sign-off's
+bench could not execute a script that it had just written ("Text file
+busy"). That step passed in CI10, and again when run alone in CI11's clone.
 
 Layout pictures
 ---------------

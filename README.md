@@ -142,7 +142,12 @@ model. For the compact derivative it runs the floorplan check of the placed
 compact slice, that check failing on damaged copies, and the compact
 slice's early sign-off. CI's 20 steps passed in 18 min 38 s from a clean
 clone of 0da4c93 with nothing else running (run CI9), before the compact's
-three steps were added.
+three steps were added. With them, CI's 23 steps took 20 min 32 s from a
+clean clone of 5de365b beside a release run (run CI11), the compact's steps
+95 s of it, so CI was not timed alone. In CI11 the readback revision's
+function step failed once when the sign-off's bench could not start a script
+it had just written ("Text file busy"); the same step passed in CI10 and
+when run again.
 
 `make handoff` writes the views to `build/handoff/base`,
 `build/handoff/leak`, `build/handoff/grade_1100`, `build/handoff/readback`,
