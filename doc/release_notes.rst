@@ -73,9 +73,11 @@ Open items of release 1.4:
 
 * Release 1.4's release run (``SIGNOFF_FLAGS=--release`` at d3fc946) was
   stopped with its slices' sign-off under way when the shell that ran it
-  was restarted, and was started again in the same clone and build. Its
-  verdicts are listed in the run table only as far as it had come when
-  this release's records were written.
+  was restarted, and was started again in the same clone and build. When
+  this release's records were written it had given SIGNOFF PASS under the
+  release bars on the four slices and four tops, the compact's among them
+  (RL35 to RL42). The two readback tops' sign-off and the project's checks
+  had not ended, and are not recorded.
 * Global routing of the compact ends 2 to 3 tracks over at each level,
   which the detailed router clears; the plan asks for none.
 * The compact slice's input minimums rest on two trial tops, and the least

@@ -186,6 +186,14 @@ R8     d288ccb  top gr     make signoff, PASS    +85     0       +12    -       
 R8     d288ccb  rb gr      make signoff, PASS    +84     0       +13    -         0    1,314   recovery.rst
 C8     d288ccb  all six    project checks, PASS  -       -       -      -         -    -       this table
 CI11   5de365b  CI         make ci, 22 of 23     -       -       -      -         -    -       this table
+RL35   d3fc946  slice      release bars, PASS    +39     0       +16    -         0    3,634   this table
+RL36   d3fc946  top        release bars, PASS    +80     0       +13    -         0    1,601   this table
+RL37   d3fc946  slice fin  release bars, PASS    +42     0       +12    -         0    3,765   recovery.rst
+RL38   d3fc946  top fin    release bars, PASS    +41     0       +6     -         0    1,297   recovery.rst
+RL39   d3fc946  slice gr   release bars, PASS    +16     0       +6     -         0    3,770   recovery.rst
+RL40   d3fc946  top gr     release bars, PASS    +85     0       +12    -         0    1,314   recovery.rst
+RL41   d3fc946  slice cmp  release bars, PASS    +35     0       +9     -         0    3,749   compact.rst
+RL42   d3fc946  top cmp    release bars, PASS    +84     0       +12    -         0    1,286   compact.rst
 M1     d2623e9  both       mutant proofs, FAIL   -       -       -      -         -    -       mutants.rst
 =====  =======  =========  ====================  ======  ======  =====  ========  ===  ======  ===========================
 
@@ -520,7 +528,11 @@ compact and R7's, which R8 repeated, for the rest.
 
 Release 1.4's release run, ``make signoff SIGNOFF_FLAGS=--release`` from a
 clean clone of d3fc946, was stopped by the same restart while its slices'
-sign-off ran, and was started again in the same clone and build. CI11 is
+sign-off ran, and was started again in the same clone and build at 20:10.
+RL35 to RL42 are its verdicts when this table was written: SIGNOFF PASS
+under the release bars on the four slices and four tops, the compact's
+among them (30 and 31 checks passed). The two readback tops' sign-off and
+the project's checks had not ended, and are not recorded. CI11 is
 CI from a clean clone of 5de365b, run beside it, so its time is not CI's
 alone: 22 of 23 steps passed in 20 min 32 s, the compact's three steps in
 95 s. The readback revision's function step failed because the sign-off's

@@ -69,7 +69,9 @@ releases are in the [release notes](doc/release_notes.rst).
 ## What is open
 
 - Release 1.4's release run was interrupted and started again in its own
-  clone. The run table lists its verdicts as far as it had come.
+  clone. Eight of its ten configurations, the compact's two among them, had
+  passed under the release bars when these records were written (RL35 to
+  RL42); the readback tops and the project's checks are not recorded.
 - The compact's global routing ends 2 to 3 tracks over at each level before
   the detailed router clears them, and its slice input minimums rest on two
   trial tops, with a least margin of 18.1 ps in run R8. The compact top
