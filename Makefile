@@ -155,10 +155,10 @@ floorplan-check: $(SLICE_DIR)/placed.check
 # What CI runs, each step on its own so that one failure hides no other
 # The final revision gets the same function checks and an early sign-off of its placed slice, and the
 # 1.1 GHz grade, which has the final revision's RTL and bench, an early sign-off of its own placed slice. The
-# readback revision gets the top's function checks, and the ECO stage's patch search its small cases. The
-# compact derivative's placed slice gets the floorplan check, with its failure on damaged copies, and an
-# early sign-off.
-CI_STEPS := tools-check function-top function-slice function-top-leak function-slice-leak function-top-readback \
+# ECO stage's patch search gets its small cases. The compact derivative's placed slice gets the floorplan
+# check, with its failure on damaged copies, and an early sign-off. The readback revision's top function
+# checks, CI's slowest step (305 s of 1,427 in a CI run alone), run in make checks instead.
+CI_STEPS := tools-check function-top function-slice function-top-leak function-slice-leak \
             eco-patch-cases synth-slice synth-top \
             place-slice checks-slice checks-fail equiv-slice early-slice early-top early-slice-leak early-slice-grade \
             floorplan-check floorplan-check-fail-lodos_slice floorplan-check-compact floorplan-check-fail-compact \

@@ -195,6 +195,7 @@ RL40   d3fc946  top gr     release bars, PASS    +85     0       +12    -       
 RL41   d3fc946  slice cmp  release bars, PASS    +35     0       +9     -         0    3,749   compact.rst
 RL42   d3fc946  top cmp    release bars, PASS    +84     0       +12    -         0    1,286   compact.rst
 M1     d2623e9  both       mutant proofs, FAIL   -       -       -      -         -    -       mutants.rst
+CI12   a3f2ed4  CI         make ci, 23 of 23     -       -       -      -         -    -       this table
 =====  =======  =========  ====================  ======  ======  =====  ========  ===  ======  ===========================
 
 Synthesis slack is the synthesis tool's own figure with ideal clocks. P1's
@@ -538,6 +539,15 @@ alone: 22 of 23 steps passed in 20 min 32 s, the compact's three steps in
 95 s. The readback revision's function step failed because the sign-off's
 bench could not execute a script that it had just written ("Text file
 busy"). That step passed in CI10, and again when run alone in CI11's clone.
+
+CI12 is CI from a clean clone of a3f2ed4 on a quiet machine, started by
+``.ci/run`` with an empty HOME: 23 of 23 steps passed in 1,427 s (23 min
+47 s), past the 22 minutes that CI may take. The steps' times, in seconds:
+function sign-off of the top 223, slice 74, final top 268, final slice 89,
+readback top 305; early sign-off of the base slice 77, base top 35, final
+slice 85, grade slice 112, compact slice 77; every other step 23 s or less.
+The slowest, the readback top's function sign-off, moved into ``make
+checks`` after this run, which leaves 1,122 s of CI12's steps in CI.
 
 Layout pictures
 ---------------

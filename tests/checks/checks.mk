@@ -192,8 +192,10 @@ CHECK_STEPS := $(if $(filter base,$(CHECK_REVISIONS)),check-release-base) \
   check-flat check-clocks check-scan-inputs check-targets check-latency check-masks \
   $(if $(filter compact,$(CHECK_REVISIONS)),check-floorplan-compact)
 
+# The readback top's function sign-off (lock, design, bench, coverage and mutants) runs here rather than in
+# CI, where it was the slowest step. It is the sign-off command's own check, so it has no damaged run below.
 checks:
-	$(call each_step,$@,$(CHECK_STEPS))
+	$(call each_step,$@,$(CHECK_STEPS) function-top-readback)
 
 # Show that each check fails on a damaged input of the base revision, and the scan input check on the grade's
 # Each damaged run must exit non-zero after it has applied its damage. A run that passes, or that stops

@@ -119,7 +119,7 @@ the step each one runs.
 | `make readback-layout` | both readback tops, by the ECO stage on the routed final and grade tops with spares, in `build/readback` and `build/readback_1100` |
 | `make compact-layout` | the compact derivative, the final revision's netlists on the compact outline with its own settings (`flow/compact_*.tcl`) and constraints (`constraints/compact/`), in `build/compact`, signed off as `lodos_slice_compact` and `lodos_tu_compact` |
 | `make signoff` | every level of both revisions, the grade, the readback tops and the compact derivative to GDS, the sign-off command on the ten configurations (four chains side by side), and the project's own checks; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
-| `make checks` | the project's own checks on the six builds: the base's routed DEF and GDS against release 1.0, the final revision's, the grade's and the readback tops' builds and sign-off inputs against release 1.3, scan shift through every chain, four-state reset, flat timing (with each readback tap pin against the top's share, and each slice pin's earliest arrival against the slice's minimum), port-register clock arrival, the endpoints of the slices' scan inputs in mode `func`, SLVT share, utilization, channels, latency of the base, final and readback revisions, the readback tops' GDS against their start, layer by layer, and the floorplan check of both compact levels |
+| `make checks` | the readback revision's top function sign-off (moved out of CI), and the project's own checks on the six builds: the base's routed DEF and GDS against release 1.0, the final revision's, the grade's and the readback tops' builds and sign-off inputs against release 1.3, scan shift through every chain, four-state reset, flat timing (with each readback tap pin against the top's share, and each slice pin's earliest arrival against the slice's minimum), port-register clock arrival, the endpoints of the slices' scan inputs in mode `func`, SLVT share, utilization, channels, latency of the base, final and readback revisions, the readback tops' GDS against their start, layer by layer, and the floorplan check of both compact levels |
 | `make handoff` | the hand-off views of both revisions, the grade, both readback tops and the compact derivative (below), then their comparison |
 | `make eco-wires`, `make readback-census`, `make readback-paths`, `make readback-settings-paths` | the nets and wire each readback ECO changed, the readback tops' census and worst sign-off paths, and their settings paths |
 | `make eco-fit-damaged`, `make eco-patch-cases` | the ECO stage stopping on a patch that can't fit, and the patch search's small cases |
@@ -134,22 +134,23 @@ the step each one runs.
 
 CI (`.ci/run`, which calls `make ci`) runs the function sign-off (lock,
 design, bench, coverage and mutants) of the slice and the top in both
-revisions, which the grade shares with the final revision, and of the
-readback revision's top, and the ECO patch search's small cases. It also
-synthesizes both levels of the base revision, takes the base slice through
-detailed placement with the placement, floorplan and equivalence checks,
-runs the early sign-off on the base slice, the base top's netlist, the
-placed final slice and the grade's placed slice, and checks the reference
-model. For the compact derivative it runs the floorplan check of the placed
-compact slice, that check failing on damaged copies, and the compact
-slice's early sign-off. CI's 20 steps passed in 18 min 38 s from a clean
-clone of 0da4c93 with nothing else running (run CI9), before the compact's
-three steps were added. With them, CI's 23 steps took 20 min 32 s from a
-clean clone of 5de365b beside a release run (run CI11), the compact's steps
-95 s of it, so CI was not timed alone. In CI11 the readback revision's
-function step failed once when the sign-off's bench could not start a script
-it had just written ("Text file busy"); the same step passed in CI10 and
-when run again.
+revisions, which the grade shares with the final revision, and the ECO
+patch search's small cases. It also synthesizes both levels of the base
+revision, takes the base slice through detailed placement with the
+placement, floorplan and equivalence checks, runs the early sign-off on the
+base slice, the base top's netlist, the placed final slice and the grade's
+placed slice, and checks the reference model. For the compact derivative it
+runs the floorplan check of the placed compact slice, that check failing on
+damaged copies, and the compact slice's early sign-off.
+
+CI's 23 steps took 23 min 47 s from a clean clone of a3f2ed4 with nothing
+else running (run CI12), past the 22 minutes that CI may take. Its slowest
+step, the readback revision's top function sign-off (305 s), was therefore
+moved out of CI into `make checks`, which `make signoff` runs; the full
+sign-off of both readback tops runs the same checks again. The 22 steps
+left took 1,122 s of CI12. In CI11 that step once failed when the
+sign-off's bench could not start a script it had just written ("Text file
+busy"); it passed in CI10, CI12 and when run again.
 
 `make handoff` writes the views to `build/handoff/base`,
 `build/handoff/leak`, `build/handoff/grade_1100`, `build/handoff/readback`,
