@@ -704,3 +704,27 @@ and the hand-off SDC names the reference register of the port budgets by
 ``-reference_pin``, as for the released block. The compact's tree is its
 own, so balance your ``clk`` branch to the compact's reference arrival, not
 to the final revision's (see Clock).
+
+The table gives the compact's insertion delay from ``clk`` in ps, from run
+H5 (``make handoff`` at commit 7641142, whose layouts are byte for byte
+those of release 1.4's release run): the top view's ``min_clock_tree_path``
+to ``max_clock_tree_path``, and the mean and latest arrival at the top's
+registers that the layout flow writes beside each view. The final
+revision's figures from the same run stand beside them.
+
+=========  ===================  ===================  ===================  ===================
+Corner     Compact, top view    Compact, registers   Final, top view      Final, registers
+                                mean, latest                              mean, latest
+=========  ===================  ===================  ===================  ===================
+slow       234.5-367.0          364.5, 385.4         239.5-355.3          340.2, 365.4
+typical    171.9-275.5          269.6, 286.6         172.9-261.1          249.0, 262.6
+fast       136.4-224.4          214.6, 229.3         135.8-208.7          196.7, 204.2
+=========  ===================  ===================  ===================  ===================
+
+The compact's top registers are clocked 24.3 ps later on average than the
+final revision's at the slow corner, about the 24 ps by which the compact
+aims its slices ahead of the top's registers (trial K7 in
+``runs/compact.rst``). The compact slice's view reads
+113.0 to 223.0 ps at the slow corner, 83.4 to 171.4 ps at typical and
+66.1 to 141.6 ps at fast (final revision: 149.3 to 212.8, 105.8 to 158.2
+and 80.9 to 127.1 ps).

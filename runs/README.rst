@@ -196,6 +196,7 @@ RL41   d3fc946  slice cmp  release bars, PASS    +35     0       +9     -       
 RL42   d3fc946  top cmp    release bars, PASS    +84     0       +12    -         0    1,286   compact.rst
 M1     d2623e9  both       mutant proofs, FAIL   -       -       -      -         -    -       mutants.rst
 CI12   a3f2ed4  CI         make ci, 23 of 23     -       -       -      -         -    -       this table
+H5     7641142  all six    hand-off views        -       -       -      -         -    -       this table
 =====  =======  =========  ====================  ======  ======  =====  ========  ===  ======  ===========================
 
 Synthesis slack is the synthesis tool's own figure with ideal clocks. P1's
@@ -548,6 +549,17 @@ readback top 305; early sign-off of the base slice 77, base top 35, final
 slice 85, grade slice 112, compact slice 77; every other step 23 s or less.
 The slowest, the readback top's function sign-off, moved into ``make
 checks`` after this run, which leaves 1,122 s of CI12's steps in CI.
+
+H5 is ``make handoff`` in a clean clone of 7641142, on the layouts that a
+first ``make signoff`` there had built. That run asked for
+``SIGNOFF_FLAGS="--release --record"`` together, which the sign-off
+refuses ("CI and releases compare figures with the record; write it in a
+run of your own"): every configuration ended in SIGNOFF ERROR at once, and
+it is no sign-off run. Its twelve routed DEFs are byte for byte those of
+release 1.4's release run below. In H5 every view comparison passed,
+the compact's two against the final revision's pins, directions and layers
+on its own outline; its clock insertion figures are in the integration
+notes.
 
 Layout pictures
 ---------------

@@ -226,7 +226,34 @@ What failed or went unchecked
 -----------------------------
 
 * Global routing ends 2 to 3 tracks over at each level; the plan asks for
-  none before detailed routing. Every trial routed without a fault.
+  none before detailed routing. Every trial routed without a fault. The
+  global router's own summary on the release run's build (commit 7641142)
+  puts these against the released builds: edges over the adjusted
+  capacity after repair, and the share of the level above 100% of what
+  detailed routing can fill.
+
+  ===============  =================  ==================
+  Level            Edges over         Above 100%
+  ===============  =================  ==================
+  base slice       2                  8.2%
+  base top         0                  1.4%
+  final slice      0                  8.2%
+  final top        38 (40 first)      0.6%
+  grade slice      0                  8.1%
+  grade top        1                  1.5%
+  compact slice    3                  12.4%
+  compact top      2 (1 first)        1.0%
+  ===============  =================  ==================
+
+  Every line reads "all have free tracks": the edges are over the share
+  that global routing keeps back for detailed routing, not over the tracks
+  themselves. The compact slice's three edges are on M6, at x = 114.0 to
+  115.1 um and y = 26.8 to 30.8 um (``11_congestion.rpt``), in the rows of
+  gcells that the slice's M6 straps (2.7 um pitch a rail) cross, each one
+  track over its adjusted capacity. The compact
+  slice has half as much again of its area above 100% as the final
+  revision's, which is what the 65% start costs; no trial removed the last
+  three edges, and none was tried after K7.
 * The slice input minimums rest on two trial tops, K3 and K5, and K7
   clocks the slices 24 ps earlier than both. Its arrivals are later
   against the slices' clock, so the margins grew, but the least margin in
