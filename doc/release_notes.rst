@@ -69,23 +69,30 @@ IR drop, slice and top              0.42%, 2.01%            0.41%, 1.89%
 SLVT share in all                   6.4%                    7.2%
 ==================================  ======================  ======================
 
+Release 1.4's release run (runs RL43 to RL52 and C9) is ``make signoff
+THREADS=8 SIGNOFF_FLAGS=--release`` from a clean clone of commit 7641142,
+the release commit of 1.4. It gave SIGNOFF PASS on all ten configurations
+under the release bars, the compact's two among them, and the project's
+checks passed on all six builds (0 of 12 failed), in 79 min 29 s. Its
+slack, hold and cell area equal R8's. Later commits add records and
+documents only. The hand-off of that commit (run H5) passed every view
+comparison, the compact's against the final revision's pins, directions and
+layers; the compact's clock insertion is in the integration notes.
+
 Open items of release 1.4:
 
-* Release 1.4's release run (``SIGNOFF_FLAGS=--release`` at d3fc946) was
-  stopped with its slices' sign-off under way when the shell that ran it
-  was restarted, and was started again in the same clone and build. When
-  this release's records were written it had given SIGNOFF PASS under the
-  release bars on the four slices and four tops, the compact's among them
-  (RL35 to RL42). The two readback tops' sign-off and the project's checks
-  had not ended, and are not recorded.
 * Global routing of the compact ends 2 to 3 tracks over at each level,
-  which the detailed router clears; the plan asks for none.
+  which the detailed router clears; the plan asks for none. The final
+  revision's top, released in 1.3, ends 38 over, the base slice 2
+  (``runs/compact.rst``).
 * The compact slice's input minimums rest on two trial tops, and the least
   margin in R8 is 18.1 ps at ``scan_in[0]``, under the 20 ps taken.
 * The compact top holds 980 spare cells against the final revision's
   1,014, on the same plan.
-* CI alone was not timed on a quiet machine. CI11, beside the release run,
-  is in the run table.
+* CI alone took 23 min 47 s from a clean clone (run CI12), past the 22
+  minutes allowed, so its slowest step, the readback top's function
+  sign-off, moved into ``make checks``. CI was not timed again alone after
+  the move; the steps left took 1,122 s of CI12.
 * The two control mutants that survive the sign-off's mutants check
   (``valid7`` in the slices, ``start3`` in slice 3) could not be proved
   equal to the design by the equivalence checker (run M1, ``make

@@ -197,6 +197,17 @@ RL42   d3fc946  top cmp    release bars, PASS    +84     0       +12    -       
 M1     d2623e9  both       mutant proofs, FAIL   -       -       -      -         -    -       mutants.rst
 CI12   a3f2ed4  CI         make ci, 23 of 23     -       -       -      -         -    -       this table
 H5     7641142  all six    hand-off views        -       -       -      -         -    -       this table
+RL43   7641142  slice      release bars, PASS    +39     0       +16    -         0    3,634   this table
+RL44   7641142  top        release bars, PASS    +80     0       +13    -         0    1,601   this table
+RL45   7641142  slice fin  release bars, PASS    +42     0       +12    -         0    3,765   recovery.rst
+RL46   7641142  top fin    release bars, PASS    +41     0       +6     -         0    1,297   recovery.rst
+RL47   7641142  rb fin     release bars, PASS    +41     0       +6     -         0    1,297   recovery.rst
+RL48   7641142  slice gr   release bars, PASS    +16     0       +6     -         0    3,770   recovery.rst
+RL49   7641142  top gr     release bars, PASS    +85     0       +12    -         0    1,314   recovery.rst
+RL50   7641142  rb gr      release bars, PASS    +84     0       +13    -         0    1,314   recovery.rst
+RL51   7641142  slice cmp  release bars, PASS    +35     0       +9     3         0    3,749   compact.rst
+RL52   7641142  top cmp    release bars, PASS    +84     0       +12    2         0    1,286   compact.rst
+C9     7641142  all six    project checks, PASS  -       -       -      -         -    -       this table
 =====  =======  =========  ====================  ======  ======  =====  ========  ===  ======  ===========================
 
 Synthesis slack is the synthesis tool's own figure with ideal clocks. P1's
@@ -560,6 +571,40 @@ release 1.4's release run below. In H5 every view comparison passed,
 the compact's two against the final revision's pins, directions and layers
 on its own outline; its clock insertion figures are in the integration
 notes.
+
+RL43 to RL52 are release 1.4's release run: ``make signoff THREADS=8
+SIGNOFF_FLAGS=--release`` from a clean clone of 7641142, the release
+commit of 1.4, with ``build/`` an empty link to a cache folder and only the
+hand-off H5 (83 s) running beside it.
+It took 79 min 29 s: layouts 13 min 30 s, the ten configurations' sign-off
+50 min, the project's checks 16 min. All ten configurations gave SIGNOFF
+PASS under the release bars, their record checks against
+``runs/signoff.csv`` included, with 29 to 31 checks passed each, and the
+project's checks passed on all six builds (run C9: 0 of 12 failed, the
+readback top's function sign-off among them). The run's last lines::
+
+    signoff: lodos_slice ended 23:15:06: SIGNOFF PASS lodos_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    signoff: lodos_slice_leak ended 23:15:10: SIGNOFF PASS lodos_slice_leak: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    signoff: lodos_slice_compact ended 23:15:17: SIGNOFF PASS lodos_slice_compact: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    signoff: lodos_slice_1100 ended 23:15:30: SIGNOFF PASS lodos_slice_1100: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    signoff: lodos_tu_compact ended 23:35:15: SIGNOFF PASS lodos_tu_compact: 31 passed; not applicable: antenna, rebuilt, faults
+    signoff: lodos_tu_leak ended 23:35:50: SIGNOFF PASS lodos_tu_leak: 31 passed; not applicable: antenna, rebuilt, faults
+    signoff: lodos_tu ended 23:35:53: SIGNOFF PASS lodos_tu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    signoff: lodos_tu_1100 ended 23:36:11: SIGNOFF PASS lodos_tu_1100: 31 passed; not applicable: antenna, rebuilt, faults
+    signoff: lodos_tu_readback ended 23:50:58: SIGNOFF PASS lodos_tu_readback: 31 passed; not applicable: antenna, rebuilt, faults
+    signoff: lodos_tu_1100_readback ended 23:51:26: SIGNOFF PASS lodos_tu_1100_readback: 31 passed; not applicable: antenna, rebuilt, faults
+    checks: 0 of 12 failed
+    signoff: every configuration and the project's checks passed
+
+The base revision's routed DEF and GDS are release 1.0's and the final
+revision's, the grade's and both readback tops' builds and sign-off inputs
+release 1.3's (the checks ``check-release-base`` and
+``check-release-final``). The setup and hold slack and cell area of the ten
+reports equal R8's rows in ``runs/signoff.csv``. The compact's routed DEFs were not compared with
+R8's, whose build is gone with the machine it ran on; they are byte for
+byte those of H5's clone. The compact's overflow is the global router's
+edges over its adjusted capacity after repair (``runs/compact.rst``).
+RL35 to RL42, the interrupted run at d3fc946, are superseded by this run.
 
 Layout pictures
 ---------------

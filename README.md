@@ -23,13 +23,16 @@ run records are in [runs/](runs/README.rst).
 
 ![Routed top of the final revision, spare cells in brown](runs/lodos_tu.png)
 
-## Targets and results (runs R7 and R8)
+## Targets and results (runs R7 and R8, release run RL43 to RL52)
 
 The figures are from run R7, one `make signoff SIGNOFF_FLAGS=--record` from a
 clean clone of commit b834f0f (56 min 56 s), in which all eight sign-off configurations passed and the
 project's checks passed on all five builds. The compact derivative's figures are from run R8, the same
 command from a clean clone of commit d288ccb, in which all ten configurations passed and the eight
-released ones repeated R7's layouts byte for byte (`runs/compact.rst`). Release 1.3 laid out the final
+released ones repeated R7's layouts byte for byte (`runs/compact.rst`). Release 1.4's release run (RL43 to RL52),
+`make signoff THREADS=8 SIGNOFF_FLAGS=--release` from a clean clone of commit 7641142, gave SIGNOFF PASS on
+all ten configurations under the release bars and passed the project's checks on all six builds, in
+79 min 29 s, with R8's slack, hold and cell area; `runs/signoff.csv` holds the figures it was held to. Release 1.3 laid out the final
 revision, the grade and both readback tops again to take back area and power
 (see the record *Power and area recovery*, `runs/recovery.rst`). The base
 revision is byte for byte release 1.0's, so its census, IR drop and outline
@@ -68,14 +71,11 @@ releases are in the [release notes](doc/release_notes.rst).
 
 ## What is open
 
-- Release 1.4's release run was interrupted and started again in its own
-  clone. Eight of its ten configurations, the compact's two among them, had
-  passed under the release bars when these records were written (RL35 to
-  RL42); the readback tops and the project's checks are not recorded.
 - The compact's global routing ends 2 to 3 tracks over at each level before
-  the detailed router clears them, and its slice input minimums rest on two
-  trial tops, with a least margin of 18.1 ps in run R8. The compact top
-  holds 980 spare cells against the final revision's 1,014.
+  the detailed router clears them (the final revision's top ends 38 over),
+  and its slice input minimums rest on two trial tops, with a least margin
+  of 18.1 ps in runs R8 and RL51. The compact top holds 980 spare cells
+  against the final revision's 1,014.
 - The grade top keeps 906 hold buffers, above its target of 768, mostly on
   `w_data` into the ingress registers, whose gated clock branch the routed
   tree clocks about 44 ps after the registers' mean while the tree stage's
