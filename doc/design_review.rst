@@ -536,7 +536,8 @@ pitch (394 pins at about 0.69 um), and confirmed both.
      - The IR estimate of the first placed compact top and of the slice's
        clock tree stage (``make ir-estimate``), then the sign-off's IR check
        of ``lodos_slice_compact`` and ``lodos_tu_compact``, which passed in
-       run R8 (slice 0.41%, top 1.89% on VDD and 1.07% on VSS)
+       run R8 (slice 0.41%, top 1.89% on VDD and 1.07% on VSS) and under
+       the release bars in RL51 and RL52
    * - CD-2
      - The compact needs the bump script with new inputs. If the script's
        default changes instead, the released top's bump feed points move
@@ -550,8 +551,8 @@ pitch (394 pins at about 0.69 um), and confirmed both.
        released builds (input minimums, bump file and feed points, clock
        files, abstract constraints) with release 1.3's.
      - ``make check-release-final`` in ``make checks``, 98 files against
-       run R7, passing on R7's build and on the release run's (RL27 to
-       RL34), and shown failing by ``make check-release-final-damaged`` on
+       run R7, passing on R7's build, on release 1.3's release run's
+       (RL27 to RL34) and on release 1.4's (C9), and shown failing by ``make check-release-final-damaged`` on
        a changed released bump file, a changed bump script default
        (``--pitch 45``), a moved cell and a missing clock file
    * - CD-3
@@ -575,4 +576,5 @@ pitch (394 pins at about 0.69 um), and confirmed both.
        slice gives with 32 um of strips, snapped to sites and rows.
      - The ``die_area_um2`` goals of ``lodos_slice_compact`` and
        ``lodos_tu_compact``, against an outline of 7,919 um2 and
-       46,160 um2 fixed after run K1, both passing in run R8
+       46,160 um2 fixed after run K1, both passing in run R8 and in
+       release 1.4's release run
