@@ -74,8 +74,10 @@ THREADS=8 SIGNOFF_FLAGS=--release`` from a clean clone of commit 7641142,
 the release commit of 1.4. It gave SIGNOFF PASS on all ten configurations
 under the release bars, the compact's two among them, and the project's
 checks passed on all six builds (0 of 12 failed), in 79 min 29 s. Its
-slack, hold and cell area equal R8's. Later commits add records and
-documents only. The hand-off of that commit (run H5) passed every view
+slack, hold and cell area equal R8's. Run R9 (``SIGNOFF_FLAGS=--record``
+on the release run's clone and build) passed again on all ten
+configurations and all six builds, and wrote ``runs/signoff.csv`` byte for
+byte as committed. Later commits add records and documents only. The hand-off of that commit (run H5) passed every view
 comparison, the compact's against the final revision's pins, directions and
 layers; the compact's clock insertion is in the integration notes.
 

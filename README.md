@@ -32,7 +32,9 @@ command from a clean clone of commit d288ccb, in which all ten configurations pa
 released ones repeated R7's layouts byte for byte (`runs/compact.rst`). Release 1.4's release run (RL43 to RL52),
 `make signoff THREADS=8 SIGNOFF_FLAGS=--release` from a clean clone of commit 7641142, gave SIGNOFF PASS on
 all ten configurations under the release bars and passed the project's checks on all six builds, in
-79 min 29 s, with R8's slack, hold and cell area; `runs/signoff.csv` holds the figures it was held to. Release 1.3 laid out the final
+79 min 29 s, with R8's slack, hold and cell area. Run R9, `make signoff THREADS=8 SIGNOFF_FLAGS=--record` on
+the release run's clone and build, passed again on all ten and wrote `runs/signoff.csv` byte for byte as R8 had,
+so that file holds the figures of commit 7641142's build, R9's and R8's alike. Release 1.3 laid out the final
 revision, the grade and both readback tops again to take back area and power
 (see the record *Power and area recovery*, `runs/recovery.rst`). The base
 revision is byte for byte release 1.0's, so its census, IR drop and outline
