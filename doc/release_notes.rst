@@ -93,8 +93,8 @@ Open items of release 1.4:
   1,014, on the same plan.
 * CI alone took 23 min 47 s from a clean clone (run CI12), past the 22
   minutes allowed, so its slowest step, the readback top's function
-  sign-off, moved into ``make checks``. CI was not timed again alone after
-  the move; the steps left took 1,122 s of CI12.
+  sign-off, moved into ``make checks``. Alone again after the move, CI
+  passed its 22 steps in 19 min 47 s (run CI13).
 * The two control mutants that survive the sign-off's mutants check
   (``valid7`` in the slices, ``start3`` in slice 3) could not be proved
   equal to the design by the equivalence checker (run M1, ``make

@@ -149,8 +149,10 @@ CI's 23 steps took 23 min 47 s from a clean clone of a3f2ed4 with nothing
 else running (run CI12), past the 22 minutes that CI may take. Its slowest
 step, the readback revision's top function sign-off (305 s), was therefore
 moved out of CI into `make checks`, which `make signoff` runs; the full
-sign-off of both readback tops runs the same checks again. The 22 steps
-left took 1,122 s of CI12. In CI11 that step once failed when the
+sign-off of both readback tops runs the same checks again. CI's 22 steps
+then passed in 19 min 47 s from a clean clone of 19ae30f with nothing else
+running (run CI13); the top's function sign-off took 297 s there against
+223 s in CI12. In CI11 that step once failed when the
 sign-off's bench could not start a script it had just written ("Text file
 busy"); it passed in CI10, CI12 and when run again.
 
