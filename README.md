@@ -76,8 +76,8 @@ releases are in the [release notes](doc/release_notes.rst).
 - The compact's global routing ends 2 to 3 tracks over at each level before
   the detailed router clears them (the final revision's top ends 38 over),
   and its slice input minimums rest on two trial tops, with a least margin
-  of 18.1 ps in R8 and in the release run (C9). The compact top holds 980 spare cells
-  against the final revision's 1,014.
+  of 18.1 ps in R8 and in the release run (C9). The compact top holds 980
+  spare cells against the final revision's 1,014.
 - The grade top keeps 906 hold buffers, above its target of 768, mostly on
   `w_data` into the ingress registers, whose gated clock branch the routed
   tree clocks about 44 ps after the registers' mean while the tree stage's
