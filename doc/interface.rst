@@ -28,8 +28,9 @@ Port           Dir    Bits   Edge    Contents
 
 Scan chain n of slice s is ``scan_in[4s + n]`` to ``scan_out[4s + n]``, and
 top chain n is ``scan_in[16 + n]`` to ``scan_out[16 + n]``. In mode ``func``
-``scan_out`` carries no information and must be ignored. The base, final and
-readback revisions have exactly these ports at exactly the same places.
+``scan_out`` carries no information and must be ignored. The base, final,
+readback and count revisions have exactly these ports at exactly the same
+places.
 
 Settings
 --------
@@ -67,6 +68,39 @@ A + 1, E is A + 11, so setting packets accepted up to edge A + 8 show. To read
 a given state, send no setting packet until the response is back. The
 specification derives this edge (*Lodos-TU specification*, section
 "Settings readback").
+
+Update count
+------------
+
+The count revision adds an update count to the response of a settings read.
+The count is 16 bits wide and counts, modulo 2^16, the update slots whose
+last write (``e_kind`` 1, ``e_index`` 95) has left on the east link since
+the last reset. Preset slots are never counted, and a slot that a reset ends
+before its last write leaves is not counted. It wraps from 65535 to 0.
+
+A response to a packet of type 5 carries count bit i in ``e_data`` bit
+B(i). Every other bit is as in the readback revision. The positions stand
+beside the spare cells of the east strip that hold the count, so they are
+not contiguous.
+
+==========  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
+i           0    1    2    3    4    5    6    7    8    9    10   11   12   13   14   15
+B(i)        105  128  151  173  191  192  202  226  248  271  287  288  305  326  347  375
+==========  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
+
+A response sampled on the east link at edge R carries the number of last
+writes of update slots sampled on the east link at edges after the latest
+reset's edge k + 2 (see the reset table in the specification) and before R.
+Writes and responses leave one at a time, so a write is either before or
+behind a response, never beside it. Responses to other packet types, and
+every response in the base, final and readback revisions, have these bits
+zero.
+
+The count follows the write as it leaves, not the snapshot or the slot's
+start. A snapshot dropped at the west link, a preset slot and a packet
+change nothing. A reset clears the count at the same edges at which it
+clears the east link's registers (k + 2 to j + 2), so a read accepted after
+the reset shows 0 until the first update slot after it ends.
 
 Slice ports
 -----------
@@ -183,6 +217,13 @@ a settings read with four          The read waits while ``w_ready`` is low.
 responses owed                     Once accepted it counts as one of the
                                    four, and its response is issued in
                                    order behind the older ones.
+a settings read and a last write   The response carries the count with the
+on the east link                   slot if the last write is sampled before
+                                   it, and without it otherwise (count
+                                   revision).
+a slot's last write and a reset    A last write sampled at edge k + 2 or
+                                   earlier is counted and then cleared. Any
+                                   later write of that slot is never sent.
 a settings read and a reset        The reset drops the read's response as it
                                    drops any other. A read accepted after
                                    the reset shows the defaults and the

@@ -74,7 +74,7 @@ Type  Name         Payload                                    Default
                    bits 23-0: I value, two's complement       I = 2^22, Q = 0
 4     leakage      bits 4-0: 0 is off, 10 to 17 give S        off
                    (final revision only)
-5     settings     none (readback revision only)
+5     settings     none (readback and count revisions)
       read
 ====  ===========  =========================================  ==============
 
@@ -188,7 +188,8 @@ For a response, ``e_data`` bits 7 to 0 hold the tag, bits 11 to 8 the packet
 type, bits 15 to 12 the status and bits 19 to 16 the beat kind. An order
 error's response has tag, type and kind 0. All other bits are zero, except
 that the response of a settings read in the readback revision carries the
-settings in bits 64 to 20 (see Settings readback).
+settings in bits 64 to 20 (see Settings readback), and in the count
+revision also the update count in 16 bits above 64 (see Update count).
 
 ======  ================================================================
 Status  Meaning
@@ -477,6 +478,8 @@ base, where the top ties it to off. The final revision is also closed at
 the final revision with a settings read made as a metal-only ECO (see
 Settings readback). Release 1.4 adds the compact derivative, the final
 revision laid out again on a smaller outline (see Compact derivative).
+Release 1.5 adds the count revision, the readback revision with an update
+count made as a second metal-only ECO (see Update count).
 
 Speed grade 1.1 GHz
 -------------------
@@ -1321,6 +1324,115 @@ compact slice's early sign-off.
 ``make handoff`` writes the compact's views and compares them with the
 final revision's. The pins, their directions and their layers must be the
 same, on the compact's own size.
+
+Update count
+------------
+
+The count revision adds a count of applied snapshots to the settings read,
+so that a control program can pace its reads and see a stalled link. It is
+the readback revision with the ECO ``count``, an RTL patch in
+``eco/count/`` that make applies after the readback patch to a copy of the
+final revision's RTL. Its layout is a second metal-only change of each
+grade's routed readback top, on the same base layers, and it is the first
+patch that uses spare flops. The base revision stays as released in 1.0,
+the final revision, the grade and both readback tops as released in 1.3,
+and the compact derivative as released in 1.4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Name
+     - What it is
+   * - ``count``
+     - the ECO, an RTL patch in ``eco/count/``, applied after ``readback``
+   * - ``lodos_tu_count``
+     - the 1.0 GHz top with both ECOs, made from the routed readback top,
+       with the limits of ``lodos_tu`` and ``[frozen]`` on the final
+       revision's routed top with spares
+   * - ``lodos_tu_1100_count``
+     - the 1.1 GHz top with both ECOs, made from the grade's routed
+       readback top, with the limits of ``lodos_tu_1100`` and ``[frozen]``
+       on the grade's routed top with spares
+   * - ``lodos_slice_leak``, ``lodos_slice_1100``
+     - the slices, unchanged, serving the final, readback and count tops of
+       their grade
+
+Function
+~~~~~~~~
+
+The count is 16 bits, modulo 2^16. An update slot counts when its last write
+(``e_kind`` 1, ``e_index`` 95) moves from the east merge's capture register
+to its output register, which is the edge after which the write is on the
+east pins. A response to a settings read takes the count at the edge at
+which it makes the same move, in ``e_data`` bits B(0) to B(15) of the
+interface notes (*Lodos-TU interface*, section "Update count"). Writes and
+responses pass the capture register one at a time and in the order in which
+they leave, so the two never fall on one edge, and a response counts exactly
+the update slots whose last write left before it did. Preset writes carry
+``e_kind`` 2 and are never counted.
+
+The count is cleared with ``reset_n``, the top's internal reset, on the
+edges at which the capture and output registers are cleared (k + 2 to
+j + 2 in the reset table). A last write that a reset catches in the capture
+register is then neither sent nor counted. A one-cycle reset (j = k + 1)
+clears the top at two edges, which covers the slices' clear one edge later,
+so a slice's write 95 in flight at the reset can't reach the capture
+register after it.
+
+Logic
+~~~~~
+
+=====================  ===================================================
+Part                   Logic
+=====================  ===================================================
+advance                capture valid, kind 1 and index 95, decoded from
+                       the capture register's own outputs
+read                   capture valid, kind 3, type 5 and status 0
+toggle of bit i        advance AND (every bit below i is one)
+next count             count XOR toggle, AND ``reset_n``
+``e_data`` bit B(i)    capture data OR (read AND count bit i), at the
+                       output register's input
+=====================  ===================================================
+
+A rippled carry through 15 spare gates 12 um apart, behind the decode, is
+about 20 stages of 42 to 50 ps at the slow corner and misses 909 ps. Each
+"every bit below i is one" term is therefore formed from the count alone in
+a tree of two-input gates, at most four levels deep, so the advance reaches
+each flop's D through one AND, the exclusive-OR and the clear gate. Nothing
+of the count passes the slices' crossings into the capture register, whose
+budget the readback already uses. No timing exception is needed.
+
+Bit positions and spares
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The east strip carries 24 spare groups, one every 11.9 um, each with one
+``SDFHx1``, one ``XOR2x2``, eight ``AO21x1``, two inverters, two buffers
+and one each of ``NAND2x1``, ``NOR2x1`` and ``OA21x2``. The count uses the
+flops of the 16 groups from y = 18.9 um to 198.2 um, which lie under slices
+1 to 3 where the readback used no spare gate. Count bit i takes the flop of
+group 40 - i, and B(i) is the ``e_data`` bit whose output register stands
+closest to that flop in both grades' layouts, within 5.5 um. Each flop then
+drives its own AND-OR gate locally, and only the "bits below are one" terms
+and the advance run along the strip. The read and advance decodes use the
+spare gates beside the capture register's kind and index, near y = 215 um.
+
+Spare flops have no reset pin and are clocked by the ungated tree, so the
+count clears through the gate on D, and holds because its toggle is zero
+outside an advance. They stay on their scan chains, so the chains' length
+and order do not change.
+
+Verification
+~~~~~~~~~~~~
+
+The model and the testbench take the count with the option ``+count``. The
+base, final and readback revisions keep their answers, with the count bits
+zero. Reaching the wrap through the pins takes 2^16 updates of 96 cycles,
+about 6.3 million cycles, so the testbench's own runs load the count by a
+deposit of 2^i - 1 for each bit i from 1 to 16 and run a slot across it, on
+the count register in the RTL and on the flops that the ECO record names in
+the netlists. One run in ``make signoff``, outside CI, crosses the whole
+wrap through the pins alone.
 
 RTL freeze
 ----------
