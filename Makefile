@@ -196,6 +196,9 @@ include flow/grade_1100.mk
 # Settings readback, a metal-only ECO of the final revision and of the grade
 include eco/readback/readback.mk
 
+# Update count, a second metal-only ECO on each readback top
+include eco/count/count.mk
+
 # Measures of the final revision's and the grade's layouts for the power and area recovery
 include flow/recovery.mk
 

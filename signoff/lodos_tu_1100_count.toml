@@ -1,0 +1,49 @@
+# Lodos-TU top sign-off, 1.1 GHz grade with the settings readback and the update count, two metal-only ECOs
+include = ["signoff/lodos_tu_1100.limits.toml", "signoff/lodos_tu_bumps.toml"]
+design = "eco/count/lodos_tu.json"
+
+[files]
+synth = "build/count/lodos_tu/synth.v"
+def = "build/count_1100/lodos_tu/final.def"
+gds = "build/count_1100/lodos_tu/final.gds"
+
+# Both ECOs are wired on the spare cells of the grade's routed top
+[frozen]
+start = "build/grade_1100/lodos_tu/final.def"
+keep = ["base_layers", "pins", "outline"]
+reason = "the readback and the update count are metal-only ECOs: they reconnect spare cells, spare flops among them, of the grade's routed top and change no cell, place or pin"
+
+# The grade's workload is the count revision's, with the bench's clock at the grade's period
+[power]
+workload = "test=workload,final_revision,readback,count +period_ns=0.909"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["views/fakeregfile_128x64.v"]
+
+# The grade slice's own sign-off run, which the level check reads; the ECO changes no slice
+[[macro]]
+name = "lodos_slice"
+lef = "build/grade_1100/lodos_slice/lodos_slice.lef"
+gds = "build/grade_1100/lodos_slice/final.gds"
+lib = { slow = "build/grade_1100/lodos_slice/lodos_slice_slow.lib", typical = "build/grade_1100/lodos_slice/lodos_slice_typical.lib", fast = "build/grade_1100/lodos_slice/lodos_slice_fast.lib" }
+report = "build/signoff/lodos_slice_1100/report.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/grade_1100/lodos_tu_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/grade_1100/lodos_tu_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout swaps flops for scan flops after the floorplan and stitches the chains after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["w_data[72]", "w_data[73]", "w_data[80]", "w_data[81]", "w_data[88]", "w_data[89]", "w_data[96]", "w_data[97]", "w_data[98]", "w_data[99]", "w_data[100]", "w_data[101]", "w_data[102]", "w_data[103]", "w_data[104]", "w_data[105]", "w_data[106]", "w_data[107]", "w_data[108]", "w_data[109]", "w_data[110]", "w_data[111]"]
+reason = "Bits 111 to 96 of a beat carry nothing in any beat kind. Bits 73 to 72, 81 to 80 and 89 to 88 are the two low bits of error modes 3 to 5, which the rounding to 5 bits never reads; in modes 0 to 2 the same bits are sample bits."
