@@ -7,6 +7,7 @@ import json
 import re
 import sys
 
+CONSTANTS = {"1'b0": "TIELO", "1'b1": "TIEHI"}
 SPARE = re.compile(r"^spare_([a-z]+)(\d+)_(\d+)_(\w+)$")
 FUNCTION = re.compile(r"^([A-Z]+[0-9]*?)(x|xp)[0-9p]+[a-z]*_ASAP7_75t_(L|R|SL)$")
 
@@ -100,6 +101,9 @@ def main():
                         help="the same for a stronger one, whose wire's own resistance then limits it")
     parser.add_argument("--long-um", type=float, default=60.0,
                         help="distance from a layout driver to a patch cell's loads beyond which the driver gets help")
+    parser.add_argument("--gather", action="store_true",
+                        help="place a cell whose inputs all come from far beside their drivers, and buffer every "
+                             "patch net longer than its driver's reach")
     parser.add_argument("--tcl", required=True, help="edits for the layout stage")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
@@ -143,12 +147,16 @@ def main():
             fail("rewired instance %s is not in the layout" % rewire["instance"])
         rewired[rewire["new_net"]].append((rewire["instance"], rewire["pin"]))
     sources = {}
+    copies = {net: [tuple(item) for item in items] + [(net, ends)] for net, items in patch.get("copies", {}).items()
+              for ends in [patch["layout_nets"][net]["sources"][0].rsplit("/", 1)[0]]}
     for net, ends in patch.get("layout_nets", {}).items():
+        if net in CONSTANTS:
+            continue
         if net not in nets:
             fail("layout net %s of the patch is not in %s" % (net, args.layout))
         sources[net] = [end.rsplit("/", 1)[0] for end in ends["sources"]]
     for net in loads:
-        if net not in driver and net not in nets:
+        if net not in driver and net not in nets and net not in CONSTANTS:
             fail("patch net %s has neither a patch driver nor a layout net" % net)
 
     # Place cells from the rewired pins back toward their inputs. Each takes the free spare of its function with
@@ -187,6 +195,15 @@ def main():
         if not candidates:
             fail("no free spare %s is left for patch cell %s" % (function, name))
 
+        # An input with copies along its tree takes the copy whose driver stands nearest this cell's loads
+        for pin, net in sorted(cell["inputs"].items()):
+            options = [(distance(places[inst], sink_centre), copy, inst) for copy, inst in copies.get(net, [])
+                       if inst in places and copy in nets]
+            if options:
+                _, copy, inst = min(options)
+                cell["inputs"][pin] = cell["pins"][pin] = copy
+                sources[copy] = [inst]
+
         # Inputs whose layout driver stands far from this cell's loads
         far = {}
         for pin, net in cell["inputs"].items():
@@ -194,6 +211,15 @@ def main():
                        if inst in places and not masters[inst].startswith("lodos_slice")]
             if drivers and distance(drivers[0], sink_centre) > args.long_um:
                 far[pin] = (net, drivers[0])
+
+        # A cell that reads only layout nets, two or more of them from far, stands by their drivers, and its
+        # own output takes the long way, buffered below
+        live = [net for net in cell["inputs"].values() if net not in CONSTANTS]
+        gathered = args.gather and len(far) >= 2 and len(far) == len(live)
+        if gathered:
+            sinks = [origin for _, origin in far.values()]
+            sink_centre = centroid(sinks)
+            far = {}
 
         # The wire counts to the loads and the near drivers; a far driver gets a repeater of its own
         ends = list(sinks)
@@ -306,7 +332,8 @@ def main():
         cell = cells[name]
         output = cell["output"]
         sinks = [(placed[load], pin) for load, pin in loads.get(output, [])] + rewired.get(output, [])
-        if len(sinks) <= args.fanout:
+        longest = max([distance(places[placed[name]], places[inst]) for inst, _ in sinks] or [0.0])
+        if len(sinks) <= args.fanout and (not args.gather or longest <= drive_reach(masters[placed[name]])):
             continue
         sinks.sort(key=lambda sink: (places[sink[0]][1], places[sink[0]][0]))
         shares = (len(sinks) + args.fanout - 1) // args.fanout
@@ -340,9 +367,16 @@ def main():
         moved[(placed[name], pin)] = branch
 
     # Connections of the used spares and the rewired pins
+    # A pin that the patch ties stays on the tie cell of the spare's own group
     for name in order:
         spare = placed[name]
         for pin, net in sorted(cells[name]["pins"].items()):
+            if net in CONSTANTS:
+                held = pins_of.get(spare, {}).get(pin)
+                tie = [inst for inst, _ in nets.get(held, []) if masters.get(inst, "").startswith(CONSTANTS[net])]
+                if not tie:
+                    fail("patch cell %s ties %s/%s to %s, but the spare's pin is on %s" % (name, spare, pin, net, held))
+                continue
             connections.append((spare, pin, moved.get((spare, pin), net)))
     for net, pins in sorted(rewired.items()):
         for inst, pin in pins:

@@ -1358,8 +1358,13 @@ def choose_pins(search, walks, stimulus):
 # Patch logic
 
 class Patch:
-    def __init__(self, search, rewires, strict=()):
+    def __init__(self, search, rewires, strict=(), places=None, near_um=60.0):
         self.search = search
+        self.places = places or {}
+        self.near_um = near_um
+        anchors = [self.places[site[0]] for site in rewires if site[0] in self.places]
+        self.anchor = (sum(x for x, _ in anchors) / len(anchors), sum(y for _, y in anchors) / len(anchors)) \
+            if anchors else None
         self.layout = search.layout
         self.new = search.new
         self.mask = search.mask
@@ -1405,11 +1410,30 @@ class Patch:
                     continue
                 driver = self.layout.driver.get(net)
                 rank = 2 if driver is not None and buffer_like(self.layout.gates[driver].node) else 1
-                options.append((inverted, rank, self.layout.names[net], net))
+                if self.anchor is not None and driver is not None and self.layout.gates[driver].instance in self.layout.registers:
+                    rank = 0
+                remote = self.anchor is not None and self.far(net)
+                spread = self.anchor is not None and self.span(net) > self.near_um / 2
+                options.append((remote, inverted, rank, spread, self.layout.names[net], net))
         if not options:
             return None
-        inverted, _, _, net = min(options)
+        _, inverted, _, _, _, net = min(options)
         return net, inverted
+
+    def far(self, net):
+        """Whether a layout net's driver stands beyond the patch's reach, when the places are known"""
+        if self.anchor is None:
+            return False
+        driver = self.layout.driver.get(net)
+        if driver is not None:
+            instance = self.layout.gates[driver].instance
+        else:
+            source = self.layout.sources.get(net)
+            instance = source[1] if source and source[0] in ("reg", "pin", "gclk", "latch") else None
+        place = self.places.get(instance)
+        if place is None:
+            return True
+        return abs(place[0] - self.anchor[0]) + abs(place[1] - self.anchor[1]) > self.near_um
 
     def source_choice(self, net):
         """The layout net that carries the same source as this net of the new netlist"""
@@ -1427,14 +1451,46 @@ class Patch:
             for index in self.layout.readers().get(state, []):
                 layout_gate = self.layout.gates[index]
                 if layout_gate.instance == key[1] and layout_gate.pin == gate.pin:
-                    return layout_gate.output, False
+                    return self.nearest_copy(layout_gate.output, False)
             return None
         else:
             return None
         layout_net = self.source_nets.get(key)
         if layout_net is None or self.layout.names[layout_net].startswith("@"):
             return None
-        return layout_net, False
+        return self.nearest_copy(layout_net, False)
+
+    def nearest_copy(self, net, inverted):
+        """The net, or a copy of it through the layout's buffers and inverters whose driver stands near"""
+        if self.anchor is None or not self.far(net):
+            return net, inverted
+        readers = self.layout.readers()
+        options = []
+        seen = {net}
+        stack = [(net, inverted, 0)]
+        while stack:
+            current, flipped, depth = stack.pop()
+            options.append((self.far(current), flipped, depth, self.layout.names[current], current))
+            if depth >= 8:
+                continue
+            for index in readers.get(current, []):
+                gate = self.layout.gates[index]
+                kind = buffer_like(gate.node)
+                if kind and gate.output not in seen and gate.output not in self.tainted:
+                    seen.add(gate.output)
+                    stack.append((gate.output, flipped if kind == 1 else not flipped, depth + 1))
+        _, flipped, _, _, chosen = min(options)
+        return chosen, flipped
+
+    def span(self, net):
+        """Half the perimeter in um of the box around a layout net's driver and loads"""
+        points = [self.places[site[0]] for site in self.layout.sinks.get(net, []) if site[0] in self.places]
+        driver = self.layout.driver.get(net)
+        if driver is not None and self.layout.gates[driver].instance in self.places:
+            points.append(self.places[self.layout.gates[driver].instance])
+        if not points:
+            return 0.0
+        return max(x for x, _ in points) - min(x for x, _ in points) + max(y for _, y in points) - min(y for _, y in points)
 
     def realize(self, target, strict):
         held = dict(target.held)
@@ -1512,44 +1568,137 @@ def reference_code(reference, leaf_names):
     return ("~" + name) if reference[2] else name
 
 
-def map_patch(patch, masters, cells, mapper, folder):
-    """Map the patch logic onto the spare masters; returns the mapped netlist and the outputs' names"""
+def source_register(model, net, depth=0):
+    """The register whose output a net carries through buffers and inverters, if any"""
+    source = model.sources.get(net)
+    if source and source[0] == "reg":
+        return source[1]
+    driver = model.driver.get(net)
+    if driver is None or depth > 16:
+        return None
+    gate = model.gates[driver]
+    if gate.instance in model.registers:
+        return gate.instance
+    if buffer_like(gate.node) and len(gate.inputs) == 1:
+        return source_register(model, gate.inputs[0], depth + 1)
+    return None
+
+
+def tree_copies(model, net):
+    """Nets that carry the same value as net through the buffers and inverters of its register's output tree,
+    with their drivers"""
+    parity = 0
+    root = net
+    for _ in range(32):
+        source = model.sources.get(root)
+        driver = model.driver.get(root)
+        if source or driver is None:
+            return []
+        gate = model.gates[driver]
+        if gate.instance in model.registers:
+            break
+        kind = buffer_like(gate.node)
+        if not kind or len(gate.inputs) != 1:
+            return []
+        parity ^= kind == -1
+        root = gate.inputs[0]
+    else:
+        return []
+    readers = model.readers()
+    copies = []
+    stack = [(root, 0)]
+    seen = {root}
+    while stack:
+        current, flipped = stack.pop()
+        if flipped == parity and current != root:
+            copies.append([model.names[current], model.gates[model.driver[current]].instance])
+        for index in readers.get(current, []):
+            gate = model.gates[index]
+            kind = buffer_like(gate.node)
+            if kind and gate.output not in seen and gate.instance is not None:
+                seen.add(gate.output)
+                stack.append((gate.output, flipped ^ (kind == -1)))
+    return sorted(copies)
+
+
+def map_patch(patch, masters, cells, mapper, folder, mapping_libs=(), tied=None, period_ps=None, late=()):
+    """Map the patch logic onto the spare masters; returns the mapped netlist, its input ports' layout nets and
+    the outputs' names"""
     leaf_names = {name: "i%d" % number for number, name in enumerate(sorted(patch.leaves))}
+    ports = {port: name for name, port in leaf_names.items()}
     outputs = {}
     if not patch.outputs:
         empty = Netlist.__new__(Netlist)
         empty.instances, empty.assigns = [], []
-        return empty, leaf_names, outputs
+        return empty, ports, outputs
+
+    # Leaves that carry a late register's output, such as a reset through its tree, arrive late at the mapper,
+    # and each reader takes a port of its own, so that the mapper builds no tree for them
+    arrivals = {}
+    for name, net in sorted(patch.leaves.items()):
+        register = source_register(patch.layout, net)
+        for pattern, delay in late:
+            if register and re.match(pattern, register):
+                arrivals[name] = delay
+                log("map: %s carries %s, and arrives at %g ps" % (name, register, delay))
+                break
+    if late and not arrivals:
+        raise EcoError("no leaf of the patch carries a register of %s" % ", ".join(pattern for pattern, _ in late))
+    readers = {}
+
+    def code(reference):
+        if reference[0] == "leaf" and reference[1] in arrivals:
+            readers[reference[1]] = readers.get(reference[1], 0) + 1
+            port = "%s_%d" % (leaf_names[reference[1]], readers[reference[1]])
+            ports[port] = reference[1]
+            return ("~" + port) if reference[2] else port
+        return reference_code(reference, leaf_names)
+
     for site, (reference, _) in patch.outputs.items():
         outputs.setdefault(reference, "o%d" % len(outputs))
-    lines = ["module eco_patch(%s);" % ", ".join(list(leaf_names.values()) + list(outputs.values()))]
-    lines += ["  input %s;" % name for name in leaf_names.values()]
-    lines += ["  output %s;" % name for name in outputs.values()]
-    lines += ["  wire w%d;" % index for index in range(len(patch.nodes))]
+    body = ["  wire w%d;" % index for index in range(len(patch.nodes))]
     for index, (node, pins, inputs, _) in enumerate(patch.nodes):
-        names = {pin: reference_code(item, leaf_names) for pin, item in zip(pins, inputs)}
-        lines.append("  assign w%d = %s;" % (index, verilog_expression(node, names)))
+        names = {pin: code(item) for pin, item in zip(pins, inputs)}
+        body.append("  assign w%d = %s;" % (index, verilog_expression(node, names)))
     for reference, name in outputs.items():
-        lines.append("  assign %s = %s;" % (name, reference_code(reference, leaf_names)))
-    lines.append("endmodule")
+        body.append("  assign %s = %s;" % (name, code(reference)))
+    used = [port for port in ports if port not in set(leaf_names[name] for name in arrivals)]
+    lines = ["module eco_patch(%s);" % ", ".join(used + list(outputs.values()))]
+    lines += ["  input %s;" % port for port in used]
+    lines += ["  output %s;" % name for name in outputs.values()]
+    lines += body + ["endmodule"]
+    for name in arrivals:
+        del ports[leaf_names[name]]
     source = os.path.join(folder, "patch_logic.v")
     with open(source, "w") as handle:
         handle.write("\n".join(lines) + "\n")
 
     mapped = os.path.join(folder, "patch_mapped.v")
-    libraries = sorted({cells[name].path for name in masters})
-    command = [mapper, "in=" + source, "out=" + mapped, "top=eco_patch", "cells=" + ",".join(masters),
-               "libs=" + ",".join(libraries)]
+    tied = tied or {}
+    libraries = list(mapping_libs) or sorted({cells[name].path for name in masters})
+    command = [mapper, "in=" + source, "out=" + mapped, "top=eco_patch", "cells=" + ",".join(masters + sorted(tied)),
+               "libs=" + ",".join(libraries)] + (["period=%g" % period_ps] if period_ps else [])
+
+    late_ports = ["%s:%g" % (port, arrivals[name]) for port, name in ports.items() if name in arrivals]
+    if late_ports:
+        command.append("late=" + ",".join(late_ports))
     with open(os.path.join(folder, "patch_mapping.log"), "w") as handle:
         result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, timeout=600)
     if result.returncode != 0 or not os.path.exists(mapped):
         raise EcoError("mapping the patch failed (exit %d), see %s" % (result.returncode,
                                                                        os.path.join(folder, "patch_mapping.log")))
     netlist = Netlist(mapped)
+
+    # A tied copy becomes its master with the tied pin on the constant
+    for instance in netlist.instances:
+        if instance.master in tied:
+            master, pin, value = tied[instance.master]
+            instance.master = master
+            instance.pins[pin] = [CONST1 if value else CONST0]
     for instance in netlist.instances:
         if instance.master not in masters:
             raise EcoError("the mapped patch uses %s, which is no spare master" % instance.master)
-    return netlist, leaf_names, outputs
+    return netlist, ports, outputs
 
 
 # Patched layout netlist
@@ -1617,7 +1766,7 @@ def write_netlist(netlist, path, note):
         handle.write("\n".join(lines) + "\n")
 
 
-def apply_patch(layout_netlist, layout, patch, mapped, leaf_names, outputs, tie_nets):
+def apply_patch(layout_netlist, layout, patch, mapped, leaf_names, outputs, tie_nets, keep_constants=False):
     """A copy of the layout netlist with the mapped cells added and the rectification pins moved"""
     patched = copy.copy(layout_netlist)
     patched.instances = list(layout_netlist.instances)
@@ -1625,7 +1774,7 @@ def apply_patch(layout_netlist, layout, patch, mapped, leaf_names, outputs, tie_
     position = {instance.name: index for index, instance in enumerate(patched.instances)}
     used = set(position)
     used_nets = set(layout.index)
-    inputs = {name: net for net, name in leaf_names.items()}
+    inputs = dict(leaf_names)
 
     def fresh(prefix, taken):
         number = 0
@@ -1657,6 +1806,8 @@ def apply_patch(layout_netlist, layout, patch, mapped, leaf_names, outputs, tie_
     names = {}
 
     def resolve(net, depth=0):
+        if net in (CONST0, CONST1) and keep_constants:
+            return net
         if net in (CONST0, CONST1):
             if net not in tie_nets:
                 raise EcoError("the patch needs a constant %s, and the layout has no tie cell for it" % net)
@@ -1932,15 +2083,101 @@ def point_of(words, model, new):
     return None
 
 
-def check_netlist(path, new, cells, args, folder, label):
+def check_netlist(path, new, cells, args, folder, label, bindings=()):
     """Every point of a netlist against the new netlist, by vectors and then by the proof of the whole netlists"""
     netlist = Netlist(path)
+    if bindings and any(instance.name == spare for instance in netlist.instances for _, spare in bindings):
+        bind_registers(netlist, new.netlist, bindings, cells)
     model = Model(netlist, cells, args.hold, args.skip_port, label)
     stimulus = Stimulus(args.vectors, args.seed + 1)
     differing, _, total = compare_vectors(model, new, stimulus, label)
     if not differing:
         differing = prove_netlists(netlist, model, new, args, folder, label)
     return model, differing, len(total)
+
+
+# Registers that a patch adds, each taken by a spare flop of the layout
+
+def read_bindings(path):
+    """Pairs of a new register's name and its spare flop, from lines 'BIT REGISTER FLOP'"""
+    bindings = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split("#", 1)[0].split()
+            if not words:
+                continue
+            if len(words) != 3:
+                raise EcoError("%s:%d: expected a bit, a register and a spare flop" % (path, number))
+            bindings.append((words[1], words[2]))
+    if not bindings:
+        raise EcoError("%s names no register" % path)
+    return bindings
+
+
+def bind_registers(layout_netlist, new_netlist, bindings, cells):
+    """Give each spare flop the name of the new register it takes, so that the two are compared as one"""
+    layout_by_name = {instance.name: instance for instance in layout_netlist.instances}
+    bound = {}
+    for register, spare in bindings:
+        found = [instance for instance in new_netlist.instances
+                 if instance.name == register or instance.name.startswith(register + "$")]
+        if len(found) != 1:
+            raise EcoError("the new netlist has %d registers named %s, not one" % (len(found), register))
+        target = found[0]
+        flop = layout_by_name.get(spare)
+        if flop is None:
+            raise EcoError("the layout has no spare flop %s for %s" % (spare, register))
+        for instance, label in ((target, "register %s" % target.name), (flop, "spare %s" % spare)):
+            cell = cells.get(instance.master)
+            if cell is None or cell.kind() != "flop":
+                raise EcoError("%s is no flop (%s)" % (label, instance.master))
+        data = cells[flop.master].next_state
+        tied = [bits[0] for pin, bits in flop.pins.items() if pin == "D" and bits]
+        if not tied or not re.search(r"(TIE|tie)", tied[0]) and tied[0] not in (CONST0, CONST1):
+            raise EcoError("spare flop %s is in use: its D is on %s" % (spare, tied[0] if tied else "nothing"))
+        for pin, bits in target.pins.items():
+            if cells[target.master].directions.get(pin) == "output" and bits and not flop.pins.get(pin):
+                raise EcoError("spare flop %s has no net on %s, which register %s drives" % (spare, pin, target.name))
+        if target.name in layout_by_name or target.name in bound:
+            raise EcoError("register %s is bound twice or is in the layout already" % target.name)
+        bound[target.name] = spare
+        flop.name = target.name
+        log("bind: %s takes register %s (%s, next state %s)" % (spare, target.name, flop.master, data))
+    return bound
+
+
+def read_places(path, bound):
+    """Instance centres' lower-left corners in um from a DEF, bound spares under their registers' names"""
+    with open(path) as handle:
+        text = handle.read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    start, end = text.find("\nCOMPONENTS "), text.find("\nEND COMPONENTS")
+    if start < 0 or end < 0:
+        raise EcoError("%s has no COMPONENTS section" % path)
+    places = {}
+    for match in re.finditer(r"^\s*- (\S+) \S+.*?\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \)", text[start:end], re.M):
+        places[match.group(1).replace("\\", "")] = (int(match.group(2)) / units, int(match.group(3)) / units)
+    if not places:
+        raise EcoError("%s places no instance" % path)
+    for register, spare in bound.items():
+        if spare in places:
+            places[register] = places[spare]
+    log("places: %d instances from %s" % (len(places), path))
+    return places
+
+
+def spare_names(value, bound):
+    """A record with every bound register's name replaced by its spare flop's"""
+    if isinstance(value, dict):
+        return {spare_names(key, bound): spare_names(item, bound) for key, item in value.items()}
+    if isinstance(value, list):
+        return [spare_names(item, bound) for item in value]
+    if isinstance(value, str):
+        head, slash, tail = value.partition("/")
+        if head in bound:
+            return bound[head] + slash + tail
+        return bound.get(value, value)
+    return value
 
 
 def parse_hold(text):
@@ -1968,6 +2205,18 @@ def main(argv=None):
     parser.add_argument("--prover", help="command that proves the patched netlist equal to the new one")
     parser.add_argument("--out", help="folder for the patch, the patched netlist and work files")
     parser.add_argument("--check", help="only check this netlist against the new one")
+    parser.add_argument("--bind", help="file of new registers and the spare flops that take them")
+    parser.add_argument("--mapping-liberty", nargs="+", default=[], help="Liberty files that the mapper reads in place "
+                        "of the masters' own, such as copies whose areas rank the spares by how many are free")
+    parser.add_argument("--map-period-ps", type=float, help="map the patch for this delay from its inputs to its "
+                        "outputs, a fifth of it at each end, in place of the fewest cells")
+    parser.add_argument("--late", action="append", default=[], help="REGISTER=PS: leaves that carry this register's "
+                        "output (a Python pattern) reach the mapper PS later than the others, with --map-period-ps")
+    parser.add_argument("--tied", action="append", default=[],
+                        help="NAME=MASTER:PIN=VALUE, a cell of the mapping Liberty that is MASTER with PIN tied")
+    parser.add_argument("--def", dest="places", help="layout DEF, whose places make the patch read nets driven nearby")
+    parser.add_argument("--near-um", type=float, default=60.0,
+                        help="distance from the patched pins' centre within which a layout driver counts as near")
     parser.add_argument("--self-test", action="store_true", help="run the small cases in tests/cases/eco_patch")
     args = parser.parse_args(argv)
     if not args.prover:
@@ -1995,18 +2244,33 @@ def main(argv=None):
     for name in masters:
         if name not in cells or cells[name].kind() != "logic":
             raise EcoError("spare master %s is no logic cell of the libraries" % name)
+    late = []
+    for item in args.late:
+        pattern, delay = item.rsplit("=", 1)
+        late.append((pattern, float(delay)))
+    tied = {}
+    for item in args.tied:
+        name, rest = item.split("=", 1)
+        master, assignment = rest.split(":")[:2]
+        pin, value = assignment.split("=")
+        if master not in masters:
+            raise EcoError("tied cell %s stands for %s, which is no spare master" % (name, master))
+        tied[name] = (master, pin, int(value))
     new_netlist = Netlist(args.new)
     new = Model(new_netlist, cells, args.hold, args.skip_port, "new")
     log("new: %s, %d instances, %d registers" % (args.new, len(new_netlist.instances), len(new.registers)))
     if args.check:
-        _, failing, total = check_netlist(args.check, new, cells, args, work, "check")
+        bindings = read_bindings(args.bind) if args.bind else []
+        _, failing, total = check_netlist(args.check, new, cells, args, work, "check", bindings)
         if failing:
             raise EcoError("%s differs from the new netlist in %d of %d points, such as %s"
                            % (args.check, len(failing), total, ", ".join(describe(key) for key in failing[:3])))
         log("check: all %d points equal the new netlist (%d random vectors each, then proved)" % (total, args.vectors))
         return 0
     layout_netlist = Netlist(args.layout)
+    bound = bind_registers(layout_netlist, new_netlist, read_bindings(args.bind), cells) if args.bind else {}
     layout = Model(layout_netlist, cells, args.hold, args.skip_port, "layout")
+    places = read_places(args.places, bound) if args.places else None
     log("layout: %s, %d instances, %d registers" % (args.layout, len(layout_netlist.instances), len(layout.registers)))
     for model in (new, layout):
         if model.undriven:
@@ -2031,11 +2295,12 @@ def main(argv=None):
         log("patch: %d rectification pins for %d points (%d rounds of backing off)" % (len(rewires), len(differing), backed))
 
         # Build the patch logic and map it onto the spare masters
-        patch = Patch(search, rewires, strict)
+        patch = Patch(search, rewires, strict, places, args.near_um)
         log("patch: %d gates from the new netlist, %d layout nets read" % (len(patch.nodes), len(patch.leaves)))
-        mapped, leaf_names, outputs = map_patch(patch, masters, cells, args.mapper, work)
+        mapped, leaf_names, outputs = map_patch(patch, masters, cells, args.mapper, work, args.mapping_liberty, tied,
+                                                args.map_period_ps, late)
         patched, patch_cells, moved = apply_patch(layout_netlist, layout, patch, mapped, leaf_names, outputs,
-                                                  tie_nets_of(layout))
+                                                  tie_nets_of(layout), bool(tied))
         by_master = {}
         for cell in patch_cells:
             by_master[cell.master] = by_master.get(cell.master, 0) + 1
@@ -2086,6 +2351,19 @@ def main(argv=None):
         "size": {"cells": len(patch_cells), "by_master": by_master},
         "check": {"points": checked, "vectors": args.vectors, "proved": True, "netlist": os.path.abspath(patched_path)},
     }
+    # Copies of each late leaf along its tree, from which the layout stage takes the one nearest each reader
+    if late:
+        record["copies"] = {}
+        for net, info in ends.items():
+            if info["new"] or net in (CONST0, CONST1) or net not in layout.index:
+                continue
+            register = source_register(layout, layout.index[net])
+            if register and any(re.match(pattern, register) for pattern, _ in late):
+                record["copies"][net] = tree_copies(layout, layout.index[net])
+                log("copies: %d of %s along the tree of %s" % (len(record["copies"][net]), net, register))
+    if bound:
+        record = spare_names(record, bound)
+        record["bindings"] = [{"register": register, "flop": spare} for register, spare in sorted(bound.items())]
     with open(os.path.join(args.out, "patch.json"), "w") as handle:
         json.dump(record, handle, indent=1)
     log("wrote %s and %s in %.1f s" % (os.path.join(args.out, "patch.json"), patched_path, time.time() - STARTED))
