@@ -159,6 +159,18 @@ def main():
         if net not in driver and net not in nets and net not in CONSTANTS:
             fail("patch net %s has neither a patch driver nor a layout net" % net)
 
+    # Names of the nets that this stage adds, kept apart from the layout's, which an earlier patch may have
+    # named the same way
+    taken = set(nets) | {cell["output"] for cell in cells.values()}
+
+    def unique(name):
+        candidate, number = name, 1
+        while candidate in taken:
+            candidate = "%s_%d" % (name, number)
+            number += 1
+        taken.add(candidate)
+        return candidate
+
     # Place cells from the rewired pins back toward their inputs. Each takes the free spare of its function with
     # the shortest wire to its drivers and loads placed so far; a hardened block's pins are left out, since
     # its centre lies far from them.
@@ -197,8 +209,8 @@ def main():
 
         # An input with copies along its tree takes the copy whose driver stands nearest this cell's loads
         for pin, net in sorted(cell["inputs"].items()):
-            options = [(distance(places[inst], sink_centre), copy, inst) for copy, inst in copies.get(net, [])
-                       if inst in places and copy in nets]
+            options = [(distance(places[inst], sink_centre) + net_span(copy), copy, inst)
+                       for copy, inst in copies.get(net, []) if inst in places and copy in nets]
             if options:
                 _, copy, inst = min(options)
                 cell["inputs"][pin] = cell["pins"][pin] = copy
@@ -265,6 +277,23 @@ def main():
             over = any(distance(origin, places[spare]) + span > args.source_um for origin, span in near)
             return (over, round(wire - floor, 3), distance(places[spare], sink_centre), spare)
         best = min(candidates, key=cost)
+
+        # With --gather, a near driver whose net no spare keeps within reach gets a repeater as a far one does
+        if cost(best)[0] and args.gather:
+            for pin, net in cell["inputs"].items():
+                if pin in far or net not in nets:
+                    continue
+                drivers = [places[inst] for inst in sources.get(net, [])
+                           if inst in places and not masters[inst].startswith("lodos_slice")]
+                if drivers and any(distance(drivers[0], places[spare]) + net_span(net) > args.source_um
+                                   for spare in [best]):
+                    far[pin] = (net, drivers[0])
+            near = [(origin, span) for origin, span in near
+                    if not any(origin == driver for _, driver in far.values())]
+            kept = [point for point in ends if not any(point == driver for _, driver in far.values())]
+            floor = sum(distance(centroid(kept), point) for point in kept)
+            ends[:] = kept
+            best = min(candidates, key=cost)
         if cost(best)[0]:
             why = ("no free spare %s for patch cell %s keeps its layout driver's net within %.0f um"
                    % (function, name, args.source_um))
@@ -323,7 +352,7 @@ def main():
                     chain.append(step)
                     used.add(step)
                     start, span, reach = places[step], 0.0, drive_reach(masters[step])
-                drive_buffers.append((chain, net, "%s_%s_drive" % (name, pin), name, pin))
+                drive_buffers.append((chain, net, unique("%s_%s_drive" % (name, pin)), name, pin))
 
     # Split a patch net with many loads among buffers, each beside its share of the loads
     buffers = []
@@ -348,7 +377,7 @@ def main():
             if distance(places[best], anchor) > args.reach_um:
                 fail("no free spare buffer within %.0f um of (%.1f, %.1f) for net %s" % (args.reach_um, *anchor, output))
             used.add(best)
-            branch = "%s_branch%d" % (output, share)
+            branch = unique("%s_branch%d" % (output, share))
             buffers.append((best, output, branch, part))
     moved = {}
     for spare, output, branch, part in buffers:
@@ -360,7 +389,7 @@ def main():
     for chain, net, branch, name, pin in drive_buffers:
         previous = net
         for index, spare in enumerate(chain):
-            output = branch if index == len(chain) - 1 else "%s_%d" % (branch, index + 1)
+            output = branch if index == len(chain) - 1 else unique("%s_%d" % (branch, index + 1))
             connections.append((spare, "A", previous))
             connections.append((spare, "Y", output))
             previous = output
@@ -400,16 +429,31 @@ def main():
             handle.write("  {{%s} %s {%s}}\n" % (raw.get(inst, inst), pin, raw.get(net, net)))
         handle.write("}\n")
 
-    # Spares used and free by function and place
+    # Spares used by this patch, used before it and free, by function and place; a flop is in use when its D
+    # is off its tie cell
     counts = collections.Counter()
+    free_before = {spare for names in free.values() for spare in names}
+    rewired_instances = {inst for pins in rewired.values() for inst, _ in pins}
+    for name, master in masters.items():
+        match = SPARE.match(name)
+        if match and master.startswith("SDFH"):
+            data = pins_of.get(name, {}).get("D")
+            tied = any(masters.get(inst, "").startswith("TIE") for inst, _ in nets.get(data, []))
+            spares[name] = (match.group(1), master)
+            if not tied:
+                free_before.discard(name)
+            else:
+                free_before.add(name)
     for spare, (place, master) in spares.items():
-        counts[(function_of(master), place, "used" if spare in used else "free")] += 1
+        state = "used" if spare in used or spare in rewired_instances else ("free" if spare in free_before else "before")
+        counts[(function_of(master), place, state)] += 1
     with open(args.report, "w") as handle:
-        handle.write("# Spare gates of the layout by function and place, used by this patch or free\n")
-        handle.write("%-8s %-8s %5s %5s\n" % ("function", "place", "used", "free"))
+        handle.write("# Spare cells of the layout by function and place: used by this patch, by earlier ones, or free\n")
+        handle.write("%-8s %-8s %5s %6s %5s\n" % ("function", "place", "used", "before", "free"))
         for function, place in sorted({(key[0], key[1]) for key in counts}):
-            handle.write("%-8s %-8s %5d %5d\n" % (function, place, counts[(function, place, "used")],
-                                                  counts[(function, place, "free")]))
+            handle.write("%-8s %-8s %5d %6d %5d\n" % (function, place, counts[(function, place, "used")],
+                                                       counts[(function, place, "before")],
+                                                       counts[(function, place, "free")]))
         handle.write("\n# Patch cell, spare, distance from its place in um\n")
         for name in order:
             handle.write("cell %s %s %s detour %.1f\n" % (name, placed[name], cells[name]["master"], detours[name]))

@@ -41,8 +41,14 @@ function-top-count: $(COUNT_BUILD)/rtl.done
 COUNT_NETLIST := $(COUNT_BUILD)/lodos_tu/synth.v
 COUNT_FLOPS := eco/count/flops.txt
 
-# Wire that a spare may add to its patch cell's shortest connection, as the readback's
+# Wire that a spare may add to its patch cell's shortest connection. The decode's cells find free spares only
+# outside the groups that the readback filled beside the capture registers, about 36 um away.
 COUNT_REACH_UM := 180
+
+# Wire that a layout driver may drive with the patch's branch added. The capture registers' outputs in the
+# grade's layout already run 40 to 50 um, so 80 um left no free gate for the decode there. Slew on these nets
+# is for the sign-off to judge.
+COUNT_SOURCE_UM := 120
 
 # Areas that the mapper minimizes, ranked by how many of each function the east strip has free after the
 # readback: 147 AND-OR gates, 45 inverters, 24 exclusive-OR and OR-AND gates, 21 NOR and 19 NAND gates. At the
@@ -101,7 +107,7 @@ $(1)/lodos_tu/count_flops.txt: $(1)/lodos_tu/patch.json $(COUNT_FLOPS)
 $(call hashed,$(1)/lodos_tu/edits.sha,$(1)/lodos_tu/patch.json $(2)/lodos_tu/final.def flow/eco_assign.py eco/count/count.mk)
 $(1)/lodos_tu/eco_edits.tcl: $(1)/lodos_tu/edits.sha
 	$(PYTHON) flow/eco_assign.py --patch $(1)/lodos_tu/patch.json --def $(2)/lodos_tu/final.def --lef $(LAYOUT_LEFS) \
-	  $(3)/lodos_slice/lodos_slice.lef --reach-um $(COUNT_REACH_UM) --gather --tcl $$@.new --report $(1)/lodos_tu/spares_used.rpt
+	  $(3)/lodos_slice/lodos_slice.lef --reach-um $(COUNT_REACH_UM) --source-um $(COUNT_SOURCE_UM) --gather --tcl $$@.new --report $(1)/lodos_tu/spares_used.rpt
 	@mv $$@.new $$@
 
 $(1)_ECO_RUN = LEVEL=lodos_tu RUN_DIR=$(1)/lodos_tu PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(LAYOUT_THREADS) \
