@@ -34,10 +34,11 @@ def write_bytes(data, slice_index, mode):
 class View:
     """What the pins show, taken from one run of the model."""
 
-    def __init__(self, case, trace, lanes, readback=False):
+    def __init__(self, case, trace, lanes, readback=False, count=False):
         self.case = case
         self.lanes = lanes
         self.readback = readback
+        self.count = count
         self.trace = trace
         self.cycles = len(trace)
         self.known = [r["out"] is not None for r in trace]
@@ -130,8 +131,12 @@ def check_quiet(view, final):
             expect(out["e_kind"] == 0 and out["e_index"] == 0 and out["e_data"] == 0,
                    "cycle %d: east link not zero while e_valid is low" % record["cycle"])
         elif out["e_kind"] == lm.EAST_RESPONSE:
-            high = lm.READ_LEAK_BIT + 5 if view.readback and lm.is_read(out["e_data"]) else 20
-            expect(out["e_index"] == 0 and out["e_data"] >> high == 0,
+            read = view.readback and lm.is_read(out["e_data"])
+            high = lm.READ_LEAK_BIT + 5 if read else 20
+            data = out["e_data"]
+            if read and view.count:
+                data &= ~lm.count_data(lm.COUNT_MODULO - 1)
+            expect(out["e_index"] == 0 and data >> high == 0,
                    "cycle %d: response with index or high bits set" % record["cycle"])
     return "%d cycles" % view.cycles
 
@@ -248,7 +253,7 @@ def check_readback(view, final):
         past_cutoff += 1 in sides
         both_sides += sides == {0, 1}
         want = lm.settings_data(step, freeze, leak)
-        expect(data >> 20 == want >> 20,
+        expect(data >> 20 & SETTINGS_MASK == want >> 20,
                "cycle %d: read K %d freeze %09x S %d, expected K %d freeze %09x S %d" % (
                    cycle, data >> lm.READ_STEP_BIT & 0xF, data >> lm.READ_FREEZE_BIT & ((1 << 36) - 1),
                    data >> lm.READ_LEAK_BIT & 0x1F, step, freeze, leak))
@@ -261,6 +266,54 @@ def check_readback(view, final):
     if not reads:
         return None
     return "%d reads, %d with a setting packet at the cut-off edge, %d one edge later" % (len(reads), at_cutoff, past_cutoff)
+
+
+SETTINGS_MASK = (1 << (lm.READ_LEAK_BIT + 5 - 20)) - 1
+
+
+def check_count(view, final):
+    """Each read carries the last writes of update slots sampled after the latest reset's k + 2 and before it."""
+    reads = [(cycle, data) for cycle, data in view.responses if view.readback and lm.is_read(data)]
+    others = [(cycle, data) for cycle, data in view.responses if not (view.readback and lm.is_read(data))]
+    for cycle, data in others:
+        expect(lm.count_of(data) == 0, "cycle %d: response %05x with count bits set" % (cycle, data & 0xFFFFF))
+    if not view.count:
+        for cycle, data in reads:
+            expect(lm.count_of(data) == 0, "cycle %d: read with count bits set outside the count revision" % cycle)
+        return None
+
+    # last writes by the edge that samples them, cycle c at edge c + 1
+    last_writes = [run["start"] + lm.UPDATE_CYCLES for run in view.runs
+                   if run["kind"] == lm.EAST_UPDATE and len(run["data"]) == lm.UPDATE_CYCLES]
+    seen = []
+    adjacent_after = 0
+    adjacent_before = 0
+    first_writes = {run["start"] + 1 for run in view.runs if run["kind"] == lm.EAST_UPDATE}
+    for cycle, data in reads:
+        sampled = cycle + 1
+        cleared = max([k + 2 for k, _ in view.resets if k + 2 < sampled] or [0])
+        want = sum(1 for edge in last_writes if cleared < edge < sampled) % lm.COUNT_MODULO
+        got = lm.count_of(data)
+        expect(got == want, "cycle %d: read carries count %d, the pins give %d" % (cycle, got, want))
+        seen.append(got)
+        adjacent_after += sampled - 1 in last_writes
+        adjacent_before += sampled + 2 in first_writes
+
+    # reads accepted in the first cycle after a reset ends, at edge j + 4
+    first_cycle = sum(1 for edge, packet in view.packets()
+                      if packet >> 124 == lm.KIND_PACKET and packet >> 120 & 0xF == lm.TYPE_READ
+                      and any(edge == j + 4 for _, j in view.resets))
+    if "counts" in view.case.expect:
+        counts = view.case.expect["counts"]
+        counts = counts if isinstance(counts, list) else [counts]
+        expect(seen == counts, "reads carry counts %s, expected %s" % (seen, counts))
+    if "first_cycle_reads" in view.case.expect:
+        expect(first_cycle == view.case.expect["first_cycle_reads"],
+               "%d reads accepted at edge j + 4, expected %d" % (first_cycle, view.case.expect["first_cycle_reads"]))
+    if not reads:
+        return None
+    return "%d reads, counts %d to %d, %d right behind a last write, %d one cycle before a first write, %d at j + 4" % (
+        len(reads), min(seen), max(seen), adjacent_after, adjacent_before, first_cycle)
 
 
 def owed_packets(view):
@@ -425,19 +478,19 @@ def check_worked(view, final):
 
 
 CHECKS = (check_quiet, check_runs, check_latency, check_interval, check_responses,
-          check_readback, check_queue, check_presets, check_reset, check_frozen, check_worked)
+          check_readback, check_count, check_queue, check_presets, check_reset, check_frozen, check_worked)
 
 
 def main():
     parser = argparse.ArgumentParser(description="Check the Lodos-TU model against the specification's rules.")
     parser.add_argument("cases", nargs="*", help="case files, tests/cases by default")
     parser.add_argument("--perturb", choices=lm.PERTURBATIONS, help="break the model on purpose")
-    parser.add_argument("--revision", choices=("base", "final", "readback", "both", "all"), default="all")
+    parser.add_argument("--revision", choices=("base", "final", "readback", "count", "both", "all"), default="all")
     args = parser.parse_args()
 
     paths = args.cases or sorted(glob.glob(DEFAULT_CASES))
-    revisions = {"base": ["base"], "final": ["final"], "readback": ["readback"], "both": ["base", "final"],
-                 "all": ["base", "final", "readback"]}[args.revision]
+    revisions = {"base": ["base"], "final": ["final"], "readback": ["readback"], "count": ["count"],
+                 "both": ["base", "final"], "all": ["base", "final", "readback", "count"]}[args.revision]
     passed = 0
     failed = 0
     if not paths:
@@ -447,11 +500,12 @@ def main():
         for revision in revisions:
             label = "%s %s" % (os.path.basename(path), revision)
             final = revision != "base"
-            readback = revision == "readback"
+            count = revision == "count"
+            readback = revision in ("readback", "count")
             try:
                 case = lm.read_case(path)
-                trace, model = lm.run_case(case, final, args.perturb, readback=readback)
-                view = View(case, trace, case.lanes or 4, readback)
+                trace, model = lm.run_case(case, final, args.perturb, readback=readback, count=count)
+                view = View(case, trace, case.lanes or 4, readback, count)
             except (AssertionError, ValueError, OSError) as error:
                 print("FAIL %s: model: %s" % (label, error))
                 failed += 1

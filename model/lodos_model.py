@@ -44,7 +44,11 @@ READ_STEP_BIT = 20
 READ_FREEZE_BIT = 24
 READ_LEAK_BIT = 60
 
-PERTURBATIONS = ("latency", "queue", "rounding", "cutoff")
+# e_data bit of each update count bit in a settings read, count revision
+COUNT_BITS = (105, 128, 151, 173, 191, 192, 202, 226, 248, 271, 287, 288, 305, 326, 347, 375)
+COUNT_MODULO = 1 << 16
+
+PERTURBATIONS = ("latency", "queue", "rounding", "cutoff", "count")
 
 
 def signed(value, bits):
@@ -104,6 +108,18 @@ def response_data(tag, packet_type, status, kind):
 
 def settings_data(step, freeze, leak):
     return step << READ_STEP_BIT | freeze << READ_FREEZE_BIT | leak << READ_LEAK_BIT
+
+
+def count_data(count):
+    data = 0
+    for bit, position in enumerate(COUNT_BITS):
+        data |= (count >> bit & 1) << position
+    return data
+
+
+def count_of(data):
+    """Update count carried in a response's e_data."""
+    return sum((data >> position & 1) << bit for bit, position in enumerate(COUNT_BITS))
 
 
 def is_read(data):
@@ -198,21 +214,27 @@ class Framing:
 
 
 class LodosModel:
-    def __init__(self, lanes=4, final=False, perturb=None, readback=False):
+    def __init__(self, lanes=4, final=False, perturb=None, readback=False, count=False):
         if not 3 <= lanes <= 5:
             raise ValueError("LANES must be 3 to 5")
         if perturb is not None and perturb not in PERTURBATIONS:
             raise ValueError("unknown perturbation %s" % perturb)
         if readback and not final:
             raise ValueError("the readback revision is built on the final revision")
+        if count and not readback:
+            raise ValueError("the count revision is built on the readback revision")
         self.lanes = lanes
         self.final = final
         self.readback = readback
+        self.count = count
         self.perturb = perturb
         self.latency = LATENCY + (1 if perturb == "latency" else 0)
         self.queue_depth = QUEUE_DEPTH + (1 if perturb == "queue" else 0)
         self.read_cutoff = READ_CUTOFF - (1 if perturb == "cutoff" else 0)
         self.reads = set()
+        self.count_reads = set()
+        self.update_count = 0
+        self.count_cleared = False
         self.cycle = 0
         self.known = False
         self.reset_history = [None, None, None]
@@ -388,6 +410,8 @@ class LodosModel:
                 self.schedule(edge + self.latency - 1, (EAST_RESPONSE, 0, response.data()))
                 if response.read:
                     self.reads.add(edge + self.latency - 1)
+                    if self.count:
+                        self.count_reads.add(edge + self.latency - 1)
                 self.busy_until = edge + 1
                 self.events.append(("response", edge, response))
                 issued = 1
@@ -419,10 +443,27 @@ class LodosModel:
                 return 0
         return 1
 
+    # The count takes the last write sampled at this edge, then the clear of a reset
+    def count_edge(self, edge):
+        kind, index, _ = self.east.get(edge - 1, (0, 0, 0))
+        counted = (EAST_UPDATE, EAST_PRESET) if self.perturb == "count" else (EAST_UPDATE,)
+        if kind in counted and index == UPDATE_CYCLES - 1:
+            self.update_count = (self.update_count + 1) % COUNT_MODULO
+        if self.count_cleared:
+            self.update_count = 0
+
+    # A read on the pins in this cycle carries the count of the writes sampled before it
+    def fill_count(self, cycle):
+        if cycle in self.count_reads:
+            self.count_reads.discard(cycle)
+            kind, index, data = self.east[cycle]
+            self.east[cycle] = (kind, index, data | count_data(self.update_count))
+
     def clock(self, rst_n, w_valid, w_data):
         """Advance through the edge that ends the current cycle."""
         edge = self.cycle + 1
         accepted = bool(w_valid) and bool(self.w_ready)
+        self.count_edge(edge)
 
         # reset registered twice and stretched one cycle
         first, second, internal = self.reset_history
@@ -447,7 +488,10 @@ class LodosModel:
             for cycle in [c for c in self.east if c > edge]:
                 del self.east[cycle]
             self.reads = {c for c in self.reads if c <= edge}
+            self.count_reads = {c for c in self.count_reads if c <= edge}
+        self.count_cleared = reset_at_edge
         self.fill_reads(edge)
+        self.fill_count(edge)
         self.w_ready = ready
         self.cycle = edge
         for cycle in [c for c in self.east if c < edge]:
@@ -551,10 +595,10 @@ class Driver:
         return self.position >= len(self.items)
 
 
-def run_case(case, final=False, perturb=None, lanes=None, cycles=None, readback=False):
+def run_case(case, final=False, perturb=None, lanes=None, cycles=None, readback=False, count=False):
     """Return one record a cycle: inputs, outputs (None while unknown) and the model."""
     lanes = lanes or case.lanes or 4
-    model = LodosModel(lanes, final or readback, perturb, readback)
+    model = LodosModel(lanes, final or readback or count, perturb, readback or count, count)
     driver = Driver(case.items)
     trace = []
     for cycle in range(cycles or case.cycles):
@@ -584,13 +628,15 @@ def main():
     parser.add_argument("case", help="case file from tests/cases")
     parser.add_argument("--final", action="store_true", help="final revision with leakage")
     parser.add_argument("--readback", action="store_true", help="final revision with the settings readback")
+    parser.add_argument("--count", action="store_true", help="readback revision with the update count")
     parser.add_argument("--lanes", type=int, help="override the case's lane count")
     parser.add_argument("--cycles", type=int, help="override the case's cycle count")
     parser.add_argument("--all", action="store_true", help="print idle cycles too")
     args = parser.parse_args()
 
     case = read_case(args.case)
-    trace, model = run_case(case, args.final, lanes=args.lanes, cycles=args.cycles, readback=args.readback)
+    trace, model = run_case(case, args.final, lanes=args.lanes, cycles=args.cycles, readback=args.readback,
+                            count=args.count)
     print("# cycle rst_n w_valid w_ready e_valid e_kind e_index e_data")
     for record in trace:
         out = record["out"]

@@ -531,8 +531,87 @@ def case_readback(lanes, seed):
     return builder
 
 
+# update counts read through the pins, each expected value counted by hand from the stream below
+def case_count(lanes, seed):
+    builder = Builder("count", "Update counts read after resets, after one, two and twelve update slots with preset slots and a dropped snapshot between, next to a slot's first and last writes, with four responses owed, and after resets in mid-slot and on a slot's last write.", lanes, seed)
+    rng = builder.rng
+    power_up(builder)
+    counts = []
+    tag = [0]
+
+    def read(count, note=None):
+        tag[0] += 1
+        builder.packet(lm.TYPE_READ, 200 + tag[0], rng.getrandbits(112), note=note)
+        counts.append(count)
+
+    # slots and reads with presets and a dropped snapshot between
+    read(0, "read behind the default preset, accepted at j + 4")
+    builder.snapshot("update slot 1")
+    read(1, "read right behind the slot's last write")
+    builder.packet(lm.TYPE_PRESET, 1, preset_payload(21, 1 << 21, -(1 << 21)), note="preset slot, not counted")
+    read(1)
+    builder.samples(20, note="dropped snapshot")
+    builder.errors(1)
+    builder.expect["order_errors"] += 1
+    read(1)
+    builder.snapshot("update slot 2")
+    read(2)
+    builder.idle(150)
+
+    # a read whose response leaves one cycle before the slot's first write, the nearest a response can
+    builder.samples(63 + lanes, note="update slot 3")
+    builder.errors(lanes - 1)
+    read(2, "read just before the last beat, old count")
+    builder.errors(1)
+    builder.expect["updates"] += 1
+    builder.idle(150)
+    read(3)
+
+    # back-to-back slots, then four reads owed and a fifth held off
+    for index in range(4, 13):
+        builder.snapshot("update slots 4 to 12, back to back" if index == 4 else None)
+    for index in range(5):
+        read(12, "five reads behind slot 12's last beat, four owed" if index == 0 else None)
+    builder.idle(150)
+
+    # resets, each followed by a read offered while rst_n is low and accepted at j + 4
+    builder.snapshot("update slot cut by a reset of four cycles at write 40")
+    mid_slot = len(builder.case.items)
+    builder.idle(55)
+    read(0, "read offered in the reset")
+    builder.snapshot()
+    read(1)
+    builder.idle(150)
+    builder.snapshot("update slot whose last write a one-cycle reset catches")
+    caught = len(builder.case.items)
+    builder.idle(105)
+    read(0, "read offered in the reset")
+    builder.snapshot()
+    read(1)
+    builder.idle(150)
+    builder.snapshot("update slot whose last write leaves at k + 2, counted and cleared")
+    sent = len(builder.case.items)
+    builder.idle(106)
+    read(0, "read offered in the reset")
+    builder.snapshot()
+    read(1)
+
+    def during(position, index):
+        def match(record, out):
+            return record["position"] == position and out["e_kind"] == lm.EAST_UPDATE and out["e_index"] == index
+        return match
+
+    # write 92 on the pins in the reset's first cycle puts write 95 in the capture register at k + 2
+    first = builder.reset_at(during(mid_slot, 40), 4, note="four cycles at update write 40")
+    second = builder.reset_at(during(caught, 92), 1, after=first, note="one cycle, write 95 caught in the capture register")
+    builder.reset_at(during(sent, 93), 1, after=second, note="one cycle, write 95 sampled at k + 2")
+    builder.finish()
+    builder.expect = {"counts": counts, "first_cycle_reads": 4, "reads": len(counts)}
+    return builder
+
+
 CASES = (case_sustained, case_packets, case_preset_between, case_malformed,
-         case_backpressure, case_extremes, case_worked, case_reset_update, case_reset_snapshot, case_readback)
+         case_backpressure, case_extremes, case_worked, case_reset_update, case_reset_snapshot, case_readback, case_count)
 
 
 def main():

@@ -145,6 +145,7 @@ def main():
     parser.add_argument("--rtl", default=os.path.join(ROOT, "rtl"), help="RTL folder")
     parser.add_argument("--final", action="store_true", help="compare with the final revision")
     parser.add_argument("--readback", action="store_true", help="compare with the final revision with the settings readback")
+    parser.add_argument("--count", action="store_true", help="compare with the readback revision with the update count")
     parser.add_argument("--build", default=os.path.join(ROOT, "build", "model"), help="output folder")
     parser.add_argument("--timeout", type=int, default=900, help="seconds for one simulation")
     args = parser.parse_args()
@@ -184,7 +185,8 @@ def main():
             failed += 1
             continue
 
-        trace, model = lm.run_case(case, args.final, lanes=lanes, readback=args.readback)
+        trace, model = lm.run_case(case, args.final, lanes=lanes, readback=args.readback,
+                                count=args.count)
         mismatches = compare(case, trace, model, records)
         compared = sum(1 for record in trace if record["out"] is not None)
         if mismatches:
