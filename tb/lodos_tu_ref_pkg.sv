@@ -41,6 +41,22 @@ package lodos_tu_ref_pkg;
   localparam int READ_FREEZE_BIT = 24;
   localparam int READ_LEAK_BIT = 60;
 
+  // e_data bit of each update count bit in a settings read, count revision
+  localparam int COUNT_BIT[16] = '{105, 128, 151, 173, 191, 192, 202, 226, 248, 271, 287, 288, 305, 326, 347, 375};
+
+  function automatic logic [383:0] count_field(logic [15:0] count);
+    logic [383:0] data;
+    data = '0;
+    for (int b = 0; b < 16; b++) data[COUNT_BIT[b]] = count[b];
+    return data;
+  endfunction
+
+  function automatic logic [15:0] count_of(logic [383:0] data);
+    logic [15:0] count;
+    for (int b = 0; b < 16; b++) count[b] = data[COUNT_BIT[b]];
+    return count;
+  endfunction
+
   typedef struct packed {
     logic         valid;
     logic [1:0]   kind;
@@ -115,9 +131,15 @@ package lodos_tu_ref_pkg;
 
   class lodos_tu_ref;
 
-    // the final revision adds tap leakage, and the readback revision the settings read
+    // the final revision adds tap leakage, the readback revision the settings read, and the count
+    // revision the update count in its response
     bit final_revision;
     bit readback_revision;
+    bit count_revision;
+
+    // update slots whose last write was sampled since the top's registers were last cleared
+    logic [15:0] update_count;
+    int          last_writes;
 
     // rst_n sampled at edges n to n - 3
     bit rst_seen[4];
@@ -159,6 +181,7 @@ package lodos_tu_ref_pkg;
     // east link plan, by sampling edge, and the settings reads in it
     east_t plan[longint];
     bit    read_due[longint];
+    bit    count_due[longint];
 
     // events of the last edge
     bit     last_beat;
@@ -179,9 +202,12 @@ package lodos_tu_ref_pkg;
     int     leak_terms[18];
     int     leak_shown[18];
 
-    function new(bit with_leakage, bit with_readback = 0);
+    function new(bit with_leakage, bit with_readback = 0, bit with_count = 0);
       final_revision = with_leakage;
       readback_revision = with_readback;
+      count_revision = with_count;
+      update_count = '0;
+      last_writes = 0;
       foreach (rst_seen[d]) rst_seen[d] = 1;
       known = 0;
       in_reset = 0;
@@ -222,12 +248,22 @@ package lodos_tu_ref_pkg;
     endfunction
 
     // Expected east link at edge n; the entry is used up
+    // A read sampled at edge n carries the last writes sampled before n, and a last write sampled at n
+    // counts from then on.
     function east_t east_at(longint n);
       east_t value;
       value = '0;
       if (plan.exists(n)) begin
         value = plan[n];
         plan.delete(n);
+      end
+      if (count_due.exists(n)) begin
+        count_due.delete(n);
+        value.data |= count_field(update_count);
+      end
+      if (value.valid && value.kind == EAST_UPDATE && value.index == 7'(SLOT_CYCLES - 1)) begin
+        update_count++;
+        last_writes++;
       end
       return value;
     endfunction
@@ -247,6 +283,11 @@ package lodos_tu_ref_pkg;
         if (e > n) later.push_back(e);
       end
       foreach (later[k]) read_due.delete(later[k]);
+      later.delete();
+      foreach (count_due[e]) begin
+        if (e > n) later.push_back(e);
+      end
+      foreach (later[k]) count_due.delete(later[k]);
     endfunction
 
     function void schedule(longint n, east_t value);
@@ -272,6 +313,7 @@ package lodos_tu_ref_pkg;
       if (!rst_seen[2] || !rst_seen[3]) begin
         known = 1;
         in_reset = 1;
+        update_count = '0;
         clear_state();
         drop_plan_after(n);
         if (rst_seen[2]) begin
@@ -480,6 +522,7 @@ package lodos_tu_ref_pkg;
       value.data[19:16] = r.kind;
       schedule(n + LATENCY, value);
       if (r.read) read_due[n + LATENCY] = 1;
+      if (r.read && count_revision) count_due[n + LATENCY] = 1;
       free_at = n + 1;
       if (r.preset) begin
         preset_due = 1;

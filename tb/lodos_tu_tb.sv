@@ -77,12 +77,15 @@ module lodos_tu_tb;
   int           reads_seen = 0;
   longint       read_edge = -1;
   logic [383:0] read_data = '0;
+  logic [15:0]  read_counts[$];
+  longint       last_write_edge = -1;
 
   // Reset table
   bit           rst_before = 1'b1;
   longint       reset_fall = -1;
   longint       reset_rise = -1;
   longint       last_reset_rise = -1;
+  longint       last_reset_fall = -1;
   int           resets_checked = 0;
 
   logic [127:0] staged[$];
@@ -135,7 +138,11 @@ module lodos_tu_tb;
     reads_seen++;
     read_edge = edge_number;
     read_data = seen.data;
-    if (model.readback_revision) begin
+    read_counts.push_back(count_of(seen.data));
+    if (model.count_revision) begin
+      if (seen.data[15:12] !== STATUS_APPLIED || (seen.data & ~count_field('1)) >> 65 !== '0)
+        fail($sformatf("settings read answered with status %0d and bits above 64 %h", seen.data[15:12], seen.data[383:65]));
+    end else if (model.readback_revision) begin
       if (seen.data[15:12] !== STATUS_APPLIED || seen.data[383:65] !== '0)
         fail($sformatf("settings read answered with status %0d and bits above 64 %h", seen.data[15:12], seen.data[383:65]));
     end else if (seen.data[15:12] !== STATUS_UNKNOWN || seen.data[383:20] !== '0) begin
@@ -151,10 +158,18 @@ module lodos_tu_tb;
                      read_data[59:24], read_data[64:60], step, freeze, leak));
   endfunction
 
+  // Compare the last read's update count with a value counted by the test, in the count revision
+  function automatic void expect_count(int count, string what);
+    if (!model.count_revision) return;
+    if (read_edge < 0 || count_of(read_data) !== 16'(count))
+      fail($sformatf("%s: read count %0d, expected %0d", what, count_of(read_data), count));
+  endfunction
+
   // Check the reset table from the raw pins
   function automatic void check_reset_table(longint n, bit rst_sampled, logic ready_sampled, east_t seen);
     if (!rst_sampled && rst_before) begin
       reset_fall = n;
+      last_reset_fall = n;
       reset_rise = -1;
     end
     if (rst_sampled && !rst_before && reset_fall >= 0) begin
@@ -200,6 +215,9 @@ module lodos_tu_tb;
       void'(model.east_at(edge_number));
     end
     check_reset_table(edge_number, rst_n === 1'b1, w_ready, seen);
+
+    if (model.known && seen.valid === 1'b1 && seen.kind === EAST_UPDATE && seen.index === 7'(SLOT_CYCLES - 1))
+      last_write_edge = edge_number;
 
     // measure latency from the pins
     if (model.known && seen.valid === 1'b1 && seen.kind === EAST_UPDATE && seen.index === 7'd0) begin
@@ -1150,6 +1168,187 @@ module lodos_tu_tb;
     progress("resets while reads are owed");
   endtask
 
+  // Offer a read from the reset on, so that it is accepted at edge j + 4, the first that accepts a beat
+  // A beat offered before edge k + 3 can still be accepted at k + 1 or k + 2 and is then discarded, so the
+  // read waits three cycles, and is held off while rst_n is low.
+  task automatic reset_with_read(int low_cycles, int mark, string what);
+    bit offered_before;
+    offered_before = offer_in_reset;
+    offer_in_reset = 0;
+    marked.delete(mark);
+    push_idle(3);
+    push(read_packet(), mark);
+    reset_block(low_cycles);
+    wait_mark(mark);
+    if (marked[mark] != last_reset_rise + 4)
+      fail($sformatf("%s: read accepted at edge j + %0d, not j + 4", what, marked[mark] - last_reset_rise));
+    wait_quiet();
+    expect_count(0, what);
+    offer_in_reset = offered_before;
+  endtask
+
+  task automatic read_now(int count, string what);
+    push(read_packet());
+    wait_quiet();
+    expect_count(count, what);
+  endtask
+
+  // Drop a snapshot by an error beat after too few samples
+  function automatic void push_dropped_snapshot();
+    repeat (20 + rng.below(30)) push(sample_beat());
+    push(error_beat());
+  endfunction
+
+  // Count update slots with preset slots and dropped snapshots between
+  task automatic test_count_slots();
+    int order_errors;
+    int slots;
+    reset_block(4);
+    reset_with_read(3, 30, "read in the first cycle after a reset");
+    progress("count 0 after a reset");
+
+    push_snapshot();
+    read_now(1, "read after one update slot");
+    push(random_preset_packet());
+    read_now(1, "read after a preset slot");
+    order_errors = model.order_errors;
+    push_dropped_snapshot();
+    read_now(1, "read after a dropped snapshot");
+    if (model.order_errors != order_errors + 1) fail("the dropped snapshot drew no order error");
+    push_snapshot();
+    read_now(2, "read after two update slots");
+    progress("counts 1 and 2 with a preset slot and a dropped snapshot between");
+
+    // carry into bit 5, with some slots back to back
+    slots = 2;
+    for (int s = 0; s < 31; s++) begin
+      push_snapshot();
+      slots++;
+      if (s % 7 == 3) push(random_preset_packet());
+      if (s % 9 == 5) push_dropped_snapshot();
+      if (s % 8 == 0) begin
+        push(read_packet());
+        wait_quiet();
+        expect_count(slots, "read between update slots");
+      end
+    end
+    read_now(slots, "read after 33 update slots");
+    progress($sformatf("count %0d", slots));
+    reset_with_read(2, 31, "read in the first cycle after a reset behind 33 slots");
+  endtask
+
+  // A read whose response leaves one cycle before a slot's first write, the nearest a response can, and one
+  // right behind a slot's last write
+  task automatic test_count_edges();
+    reset_block(4);
+    wait_quiet();
+    push_snapshot();
+    read_now(1, "read after one update slot");
+
+    for (int round = 0; round < 3; round++) begin
+      stage_snapshot();
+      for (int b = 0; b < SNAPSHOT_BEATS - 1; b++) push(staged[b]);
+      push(read_packet(), 40);
+      push(staged[SNAPSHOT_BEATS - 1], 41);
+      wait_quiet();
+      if (first_writes[$] != read_edge + 2)
+        fail($sformatf("read on the east link at edge %0d, first write at %0d", read_edge, first_writes[$]));
+      expect_count(1 + 2 * round, "read just before a slot's first write");
+
+      push_snapshot();
+      push(read_packet());
+      wait_quiet();
+      if (read_edge != last_write_edge + 1)
+        fail($sformatf("read on the east link at edge %0d, last write at %0d", read_edge, last_write_edge));
+      expect_count(3 + 2 * round, "read right behind a slot's last write");
+    end
+    $display("test %s: reads one cycle before a first write and right behind a last write, edges checked", test_name);
+    progress("reads next to a slot's first and last writes");
+  endtask
+
+  // Four reads owed behind a slot's last beat and a fifth held off, all answered after the slot's last write
+  task automatic test_count_owed();
+    int full_edges;
+    int first;
+    reset_block(4);
+    full_edges = model.full_queue_edges;
+    repeat (4) push(read_packet());
+    wait_quiet();
+    expect_count(0, "four reads behind the default preset");
+    for (int round = 1; round <= 2; round++) begin
+      push_snapshot();
+      first = read_counts.size();
+      repeat (5) push(read_packet());
+      wait_quiet();
+      if (read_counts.size() != first + 5) fail($sformatf("%0d reads answered, expected 5", read_counts.size() - first));
+      for (int r = first; r < read_counts.size(); r++) begin
+        if (model.count_revision && read_counts[r] != 16'(round))
+          fail($sformatf("read %0d of five owed: count %0d, expected %0d", r - first + 1, read_counts[r], round));
+      end
+    end
+    if (model.full_queue_edges == full_edges) fail("four responses were never owed");
+    progress("four reads owed and a fifth held off");
+  endtask
+
+  // Resets in mid-slot, with reads owed across them
+  task automatic test_count_reset();
+    int seen_before;
+    reset_block(4);
+    push_snapshot();
+    push_snapshot();
+    read_now(2, "read after two update slots");
+
+    push_snapshot();
+    while (!model.update_started) @(observed);
+    cycles(LATENCY + 40);
+    reset_with_read(4, 50, "read after a reset at update write 40");
+    push_snapshot();
+    read_now(1, "read after the slot that follows a reset");
+    progress("reset in mid-slot");
+
+    // a read owed when the reset comes is dropped
+    push_snapshot();
+    while (!model.update_started) @(observed);
+    push(read_packet());
+    cycles(LATENCY + 60);
+    seen_before = reads_seen;
+    reset_with_read(2, 51, "read after a reset with a read owed");
+    if (reads_seen != seen_before + 1) fail("a read owed across a reset was answered");
+    push_snapshot();
+    push_snapshot();
+    read_now(2, "read after two slots that follow a reset");
+    progress("reset with a read owed in mid-slot");
+  endtask
+
+  // One-cycle resets with rst_n low at edge k = W - d, W being the edge that would sample a slot's last write
+  // Write 95 is sampled and counted for d of 2 or less, and caught inside the block for d of 3 or more.
+  task automatic test_count_last_write();
+    longint start_edge;
+    longint last_edge;
+    int     sent = 0;
+    reset_block(4);
+    for (int d = 1; d <= 7; d++) begin
+      push_snapshot();
+      while (!model.update_started) @(observed);
+      start_edge = edge_number;
+      last_edge = start_edge + LATENCY + SLOT_CYCLES - 1;
+
+      // rst_n is sampled low at the edge after the one that the request follows
+      while (edge_number < last_edge - d - 1) @(observed);
+      reset_with_read(1, 60 + d, $sformatf("read after a one-cycle reset at k = W - %0d", d));
+      if (last_reset_fall != last_edge - d || last_reset_rise != last_reset_fall + 1)
+        fail($sformatf("reset from edge %0d to %0d, planned as a one-cycle reset at %0d", last_reset_fall, last_reset_rise,
+                       last_edge - d));
+      if ((last_write_edge == last_edge) != (d <= 2))
+        fail($sformatf("one-cycle reset at k = W - %0d: last write %s", d, d <= 2 ? "not sent" : "sent"));
+      if (last_write_edge == last_edge) sent++;
+      push_snapshot();
+      read_now(1, "read after the slot that follows a one-cycle reset");
+    end
+    $display("test %s: one-cycle resets at k = W - 1 to W - 7: last write sent %0d times, caught %0d times", test_name, sent, 7 - sent);
+    progress("one-cycle resets on a slot's last write");
+  endtask
+
   // Grow taps of both signs far from zero, then update them under every leakage shift
   task automatic test_leakage();
     int shifts[10] = '{10, 17, 13, 0, 11, 16, 12, 15, 14, 17};
@@ -1217,11 +1416,11 @@ module lodos_tu_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     rng = new(longint'(seed));
-    model = new($test$plusargs("final_revision"), $test$plusargs("readback"));
+    model = new($test$plusargs("final_revision"), $test$plusargs("readback"), $test$plusargs("count"));
     reset_left = 4;
     @(posedge clk);
     $display("test %s: seed %0d, clock period %0.3f ns, %0d lanes, %s revision", test_name, seed, period_ns, LANES,
-             model.readback_revision ? "readback" : model.final_revision ? "final" : "base");
+             model.count_revision ? "count" : model.readback_revision ? "readback" : model.final_revision ? "final" : "base");
     forever begin
       @(negedge clk);
       observe();
@@ -1241,6 +1440,7 @@ module lodos_tu_tb;
     int    start;
     @(observed);
     if (model.readback_revision && !model.final_revision) fail("the readback revision needs +final_revision");
+    if (model.count_revision && !model.readback_revision) fail("the count revision needs +readback");
     start = 0;
     for (int c = 0; c <= test_name.len(); c++) begin
       if (c == test_name.len() || test_name[c] == ",") begin
@@ -1265,6 +1465,11 @@ module lodos_tu_tb;
         "read_settings": test_read_settings();
         "read_cutoff": test_read_cutoff();
         "read_reset": test_read_reset();
+        "count_slots": test_count_slots();
+        "count_edges": test_count_edges();
+        "count_owed": test_count_owed();
+        "count_reset": test_count_reset();
+        "count_last_write": test_count_last_write();
         default: fail($sformatf("unknown test %s", tests[t]));
       endcase
     end
@@ -1280,6 +1485,10 @@ module lodos_tu_tb;
     $display("test %s: %0d cycles, %0d beats accepted, %0d resets with %0d beats discarded, %0d writes and %0d responses checked, %0d settings reads, %0d order errors, %0d faults",
              test_name, cycles_checked, beats_accepted, resets_checked, model.discarded_beats, writes_checked, responses_checked,
              reads_seen, model.order_errors, errors);
+    if (model.count_revision)
+      $display("test %s: %0d update slots counted, %0d settings reads with counts from %0d to %0d", test_name,
+               model.last_writes, read_counts.size(), read_counts.size() > 0 ? read_counts.min()[0] : 0,
+               read_counts.size() > 0 ? read_counts.max()[0] : 0);
     if (errors == 0 && writes_checked > 0) begin
       $display("BENCH PASS");
     end else begin

@@ -48,14 +48,14 @@
     "plusargs": [
       "+test=workload +final_revision +readback +count",
       "+test=packets,read_settings +final_revision +readback +count",
-      "+test=preset_between +final_revision +readback +count",
-      "+test=packet_edges,read_cutoff +final_revision +readback +count",
+      "+test=preset_between,count_slots +final_revision +readback +count",
+      "+test=packet_edges,read_cutoff,count_edges +final_revision +readback +count",
       "+test=reset_idle,read_reset +final_revision +readback +count",
       "+test=reset_snapshot +final_revision +readback +count",
-      "+test=reset_update +final_revision +readback +count",
-      "+test=reset_preset +final_revision +readback +count",
+      "+test=reset_update,count_reset +final_revision +readback +count",
+      "+test=reset_preset,count_last_write +final_revision +readback +count",
       "+test=malformed +final_revision +readback +count",
-      "+test=backpressure +final_revision +readback +count",
+      "+test=backpressure,count_owed +final_revision +readback +count",
       "+test=extremes +final_revision +readback +count",
       "+test=random +seed=3 +final_revision +leakage +readback +count"
     ]
