@@ -4,7 +4,7 @@ import os
 import re
 import subprocess
 
-MODULE = re.compile(r"^module\s+(\S+?)\s*\(", re.MULTILINE)
+MODULE = re.compile(r"^module\s+([A-Za-z_][A-Za-z0-9_$]*)", re.MULTILINE)
 INSTANCE = re.compile(r"^\s*([A-Za-z_][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\((.*?)\);", re.MULTILINE | re.DOTALL)
 
 
