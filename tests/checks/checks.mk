@@ -88,7 +88,7 @@ TARGETS = $(CHECK_PYTHON) tests/checks/targets.py --build $(BUILD) --final-build
   $(if $(filter compact,$(CHECK_REVISIONS)),--compact-build $(COMPACT_CHECK_BUILD)) \
   $(foreach revision,$(filter readback%,$(CHECK_REVISIONS)),--readback-build $(REVISION_BUILD_$(revision))) --lef $(CHECK_LEFS)
 LATENCY = $(CHECK_PYTHON) tests/checks/latency_revisions.py --rtl $(TOP_RTL) --views $(CHECK_VIEWS) \
-  --bench $(CHECK_BENCH) --sim '$(SIM_CHECK)'
+  --bench $(CHECK_BENCH) --count-rtl $(COUNT_RTL_DIR) --sim '$(SIM_CHECK)'
 
 # Run each step in turn and count the failures, so that one failure hides no other
 # $(1) is the name printed, $(2) the steps
@@ -156,9 +156,9 @@ check-scan-inputs:
 check-targets:
 	@$(TARGETS)
 
-# Latency of the base, final and readback revisions
+# Latency of the base, final, readback and count revisions
 # The grade has the final revision's RTL and bench, so the final revision's figures are its own.
-check-latency:
+check-latency: count-rtl
 	@$(LATENCY) --out $(CHECKS_BUILD)/latency/run
 
 # Base revision's routed DEF and GDS against release 1.0's digests
@@ -251,7 +251,7 @@ check-targets-damaged:
 	@mkdir -p $(CHECKS_BUILD)/damaged
 	$(call damaged,$(TARGETS),,$(CHECKS_BUILD)/damaged/targets)
 
-check-latency-damaged:
+check-latency-damaged: count-rtl
 	@mkdir -p $(CHECKS_BUILD)/damaged
 	$(call damaged,$(LATENCY),--out $(CHECKS_BUILD)/damaged/latency,$(CHECKS_BUILD)/damaged/latency)
 

@@ -106,7 +106,7 @@ def bench_runs(args, name, design, rtl, extra, out):
         # A run counts only when it passed and its model was of this revision
         found = [int(value) for value in re.findall(r"^FIGURE latency_cycles (\d+)\s*$", text, re.MULTILINE)]
         passed = re.search(r"^BENCH PASS\s*$", text, re.MULTILINE) is not None and result.returncode == 0
-        modelled = re.findall(r"^test \S+: .* (base|final|readback) revision\s*$", text, re.MULTILINE)
+        modelled = re.findall(r"^test \S+: .* (base|final|readback|count) revision\s*$", text, re.MULTILINE)
         problems = []
         if not passed:
             problems.append("bench FAIL (exit %d)" % result.returncode)
@@ -124,7 +124,7 @@ def bench_runs(args, name, design, rtl, extra, out):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Measure the testbench's latency on the base, final and readback revisions.")
+    parser = argparse.ArgumentParser(description="Measure the testbench's latency on the base, final, readback and count revisions.")
     parser.add_argument("--rtl", nargs="+", required=True, help="RTL files of the base revision, in order")
     parser.add_argument("--views", nargs="*", default=[], help="models of the clock gate cell and the memory")
     parser.add_argument("--bench", nargs="+", required=True, help="testbench files")
@@ -135,6 +135,11 @@ def main():
                         help="design description whose bench runs the final revision takes")
     parser.add_argument("--readback-design", default=os.path.join(ROOT, "eco", "readback", "lodos_tu.json"),
                         help="design description whose bench runs the readback revision takes")
+    parser.add_argument("--count-design", default=os.path.join(ROOT, "eco", "count", "lodos_tu.json"),
+                        help="design description whose bench runs the count revision takes")
+    parser.add_argument("--count-rtl", help="folder of the count revision's RTL, made from the readback copy by default")
+    parser.add_argument("--count-patch", default=os.path.join(ROOT, "eco", "count", "count.patch"),
+                        help="patch that makes the count revision from the readback revision")
     parser.add_argument("--apply", default=os.path.join(ROOT, "eco", "leak", "apply.py"),
                         help="script that makes the final revision's copy")
     parser.add_argument("--readback-patch", default=os.path.join(ROOT, "eco", "readback", "readback.patch"),
@@ -148,7 +153,8 @@ def main():
     out = os.path.abspath(args.out)
     os.makedirs(out, exist_ok=True)
     for path in args.rtl + args.views + args.bench + [args.apply, args.base_design, args.final_design,
-                                                       args.readback_design, args.readback_patch]:
+                                                       args.readback_design, args.readback_patch, args.count_design,
+                                                       args.count_patch]:
         if not os.path.isfile(path):
             stop("missing %s" % path)
 
@@ -171,13 +177,30 @@ def main():
         stop("the readback patch did not apply:\n%s" % (result.stdout + result.stderr).strip())
     log("readback revision copied and patched in %s" % readback_dir)
     readback_rtl = [os.path.join(readback_dir, os.path.basename(path)) for path in args.rtl]
+
+    # Take the count revision's RTL, or make it from the readback revision's copy
+    count_dir = args.count_rtl
+    if count_dir is None:
+        count_dir = os.path.join(out, "count_rtl")
+        result = subprocess.run([sys.executable, args.apply, "--rtl", readback_dir, "--patch", args.count_patch,
+                                 "--out", count_dir], capture_output=True, text=True)
+        if result.returncode != 0:
+            stop("the count patch did not apply:\n%s" % (result.stdout + result.stderr).strip())
+        log("count revision copied and patched in %s" % count_dir)
+    else:
+        log("count revision from %s" % count_dir)
+    count_rtl = [os.path.join(count_dir, os.path.basename(path)) for path in args.rtl]
+    for path in count_rtl:
+        if not os.path.isfile(path):
+            stop("the count revision has no %s" % os.path.basename(path))
     extra = [delay_copy(final_dir)] if args.damage else []
 
     # Run every bench run on each revision
     results = {}
     for name, design, rtl, added in (("base", args.base_design, args.rtl, []),
                                      ("final", args.final_design, final_rtl, extra),
-                                     ("readback", args.readback_design, readback_rtl, [])):
+                                     ("readback", args.readback_design, readback_rtl, []),
+                                     ("count", args.count_design, count_rtl, [])):
         log("%s revision: bench runs of %s" % (name, os.path.relpath(design, ROOT)))
         results[name] = bench_runs(args, name, design, rtl, added, out)
 
