@@ -1234,6 +1234,18 @@ module lodos_tu_tb;
     end
     read_now(slots, "read after 33 update slots");
     progress($sformatf("count %0d", slots));
+
+    // other responses carry no count, type 5 of another beat kind and every other type included
+    push(read_packet(0));
+    push(read_packet(4));
+    push(read_packet(15));
+    for (int t = 0; t < 16; t++) begin
+      if (t != TYPE_READ && t != TYPE_PRESET) push(packet(t, 112'(rng.wide())));
+    end
+    repeat (20) push(sample_beat());
+    push(error_beat());
+    read_now(slots, "read after other responses");
+    progress("responses of other types and beat kinds with the count at 33");
     reset_with_read(2, 31, "read in the first cycle after a reset behind 33 slots");
   endtask
 
