@@ -1,5 +1,8 @@
 # Update count checks: deposits on the RTL and the netlists, and the wrap through the pins
 
+# The count's builds read this file too, and must not define its rules again
+ifndef LEAK_REVISION
+
 COUNT_CHECKS = $(CHECKS_BUILD)/count
 COUNT_CHECK_VIEWS = $(CHECK_VIEWS)
 
@@ -67,3 +70,5 @@ check-count-wrap-damaged: $(COUNT_BUILD)/rtl.done
 	@mkdir -p $(COUNT_CHECKS)
 	$(call damaged,$(COUNT_WRAP) --slots 20,--out $(COUNT_CHECKS)/wrap_damaged,$(COUNT_CHECKS)/wrap_damaged,\
 	  FAIL slot 8: count 0000 after 8 slots)
+
+endif
