@@ -21,7 +21,7 @@ COUNT_SLICE_1100 ?= $(GRADE_BUILD)/lodos_slice/final.v
 COUNT_DEPOSIT = $(CHECK_PYTHON) tests/checks/count_deposit.py --views $(COUNT_CHECK_VIEWS) --sim '$(SIM_CHECK)'
 count_deposit_rtl = $(COUNT_DEPOSIT) --rtl $(COUNT_TOP_RTL)
 count_deposit_synth = $(COUNT_DEPOSIT) --netlist $(COUNT_BUILD)/lodos_tu/synth.v --flops $(COUNT_CHECKS)/synth_flops.txt \
-  --slice $(COUNT_SLICE_RTL) --liberty $(CHECK_LIBS)
+  --slice $(COUNT_SLICE_RTL) --package $(COUNT_RTL_DIR)/lodos_pkg.sv --liberty $(CHECK_LIBS)
 count_deposit_routed = $(COUNT_DEPOSIT) --netlist $(COUNT_NETLIST_$(1)) --flops $(COUNT_FLOPS_$(1)) \
   --slice $(COUNT_SLICE_$(1)) --package $(COUNT_RTL_DIR)/lodos_pkg.sv --liberty $(CHECK_LIBS)
 COUNT_WRAP = $(CHECK_PYTHON) tests/checks/count_wrap.py --rtl $(COUNT_TOP_RTL) --views $(COUNT_CHECK_VIEWS) --sim '$(SIM_CHECK)'
