@@ -40,9 +40,15 @@ mutants      30 of 30 caught, control 19 of 20 (2 proved equivalent,
              1 set aside), survivor ``start3``
 ===========  =======================================================
 
-No mutant of the draw fell in the count logic, so copies of the count RTL
-were mutated by hand and run through the twelve runs, the deposits and the
-wrap.
+No mutant of the draw fell in the count logic. A second draw
+(``--seed 2``, 317 s) passed both bars and caught its one count mutant,
+``lower_ones[14]`` inverted, in ``backpressure,count_owed``. It left five
+survivors outside the count logic, which stay open: the quantizer's error
+gate enable, slice 2's window enable, bit 0 of a leakage term in slice 2's
+tap update, ``valid3`` as the condition of slice 2's mode count, and the
+streamer's ``window_active``. Copies of the count RTL were then mutated by
+hand in the count logic and run through the twelve runs, the deposits and
+the wrap.
 
 ==================================  ======  ========  ======
 Change in the count logic           Bench   Deposits  Wrap
