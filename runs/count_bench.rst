@@ -4,8 +4,8 @@ Update count verification
 The count revision's model and bench, its function sign-off on the count RTL,
 the deposits of 2^i - 1 with a slot across each, the full wrap through the
 pins, and what the count's mutants and the two older survivors showed. The
-layout ECO had written no record of its count flops yet, so the routed
-netlists were not run. All runs used 4 threads.
+layout ECO had not routed the count tops yet, so their routed netlists were
+not run. All runs used 4 threads.
 
 Bench and function sign-off
 ---------------------------
@@ -87,6 +87,14 @@ synthesized top (``build/count/lodos_tu/synth.v``, with the slices in RTL),
 fails as it must on a flops file that names a missing instance (the
 simulator's build error) and on deposits with bits 3 and 4 traded, which
 read 0017 for 000f.
+
+The ECO stage's patched netlists of both grades (``eco_patch/patched.v``,
+before routing, from commit 4428145) passed 33 of 33 as well, with the
+routed slices of their grades. Their 16 count flops are the ``SDFHx1`` spares
+of groups 40 to 25, but under the count register's names
+(``u_east_merge.update_count[0]$_SDFF_PP0_`` for bit 0), so these runs took
+their flops by name. A record that gives the spares' own names resolves only
+if the routed netlist keeps them, and the run fails otherwise.
 
 ``make check-count-wrap`` runs 65,537 update slots through the pins alone and
 reads the count at 2^i - 1 and 2^i for every bit. It passed, 34 of 34 reads,
