@@ -130,5 +130,8 @@ Not run
 -------
 
 The deposits on the routed count tops (``make check-count-deposit-1000`` and
-``check-count-deposit-1100``) wait for the ECO record of the count flops, and
-gate-level simulation of the count netlists was not run.
+``check-count-deposit-1100``) wait for the routed tops. The sign-off's
+gatesim check of the count configuration was not run, because this build
+had no final slice views. Instead the twelve runs were simulated on the
+synthesized count top with the slices in RTL, from registers at zero, at
+one and at three random starts, and all passed.
