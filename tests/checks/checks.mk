@@ -185,10 +185,23 @@ check-release-final:
 	@echo "check-release-final: layouts, views, netlists and sign-off inputs against release 1.3, in $(FINAL_RELEASE_BUILD)"
 	@$(FINAL_RELEASE) --work $(CHECKS_BUILD)/release_1_3
 
+# Release 1.4's compact derivative and the sign-off inputs that shared scripts write for it, against release 1.4's
+# digests
+# The compact places the final revision's netlists, which release 1.3's digests hold, so only its own files are listed.
+COMPACT_RELEASE_BUILD ?= $(FINAL_RELEASE_BUILD)
+COMPACT_RELEASE = $(CHECK_PYTHON) tests/checks/final_release.py --release 1.4 --build $(COMPACT_RELEASE_BUILD) \
+  --reference tests/cases/release_1_4.txt
+
+.PHONY: check-release-compact check-release-compact-damaged
+check-release-compact:
+	@echo "check-release-compact: the compact's layouts, views and sign-off inputs against release 1.4, in $(COMPACT_RELEASE_BUILD)"
+	@$(COMPACT_RELEASE) --work $(CHECKS_BUILD)/release_1_4
+
 # Run every check, the readback tops' mask comparison among them
 # Each release check runs only when every revision that it compares is checked.
 CHECK_STEPS := $(if $(filter base,$(CHECK_REVISIONS)),check-release-base) \
-  $(if $(filter-out $(CHECK_REVISIONS),$(FINAL_RELEASE_REVISIONS)),,check-release-final) check-scan check-reset \
+  $(if $(filter-out $(CHECK_REVISIONS),$(FINAL_RELEASE_REVISIONS)),,check-release-final) \
+  $(if $(filter compact,$(CHECK_REVISIONS)),check-release-compact) check-scan check-reset \
   check-flat check-clocks check-scan-inputs check-targets check-latency check-masks \
   $(if $(filter compact,$(CHECK_REVISIONS)),check-floorplan-compact)
 
@@ -277,6 +290,18 @@ check-release-final-damaged:
 	$(call final_release_damaged,bump-pitch,FAIL written leak/lodos_tu/bumps.toml [0-9a-f]{64}$(comma) release 1.3 has)
 	$(call final_release_damaged,def,FAIL build leak/lodos_slice/final.def [0-9a-f]{64}$(comma) release 1.3 has)
 	$(call final_release_damaged,missing,FAIL build grade_1100/lodos_slice/lodos_slice_fast.clock: .* is missing)
+
+# A changed compact bump file, the compact's bump settings with a 45 um pitch, a compact top DEF with one cell moved,
+# and a compact slice clock file that is missing
+compact_release_damaged = $(call damaged,$(COMPACT_RELEASE) --work $(CHECKS_BUILD)/damaged/release_1_4,$(1),\
+  $(CHECKS_BUILD)/damaged/release_1_4_$(1),$(2))
+
+check-release-compact-damaged:
+	@mkdir -p $(CHECKS_BUILD)/damaged
+	$(call compact_release_damaged,bumps,FAIL committed signoff/lodos_tu_compact_bumps.toml [0-9a-f]{64}$(comma) release 1.4 has)
+	$(call compact_release_damaged,bump-settings,FAIL written compact/lodos_tu/bumps.toml [0-9a-f]{64}$(comma) release 1.4 has)
+	$(call compact_release_damaged,def,FAIL build compact/lodos_tu/final.def [0-9a-f]{64}$(comma) release 1.4 has)
+	$(call compact_release_damaged,missing,FAIL build compact/lodos_slice/lodos_slice_slow.clock: .* is missing)
 
 checks-damaged:
 	$(call each_step,$@,$(addsuffix -damaged,$(CHECK_STEPS)))
