@@ -15,41 +15,54 @@ CHECK_BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("d
 # Layout folder, sign-off suffix, RTL and top constraints of each revision
 # The 1.1 GHz grade is checked as a third revision, with the final revision's RTL and its own layout.
 # The readback tops are checked with the slices of their grade, which their builds link to. The compact
-# derivative is checked as a sixth build, with the final revision's RTL and its own layout and constraints.
-CHECK_REVISIONS ?= base leak grade readback readback_1100 compact
+# derivative is checked as a sixth build, with the final revision's RTL and its own layout and constraints. The
+# count tops are metal-only ECOs of the readback tops, checked as those are, with the count RTL.
+CHECK_REVISIONS ?= base leak grade readback readback_1100 compact count count_1100
 READBACK_CHECK_BUILD ?= $(BUILD)/readback
 COMPACT_CHECK_BUILD ?= $(BUILD)/compact
 READBACK_1100_CHECK_BUILD ?= $(BUILD)/readback_1100
+COUNT_CHECK_BUILD ?= $(BUILD)/count
+COUNT_1100_CHECK_BUILD ?= $(BUILD)/count_1100
 REVISION_BUILD_base = $(BUILD)
 REVISION_BUILD_leak = $(FINAL_BUILD)
 REVISION_BUILD_grade = $(GRADE_CHECK_BUILD)
 REVISION_BUILD_readback = $(READBACK_CHECK_BUILD)
 REVISION_BUILD_readback_1100 = $(READBACK_1100_CHECK_BUILD)
 REVISION_BUILD_compact = $(COMPACT_CHECK_BUILD)
+REVISION_BUILD_count = $(COUNT_CHECK_BUILD)
+REVISION_BUILD_count_1100 = $(COUNT_1100_CHECK_BUILD)
 REVISION_SUFFIX_base :=
 REVISION_SUFFIX_leak := _leak
 REVISION_SUFFIX_grade := _1100
 REVISION_SUFFIX_readback := _readback
 REVISION_SUFFIX_readback_1100 := _1100_readback
 REVISION_SUFFIX_compact := _compact
+REVISION_SUFFIX_count := _count
+REVISION_SUFFIX_count_1100 := _1100_count
 REVISION_SLICE_SUFFIX_base :=
 REVISION_SLICE_SUFFIX_leak := _leak
 REVISION_SLICE_SUFFIX_grade := _1100
 REVISION_SLICE_SUFFIX_readback := _leak
 REVISION_SLICE_SUFFIX_readback_1100 := _1100
 REVISION_SLICE_SUFFIX_compact := _compact
+REVISION_SLICE_SUFFIX_count := _leak
+REVISION_SLICE_SUFFIX_count_1100 := _1100
 REVISION_RTL_base = $(TOP_RTL)
 REVISION_RTL_leak = $(patsubst rtl/%,$(FINAL_BUILD)/rtl/%,$(TOP_RTL))
 REVISION_RTL_grade = $(REVISION_RTL_leak)
 REVISION_RTL_readback = $(patsubst rtl/%,$(READBACK_CHECK_BUILD)/rtl/%,$(TOP_RTL))
 REVISION_RTL_readback_1100 = $(REVISION_RTL_readback)
 REVISION_RTL_compact = $(REVISION_RTL_leak)
+REVISION_RTL_count = $(patsubst rtl/%,$(COUNT_CHECK_BUILD)/rtl/%,$(TOP_RTL))
+REVISION_RTL_count_1100 = $(REVISION_RTL_count)
 REVISION_SDC_base := constraints
 REVISION_SDC_leak := constraints
 REVISION_SDC_grade := constraints/grade_1100
 REVISION_SDC_readback := constraints
 REVISION_SDC_readback_1100 := constraints/grade_1100
 REVISION_SDC_compact := constraints/compact
+REVISION_SDC_count := constraints
+REVISION_SDC_count_1100 := constraints/grade_1100
 
 # Minimum input delays that each revision's slices were built with
 # The base revision's slices take 0 ps on every input, as released, and have no fragment.
@@ -58,8 +71,15 @@ REVISION_INPUT_MIN_grade := constraints/grade_1100/lodos_slice_input_min.sdc
 REVISION_INPUT_MIN_readback := $(REVISION_INPUT_MIN_leak)
 REVISION_INPUT_MIN_readback_1100 := $(REVISION_INPUT_MIN_grade)
 REVISION_INPUT_MIN_compact := constraints/compact/lodos_slice_input_min.sdc
+REVISION_INPUT_MIN_count := $(REVISION_INPUT_MIN_readback)
+REVISION_INPUT_MIN_count_1100 := $(REVISION_INPUT_MIN_readback_1100)
 
-# Slice 0's tap pins that carry the readback's bits, e_data 64 to 20
+# Update count of the count tops: its register in the RTL, and the flop of each bit that the ECO stage lists in
+# the routed top's folder
+COUNT_REGISTER := u_east_merge.update_count
+count_flops = $(REVISION_BUILD_$(1))/lodos_tu/count_flops.txt
+
+# Slice 0's tap pins that carry the readback's bits, e_data 64 to 20, which the count tops carry too
 READBACK_TAPS := $(foreach bit,$(shell seq 20 64),u_slice0/tap_data[$(bit)])
 
 # The routed netlist of a level, $(1) the revision and $(2) the level
@@ -86,9 +106,17 @@ flat = $(CHECK_PYTHON) tests/checks/flat_timing.py --pnr '$(PNR)' --platform $(P
 TARGETS = $(CHECK_PYTHON) tests/checks/targets.py --build $(BUILD) --final-build $(FINAL_BUILD) \
   $(if $(filter grade,$(CHECK_REVISIONS)),--grade-build $(GRADE_CHECK_BUILD)) \
   $(if $(filter compact,$(CHECK_REVISIONS)),--compact-build $(COMPACT_CHECK_BUILD)) \
-  $(foreach revision,$(filter readback%,$(CHECK_REVISIONS)),--readback-build $(REVISION_BUILD_$(revision))) --lef $(CHECK_LEFS)
+  $(foreach revision,$(filter readback% count%,$(CHECK_REVISIONS)),--eco-build $(REVISION_BUILD_$(revision))) \
+  --lef $(CHECK_LEFS)
 LATENCY = $(CHECK_PYTHON) tests/checks/latency_revisions.py --rtl $(TOP_RTL) --views $(CHECK_VIEWS) \
   --bench $(CHECK_BENCH) --sim '$(SIM_CHECK)'
+
+# Stop with the missing files' names when an ECO stage has not written its routed top, its count flops or the
+# link to its slices; $(1) is the revision and $(2) the check
+require_eco_top = missing=; for file in $(REVISION_BUILD_$(1))/lodos_tu/final.v $(REVISION_BUILD_$(1))/lodos_tu/final.def \
+  $(REVISION_BUILD_$(1))/lodos_tu/scan_chains.txt $(call count_flops,$(1)) $(REVISION_BUILD_$(1))/lodos_slice/final.v; do \
+  test -f $$file || { echo "$(2): FAIL $$file is missing; the $(1) top's ECO stage writes it"; missing=1; }; \
+  done; test -z "$$missing"
 
 # Run each step in turn and count the failures, so that one failure hides no other
 # $(1) is the name printed, $(2) the steps
@@ -102,31 +130,41 @@ define each_step
 endef
 
 # Per-revision checks
-# The final revision's RTL copy is made by its own rule, which does nothing while it is current.
+# The final revision's RTL copy is made by its own rule, which does nothing while it is current. A count top's
+# checks stop first when the ECO stage has not written its routed top, so that a missing build fails by name.
 define revision_checks
 .PHONY: check-scan-$(1) check-reset-$(1) check-flat-$(1) check-clocks-$(1) check-scan-inputs-$(1)
 
 check-scan-$(1):
 	@echo "check-scan-$(1): slice, then the top with its slices, in $$(REVISION_BUILD_$(1))"
+	$(if $(filter count%,$(1)),@$$(call require_eco_top,$(1),$$@))
 	@$$(call scan_slice,$(1)) --out $$(CHECKS_BUILD)/scan/$(1)/lodos_slice
-	@$$(call scan_top,$(1)) --out $$(CHECKS_BUILD)/scan/$(1)/lodos_tu
+	@$$(call scan_top,$(1)) $(if $(filter count%,$(1)),--on-chains $$(call count_flops,$(1))) \
+	  --out $$(CHECKS_BUILD)/scan/$(1)/lodos_tu
 
-check-reset-$(1): $(if $(filter leak grade compact,$(1)),leak-rtl) $(if $(filter readback%,$(1)),readback-rtl)
+check-reset-$(1): $(if $(filter leak grade compact,$(1)),leak-rtl) $(if $(filter readback%,$(1)),readback-rtl) \
+  $(if $(filter count%,$(1)),count-rtl)
 	@echo "check-reset-$(1): RTL, then the routed netlists in $$(REVISION_BUILD_$(1))"
-	@$$(call reset_rtl,$(1)) --out $$(CHECKS_BUILD)/reset/$(1)/rtl
-	@$$(call reset_netlist,$(1)) --out $$(CHECKS_BUILD)/reset/$(1)/netlist
+	@$$(call reset_rtl,$(1)) $(if $(filter count%,$(1)),--count-register $$(COUNT_REGISTER)) \
+	  --out $$(CHECKS_BUILD)/reset/$(1)/rtl
+	$(if $(filter count%,$(1)),@$$(call require_eco_top,$(1),$$@))
+	@$$(call reset_netlist,$(1)) $(if $(filter count%,$(1)),--count-flops $$(call count_flops,$(1))) \
+	  --out $$(CHECKS_BUILD)/reset/$(1)/netlist
 
 check-flat-$(1):
 	@echo "check-flat-$(1): setup and hold of the top with its slices, in $$(REVISION_BUILD_$(1))"
-	@$$(call flat,$(1)) --check slack $(if $(filter readback%,$(1)),--taps '$$(READBACK_TAPS)') \
+	$(if $(filter count%,$(1)),@$$(call require_eco_top,$(1),$$@))
+	@$$(call flat,$(1)) --check slack $(if $(filter readback% count%,$(1)),--taps '$$(READBACK_TAPS)') \
 	  $(if $(REVISION_INPUT_MIN_$(1)),--input-min $(REVISION_INPUT_MIN_$(1))) --out $$(CHECKS_BUILD)/flat/$(1)/slack
 
 check-clocks-$(1):
 	@echo "check-clocks-$(1): clock arrival at the port registers, in $$(REVISION_BUILD_$(1))"
+	$(if $(filter count%,$(1)),@$$(call require_eco_top,$(1),$$@))
 	@$$(call flat,$(1)) --check clocks --out $$(CHECKS_BUILD)/flat/$(1)/clocks
 
 check-scan-inputs-$(1):
 	@echo "check-scan-inputs-$(1): endpoints of the slices' scan_in pins in mode func, in $$(REVISION_BUILD_$(1))"
+	$(if $(filter count%,$(1)),@$$(call require_eco_top,$(1),$$@))
 	@$$(call flat,$(1)) --check scan_inputs --out $$(CHECKS_BUILD)/flat/$(1)/scan_inputs
 endef
 $(foreach revision,$(CHECK_REVISIONS),$(eval $(call revision_checks,$(revision))))
@@ -225,13 +263,21 @@ define damaged
 	fi
 endef
 
+# Where a count top is checked, its scan check also runs with a count flop taken off the chain list, and its RTL
+# with the count's clear turned into a hold, which only the count bits show
+DAMAGED_COUNT := $(firstword $(filter count%,$(CHECK_REVISIONS)))
+
 check-scan-damaged:
 	@mkdir -p $(CHECKS_BUILD)/damaged
 	$(call damaged,$(call scan_slice,base),--out $(CHECKS_BUILD)/damaged/scan,$(CHECKS_BUILD)/damaged/scan)
+	$(if $(DAMAGED_COUNT),$(call damaged,$(call scan_top,$(DAMAGED_COUNT)) --on-chains $(call count_flops,$(DAMAGED_COUNT)),\
+	  off-chain --out $(CHECKS_BUILD)/damaged/scan_count,$(CHECKS_BUILD)/damaged/scan_count,FAIL .* is on no chain))
 
-check-reset-damaged:
+check-reset-damaged: $(if $(DAMAGED_COUNT),count-rtl)
 	@mkdir -p $(CHECKS_BUILD)/damaged
 	$(call damaged,$(call reset_rtl,base),--out $(CHECKS_BUILD)/damaged/reset,$(CHECKS_BUILD)/damaged/reset)
+	$(if $(DAMAGED_COUNT),$(call damaged,$(call reset_rtl,$(DAMAGED_COUNT)) --count-register $(COUNT_REGISTER),count \
+	  --out $(CHECKS_BUILD)/damaged/reset_count,$(CHECKS_BUILD)/damaged/reset_count,FAIL count bit [0-9]+ is))
 
 check-flat-damaged: check-input-min-damaged
 	@mkdir -p $(CHECKS_BUILD)/damaged

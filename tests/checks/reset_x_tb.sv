@@ -46,6 +46,16 @@ module reset_x_tb;
   int writes = 0;
   int first_write = 0;
 
+  // Update count, from its register or the flops that the run lists, with no bit listed in other revisions
+  logic [15:0]  count_bits;
+  logic [15:0]  count_listed;
+  int count_wrong = 0;
+
+  reset_x_count count_probe (
+    .bits   (count_bits),
+    .listed (count_listed)
+  );
+
   // Report a control output that is unknown after its defined edge
   task automatic judge(string name, logic [15:0] value, int edge_number, int defined);
     if ($isunknown(value)) begin
@@ -82,6 +92,18 @@ module reset_x_tb;
       judge("u_slice3.tap_kind", 16'(dut.u_slice3.tap_kind), edge_number, SLICE_DEFINED);
       judge("u_slice3.tap_index", 16'(dut.u_slice3.tap_index), edge_number, SLICE_DEFINED);
 
+      // Judge the count, which the reset must clear, not merely make known
+      if (edge_number >= TOP_DEFINED) begin
+        for (int count_bit = 0; count_bit < 16; count_bit++) begin
+          if (count_listed[count_bit] && count_bits[count_bit] !== 1'b0) begin
+            count_wrong++;
+            if (count_wrong <= 20)
+              $display("reset_x: FAIL count bit %0d is %b after edge %0d (0 from edge %0d)", count_bit,
+                       count_bits[count_bit], edge_number, TOP_DEFINED);
+          end
+        end
+      end
+
       // Note where the run leaves X, and count the default preset's writes
       if (first_known_top == 0 && !$isunknown({w_ready, e_valid, e_kind, e_index}))
         first_known_top = edge_number;
@@ -95,6 +117,8 @@ module reset_x_tb;
     $display("reset_x: top control outputs known from edge %0d", first_known_top);
     $display("reset_x: %0d east writes from edge %0d", writes, first_write);
     $display("reset_x: %0d unknown values after their defined edge", unknown);
+    $display("reset_x: %0d count bits listed, %0d count values not 0 after their defined edge", $countones(count_listed),
+             count_wrong);
     if (first_known_top > 0 && first_known_top <= 2)
       $display("reset_x: note the outputs were known before the reset reached them, so the run may not start from X");
     $display("reset_x: done");

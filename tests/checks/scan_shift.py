@@ -51,6 +51,22 @@ def read_chains(path):
     return chains
 
 
+def listed_flops(path):
+    """Instances in the second field of lines '<bit> <instance>'"""
+    flops = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.split("#")[0].split()
+            if not fields:
+                continue
+            if len(fields) != 2:
+                raise ValueError("%s:%d: cannot read %r, expected a bit and an instance" % (path, number, line.strip()))
+            flops.append(fields[1].lstrip("\\"))
+    if not flops:
+        raise ValueError("%s lists no flop" % path)
+    return flops
+
+
 def module_ports(text, name):
     """Ports of a module as (direction, name, width)"""
     match = re.search(r"^module\s+%s\s*\(.*?\);(.*?)^endmodule" % re.escape(name), text, re.MULTILINE | re.DOTALL)
@@ -165,7 +181,11 @@ def main():
     parser.add_argument("--out", required=True, help="work folder")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=900)
-    parser.add_argument("--damage", action="store_true", help="break one chain in a copy of the netlist")
+    parser.add_argument("--on-chains", help="file of lines '<bit> <instance>', such as an ECO's count flops, whose "
+                        "flops must stay on the level's chains")
+    parser.add_argument("--damage", nargs="?", const="chain", choices=("chain", "off-chain"),
+                        help="break one chain in a copy of the netlist (chain, the default), or take the first "
+                        "flop of --on-chains off the chain list in memory (off-chain)")
     args = parser.parse_args()
 
     os.makedirs(args.out, exist_ok=True)
@@ -173,7 +193,8 @@ def main():
     log("%s from %s" % (args.top, args.netlist))
 
     # Read chains and netlist
-    for path in [args.netlist, args.chains] + [item for block in args.block for item in block[:2]]:
+    listed = [args.on_chains] if args.on_chains else []
+    for path in [args.netlist, args.chains] + listed + [item for block in args.block for item in block[:2]]:
         if not os.path.isfile(path):
             stop("missing %s" % path)
     try:
@@ -191,9 +212,30 @@ def main():
         stop(str(error))
     log("%d chains expected, %d to %d flops" % (len(expected), min(expected.values()), max(expected.values())))
 
+    # Find each listed flop on a chain, which the shift below then proves
+    if args.on_chains:
+        try:
+            flops = listed_flops(args.on_chains)
+        except ValueError as error:
+            stop(str(error))
+        chain_of = {flop: port for port, chain in chains.items() for flop in chain["flops"]}
+        if args.damage == "off-chain":
+            chain_of.pop(flops[0], None)
+            log("damage: %s taken off the chain list in memory" % flops[0])
+        missing = [flop for flop in flops if flop not in chain_of]
+        for flop in missing:
+            log("FAIL %s, listed in %s, is on no chain of %s" % (flop, args.on_chains, args.chains))
+        if missing:
+            stop("%d of %d listed flops are off the chains" % (len(missing), len(flops)))
+        holding = sorted({chain_of[flop] for flop in flops})
+        log("ok   the %d flops of %s are on chains %s" % (
+            len(flops), args.on_chains, ", ".join("scan_in[%d]" % port for port in holding)))
+
     # Damage a copy when asked
     netlist = args.netlist
-    if args.damage:
+    if args.damage == "off-chain" and not args.on_chains:
+        stop("damage: off-chain needs --on-chains")
+    if args.damage == "chain":
         try:
             text = damage_netlist(text, chains)
         except ValueError as error:

@@ -134,8 +134,9 @@ def main():
     parser.add_argument("--final-build", required=True, help="final revision's layout folder")
     parser.add_argument("--grade-build", help="layout folder of the 1.1 GHz grade, checked as the final revision is")
     parser.add_argument("--compact-build", help="layout folder of the compact derivative, whose slice starts at 65%%")
-    parser.add_argument("--readback-build", action="append", default=[],
-                        help="layout folder of a readback top, whose slice is its grade's; SLVT and channels only")
+    parser.add_argument("--eco-build", action="append", default=[],
+                        help="layout folder of a metal-only ECO's top (readback or count), whose slice is its "
+                        "grade's; SLVT and channels only")
     parser.add_argument("--lef", nargs="+", required=True, help="cell and memory LEF files (each revision's slice LEF is read from its build)")
     parser.add_argument("--damage", action="store_true", help="count the slice's RVT cells as SLVT, grow its cells and widen a channel, in memory")
     args = parser.parse_args()
@@ -152,7 +153,7 @@ def main():
     if args.compact_build:
         revisions.append(("compact", args.compact_build))
     placed = list(revisions)
-    for build in args.readback_build:
+    for build in args.eco_build:
         revisions.append((os.path.basename(os.path.normpath(build)), build))
     for revision, build in revisions:
         log("%s layout under %s" % (revision, build))
