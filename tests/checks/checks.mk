@@ -235,12 +235,54 @@ check-release-compact:
 	@echo "check-release-compact: the compact's layouts, views and sign-off inputs against release 1.4, in $(COMPACT_RELEASE_BUILD)"
 	@$(COMPACT_RELEASE) --work $(CHECKS_BUILD)/release_1_4
 
+# Layers on which each count top's GDS differs from the readback top that it was made from: metal and vias only
+# $(1) lists the comparisons as name:first:second, which run in parallel, each into its own log in $(2), and $(3)
+# is the name printed.
+MASKS_FROM_count = $(READBACK_CHECK_BUILD)
+MASKS_FROM_count_1100 = $(READBACK_1100_CHECK_BUILD)
+COUNT_MASKS = $(foreach revision,$(filter count%,$(CHECK_REVISIONS)),\
+  $(revision):$(MASKS_FROM_$(revision))/lodos_tu/final.gds:$(REVISION_BUILD_$(revision))/lodos_tu/final.gds)
+
+metal_only_masks = ( mkdir -p $(2); pids=; \
+  for comparison in $(1); do \
+    name=$${comparison%%:*}; files=$${comparison\#*:}; first=$${files%%:*}; second=$${files\#*:}; \
+    { for gds in $$first $$second; do test -f $$gds || { echo "mask_diff: FAILED: $$gds is missing"; exit 1; }; done; \
+      $(MASK_DIFF) --first $$first --second $$second --top lodos_tu; } > $(2)/$$name.log 2>&1 & pids="$$pids $$!"; \
+  done; \
+  failed=0; for pid in $$pids; do wait $$pid || failed=$$((failed + 1)); done; \
+  for comparison in $(1); do name=$${comparison%%:*}; echo "$(3): $$name"; cat $(2)/$$name.log; done; \
+  test $$failed -eq 0 )
+
+.PHONY: check-masks-count check-masks-count-damaged
+check-masks-count:
+	@echo "check-masks-count: the count tops against the readback tops they were made from, in parallel"
+	@test -n "$(strip $(COUNT_MASKS))" || { echo "check-masks-count: no count revision among CHECK_REVISIONS"; exit 1; }
+	@$(call metal_only_masks,$(COUNT_MASKS),$(CHECKS_BUILD)/masks,$@)
+
+# Show that the comparison fails on a readback top with one cell moved, beside the unchanged top, which passes
+DAMAGED_MASKS = unchanged:$(READBACK_CHECK_BUILD)/lodos_tu/final.gds:$(READBACK_CHECK_BUILD)/lodos_tu/final.gds \
+  moved:$(READBACK_CHECK_BUILD)/lodos_tu/final.gds:$(CHECKS_BUILD)/damaged/masks/lodos_tu_moved.gds
+
+check-masks-count-damaged:
+	@mkdir -p $(CHECKS_BUILD)/damaged/masks
+	@$(CHECK_PYTHON) tests/checks/mask_damage.py --gds $(READBACK_CHECK_BUILD)/lodos_tu/final.gds --top lodos_tu \
+	  --out $(CHECKS_BUILD)/damaged/masks/lodos_tu_moved.gds
+	@if $(call metal_only_masks,$(DAMAGED_MASKS),$(CHECKS_BUILD)/damaged/masks,$@) > $(CHECKS_BUILD)/damaged/masks.log 2>&1; then \
+	  tail -n 5 $(CHECKS_BUILD)/damaged/masks.log; echo "$@: a moved cell passed"; exit 1; \
+	fi
+	@grep -q "only metal and via layers differ" $(CHECKS_BUILD)/damaged/masks/unchanged.log && \
+	  grep -q "FAILED: [0-9]* layers outside the metal stack differ" $(CHECKS_BUILD)/damaged/masks/moved.log || \
+	  { tail -n 5 $(CHECKS_BUILD)/damaged/masks.log; echo "$@: the comparison failed for another reason"; exit 1; }
+	@grep -h -E "not a metal|FAILED" $(CHECKS_BUILD)/damaged/masks/moved.log | tail -n 4
+	@echo "$@: a moved cell failed, as it must"
+
 # Run every check, the readback tops' mask comparison among them
 # Each release check runs only when every revision that it compares is checked.
 CHECK_STEPS := $(if $(filter base,$(CHECK_REVISIONS)),check-release-base) \
   $(if $(filter-out $(CHECK_REVISIONS),$(FINAL_RELEASE_REVISIONS)),,check-release-final) \
   $(if $(filter compact,$(CHECK_REVISIONS)),check-release-compact) check-scan check-reset \
   check-flat check-clocks check-scan-inputs check-targets check-latency check-masks \
+  $(if $(filter count%,$(CHECK_REVISIONS)),check-masks-count) \
   $(if $(filter compact,$(CHECK_REVISIONS)),check-floorplan-compact)
 
 # The readback top's function sign-off (lock, design, bench, coverage and mutants) runs here rather than in

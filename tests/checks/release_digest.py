@@ -12,8 +12,12 @@ ENDLIB = 0x0400
 BOUNDARY = 0x0800
 XY = 0x1003
 STRNAME = 0x0606
+UNITS = 0x0305
+SNAME = 0x1206
+ENDEL = 0x1100
 
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+STANDARD_CELL = re.compile(r"_ASAP7_75t_(L|R|SL)$")
 
 
 class CheckError(Exception):
@@ -114,3 +118,41 @@ def move_shape(source, target):
     with open(target, "wb") as handle:
         handle.write(data)
     return "the first boundary of %s moved 10 database units east, in %s" % (structure, target)
+
+
+def gds_real(data, at):
+    """An eight-byte GDS real"""
+    head = data[at]
+    mantissa = int.from_bytes(data[at + 1:at + 8], "big") / float(1 << 56)
+    value = mantissa * 16.0 ** ((head & 0x7F) - 64)
+    return -value if head & 0x80 else value
+
+
+def move_cell(source, target, top):
+    """Move the first standard cell placed in a GDS's top structure by one poly pitch, a change of base layers"""
+    with open(source, "rb") as handle:
+        data = bytearray(handle.read())
+    unit = None
+    structure = None
+    master = None
+    for at, kind, length in gds_records(data, source):
+        if kind == UNITS:
+            unit = gds_real(data, at + 12)
+        elif kind == STRNAME:
+            structure = bytes(data[at + 4:at + length]).rstrip(b"\0").decode("ascii", "replace")
+        elif kind == SNAME and structure == top:
+            master = bytes(data[at + 4:at + length]).rstrip(b"\0").decode("ascii", "replace")
+        elif kind == XY and master and STANDARD_CELL.search(master) and not PHYSICAL.match(master):
+            if not unit:
+                raise CheckError("%s: no UNITS record before the cells" % source)
+            shift = round(54e-9 / unit)
+            x = struct.unpack_from(">i", data, at + 4)[0]
+            struct.pack_into(">i", data, at + 4, x + shift)
+            break
+        elif kind == ENDEL:
+            master = None
+    else:
+        raise CheckError("%s: no standard cell placed in %s" % (source, top))
+    with open(target, "wb") as handle:
+        handle.write(data)
+    return "a %s in %s moved by one poly pitch (%d database units east), in %s" % (master, top, shift, target)
