@@ -111,10 +111,10 @@ TARGETS = $(CHECK_PYTHON) tests/checks/targets.py --build $(BUILD) --final-build
 LATENCY = $(CHECK_PYTHON) tests/checks/latency_revisions.py --rtl $(TOP_RTL) --views $(CHECK_VIEWS) \
   --bench $(CHECK_BENCH) --sim '$(SIM_CHECK)'
 
-# Stop with the missing files' names when an ECO stage has not written its routed top, its count flops or the
-# link to its slices; $(1) is the revision and $(2) the check
+# Stop with the missing files' names when an ECO stage has not written its routed top or the link to its slices
+# $(1) is the revision, $(2) the check and $(3) any other file that the check reads, such as the count flops
 require_eco_top = missing=; for file in $(REVISION_BUILD_$(1))/lodos_tu/final.v $(REVISION_BUILD_$(1))/lodos_tu/final.def \
-  $(REVISION_BUILD_$(1))/lodos_tu/scan_chains.txt $(call count_flops,$(1)) $(REVISION_BUILD_$(1))/lodos_slice/final.v; do \
+  $(REVISION_BUILD_$(1))/lodos_tu/scan_chains.txt $(REVISION_BUILD_$(1))/lodos_slice/final.v $(3); do \
   test -f $$file || { echo "$(2): FAIL $$file is missing; the $(1) top's ECO stage writes it"; missing=1; }; \
   done; test -z "$$missing"
 
@@ -137,7 +137,7 @@ define revision_checks
 
 check-scan-$(1):
 	@echo "check-scan-$(1): slice, then the top with its slices, in $$(REVISION_BUILD_$(1))"
-	$(if $(filter count%,$(1)),@$$(call require_eco_top,$(1),$$@))
+	$(if $(filter count%,$(1)),@$$(call require_eco_top,$(1),$$@,$$(call count_flops,$(1))))
 	@$$(call scan_slice,$(1)) --out $$(CHECKS_BUILD)/scan/$(1)/lodos_slice
 	@$$(call scan_top,$(1)) $(if $(filter count%,$(1)),--on-chains $$(call count_flops,$(1))) \
 	  --out $$(CHECKS_BUILD)/scan/$(1)/lodos_tu
@@ -147,7 +147,7 @@ check-reset-$(1): $(if $(filter leak grade compact,$(1)),leak-rtl) $(if $(filter
 	@echo "check-reset-$(1): RTL, then the routed netlists in $$(REVISION_BUILD_$(1))"
 	@$$(call reset_rtl,$(1)) $(if $(filter count%,$(1)),--count-register $$(COUNT_REGISTER)) \
 	  --out $$(CHECKS_BUILD)/reset/$(1)/rtl
-	$(if $(filter count%,$(1)),@$$(call require_eco_top,$(1),$$@))
+	$(if $(filter count%,$(1)),@$$(call require_eco_top,$(1),$$@,$$(call count_flops,$(1))))
 	@$$(call reset_netlist,$(1)) $(if $(filter count%,$(1)),--count-flops $$(call count_flops,$(1))) \
 	  --out $$(CHECKS_BUILD)/reset/$(1)/netlist
 
@@ -276,7 +276,7 @@ check-masks-count-damaged:
 	@grep -h -E "not a metal|FAILED" $(CHECKS_BUILD)/damaged/masks/moved.log | tail -n 4
 	@echo "$@: a moved cell failed, as it must"
 
-# Run every check, the readback tops' mask comparison among them
+# Run every check, the readback and count tops' mask comparisons among them
 # Each release check runs only when every revision that it compares is checked.
 CHECK_STEPS := $(if $(filter base,$(CHECK_REVISIONS)),check-release-base) \
   $(if $(filter-out $(CHECK_REVISIONS),$(FINAL_RELEASE_REVISIONS)),,check-release-final) \
