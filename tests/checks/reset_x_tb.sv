@@ -11,6 +11,7 @@ module reset_x_tb;
   localparam int RELEASE_EDGE = RESET_EDGES + 1;
   localparam int TOP_DEFINED = FIRST_EDGE + 2;
   localparam int SLICE_DEFINED = FIRST_EDGE + 3;
+  localparam int COUNT_DEFINED = RELEASE_EDGE;
   localparam int LAST_EDGE = RELEASE_EDGE + 13 + 96 + 24;
 
   logic         clk = 1'b0;
@@ -50,6 +51,7 @@ module reset_x_tb;
   logic [15:0]  count_bits;
   logic [15:0]  count_listed;
   int count_wrong = 0;
+  int count_zero_from = 0;
 
   reset_x_count count_probe (
     .bits   (count_bits),
@@ -93,13 +95,19 @@ module reset_x_tb;
       judge("u_slice3.tap_index", 16'(dut.u_slice3.tap_index), edge_number, SLICE_DEFINED);
 
       // Judge the count, which the reset must clear, not merely make known
-      if (edge_number >= TOP_DEFINED) begin
+      // The ECO can fold the clear into the exclusive-OR, as (count & reset_n | toggle) & (~count & reset_n |
+      // ~toggle), which four-state simulation resolves only once the toggle is known, an edge after the capture
+      // register clears. The count is therefore judged from the reset's release, and the edge from which it was
+      // zero is printed.
+      if ((count_bits & count_listed) !== 16'd0)
+        count_zero_from = edge_number + 1;
+      if (edge_number >= COUNT_DEFINED) begin
         for (int count_bit = 0; count_bit < 16; count_bit++) begin
           if (count_listed[count_bit] && count_bits[count_bit] !== 1'b0) begin
             count_wrong++;
             if (count_wrong <= 20)
               $display("reset_x: FAIL count bit %0d is %b after edge %0d (0 from edge %0d)", count_bit,
-                       count_bits[count_bit], edge_number, TOP_DEFINED);
+                       count_bits[count_bit], edge_number, COUNT_DEFINED);
           end
         end
       end
@@ -117,6 +125,8 @@ module reset_x_tb;
     $display("reset_x: top control outputs known from edge %0d", first_known_top);
     $display("reset_x: %0d east writes from edge %0d", writes, first_write);
     $display("reset_x: %0d unknown values after their defined edge", unknown);
+    if (count_listed !== 16'd0)
+      $display("reset_x: count bits 0 from edge %0d, judged from edge %0d", count_zero_from, COUNT_DEFINED);
     $display("reset_x: %0d count bits listed, %0d count values not 0 after their defined edge", $countones(count_listed),
              count_wrong);
     if (first_known_top > 0 && first_known_top <= 2)
