@@ -157,9 +157,10 @@ floorplan-check: $(SLICE_DIR)/placed.check
 # 1.1 GHz grade, which has the final revision's RTL and bench, an early sign-off of its own placed slice. The
 # ECO stage's patch search gets its small cases. The compact derivative's placed slice gets the floorplan
 # check, with its failure on damaged copies, and an early sign-off. The readback revision's top function
-# checks, CI's slowest step (305 s of 1,427 in a CI run alone), run in make checks instead.
+# checks, CI's slowest step (305 s of 1,427 in a CI run alone), run in make checks instead, and so do the count
+# revision's (about 6 minutes). CI loads the count register of the count RTL by deposit across every carry.
 CI_STEPS := tools-check function-top function-slice function-top-leak function-slice-leak \
-            eco-patch-cases synth-slice synth-top \
+            eco-patch-cases check-count-deposit-rtl synth-slice synth-top \
             place-slice checks-slice checks-fail equiv-slice early-slice early-top early-slice-leak early-slice-grade \
             floorplan-check floorplan-check-fail-lodos_slice floorplan-check-compact floorplan-check-fail-compact \
             early-slice-compact model
@@ -198,6 +199,7 @@ include eco/readback/readback.mk
 
 # Update count, a second metal-only ECO on each readback top
 include eco/count/count.mk
+include tests/checks/count.mk
 
 # Measures of the final revision's and the grade's layouts for the power and area recovery
 include flow/recovery.mk
@@ -265,17 +267,17 @@ handoff-views: $(call handoff_views,lodos_slice,$(SLICE_VIEWS)) $(call handoff_v
 
 # Hand-off of both revisions and of the 1.1 GHz grade, the final revision and the grade only once their
 # frames match the base's
-handoff: layout leak-layout grade-layout readback-layout compact-layout
+handoff: layout leak-layout grade-layout readback-layout compact-layout count-layout
 	$(MAKE) --no-print-directory handoff-views HANDOFF_DIR=$(BUILD)/handoff/base
 	$(LEAK_MAKE) handoff-views HANDOFF_DIR=$(BUILD)/handoff/leak
 	$(GRADE_MAKE) handoff-views HANDOFF_DIR=$(BUILD)/handoff/grade_1100
-	$(MAKE) --no-print-directory handoff-readback handoff-readback_1100
+	$(MAKE) --no-print-directory handoff-readback handoff-readback_1100 handoff-count handoff-count_1100
 	$(COMPACT_MAKE) handoff-views HANDOFF_DIR=$(BUILD)/handoff/compact
 	$(MAKE) --no-print-directory check-views
 
 # Views of two builds against each other: the LEF's size, pins and obstructions, and each Liberty view's
 # pins and clock insertion delay. The final revision is held to the base, the grade to the final revision,
-# each readback top to the top it was made from, and the compact derivative to the final revision's pins, their
+# each readback top to the top it was made from, each count top to its readback top, and the compact derivative to the final revision's pins, their
 # directions and layers, on its own outline.
 COMPARE_VIEWS = $(PYTHON) tests/checks/compare_views.py --first $(BUILD)/handoff/$(2)/$(1) \
   --second $(BUILD)/handoff/$(3)/$(1) --level $(1)
@@ -287,6 +289,8 @@ check-views:
 	$(call COMPARE_VIEWS,lodos_slice,leak,grade_1100)
 	$(call COMPARE_VIEWS,lodos_tu,leak,readback)
 	$(call COMPARE_VIEWS,lodos_tu,grade_1100,readback_1100)
+	$(call COMPARE_VIEWS,lodos_tu,readback,count)
+	$(call COMPARE_VIEWS,lodos_tu,readback_1100,count_1100)
 	$(call COMPARE_VIEWS,lodos_tu,leak,compact) --derivative
 	$(call COMPARE_VIEWS,lodos_slice,leak,compact) --derivative
 
@@ -312,8 +316,8 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_THREADS ?= 5
 SIGNOFF_FAILED := $(BUILD)/signoff_failed.txt
 SIGNOFF_CHAIN_base := lodos_slice lodos_tu
-SIGNOFF_CHAIN_leak := lodos_slice_leak lodos_tu_leak lodos_tu_readback
-SIGNOFF_CHAIN_grade := lodos_slice_1100 lodos_tu_1100 lodos_tu_1100_readback
+SIGNOFF_CHAIN_leak := lodos_slice_leak lodos_tu_leak lodos_tu_readback lodos_tu_count
+SIGNOFF_CHAIN_grade := lodos_slice_1100 lodos_tu_1100 lodos_tu_1100_readback lodos_tu_1100_count
 SIGNOFF_CHAIN_compact := lodos_slice_compact lodos_tu_compact
 
 .PHONY: signoff signoff-chain-base signoff-chain-leak signoff-chain-grade signoff-chain-compact
@@ -325,7 +329,7 @@ signoff-chain-base signoff-chain-leak signoff-chain-grade signoff-chain-compact:
 	  echo "signoff: $$config ended $$(date -u +%H:%M:%S): $$(tail -n 1 $(BUILD)/signoff_$$config.log)"; \
 	done
 
-signoff: layout leak-layout grade-layout readback-layout compact-layout
+signoff: layout leak-layout grade-layout readback-layout compact-layout count-layout
 	@rm -f $(SIGNOFF_FAILED)
 	@$(MAKE) --no-print-directory -j 4 signoff-chain-base signoff-chain-leak signoff-chain-grade signoff-chain-compact
 	@echo "signoff: project checks"

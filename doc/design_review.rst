@@ -578,3 +578,79 @@ pitch (394 pins at about 0.69 um), and confirmed both.
        ``lodos_tu_compact``, against an outline of 7,919 um2 and
        46,160 um2 fixed after run K1, both passing in run R8 and in
        release 1.4's release run
+
+Update count review
+-------------------
+
+The specification's section *Update count* was reviewed once, by a
+reviewer who had no part in it and read only the requirements and the
+plan, hunting faults at limits, errors and mode changes and against the
+budgets. The reviewer recomputed the spares by function (16 of the east
+strip's 24 flops and exclusive-OR gates, about 50 of its 147 free AND-OR
+gates) and found the ordering of reads against advances, the clear through
+a gate on D, hold, the scan chains and the layers sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - UC-1
+     - The count holds 0x7FFF and a last write arrives. A decode of valid,
+       kind and index (three stages), a carry rippled through 15 spare
+       AND gates 12 um apart, the exclusive-OR and the clear gate make
+       about 20 stages of 42 to 50 ps at the slow corner, 934 to
+       1,094 ps with clock to output, so bit 15 misses 909 ps and the
+       read returns a wrong count. Spares can't be resized.
+     - Serious
+     - Each bit toggles on the advance AND "every lower bit is one",
+       formed from the count alone in a tree, with the advance decoded
+       from the capture register's own outputs and no timing exception.
+       The count enters the output register's input, so no slice crossing
+       carries it. The ECO stage estimates setup from the mapped places
+       at 1,000 ps and 909 ps and routes only when both pass.
+     - The estimates of run E2 (the first mapping rippled the carry, 21
+       stages, 503 ps short, and was refused), then the sign-off's setup
+       of ``lodos_tu_count`` and ``lodos_tu_1100_count``
+   * - UC-2
+     - As reported: the top's registers are cleared at one edge and the
+       slices' one edge later, so with a one-cycle reset write 95 enters a
+       slice's output register while the top is in reset, and the capture
+       register and the count take it after the reset.
+     - Serious as reported, not a fault
+     - The reset table clears the top from k + 2 to j + 2 and the slices
+       from k + 3 to j + 3, so a one-cycle reset clears the top at two
+       edges and covers the slices' extra one. The count is cleared on the
+       capture and output registers' edges and advances only from the
+       capture register.
+     - The bench test ``count_last_write``, one-cycle resets at seven
+       edges before a slot's last write, each followed by a read in the
+       first cycle after the reset ends
+   * - UC-3
+     - The count advances at most once in 96 cycles, so the wrap takes
+       6,291,456 cycles of full-rate traffic and a fault in the carry into
+       bit 14 shows only after 16,384 slots, beyond the bench runs of CI
+       and of the sign-off's mutants.
+     - Serious
+     - The project's deposit bench loads 2^i - 1 for each bit i from 1 to
+       16 and runs a slot across each, on the RTL register and on the
+       flops that the ECO record names in the netlists, and a name that
+       does not resolve fails the run. One run in ``make signoff`` crosses
+       the whole wrap through the pins.
+     - ``make check-count-deposit`` (RTL and synthesized netlist, and in
+       CI on the RTL), ``make check-count-deposit-1000`` and ``-1100`` on
+       the routed count tops, ``make check-count-wrap`` in ``make
+       checks``, each shown failing by its ``-damaged`` target
+   * - UC-4
+     - The 96 writes of a slot leave on consecutive cycles and a response
+       leaves only in a cycle without a write, so a read right before a
+       slot's last write can't be made.
+     - Minor
+     - The case is a read whose response leaves right before the slot's
+       first write (the old count) and one right behind its last write
+       (the new count).
+     - The bench test ``count_edges``

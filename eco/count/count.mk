@@ -150,6 +150,10 @@ endef
 $(eval $(call count_top,$(COUNT_BUILD),$(READBACK_BUILD),$(LEAK_BUILD),constraints/lodos_tu_func.sdc,))
 $(eval $(call count_top,$(COUNT_1100_BUILD),$(READBACK_1100_BUILD),$(GRADE_BUILD),constraints/grade_1100/lodos_tu_func.sdc,flow/grade_1100_lodos_tu.tcl))
 
+# Hand-off views of each count top, made as the readback tops' are
+$(eval $(call readback_handoff,$(COUNT_BUILD),$(LEAK_BUILD),constraints/lodos_tu_func.sdc,leak))
+$(eval $(call readback_handoff,$(COUNT_1100_BUILD),$(GRADE_BUILD),constraints/grade_1100/lodos_tu_func.sdc,grade_1100))
+
 .PHONY: count-layout count-layout-1000 count-layout-1100
 count-layout-1000: $(COUNT_BUILD)/lodos_tu/final.gds $(COUNT_BUILD)/lodos_tu/count_flops.txt
 count-layout-1100: $(COUNT_1100_BUILD)/lodos_tu/final.gds $(COUNT_1100_BUILD)/lodos_tu/count_flops.txt

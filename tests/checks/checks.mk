@@ -282,13 +282,14 @@ CHECK_STEPS := $(if $(filter base,$(CHECK_REVISIONS)),check-release-base) \
   $(if $(filter-out $(CHECK_REVISIONS),$(FINAL_RELEASE_REVISIONS)),,check-release-final) \
   $(if $(filter compact,$(CHECK_REVISIONS)),check-release-compact) check-scan check-reset \
   check-flat check-clocks check-scan-inputs check-targets check-latency check-masks \
-  $(if $(filter count%,$(CHECK_REVISIONS)),check-masks-count) \
+  $(if $(filter count%,$(CHECK_REVISIONS)),check-masks-count check-count-deposit check-count-wrap) \
   $(if $(filter compact,$(CHECK_REVISIONS)),check-floorplan-compact)
 
-# The readback top's function sign-off (lock, design, bench, coverage and mutants) runs here rather than in
-# CI, where it was the slowest step. It is the sign-off command's own check, so it has no damaged run below.
+# The readback and count tops' function sign-offs (lock, design, bench, coverage and mutants) run here rather
+# than in CI, whose time they would exceed. They are the sign-off command's own checks, so they have no damaged
+# run below.
 checks:
-	$(call each_step,$@,$(CHECK_STEPS) function-top-readback)
+	$(call each_step,$@,$(CHECK_STEPS) function-top-readback $(if $(filter count%,$(CHECK_REVISIONS)),function-top-count))
 
 # Show that each check fails on a damaged input of the base revision, and the scan input check on the grade's
 # Each damaged run must exit non-zero after it has applied its damage. A run that passes, or that stops

@@ -29,8 +29,9 @@ COUNT_WRAP = $(CHECK_PYTHON) tests/checks/count_wrap.py --rtl $(COUNT_TOP_RTL) -
 .PHONY: check-count-deposit check-count-deposit-rtl check-count-deposit-synth check-count-deposit-1000 \
         check-count-deposit-1100 check-count-deposit-damaged check-count-wrap check-count-wrap-damaged
 
-# Deposit 2^i - 1 for bits 1 to 16 and run a slot across each, on the RTL register and the synthesized flops
-check-count-deposit: check-count-deposit-rtl check-count-deposit-synth
+# Deposit 2^i - 1 for bits 1 to 16 and run a slot across each, on the RTL register, the synthesized flops and
+# the flops of both routed count tops
+check-count-deposit: check-count-deposit-rtl check-count-deposit-synth check-count-deposit-1000 check-count-deposit-1100
 
 check-count-deposit-rtl: $(COUNT_BUILD)/rtl.done
 	@echo "check-count-deposit-rtl: the count register of $(COUNT_RTL_DIR)"
