@@ -308,17 +308,17 @@ check-views-damaged:
 # Full sign-off: every level of both revisions, the 1.1 GHz grade and the compact derivative from the RTL to GDS,
 # the sign-off command on each configuration, then the project's own checks on every build
 # The four builds' sign-off chains run side by side, each slice before its top, whose levels check reads the slice's
-# run. Each step runs even when an earlier one failed, so that one run lists every failure. The failures
+# run. The count tops close the two shorter chains, by which time the slices of their grades have long passed. Each step runs even when an earlier one failed, so that one run lists every failure. The failures
 # are kept in a file rather than in the shell, because make runs every line that calls make even under -n,
 # and the sign-off runs must stay out of such a line. Only SIGNOFF PASS counts, not OPEN or PARTIAL.
 # SIGNOFF_FLAGS can add --record or --release.
 SIGNOFF_FLAGS ?=
 SIGNOFF_THREADS ?= 5
 SIGNOFF_FAILED := $(BUILD)/signoff_failed.txt
-SIGNOFF_CHAIN_base := lodos_slice lodos_tu
-SIGNOFF_CHAIN_leak := lodos_slice_leak lodos_tu_leak lodos_tu_readback lodos_tu_count
-SIGNOFF_CHAIN_grade := lodos_slice_1100 lodos_tu_1100 lodos_tu_1100_readback lodos_tu_1100_count
-SIGNOFF_CHAIN_compact := lodos_slice_compact lodos_tu_compact
+SIGNOFF_CHAIN_base := lodos_slice lodos_tu lodos_tu_count
+SIGNOFF_CHAIN_leak := lodos_slice_leak lodos_tu_leak lodos_tu_readback
+SIGNOFF_CHAIN_grade := lodos_slice_1100 lodos_tu_1100 lodos_tu_1100_readback
+SIGNOFF_CHAIN_compact := lodos_slice_compact lodos_tu_compact lodos_tu_1100_count
 
 .PHONY: signoff signoff-chain-base signoff-chain-leak signoff-chain-grade signoff-chain-compact
 signoff-chain-base signoff-chain-leak signoff-chain-grade signoff-chain-compact: signoff-chain-%:

@@ -728,3 +728,52 @@ aims its slices ahead of the top's registers (trial K7 in
 113.0 to 223.0 ps at the slow corner, 83.4 to 171.4 ps at typical and
 66.1 to 141.6 ps at fast (final revision: 149.3 to 212.8, 105.8 to 158.2
 and 80.9 to 127.1 ps).
+
+Update count (release 1.5)
+--------------------------
+
+The count revision adds a 16-bit update count to the response of a
+settings read (*Lodos-TU interface*, Update count). It is delivered as two
+tops, ``lodos_tu_count`` at 1.0 GHz and ``lodos_tu_1100_count`` at
+1.1 GHz, each made from the readback top of its grade by rewiring spare
+cells and spare flops, with the slices of that grade unchanged.
+
+The count counts, modulo 2^16, the update slots whose last write
+(``e_kind`` 1, ``e_index`` 95) was sampled on the east link after the
+latest reset's edge k + 2. A response to type 5 sampled at edge R carries
+the slots whose last write was sampled before R. Preset slots never count.
+Reset clears the count on the edges at which it clears the east link's
+registers, so a read accepted after a reset shows 0 until an update slot
+ends. Count bit i stands in ``e_data`` bit B(i):
+
+==========  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
+i           0    1    2    3    4    5    6    7    8    9    10   11   12   13   14   15
+B(i)        105  128  151  173  191  192  202  226  248  271  287  288  305  326  347  375
+==========  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
+
+Every other bit of the response is the readback top's, and every other
+response carries zero there. Ports, pins, latency and the port budgets are
+the readback tops'. ``make handoff`` writes the count tops' views to
+``build/handoff/count`` and ``build/handoff/count_1100`` and holds each to
+its readback top.
+
+For the chip, the change from a readback top to its count top touches the
+metal masks only: ``make check-masks-count`` finds them different on M2 to
+M7 and V1 to V6 and on no other layer. The count's 16 flops are spare flops
+of the east strip that were already on top chain 19 (``scan_in[19]``), so
+the chains' lengths and order, and so the scan patterns' shift, are the
+readback top's. Their content now holds the count. The flops have no reset
+pin and take the ungated clock.
+
+Figures of the count tops on the sign-off's parasitics, from the sign-off
+runs CS1 and CS2 and ``make count-paths`` on the layouts of run CE2 (commit
+85ffcba):
+
+===================================  ================  ================
+Figure                               Count 1.0         Count 1.1
+===================================  ================  ================
+setup at SS into the count's flops   +170.5 ps         +152.5 ps
+hold at FF into the count's flops    +55.0 ps          +43.9 ps
+spare cells rewired                  141 and 16 flops  141 and 16 flops
+nets routed again                    237               242
+===================================  ================  ================
