@@ -2,9 +2,9 @@ Lodos-TU user guide
 ===================
 
 You build Lodos-TU with make from its own checkout and the installed tools,
-in six builds: the base revision, the final revision, the 1.1 GHz grade,
-the readback tops of the final revision and of the grade, and the compact
-derivative. Every result goes to ``build/``, from the synthesized netlists
+in eight builds: the base revision, the final revision, the 1.1 GHz grade,
+the readback tops of the final revision and of the grade, the compact
+derivative, and the count tops of both grades. Every result goes to ``build/``, from the synthesized netlists
 to the GDS and the sign-off reports, and nothing there is committed. You
 can make ``build/`` a link to a folder outside the checkout if you want the
 results kept apart (for example under ``/var/cache``).
@@ -40,36 +40,51 @@ Commands
    * - ``make readback-layout``
      - both readback tops, by the ECO stage on the routed final and grade
        tops with spares, in ``build/readback`` and ``build/readback_1100``
+   * - ``make count-layout``
+     - both count tops, by the ECO stage on the routed readback tops, with the
+       count's registers on spare flops, in ``build/count`` and
+       ``build/count_1100``; each patch is routed only when the setup
+       estimate from its mapped places passes at both grades' periods
    * - ``make compact-layout``
      - the compact derivative, the final revision's netlists on the compact
        outline with its own settings (``flow/compact_*.tcl``) and constraints
        (``constraints/compact/``), in ``build/compact``, signed off as
        ``lodos_slice_compact`` and ``lodos_tu_compact``
    * - ``make signoff``
-     - every level of both revisions, the grade, the readback tops and the
-       compact derivative to GDS, the sign-off command on the ten
-       configurations (four chains side by side), and the project's own
-       checks. ``SIGNOFF_FLAGS=--record`` writes ``runs/signoff.csv``, and
+     - every level of both revisions, the grade, the readback tops, the
+       compact derivative and the count tops to GDS, the sign-off command on
+       the twelve configurations (four chains side by side), and the
+       project's own checks. ``SIGNOFF_FLAGS=--record`` writes ``runs/signoff.csv``, and
        ``SIGNOFF_FLAGS=--release`` applies the release bars.
    * - ``make checks``
-     - the readback revision's top function sign-off (moved out of CI), and
-       the project's own checks on the six builds: the base's routed DEF and
-       GDS against release 1.0, the final revision's, the grade's and the
-       readback tops' builds and sign-off inputs against release 1.3, scan
+     - the readback and count revisions' top function sign-offs (out of
+       CI), and the project's own checks on the eight builds: the base's
+       routed DEF and GDS against release 1.0, the final revision's, the
+       grade's and the readback tops' builds and sign-off inputs against
+       release 1.3, the compact's against release 1.4, scan
        shift through every chain, four-state reset, flat timing (with each
        readback tap pin against the top's share, and each slice pin's
        earliest arrival against the slice's minimum), port-register clock
        arrival, the endpoints of the slices' scan inputs in mode ``func``,
-       SLVT share, utilization, channels, latency of the base, final and
-       readback revisions, the readback tops' GDS against their start, layer
-       by layer, and the floorplan check of both compact levels
+       SLVT share, utilization, channels, latency of the base, final,
+       readback and count revisions, the readback tops' GDS against their
+       start and the count tops' against the readback tops, layer by layer,
+       the floorplan check of both compact levels, the count's deposits of
+       2^i - 1 on its RTL register, on the synthesized flops and on the
+       routed flops that the ECO record names, and the count across its
+       whole wrap through the pins
    * - ``make handoff``
-     - the hand-off views of both revisions, the grade, both readback tops
-       and the compact derivative (see Hand-off views), then their comparison
+     - the hand-off views of both revisions, the grade, both readback tops,
+       the compact derivative and both count tops (see Hand-off views), then
+       their comparison
    * - ``make eco-wires``, ``make readback-census``, ``make readback-paths``,
        ``make readback-settings-paths``
      - the nets and wire each readback ECO changed, the readback tops'
        census and worst sign-off paths, and their settings paths
+   * - ``make count-nets``, ``make count-paths``
+     - the driver, length and slow-corner slew of every net each count ECO
+       touched, and the worst setup and hold paths into the count's flops,
+       on the sign-off's parasitics
    * - ``make eco-fit-damaged``, ``make eco-patch-cases``
      - the ECO stage stopping on a patch that can't fit, and the patch
        search's small cases
@@ -107,13 +122,16 @@ Continuous integration
 
 ``.ci/run`` installs make, Python 3 and coreutils where they are missing,
 stops at once when ``signoff`` is not installed, and calls ``make ci``.
-Each of its 22 steps reports its result and time, and the run ends with the
+Each of its 23 steps reports its result and time, and the run ends with the
 count of steps passed and failed.
 
 CI first checks that the flow tools are installed. It runs the function
 sign-off (lock, design, bench, coverage and mutants) of the slice and the
-top in both revisions, which the grade shares with the final revision, and
-the ECO patch search's small cases. It also synthesizes both levels of the
+top in both revisions, which the grade shares with the final revision, the
+ECO patch search's small cases, and the count revision's deposits of 2^i - 1
+on its RTL register with a slot across each carry. The count revision's top
+function sign-off (about 6 minutes) runs in ``make checks``, as the readback
+revision's does, because CI has no room for it. It also synthesizes both levels of the
 base revision, takes the base slice through detailed placement with the
 placement, floorplan and equivalence checks, runs the early sign-off on the
 base slice, the base top's netlist, the placed final slice and the grade's
@@ -139,8 +157,9 @@ Hand-off views
 
 ``make handoff`` writes the views to ``build/handoff/base``,
 ``build/handoff/leak``, ``build/handoff/grade_1100``,
-``build/handoff/readback``, ``build/handoff/readback_1100`` and
-``build/handoff/compact``, with a folder for each level. None of them is
+``build/handoff/readback``, ``build/handoff/readback_1100``,
+``build/handoff/compact``, ``build/handoff/count`` and
+``build/handoff/count_1100``, with a folder for each level. None of them is
 committed. The integration notes (*Lodos-TU integration notes*) give their
 figures.
 
