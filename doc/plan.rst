@@ -1422,6 +1422,30 @@ count clears through the gate on D, and holds because its toggle is zero
 outside an advance. They stay on their scan chains, so the chains' length
 and order do not change.
 
+ECO stage
+~~~~~~~~~
+
+The stage that made the readback serves the count, with what state and the
+strip's distances asked of it (run record *Update count ECO*):
+
+* ``eco/count/flops.txt`` binds each count register of the count netlist to
+  its spare flop. The stage compares the flop with the register as one
+  point, so the patch drives the flop's D and reads its QN, and the ECO
+  record names the flops.
+* The patch reads, among layout nets of equal value, one whose driver stands
+  near the patched pins, and a register's own output before a buffer's.
+* The mapper works from a copy of the spare masters' Liberty whose areas
+  rank them by how many are free in the east strip, with a two-input AND
+  made of an AND-OR gate whose B stays on its group's tie cell. It maps for
+  a delay of 450 ps between the patch's inputs and outputs, so that the
+  "every bit below is one" terms come out as trees, and takes the reset as
+  arriving 280 ps late, so that the clear stays the last gate.
+* Each reader of the reset takes the copy of the reset tree that stands
+  nearest it. A decode cell whose inputs all come from far stands by its
+  drivers, and its output takes the repeater.
+* Before routing, the stage times the patch with wires estimated from the
+  mapped places, and routes neither top unless both pass at their periods.
+
 Verification
 ~~~~~~~~~~~~
 
