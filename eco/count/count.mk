@@ -150,6 +150,33 @@ endef
 $(eval $(call count_top,$(COUNT_BUILD),$(READBACK_BUILD),$(LEAK_BUILD),constraints/lodos_tu_func.sdc,))
 $(eval $(call count_top,$(COUNT_1100_BUILD),$(READBACK_1100_BUILD),$(GRADE_BUILD),constraints/grade_1100/lodos_tu_func.sdc,flow/grade_1100_lodos_tu.tcl))
 
+# Driver, length and slow-corner slew of every net that each count ECO touched, on the sign-off's parasitics,
+# and the worst setup and hold paths into the count's flops
+.PHONY: count-nets count-paths
+count-nets:
+	@for config in count 1100_count; do \
+	  build=$(BUILD)/$$(echo $$config | sed 's/1100_count/count_1100/'); \
+	  sdc=$$(if [ $$config = count ]; then echo constraints; else echo constraints/grade_1100; fi)/lodos_tu_func.sdc; \
+	  LEVEL=lodos_tu RUN_DIR=$$build/lodos_tu PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) SDC=$$sdc PNR_HOOKS=$(PNR_HOOKS) \
+	    NETS_SPEF=$(SIGNOFF_DIR)/lodos_tu_$$config/parasitics/SS.spef $(PNR) -exit flow/eco_nets.tcl \
+	    > $$build/lodos_tu/nets.log 2>&1 || { tail -n 5 $$build/lodos_tu/nets.log; exit 1; }; \
+	  echo "lodos_tu_$$config:"; grep "^nets:" $$build/lodos_tu/nets.log; \
+	done
+
+count-paths:
+	@for config in count 1100_count; do \
+	  build=$(BUILD)/$$(echo $$config | sed 's/1100_count/count_1100/'); \
+	  sdc=$$(if [ $$config = count ]; then echo constraints; else echo constraints/grade_1100; fi)/lodos_tu_func.sdc; \
+	  for side in max:slow:SS min:fast:FF; do \
+	    LEVEL=lodos_tu RUN_DIR=$$build/lodos_tu PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) SDC=$$sdc PNR_HOOKS=$(PNR_HOOKS) \
+	      CORNERS=$$(echo $$side | cut -d: -f2) PATH_SIDE=$$(echo $$side | cut -d: -f1) PATH_DATABASE=$$build/lodos_tu/final.odb \
+	      PATH_SPEF=$(SIGNOFF_DIR)/lodos_tu_$$config/parasitics/$$(echo $$side | cut -d: -f3).spef PATH_FROM='*/CLK' \
+	      PATH_TO='spare_east*_0_SDFHx1/D' $(PNR) -exit flow/path_between.tcl > $$build/count_paths.log 2>&1 \
+	      || { tail -n 5 $$build/count_paths.log; exit 1; }; \
+	    echo "lodos_tu_$$config $$(echo $$side | cut -d: -f3): $$(grep '^path:' $$build/count_paths.log)"; \
+	  done; \
+	done
+
 # Hand-off views of each count top, made as the readback tops' are
 $(eval $(call readback_handoff,$(COUNT_BUILD),$(LEAK_BUILD),constraints/lodos_tu_func.sdc,leak))
 $(eval $(call readback_handoff,$(COUNT_1100_BUILD),$(GRADE_BUILD),constraints/grade_1100/lodos_tu_func.sdc,grade_1100))
