@@ -126,12 +126,13 @@ clears it, and the sequencer starts no slot within 96 edges of the last, so
 the count is 0 whenever slice 3 starts a slot. Only a slice driven alone, with
 ``ctl_start`` inside a running slot, shows it.
 
-Not run
--------
+Routed tops
+-----------
 
-The deposits on the routed count tops (``make check-count-deposit-1000`` and
-``check-count-deposit-1100``) wait for the routed tops. The sign-off's
-gatesim check of the count configuration was not run, because this build
-had no final slice views. Instead the twelve runs were simulated on the
-synthesized count top with the slices in RTL, from registers at zero, at
-one and at three random starts, and all passed.
+Once the ECO stage had routed both count tops (run CE2, commit 85ffcba),
+``make check-count-deposit-1000`` and ``check-count-deposit-1100`` took the
+flops that each top's ECO record names (``build/count*/lodos_tu/
+count_flops.txt``, the spares' own names, which the routed netlists keep)
+and passed 33 of 33 reads each, with the routed slices of their grades. The
+sign-off's gatesim check of both count configurations passed 24 of 24 items
+in runs CS1 and CS2 on the same layouts.

@@ -102,3 +102,17 @@ needs that and a relation for stages 7 and 8 that the checker accepts.
 The readback tops were not run, and the grade shares the final revision's
 RTL, which ``-leak`` jobs cover. A first attempt at M1 stopped on a full
 disk and is not counted.
+
+Release 1.5
+-----------
+
+With the bench open for the update count, a test from the specification was
+sought for each survivor (record *Update count verification*). None exists.
+``valid7`` stuck at 1 clocks stage 7 of the slice control while it is idle,
+which only the idle stage's power shows. ``start3`` stuck at 0 starts a slot
+of slice 3 from the group count instead of 0, but the count is 0 whenever
+the top starts a slot, because a slot of 96 cycles wraps the 4-bit count, a
+reset clears it and no slot starts within 96 edges of the last. Both
+mutants survived the count configuration's twelve runs, the random run with
+seeds 1 to 200 and a sweep of 148 resets. They stay listed with this reason
+and run M1.
