@@ -1458,6 +1458,19 @@ the count register in the RTL and on the flops that the ECO record names in
 the netlists. One run in ``make signoff``, outside CI, crosses the whole
 wrap through the pins alone.
 
+``make checks`` takes both count tops as builds of their own, with the
+slices of their grades: scan shift through every chain, with the count's
+flops required on them, four-state reset with every count bit 0 (in the RTL
+and on the flops that the ECO record names), flat timing with the slices'
+input minimums, clock arrival, latency, the deposits and the wrap, and the
+count tops' GDS against the readback tops', which passes only where metal
+and via layers alone differ. The released builds must not move: ``make
+check-release-compact`` compares 22 of the compact's files and generated
+sign-off inputs with release 1.4's release run (RL43 to RL52, commit
+7641142), as ``make check-release-final`` does the final revision's, the
+grade's and the readback tops' with release 1.3 and ``make
+check-release-base`` the base's with release 1.0.
+
 RTL freeze
 ----------
 
