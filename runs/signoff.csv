@@ -85,6 +85,21 @@ lodos_tu_1100,setup_slack_ns,0.084665
 lodos_tu_1100,synth_cells,5269
 lodos_tu_1100,timed_endpoints,11262
 lodos_tu_1100,wire_length_um,137439
+lodos_tu_1100_count,bench_latency_cycles,11
+lodos_tu_1100_count,bench_snapshot_interval_cycles,96
+lodos_tu_1100_count,cell_area_um2,1314.34
+lodos_tu_1100_count,core_area_um2,51128
+lodos_tu_1100_count,die_area_um2,52137.2
+lodos_tu_1100_count,excepted_endpoints,16
+lodos_tu_1100_count,exceptions,3
+lodos_tu_1100_count,hold_slack_ns,0.011889
+lodos_tu_1100_count,latency_spread_cycles,0
+lodos_tu_1100_count,period_ns,0.909
+lodos_tu_1100_count,power_mw,241.893
+lodos_tu_1100_count,setup_slack_ns,0.083696
+lodos_tu_1100_count,synth_cells,5448
+lodos_tu_1100_count,timed_endpoints,11294
+lodos_tu_1100_count,wire_length_um,154138
 lodos_tu_1100_readback,bench_latency_cycles,11
 lodos_tu_1100_readback,bench_snapshot_interval_cycles,96
 lodos_tu_1100_readback,cell_area_um2,1314.34
@@ -115,6 +130,21 @@ lodos_tu_compact,setup_slack_ns,0.084053
 lodos_tu_compact,synth_cells,5269
 lodos_tu_compact,timed_endpoints,11274
 lodos_tu_compact,wire_length_um,135848
+lodos_tu_count,bench_latency_cycles,11
+lodos_tu_count,bench_snapshot_interval_cycles,96
+lodos_tu_count,cell_area_um2,1296.56
+lodos_tu_count,core_area_um2,51128
+lodos_tu_count,die_area_um2,52137.2
+lodos_tu_count,excepted_endpoints,0
+lodos_tu_count,exceptions,2
+lodos_tu_count,hold_slack_ns,0.005653
+lodos_tu_count,latency_spread_cycles,0
+lodos_tu_count,period_ns,1
+lodos_tu_count,power_mw,217.873
+lodos_tu_count,setup_slack_ns,0.04012
+lodos_tu_count,synth_cells,5448
+lodos_tu_count,timed_endpoints,11310
+lodos_tu_count,wire_length_um,162527
 lodos_tu_leak,bench_latency_cycles,11
 lodos_tu_leak,bench_snapshot_interval_cycles,96
 lodos_tu_leak,cell_area_um2,1296.56

@@ -13,7 +13,9 @@ settings readback made on them in the metal layers alone gives a readback
 top for each (`lodos_tu_readback` and `lodos_tu_1100_readback`). Release 1.4
 adds a compact derivative of the final revision, laid out from the same
 netlists on a smaller die for a chip with a smaller slot, with its own pins,
-power grid and clock trees.
+power grid and clock trees. Release 1.5 adds a 16-bit update count to the
+settings read, a second metal-only change of each readback top made on spare
+cells and spare flops (`lodos_tu_count` and `lodos_tu_1100_count`).
 
 The [specification](doc/plan.rst), the [interface notes](doc/interface.rst),
 the [integration notes](doc/integration.rst), the
@@ -107,16 +109,26 @@ releases are in the [release notes](doc/release_notes.rst).
   5 ps routed target (R7, b834f0f).
 - The top's 924 spares are 7.0% of the 13,111 cells of release 1.1's top
   (SP2, 163b019), against the 5% planned.
-- The ECO stage's drive reaches are not characterized, and no patch has used
-  a spare flop yet.
+- The count's ECO put 16 readers on one reset leaf of the 1.0 GHz top, an
+  `INVx1` whose net runs 80.8 um at 303.6 ps of slew at SS, 16 ps inside
+  the limit, and its setup estimate before routing read 68 to 154 ps below
+  the sign-off (CE2 at 85ffcba, record [*Update count ECO*](runs/eco_count.rst)).
+  Four-state simulation clears count bits 4 and 15 of the routed tops one
+  edge after the RTL, because the mapping folds their clear into the
+  exclusive-OR, so the reset check judges the count from the reset's release.
+- Which write of a slot advances the count, and whether the advance decodes
+  the capture valid, can't be seen at the pins, so no test tells such
+  mutants from the design. A second mutant draw left five survivors outside
+  the count logic (record [*Update count verification*](runs/count_bench.rst),
+  CB1 at d0c3101).
 - The three settings read tests share their bench runs with three other
   tests, because the bench allows twelve runs.
 - The register file has no layout, so the GDS holds it as an empty cell.
-- Two mutants survive because they change no output, which was reasoned from
-  the RTL. `make prove-mutants` failed to prove them equal to the design in
-  run M1 at d2623e9 (record [*Mutant proofs*](runs/mutants.rst)). For
-  `start3` at the top the relation's step holds but the entry from reset is
-  not shown, and for `valid7` no relation was found.
+- Two mutants survive because they change no output. `valid7` only clocks an
+  idle stage, and `start3` starts from a group count that is always 0 when
+  the top starts a slot, so no test through the pins kills either (CB1 at
+  d0c3101). `make prove-mutants` failed to prove them equal to the design in
+  run M1 at d2623e9 (record [*Mutant proofs*](runs/mutants.rst)).
 
 The [release notes](doc/release_notes.rst) give the detail of each release's
 open items.
@@ -133,8 +145,8 @@ versions and the step each one runs. A configuration is signed off only when
 |---|---|
 | `make ci` | the test command, which CI calls through `.ci/run` |
 | `make layout` | both levels of the base revision from RTL to GDS |
-| `make signoff` | every build to GDS, `signoff` on the ten configurations, then `make checks` |
-| `make checks` | the project's own checks on the six builds |
+| `make signoff` | every build to GDS, `signoff` on the twelve configurations, then `make checks` |
+| `make checks` | the project's own checks on the eight builds |
 | `make handoff` | the hand-off views of every build, then their comparison |
 
 The [Lodos-TU user guide](doc/guide.rst) gives every make target, what CI
@@ -150,7 +162,7 @@ result and can be a link to a folder outside the checkout.
 | `constraints/` | SDC by level and mode, with the final slice's, the grade's and the compact's in folders of their own |
 | `flow/` | floorplan, pins, power grid, scan, placement, clock tree, routing and GDS stages |
 | `tools/` | the flow tools' command lines and synthesis script |
-| `eco/` | the final revision's and the settings readback's RTL patches and builds |
+| `eco/` | the RTL patches and builds of the final revision, the readback and the count |
 | `signoff/` | sign-off configurations and the specification's limits |
 | `tests/` | stimulus cases and the project's own checks |
 | `doc/` | specification, interface notes, integration notes, design review, release notes, user guide |
