@@ -9,6 +9,57 @@ recorded commit, is then run again from a clean clone with
 ``SIGNOFF_FLAGS=--release`` under the sign-off's release bars. The runs named
 here are listed in the run table (*Runs*).
 
+Release 1.5
+-----------
+
+Release 1.5 adds a 16-bit update count to the response of a settings read,
+so that the control program can see that the updater makes progress
+(*Lodos-TU specification*, Update count). It is the readback revision with
+a second metal-only ECO, made on each grade's routed readback top with the
+same base layers, and the first patch that uses spare flops. The base
+revision stays byte for byte as released in 1.0, the final revision, the
+grade and both readback tops as released in 1.3, and the compact
+derivative as released in 1.4, which the project's release checks hold.
+
+* ``eco/count/`` holds the RTL patch, applied after the readback patch, and
+  the binding of the 16 count registers to the east strip's spare flops.
+  ``make count-layout`` builds ``lodos_tu_count`` (1.0 GHz) and
+  ``lodos_tu_1100_count`` (909 ps) in ``build/count`` and
+  ``build/count_1100``, with the slices of their grades unchanged.
+* The ECO stage takes new registers on spare flops, reads nets driven near
+  the patch, maps a patch by the spares free and for depth, reads a reset
+  from its tree beside each reader, names its nets apart from an earlier
+  patch's, and estimates setup from the mapped places before it routes.
+* The model and the testbench take the count (``+count``), with five count
+  tests in the twelve bench runs. The project's own benches deposit
+  2^i - 1 in the count for every bit, in the RTL and on the flops that the
+  ECO record names in the netlists, and one run crosses the whole wrap
+  through the pins.
+* ``make checks`` takes both count tops as builds of their own, and compares
+  the compact's builds and sign-off inputs with release 1.4's.
+* The README is short again, and the command reference, CI's timing and the
+  hand-off file list stand in the *Lodos-TU user guide*.
+
+Run R10 (``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` from a clean
+clone of 4397100) gave SIGNOFF PASS on all twelve configurations and wrote
+the count tops' rows into ``runs/signoff.csv``. Every other row came out as
+committed, and the released builds matched their releases in the project's
+checks (run C12). The count tops against the readback tops they were made
+from, from R10, slack in ps:
+
+==================================  ==============  ==============  ==============  ==============
+Figure                              Readback 1.0    Count 1.0       Readback 1.1    Count 1.1
+==================================  ==============  ==============  ==============  ==============
+setup and hold of the top           +41.3, +5.6     +40.1, +5.7     +83.7, +12.6    +83.7, +11.9
+setup into the count's flops        -               +170.5          -               +152.5
+hold into the count's flops         -               +55.0           -               +43.9
+wire, um                            158,636         162,527         150,477         154,138
+die power, mW                       217.8           217.9           241.9           241.9
+==================================  ==============  ==============  ==============  ==============
+
+The count's paths are those of ``make count-paths`` on R10's layouts, which
+are byte for byte CE2's (record *Update count ECO*).
+
 Release 1.4
 -----------
 

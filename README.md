@@ -28,20 +28,16 @@ run records are in [runs/](runs/README.rst).
 
 ## Targets and results
 
-Each column gives the run that measured it and the commit it ran from. Runs
-R1, R7 and R8 are each one `make signoff SIGNOFF_FLAGS=--record` from a clean
-clone that passed every sign-off configuration, and their project checks
-passed as C3, C7 and C8 (C8 run again on R8's build). The base revision's
-layouts are byte for byte R1's. Release 1.3 laid out the final revision, the
-grade and both readback tops again to take back area and power (R7, record
-[*Power and area recovery*](runs/recovery.rst)), and R8 built the compact
-derivative as well and repeated R7's other layouts byte for byte. Figures
-marked R5 are release 1.2's, from run R5 at 2049de5. Release 1.4's release run
-(RL43 to RL52, checks C9), `make signoff SIGNOFF_FLAGS=--release` from a clean
-clone of 7641142, gave SIGNOFF PASS on all ten configurations with R8's slack,
-hold and cell area, and run R9 in its build wrote `runs/signoff.csv` byte for
-byte as committed. Slack is in ps, setup at SS with 5% OCV and 30 ps
-uncertainty, hold at FF with 8 ps.
+Each column names the run and the commit that measured it. R1, R7, R8 and
+R10 are each one `make signoff SIGNOFF_FLAGS=--record` from a clean clone
+that passed every sign-off configuration, and their project checks passed
+(C3, C7, C8 and C12). Every release keeps the earlier releases' builds byte
+for byte, except that release 1.3 laid out the final revision, the grade and
+the readback tops again to take back area and power (record
+[*Power and area recovery*](runs/recovery.rst)). Figures marked R5 are
+release 1.2's (2049de5). The release runs are in the
+[release notes](doc/release_notes.rst). Slack is in ps, setup at SS with 5%
+OCV and 30 ps uncertainty, hold at FF with 8 ps.
 
 | Target | Specification | Base | Final | Grade 1.1 GHz | Compact |
 |---|---|---|---|---|---|
@@ -67,19 +63,19 @@ uncertainty, hold at FF with 8 ps.
 | Area of the slice, of the die | compact: at most 7,990 and 46,900 um2 | 9,215, 52,137 um2 | the same | the same | 7,919, 46,160 um2 |
 | Channels between slices | <= 12 um | 8.08 to 8.12 um | 8.08 to 8.12 um | 8.08 to 8.12 um | 8.35 to 8.39 um |
 
-Each readback top is a metal-only ECO of the final or the grade top, uses
-that build's slices unchanged and has that top's figures in every row above
-but those below.
+Each readback top is a metal-only ECO of the final or the grade top, and
+each count top one of its readback top. Both use their grade's slices
+unchanged and have that top's figures in every row above but those below.
 
-| Target | Specification | Readback 1.0 GHz | Readback 1.1 GHz |
-|---|---|---|---|
-| Run, commit | - | R7, b834f0f | R7, b834f0f |
-| Change from the top it was made from | metal only | M2 to M7, V1 to V6 | M2 to M7, V1 to V6 |
-| Settings read (packet type 5) | status 0 and the settings | status 0 and the settings in every read run | the same RTL and bench |
-| Setup and hold of the top | slack >= 0 | +41.3, +5.6 | +83.7, +12.6 |
-| Flat timing, setup and hold | slack >= 0 | +25.9, +5.6 | +43.0, +6.1 |
-| Slice pins over the slice's minimum | >= 0 | +15.1 | +17.5 |
-| Power of the die, sustained workload | memories >= 2 mW each | 217.8 mW | 241.9 mW |
+| Target | Specification | Readback 1.0 GHz | Readback 1.1 GHz | Count 1.0 GHz | Count 1.1 GHz |
+|---|---|---|---|---|---|
+| Run, commit | - | R7, b834f0f | R7, b834f0f | R10, 4397100 | R10, 4397100 |
+| Change from the top it was made from | metal only | M2 to M7, V1 to V6 | the same | the same | the same |
+| Settings read (packet type 5) | status 0, settings, count in the count tops | the settings | the settings | settings and count | settings and count |
+| Setup and hold of the top | slack >= 0 | +41.3, +5.6 | +83.7, +12.6 | +40.1, +5.7 | +83.7, +11.9 |
+| Flat timing, setup and hold | slack >= 0 | +25.9, +5.6 | +43.0, +6.1 | +25.9, +5.6 | +42.8, +6.1 |
+| Slice pins over the slice's minimum | >= 0 | +15.1 | +17.5 | +15.1 | +17.5 |
+| Power of the die, sustained workload | memories >= 2 mW each | 217.8 mW | 241.9 mW | 217.9 mW | 241.9 mW |
 
 Power and IR drop rest on the register file's typical-only Liberty, so they
 are estimates. The utilization leaves the spares out. The figures of earlier
@@ -93,16 +89,13 @@ releases are in the [release notes](doc/release_notes.rst).
   rest on two trial tops, with a least margin of 18.1 ps in R8 (d288ccb) and
   in the release run's checks (C9, 7641142). The compact top holds 980 spare
   cells against the final revision's 1,014 (R8, d288ccb).
-- The grade top keeps 906 hold buffers, above its target of 768 (R7,
-  b834f0f). Most stand on `w_data` into the ingress registers, whose gated
-  clock branch the routed tree clocks about 44 ps after the registers' mean,
-  where the tree stage's estimate put it at +12.9 ps. The record
-  [*Power and area recovery*](runs/recovery.rst) gives three attempts.
+- The grade top keeps 906 hold buffers, above its target of 768, mostly on
+  `w_data` into the ingress registers, whose gated clock branch the routed
+  tree clocks 44 ps late (R7, b834f0f, record
+  [*Power and area recovery*](runs/recovery.rst)).
 - The final revision's and the grade's slice input minimums rest on four
-  trial tops and a margin of at least 20 ps, because a single crossing's
-  arrival moved by up to 106 ps between builds of the top (trials P5 to P8,
-  6c80513 to 33ba0fa). The compact builds that crossing as a planned branch,
-  which held it within 0.7 ps (trials K3 at ef6df7d and K5 at 566ef23).
+  trial tops and a margin of at least 20 ps, because one crossing moved by
+  up to 106 ps between builds (trials P5 to P8, 6c80513 to 33ba0fa).
 - The hold gaps that set the margins are single endpoints' and moved by up to
   6 ps between release 1.3's trial builds (V5 and P4 to P9, 5936142 to
   d811170). The grade top's routed gap is 6.7 ps at one endpoint, above its
@@ -110,25 +103,22 @@ releases are in the [release notes](doc/release_notes.rst).
 - The top's 924 spares are 7.0% of the 13,111 cells of release 1.1's top
   (SP2, 163b019), against the 5% planned.
 - The count's ECO put 16 readers on one reset leaf of the 1.0 GHz top, an
-  `INVx1` whose net runs 80.8 um at 303.6 ps of slew at SS, 16 ps inside
-  the limit, and its setup estimate before routing read 68 to 154 ps below
-  the sign-off (CE2 at 85ffcba, record [*Update count ECO*](runs/eco_count.rst)).
-  Four-state simulation clears count bits 4 and 15 of the routed tops one
-  edge after the RTL, because the mapping folds their clear into the
-  exclusive-OR, so the reset check judges the count from the reset's release.
-- Which write of a slot advances the count, and whether the advance decodes
-  the capture valid, can't be seen at the pins, so no test tells such
-  mutants from the design. A second mutant draw left five survivors outside
-  the count logic (record [*Update count verification*](runs/count_bench.rst),
-  CB1 at d0c3101).
+  `INVx1` at 303.6 ps of slew at SS, 16 ps inside the limit, and its setup
+  estimate before routing read 68 to 154 ps low (CE2, 85ffcba, record
+  [*Update count ECO*](runs/eco_count.rst)). Four-state simulation clears
+  count bits 4 and 15 of the routed tops an edge late, so the reset check
+  judges the count from the reset's release.
+- Which write of a slot advances the count can't be seen at the pins, so no
+  test tells such mutants from the design, and a second mutant draw left
+  five survivors outside the count logic (CB1, d0c3101, record
+  [*Update count verification*](runs/count_bench.rst)).
 - The three settings read tests share their bench runs with three other
   tests, because the bench allows twelve runs.
 - The register file has no layout, so the GDS holds it as an empty cell.
-- Two mutants survive because they change no output. `valid7` only clocks an
-  idle stage, and `start3` starts from a group count that is always 0 when
-  the top starts a slot, so no test through the pins kills either (CB1 at
-  d0c3101). `make prove-mutants` failed to prove them equal to the design in
-  run M1 at d2623e9 (record [*Mutant proofs*](runs/mutants.rst)).
+- Mutants `valid7` (it only clocks an idle stage) and `start3` (its group
+  count is always 0 when a slot starts) change no output, so no test kills
+  them (CB1), and the equivalence checker could not prove them equal (M1,
+  d2623e9, record [*Mutant proofs*](runs/mutants.rst)).
 
 The [release notes](doc/release_notes.rst) give the detail of each release's
 open items.
