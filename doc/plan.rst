@@ -1412,7 +1412,7 @@ and one each of ``NAND2x1``, ``NOR2x1`` and ``OA21x2``. The count uses the
 flops of the 16 groups from y = 18.9 um to 198.2 um, which lie under slices
 1 to 3 where the readback used no spare gate. Count bit i takes the flop of
 group 40 - i, and B(i) is the ``e_data`` bit whose output register stands
-X. Each flop then
+closest to that flop in both grades' layouts, within 6.5 um. Each flop then
 drives its own AND-OR gate locally, and only the "bits below are one" terms
 and the advance run along the strip. The read and advance decodes use the
 spare gates beside the capture register's kind and index, near y = 215 um.
