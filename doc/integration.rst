@@ -755,7 +755,9 @@ Every other bit of the response is the readback top's, and every other
 response carries zero there. Ports, pins, latency and the port budgets are
 the readback tops'. ``make handoff`` writes the count tops' views to
 ``build/handoff/count`` and ``build/handoff/count_1100`` and holds each to
-its readback top.
+its readback top. In run H6 (R10's build, commit 4397100) each count top had
+its readback top's LEF size, 569 pins and obstructions, and every Liberty
+view the same 573 pins and the same clock insertion.
 
 For the chip, the change from a readback top to its count top touches the
 metal masks only: ``make check-masks-count`` finds them different on M2 to
@@ -765,9 +767,9 @@ the chains' lengths and order, and so the scan patterns' shift, are the
 readback top's. Their content now holds the count. The flops have no reset
 pin and take the ungated clock.
 
-Figures of the count tops on the sign-off's parasitics, from the sign-off
-runs CS1 and CS2 and ``make count-paths`` on the layouts of run CE2 (commit
-85ffcba):
+Figures of the count tops on the sign-off's parasitics, from ``make
+count-paths`` on the layouts of run CE2 (commit 85ffcba), which are byte
+for byte those of the record run R10:
 
 ===================================  ================  ================
 Figure                               Count 1.0         Count 1.1
