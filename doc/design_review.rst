@@ -613,9 +613,10 @@ a gate on D, hold, the scan chains and the layers sound.
        The count enters the output register's input, so no slice crossing
        carries it. The ECO stage estimates setup from the mapped places
        at 1,000 ps and 909 ps and routes only when both pass.
-     - The estimates of run E2 (the first mapping rippled the carry, 21
-       stages, 503 ps short, and was refused), then the sign-off's setup
-       of ``lodos_tu_count`` and ``lodos_tu_1100_count``
+     - The estimate of run CE1, which refused a first mapping that rippled
+       the carry (21 stages, 503 ps short), the estimates of CE2 (+102.6 ps
+       and +2.2 ps), then the sign-off's setup of ``lodos_tu_count`` and
+       ``lodos_tu_1100_count`` in run R10 (+40.1 ps and +83.7 ps)
    * - UC-2
      - As reported: the top's registers are cleared at one edge and the
        slices' one edge later, so with a one-cycle reset write 95 enters a
@@ -629,7 +630,8 @@ a gate on D, hold, the scan chains and the layers sound.
        capture register.
      - The bench test ``count_last_write``, one-cycle resets at seven
        edges before a slot's last write, each followed by a read in the
-       first cycle after the reset ends
+       first cycle after the reset ends, in the count configuration's bench
+       runs (CB1, R10)
    * - UC-3
      - The count advances at most once in 96 cycles, so the wrap takes
        6,291,456 cycles of full-rate traffic and a fault in the carry into
