@@ -643,10 +643,10 @@ a gate on D, hold, the scan chains and the layers sound.
        flops that the ECO record names in the netlists, and a name that
        does not resolve fails the run. One run in ``make signoff`` crosses
        the whole wrap through the pins.
-     - ``make check-count-deposit`` (RTL and synthesized netlist, and in
-       CI on the RTL), ``make check-count-deposit-1000`` and ``-1100`` on
-       the routed count tops, ``make check-count-wrap`` in ``make
-       checks``, each shown failing by its ``-damaged`` target
+     - ``make check-count-deposit`` on the RTL, the synthesized netlist
+       and both routed count tops, and in CI on the RTL, and ``make
+       check-count-wrap``, both in ``make checks`` (C12) and each shown
+       failing by its ``-damaged`` target
    * - UC-4
      - The 96 writes of a slot leave on consecutive cycles and a response
        leaves only in a cycle without a write, so a read right before a
