@@ -58,7 +58,31 @@ die power, mW                       217.8           217.9           241.9       
 ==================================  ==============  ==============  ==============  ==============
 
 The count's paths are those of ``make count-paths`` on R10's layouts, which
-are byte for byte CE2's (record *Update count ECO*).
+are byte for byte CE2's (record *Update count ECO*). ``make handoff`` on
+R10's build (run H6) passed every view comparison, each count top against
+its readback top.
+
+Open items of release 1.5:
+
+* The count's ECO gave one reset leaf of the 1.0 GHz top, an ``INVx1`` of
+  the tree, 16 readers, and its net reaches 303.6 ps of slew at SS, 16 ps
+  inside the limit. The stage spreads the readers over the tree by distance
+  alone.
+* The setup estimate before routing read 68 to 154 ps below the sign-off on
+  the count's paths, so it refuses only patches far out, as it refused the
+  rippled carry.
+* For count bits 4 and 15 the mapping folds the clear into the
+  exclusive-OR, which four-state simulation resolves an edge after the RTL
+  does, so the project's reset check judges the count from the reset's
+  release.
+* Which write of a slot advances the count can't be seen at the pins, so a
+  mutant that advances on another write is told from the design by no test.
+  A second draw of the sign-off's mutants left five survivors outside the
+  count logic.
+* ``valid7`` and ``start3`` survive, and no test through the pins can kill
+  them (record *Update count verification*); the proofs of run M1 stay
+  undecided.
+* The items of release 1.4 stay open.
 
 Release 1.4
 -----------
