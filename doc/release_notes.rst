@@ -82,6 +82,8 @@ Open items of release 1.5:
 * ``valid7`` and ``start3`` survive, and no test through the pins can kill
   them (record *Update count verification*); the proofs of run M1 stay
   undecided.
+* The metal-only ECO stage has no hold repair with spare buffers. The count
+  needed none (worst hold into its flops +43.9 ps at FF).
 * The items of release 1.4 stay open.
 
 Release 1.4

@@ -109,8 +109,10 @@ Hold
 
 The worst hold path into the count's flops at FF, on the sign-off's
 parasitics, is a flop's own toggle, +55.0 ps at 1.0 GHz and +43.9 ps at
-1.1 GHz, against a target of 5 ps. The stage's hold repair on spare
-buffers therefore had nothing to repair, and no buffer was spent on hold.
+1.1 GHz, against a target of 5 ps, and the sign-off's hold passed on both
+tops. No buffer was spent on hold. The metal-only stage has no step of its
+own that repairs hold with spare buffers, and none was written, since no
+count path needs one.
 
 Count nets
 ----------
@@ -151,5 +153,6 @@ What failed or went unchecked
   netlists).
 * The estimate before routing is pessimistic by 68 to 154 ps here, so
   it decides little; only its refusal of CE1's ripple was tested.
-* The stage's hold repair on spare buffers was not exercised, since no
-  count path failed hold.
+* The metal-only stage has no hold repair with spare buffers. None was
+  needed here, but a later patch whose path fails hold would stop at the
+  sign-off rather than be repaired by the stage.

@@ -107,7 +107,8 @@ releases are in the [release notes](doc/release_notes.rst).
   estimate before routing read 68 to 154 ps low (CE2, 85ffcba, record
   [*Update count ECO*](runs/eco_count.rst)). Four-state simulation clears
   count bits 4 and 15 of the routed tops an edge late, so the reset check
-  judges the count from the reset's release.
+  judges the count from the reset's release. The metal-only stage has no
+  hold repair with spare buffers, which the count did not need.
 - Which write of a slot advances the count can't be seen at the pins, so no
   test tells such mutants from the design, and a second mutant draw left
   five survivors outside the count logic (CB1, d0c3101, record
