@@ -62,6 +62,14 @@ are byte for byte CE2's (record *Update count ECO*). ``make handoff`` on
 R10's build (run H6) passed every view comparison, each count top against
 its readback top.
 
+Release 1.5's release run (runs RL53 to RL64 and C13) is ``make signoff
+THREADS=8 SIGNOFF_FLAGS=--release`` from a clean clone of ab09dbd, the
+release commit of 1.5. It gave SIGNOFF PASS on all twelve configurations
+under the release bars, both count tops among them, and the project's checks
+passed on all eight builds (0 of 17 failed), in 116 min 13 s. Its slack,
+hold and cell area equal R10's, and its routed DEFs are byte for byte R10's.
+Later commits add records and documents only.
+
 Open items of release 1.5:
 
 * The count's ECO gave one reset leaf of the 1.0 GHz top, an ``INVx1`` of

@@ -35,8 +35,9 @@ that passed every sign-off configuration, and their project checks passed
 for byte, except that release 1.3 laid out the final revision, the grade and
 the readback tops again to take back area and power (record
 [*Power and area recovery*](runs/recovery.rst)). Figures marked R5 are
-release 1.2's (2049de5). The release runs are in the
-[release notes](doc/release_notes.rst). Slack is in ps, setup at SS with 5%
+release 1.2's (2049de5). Release 1.5's release run (RL53 to RL64, checks
+C13), `make signoff SIGNOFF_FLAGS=--release` from a clean clone of ab09dbd,
+gave SIGNOFF PASS on all twelve configurations with R10's figures. Slack is in ps, setup at SS with 5%
 OCV and 30 ps uncertainty, hold at FF with 8 ps.
 
 | Target | Specification | Base | Final | Grade 1.1 GHz | Compact |
