@@ -175,3 +175,37 @@ File                                     Contents                               
 ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``  constraints of each mode, with the port    the router's timer from ``constraints/``
                                          budgets as fixed numbers
 =======================================  =========================================  ========================================
+
+Folders
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Folder
+     - Contents
+   * - ``rtl/``
+     - SystemVerilog of both levels
+   * - ``views/``
+     - behavioural models of the register file and the clock-gate cell
+   * - ``tb/``
+     - the self-checking testbench and the replay harness
+   * - ``model/``
+     - the Python reference model and its checks
+   * - ``constraints/``
+     - SDC by level and mode, with the final slice's, the grade's and the compact's in folders of their own
+   * - ``flow/``
+     - floorplan, pins, power grid, scan, placement, clock tree, routing and GDS stages
+   * - ``tools/``
+     - the flow tools' command lines and synthesis script
+   * - ``eco/``
+     - the RTL patches and builds of the final revision, the readback and the count
+   * - ``signoff/``
+     - sign-off configurations and the specification's limits
+   * - ``tests/``
+     - stimulus cases and the project's own checks
+   * - ``doc/``
+     - specification, interface notes, integration notes, design review, release notes, user guide
+   * - ``runs/``
+     - run table, run records and layout pictures

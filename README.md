@@ -142,20 +142,5 @@ versions and the step each one runs. A configuration is signed off only when
 | `make handoff` | the hand-off views of every build, then their comparison |
 
 The [Lodos-TU user guide](doc/guide.rst) gives every make target, what CI
-runs and how long it takes, and the hand-off files. `build/` holds every
+runs and how long it takes, the hand-off files and the folders. `build/` holds every
 result and can be a link to a folder outside the checkout.
-
-| Folder | Contents |
-|---|---|
-| `rtl/` | SystemVerilog of both levels |
-| `views/` | behavioural models of the register file and the clock-gate cell |
-| `tb/` | the self-checking testbench and the replay harness |
-| `model/` | the Python reference model and its checks |
-| `constraints/` | SDC by level and mode, with the final slice's, the grade's and the compact's in folders of their own |
-| `flow/` | floorplan, pins, power grid, scan, placement, clock tree, routing and GDS stages |
-| `tools/` | the flow tools' command lines and synthesis script |
-| `eco/` | the RTL patches and builds of the final revision, the readback and the count |
-| `signoff/` | sign-off configurations and the specification's limits |
-| `tests/` | stimulus cases and the project's own checks |
-| `doc/` | specification, interface notes, integration notes, design review, release notes, user guide |
-| `runs/` | run table, run records and layout pictures |
