@@ -17,6 +17,7 @@ module lodos_tu
   output logic [383:0] e_data
 );
 
+  logic                    rst_n_sampled;
   logic                    reset_n;
   logic                    beat_sample;
   logic [6:0]              beat_row;
@@ -73,11 +74,13 @@ module lodos_tu
   tu_reset u_reset (
     .clk(clk),
     .rst_n(rst_n),
+    .rst_n_sampled(rst_n_sampled),
     .reset_n(reset_n)
   );
 
   tu_ingress u_ingress (
     .clk(clk),
+    .rst_n_sampled(rst_n_sampled),
     .reset_n(reset_n),
     .scan_en(scan_en),
     .w_valid(w_valid),

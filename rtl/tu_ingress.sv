@@ -4,6 +4,7 @@ module tu_ingress
   import lodos_pkg::*;
 (
   input  logic         clk,
+  input  logic         rst_n_sampled,
   input  logic         reset_n,
   input  logic         scan_en,
   input  logic         w_valid,
@@ -122,10 +123,19 @@ module tu_ingress
   assign clear = (owed_before == 3'd0) & !owes & sequencer_clear;
   assign ready_next = room & (!almost_next | clear);
 
-  // Register the handshake, the framing and the beat flags
+  // Close the link from the edge after rst_n is first sampled low, one edge before the
+  // reset clears the logic behind it, so that no beat is accepted at an edge that clears it
+  always_ff @(posedge clk) begin
+    if (!reset_n || !rst_n_sampled) begin
+      w_ready <= 1'b0;
+    end else begin
+      w_ready <= ready_next;
+    end
+  end
+
+  // Register the framing and the beat flags
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      w_ready <= 1'b0;
       sample_count <= 7'd0;
       error_count <= 3'd0;
       discard <= 1'b0;
@@ -138,7 +148,6 @@ module tu_ingress
       beat_packet <= 1'b0;
       beat_order <= 1'b0;
     end else begin
-      w_ready <= ready_next;
       sample_count <= sample_count_next;
       error_count <= error_count_next;
       discard <= discard_next;

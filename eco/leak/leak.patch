@@ -63,10 +63,10 @@ index 579a826..da5fa09 100644
        .freeze7(freeze7[o]),
        .select7(select7[o]),
 diff --git a/lodos_tu.sv b/lodos_tu.sv
-index 88d0c1a..c8434b4 100644
+index 8dbd4b2..76a2167 100644
 --- a/lodos_tu.sv
 +++ b/lodos_tu.sv
-@@ -29,6 +29,7 @@ module lodos_tu
+@@ -30,6 +30,7 @@ module lodos_tu
    logic [95:0]             beat_body;
    logic [3:0]              step;
    logic [35:0]             freeze;
@@ -74,7 +74,7 @@ index 88d0c1a..c8434b4 100644
    logic [2:0]              queue_count;
    logic                    head_preset;
    logic [19:0]             head_response;
-@@ -108,6 +109,7 @@ module lodos_tu
+@@ -111,6 +112,7 @@ module lodos_tu
      .issue(issue),
      .step(step),
      .freeze(freeze),
@@ -82,7 +82,7 @@ index 88d0c1a..c8434b4 100644
      .queue_count(queue_count),
      .head_preset(head_preset),
      .head_response(head_response),
-@@ -141,6 +143,7 @@ module lodos_tu
+@@ -144,6 +146,7 @@ module lodos_tu
      .head_preset_q(head_preset_q),
      .step(step),
      .freeze(freeze),

@@ -23,10 +23,10 @@ index 354d9e6..305e12e 100644
    localparam int SAMPLE_BITS = 6;
    localparam int ERROR_BITS = 5;
 diff --git a/lodos_tu.sv b/lodos_tu.sv
-index c8434b4..85ebf81 100644
+index 76a2167..f530131 100644
 --- a/lodos_tu.sv
 +++ b/lodos_tu.sv
-@@ -314,6 +314,9 @@ module lodos_tu
+@@ -317,6 +317,9 @@ module lodos_tu
      .tap_data(tap_data),
      .response_valid(response_valid),
      .response_data(response_data),
