@@ -98,7 +98,7 @@ class View:
                 and not self.discarded(edge)]
 
     def discarded(self, edge):
-        return any(k + 1 <= edge <= k + 2 for k, _ in self.resets)
+        return any(edge == k + 1 for k, _ in self.resets)
 
 
 def expected_status(data, final, readback=False):
@@ -409,21 +409,23 @@ def check_presets(view, final):
 
 
 def check_reset(view, final):
+    closed = 0
     for k, j in view.resets:
-        for cycle in range(max(k + 2, view.first_known), min(j + 3, view.cycles)):
+        for cycle in range(max(k + 1, view.first_known), min(j + 3, view.cycles)):
             expect(view.out(cycle)["w_ready"] == 0,
                    "cycle %d: w_ready high during the reset at edge %d" % (cycle, k))
+        if k + 1 < view.cycles and view.trace[k + 1]["w_valid"] and k + 1 >= view.first_known:
+            closed += 1
         for cycle in range(max(k + 2, view.first_known), min(j + 12, view.cycles)):
             expect(view.out(cycle)["e_valid"] == 0,
                    "cycle %d: e_valid high during the reset at edge %d" % (cycle, k))
         if j + 3 < view.cycles:
             expect(view.out(j + 3)["w_ready"] == 1,
                    "cycle %d: w_ready low after the reset at edge %d" % (j + 3, k))
-        for edge in (k + 1, k + 2):
-            if edge in view.accepted:
-                expect(not any(run["start"] == edge + lm.LATENCY - 1 for run in view.runs),
-                       "beat at edge %d in reset started a slot" % edge)
-    return "%d resets" % len(view.resets)
+        if k + 1 in view.accepted:
+            expect(not any(run["start"] == k + lm.LATENCY for run in view.runs),
+                   "beat at edge %d in reset started a slot" % (k + 1))
+    return "%d resets, %d with a beat offered at edge k + 2" % (len(view.resets), closed)
 
 
 def check_frozen(view, final):

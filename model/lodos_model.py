@@ -48,7 +48,7 @@ READ_LEAK_BIT = 60
 COUNT_BITS = (105, 128, 151, 173, 191, 192, 202, 226, 248, 271, 287, 288, 305, 326, 347, 375)
 COUNT_MODULO = 1 << 16
 
-PERTURBATIONS = ("latency", "queue", "rounding", "cutoff", "count")
+PERTURBATIONS = ("latency", "queue", "rounding", "cutoff", "count", "closing")
 
 
 def signed(value, bits):
@@ -479,7 +479,10 @@ class LodosModel:
             ready = 0
         else:
             issued = self.edge(edge, accepted, w_data)
-            ready = 0 if cleared_now else self.ready_rule(edge, issued)
+
+            # close the link at edge k + 1, one edge before the reset clears the top's registers
+            closing = reset_at_edge and self.perturb != "closing"
+            ready = 0 if cleared_now or closing else self.ready_rule(edge, issued)
             if reset_at_edge:
                 self.reset_state()
                 self.events = [event for event in self.events if event[1] != edge]
