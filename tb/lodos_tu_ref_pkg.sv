@@ -306,8 +306,8 @@ package lodos_tu_ref_pkg;
       update_started = 0;
       preset_started = 0;
 
-      // count the beats accepted at edges k + 1 and k + 2
-      if (accepted && (!rst_seen[1] || !rst_seen[2] || !rst_seen[3])) discarded_beats++;
+      // count the beats accepted at edge k + 1
+      if (accepted && !rst_seen[1]) discarded_beats++;
 
       // top registers cleared from k + 2 to j + 2
       if (!rst_seen[2] || !rst_seen[3]) begin
@@ -338,7 +338,8 @@ package lodos_tu_ref_pkg;
       freeze_changed = 0;
       fill_read(n + READ_LEAD);
 
-      ready = predict_ready(n);
+      // close the link at edge k + 1, one edge before the reset clears the top's registers
+      ready = rst_seen[1] && predict_ready(n);
     endfunction
 
     // Put the settings in force into the read sampled at edge m

@@ -90,6 +90,22 @@ module lodos_tu_tb;
 
   logic [127:0] staged[$];
   int           preset_slice = 0;
+  int           step_tag = 0;
+
+  // Link log
+  typedef struct {
+    longint       at;
+    logic [127:0] data;
+  } logged_t;
+
+  bit           link_log = 0;
+  logged_t      accepted_log[$];
+  logged_t      response_log[$];
+  longint       idle_log[$];
+  int           offered_resets = 0;
+  int           taken_at_close = 0;
+  int           steps_dropped = 0;
+  int           steps_answered = 0;
 
   // Report a fault, and stop once there are too many to read
   function automatic void fail(string message);
@@ -178,7 +194,7 @@ module lodos_tu_tb;
     end
     rst_before = rst_sampled;
     if (reset_fall < 0 || !model.known) return;
-    if (n >= reset_fall + 3 && (reset_rise < 0 || n <= reset_rise + 3) && ready_sampled !== 1'b0)
+    if (n >= reset_fall + 2 && (reset_rise < 0 || n <= reset_rise + 3) && ready_sampled !== 1'b0)
       fail($sformatf("reset table: w_ready high at edge k + %0d", n - reset_fall));
     if (n >= reset_fall + 3 && (reset_rise < 0 || n <= reset_rise + 12) && seen.valid !== 1'b0)
       fail($sformatf("reset table: e_valid high at edge k + %0d", n - reset_fall));
@@ -234,6 +250,12 @@ module lodos_tu_tb;
 
     accepted_now = w_valid === 1'b1 && w_ready === 1'b1;
     if (accepted_now) beats_accepted++;
+    // log the link while a test reads it
+    if (link_log) begin
+      if (w_valid !== 1'b1) idle_log.push_back(edge_number);
+      if (accepted_now) accepted_log.push_back('{edge_number, w_data});
+      if (seen.valid === 1'b1 && seen.kind === EAST_RESPONSE) response_log.push_back('{edge_number, 128'(seen.data[19:0])});
+    end
     if (accepted_now && offering && offered.mark != 0) marked[offered.mark] = edge_number;
     model.clock_edge(edge_number, rst_n === 1'b1, accepted_now, w_data);
     if (model.fault != "") begin
@@ -382,6 +404,15 @@ module lodos_tu_tb;
     payload = 112'(rng.wide());
     payload[3:0] = 4'(step);
     return packet(TYPE_STEP, payload);
+  endfunction
+
+  // Give each step packet its own tag, so that its response can be found on the pins
+  function automatic logic [127:0] tagged_step_packet();
+    logic [127:0] beat;
+    beat = step_packet(rng.below(16));
+    beat[119:112] = 8'(step_tag);
+    step_tag++;
+    return beat;
   endfunction
 
   function automatic logic [127:0] freeze_packet(logic [35:0] mask);
@@ -1169,8 +1200,8 @@ module lodos_tu_tb;
   endtask
 
   // Offer a read from the reset on, so that it is accepted at edge j + 4, the first that accepts a beat
-  // A beat offered before edge k + 3 can still be accepted at k + 1 or k + 2 and is then discarded, so the
-  // read waits three cycles, and is held off while rst_n is low.
+  // A beat offered before edge k + 2 can still be accepted at k + 1 and is then discarded. The read waits
+  // three cycles, one more than that needs, and is held off while rst_n is low.
   task automatic reset_with_read(int low_cycles, int mark, string what);
     bit offered_before;
     offered_before = offer_in_reset;
@@ -1361,6 +1392,145 @@ module lodos_tu_tb;
     progress("one-cycle resets on a slot's last write");
   endtask
 
+  function automatic void start_link_log();
+    accepted_log.delete();
+    response_log.delete();
+    idle_log.delete();
+    link_log = 1;
+  endfunction
+
+  function automatic string beat_name(logic [127:0] beat);
+    case (int'(beat[127:124]))
+      KIND_SAMPLE: return "a sample beat";
+      KIND_ERROR: return "an error beat";
+      default: return $sformatf("a packet of type %0d with tag %0d", beat[123:120], beat[119:112]);
+    endcase
+  endfunction
+
+  function automatic bit is_step(logic [127:0] beat);
+    return beat[127:124] == 4'(KIND_PACKET) && beat[123:120] == 4'(TYPE_STEP);
+  endfunction
+
+  // Reset for low_cycles once the beat marked 70 is accepted, then check the link from the pins
+  // The caller queues enough beats to offer one in every cycle from k + 1 to j + 4, and step packets past the reset.
+  task automatic offered_reset(int low_cycles, string what);
+    longint       k;
+    longint       j;
+    bit           taken;
+    bit           reopened;
+    logic [127:0] closing_beat;
+    logic [7:0]   later_tags[$];
+    int           answered;
+    marked.delete(70);
+    wait_mark(70);
+    reset_block(low_cycles);
+    wait_quiet();
+    link_log = 0;
+    k = last_reset_fall;
+    j = last_reset_rise;
+    offered_resets++;
+
+    // check the reset's length and the offer in every cycle
+    if (j - k != longint'(low_cycles))
+      fail($sformatf("%s: reset from edge %0d to %0d, planned for %0d cycles", what, k, j, low_cycles));
+    foreach (idle_log[e]) begin
+      if (idle_log[e] >= k + 1 && idle_log[e] <= j + 4)
+        fail($sformatf("%s: w_valid low at edge k + %0d", what, idle_log[e] - k));
+    end
+
+    // find the beats accepted at k + 1 and j + 4, and check that none is accepted from k + 2 to j + 3
+    taken = 0;
+    reopened = 0;
+    foreach (accepted_log[a]) begin
+      if (accepted_log[a].at == k + 1) begin
+        taken = 1;
+        closing_beat = accepted_log[a].data;
+      end
+      if (accepted_log[a].at == j + 4) reopened = 1;
+      if (accepted_log[a].at >= k + 2 && accepted_log[a].at <= j + 3)
+        fail($sformatf("%s: %s accepted at edge k + %0d, with the link closed", what, beat_name(accepted_log[a].data),
+                       accepted_log[a].at - k));
+      if (accepted_log[a].at >= j + 4 && is_step(accepted_log[a].data)) later_tags.push_back(accepted_log[a].data[119:112]);
+    end
+    if (!reopened) fail($sformatf("%s: no beat accepted at edge j + 4", what));
+
+    // a step packet accepted at k + 1 is dropped unanswered
+    if (taken) begin
+      taken_at_close++;
+      if (is_step(closing_beat)) begin
+        steps_dropped++;
+        foreach (response_log[r]) begin
+          if (response_log[r].at > k + 1 && response_log[r].data[19:16] == 4'(KIND_PACKET) &&
+              response_log[r].data[11:8] == 4'(TYPE_STEP) && response_log[r].data[7:0] == closing_beat[119:112])
+            fail($sformatf("%s: step packet with tag %0d accepted at edge k + 1 answered at edge %0d", what,
+                           closing_beat[119:112], response_log[r].at));
+        end
+      end
+    end
+
+    // every step packet accepted from j + 4 on is answered in order with status 0
+    answered = 0;
+    foreach (response_log[r]) begin
+      if (response_log[r].at <= j + 4 || response_log[r].data[19:16] != 4'(KIND_PACKET) ||
+          response_log[r].data[11:8] != 4'(TYPE_STEP))
+        continue;
+      if (answered >= later_tags.size()) begin
+        fail($sformatf("%s: step response with tag %0d at edge %0d, with none owed", what, response_log[r].data[7:0],
+                       response_log[r].at));
+      end else if (response_log[r].data[7:0] != later_tags[answered] || response_log[r].data[15:12] != STATUS_APPLIED) begin
+        fail($sformatf("%s: step response with tag %0d and status %0d, expected tag %0d and status 0", what,
+                       response_log[r].data[7:0], response_log[r].data[15:12], later_tags[answered]));
+      end
+      answered++;
+    end
+    if (answered != later_tags.size())
+      fail($sformatf("%s: %0d step responses after the reset for %0d step packets accepted from edge j + 4", what,
+                     answered, later_tags.size()));
+    steps_answered += answered;
+    $display("test %s: %s, reset from edge %0d to %0d, %s at k + 1, %0d step packets answered after it", test_name, what,
+             k, j, taken ? beat_name(closing_beat) : "no beat", answered);
+  endtask
+
+  // Offer a beat in every cycle across resets of 1, 2, 3 and 5 cycles, at several places in the traffic
+  task automatic test_reset_offered();
+    int lengths[4] = '{1, 2, 3, 5};
+    int cuts[3] = '{28, SAMPLE_BEATS - 3, SNAPSHOT_BEATS - 3};
+    reset_block(4);
+    wait_quiet();
+    offer_in_reset = 1;
+    gap_percent = 0;
+    foreach (lengths[l]) begin
+      // step packets on an idle block
+      start_link_log();
+      for (int p = 0; p < 40; p++) push(tagged_step_packet(), p == 2 ? 70 : 0);
+      offered_reset(lengths[l], $sformatf("%0d-cycle reset in step packets", lengths[l]));
+
+      // step packets behind a preset slot, the reset with four responses owed and the link held off
+      start_link_log();
+      push(random_preset_packet());
+      for (int p = 0; p < 40; p++) push(tagged_step_packet(), p == 2 ? 70 : 0);
+      offered_reset(lengths[l], $sformatf("%0d-cycle reset with four responses owed", lengths[l]));
+
+      // a snapshot with step packets among its samples, the reset requested as one of the cut beats is accepted
+      // The beat accepted at k + 1 is then a step packet, the last sample or the last beat.
+      foreach (cuts[c]) begin
+        start_link_log();
+        stage_snapshot();
+        for (int b = 0; b < SNAPSHOT_BEATS; b++) begin
+          push(staged[b], b == cuts[c] ? 70 : 0);
+          if (b % 12 == 5 && b < SAMPLE_BEATS - 4) push(tagged_step_packet());
+        end
+        push_snapshot();
+        repeat (8) push(tagged_step_packet());
+        offered_reset(lengths[l], $sformatf("%0d-cycle reset after snapshot beat %0d", lengths[l], cuts[c]));
+      end
+    end
+    progress("resets with a beat offered in every cycle");
+    $display("test %s: %0d resets, %0d beats accepted at edge k + 1 and dropped, %0d of them step packets left unanswered, %0d step packets answered after the resets",
+             test_name, offered_resets, taken_at_close, steps_dropped, steps_answered);
+    if (steps_dropped == 0) fail("no step packet was accepted at edge k + 1");
+  endtask
+
   // Grow taps of both signs far from zero, then update them under every leakage shift
   task automatic test_leakage();
     int shifts[10] = '{10, 17, 13, 0, 11, 16, 12, 15, 14, 17};
@@ -1470,6 +1640,7 @@ module lodos_tu_tb;
         "reset_snapshot": test_reset_snapshot();
         "reset_update": test_reset_update();
         "reset_preset": test_reset_preset();
+        "reset_offered": test_reset_offered();
         "malformed": test_malformed();
         "backpressure": test_backpressure();
         "extremes": test_extremes();
