@@ -51,7 +51,7 @@
       "+test=preset_between",
       "+test=packet_edges,read_cutoff",
       "+test=reset_idle,read_reset",
-      "+test=reset_snapshot",
+      "+test=reset_snapshot,reset_offered",
       "+test=reset_update",
       "+test=reset_preset",
       "+test=malformed",

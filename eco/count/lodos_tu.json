@@ -51,7 +51,7 @@
       "+test=preset_between,count_slots +final_revision +readback +count",
       "+test=packet_edges,read_cutoff,count_edges +final_revision +readback +count",
       "+test=reset_idle,read_reset +final_revision +readback +count",
-      "+test=reset_snapshot +final_revision +readback +count",
+      "+test=reset_snapshot,reset_offered +final_revision +readback +count",
       "+test=reset_update,count_reset +final_revision +readback +count",
       "+test=reset_preset,count_last_write +final_revision +readback +count",
       "+test=malformed +final_revision +readback +count",

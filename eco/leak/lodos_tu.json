@@ -51,7 +51,7 @@
       "+test=preset_between +final_revision",
       "+test=packet_edges,read_cutoff +final_revision",
       "+test=reset_idle,read_reset +final_revision",
-      "+test=reset_snapshot +final_revision",
+      "+test=reset_snapshot,reset_offered +final_revision",
       "+test=reset_update +final_revision",
       "+test=reset_preset +final_revision",
       "+test=malformed +final_revision",

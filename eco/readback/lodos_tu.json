@@ -51,7 +51,7 @@
       "+test=preset_between +final_revision +readback",
       "+test=packet_edges,read_cutoff +final_revision +readback",
       "+test=reset_idle,read_reset +final_revision +readback",
-      "+test=reset_snapshot +final_revision +readback",
+      "+test=reset_snapshot,reset_offered +final_revision +readback",
       "+test=reset_update +final_revision +readback",
       "+test=reset_preset +final_revision +readback",
       "+test=malformed +final_revision +readback",
