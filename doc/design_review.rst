@@ -52,10 +52,14 @@ First review
        three cycles. Gating both with ``rst_n`` directly leaves about
        20 ps.
      - Serious
-     - The specification states the reset's effect in edges at the pins.
-       Beats accepted before ``w_ready`` falls are discarded.
-     - ``+test=reset_snapshot``, ``+test=reset_update``,
-       ``+test=reset_preset``
+     - The first registered sample of ``rst_n`` clears ``w_ready``, so it
+       falls one edge before the reset clears the ingress registers and the
+       queues, and no beat is accepted at an edge that clears them. The
+       one beat that can be accepted after ``rst_n`` is sampled low is
+       dropped with the traffic in flight. The specification states the
+       reset's effect in edges at the pins.
+     - ``+test=reset_offered``, ``+test=reset_snapshot``,
+       ``+test=reset_update``, ``+test=reset_preset``
    * - DR-5
      - With the slot start taken at the slice, the rate fell to one
        snapshot in 99 cycles, and a packet one cycle after a last beat

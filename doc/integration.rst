@@ -291,9 +291,12 @@ One edge low is enough, and ``clk`` must run while ``rst_n`` is low. Each
 instance has its own ``rst_n``, and a reset of one leaves the other
 running.
 
-From the second edge after ``rst_n`` is first sampled low, ``w_ready`` and
-``e_valid`` are low, and every east output is zero while ``e_valid`` is
-low. After release the block accepts beats again from the fourth edge. It
+From the first edge after ``rst_n`` is first sampled low, ``w_ready`` is
+low, so no beat is accepted at an edge at which the reset clears the logic
+behind the link. From the second edge ``e_valid`` is low too, and every east
+output is zero while ``e_valid`` is low. A beat accepted at the first edge
+after ``rst_n`` is sampled low is dropped without a response. After release
+the block accepts beats again from the fourth edge. It
 runs a preset with the default values and sends its 96 writes with
 ``e_kind`` = 2, the first sampled by the FIR at the thirteenth edge after
 release. The FIR therefore receives a full tap load after every reset.

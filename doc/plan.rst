@@ -234,7 +234,7 @@ Acceptance
   ``w_ready`` is high in the cycle after edge n if and only if all of these
   hold.
 
-  * The top is out of reset, that is n is at least j + 3 for the last reset.
+  * ``rst_n`` was sampled high at edges n - 3 to n - 1.
   * Fewer than four responses are owed at edge n.
   * If the framing after edge n holds 63 + L sample beats and L - 1 error
     beats, so that the next snapshot beat would be a last beat, then no
@@ -265,12 +265,15 @@ Reset
 is low and j the first edge after k at which it is high again (j is k + 1 for
 a one-cycle reset). The top registers ``rst_n`` twice near the north edge and
 holds its internal reset for one more cycle, and each slice registers the
-top's reset once more.
+top's reset once more. The first registered sample also clears ``w_ready``,
+so the west link closes one edge before the reset clears the logic behind
+it, and no beat is accepted at an edge that clears the ingress registers or
+the queues.
 
 =============================================  ===========================
 Effect                                         Edges
 =============================================  ===========================
-``w_ready`` low                                from k + 2 to j + 2
+``w_ready`` low                                from k + 1 to j + 2
 ``e_valid`` low                                from k + 2 until the first
                                                preset write
 top registers cleared                          k + 2 to j + 2
@@ -280,9 +283,10 @@ its first write sampled on the east link       j + 13
 first beat that can be accepted                j + 4
 =============================================  ===========================
 
-Beats accepted at edges k + 1 and k + 2 are discarded. Reset returns every
-setting to its default, ends the slot in flight, drops the responses still
-owed and the snapshot in progress, and frees both banks. A preset slot with
+A beat accepted at edge k + 1 is discarded with the rest of the traffic in
+flight. Reset returns every setting to its default, ends the slot in flight,
+drops the responses still owed and the snapshot in progress, and frees both
+banks. A preset slot with
 the default values follows every reset, so the taps are always defined.
 Writes sampled on the east link at edges up to k + 2 are those of the slot
 that the reset ends, and none of that slot follows.
