@@ -40,8 +40,9 @@ West link
 
 The west link carries one 128-bit beat a cycle with a valid/ready handshake.
 A beat is accepted at a rising edge of ``clk`` when ``w_valid`` and
-``w_ready`` are both high in the cycle that the edge ends. Bits 127 to 124
-give the beat kind.
+``w_ready`` are both high in the cycle that the edge ends. A beat that is
+not accepted may be withdrawn or changed. Bits 127 to 124 give the beat
+kind.
 
 ====  ==============  ======================================================
 Code  Kind            Contents
@@ -570,7 +571,8 @@ final revision's slice views (trial T-K in ``runs/grade_1100.rst``).
 The slice's own sign-off checks its share, so a slice that takes more than
 its share fails its own run before the top is laid out on it. The error
 bank's input registers stay next to the ``err_`` pins, because they end the
-top's worst crossing. Minimum input and output delays stay 0. ``scan_en``
+top's worst crossing. Minimum output delays stay 0, and the minimum input
+delays are those of the section Slice input budgets. ``scan_en``
 and ``scan_in`` take the first row's split with no measured need, because
 ``scan_en`` is constant in mode ``func`` and the paths from ``scan_in`` are
 excluded there.
@@ -1022,8 +1024,11 @@ input-min-leak`` and ``make input-min-grade`` write them
 ``constraints/grade_1100/lodos_slice_input_min.sdc``) from a routed build
 whose top has every other measure, and the project's flat timing check fails
 when the top's earliest arrival at a slice pin falls below the slice's
-minimum. A bus's margin is the larger of 10 ps and the spread of its
-earliest arrival between two such tops, which the record gives.
+minimum. A bus's margin is the larger of 20 ps and the spread of its
+earliest arrival among the trial tops that made the file: four for the final
+revision and for the grade (runs P5 to P8), and two for the compact
+derivative (runs K3 and K5, ``make input-min-compact``). Each file's header
+names its runs, and each bus its margin.
 
 Top
 ~~~

@@ -31,8 +31,10 @@ sdc = ["constraints/grade_1100/lodos_slice_shift.sdc"]
 
 # Ceilings of the slice's input minimums, bus by bus
 # Each pin's own minimum is in the generated constraints/grade_1100/lodos_slice_input_min.sdc, the top's earliest arrival
-# there less a margin, and the project's flat timing check holds the top to it. Each ceiling is the largest
-# minimum of its group rounded up to 10 ps, so a fragment made from another top may need it raised.
+# there less a margin, and the project's flat timing check holds the top to it. The sign-off fails a minimum above
+# its group's ceiling. The ceilings were set on the minimums of an earlier file and were not lowered when the file
+# was made again, so each stands 23 ps or more above the largest minimum of its group in the file in use
+# (rst_n at 0.06 ns against 32 ps). A file made from another top may need a ceiling raised.
 [[timing.port]]
 name = ["err_data*", "ctl_freeze*", "ctl_preset*", "ctl_step*", "ctl_leak*"]
 modes = ["func", "shift"]

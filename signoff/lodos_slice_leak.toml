@@ -27,8 +27,11 @@ sdc = ["constraints/final/lodos_slice_shift.sdc"]
 
 # Ceilings of the slice's input minimums, bus by bus
 # Each pin's own minimum is in the generated constraints/final/lodos_slice_input_min.sdc, the top's earliest arrival
-# there less a margin, and the project's flat timing check holds the top to it. Each ceiling is the largest
-# minimum of its group rounded up to 10 ps, so a fragment made from another top may need it raised.
+# there less a margin, and the project's flat timing check holds the top to it. The sign-off fails a minimum above
+# its group's ceiling. The ceilings were set on the minimums of an earlier file and were not lowered when the file
+# was made again, so each stands 32 ps or more above the largest minimum of its group in the file in use
+# (rst_n at 0.19 ns against a minimum of -44 ps and err_* at 0.10 ns against 41 ps). A file made from another top
+# may need a ceiling raised.
 [[timing.port]]
 name = ["smp_*"]
 modes = ["func", "shift"]

@@ -42,4 +42,4 @@ reason = "the layout swaps flops for scan flops after the floorplan and stitches
 [[allow]]
 what = "unread_input"
 names = ["w_data[72]", "w_data[73]", "w_data[80]", "w_data[81]", "w_data[88]", "w_data[89]", "w_data[96]", "w_data[97]", "w_data[98]", "w_data[99]", "w_data[100]", "w_data[101]", "w_data[102]", "w_data[103]", "w_data[104]", "w_data[105]", "w_data[106]", "w_data[107]", "w_data[108]", "w_data[109]", "w_data[110]", "w_data[111]"]
-reason = "Bits 111 to 96 of a beat carry nothing in any beat kind. Bits 73 to 72, 81 to 80 and 89 to 88 are the two low bits of error modes 3 to 5, which the rounding to 5 bits never reads; in modes 0 to 2 the same bits are sample bits."
+reason = "Bits 111 to 96 of a beat carry nothing in any beat kind. Bits 73 to 72, 81 to 80 and 89 to 88 are the two low bits of mode 4's Q and of mode 5's I and Q in an error beat, which the quantizer never reads, and they lie above every sample bit (71 to 0)."
