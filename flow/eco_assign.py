@@ -361,8 +361,11 @@ def main():
         cell = cells[name]
         output = cell["output"]
         sinks = [(placed[load], pin) for load, pin in loads.get(output, [])] + rewired.get(output, [])
-        longest = max([distance(places[placed[name]], places[inst]) for inst, _ in sinks] or [0.0])
-        if len(sinks) <= args.fanout and (not args.gather or longest <= drive_reach(masters[placed[name]])):
+        # Measure the net by its half perimeter, because the driver charges every branch, and loads on both sides
+        # of it carry more wire than the longest branch alone
+        ends = [places[placed[name]]] + [places[inst] for inst, _ in sinks]
+        span = (max(x for x, _ in ends) - min(x for x, _ in ends) + max(y for _, y in ends) - min(y for _, y in ends))
+        if len(sinks) <= args.fanout and (not args.gather or span <= drive_reach(masters[placed[name]])):
             continue
         sinks.sort(key=lambda sink: (places[sink[0]][1], places[sink[0]][0]))
         shares = (len(sinks) + args.fanout - 1) // args.fanout

@@ -50,6 +50,11 @@ COUNT_REACH_UM := 180
 # is for the sign-off to judge.
 COUNT_SOURCE_UM := 120
 
+# Wire that a spare of drive x1 may drive, loads included. Liberty's INVx1 and AO21x1 reach the sign-off's 320 ps
+# of slew at SS at about 27 fF, which the strip's wire and a few loads fill in about 130 um. At the stage's 160 um an
+# AO21x1 drove six loads over 156 um, at 32 fF and 404 ps in the estimate before routing.
+COUNT_DRIVE_UM := 130
+
 # Areas that the mapper minimizes, ranked by how many of each function the east strip has free after the
 # readback: 147 AND-OR gates, 45 inverters, 24 exclusive-OR and OR-AND gates, 21 NOR and 19 NAND gates. At the
 # cells' own areas the mapper built the count from 36 NOR gates and 4 exclusive-OR gates, which the strip can't
@@ -107,7 +112,7 @@ $(1)/lodos_tu/count_flops.txt: $(1)/lodos_tu/patch.json $(COUNT_FLOPS)
 $(call hashed,$(1)/lodos_tu/edits.sha,$(1)/lodos_tu/patch.json $(2)/lodos_tu/final.def flow/eco_assign.py eco/count/count.mk)
 $(1)/lodos_tu/eco_edits.tcl: $(1)/lodos_tu/edits.sha
 	$(PYTHON) flow/eco_assign.py --patch $(1)/lodos_tu/patch.json --def $(2)/lodos_tu/final.def --lef $(LAYOUT_LEFS) \
-	  $(3)/lodos_slice/lodos_slice.lef --reach-um $(COUNT_REACH_UM) --source-um $(COUNT_SOURCE_UM) --gather --tcl $$@.new --report $(1)/lodos_tu/spares_used.rpt
+	  $(3)/lodos_slice/lodos_slice.lef --reach-um $(COUNT_REACH_UM) --source-um $(COUNT_SOURCE_UM) --drive-um $(COUNT_DRIVE_UM) --gather --tcl $$@.new --report $(1)/lodos_tu/spares_used.rpt
 	@mv $$@.new $$@
 
 $(1)_ECO_RUN = LEVEL=lodos_tu RUN_DIR=$(1)/lodos_tu PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(LAYOUT_THREADS) \
