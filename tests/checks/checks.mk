@@ -201,17 +201,19 @@ check-latency: count-rtl
 
 # Base revision's routed DEF and GDS against release 1.0's digests
 # The base revision went to first samples, so a measure of a later release that leaks into a shared stage
-# must fail here, even where the bench, the equivalence checks and the sign-off still pass.
+# must fail here, even where the bench, the equivalence checks and the sign-off still pass. Release 1.6 laid the
+# top out again, so only the slice is compared with release 1.0 and the top with release 1.6.
 BASE_RELEASE = $(CHECK_PYTHON) tests/checks/base_release.py --build $(REVISION_BUILD_base) \
   --reference tests/cases/base_release.txt
 
 .PHONY: check-release-base check-release-base-damaged
 check-release-base:
-	@echo "check-release-base: routed DEF and GDS of both levels against release 1.0, in $(REVISION_BUILD_base)"
+	@echo "check-release-base: routed DEF and GDS of the slice against release 1.0, in $(REVISION_BUILD_base)"
 	@$(BASE_RELEASE)
 
 # Release 1.3's builds and the sign-off inputs that shared scripts write for them, against release 1.3's digests
 # A later derivative that changes a shared script must fail here, even where every released layout stays the same.
+# The files of the tops, which release 1.6 replaced, are left out and compared with release 1.6.
 # FINAL_RELEASE_BUILD can name another build folder, which is only read.
 FINAL_RELEASE_BUILD ?= $(BUILD)
 FINAL_RELEASE_REVISIONS := leak grade readback readback_1100
@@ -220,7 +222,7 @@ FINAL_RELEASE = $(CHECK_PYTHON) tests/checks/final_release.py --build $(FINAL_RE
 
 .PHONY: check-release-final check-release-final-damaged
 check-release-final:
-	@echo "check-release-final: layouts, views, netlists and sign-off inputs against release 1.3, in $(FINAL_RELEASE_BUILD)"
+	@echo "check-release-final: slices, views, sign-off inputs and bump points against release 1.3, in $(FINAL_RELEASE_BUILD)"
 	@$(FINAL_RELEASE) --work $(CHECKS_BUILD)/release_1_3
 
 # Release 1.4's compact derivative and the sign-off inputs that shared scripts write for it, against release 1.4's
@@ -232,8 +234,18 @@ COMPACT_RELEASE = $(CHECK_PYTHON) tests/checks/final_release.py --release 1.4 --
 
 .PHONY: check-release-compact check-release-compact-damaged
 check-release-compact:
-	@echo "check-release-compact: the compact's layouts, views and sign-off inputs against release 1.4, in $(COMPACT_RELEASE_BUILD)"
+	@echo "check-release-compact: the compact's slice, views, sign-off inputs and bump points against release 1.4, in $(COMPACT_RELEASE_BUILD)"
 	@$(COMPACT_RELEASE) --work $(CHECKS_BUILD)/release_1_4
+
+# Release 1.6's tops: every top's layout, routed netlist and chains, the synthesized top netlists and the patched RTL
+# The digests are written from the record run of release 1.6, so the step joins the checks once that file exists.
+TOPS_RELEASE = $(CHECK_PYTHON) tests/checks/final_release.py --release 1.6 --build $(FINAL_RELEASE_BUILD) \
+  --reference tests/cases/release_1_6.txt
+
+.PHONY: check-release-tops check-release-tops-damaged
+check-release-tops:
+	@echo "check-release-tops: every top's layout, netlists and RTL against release 1.6, in $(FINAL_RELEASE_BUILD)"
+	@$(TOPS_RELEASE) --work $(CHECKS_BUILD)/release_1_6
 
 # Layers on which each count top's GDS differs from the readback top that it was made from: metal and vias only
 # $(1) lists the comparisons as name:first:second, which run in parallel, each into its own log in $(2), and $(3)
@@ -357,7 +369,7 @@ check-latency-damaged: count-rtl
 	@mkdir -p $(CHECKS_BUILD)/damaged
 	$(call damaged,$(LATENCY),--out $(CHECKS_BUILD)/damaged/latency,$(CHECKS_BUILD)/damaged/latency)
 
-# A slice DEF with one cell moved, a top GDS with one shape moved, and a top GDS that is missing, each in a
+# A slice DEF with one cell moved, a slice GDS with one shape moved, and a slice GDS that is missing, each in a
 # copy of the base build's file
 release_damaged = $(call damaged,$(BASE_RELEASE) --work $(CHECKS_BUILD)/damaged/release,$(1),\
   $(CHECKS_BUILD)/damaged/release_$(1),$(2))
@@ -365,8 +377,8 @@ release_damaged = $(call damaged,$(BASE_RELEASE) --work $(CHECKS_BUILD)/damaged/
 check-release-base-damaged:
 	@mkdir -p $(CHECKS_BUILD)/damaged
 	$(call release_damaged,def,FAIL lodos_slice final.def [0-9a-f]{64}$(comma) release 1.0 has)
-	$(call release_damaged,gds,FAIL lodos_tu final.gds [0-9a-f]{64}$(comma) release 1.0 has)
-	$(call release_damaged,missing,FAIL lodos_tu final.gds: .* is missing)
+	$(call release_damaged,gds,FAIL lodos_slice final.gds [0-9a-f]{64}$(comma) release 1.0 has)
+	$(call release_damaged,missing,FAIL lodos_slice final.gds: .* is missing)
 
 # A changed released bump file, the bump script run as if its pitch default had changed, a final slice DEF with
 # one cell moved, and a grade slice clock file that is missing
@@ -380,8 +392,8 @@ check-release-final-damaged:
 	$(call final_release_damaged,def,FAIL build leak/lodos_slice/final.def [0-9a-f]{64}$(comma) release 1.3 has)
 	$(call final_release_damaged,missing,FAIL build grade_1100/lodos_slice/lodos_slice_fast.clock: .* is missing)
 
-# A changed compact bump file, the compact's bump settings with a 45 um pitch, a compact top DEF with one cell moved,
-# and a compact slice clock file that is missing
+# A changed compact bump file, the compact's bump settings with a 45 um pitch, a compact slice DEF with one cell
+# moved, and a compact slice clock file that is missing
 compact_release_damaged = $(call damaged,$(COMPACT_RELEASE) --work $(CHECKS_BUILD)/damaged/release_1_4,$(1),\
   $(CHECKS_BUILD)/damaged/release_1_4_$(1),$(2))
 
@@ -389,8 +401,17 @@ check-release-compact-damaged:
 	@mkdir -p $(CHECKS_BUILD)/damaged
 	$(call compact_release_damaged,bumps,FAIL committed signoff/lodos_tu_compact_bumps.toml [0-9a-f]{64}$(comma) release 1.4 has)
 	$(call compact_release_damaged,bump-settings,FAIL written compact/lodos_tu/bumps.toml [0-9a-f]{64}$(comma) release 1.4 has)
-	$(call compact_release_damaged,def,FAIL build compact/lodos_tu/final.def [0-9a-f]{64}$(comma) release 1.4 has)
+	$(call compact_release_damaged,def,FAIL build compact/lodos_slice/final.def [0-9a-f]{64}$(comma) release 1.4 has)
 	$(call compact_release_damaged,missing,FAIL build compact/lodos_slice/lodos_slice_slow.clock: .* is missing)
+
+# A final top DEF with one cell moved, and a count top's chain list that is missing
+tops_release_damaged = $(call damaged,$(TOPS_RELEASE) --work $(CHECKS_BUILD)/damaged/release_1_6,$(1),\
+  $(CHECKS_BUILD)/damaged/release_1_6_$(1),$(2))
+
+check-release-tops-damaged:
+	@mkdir -p $(CHECKS_BUILD)/damaged
+	$(call tops_release_damaged,def,FAIL build leak/lodos_tu/final.def [0-9a-f]{64}$(comma) release 1.6 has)
+	$(call tops_release_damaged,missing,FAIL build count_1100/lodos_tu/scan_chains.txt: .* is missing)
 
 checks-damaged:
 	$(call each_step,$@,$(addsuffix -damaged,$(CHECK_STEPS)))
