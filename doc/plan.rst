@@ -1452,6 +1452,10 @@ strip's distances asked of it (run record *Update count ECO*):
 * Each reader of the reset takes the copy of the reset tree that stands
   nearest it. A decode cell whose inputs all come from far stands by its
   drivers, and its output takes the repeater.
+* A patch net is measured by its half perimeter, and an x1 spare drives at
+  most 130 um of it, which with a few loads is the 27 fF that an x1 inverter
+  or AND-OR gate drives within the sign-off's 320 ps of slew at SS. A longer
+  net takes a strong spare buffer beside its loads (release 1.6).
 * Before routing, the stage times the patch with wires estimated from the
   mapped places, and routes neither top unless both pass at their periods.
 
