@@ -238,7 +238,7 @@ check-release-compact:
 	@$(COMPACT_RELEASE) --work $(CHECKS_BUILD)/release_1_4
 
 # Release 1.6's tops: every top's layout, routed netlist and chains, the synthesized top netlists and the patched RTL
-# The digests are written from the record run of release 1.6, so the step joins the checks once that file exists.
+TOPS_RELEASE_REVISIONS := base leak grade readback readback_1100 compact count count_1100
 TOPS_RELEASE = $(CHECK_PYTHON) tests/checks/final_release.py --release 1.6 --build $(FINAL_RELEASE_BUILD) \
   --reference tests/cases/release_1_6.txt
 
@@ -292,7 +292,8 @@ check-masks-count-damaged:
 # Each release check runs only when every revision that it compares is checked.
 CHECK_STEPS := $(if $(filter base,$(CHECK_REVISIONS)),check-release-base) \
   $(if $(filter-out $(CHECK_REVISIONS),$(FINAL_RELEASE_REVISIONS)),,check-release-final) \
-  $(if $(filter compact,$(CHECK_REVISIONS)),check-release-compact) check-scan check-reset \
+  $(if $(filter compact,$(CHECK_REVISIONS)),check-release-compact) \
+  $(if $(filter-out $(CHECK_REVISIONS),$(TOPS_RELEASE_REVISIONS)),,check-release-tops) check-scan check-reset \
   check-flat check-clocks check-scan-inputs check-targets check-latency check-masks \
   $(if $(filter count%,$(CHECK_REVISIONS)),check-masks-count check-count-deposit check-count-wrap) \
   $(if $(filter compact,$(CHECK_REVISIONS)),check-floorplan-compact)
