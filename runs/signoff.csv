@@ -57,121 +57,121 @@ lodos_slice_leak,timed_endpoints,19104
 lodos_slice_leak,wire_length_um,162767
 lodos_tu,bench_latency_cycles,11
 lodos_tu,bench_snapshot_interval_cycles,96
-lodos_tu,cell_area_um2,1600.69
+lodos_tu,cell_area_um2,1644.9
 lodos_tu,core_area_um2,51128
 lodos_tu,die_area_um2,52137.2
 lodos_tu,excepted_endpoints,0
 lodos_tu,exceptions,2
-lodos_tu,hold_slack_ns,0.01331
+lodos_tu,hold_slack_ns,0.011599
 lodos_tu,latency_spread_cycles,0
 lodos_tu,period_ns,1
-lodos_tu,power_mw,216.871
-lodos_tu,setup_slack_ns,0.07996
-lodos_tu,synth_cells,5228
+lodos_tu,power_mw,216.928
+lodos_tu,setup_slack_ns,0.066599
+lodos_tu,synth_cells,5223
 lodos_tu,timed_endpoints,11066
-lodos_tu,wire_length_um,131454
+lodos_tu,wire_length_um,136562
 lodos_tu_1100,bench_latency_cycles,11
 lodos_tu_1100,bench_snapshot_interval_cycles,96
-lodos_tu_1100,cell_area_um2,1314.34
+lodos_tu_1100,cell_area_um2,1313.8
 lodos_tu_1100,core_area_um2,51128
 lodos_tu_1100,die_area_um2,52137.2
 lodos_tu_1100,excepted_endpoints,16
 lodos_tu_1100,exceptions,3
-lodos_tu_1100,hold_slack_ns,0.011664
+lodos_tu_1100,hold_slack_ns,0.012106
 lodos_tu_1100,latency_spread_cycles,0
 lodos_tu_1100,period_ns,0.909
-lodos_tu_1100,power_mw,241.822
-lodos_tu_1100,setup_slack_ns,0.084665
-lodos_tu_1100,synth_cells,5269
+lodos_tu_1100,power_mw,241.797
+lodos_tu_1100,setup_slack_ns,0.067274
+lodos_tu_1100,synth_cells,5267
 lodos_tu_1100,timed_endpoints,11262
-lodos_tu_1100,wire_length_um,137439
+lodos_tu_1100,wire_length_um,137007
 lodos_tu_1100_count,bench_latency_cycles,11
 lodos_tu_1100_count,bench_snapshot_interval_cycles,96
-lodos_tu_1100_count,cell_area_um2,1314.34
+lodos_tu_1100_count,cell_area_um2,1313.8
 lodos_tu_1100_count,core_area_um2,51128
 lodos_tu_1100_count,die_area_um2,52137.2
 lodos_tu_1100_count,excepted_endpoints,16
 lodos_tu_1100_count,exceptions,3
-lodos_tu_1100_count,hold_slack_ns,0.011889
+lodos_tu_1100_count,hold_slack_ns,0.01249
 lodos_tu_1100_count,latency_spread_cycles,0
 lodos_tu_1100_count,period_ns,0.909
-lodos_tu_1100_count,power_mw,241.893
-lodos_tu_1100_count,setup_slack_ns,0.083696
-lodos_tu_1100_count,synth_cells,5448
+lodos_tu_1100_count,power_mw,241.869
+lodos_tu_1100_count,setup_slack_ns,0.066466
+lodos_tu_1100_count,synth_cells,5403
 lodos_tu_1100_count,timed_endpoints,11294
-lodos_tu_1100_count,wire_length_um,154138
+lodos_tu_1100_count,wire_length_um,154649
 lodos_tu_1100_readback,bench_latency_cycles,11
 lodos_tu_1100_readback,bench_snapshot_interval_cycles,96
-lodos_tu_1100_readback,cell_area_um2,1314.34
+lodos_tu_1100_readback,cell_area_um2,1313.8
 lodos_tu_1100_readback,core_area_um2,51128
 lodos_tu_1100_readback,die_area_um2,52137.2
 lodos_tu_1100_readback,excepted_endpoints,16
 lodos_tu_1100_readback,exceptions,3
-lodos_tu_1100_readback,hold_slack_ns,0.012635
+lodos_tu_1100_readback,hold_slack_ns,0.012489
 lodos_tu_1100_readback,latency_spread_cycles,0
 lodos_tu_1100_readback,period_ns,0.909
-lodos_tu_1100_readback,power_mw,241.857
-lodos_tu_1100_readback,setup_slack_ns,0.083696
-lodos_tu_1100_readback,synth_cells,5308
+lodos_tu_1100_readback,power_mw,241.831
+lodos_tu_1100_readback,setup_slack_ns,0.066836
+lodos_tu_1100_readback,synth_cells,5305
 lodos_tu_1100_readback,timed_endpoints,11262
-lodos_tu_1100_readback,wire_length_um,150477
+lodos_tu_1100_readback,wire_length_um,150155
 lodos_tu_compact,bench_latency_cycles,11
 lodos_tu_compact,bench_snapshot_interval_cycles,96
-lodos_tu_compact,cell_area_um2,1286.29
+lodos_tu_compact,cell_area_um2,1275.56
 lodos_tu_compact,core_area_um2,45211.1
 lodos_tu_compact,die_area_um2,46160.4
 lodos_tu_compact,excepted_endpoints,0
 lodos_tu_compact,exceptions,2
-lodos_tu_compact,hold_slack_ns,0.011878
+lodos_tu_compact,hold_slack_ns,0.009948
 lodos_tu_compact,latency_spread_cycles,0
 lodos_tu_compact,period_ns,1
-lodos_tu_compact,power_mw,218.348
-lodos_tu_compact,setup_slack_ns,0.084053
-lodos_tu_compact,synth_cells,5269
+lodos_tu_compact,power_mw,218.334
+lodos_tu_compact,setup_slack_ns,0.083543
+lodos_tu_compact,synth_cells,5267
 lodos_tu_compact,timed_endpoints,11274
-lodos_tu_compact,wire_length_um,135848
+lodos_tu_compact,wire_length_um,135167
 lodos_tu_count,bench_latency_cycles,11
 lodos_tu_count,bench_snapshot_interval_cycles,96
-lodos_tu_count,cell_area_um2,1296.56
+lodos_tu_count,cell_area_um2,1307.51
 lodos_tu_count,core_area_um2,51128
 lodos_tu_count,die_area_um2,52137.2
 lodos_tu_count,excepted_endpoints,0
 lodos_tu_count,exceptions,2
-lodos_tu_count,hold_slack_ns,0.005653
+lodos_tu_count,hold_slack_ns,0.007267
 lodos_tu_count,latency_spread_cycles,0
 lodos_tu_count,period_ns,1
-lodos_tu_count,power_mw,217.873
-lodos_tu_count,setup_slack_ns,0.04012
-lodos_tu_count,synth_cells,5448
+lodos_tu_count,power_mw,217.938
+lodos_tu_count,setup_slack_ns,0.036881
+lodos_tu_count,synth_cells,5403
 lodos_tu_count,timed_endpoints,11310
-lodos_tu_count,wire_length_um,162527
+lodos_tu_count,wire_length_um,160745
 lodos_tu_leak,bench_latency_cycles,11
 lodos_tu_leak,bench_snapshot_interval_cycles,96
-lodos_tu_leak,cell_area_um2,1296.56
+lodos_tu_leak,cell_area_um2,1307.51
 lodos_tu_leak,core_area_um2,51128
 lodos_tu_leak,die_area_um2,52137.2
 lodos_tu_leak,excepted_endpoints,0
 lodos_tu_leak,exceptions,2
-lodos_tu_leak,hold_slack_ns,0.00561
+lodos_tu_leak,hold_slack_ns,0.009156
 lodos_tu_leak,latency_spread_cycles,0
 lodos_tu_leak,period_ns,1
-lodos_tu_leak,power_mw,217.811
-lodos_tu_leak,setup_slack_ns,0.041031
-lodos_tu_leak,synth_cells,5269
+lodos_tu_leak,power_mw,217.87
+lodos_tu_leak,setup_slack_ns,0.037696
+lodos_tu_leak,synth_cells,5267
 lodos_tu_leak,timed_endpoints,11278
-lodos_tu_leak,wire_length_um,145477
+lodos_tu_leak,wire_length_um,143382
 lodos_tu_readback,bench_latency_cycles,11
 lodos_tu_readback,bench_snapshot_interval_cycles,96
-lodos_tu_readback,cell_area_um2,1296.56
+lodos_tu_readback,cell_area_um2,1307.51
 lodos_tu_readback,core_area_um2,51128
 lodos_tu_readback,die_area_um2,52137.2
 lodos_tu_readback,excepted_endpoints,0
 lodos_tu_readback,exceptions,2
-lodos_tu_readback,hold_slack_ns,0.005616
+lodos_tu_readback,hold_slack_ns,0.009155
 lodos_tu_readback,latency_spread_cycles,0
 lodos_tu_readback,period_ns,1
-lodos_tu_readback,power_mw,217.84
-lodos_tu_readback,setup_slack_ns,0.041344
-lodos_tu_readback,synth_cells,5308
+lodos_tu_readback,power_mw,217.9
+lodos_tu_readback,setup_slack_ns,0.03688
+lodos_tu_readback,synth_cells,5305
 lodos_tu_readback,timed_endpoints,11278
-lodos_tu_readback,wire_length_um,158636
+lodos_tu_readback,wire_length_um,156170
