@@ -58,10 +58,11 @@ Commands
        ``SIGNOFF_FLAGS=--release`` applies the release bars.
    * - ``make checks``
      - the readback and count revisions' top function sign-offs (out of
-       CI), and the project's own checks on the eight builds: the base's
-       routed DEF and GDS against release 1.0, the final revision's, the
-       grade's and the readback tops' builds and sign-off inputs against
-       release 1.3, the compact's against release 1.4, scan
+       CI), and the project's own checks on the eight builds: the base
+       slice's routed DEF and GDS against release 1.0, the final
+       revision's and the grade's slices, views and sign-off inputs against
+       release 1.3, the compact's against release 1.4, every top's layout,
+       netlists and patched RTL against release 1.6, scan
        shift through every chain, four-state reset, flat timing (with each
        readback tap pin against the top's share, and each slice pin's
        earliest arrival against the slice's minimum), port-register clock

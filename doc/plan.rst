@@ -719,8 +719,8 @@ Bits       Contents of ``e_data``
 
 The bit positions were chosen where the east strip's spare cells stand. Bits
 20 to 64 belong to slice 0's part of ``e_data``, whose capture registers are
-placed in the east strip beside slice 0, from y = 240 um to 262 um in the
-final top. The east strip holds a spare group every 12 um with eight AND-OR
+placed in the east strip beside slice 0, from y = 239 um to 259 um in both
+grades' tops of release 1.6. The east strip holds a spare group every 12 um with eight AND-OR
 gates each, and seven of those groups (56 AND-OR gates) lie within 36 um of
 these 45 capture registers. The patch puts one AND-OR gate in front of each
 of them, so every readback bit finds a spare gate close to its register.
@@ -901,23 +901,23 @@ The stage fails when no free spare of a function lies within its reach of
 120 um of added wire. The settings' nets have most of a cycle to spare even
 at 909 ps, so that reach costs them no timing.
 
-The readback patch has 100 cells. It takes 6 spare buffers on the readback
-select, which has 45 loads, and 4 buffers in the 1.0 GHz top (9 in the
-grade's top) beside the drivers of long nets whose inverter could not
-repeat them, or that have no inverter.
+In the layouts of release 1.6 the readback patch has 99 cells. It takes 6
+spare buffers on the readback select, which has 45 loads, and 5 buffers in
+the 1.0 GHz top (12 in the grade's top) beside the drivers of long nets
+whose inverter could not repeat them, or that have no inverter.
 
 =============  =====  =========================================================
 Spares         Count  Use
 =============  =====  =========================================================
 ``AO21x1``     45     one a readback bit, in front of its capture register's
                       reset gate
-inverters      44     mainly the settings bits, 41 of which exist in the
+inverters      43     mainly the settings bits, 41 of which exist in the
                       layout only as the settings registers' inverted
                       outputs, most of them ``INVx3`` repeaters in the west
                       strip
 ``NAND2x1``    7      the decode of type 5 and the change of status
 ``NOR2x1``     4      the decode of type 5 and the change of status
-buffers        10     the readback select (6) and long nets (4, or 9 in
+buffers        11     the readback select (6) and long nets (5, or 12 in
                       the grade's top)
 =============  =====  =========================================================
 
@@ -1420,11 +1420,15 @@ The east strip carries 24 spare groups, one every 11.9 um, each with one
 and one each of ``NAND2x1``, ``NOR2x1`` and ``OA21x2``. The count uses the
 flops of the 16 groups from y = 18.9 um to 198.2 um, which lie under slices
 1 to 3 where the readback used no spare gate. Count bit i takes the flop of
-group 40 - i, and B(i) is the ``e_data`` bit whose output register stands
-closest to that flop in both grades' layouts, within 6.5 um. Each flop then
-drives its own AND-OR gate locally, and only the "bits below are one" terms
-and the advance run along the strip. The read and advance decodes use the
-spare gates beside the capture register's kind and index, near y = 215 um.
+group 40 - i. B(i) was chosen as the ``e_data`` bit whose output register
+stood closest to that flop in both grades' layouts of release 1.5, within
+6.5 um. The bit positions are part of the interface, so they stay, and in
+the layouts of release 1.6 (run R11) the register of B(i) stands within
+27.2 um of its flop at 1.0 GHz and 35.4 um at 909 ps. Each flop drives its
+own AND-OR gate, and only the "bits below are one" terms and the advance
+run along the strip. The read and advance decodes use the spare gates
+beside the capture register's kind and index, which stand near y = 235 um
+in the 1.0 GHz top and 220 um in the 909 ps top of release 1.6.
 
 Spare flops have no reset pin and are clocked by the ungated tree, so the
 count clears through the gate on D, and holds because its toggle is zero

@@ -9,6 +9,74 @@ recorded commit, is then run again from a clean clone with
 ``SIGNOFF_FLAGS=--release`` under the sign-off's release bars. The runs named
 here are listed in the run table (*Runs*).
 
+Release 1.6
+-----------
+
+Release 1.6 mends the west link at reset. Up to release 1.5 ``w_ready``
+fell only after edge k + 2, so a beat offered in the cycle that ends at
+k + 2 was accepted at the edge that clears the ingress registers and both
+queues, and was neither applied nor answered. ``w_ready`` is now cleared
+also by the first registered sample of ``rst_n``, so it is low after edge
+k + 1 and no beat is accepted at an edge that clears the logic behind the
+link (*Lodos-TU specification*, Reset). The release edges do not change.
+Every top holds ``tu_reset`` and ``tu_ingress``, so every top is laid out
+again: the base, final, grade and compact tops from their netlists, and the
+readback and count tops by their ECO stages on the new final and grade
+tops. The slices are byte for byte those of releases 1.0, 1.3 and 1.4.
+
+* The specification's reset table gives ``w_ready`` low from k + 1 to
+  j + 2, and the acceptance rule asks ``rst_n`` sampled high at edges n - 3
+  to n - 1. The integration notes' reset paragraph and design review row
+  DR-4 follow.
+* Both reference models close the link at k + 1. The testbench's reset
+  table holds ``w_ready`` low from k + 2 to j + 3, and ``+test=reset_offered``
+  offers a beat in every cycle across 20 resets. It fails on release 1.5's
+  RTL and passes on this one (record *West link at reset*).
+* The count ECO measures a patch net by its half perimeter and gives an x1
+  spare 130 um, because on the new tops an ``AO21x1`` spare drove six loads
+  over 156 um and the 909 ps top's estimate before routing failed.
+* ``make checks`` compares the slices and sign-off inputs with releases
+  1.0, 1.3 and 1.4 as before, leaves out the top files that release 1.6
+  replaced, and compares those with release 1.6's digests.
+
+Run R11 (``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` from a clean
+clone of 85a5f22) gave SIGNOFF PASS on all twelve configurations in
+117 min 13 s and wrote the tops' rows into ``runs/signoff.csv``. The slices'
+rows came out as committed. Its project checks (C14) passed 17 of 17 steps,
+and the slices matched releases 1.0, 1.3 and 1.4 on every file compared.
+``make handoff`` on R11's build (run H7) passed every view comparison.
+The tops against release 1.5's (R10), slack in ps:
+
+==================================  ==============  ==============  ==============  ==============
+Figure                              Final, R10      Final, R11      Grade, R10      Grade, R11
+==================================  ==============  ==============  ==============  ==============
+setup and hold of the top           +41.0, +5.6     +37.7, +9.2     +84.7, +11.7    +67.3, +12.1
+flat timing, setup and hold         +26.0, +5.5     +34.9, +9.1     +57.3, +6.1     +57.3, +6.1
+slice pins over their minimums      +15.1           +21.5           +17.0           +15.7
+hold buffers of the top             766             937             906             875
+cell area of the top, um2           1,296.6         1,307.5         1,314.3         1,313.8
+die power, mW                       217.8           217.9           241.8           241.8
+==================================  ==============  ==============  ==============  ==============
+
+The base top came out at +66.6 and +11.6 ps (R1: +80.0, +13.3) and the
+compact top at +83.5 and +9.9 ps (R8: +84.1, +11.9). Both count tops keep
+their count paths at +226.5 and +175.0 ps of setup and +50.3 and +55.4 ps of
+hold (record *Update count ECO*).
+
+Open items of release 1.6:
+
+* The final top's 937 hold buffers miss their target of 852, half of
+  release 1.2's, which release 1.5's layout met with 766. The grade top's
+  875 still miss 768. Most are on ``w_data`` into the ingress registers.
+* ``+test=reset_offered`` has one round of each reset length in which four
+  owed responses keep ``w_ready`` low at k + 1, so that round alone would
+  not catch a beat accepted at k + 2.
+* The count's bit positions were chosen beside release 1.5's output
+  registers. In release 1.6's layouts a bit's output register stands up to
+  35.4 um from its flop, which costs no timing (+175.0 ps at 909 ps).
+* The other items of release 1.5 stay open, except the reset leaf with 16
+  readers, which the new count patch no longer has.
+
 Release 1.5
 -----------
 

@@ -156,3 +156,38 @@ What failed or went unchecked
 * The metal-only stage has no hold repair with spare buffers. None was
   needed here, but a later patch whose path fails hold would stop at the
   sign-off rather than be repaired by the stage.
+
+Release 1.6
+-----------
+
+Release 1.6 lays the final and grade tops out again (record *West link at
+reset*), so the readback and count stages ran again on the new tops, with
+the same patches. The count patch now maps to 144 cells in both grades
+(80 AND-OR, 35 inverters, 14 OR-AND, 12 exclusive-OR, 2 NOR2, 1 NAND2 and
+16 spare flops), with 10 buffers in the 1.0 GHz top and 8 in the 909 ps top.
+
+The first build of the new tops (CE3, on 529eb22) was refused by the setup
+estimate before routing: bits 13 to 15 of the 909 ps top at -26.2 ps, and
+the 1.0 GHz top passed at +1.2 ps. An ``AO21x1`` spare drove the "bits
+below are one" term of bits 13 to 15 to six loads spread over 156 um of
+the strip, at 32 fF and 404 ps of slew in the estimate, because the stage
+measured a patch net by its longest branch and let an x1 spare drive
+160 um. The stage now measures a patch net by its half perimeter, and the
+count gives an x1 spare 130 um (``COUNT_DRIVE_UM``), which Liberty's
+``INVx1`` and ``AO21x1`` drive within the sign-off's 320 ps at SS. That net
+now takes a ``BUFx4`` beside its loads, which drives its 160.6 um at 97.3 ps.
+
+========================================  ============  ============
+Figure                                    1.0 GHz       909 ps
+========================================  ============  ============
+estimate before routing, CE3 (529eb22)    +1.2 ps       -26.2 ps
+estimate before routing, CE4 and R11      +76.2 ps      +72.9 ps
+sign-off setup into the count's flops     +226.5 ps     +175.0 ps
+sign-off hold into the count's flops      +50.3 ps      +55.4 ps
+worst slew on a count net at SS           252.7 ps      227.0 ps
+========================================  ============  ============
+
+The sign-off figures are those of ``make count-paths`` and ``make
+count-nets`` on R11's layouts (85a5f22). The estimate reads 102 to 150 ps
+below the sign-off here. The reset leaf with 16 readers of release 1.5 is
+gone: no count net reaches 260 ps of slew. No hold buffer was needed.
