@@ -12,11 +12,11 @@ a compact derivative of the final revision measures 169.776 um by 271.89 um
 interface notes (*Lodos-TU interface*) and the specification
 (*Lodos-TU specification*).
 
-Unless a section names another run, every figure here comes from the
-release run R1 (*Runs*), one ``make signoff`` from a clean checkout of commit dc176af that rebuilt both
-revisions and signed them off, and from the views that ``make handoff``
-wrote from R1's layouts (run H1). In R1 the base build is in
-``build/lodos_tu`` and ``build/lodos_slice``, the final build in
+Unless a section names another run, every figure here comes from the release
+run R1 (*Runs*), one ``make signoff`` from a clean checkout of commit
+dc176af that rebuilt both revisions and signed them off, and from the views
+that ``make handoff`` wrote from R1's layouts (run H1). In R1 the base build
+is in ``build/lodos_tu`` and ``build/lodos_slice``, the final build in
 ``build/leak/lodos_tu`` and ``build/leak/lodos_slice``, and the results of
 each sign-off configuration in ``build/signoff/<configuration>/``.
 

@@ -63,6 +63,14 @@ compact top at +83.5 and +9.9 ps (R8: +84.1, +11.9). Both count tops keep
 their count paths at +226.5 and +175.0 ps of setup and +50.3 and +55.4 ps of
 hold (record *Update count ECO*).
 
+Release 1.6's release run (runs RL65 to RL76 and C15) is ``make signoff
+THREADS=8 SIGNOFF_FLAGS=--release`` from a clean clone of 4284ce4, the
+release commit of 1.6. It gave SIGNOFF PASS on all twelve configurations
+under the release bars, and the project's checks passed on all eight builds
+(0 of 18 failed, the tops' release check among them), in 117 min 34 s. Its
+slack, hold and cell area equal R11's, and its routed DEFs are byte for
+byte R11's. Later commits add records and documents only.
+
 Open items of release 1.6:
 
 * The final top's 937 hold buffers miss their target of 852, half of

@@ -36,7 +36,10 @@ Each column names the run and the commit that measured it. R11 is one
 passed (C14). Release 1.6 laid out every top again on the mended RTL
 (record [*West link at reset*](runs/west_reset.rst)), and the slices are
 byte for byte those of releases 1.0 (base), 1.3 (final and grade) and 1.4
-(compact). Figures marked R5 are release 1.2's (2049de5). Slack is in ps,
+(compact). Release 1.6's release run (RL65 to RL76, checks C15), `make
+signoff SIGNOFF_FLAGS=--release` from a clean clone of 4284ce4, gave
+SIGNOFF PASS on all twelve configurations with R11's figures. Figures
+marked R5 are release 1.2's (2049de5). Slack is in ps,
 setup at SS with 5% OCV and 30 ps uncertainty, hold at FF with 8 ps.
 
 | Target | Specification | Base | Final | Grade 1.1 GHz | Compact |
