@@ -416,7 +416,11 @@ foreach name [lsort -unique $port_registers] {
 # the registers' mean to the point of the ungated tree that brings their mean
 # closest to it, where the settings ask for it. The ingress registers behind
 # their gate came out 44 ps late in the grade's top, and each west input then
-# took four or five hold buffers.
+# took four or five hold buffers. Where the settings give
+# clock_port_gate_max_lead_ps, a gate is fed instead from the net of the
+# registers' own tree that clocks its group closest to a lead ahead of where
+# the tree put it, the lead chosen from the group's hold slacks at the fast
+# corner (gate_lead below), with the constraints read for that.
 proc clock_gate_of {inst} {
   set net [[$inst findITerm CLK] getNet]
   for {set depth 0} {$net != "NULL" && $depth < 8} {incr depth} {
@@ -450,6 +454,87 @@ proc mean_error {names target} {
   return [expr {$sum / [llength $names]}]
 }
 
+# Lead of a gated group of port registers at the fast corner: the shift
+# ahead of where the tree clocks them now that leaves the fewest hold
+# buffers for repair to add, on the paths into the group from outside it and
+# on those out of it, each endpoint counted to the hold margin that repair
+# works to and each buffer as clock_port_gate_buffer_ps. Paths inside the
+# group move with it. The lead stays within the setup slack into the group
+# less the setup margin, and within clock_port_gate_max_lead_ps.
+proc gate_lead {names} {
+  global hold_margin setup_margin clock_port_gate_buffer_ps clock_port_gate_max_lead_ps
+  set cells [get_cells $names]
+  set inputs [get_pins -of_objects $cells -filter "direction == input"]
+  set inputs [lmap pin $inputs {expr {[get_property $pin lib_pin_name] eq "CLK" ? [continue] : $pin}}]
+  set into [dict create]
+  foreach path [find_timing_paths -to $inputs -path_delay min -scenes fast -group_path_count 100000 \
+                  -endpoint_path_count 50] {
+    set start [get_full_name [get_property $path startpoint]]
+    if {[lindex [split $start /] 0] in $names} {
+      continue
+    }
+    set end [get_full_name [get_property $path endpoint]]
+    set slack [expr {[get_property $path slack] - [hold_extra $end]}]
+    if {![dict exists $into $end] || $slack < [dict get $into $end]} {
+      dict set into $end $slack
+    }
+  }
+  set out [dict create]
+  foreach path [find_timing_paths -from $cells -path_delay min -scenes fast -group_path_count 100000 \
+                  -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set end [get_full_name [get_property $path endpoint]]
+    if {[lindex [split $end /] 0] in $names} {
+      continue
+    }
+    set slack [expr {[get_property $path slack] - [hold_extra $end]}]
+    if {![dict exists $out $end] || $slack < [dict get $out $end]} {
+      dict set out $end $slack
+    }
+  }
+  if {[dict size $into] == 0} {
+    error "clock: no path into the gated registers [lindex $names 0] and others to time their lead by"
+  }
+  set in_setup [get_property [find_timing_paths -to $inputs -path_delay max -scenes slow -group_path_count 1] slack]
+  set most [expr {min($clock_port_gate_max_lead_ps, $in_setup - $setup_margin)}]
+  set best {}
+  for {set lead 0} {$lead <= $most} {incr lead} {
+    set count 0
+    dict for {end slack} $into {
+      set gap [expr {$hold_margin - $slack - $lead}]
+      incr count [expr {$gap > 0 ? int(ceil($gap / $clock_port_gate_buffer_ps)) : 0}]
+    }
+    dict for {end slack} $out {
+      set gap [expr {$hold_margin - $slack + $lead}]
+      incr count [expr {$gap > 0 ? int(ceil($gap / $clock_port_gate_buffer_ps)) : 0}]
+    }
+    if {$best == {} || $count < [lindex $best 1]} {
+      set best [list $lead $count]
+    }
+    if {$lead == 0} {
+      set at_zero $count
+    }
+  }
+  puts [format "clock: %d paths in and %d out of the gated registers, setup slack in %.1f ps; %d hold buffers\
+    estimated where they are, %d with a lead of %d ps at the fast corner" [dict size $into] [dict size $out] \
+    $in_setup $at_zero [lindex $best 1] [lindex $best 0]]
+  return [lindex $best 0]
+}
+
+# Mean arrival of registers at the fast corner, the earliest of the session's
+# scenes, less that of all the registers
+proc fast_offset {names} {
+  global block
+  estimate_parasitics -placement
+  set all {}
+  foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      lappend all [get_property [get_pins [$inst getName]/CLK] arrival_min_rise]
+    }
+  }
+  set group [lmap name $names {get_property [get_pins $name/CLK] arrival_min_rise}]
+  return [expr {[tcl::mathop::+ {*}$group] / [llength $group] - [tcl::mathop::+ {*}$all] / [llength $all]}]
+}
+
 if {[info exists clock_port_gates] && $clock_port_gates} {
   set gated [dict create]
   foreach name [lsort -unique $port_registers] {
@@ -463,10 +548,45 @@ if {[info exists clock_port_gates] && $clock_port_gates} {
     }
   }
   set tree_nets [lsort -unique [lmap point $points {[lindex $point 0] getName}]]
+  set gate_lead [expr {[info exists clock_port_gate_max_lead_ps] && $clock_port_gate_max_lead_ps > 0}]
+  if {$gate_lead} {
+    # The blocks' own tree is left out, whose balance a load there would move
+    set register_tree_nets $tree_nets
+    if {[llength $block_pins] > 0} {
+      set block_tree_nets [lsort -unique [lmap point [tap_points $block_net] {[lindex $point 0] getName}]]
+      set register_tree_nets [lmap name $tree_nets {expr {$name in $block_tree_nets ? [continue] : $name}}]
+    }
+    set ::clock_tree_built 1
+    read_sdc $::env(SDC)
+    free_scan_enable
+    estimate_parasitics -placement
+  }
   dict for {gate_name names} $gated {
     set pin [[$block findInst $gate_name] findITerm CLK]
     set feed [$pin getNet]
     if {[$feed getName] ni $tree_nets} {
+      continue
+    }
+    if {$gate_lead} {
+      # Aim the group ahead of where it is by its lead, every net of the
+      # ungated tree timed as the gate's feed
+      set lead [gate_lead $names]
+      set start [fast_offset $names]
+      set aim [expr {$start - $lead}]
+      set best [list $start $feed]
+      foreach net_name $register_tree_nets {
+        $pin disconnect
+        $pin connect [$block findNet $net_name]
+        set offset [fast_offset $names]
+        if {abs($offset - $aim) < abs([lindex $best 0] - $aim)} {
+          set best [list $offset [$block findNet $net_name]]
+        }
+      }
+      lassign $best offset net
+      $pin disconnect
+      $pin connect $net
+      puts [format "clock: gate %s of %d port registers fed by %s, their mean at the fast corner from %+.1f to %+.1f\
+        ps of the registers' mean, aimed at %+.1f ps" $gate_name [llength $names] [$net getName] $start $offset $aim]
       continue
     }
     set start [mean_error $names $target]

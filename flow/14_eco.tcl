@@ -65,6 +65,17 @@ global_route -start_incremental
 repair_design -slew_margin $slew_margin
 restring_outputs
 
+# Repair setup where a path fails on the routed parasitics, to the flow's
+# margin. A long wire's delay can come out some tens of ps above its
+# estimate at global route, past the margin that repair kept there. A
+# design that meets setup here is left as it is.
+set setup_worst [tcl::mathfunc::min {*}[lmap scene [sta::scenes] {sta::worst_slack_scene $scene max}]]
+if {$setup_worst < 0} {
+  puts [format "eco: setup fails by %.1f ps, repaired to a margin of %.1f ps" [expr {-$setup_worst * 1e12}] \
+    $setup_margin]
+  repair_timing -setup -setup_margin $setup_margin
+}
+
 # Repair hold only at the endpoints that fail, up to the flow's margin.
 # Otherwise every path inside the margin would take buffers and a new route,
 # which a clean design must not need.

@@ -67,3 +67,8 @@ set memory_feed_tree_shift_ps 5
 # average at both corners (run K6), and the output registers of the east
 # link then missed the port clock window.
 set clock_block_lead_ps 24
+
+# Port registers behind a clock gate
+# The compact's gates stay fed at the registers' mean; the lead of the final
+# revision's settings is laid out in the final revision's top only.
+set clock_port_gate_max_lead_ps 0

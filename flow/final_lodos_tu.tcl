@@ -67,3 +67,16 @@ set broadcast_gap 16
 # A gate whose port registers the tree clocks far from the registers' mean
 # is fed from the point of the ungated tree that brings them closest to it.
 set clock_port_gates 1
+
+# The ingress beat registers behind their gate take every west data input,
+# with a minimum input delay of 0 ps from the registers' mean, and feed
+# registers and memories with hold slack to spare. Their gate is fed so that
+# the group is clocked ahead of where the tree put it, by the lead that
+# leaves repair the fewest hold buffers on the paths into and out of the
+# group, counted to the hold margin, each buffer taken as the hold buffer's
+# delay in a string at the fast corner (11.3 to 11.9 ps in release 1.6's
+# final top). Behind the gate that the tree chose, the group came out 11.5 ps
+# after the registers' mean at the fast corner, and 551 of release 1.6's
+# 937 hold buffers stood on the w_data inputs into it.
+set clock_port_gate_max_lead_ps 40
+set clock_port_gate_buffer_ps 11.5

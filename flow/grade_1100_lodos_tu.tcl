@@ -43,3 +43,8 @@ set routing_adjustments {M2 0.15 M3 0.1 M4 0.15 M5 0.1 M6 0.2 M7 0.1}
 # input in release 1.2, 19.4 ps on trial top P4 at the ingress registers,
 # whose gated branch of the tree the estimate puts about 30 ps early.
 set hold_margin 19.5
+
+# Port registers behind a clock gate
+# The grade's gates stay fed at the registers' mean; the lead of the final
+# revision's settings is laid out in the 1.0 GHz top only.
+set clock_port_gate_max_lead_ps 0
