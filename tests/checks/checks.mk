@@ -213,7 +213,7 @@ check-release-base:
 
 # Release 1.3's builds and the sign-off inputs that shared scripts write for them, against release 1.3's digests
 # A later derivative that changes a shared script must fail here, even where every released layout stays the same.
-# The files of the tops, which release 1.6 replaced, are left out and compared with release 1.6.
+# The files of the tops, which releases 1.6 and 1.7 replaced, are left out and compared with those releases.
 # FINAL_RELEASE_BUILD can name another build folder, which is only read.
 FINAL_RELEASE_BUILD ?= $(BUILD)
 FINAL_RELEASE_REVISIONS := leak grade readback readback_1100
@@ -246,6 +246,16 @@ TOPS_RELEASE = $(CHECK_PYTHON) tests/checks/final_release.py --release 1.6 --bui
 check-release-tops:
 	@echo "check-release-tops: every top's layout, netlists and RTL against release 1.6, in $(FINAL_RELEASE_BUILD)"
 	@$(TOPS_RELEASE) --work $(CHECKS_BUILD)/release_1_6
+
+# Release 1.7's final top and the readback and count tops made on it, whose files release 1.6's check leaves out
+FINAL_TOP_RELEASE_REVISIONS := leak readback count
+FINAL_TOP_RELEASE = $(CHECK_PYTHON) tests/checks/final_release.py --release 1.7 --build $(FINAL_RELEASE_BUILD) \
+  --reference tests/cases/release_1_7.txt
+
+.PHONY: check-release-final-top check-release-final-top-damaged
+check-release-final-top:
+	@echo "check-release-final-top: the final, readback and count tops against release 1.7, in $(FINAL_RELEASE_BUILD)"
+	@$(FINAL_TOP_RELEASE) --work $(CHECKS_BUILD)/release_1_7
 
 # Layers on which each count top's GDS differs from the readback top that it was made from: metal and vias only
 # $(1) lists the comparisons as name:first:second, which run in parallel, each into its own log in $(2), and $(3)
@@ -405,14 +415,23 @@ check-release-compact-damaged:
 	$(call compact_release_damaged,def,FAIL build compact/lodos_slice/final.def [0-9a-f]{64}$(comma) release 1.4 has)
 	$(call compact_release_damaged,missing,FAIL build compact/lodos_slice/lodos_slice_slow.clock: .* is missing)
 
-# A final top DEF with one cell moved, and a count top's chain list that is missing
+# A grade top DEF with one cell moved, and a grade count top's chain list that is missing
 tops_release_damaged = $(call damaged,$(TOPS_RELEASE) --work $(CHECKS_BUILD)/damaged/release_1_6,$(1),\
   $(CHECKS_BUILD)/damaged/release_1_6_$(1),$(2))
 
 check-release-tops-damaged:
 	@mkdir -p $(CHECKS_BUILD)/damaged
-	$(call tops_release_damaged,def,FAIL build leak/lodos_tu/final.def [0-9a-f]{64}$(comma) release 1.6 has)
+	$(call tops_release_damaged,def,FAIL build grade_1100/lodos_tu/final.def [0-9a-f]{64}$(comma) release 1.6 has)
 	$(call tops_release_damaged,missing,FAIL build count_1100/lodos_tu/scan_chains.txt: .* is missing)
+
+# A final top DEF with one cell moved, and a count top's chain list that is missing
+final_top_release_damaged = $(call damaged,$(FINAL_TOP_RELEASE) --work $(CHECKS_BUILD)/damaged/release_1_7,$(1),\
+  $(CHECKS_BUILD)/damaged/release_1_7_$(1),$(2))
+
+check-release-final-top-damaged:
+	@mkdir -p $(CHECKS_BUILD)/damaged
+	$(call final_top_release_damaged,def,FAIL build leak/lodos_tu/final.def [0-9a-f]{64}$(comma) release 1.7 has)
+	$(call final_top_release_damaged,missing,FAIL build count/lodos_tu/scan_chains.txt: .* is missing)
 
 checks-damaged:
 	$(call each_step,$@,$(addsuffix -damaged,$(CHECK_STEPS)))
