@@ -62,7 +62,8 @@ Commands
        slice's routed DEF and GDS against release 1.0, the final
        revision's and the grade's slices, views and sign-off inputs against
        release 1.3, the compact's against release 1.4, every top's layout,
-       netlists and patched RTL against release 1.6, scan
+       netlists and patched RTL against release 1.6, the final, readback
+       and count tops' layouts against release 1.7, scan
        shift through every chain, four-state reset, flat timing (with each
        readback tap pin against the top's share, and each slice pin's
        earliest arrival against the slice's minimum), port-register clock

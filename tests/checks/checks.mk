@@ -248,6 +248,7 @@ check-release-tops:
 	@$(TOPS_RELEASE) --work $(CHECKS_BUILD)/release_1_6
 
 # Release 1.7's final top and the readback and count tops made on it, whose files release 1.6's check leaves out
+# The digests come from run R12.
 FINAL_TOP_RELEASE_REVISIONS := leak readback count
 FINAL_TOP_RELEASE = $(CHECK_PYTHON) tests/checks/final_release.py --release 1.7 --build $(FINAL_RELEASE_BUILD) \
   --reference tests/cases/release_1_7.txt
@@ -303,7 +304,8 @@ check-masks-count-damaged:
 CHECK_STEPS := $(if $(filter base,$(CHECK_REVISIONS)),check-release-base) \
   $(if $(filter-out $(CHECK_REVISIONS),$(FINAL_RELEASE_REVISIONS)),,check-release-final) \
   $(if $(filter compact,$(CHECK_REVISIONS)),check-release-compact) \
-  $(if $(filter-out $(CHECK_REVISIONS),$(TOPS_RELEASE_REVISIONS)),,check-release-tops) check-scan check-reset \
+  $(if $(filter-out $(CHECK_REVISIONS),$(TOPS_RELEASE_REVISIONS)),,check-release-tops) \
+  $(if $(filter-out $(CHECK_REVISIONS),$(FINAL_TOP_RELEASE_REVISIONS)),,check-release-final-top) check-scan check-reset \
   check-flat check-clocks check-scan-inputs check-targets check-latency check-masks \
   $(if $(filter count%,$(CHECK_REVISIONS)),check-masks-count check-count-deposit check-count-wrap) \
   $(if $(filter compact,$(CHECK_REVISIONS)),check-floorplan-compact)
