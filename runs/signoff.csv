@@ -132,46 +132,46 @@ lodos_tu_compact,timed_endpoints,11274
 lodos_tu_compact,wire_length_um,135167
 lodos_tu_count,bench_latency_cycles,11
 lodos_tu_count,bench_snapshot_interval_cycles,96
-lodos_tu_count,cell_area_um2,1307.51
+lodos_tu_count,cell_area_um2,1297.3
 lodos_tu_count,core_area_um2,51128
 lodos_tu_count,die_area_um2,52137.2
 lodos_tu_count,excepted_endpoints,0
 lodos_tu_count,exceptions,2
-lodos_tu_count,hold_slack_ns,0.007267
+lodos_tu_count,hold_slack_ns,0.008178
 lodos_tu_count,latency_spread_cycles,0
 lodos_tu_count,period_ns,1
-lodos_tu_count,power_mw,217.938
-lodos_tu_count,setup_slack_ns,0.036881
+lodos_tu_count,power_mw,217.916
+lodos_tu_count,setup_slack_ns,0.043523
 lodos_tu_count,synth_cells,5403
 lodos_tu_count,timed_endpoints,11310
-lodos_tu_count,wire_length_um,160745
+lodos_tu_count,wire_length_um,160955
 lodos_tu_leak,bench_latency_cycles,11
 lodos_tu_leak,bench_snapshot_interval_cycles,96
-lodos_tu_leak,cell_area_um2,1307.51
+lodos_tu_leak,cell_area_um2,1297.3
 lodos_tu_leak,core_area_um2,51128
 lodos_tu_leak,die_area_um2,52137.2
 lodos_tu_leak,excepted_endpoints,0
 lodos_tu_leak,exceptions,2
-lodos_tu_leak,hold_slack_ns,0.009156
+lodos_tu_leak,hold_slack_ns,0.008756
 lodos_tu_leak,latency_spread_cycles,0
 lodos_tu_leak,period_ns,1
-lodos_tu_leak,power_mw,217.87
-lodos_tu_leak,setup_slack_ns,0.037696
+lodos_tu_leak,power_mw,217.851
+lodos_tu_leak,setup_slack_ns,0.045475
 lodos_tu_leak,synth_cells,5267
 lodos_tu_leak,timed_endpoints,11278
-lodos_tu_leak,wire_length_um,143382
+lodos_tu_leak,wire_length_um,143658
 lodos_tu_readback,bench_latency_cycles,11
 lodos_tu_readback,bench_snapshot_interval_cycles,96
-lodos_tu_readback,cell_area_um2,1307.51
+lodos_tu_readback,cell_area_um2,1297.3
 lodos_tu_readback,core_area_um2,51128
 lodos_tu_readback,die_area_um2,52137.2
 lodos_tu_readback,excepted_endpoints,0
 lodos_tu_readback,exceptions,2
-lodos_tu_readback,hold_slack_ns,0.009155
+lodos_tu_readback,hold_slack_ns,0.008756
 lodos_tu_readback,latency_spread_cycles,0
 lodos_tu_readback,period_ns,1
-lodos_tu_readback,power_mw,217.9
-lodos_tu_readback,setup_slack_ns,0.03688
+lodos_tu_readback,power_mw,217.88
+lodos_tu_readback,setup_slack_ns,0.045004
 lodos_tu_readback,synth_cells,5305
 lodos_tu_readback,timed_endpoints,11278
-lodos_tu_readback,wire_length_um,156170
+lodos_tu_readback,wire_length_um,156486
