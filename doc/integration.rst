@@ -613,28 +613,31 @@ at SS is 331.2 ps at 1.0 GHz (release 1.2: 335.2 ps) and 370.7 ps in the grade
 (release 1.2: 324.5 ps), whose tree now carries more delay ahead of the
 registers to balance the slices.
 
-Relaid tops (release 1.6)
--------------------------
+Relaid tops (releases 1.6 and 1.7)
+----------------------------------
 
 Release 1.6 closes the west link one edge before a reset clears the logic
 behind it (see Reset), and lays out every top again: the base, final, grade
-and compact tops, and both readback and both count tops on them. The
-outlines, pins, LEFs, bumps, port budgets, latency, spare plans and slices
-are unchanged, and so are the scan chains' lengths and their inversion. The
-top chains link their flops in a new order, so scan patterns must be
-generated again from the new top netlists. Figures come from run R11 and,
-for the clock insertion, from run H7 (``make handoff`` on R11's build).
+and compact tops, and both readback and both count tops on them. Release
+1.7 lays out the final top again, with its ingress beat registers clocked
+ahead of the registers' mean, and the 1.0 GHz readback and count tops on
+it. The outlines, pins, LEFs, bumps, port budgets, latency, spare plans and
+slices are unchanged, and so are the scan chains' lengths and their
+inversion. The top chains link their flops in a new order, so scan patterns
+must be generated again from the new top netlists. Figures come from run
+R12 and, for the clock insertion, from run H8 (``make handoff`` on R12's
+build); those of the grade and its readback top equal R11's.
 
 =====================================  ==============  ==============  ==============  ==============
 Figure                                 Final           Readback 1.0    Grade           Readback 1.1
 =====================================  ==============  ==============  ==============  ==============
 power of one instance                  217.9 mW        217.9 mW        241.8 mW        241.8 mW
-VDD and VSS current                    311.3 mA        as the final    345.4 mA        as the grade
+VDD and VSS current                    311.2 mA        as the final    345.4 mA        as the grade
 IR drop, slice and top                 0.42%, 2.01%    0.42%, 2.01%    0.50%, 2.23%    0.50%, 2.23%
-cells in a slice, in the top           24,298, 8,870   24,298, 8,870   24,279, 8,791   24,279, 8,791
-clock insertion at SS, top view        256.7-355.9 ps  256.7-356.0 ps  237.4-362.6 ps  237.4-362.7 ps
-clock insertion at TT, top view        191.1-267.3 ps  191.1-267.4 ps  173.9-269.6 ps  173.9-269.6 ps
-clock insertion at FF, top view        152.8-215.6 ps  152.8-215.6 ps  138.1-217.6 ps  138.1-217.6 ps
+cells in a slice, in the top           24,298, 8,755   24,298, 8,755   24,279, 8,791   24,279, 8,791
+clock insertion at SS, top view        257.4-360.9 ps  257.4-361.0 ps  237.4-362.6 ps  237.4-362.7 ps
+clock insertion at TT, top view        191.7-270.3 ps  191.7-270.4 ps  173.9-269.6 ps  173.9-269.6 ps
+clock insertion at FF, top view        152.4-217.2 ps  152.5-217.2 ps  138.1-217.6 ps  138.1-217.6 ps
 =====================================  ==============  ==============  ==============  ==============
 
 The count tops' views equal their readback tops' in every pin and clock

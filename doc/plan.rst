@@ -427,6 +427,18 @@ clock tree paths no longer gives its registers' mean. The slice's views come
 with a small file of its registers' mean and latest arrival at each corner,
 and the top balances the slices on that mean.
 
+In the final revision's top (release 1.7), the ingress beat gate is fed
+from the net of the registers' tree that clocks its 106 beat registers
+closest to a lead ahead of where the tree put them. The lead is the one that
+leaves repair the fewest hold buffers on the paths into the group and out
+of it at the fast corner, at most 40 ps and within the setup slack of the
+paths into it less the setup margin. Every ``w_data`` bit runs straight
+from its input buffer to a beat register with a minimum input delay of
+0 ps, and with the group clocked after the registers' mean each bit took
+five to eight hold buffers. The beat registers stay within the 30 ps of the
+mean that port registers keep. The grade's and the compact's tops feed
+their gates at the registers' mean.
+
 Power
 -----
 
@@ -1423,8 +1435,8 @@ flops of the 16 groups from y = 18.9 um to 198.2 um, which lie under slices
 group 40 - i. B(i) was chosen as the ``e_data`` bit whose output register
 stood closest to that flop in both grades' layouts of release 1.5, within
 6.5 um. The bit positions are part of the interface, so they stay, and in
-the layouts of release 1.6 (run R11) the register of B(i) stands within
-27.2 um of its flop at 1.0 GHz and 35.4 um at 909 ps. Each flop drives its
+the layouts of releases 1.6 and 1.7 (runs R11 and R12) the register of B(i)
+stands within 27.2 um of its flop at 1.0 GHz and 35.4 um at 909 ps. Each flop drives its
 own AND-OR gate, and only the "bits below are one" terms and the advance
 run along the strip. The read and advance decodes use the spare gates
 beside the capture register's kind and index, which stand near y = 235 um

@@ -9,6 +9,77 @@ recorded commit, is then run again from a clean clone with
 ``SIGNOFF_FLAGS=--release`` under the sign-off's release bars. The runs named
 here are listed in the run table (*Runs*).
 
+Release 1.7
+-----------
+
+Release 1.7 lays the final revision's top out again so that it meets its
+hold buffer target, half of release 1.2's 1,705, which release 1.6's layout
+missed with 937. The RTL, the netlists, the slices and every other top are
+release 1.6's; the readback and count tops of 1.0 GHz are made again by
+their ECO stages on the new final top (record *Final top: hold buffers
+behind the ingress beat gate*).
+
+* Most of the hold buffers stood on ``w_data`` into the 106 ingress beat
+  registers behind their clock gate, which the tree clocked 11.5 ps after
+  the registers' mean at FF. The clock tree stage now feeds that gate from
+  the net of the registers' tree that clocks the group closest to a lead
+  ahead, the lead chosen from the hold slack of the paths into and out of
+  the group. The group now lies 9.3 ps ahead of the mean at FF, and the top
+  holds 799 hold buffers.
+* The routed ECO stage repairs setup to the flow's margin where a path fails
+  on the routed parasitics. No layout of this release needed it, but a trial
+  at another thread count did (run BG1).
+* ``make checks`` compares the final, readback and count tops with release
+  1.7's digests, and the other tops, the slices and the sign-off inputs with
+  releases 1.0, 1.3, 1.4 and 1.6 as before.
+
+Run R12 (``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` from a clean
+clone of 6fbd050) gave SIGNOFF PASS on all twelve configurations and
+rewrote the rows of the final, readback and count tops of 1.0 GHz in
+``runs/signoff.csv``; every other row came out as committed. Its project
+checks (C16) passed 18 of 18 steps, and every file that the release checks compare
+outside those three tops matched releases 1.0, 1.3, 1.4 and 1.6.
+``make handoff`` on R12's build (run H8) passed every view comparison. The final top against
+release 1.6's (R11), slack in ps:
+
+==================================  ==============  ==============
+Figure                              Final, R11      Final, R12
+==================================  ==============  ==============
+setup and hold of the top           +37.7, +9.2     +45.5, +8.8
+flat timing, setup and hold         +34.9, +9.1     +30.7, +8.8
+slice pins over their minimums      +21.5           +23.4
+hold buffers of the top             937             799
+repair buffers of the top           566             593
+cell area of the top, um2           1,307.5         1,297.3
+die power, mW                       217.9           217.9
+==================================  ==============  ==============
+
+The readback top came out at +45.0 and +8.8 ps and the count top at +43.5
+and +8.2 ps (R11: +36.9 and +9.2, +36.9 and +7.3). The count top keeps its
+count paths at +227.5 ps of setup and +46.9 ps of hold (R11: +226.5 and
++50.3 ps), and no count net reaches 250 ps of slew at SS (``make
+count-paths count-nets`` on R12's build).
+
+Release 1.7's release run (runs RL77 to RL88 and C17) is ``make signoff
+THREADS=8 SIGNOFF_FLAGS=--release`` from a clean clone of e05c3ec, the
+release commit of 1.7. It gave SIGNOFF PASS on all twelve configurations
+under the release bars, and the project's checks passed on all eight builds
+(0 of 19 failed, both tops' release checks among them), in 122 min 18 s.
+Its slack, hold and cell area equal R12's, and its routed DEFs are byte for
+byte R12's. Later commits add records and documents only.
+
+Open items of release 1.7:
+
+* The grade top's 875 hold buffers still miss 768; its gate is fed at the
+  registers' mean as before.
+* The final top's beat registers lie 21.6 ps before the registers' mean at
+  SS, the furthest port register from it, within the project's 30 ps
+  window.
+* The count's setup estimate before routing fell from +76.2 to +34.7 ps on
+  the new final top, and the cause was not traced.
+* The other items of release 1.6 stay open, but for the final top's hold
+  buffers.
+
 Release 1.6
 -----------
 

@@ -191,3 +191,28 @@ The sign-off figures are those of ``make count-paths`` and ``make
 count-nets`` on R11's layouts (85a5f22). The estimate reads 102 to 150 ps
 below the sign-off here. The reset leaf with 16 readers of release 1.5 is
 gone: no count net reaches 260 ps of slew. No hold buffer was needed.
+
+Release 1.7
+-----------
+
+Release 1.7 lays the final top out again with its ingress beat gate fed
+ahead of the registers' mean (record *Final top: hold buffers behind the
+ingress beat gate*), so the readback and count stages ran again on it with
+the same patches and settings. The 909 ps count top is release 1.6's. The
+count's flops and output registers kept their places within 1.7 um, and the
+bits' output registers stand within 27.2 um of their flops, as in R11.
+
+========================================  ============  ============
+Figure, 1.0 GHz count top                 R11           R12
+========================================  ============  ============
+estimate before routing                   +76.2 ps      +34.7 ps
+sign-off setup into the count's flops     +226.5 ps     +227.5 ps
+sign-off hold into the count's flops      +50.3 ps      +46.9 ps
+worst slew on a count net at SS           252.7 ps      246.5 ps
+========================================  ============  ============
+
+The sign-off figures are those of ``make count-paths`` and ``make
+count-nets`` on R12's build (6fbd050). The estimate's worst path now runs
+from ``capture_data[11]`` through the read gate of an ``e_data`` bit, nine
+stages; why it fell by 41.5 ps was not traced, and it was not compared
+with the sign-off path by path. No hold buffer was needed.

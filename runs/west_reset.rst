@@ -126,8 +126,10 @@ against R11's. Each top is a new placement and clock tree, so the figures
 move by the spread seen between trial builds in release 1.3. The final
 top's hold buffers now miss their target of 852 (half of release 1.2's
 1,705): 90 of the 431 endpoints behind them are ``u_ingress.beat_body``
-registers, fed from ``w_data`` and clocked through the beat gate. This is
-listed as open. No other target moved out of its bound.
+registers, fed from ``w_data`` and clocked through the beat gate. This was
+listed as open; release 1.7 lays the final top out again with 799 (record
+*Final top: hold buffers behind the ingress beat gate*). No other target
+moved out of its bound.
 
 Not run
 -------

@@ -18,6 +18,9 @@ settings read, a second metal-only change of each readback top made on spare
 cells and spare flops (`lodos_tu_count` and `lodos_tu_1100_count`).
 Release 1.6 closes the west link one edge before a reset clears the logic
 behind it, and lays out every top again on that RTL, the slices unchanged.
+Release 1.7 lays out the final top again, with the clock of its ingress
+beat registers fed ahead of the registers' mean, and makes its readback and
+count tops again on it.
 
 The [specification](doc/plan.rst), the [interface notes](doc/interface.rst),
 the [integration notes](doc/integration.rst), the
@@ -30,35 +33,38 @@ run records are in [runs/](runs/README.rst).
 
 ## Targets and results
 
-Each column names the run and the commit that measured it. R11 is one
+Each column names the run and the commit that measured it. R12 is one
 `make signoff THREADS=8 SIGNOFF_FLAGS=--record` from a clean clone of
-85a5f22 that passed every sign-off configuration, and its project checks
-passed (C14). Release 1.6 laid out every top again on the mended RTL
-(record [*West link at reset*](runs/west_reset.rst)), and the slices are
-byte for byte those of releases 1.0 (base), 1.3 (final and grade) and 1.4
-(compact). Release 1.6's release run (RL65 to RL76, checks C15), `make
-signoff SIGNOFF_FLAGS=--release` from a clean clone of 4284ce4, gave
-SIGNOFF PASS on all twelve configurations with R11's figures. Figures
+6fbd050 that passed every sign-off configuration, and its project checks
+passed (C16). Release 1.7 laid out the final top again (record
+[*Final top: hold buffers behind the ingress beat gate*](runs/beat_gate.rst)),
+and every other level is byte for byte as released: the slices in releases
+1.0 (base), 1.3 (final and grade) and 1.4 (compact), the other tops in
+release 1.6 (record [*West link at reset*](runs/west_reset.rst)), so R12's
+figures of those equal R11's. Release 1.7's release run (RL77 to RL88,
+checks C17), `make signoff SIGNOFF_FLAGS=--release` from a clean clone of
+e05c3ec, gave SIGNOFF PASS on all twelve configurations with R12's
+figures. Figures
 marked R5 are release 1.2's (2049de5). Slack is in ps,
 setup at SS with 5% OCV and 30 ps uncertainty, hold at FF with 8 ps.
 
 | Target | Specification | Base | Final | Grade 1.1 GHz | Compact |
 |---|---|---|---|---|---|
-| Run, commit | - | R11, 85a5f22 | R11, 85a5f22 | R11, 85a5f22 | R11, 85a5f22 |
+| Run, commit | - | R12, 6fbd050 | R12, 6fbd050 | R12, 6fbd050 | R12, 6fbd050 |
 | Period of mode `func` | 1,000 ps, 909 ps for the grade | 1,000 ps | 1,000 ps | 909 ps | 1,000 ps |
-| Setup, slice and top | slack >= 0 | +39.3, +66.6 | +42.1, +37.7 | +16.3, +67.3 | +34.9, +83.5 |
-| Hold, slice and top, worse of both modes | slack >= 0 | +15.8, +11.6 | +11.8, +9.2 | +6.1, +12.1 | +9.2, +9.9 |
-| Flat timing, setup and hold | slack >= 0 | +39.0, +12.4 | +34.9, +9.1 | +57.3, +6.1 | +34.7, +10.0 |
-| Slice pins, top's earliest arrival over the slice's minimum | >= 0 | - | +21.5 | +15.7 | +16.1 |
+| Setup, slice and top | slack >= 0 | +39.3, +66.6 | +42.1, +45.5 | +16.3, +67.3 | +34.9, +83.5 |
+| Hold, slice and top, worse of both modes | slack >= 0 | +15.8, +11.6 | +11.8, +8.8 | +6.1, +12.1 | +9.2, +9.9 |
+| Flat timing, setup and hold | slack >= 0 | +39.0, +12.4 | +30.7, +8.8 | +57.3, +6.1 | +34.7, +10.0 |
+| Slice pins, top's earliest arrival over the slice's minimum | >= 0 | - | +23.4 | +15.7 | +16.1 |
 | Settings read (packet type 5) | status 0 and the settings in a readback top | status 1 | status 1 | status 1 | status 1 |
 | Scan shift at 100 MHz | every chain shifts | all 20 chains | all 20 chains | all 20 chains | all 20 chains |
 | Latency, last west beat to first east write | <= 13 cycles, constant | 11 cycles | 11 cycles | 11 cycles | 11 cycles |
 | Power of the die, sustained workload | memories >= 2 mW each | 216.9 mW | 217.9 mW | 241.8 mW | 218.3 mW |
 | Static IR drop, slice and top | <= 0.6% and 2.4%, 3% in all | 0.40%, 2.00% | 0.42%, 2.01% | 0.50%, 2.23% | 0.41%, 1.89% |
-| Placed cells with spares, die (a slice, the top) | about 117,000 | 109,897 (24,217, 13,029) | 106,062 (24,298, 8,870) | 105,907 (24,279, 8,791) | 104,813 (24,096, 8,429) |
-| Cell area of a slice, of the top | - | 3,633.7, 1,644.9 um2 | 3,765.2, 1,307.5 um2 | 3,770.2, 1,313.8 um2 | 3,749.0, 1,275.6 um2 |
-| Hold buffers, slice and top | at most half of release 1.2's | 3,156, 1,762 | 1,281, 937 (R5: 3,426, 1,705) | 841, 875 (R5: 1,737, 1,536) | 967, 571 |
-| Repair buffers of the top | a quarter fewer than release 1.2's | 4,993 | 566 (R5: 4,976) | 553 (R5: 4,744) | 518 |
+| Placed cells with spares, die (a slice, the top) | about 117,000 | 109,897 (24,217, 13,029) | 105,947 (24,298, 8,755) | 105,907 (24,279, 8,791) | 104,813 (24,096, 8,429) |
+| Cell area of a slice, of the top | - | 3,633.7, 1,644.9 um2 | 3,765.2, 1,297.3 um2 | 3,770.2, 1,313.8 um2 | 3,749.0, 1,275.6 um2 |
+| Hold buffers, slice and top | at most half of release 1.2's | 3,156, 1,762 | 1,281, 799 (R5: 3,426, 1,705) | 841, 875 (R5: 1,737, 1,536) | 967, 571 |
+| Repair buffers of the top | a quarter fewer than release 1.2's | 4,993 | 593 (R5: 4,976) | 553 (R5: 4,744) | 518 |
 | Spares and their tie cells, slice and top | about 2% of a slice, 5% of the top | none | 518 and 42, 924 and 90 | as the final | 525 and 45, 893 and 87 |
 | SLVT share in all | <= 35% | 7.2% | 6.4% | 12.5% | 7.2% |
 | Slice utilization at first placement | 53%, 65% for the compact | not checked | 52.9% | 53.3% | 64.9% |
@@ -72,12 +78,12 @@ unchanged and have that top's figures in every row above but those below.
 
 | Target | Specification | Readback 1.0 GHz | Readback 1.1 GHz | Count 1.0 GHz | Count 1.1 GHz |
 |---|---|---|---|---|---|
-| Run, commit | - | R11, 85a5f22 | R11, 85a5f22 | R11, 85a5f22 | R11, 85a5f22 |
+| Run, commit | - | R12, 6fbd050 | R12, 6fbd050 | R12, 6fbd050 | R12, 6fbd050 |
 | Change from the top it was made from | metal only | M2 to M7, V1 to V6 | the same | the same | the same |
 | Settings read (packet type 5) | status 0, settings, count in the count tops | the settings | the settings | settings and count | settings and count |
-| Setup and hold of the top | slack >= 0 | +36.9, +9.2 | +66.8, +12.5 | +36.9, +7.3 | +66.5, +12.5 |
-| Flat timing, setup and hold | slack >= 0 | +34.8, +9.1 | +57.3, +6.1 | +34.8, +7.3 | +57.3, +6.1 |
-| Slice pins over the slice's minimum | >= 0 | +21.7 | +15.7 | +22.1 | +15.7 |
+| Setup and hold of the top | slack >= 0 | +45.0, +8.8 | +66.8, +12.5 | +43.5, +8.2 | +66.5, +12.5 |
+| Flat timing, setup and hold | slack >= 0 | +31.1, +8.8 | +57.3, +6.1 | +31.1, +8.2 | +57.3, +6.1 |
+| Slice pins over the slice's minimum | >= 0 | +23.5 | +15.7 | +23.5 | +15.7 |
 | Power of the die, sustained workload | memories >= 2 mW each | 217.9 mW | 241.8 mW | 217.9 mW | 241.9 mW |
 
 Power and IR drop rest on the register file's typical-only Liberty, so they
@@ -86,18 +92,21 @@ releases are in the [release notes](doc/release_notes.rst).
 
 ## What is open
 
-- The final top keeps 937 hold buffers, above its target of 852 (half of
-  release 1.2's 1,705), and the grade top 875 against 768. Most sit on
-  `w_data` into the ingress registers behind their gated clock branch (90
-  endpoints of 431 in the final top). Release 1.5's final top met the
-  target with 766; the layout of release 1.6 is a new placement and tree
-  (R11, 85a5f22).
-- Global routing ends over by up to 35 tracks in the final top and 2 to 3
-  in the compact's levels and the other tops before the detailed router
-  clears them (R11).
+- The grade top keeps 875 hold buffers, above its target of 768 (half of
+  release 1.2's 1,536). Most sit on `w_data` into the ingress beat
+  registers behind their gated clock branch, which the grade's tree stage
+  still feeds at the registers' mean; the lead that took the final top to
+  799 was laid out in the final top only (R12, record
+  [*Final top: hold buffers behind the ingress beat gate*](runs/beat_gate.rst)).
+- In the final top the beat registers now lie 21.6 ps before the mean at
+  SS, the port register furthest from it, against the project's 30 ps
+  window of port-register clock arrival (check-clocks, R12), and 95 hold
+  buffers moved onto the paths out of them.
+- Global routing ends over by up to 12 tracks in the final top and 2 to 3
+  in the compact's levels before the detailed router clears them (R12).
 - The slice input minimums rest on trial tops (four for the final revision
   and the grade, two for the compact) and a margin of at least 20 ps, and
-  R11's tops keep 15.7 to 22.1 ps over them. The grade's and the compact's
+  R12's tops keep 15.7 to 23.5 ps over them. The grade's and the compact's
   least margins (15.7 ps and 16.1 ps) use most of it, since one crossing
   moved by up to 106 ps between earlier builds (trials P5 to P8).
 - The hold gaps that set the margins are single endpoints' and moved by up to
@@ -106,12 +115,17 @@ releases are in the [release notes](doc/release_notes.rst).
 - The top's 924 spares are 7.0% of the 13,111 cells of release 1.1's top
   (SP2, 163b019), against the 5% planned. The compact top holds 980 spare
   cells against the final revision's 1,014.
-- The count's setup estimate before routing reads 102 to 150 ps below the
-  sign-off (R11), so it refuses only patches far out. The count bits' output
-  registers now stand up to 35.4 um from their flops, against 6.5 um when
-  the bit positions were chosen. The reset check judges the count from the
+- The count's setup estimate before routing gives +34.7 ps at 1.0 GHz
+  (R12; +76.2 ps on R11's tops), on the read path from `capture_data[11]`
+  through an `e_data` bit's gate, and +72.9 ps at 909 ps. Why it fell on
+  the new final top was not traced, and it was not compared path by path
+  with the sign-off, whose worst setup in that top is +43.5 ps. Into the
+  count's flops the estimate read 102 to 150 ps below the sign-off (R11).
+  The count bits' output registers stand up to 27.2 um from their flops at
+  1.0 GHz and 35.4 um at 909 ps, against 6.5 um when the bit positions were
+  chosen. The reset check judges the count from the
   reset's release, because four-state simulation of release 1.5's tops
-  cleared count bits 4 and 15 an edge late (not examined again on R11's).
+  cleared count bits 4 and 15 an edge late (not examined again since).
   The metal-only stage has no hold repair
   with spare buffers, which the count did not need (record
   [*Update count ECO*](runs/eco_count.rst)).
